@@ -1,0 +1,257 @@
+Stuttgart-MTNA specification
+============================
+
+Stuttgart-MTNA adapts eight 25G Ethernet clients to two 100G MTN lanes and
+back, at 200 Gb/s each way, for a metro transport edge chip that carries four
+such blocks. It is built on ASAP7 as one top level, ``mtna_top``, that holds
+eight copies of one hardened port partition, ``mtna_port``, and 36 SRAM macros.
+The core clock is 1.2 GHz (833 ps).
+
+What is seen at the pins and registers, the formats of blocks, lines and lane
+words, and the behaviour of each reset are given in *Stuttgart-MTNA interface*.
+This note gives the structure behind them and the figures that size it.
+
+Data flow
+---------
+
+A client frame enters its port partition on ``port_rx_clk``. The receive
+elastic buffer drops whole idle words and hands the frame to ``core_clk``. The
+frame check, the 64b/66b encoder and the classifier work on it in one pipeline.
+The encoder writes the client index into the start block, and four blocks make
+one line. The policer colours the frame at its start and charges its length at
+its end. Lines leave the partition eastwards on the ingress bus, which passes
+through every partition with one register stage in each.
+
+At the top the ingress buffer links each line to its client queue as it is
+written. The port's nominator offers its best client for one packet at a time.
+The slot scheduler holds the nomination until the packet's last line and
+fetches lines into the port's repacker by earliest next slot. The repacker
+drops pad blocks and hands out four blocks per slot in calendar order, and the
+two MTN transmitters send one lane word per slot with a marker every period.
+
+The receive side captures each lane on its own recovered clock, writes it into
+a deskew buffer, and aligns both lanes on their markers. Reassembly splits the
+slot words into port streams, gathers blocks into lines per client and writes
+them into the egress buffer. A packet is queued to its port once two lines are
+in. The egress reader sends lines westwards on the egress bus against the
+port's credits, and the port decodes them into client words and regenerates
+the inter-packet gap on ``tx_clk``.
+
+Rates
+-----
+
+===================================  ==============================================
+Item                                 Figure
+===================================  ==============================================
+Client word                          72 bits at 390.625 MHz, 25 Gb/s, 0.326 words a
+                                     core cycle
+Lane word                            264 bits at 390.625 MHz, 103.125 Gb/s of blocks,
+                                     0.3255 words a core cycle a lane
+Slot                                 one lane word in 20, 5 Gb/s
+Marker period                        1 + 819 x 20 = 16,381 lane words, 61 ppm
+Bursts into reassembly               0.651 a core cycle, both lanes
+Ingress lines                        up to 0.78 a core cycle for all ports, one at most
+Ingress bank accesses                0.39 a cycle for each of 4 banks
+Egress link macro accesses           0.74 a cycle for each of 2 banks
+===================================  ==============================================
+
+A frame of L octets takes L/8 + 2 blocks on the lane against (L + 20)/8 client
+words at the port. The lane carries frames only, so the stored stream lies at
+least 416 ppm below five slots (at 9,600 octets). That margin covers the marker
+(61 ppm) and 200 ppm of clock offset between the far client and the transmit
+clock. The transmit side rebuilds the gap from a deficit idle count, and a gap
+that can only be 4 or 12 octets (a terminate in lane 4) may lose a whole idle
+word above the fill threshold, so it too absorbs 200 ppm.
+
+Units
+-----
+
+Partition ``mtna_port`` (one client port, sizing parameter ``CLIENTS``)
+
+==================  ==============  ===============================================
+Unit                Clock           Job
+==================  ==============  ===============================================
+rx buffer           port_rx_clk,    asynchronous FIFO with Gray pointers; whole idle
+                    core_clk        words are not written
+fcs                 core_clk        CRC-32; a bad frame ends in an error line or is
+                                    dropped before its first line leaves
+encoder             core_clk        64b/66b blocks, client index in the start block,
+                                    four blocks a line
+classifier          core_clk        ``CLIENTS`` entries of VLAN ID and mask, first
+                                    match wins, no match is dropped
+policer             core_clk        two-rate three-colour meter a client; red is
+                                    dropped
+wfq                 core_clk        finish tag a client, least eligible tag is
+                                    nominated once a packet
+tx decoder          core_clk        blocks back to client words
+tx buffer           core_clk,       asynchronous FIFO; two lines before a frame
+                    tx_clk          starts; deficit idle count
+bus stops           core_clk        one register stage on each bus
+config              core_clk        port registers over the buses
+==================  ==============  ===============================================
+
+Top ``mtna_top``
+
+==================  ==============  ===============================================
+Unit                Clock           Job
+==================  ==============  ===============================================
+ingress buffer      core_clk        1,024 lines in 4 banks, linked per client, free
+                                    lines in flops
+queue descriptors   core_clk        head, tail and packet count a client in a
+                                    128x64 register file, with forwarding
+slot scheduler      core_clk        nominations, line fetch by earliest next slot
+repackers (8)       core_clk        four blocks a slot in calendar order
+calendar            core_clk        slot tables, markers, table check and switch
+mtn tx (2)          core_clk,       lane word FIFO to tx_clk, restart at a marker
+                    tx_clk
+mtn rx (2)          mtn_rx_clk      capture, marker detection, deskew buffer write
+deskew              core_clk        marker alignment of both lanes, receive tables
+reassembly          core_clk        contexts a client in a 128x64 register file,
+                                    open client a port, line staging
+egress buffer       core_clk        512 lines in 2 banks, 64 lines of quota a port
+egress reader       core_clk        lines to ports against 8 credits a port
+apb                 apb_clk,        APB4 slave, request and acknowledge crossing,
+                    core_clk        configuration master
+==================  ==============  ===============================================
+
+Hard loops
+----------
+
+These loops must close at the slow corner in the cycles given, since the
+traffic allows no stall inside them.
+
+- Reassembly context: the registered read of the 128x64 register file (218 ps,
+  240 ps with the 10% derate of a typical-only view), the compare against the
+  update in flight, the update and the write-back in one cycle, because bursts
+  of one client arrive back to back.
+- Nomination: from the grant of a packet's last line to the port's next
+  nomination at the scheduler in at most 10 cycles for every port: one
+  partition output register, two wire stages, two scheduler cycles, two wire
+  stages back and three cycles of tag update and least-tag select over 16 tags.
+- Queue descriptors: read, update and write with forwarding, for enqueue and
+  dequeue of one client in adjacent cycles.
+- Free lines: one allocation a cycle a bank from free maps in flops.
+
+Memories
+--------
+
+All macros sit at the top behind wrappers. Each has only a typical view, so a
+10% derate applies, and every figure that depends on one is an estimate.
+
+==================  =====================  =====  ===================================
+Use                 Macro                  Count  Organisation
+==================  =====================  =====  ===================================
+Ingress data        fakeram_256x128        8      4 banks of 256 lines, two a bank
+Ingress links       fakeram7_256x32        4      next line, sync bits, count, end,
+                                                  error
+Egress data         fakeram_256x64         8      2 banks of 256 lines, four a bank
+Egress links        fakeram7_256x32        2      one a bank
+Queue descriptors   fakeregfile_128x64     1      one word a client
+Reassembly          fakeregfile_128x64     1      one word a client
+Deskew              fakeregfile_32x46      12     six a lane, 32 words of 276 bits
+==================  =====================  =====  ===================================
+
+The kit ships the register files with models of the wrong ports, so the
+project keeps its own models of all five macros for simulation.
+
+Clocks and modes
+----------------
+
+=====================  =========  =========================  ====================
+Clock                  Period     Reaches                    Tree (insertion, skew)
+=====================  =========  =========================  ====================
+core_clk               833 ps     top and all partitions     650 ps, 120 ps
+port0_rx_clk .. 7      2,559.7    its partition              650 ps, 120 ps
+mtn0_rx_clk, mtn1      2,559.7    top                        380 ps, 60 ps
+tx_clk                 2,560      top and all partitions     650 ps, 120 ps
+apb_clk                10,000     top                        380 ps, 60 ps
+test_clk (shift)       10,000     every root, through a mux  none
+=====================  =========  =========================  ====================
+
+All functional clocks are asynchronous to each other. A clock mux at every root
+selects ``test_clk`` when ``test_mode`` is 1: at the top beside the pins of
+``core_clk``, ``tx_clk``, the MTN clocks and ``apb_clk``, and inside each
+partition beside its ``port_rx_clk`` pin. The two modes are ``func`` and
+``shift`` (``test_mode`` and ``scan_en`` at 1, every register on ``test_clk``
+at 100 MHz).
+
+Every crossing is a Gray pointer or a request and acknowledge: eight receive
+and eight transmit buffers, two lane transmit buffers, two deskew buffers and
+the APB crossing. Each Gray bus is bounded by a maximum delay of 700 ps, and
+its synchronizers are placed beside the reading logic so that the bit-to-bit
+spread stays within 150 ps at both corners.
+
+Resets
+------
+
+Each clock domain has its own active-low reset input, asserted asynchronously
+and released through a synchronizer in its domain. Functional registers use a
+synchronous reset, because the kit's scan flops have no asynchronous one. A
+partition synchronizes its own ``core_rst_n``, ``tx_rst_n`` and
+``port_rx_rst_n``, so no reset net of the top is timed into a partition. The
+top sends nothing to the ports for 16 cycles after its core reset ends, which
+covers the one-cycle difference between the levels' releases.
+
+Every asynchronous FIFO passes each side's reset, synchronized, to the other
+side. Either reset empties both pointers together, and the reader takes it as
+a frame abort. The minimum length of every reset is 200 ns, which is 20 cycles
+of ``apb_clk``, the slowest clock: it covers the three-stage release, the
+two-stage crossing of the other side and the clearing of each handshake.
+
+Floorplan
+---------
+
+The outline is a strip of about 4.5:1, with the client PHY column to the north
+and the OAM engine, which owns APB, to the south.
+
+- North edge: client pins in port order, west to east, with partitions P0 to
+  P7 in one row behind them. Partitions are nearly abutted, with channels of 0
+  to 4 um and never more than 12 um.
+- The two buses pass through every partition on M4 and M6 with one register
+  stage each, so the top needs no wide east-west channel. Pins on facing edges
+  of neighbours line up, because the copies are identical and not mirrored.
+- South control band, about 8 um high: nomination, grant and credit wires with
+  their two repeater stages, the ``core_clk`` and ``tx_clk`` trunks, resets,
+  scan and ``test_clk``.
+- East block, full height: ingress data macros in back-to-back pairs above the
+  egress data macros, with pin channels of about 5 um, and the link macros and
+  register files in columns at the east edge beside the lane logic. Macros are
+  not rotated, and their M4 pins face a logic channel.
+- East edge: the MTN lanes. South edge: APB below the east block, and the
+  roots of ``core_clk``, ``tx_clk`` and ``test_clk`` at mid-strip.
+- Layers: partitions M1 to M6 with pins on M5 (north and south) and M4 and M6
+  (west and east); the top's M7 runs north to south only; M8 and M9 carry power.
+
+Top utilization is (top standard-cell area + SRAM area) / (core area -
+partition footprints). The outline is set from the measured areas so that
+partitions start at 68% and the top at 62%; the floorplan scripts derive it and
+the run records give the figures.
+
+Clock trees
+-----------
+
+``core_clk`` has a designed trunk at the top from its mid-strip root to each
+partition's ``core_clk`` pin and to the east block, matched within 40 ps at the
+partition pins. Each partition's tree has a fixed insertion (target 200 ps,
+skew 50 ps), and the top's own sinks get the trunk plus that insertion. SRAM
+clock pins join the register tree, not a separate macro tree. ``tx_clk`` is
+built the same way. The trunk takes about 250 ps and a partition tree up to
+300 ps, inside the 650 ps limit.
+
+Power
+-----
+
+Partitions have M1 rails and M5 and M6 straps, with their supply pins on M6.
+The top adds M7 to M9, with M8 and M9 for power only. The static IR drop of 2%
+a rail is shared as 0.5% inside a partition and 1.5% at the top, since the
+drops add. For IR analysis the SRAMs draw 4 mW (256x128), 2.5 mW (256x64),
+1.5 mW (256x32), 2 mW (128x64) and 1 mW (32x46). SLVT cells are limited to
+28% of all cells.
+
+Size
+----
+
+The plan gives each partition and the top's own logic about 35,000 cells at
+``CLIENTS`` = 16, against a locked ceiling of 70,000 each. The measured counts
+and the setting of ``CLIENTS`` are kept in the README with the run that made
+them.
