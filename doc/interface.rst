@@ -141,7 +141,8 @@ Control band
   ==============  ==========  ===================================================
 
   A port has at most one nomination outstanding, from its ``nom_valid`` until
-  the ``grant_last`` of that packet. A client is nominated once per packet,
+  the ``grant_last`` of that packet. From ``grant_last`` at its pin to the next
+  ``nom_valid`` at its pin a port takes at most 4 cycles. A client is nominated once per packet,
   when its head packet is complete or has two lines in the ingress buffer.
   The top passes each signal through two register stages each way, the same for
   every port. The next nomination of a port reaches the scheduler at most 10
@@ -160,7 +161,12 @@ Ingress lines
   that matches no classifier entry are dropped before their first line.
 
 Egress lines
-  Lines reach a port in packet order, each against one egress credit. error is
+  Lines reach a port in packet order, each against one egress credit. Each port
+  has a quota of 64 egress lines, which includes the empty line that its chain
+  keeps at its tail (so EGRESS_FREE reads 512 at rest). Reassembly closes a
+  packet in error when a start, an idle block or an error block comes while it
+  is open, and refuses a start that finds the quota full. A packet that starts
+  and ends within one lane word is shorter than any frame and is closed too. error is
   set on the last line of a packet that the top closed in error, and that line
   ends in an error block. The port returns one credit for each line that leaves
   its transmit buffer or is discarded from it, including lines that arrive while
@@ -193,13 +199,15 @@ Top registers (byte address)
   0x0000    ID                   RO    4D544E41   identifier
   0x0004    STATUS               RO    -          0 init done, 1 lane 0 aligned, 2 lane 1
                                                   aligned, 3 lanes deskewed, 15:8 lane 1 skew
-                                                  against lane 0 in lane words (signed)
+                                                  against lane 0 in lane words (signed,
+                                                  positive when lane 1 is late)
   0x0008    MARKER_ROUNDS        RW    819        15:0 whole rounds between markers
   0x000C    TABLE_SWITCH         RW    0          write 1 to bit 0 to check the transmit
                                                   standby copy and switch at the next marker.
                                                   Read: 0 pending, 1 rejected, 2 transmit
                                                   copy in use, 3 receive copy in use
-  0x0010    REALIGNMENTS         RO    0          times the receiver lost and found alignment
+  0x0010    REALIGNMENTS         RO    0          losses of alignment after the first one,
+                                                  lane resets included
   0x0014    CLOSED_PACKETS       RO    0          packets closed in error by reassembly
   0x0018    DROPPED_BLOCKS       RO    0          blocks dropped by reassembly outside packets
   0x001C    INGRESS_FREE         RO    1024       free ingress lines
@@ -217,15 +225,19 @@ Port registers, at 0x1000 + 0x400 * port + offset
   Offset    Name                 Type  Reset      Fields
   ========  ===================  ====  =========  ==========================================
   0x000     PORT_CONTROL         RW    1          0 receive enable, 1 policer enable
-  0x004     RX_FRAMES            RO    0          frames sent to the top
-  0x008     RX_FCS_ERRORS        RO    0          frames with a bad check sequence
+  0x004     RX_FRAMES            RO    0          frames whose last line left without abort
+  0x008     RX_FCS_ERRORS        RO    0          frames with a bad check sequence, a bad
+                                                  terminate or an error character
   0x00C     RX_CLASS_MISSES      RO    0          frames that matched no entry
   0x010     RX_RED_DROPS         RO    0          red frames dropped
-  0x014     RX_ABORTS            RO    0          frames cut for credit or buffer overflow
+  0x014     RX_ABORTS            RO    0          frames cut or dropped for credit, receive
+                                                  buffer overflow or receive reset
   0x018     TX_FRAMES            RO    0          frames sent to the client
-  0x01C     TX_ERRORS            RO    0          frames sent ending in an error
-  0x020     TX_FILL_THRESHOLD    RW    24         words in the transmit buffer above
-                                                  which the gap is shortened
+  0x01C     TX_ERRORS            RO    0          frames sent with an error character
+                                                  (closed in error, cut or underrun)
+  0x020     TX_FILL_THRESHOLD    RW    24         7:0 words in the transmit buffer above
+                                                  which the gap is shortened, compared in
+                                                  whole lines of four words
   0x040     CLASS[c]             RW    see note   11:0 VLAN ID, 23:12 mask, 31 valid
   0x080     WFQ_INCREMENT[c]     RW    256        15:0 finish tag charge per granted line
   0x100     CIR[c]               RW    FFFF       at 0x100 + 16c: 15:0 bytes per 1,024 cycles
@@ -234,7 +246,12 @@ Port registers, at 0x1000 + 0x400 * port + offset
   0x10C     PBS[c]               RW    FFFFF      19:0 bytes
   ========  ===================  ====  =========  ==========================================
 
-Counters count up and wrap at 2^32, and only ``core_rst_n`` clears them. After
+Counters count up and wrap at 2^32, and only ``core_rst_n`` clears them.
+The policer colours a frame red when its peak bucket is at or below zero,
+yellow when only its committed bucket is, and green otherwise. At the end of the
+frame its length is taken from both buckets if it was green and from the peak
+bucket if it was yellow. Every 1,024 cycles each client's buckets gain CIR and
+PIR bytes, up to CBS and PBS, and both start full. After
 reset CLASS[0] is valid with mask 0, so that every frame goes to client 0, and
 the other entries are invalid. The first valid entry in client order whose
 VLAN ID matches under its mask (``(vid ^ entry) & mask == 0``) gives the client;

@@ -9,6 +9,7 @@ module mtna_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic functional_select;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -22,6 +23,18 @@ module mtna_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage3;
+  // Kit cells, so that case analysis on test_mode cuts the bypass in functional mode
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A(test_mode),
+    .Y(functional_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1(stage3),
+    .A2(functional_select),
+    .B1(rst_in_n),
+    .B2(test_mode),
+    .Y(rst_out_n)
+  );
 
 endmodule
