@@ -1,0 +1,43 @@
+set top $env(TOP)
+set out_dir $env(BUILD)
+set report_dir $env(BUILD)/reports
+
+set_thread_count $env(THREADS)
+
+# LIBRARIES
+# LVT comes first, so flops and buffers default to it; RVT and SLVT are mixed in by slack.
+foreach lib $env(SLOW_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $env(DONT_USE_CELLS)
+
+# REGISTERS
+# Sign-off pairs registers by name with the RTL, so none may be dropped or merged.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# SOURCES
+read_rtl -top $top -include [file dirname [lindex $env(RTL_FILES) 0]]
+foreach blackbox $env(BLACKBOXES) {
+  read_rtl -blackbox $blackbox
+}
+read_rtl {*}$env(RTL_FILES)
+link_design $top
+
+# CONSTRAINTS
+read_sdc -read_dir $env(SDC_DIR) $env(SDC)
+
+# BUILD
+synthesize -effort $env(SYNTH_EFFORT)
+
+write_netlist $out_dir/1_synth.v
+
+# REPORTS
+file mkdir $report_dir
+report_results > $report_dir/synth_results.txt
+report_cell_usage -flat > $report_dir/synth_cells.txt
+report_checks -path_count 20 -group_path_count 5 > $report_dir/synth_paths.txt
+report_results
+report_wns
+report_tns
