@@ -1,0 +1,170 @@
+LEVEL ?= mtna_port
+THREADS ?= 4
+SYNTH_EFFORT ?= 2
+
+.DEFAULT_GOAL := all
+
+LEVELS := mtna_port mtna_top
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# The thread count is part of what makes a run repeat.
+ifeq ($(filter $(THREADS),4 8),)
+$(error THREADS must be 4 or 8)
+endif
+
+BUILD := $(CURDIR)/build/$(LEVEL)
+PORT_BUILD := $(CURDIR)/build/mtna_port
+
+include tools/tools.mk
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := LVT RVT SLVT
+
+kit_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# Plain flops with a Q output have no scan twin, and the platform bars the weak xp cells.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Scan flops and clock gates come in after synthesis, and placement may size them.
+PLACE_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# DESIGN
+RTL_COMMON := rtl/mtna_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+SDC := constraints/$(LEVEL).func.sdc
+SDC_DIR := /opt/signoff
+
+ifeq ($(LEVEL),mtna_port)
+RTL_FILES := $(RTL_COMMON) $(sort $(wildcard rtl/port/*.sv))
+MACROS :=
+BLACKBOXES :=
+BLOCK_LEFS :=
+BLOCK_SLOW_LIBS :=
+BLOCK_FAST_LIBS :=
+else
+RTL_FILES := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/port/mtna_port.sv
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46
+BLACKBOXES := mtna_port
+BLOCK_LEFS := $(PORT_BUILD)/abstract/mtna_port.lef
+BLOCK_SLOW_LIBS := $(PORT_BUILD)/abstract/mtna_port.slow.lib
+BLOCK_FAST_LIBS := $(PORT_BUILD)/abstract/mtna_port.fast.lib
+endif
+
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+
+# Macro views come last, because the first Liberty file sets the units.
+SLOW_LIBS := $(call kit_libs,SS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+FAST_LIBS := $(call kit_libs,FF) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+
+export TOP := $(LEVEL)
+export LEVEL BUILD THREADS SYNTH_EFFORT PLATFORM_DIR
+export TECH_LEF CELL_LEFS MACRO_LEFS BLOCK_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS PLACE_DONT_USE_CELLS
+export RTL_FILES BLACKBOXES SDC SDC_DIR
+export LEVEL_DIR := $(CURDIR)/flow/$(LEVEL)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or its settings change, never on dates alone.
+define content_stamp
+$(BUILD)/stamps/$(1).sha: $(2) FORCE | $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Microns per pixel, so that either picture stays under about 1,500 pixels across
+PICTURE_RESOLUTION_mtna_port := 0.25
+PICTURE_RESOLUTION_mtna_top := 0.7
+
+FLOW_COMMON := flow/load.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
+
+$(eval $(call content_stamp,synth,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC) $(BLOCK_SLOW_LIBS),$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SLOW_LIBS)))
+$(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_procs.tcl $(FLOW_COMMON) $(wildcard flow/$(LEVEL)/*.tcl),$(SLOW_LIBS) $(PLACE_DONT_USE_CELLS)))
+$(eval $(call content_stamp,scan,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),))
+$(eval $(call content_stamp,grid,$(BUILD)/3_scan.odb flow/grid.tcl $(FLOW_COMMON) flow/$(LEVEL)/grid.tcl,))
+$(eval $(call content_stamp,global,$(BUILD)/4_grid.odb flow/global_place.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,stitch,$(BUILD)/5_global.odb flow/scan_stitch.tcl $(FLOW_COMMON),))
+$(eval $(call content_stamp,place,$(BUILD)/6_stitch.odb flow/place.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,report,$(BUILD)/7_place.odb flow/report.tcl $(FLOW_COMMON),))
+$(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(FAST_LIBS)))
+$(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
+
+# STAGES
+.PHONY: all synth floorplan scan grid global stitch place report abstract picture versions clean FORCE
+all: report picture
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+grid: $(BUILD)/4_grid.odb
+global: $(BUILD)/5_global.odb
+stitch: $(BUILD)/6_stitch.odb
+place: $(BUILD)/7_place.odb
+report: $(BUILD)/reports/summary.txt
+abstract: $(BUILD)/abstract/$(LEVEL).lef
+picture: runs/$(LEVEL).png
+
+$(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/abstract:
+	mkdir -p $@
+
+run_stage = $(PNR_CMD) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
+	$(SYNTH_CMD) > $(BUILD)/logs/synth.log 2>&1 || { tail -40 $(BUILD)/logs/synth.log; exit 1; }
+	@tail -4 $(BUILD)/logs/synth.log
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha
+	$(call run_stage,floorplan)
+
+$(BUILD)/3_scan.odb: $(BUILD)/stamps/scan.sha
+	$(call run_stage,scan_swap)
+
+$(BUILD)/4_grid.odb: $(BUILD)/stamps/grid.sha
+	$(call run_stage,grid)
+
+$(BUILD)/5_global.odb: $(BUILD)/stamps/global.sha
+	$(call run_stage,global_place)
+
+$(BUILD)/6_stitch.odb: $(BUILD)/stamps/stitch.sha
+	$(call run_stage,scan_stitch)
+
+$(BUILD)/7_place.odb $(BUILD)/7_place.def &: $(BUILD)/stamps/place.sha
+	$(call run_stage,place)
+
+$(BUILD)/reports/summary.txt: $(BUILD)/stamps/report.sha
+	$(call run_stage,report)
+	@cat $@
+
+# Each corner's view is written in a session of its own, so that no view takes another corner's delays.
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract.sha | $(BUILD)/abstract
+	CORNER=slow $(PNR_CMD) flow/abstract.tcl > $(BUILD)/logs/abstract_slow.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_slow.log; exit 1; }
+	CORNER=fast $(PNR_CMD) flow/abstract.tcl > $(BUILD)/logs/abstract_fast.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_fast.log; exit 1; }
+
+runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha
+	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PICTURE_DEF=$(BUILD)/7_place.def PICTURE_PNG=$(CURDIR)/$@ $(PICTURE_CMD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+# The top reads the partition's abstract, so the partition is brought up to date first, unless
+# REBUILD_PORT=0 asks the top to take the abstract that is there.
+REBUILD_PORT ?= 1
+ifeq ($(LEVEL)$(REBUILD_PORT),mtna_top1)
+$(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) &: FORCE
+	$(MAKE) LEVEL=mtna_port THREADS=$(THREADS) abstract
+endif
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+include ci.mk

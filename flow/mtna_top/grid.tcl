@@ -1,0 +1,30 @@
+# Rails on M1 and M2 in the top's rows; straps on M7, M8 and M9 over the whole strip.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_strap core M7 $m7_strap
+add_strap core M8 $m8_strap
+add_strap core M9 $m9_strap
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# The default via arrays between M8 and M9 break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITIONS
+# The partitions bring their grid up to M6 pins; the top's M7 straps land on them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mtna_port
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMS
+# The macros' supply pins run on M4. Straps on M5, M6 and M7 over each macro carry them up to M8, since the
+# narrow register files can sit between two of the top's M7 straps.
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} -halo {1.0 1.0 1.0 1.0}
+add_strap srams M5 $macro_m5_strap
+add_strap srams M6 $macro_m6_strap
+add_strap srams M7 $macro_m7_strap
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M7 M8}

@@ -1,0 +1,110 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# Lower-left corner in microns, snapped to the site and row grid, then fixed. x is rounded up, because the
+# macro widths are no multiple of the site and a pair partner would overlap otherwise.
+proc fix_macro {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round(ceil($x / 0.054 - 1e-6) * 0.054 * $dbu)}]
+  set y [expr {round(round($y / 0.27) * 0.27 * $dbu)}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Fewer macros than planned are placed with a warning, since units of the RTL can still be missing.
+proc expect_count {insts count what} {
+  if {[llength $insts] > $count} {
+    error "expected $count $what, found [llength $insts]"
+  }
+  if {[llength $insts] < $count} {
+    puts "WARNING: expected $count $what, found [llength $insts]"
+  }
+}
+
+# PARTITIONS
+# One row on the north side above the control band, in port order from the west; copies are not mirrored.
+set partitions [instances_of mtna_port]
+if {[llength $partitions] != 8} {
+  error "expected 8 partitions, found [llength $partitions]"
+}
+set x $core_left
+foreach partition $partitions {
+  fix_macro $partition $x [expr {$core_bottom + $band_height}] R0
+  set x [expr {$x + $port_width + $channel_width}]
+}
+set east_left [expr {$core_left + $row_width + $channel_width}]
+
+# DATA MACROS
+# Back-to-back pairs with pins facing outwards into a channel; ingress at the top, egress beneath.
+lassign [master_size fakeram_256x64] egress_width egress_height
+set ingress [instances_of fakeram_256x128]
+set egress [instances_of fakeram_256x64]
+expect_count $ingress 8 "ingress data macros"
+expect_count $egress 8 "egress data macros"
+set ingress_y [expr {$core_top - $macro_gap - $ingress_height}]
+set egress_y [expr {$ingress_y - $macro_gap - $egress_height}]
+foreach {macros y width} [list $ingress $ingress_y $ingress_width $egress $egress_y $egress_width] {
+  set x [expr {$east_left + $macro_channel}]
+  foreach {west east} $macros {
+    fix_macro $west $x $y R0
+    if {$east ne ""} {
+      fix_macro $east [expr {[[$west getBBox] xMax] / double($dbu)}] $y MY
+    }
+    set x [expr {$x + 2 * $width + $macro_channel}]
+  }
+}
+
+# COLUMNS AT THE EAST EDGE
+# Link macros in two columns, each context register file under six deskew register files in the other two.
+# Every column faces west into its own channel, and a strip at the east edge is left for the lane logic.
+set links [instances_of fakeram7_256x32]
+set contexts [instances_of fakeregfile_128x64]
+set deskew [instances_of fakeregfile_32x46]
+expect_count $links 6 "link macros"
+expect_count $contexts 2 "context register files"
+expect_count $deskew 12 "deskew register files"
+set columns [list \
+  [lrange $links 0 2] \
+  [lrange $links 3 5] \
+  [concat [lrange $deskew 0 5] [lindex $contexts 0]] \
+  [concat [lrange $deskew 6 11] [lindex $contexts 1]]]
+set column_widths [list $link_width $link_width $context_width $context_width]
+
+set x [expr {$core_right - $macro_channel}]
+foreach column [lreverse $columns] width [lreverse $column_widths] {
+  set x [expr {$x - $width}]
+  set y [expr {$core_top - $macro_gap}]
+  foreach macro $column {
+    if {$macro eq ""} {
+      continue
+    }
+    set height [expr {[[$macro getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y - $height}]
+    fix_macro $macro $x $y R0
+    set y [expr {$y - $macro_gap}]
+  }
+  if {$y < $core_bottom} {
+    error "macro column at x $x runs below the core"
+  }
+  set x [expr {$x - $macro_channel}]
+}

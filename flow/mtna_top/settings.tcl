@@ -1,0 +1,36 @@
+# OUTLINE
+set band_height 8.1                 ;# control band under the partitions, 30 rows
+set north_gap 1.08                  ;# client wires from the north pins down to the partitions
+set channel_width 2.16              ;# between partitions, a multiple of the site and the M5 pitch
+set target_utilization 0.62
+set core_margin 0.0
+
+# MACROS
+set macro_channel 5.0               ;# logic channel that a macro's pin edge faces
+set macro_gap 1.08                  ;# between macros stacked in one column
+set macro_halo 1.0
+
+# ROUTING
+# The partitions own M1 to M6 under their footprint; the top crosses them on M7, north to south only.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
+set macro_m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
+set macro_m7_strap {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
+
+# PINS
+set pin_step 0.192
+set pin_depth 0.4
+
+# PLACEMENT
+set place_density 0.72
+
+# SCAN
+set scan_chains 8

@@ -1,0 +1,39 @@
+# Pin positions on one layer along one edge, stepping clear of the straps of that layer.
+proc edge_slots {first length step strap} {
+  array set geometry $strap
+  set band_low [expr {$geometry(offset) - $geometry(spacing)}]
+  set band_high [expr {$geometry(offset) + 2 * $geometry(width) + 2 * $geometry(spacing)}]
+  set slots {}
+  for {set position $first} {$position < $length - $step / 2} {set position [expr {$position + $step}]} {
+    set phase [expr {fmod($position, $geometry(pitch))}]
+    if {$phase >= $band_low && $phase <= $band_high} {
+      continue
+    }
+    lappend slots $position
+  }
+  return $slots
+}
+
+proc spread {names slots} {
+  set count [llength $names]
+  if {$count > [llength $slots]} {
+    error "$count pins need more than [llength $slots] places"
+  }
+  set placed {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend placed [lindex $names $index] [lindex $slots [expr {($index * [llength $slots]) / $count}]]
+  }
+  return $placed
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [get_ports $pattern] {
+      lappend matched [get_property $port name]
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}

@@ -1,0 +1,27 @@
+set input_db 6_stitch.odb
+source $::env(LEVEL_DIR)/../load.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement
+
+# RESULTS
+write_db $build/7_place.odb
+write_def $build/7_place.def
+estimate_parasitics -placement
+report_wns
+report_tns
