@@ -1,0 +1,31 @@
+# CONTINUOUS INTEGRATION
+# Included by the Makefile. Every step runs even after an earlier one failed,
+# and the closing line counts them.
+
+FLOW_HOME ?= /opt/orfs/flow
+CI_OUT := build/ci
+CI_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CI_CELL_LEFS := $(foreach tag,R L SL,--lef $(CI_KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CI_TOP_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46
+CI_TOP_LEFS := $(foreach macro,$(CI_TOP_MACROS),--lef $(CI_KIT_LEF)/$(macro).lef) --lef build/mtna_port/abstract/mtna_port.lef
+
+ci_floorplan = python3 scripts/check_floorplan.py --level $(1) --def build/$(1)/7_place.def \
+  --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml \
+  --lef $(CI_KIT_LEF)/asap7_tech_1x_201209.lef $(CI_CELL_LEFS) $(2)
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "=== $$name"; \
+	  if "$$@" > $(CI_OUT)/$$name.log 2>&1; then passed=$$((passed + 1)); tail -3 $(CI_OUT)/$$name.log; echo "PASS $$name"; \
+	  else failed=$$((failed + 1)); tail -30 $(CI_OUT)/$$name.log; echo "FAIL $$name"; fi; }; \
+	step port_function signoff run signoff/mtna_port.toml --only lock,design,bench --out $(CI_OUT)/port_function; \
+	step top_function signoff run signoff/mtna_top.toml --only lock,design,bench --out $(CI_OUT)/top_function; \
+	step port_place $(MAKE) LEVEL=mtna_port place; \
+	step top_place $(MAKE) LEVEL=mtna_top place; \
+	step port_early signoff run signoff/mtna_port.toml --early build/mtna_port/7_place.def --out $(CI_OUT)/port_early; \
+	step top_early signoff run signoff/mtna_top.toml --early build/mtna_top/7_place.def --out $(CI_OUT)/top_early; \
+	step port_floorplan $(call ci_floorplan,mtna_port,); \
+	step top_floorplan $(call ci_floorplan,mtna_top,$(CI_TOP_LEFS)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

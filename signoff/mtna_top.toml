@@ -1,0 +1,96 @@
+include = "signoff/mtna_top.limits.toml"
+name = "mtna_top"
+design = "design.json"
+patience = 3
+
+[vars]
+port_views = "build/mtna_port/abstract"
+
+[files]
+synth = "build/mtna_top/1_synth.v"
+def = "build/mtna_top/final.def"
+gds = "build/mtna_top/final.gds"
+
+# PORT BUDGETS
+# The tester drives and samples every port on test_clk in shift, with 3 ns on
+# each side of the 10 ns cycle.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mtna_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtna_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "mtna_port"
+lef = "$port_views/mtna_port.lef"
+gds = "build/mtna_port/final.gds"
+lib = { slow = "$port_views/mtna_port.slow.lib", typical = "$port_views/mtna_port.typical.lib", fast = "$port_views/mtna_port.fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+# The kit's register file models have the wrong ports.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "apb_rst_n", "port*_rx_rst_n", "mtn*_rx_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously at the pin and released through a synchronizer in its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.wr_gray", "*.rd_gray"]
+reason = "Gray pointers of the lane transmit buffers and the deskew buffers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.wr_active", "*.rd_active"]
+reason = "each side of an asynchronous buffer passes its reset state to the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.storage"]
+reason = "buffer words are read only below the synchronized write pointer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[power]
+workload = "test=workload"
+# SRAM power as the specification gives it for IR analysis; the kit's views carry none.
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_32x46 = 1.0
