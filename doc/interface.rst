@@ -94,11 +94,12 @@ Prefix               Clock      Budget          Members
 (none)                                          core_clk, core_rst_n, tx_clk,
                                                 tx_rst_n
 test                 test_clk   shift only      test_clk, test_mode, scan_en,
-                                                scan_in[39:0], scan_out[39:0]
+                                                scan_in[79:0], scan_out[79:0]
 ===================  =========  ==============  ==============================
 
 Scan chain ``k`` of the top is ``scan_in[k]`` to ``scan_out[k]`` for ``k`` 0 to
-7. Chain ``c`` of partition ``p`` is index ``8 + 4*p + c``. ``test_mode`` is 0
+15. Chain ``c`` (0 to 7) of partition ``p`` is index ``16 + 8*p + c``. No chain
+holds more than 2,000 flops. ``test_mode`` is 0
 and ``scan_en`` is 0 in functional use.
 
 Partition ports

@@ -251,7 +251,37 @@ drops add. For IR analysis the SRAMs draw 4 mW (256x128), 2.5 mW (256x64),
 Size
 ----
 
-The plan gives each partition and the top's own logic about 35,000 cells at
-``CLIENTS`` = 16, against a locked ceiling of 70,000 each. The measured counts
-and the setting of ``CLIENTS`` are kept in the README with the run that made
-them.
+The plan gave each partition and the top's own logic about 35,000 cells at
+``CLIENTS`` = 16, against a locked ceiling of 70,000 each. The first synthesis
+of the partition at the slow corner gave these counts:
+
+=========  ======  =========
+CLIENTS    Cells   Registers
+=========  ======  =========
+16         44,516  12,522
+10         39,688  11,448
+8          37,878  11,090
+6          36,475  10,732
+=========  ======  =========
+
+A client costs about 800 cells (its classifier entry, policer buckets and
+rates, finish tag and registers). The rest is set by the line width: the
+receive buffer, the transmit buffer, two bus stages of 280 bits and the line
+staging. ``CLIENTS`` is therefore set to 6, the nearest to 35,000 that the range
+allows. The top's own logic came to about 94,000 cells in its first synthesis,
+against the plan's 35,000, because every line-wide store (two lane transmit
+buffers, eight repackers, reassembly staging, the bus registers) holds 264-bit
+words. Clock gating of enabled registers, which synthesis infers, brings the
+partition to about 34,600 cells and the top to about 78,000. The README keeps
+the current counts with the run that made them.
+
+Scan
+----
+
+Every functional register is a scan flop on its domain's clock. With about
+10,700 registers in a partition and 22,900 at the top, chains of at most 2,000
+flops need at least six and twelve chains. We use eight chains in each
+partition and sixteen at the top, stitched by location after a first global
+placement. A chain crosses a clock domain only through a lockup latch and
+never ends on the first stage of a synchronizer. Clock gates take ``scan_en``
+on their test enable, so every register shifts in ``shift``.

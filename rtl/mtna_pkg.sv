@@ -2,7 +2,7 @@
 package mtna_pkg;
 
   // SIZES
-  parameter int CLIENTS = 16;          // clients per port, 6 to 16
+  parameter int CLIENTS = 6;           // clients per port, 6 to 16; set from the first synthesis
   parameter int CLIENT_W = 4;          // client field on buses and in addresses
   parameter int PORTS = 8;
   parameter int PORT_W = 3;

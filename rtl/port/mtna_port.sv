@@ -12,8 +12,8 @@ module mtna_port
   input  logic                test_clk,
   input  logic                test_mode,
   input  logic                scan_en,
-  input  logic [3:0]          scan_in,
-  output logic [3:0]          scan_out,
+  input  logic [7:0]          scan_in,
+  output logic [7:0]          scan_out,
   input  logic [PORT_W-1:0]   port_index,
 
   // CLIENT

@@ -10,8 +10,8 @@ module mtna_top
   input  logic                test_clk,
   input  logic                test_mode,
   input  logic                scan_en,
-  input  logic [39:0]         scan_in,     // 0 to 7 top, 8 + 4 * port + chain for partitions
-  output logic [39:0]         scan_out,
+  input  logic [79:0]         scan_in,     // 0 to 15 top, 16 + 8 * port + chain for partitions
+  output logic [79:0]         scan_out,
 
   // APB
   input  logic                apb_clk,
@@ -192,7 +192,7 @@ module mtna_top
 
   // SCAN
   // Top chains 0 to 7 are stitched after the floorplan.
-  assign scan_out[7:0] = '0;
+  assign scan_out[15:0] = '0;
 
   // INGRESS BUS, WEST TO EAST
   // Index p is the bus entering port p; index 8 leaves port 7 for the top.
@@ -255,8 +255,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8]),
+    .scan_in(scan_in[23:16]),
+    .scan_out(scan_out[23:16]),
     .port_index(3'd0),
     .rx_data(port0_rx_data),
     .rx_ctrl(port0_rx_ctrl),
@@ -327,8 +327,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12]),
+    .scan_in(scan_in[31:24]),
+    .scan_out(scan_out[31:24]),
     .port_index(3'd1),
     .rx_data(port1_rx_data),
     .rx_ctrl(port1_rx_ctrl),
@@ -399,8 +399,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16]),
+    .scan_in(scan_in[39:32]),
+    .scan_out(scan_out[39:32]),
     .port_index(3'd2),
     .rx_data(port2_rx_data),
     .rx_ctrl(port2_rx_ctrl),
@@ -471,8 +471,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:20]),
-    .scan_out(scan_out[23:20]),
+    .scan_in(scan_in[47:40]),
+    .scan_out(scan_out[47:40]),
     .port_index(3'd3),
     .rx_data(port3_rx_data),
     .rx_ctrl(port3_rx_ctrl),
@@ -543,8 +543,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[27:24]),
-    .scan_out(scan_out[27:24]),
+    .scan_in(scan_in[55:48]),
+    .scan_out(scan_out[55:48]),
     .port_index(3'd4),
     .rx_data(port4_rx_data),
     .rx_ctrl(port4_rx_ctrl),
@@ -615,8 +615,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:28]),
-    .scan_out(scan_out[31:28]),
+    .scan_in(scan_in[63:56]),
+    .scan_out(scan_out[63:56]),
     .port_index(3'd5),
     .rx_data(port5_rx_data),
     .rx_ctrl(port5_rx_ctrl),
@@ -687,8 +687,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[35:32]),
-    .scan_out(scan_out[35:32]),
+    .scan_in(scan_in[71:64]),
+    .scan_out(scan_out[71:64]),
     .port_index(3'd6),
     .rx_data(port6_rx_data),
     .rx_ctrl(port6_rx_ctrl),
@@ -759,8 +759,8 @@ module mtna_top
     .test_clk(test_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[39:36]),
-    .scan_out(scan_out[39:36]),
+    .scan_in(scan_in[79:72]),
+    .scan_out(scan_out[79:72]),
     .port_index(3'd7),
     .rx_data(port7_rx_data),
     .rx_ctrl(port7_rx_ctrl),
