@@ -1,0 +1,210 @@
+Stuttgart-MTNA verification
+===========================
+
+The top-level testbench ``mtna_tb`` drives ``mtna_top`` (instance ``dut``)
+through its pins only. It was written from *Stuttgart-MTNA interface*,
+*Stuttgart-MTNA specification* and the design review of the plan, and checks
+every frame end to end against a reference model. Every run is self-checking and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Bench
+-----
+
+The eight client ports are driven by sources and watched by sinks, and the two
+MTN lanes are looped from transmit to receive with a skew of their own.
+
+============================  ==========================================================
+File                          Contents
+============================  ==========================================================
+``model/mtna_model_pkg.sv``   Reference model with CRC-32, the frame builder, client
+                              words, 64b/66b blocks with the client index, lane words
+                              and markers, the slot table check and the register map
+``tb/mtna_tb.sv``             Clocks, resets, the design instance and the runs
+``tb/mtna_client_source.sv``  Back-to-back frames for one port with a deficit idle
+                              count, sizes and clients in turn, and fault requests
+``tb/mtna_client_sink.sv``    Frame format on one ``port<p>_tx_`` interface, whole and
+                              cut frames handed to the scoreboard
+``tb/mtna_scoreboard.sv``     Expected frames per port and client, order, content,
+                              allowed drops and the throughput window
+``tb/mtna_lane_loop.sv``      Lane delay from ``mtn<l>_tx_data`` to ``mtn<l>_rx_data``,
+                              and marker or terminate corruption on request
+``tb/mtna_lane_monitor.sv``   Markers, calendar, slot ownership and port streams on
+                              the transmitted lanes
+``tb/mtna_apb_master.sv``     APB4 accesses with a time-out
+``tb/mtna_clock_gen.sv``      Clock with an offset in ppm and a start phase
+``tb/mtna_lane_model.sv``     Model lane transmitter, used only by the self-test
+============================  ==========================================================
+
+Every frame carries its port, client and sequence number in its source address,
+and its payload is a function of them. The sink can therefore name any frame
+it receives and rebuild the expected octets with the model. Clients 1 and up
+are tagged with VLAN ID 0x100 plus the client, and client 0 is untagged.
+
+The rx clock of each lane is ``tx_clk`` delayed by the lane skew, so both lanes
+share the transmitter's frequency and the skew appears as delay and phase. The
+loop hands lane word ``k`` of the transmitter to receive edge ``k``.
+
+Checks
+------
+
+Client side, on every frame:
+
+- The frame starts with the start word, carries no idle or other control
+  octet before its terminate, and only idles stand between frames.
+- Its identity names the sink's own port, so a frame never reaches another
+  port.
+- Its octets equal the model frame, and a cut frame equals its prefix.
+- Within one client, sequence numbers rise. A skipped frame must have been
+  allowed to drop, and a duplicate is an error.
+- A frame with a bad check sequence, or one that matches no classifier entry,
+  never arrives whole.
+- At the end every frame that had to arrive has arrived.
+
+Lane side, from the first marker after a reset:
+
+- Both lanes carry a well-formed marker (lane number, copy flag) in the same
+  word, followed by exactly 20 x ``MARKER_ROUNDS`` words, so every slot
+  carries ``MARKER_ROUNDS`` words per period.
+- No block has an invalid sync header.
+- A disabled slot carries an idle word.
+- The blocks of each port, taken in calendar order (lane 0 before lane 1 at
+  equal position), form packets. A packet starts with a start block, ends with
+  a terminate or error block, and has no idle inside. Each frame that ends in a
+  terminate has a good check sequence, belongs to the slot's owner, carries its
+  own client index, and rises in sequence within its client.
+- The table copy named by the markers changes only after an accepted switch
+  request, and within two markers of it.
+
+Registers are checked through APB for reset values, read-back, PSLVERR cases
+and the counters named in each run. The nomination loop (10 cycles from the
+last-line grant) and the bank-cycle assertion of DR-11 can only be seen inside
+the design and are left to assertions in the RTL.
+
+Runs
+----
+
+Each entry below is one plusargs entry (``+test=NAME``). Runs that need several
+markers first set ``MARKER_ROUNDS`` to 16 and pulse ``tx_rst_n``, which gives a
+period of 321 words (0.82 us). That period costs 0.31% of the lane, so 9,600-octet
+frames at line rate are only run with the reset value.
+
+============  ===================================================================  ============
+Run           What it checks                                                       Review item
+============  ===================================================================  ============
+workload      All ports at line rate, sizes from 64 to 9,600 octets in turn,       DR-2, DR-4
+              three clients on ports 0 to 3. Prints the throughput figures.
+deskew        60 ns of skew between the lanes, ``tx_clk`` at -80 ppm, clients at   DR-12
+              -90 to +85 ppm. STATUS skew field, no block lost.
+sizes_small   64, 65 and 68 octets at line rate, one phase each.                   DR-2, DR-3
+sizes_large   1,518 and 9,600 octets and a random mix, one phase each.             DR-1, DR-2
+resets_ports  Each ``port<p>_rx_rst_n`` alone in mid-traffic for 200 ns, an ID     DR-6
+              read in the first ``apb_clk`` cycle after it.
+resets_core   Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``      DR-6, DR-7
+              alone, then all thirteen together, each for 200 ns in mid-traffic
+              with an access after it. PREADY low during ``apb_rst_n``, PSLVERR
+              at once during ``core_rst_n``.
+errors        Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
+              counters. A corrupted terminate, a corrupted marker and one lane
+              reset in mid-traffic. Port 4 keeps one slot and takes 9,600-octet
+              frames until RX_ABORTS counts. Free lines return to 1,024 and 512.
+table         Ports 3 and 7 trade slots 15 and 35 in mid-traffic, then a table     DR-9
+              giving port 4 a sixth slot is refused in TABLE_SWITCH.
+apb           Reset values, read-back, PSLVERR for strobes, read-only and          DR-7
+              unmapped addresses. A write cut by ``apb_rst_n`` or ``core_rst_n``
+              lands at most once.
+review_gap    68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
+              ``tx_clk`` at -100 ppm.
+review_slots  Port 0 keeps four slots and takes 1,518-octet frames at 75% load,    second review
+              then three ``tx_clk`` pulses, after which every port still carries
+              its offered rate.
+============  ===================================================================  ============
+
+A frame whose path is disturbed by a reset, a lane fault or a credit shortage
+may be lost or end in an error, and only then. Frames are marked so when the
+disturbance starts, together with those sent until it has settled (2 us after
+the release, or after the lanes are deskewed again).
+
+The source gap in ``review_gap`` is 8 octets rather than 12, which adds half a
+client word per frame against the regenerated gap. Without the gap rule a
+transmit buffer would then overflow its 64-line quota within a few microseconds,
+where the 200 ppm offset alone needs about 3.3 ms, which is out of reach in a
+short run.
+
+The ``selftest`` run is not one of the sign-off runs. It checks the model
+(CRC-32 check value, encode and decode of every tail length, block and line
+counts, the table check), loops the sources straight into the sinks and a
+model transmitter through the lane loops, and then injects five faults that the
+checks must catch.
+
+Figures
+-------
+
+The throughput figures count whole client words that carry a frame or its gap,
+over a 12 us window after 4 us of traffic. Ingress is counted at the sources
+and egress at the sinks, where up to two idle words after each frame count as
+its gap. In ``workload`` the clients run at +60 ppm and ``tx_clk`` at +50 ppm,
+so a design that carries every frame reports slightly above 200 Gb/s.
+
+=========================  ==============  =========  ======
+Figure                     Run             Goal       Result
+=========================  ==============  =========  ======
+ingress_gbps               workload        >= 200     200.02
+egress_gbps                workload        >= 200     199.96
+lane_skew_ns               deskew          >= 60      60.0
+deskew_blocks_lost         deskew          0          0
+=========================  ==============  =========  ======
+
+Every run stays within a few tens of microseconds of simulated time, so that
+all eleven take about 30 s together in Verilator. The ``review_gap`` run stops
+at the first fault of the current design, so its full length is not yet
+measured.
+
+============  ============  =========
+Run           Simulated     Seconds
+============  ============  =========
+workload      24 us         2.6
+deskew        17 us         1.9
+sizes_small   22 us         2.7
+sizes_large   37 us         4.6
+resets_ports  21 us         2.2
+resets_core   26 us         2.9
+errors        34 us         5.0
+table         10 us         1.1
+apb           13 us         1.4
+review_gap    not measured  not measured
+review_slots  22 us         2.4
+============  ============  =========
+
+Open points in the interface
+----------------------------
+
+Where the interface leaves a choice, the bench accepts either outcome:
+
+- The skew field of STATUS may be positive or negative for lane 1 later than
+  lane 0, and may round either way (23 or 24 words for 60 ns).
+- A new ``MARKER_ROUNDS`` value may take effect at once or at the next marker,
+  so the lanes go unchecked until the following ``tx_rst_n`` restart.
+- After a ``tx_rst_n`` or ``core_rst_n`` restart a port stream may resume in
+  the middle of a packet whose head was lost, and each port is judged again
+  from its next start block.
+- The first marker after a core reset may name either table copy.
+- A corrupted marker may or may not cause a realignment.
+- The first access after ``core_rst_n`` may still meet the start-up and end in
+  PSLVERR, or return the ID.
+
+The policer check assumes that a bucket is limited to its size at each refill,
+so a smaller CBS takes effect at the next refill. Red frames must then form
+the tail of the policed client's frames, and RX_RED_DROPS must count exactly
+the frames that did not arrive.
+
+Running
+-------
+
+From the repository root, with Verilator::
+
+    verilator --binary --timing -Wno-fatal --top mtna_tb -f tb/bench.f -Mdir build/bench/obj -o sim
+    build/bench/obj/sim +test=workload +period_ns=0.833
+
+``tb/bench.f`` lists the package, the RTL folders, the macro models, the kit
+cell models that the reset synchronizer instantiates, the model and the bench.
+The same list runs in the four-state simulator.
