@@ -158,3 +158,67 @@ settled in the specification and given a test.
      - The port returns one credit for each discarded line, also for lines
        arriving during the clear.
      - review case run with three tx_rst_n pulses, then line rate on every port
+
+Review of the changes after the first synthesis
+-----------------------------------------------
+
+The first synthesis moved the plan: ``CLIENTS`` went to 6, the scan chains to
+8 a partition and 16 at the top, clock gates came in, the outline grew taller
+to stay at 4.5:1, and the top's own logic came to about 78,000 cells. The
+changed plan, with the rules settled after the second review, was reviewed
+again in the same way. The outline (about 750 x 167 um), pin counts, port
+budgets, chain lengths, reset length, rates and the shortened gap were found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - serious
+     - The store-and-forward rule for a port with fewer than five slots was
+       not in the interface, so a four-slot port underruns every frame over
+       about 300 octets, and a testbench written from the interface cannot
+       check it.
+     - Rule written into the interface: chosen per packet at its start from
+       the receive copy in use, frames up to 2,000 octets, a longer one closed
+       at its 64th line.
+     - ``review_slots``
+   * - CR-2
+     - serious
+     - With a switch pending, a later write to the transmit standby copy goes
+       live unchecked at the marker (a port with six slots, two at one
+       position).
+     - Writes to the transmit standby copy answer PSLVERR while a switch is
+       pending; a switch request in a marker's cycle takes the next marker.
+     - open: the calendar does not refuse the write yet
+   * - CR-3
+     - moderate
+     - A partition tree of 300 ps against a top built to 200 ps gives 190 ps
+       of core_clk skew against 120 ps.
+     - Partition insertion held to 200 ps within 15 ps, top built to the
+       measured partition figure, 40 + 50 + 30 ps budget.
+     - clock tree stage and the cross-level skew script (not built yet)
+   * - CR-4
+     - moderate
+     - The rest of a packet cut by tx_rst_n arrives with no first line.
+     - The transmit buffer drops lines up to the next first line and returns
+       their credits, as it already did; the interface now says so.
+     - ``resets_ports`` (tx_rst_n alone in mid-traffic)
+   * - CR-5
+     - minor
+     - MARKER_ROUNDS below 232 takes more than the 216 ppm left for markers.
+     - The interface gives 232 as the least value for line rate; smaller
+       values serve short tests.
+     - none needed
+   * - CR-6
+     - minor
+     - A fill threshold of 32 or more never shortens the gap, so the quota
+       fills in about 3 ms at 200 ppm.
+     - The interface limits the threshold to 28 words.
+     - none needed

@@ -164,7 +164,14 @@ Ingress lines
 Egress lines
   Lines reach a port in packet order, each against one egress credit. Each port
   has a quota of 64 egress lines, which includes the empty line that its chain
-  keeps at its tail (so EGRESS_FREE reads 512 at rest). Reassembly closes a
+  keeps at its tail (so EGRESS_FREE reads 512 at rest). A packet is queued to
+  its port once two lines are in, except on a port that has fewer than five
+  enabled slots in the receive copy in use when the packet starts. Such a port
+  receives lines slower than its client sends them, so its packets are queued
+  only when complete. Because the quota includes the tail line, a stored frame
+  there holds at most 63 lines (frames up to 2,000 octets), and a longer one is
+  closed in error at its 64th line. The choice is made once, at the start of a
+  packet, so a table switch in mid-packet does not change it. Reassembly closes a
   packet in error when a start, an idle block or an error block comes while it
   is open, and refuses a start that finds the quota full. A packet that starts
   and ends within one lane word is shorter than any frame and is closed too. error is
@@ -180,6 +187,10 @@ Client transmit
   buffer holds more than ``TX_FILL_THRESHOLD`` words it shortens the gap, and
   may remove a whole idle word after a terminate, so that the shortest gap is
   the terminate character and the rest of its word (at least one octet).
+  ``TX_FILL_THRESHOLD`` must be at most 28 words. Above that the gap is never
+  shortened before the egress quota fills, and a far client 200 ppm fast then
+  has frames closed after about 3 ms. After ``tx_rst_n`` the buffer drops every
+  line up to the next first line of a packet and returns a credit for each.
 
 Registers
 ---------
@@ -202,7 +213,8 @@ Top registers (byte address)
                                                   aligned, 3 lanes deskewed, 15:8 lane 1 skew
                                                   against lane 0 in lane words (signed,
                                                   positive when lane 1 is late)
-  0x0008    MARKER_ROUNDS        RW    819        15:0 whole rounds between markers
+  0x0008    MARKER_ROUNDS        RW    819        15:0 whole rounds between markers;
+                                                  line rate needs at least 232
   0x000C    TABLE_SWITCH         RW    0          write 1 to bit 0 to check the transmit
                                                   standby copy and switch at the next marker.
                                                   Read: 0 pending, 1 rejected, 2 transmit

@@ -235,8 +235,15 @@ partition's ``core_clk`` pin and to the east block, matched within 40 ps at the
 partition pins. Each partition's tree has a fixed insertion (target 200 ps,
 skew 50 ps), and the top's own sinks get the trunk plus that insertion. SRAM
 clock pins join the register tree, not a separate macro tree. ``tx_clk`` is
-built the same way. The trunk takes about 250 ps and a partition tree up to
-300 ps, inside the 650 ps limit.
+built the same way. The trunk takes about 250 ps and a partition tree about
+200 ps, inside the 650 ps limit.
+
+The skew limit of 120 ps is shared as 40 ps of trunk mismatch at the partition
+pins, 50 ps inside a partition and 30 ps between the top's own sinks and the
+partitions' registers. The partition's insertion is therefore held to 200 ps
+within 15 ps, and the top's tree is built to the insertion that the routed
+partition measures, not to the target. Clock gates inferred by synthesis sit on
+the register tree and are balanced with it.
 
 Power
 -----
