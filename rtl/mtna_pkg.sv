@@ -52,7 +52,7 @@ package mtna_pkg;
   // BUFFERS
   parameter int ING_LINES = 1024;
   parameter int ING_BANKS = 4;
-  parameter int ING_CREDITS = 128;
+  parameter int ING_CREDITS = 128 - CLIENTS;   // each client queue keeps one empty tail line
   parameter int EGR_LINES = 512;
   parameter int EGR_BANKS = 2;
   parameter int EGR_QUOTA = 64;

@@ -1,0 +1,115 @@
+// Port repacker: turns fetched lines into a block stream and stages the next slot word.
+module mtna_repacker
+  import mtna_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // FETCHED LINES
+  input  logic              line_valid,
+  input  logic [LINE_W-1:0] line_data,
+  input  logic [2:0]        line_count,
+  input  logic              line_eop,
+  output logic              line_done,      // one line fully moved into the slot word
+
+  // SLOT WORD
+  input  logic              take,           // the calendar sends the staged blocks now
+  output logic [LINE_W-1:0] slot_word,
+  output logic [2:0]        slot_fill       // valid blocks from block 0
+);
+
+  // LINE STORE
+  logic [LINE_W-1:0] store_data [2];
+  logic [2:0]        store_count [2];
+  logic [1:0]        store_eop;
+  logic              write_slot;
+  logic              read_slot;
+  logic [1:0]        used;
+
+  always_ff @(posedge clk) begin
+    if (line_valid) begin
+      store_data[write_slot] <= line_data;
+      store_count[write_slot] <= line_count;
+      store_eop[write_slot] <= line_eop;
+    end
+  end
+
+  // MOVE INTO THE SLOT WORD
+  // A packet's first line waits until a second line of the packet, or its end, is held
+  // as well, so that the packet keeps pace with its slots while further lines are fetched.
+  // Up to four blocks of the head line move in a cycle, so a word is complete within two
+  // cycles of a take, and a port's slots are at least eight cycles apart.
+  logic [LINE_W-1:0] head_data;
+  logic [2:0]        head_count;          // copies of the head line's count and end
+  logic              head_eop;
+  logic [1:0]        offset;               // next block of the head line
+  logic              starting;             // the head line opens a packet
+  logic [2:0]        base;
+  logic              may_move;
+  logic [2:0]        space;
+  logic [2:0]        left;
+  logic [2:0]        moved;
+  logic              finished;
+
+  assign head_data = store_data[read_slot];
+
+  assign base = take ? 3'd0 : slot_fill;
+  assign may_move = used != 2'd0 && (!starting || used == 2'd2 || head_eop);
+  assign space = 3'd4 - base;
+  assign left = head_count - 3'(offset);
+  assign moved = !may_move ? 3'd0 : (left < space) ? left : space;
+  assign finished = may_move && left <= space;
+
+  // Positions past the moved blocks take data as well. They lie beyond slot_fill, so the
+  // calendar never sends them, and this keeps the block count off the wide enables.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
+      logic [1:0] source;
+      source = 2'(3'(offset) + 3'(i) - base);
+      if (may_move && 3'(i) >= base) begin
+        slot_word[BLOCK_W*i +: BLOCK_W] <= head_data[BLOCK_W*source +: BLOCK_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_fill <= '0;
+      offset <= '0;
+      starting <= 1'b1;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
+      head_count <= '0;
+      head_eop <= 1'b0;
+      used <= '0;
+      line_done <= 1'b0;
+    end else begin
+      slot_fill <= base + moved;
+      line_done <= finished;
+
+      if (finished) begin
+        offset <= '0;
+        starting <= head_eop;
+        read_slot <= !read_slot;
+      end else if (moved != 3'd0) begin
+        offset <= offset + moved[1:0];
+        starting <= 1'b0;
+      end
+
+      if (line_valid) begin
+        write_slot <= !write_slot;
+      end
+
+      used <= used + 2'(line_valid) - 2'(finished);
+
+      if (finished && used == 2'd2) begin
+        head_count <= store_count[!read_slot];
+        head_eop <= store_eop[!read_slot];
+      end else if (line_valid && (used == 2'd0 || (finished && used == 2'd1))) begin
+        head_count <= line_count;
+        head_eop <= line_eop;
+      end
+    end
+  end
+
+endmodule
