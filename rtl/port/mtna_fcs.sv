@@ -9,7 +9,7 @@ module mtna_fcs (
   input  logic        word_term,      // terminate word with term_octets frame octets
   input  logic [63:0] data,
   input  logic [2:0]  term_octets,
-  output logic        fcs_ok,         // four advances after word_term
+  output logic        fcs_ok,         // five advances after word_term
   output logic [15:0] length          // frame octets, destination address to check sequence
 );
 
@@ -216,9 +216,16 @@ module mtna_fcs (
   logic [2:0]  tail1_octets;
   logic [15:0] tail1_length;
 
+  logic [31:0] convert_whole;
+  logic [31:0] convert_half;
+  logic [15:0] convert_pair;      // the two octets that the last steps may take
+  logic [15:0] convert_data;
+  logic [2:0]  convert_octets;
+  logic [15:0] convert_length;
+
   logic [31:0] tail2_crc;
   logic [31:0] tail2_part;
-  logic [15:0] tail2_octet_pair;  // the two octets that the last step may take
+  logic [7:0]  tail2_octet;
   logic [1:0]  tail2_octets;
   logic [15:0] tail2_length;
 
@@ -278,24 +285,35 @@ module mtna_fcs (
   end
 
   // LAST WORD
-  // The octets of the terminate word are taken four, two and one at a time over
-  // three stages behind the loop.
+  // The register leaves the loop basis in a stage of its own, then the octets of the
+  // terminate word are taken four, two and one at a time over three stages.
   assign tail1_length = (words == 13'h1FFF) ? 16'hFFFF : {words, tail1_octets};
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      tail2_crc <= tail1_octets[2] ? (state_share(running, LOOP_OUT_32) ^ low_part) : state_share(running, LOOP_OUT);
-      tail2_octet_pair <= tail1_octets[2] ? {tail1_data[55:48], tail1_data[39:32]} : {tail1_data[23:16], tail1_data[7:0]};
-      tail2_part <= data_share({48'h0, tail1_octets[2] ? tail1_data[47:32] : tail1_data[15:0]}, DATA_16);
-      tail2_octets <= tail1_octets[1:0];
-      tail2_length <= tail1_length;
+      convert_whole <= state_share(running, LOOP_OUT);
+      convert_half <= state_share(running, LOOP_OUT_32) ^ low_part;
+      convert_pair <= tail1_octets[2] ? {tail1_data[55:48], tail1_data[39:32]} : {tail1_data[23:16], tail1_data[7:0]};
+      convert_data <= tail1_octets[2] ? tail1_data[47:32] : tail1_data[15:0];
+      convert_octets <= tail1_octets;
+      convert_length <= tail1_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      tail2_crc <= convert_octets[2] ? convert_half : convert_whole;
+      tail2_part <= data_share({48'h0, convert_data}, DATA_16);
+      tail2_octet <= convert_octets[1] ? convert_pair[15:8] : convert_pair[7:0];
+      tail2_octets <= convert_octets[1:0];
+      tail2_length <= convert_length;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       tail3_crc <= tail2_octets[1] ? (state_share(tail2_crc, STATE_16) ^ tail2_part) : tail2_crc;
-      tail3_part <= data_share({56'h0, tail2_octets[1] ? tail2_octet_pair[15:8] : tail2_octet_pair[7:0]}, DATA_8);
+      tail3_part <= data_share({56'h0, tail2_octet}, DATA_8);
       tail3_octet <= tail2_octets[0];
       tail3_length <= tail2_length;
     end

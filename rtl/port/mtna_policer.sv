@@ -162,10 +162,11 @@ module mtna_policer
   end
 
   // OPERATION SELECT
-  // A client under update is not read again in the next cycle, because its
-  // write lands at the end of that cycle.
-  assign take_charge = held_valid && !(update_valid && (update_client == held_client));
-  assign take_refill = !take_charge && refill_pending && !(update_valid && (update_client == refill_client));
+  // No bucket is read in the cycle after a read, because the write of that update
+  // lands at the end of the cycle. Comparing clients there would sit in front of the
+  // read mux, and a charge comes at most once a frame.
+  assign take_charge = held_valid && !update_valid;
+  assign take_refill = !take_charge && refill_pending && !update_valid;
   assign op_client = take_charge ? held_client : refill_client;
 
   always_ff @(posedge clk) begin

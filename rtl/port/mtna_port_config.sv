@@ -45,8 +45,6 @@ module mtna_port_config
   logic        own_write;
   logic [31:0] own_data;
   logic        first_valid;
-  logic        first_hit;
-  logic [31:0] first_data;
   logic        second_valid;
   logic        second_hit;
   logic [31:0] second_data;
@@ -58,40 +56,67 @@ module mtna_port_config
   assign cfg_wdata = req_data;
 
   // DECODE
-  // The counters are read-only, so a write to them is left undecoded and answered with an error.
+  // The request is decoded into flags in its first cycle, and registers are written
+  // in the second. The counters are read-only, so a write to them is left undecoded
+  // and answered with an error.
+  logic       first_write;
+  logic [31:0] first_wdata;
+  logic       first_frames;
+  logic       first_errors;
+  logic       first_threshold;
+  logic       first_increment;
+  logic [3:0] first_client;
+
   assign client = req_addr[3:0];
   assign is_increment = (req_addr[CFG_ADDR_W-1:4] == ADDR_WFQ_INCREMENT[CFG_ADDR_W-1:4])
                      && (int'(client) < CLIENTS);
 
-  always_comb begin
-    own_hit = 1'b0;
-    own_data = '0;
-    if (req_addr == ADDR_TX_FRAMES) begin
-      own_hit = !req_write;
-      own_data = tx_frames;
-    end else if (req_addr == ADDR_TX_ERRORS) begin
-      own_hit = !req_write;
-      own_data = tx_errors;
-    end else if (req_addr == ADDR_TX_FILL_THRESHOLD) begin
-      own_hit = 1'b1;
-      own_data = {24'd0, fill_threshold};
-    end else if (is_increment) begin
-      own_hit = 1'b1;
-      own_data = {16'd0, increment[client*16 +: 16]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_write <= 1'b0;
+      first_frames <= 1'b0;
+      first_errors <= 1'b0;
+      first_threshold <= 1'b0;
+      first_increment <= 1'b0;
+    end else begin
+      first_write <= req_valid && req_write;
+      first_frames <= (req_addr == ADDR_TX_FRAMES) && !req_write;
+      first_errors <= (req_addr == ADDR_TX_ERRORS) && !req_write;
+      first_threshold <= (req_addr == ADDR_TX_FILL_THRESHOLD);
+      first_increment <= is_increment;
     end
-    if (req_write) begin
+  end
+
+  always_ff @(posedge clk) begin
+    first_client <= client;
+    first_wdata <= req_data;
+  end
+
+  always_comb begin
+    own_hit = first_frames || first_errors || first_threshold || first_increment;
+    own_data = '0;
+    if (first_frames) begin
+      own_data = tx_frames;
+    end else if (first_errors) begin
+      own_data = tx_errors;
+    end else if (first_threshold) begin
+      own_data = {24'd0, fill_threshold};
+    end else if (first_increment) begin
+      own_data = {16'd0, increment[first_client*16 +: 16]};
+    end
+    if (first_write) begin
       own_data = '0;
     end
   end
 
-  assign own_write = req_valid && req_write && own_hit;
+  assign own_write = first_write && own_hit;
 
   // REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_threshold <= 8'd24;
-    end else if (own_write && (req_addr == ADDR_TX_FILL_THRESHOLD)) begin
-      fill_threshold <= req_data[7:0];
+      fill_threshold <= 8'd16;
+    end else if (own_write && first_threshold) begin
+      fill_threshold <= first_wdata[7:0];
     end
   end
 
@@ -99,8 +124,8 @@ module mtna_port_config
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         increment[c*16 +: 16] <= 16'd256;
-      end else if (own_write && is_increment && (client == c)) begin
-        increment[c*16 +: 16] <= req_data[15:0];
+      end else if (own_write && first_increment && (first_client == c)) begin
+        increment[c*16 +: 16] <= first_wdata[15:0];
       end
     end
   end
@@ -138,23 +163,19 @@ module mtna_port_config
   end
 
   // RESPONSE
-  // The receive path answers exactly two cycles after the request, so the own answer
-  // is held for two cycles and the two are merged.
+  // The receive path answers exactly two cycles after the request. The own answer is
+  // formed from the decoded flags one cycle after it and held one more.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
-      first_hit <= 1'b0;
-      first_data <= '0;
       second_valid <= 1'b0;
       second_hit <= 1'b0;
       second_data <= '0;
     end else begin
       first_valid <= req_valid;
-      first_hit <= own_hit;
-      first_data <= own_data;
       second_valid <= first_valid;
-      second_hit <= first_hit;
-      second_data <= first_data;
+      second_hit <= first_valid && own_hit;
+      second_data <= own_data;
     end
   end
 

@@ -86,16 +86,16 @@ module mtna_port_rx
   logic [11:0]         parsed_vid;
 
   // LATER STAGES
-  logic [3:0]          stage_valid;
-  logic [3:0]          stage_start;
-  logic [3:0]          stage_data;
-  logic [3:0]          stage_term;
-  logic [3:0]          stage_term_ok;
-  logic [3:0]          stage_cut;
-  logic [3:0]          stage_overflow;
-  logic [3:0]          stage_trigger;
-  logic [3:0]          stage_enabled;
-  logic [BLOCK_W-1:0]  stage_block [3];   // the encoder output is already one stage on
+  logic [4:0]          stage_valid;
+  logic [4:0]          stage_start;
+  logic [4:0]          stage_data;
+  logic [4:0]          stage_term;
+  logic [4:0]          stage_term_ok;
+  logic [4:0]          stage_cut;
+  logic [4:0]          stage_overflow;
+  logic [4:0]          stage_trigger;
+  logic [4:0]          stage_enabled;
+  logic [BLOCK_W-1:0]  stage_block [4];   // the encoder output is already one stage on
 
   logic [BLOCK_W-1:0]  encoded_block;
   logic [CLIENT_W-1:0] classified_client;
@@ -110,6 +110,11 @@ module mtna_port_rx
   logic                decided_red;
   logic                decided_green;
   logic                decided_metered;
+  logic [CLIENT_W-1:0] aligned_client;   // the frame check takes one stage more than the decision
+  logic                aligned_miss;
+  logic                aligned_red;
+  logic                aligned_green;
+  logic                aligned_metered;
   logic                fcs_ok;
   logic [15:0]         frame_length;
 
@@ -329,23 +334,24 @@ module mtna_port_rx
       stage_cut <= '0;
       stage_trigger <= '0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[2:0], parsed_valid};
-      stage_start <= {stage_start[2:0], parsed_start};
-      stage_data <= {stage_data[2:0], parsed_data};
-      stage_term <= {stage_term[2:0], parsed_term};
-      stage_cut <= {stage_cut[2:0], parsed_cut};
-      stage_trigger <= {stage_trigger[2:0], parsed_trigger};
+      stage_valid <= {stage_valid[3:0], parsed_valid};
+      stage_start <= {stage_start[3:0], parsed_start};
+      stage_data <= {stage_data[3:0], parsed_data};
+      stage_term <= {stage_term[3:0], parsed_term};
+      stage_cut <= {stage_cut[3:0], parsed_cut};
+      stage_trigger <= {stage_trigger[3:0], parsed_trigger};
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      stage_term_ok <= {stage_term_ok[2:0], parsed_term_ok};
-      stage_overflow <= {stage_overflow[2:0], parsed_overflow};
-      stage_enabled <= {stage_enabled[2:0], parsed_enabled};
+      stage_term_ok <= {stage_term_ok[3:0], parsed_term_ok};
+      stage_overflow <= {stage_overflow[3:0], parsed_overflow};
+      stage_enabled <= {stage_enabled[3:0], parsed_enabled};
       stage_block[0] <= encoded_block;
       stage_block[1] <= stage_block[0];
       stage_block[2] <= stage_block[1];
+      stage_block[3] <= stage_block[2];
       policed_client <= classified_client;
       policed_miss <= classified_miss;
       decided_client <= policed_client;
@@ -353,6 +359,11 @@ module mtna_port_rx
       decided_red <= color_red;
       decided_green <= color_green;
       decided_metered <= color_metered;
+      aligned_client <= decided_client;
+      aligned_miss <= decided_miss;
+      aligned_red <= decided_red;
+      aligned_green <= decided_green;
+      aligned_metered <= decided_metered;
     end
   end
 
@@ -361,21 +372,21 @@ module mtna_port_rx
     .clk(core_clk),
     .rst_n(core_rst_n),
     .advance(advance),
-    .in_valid(stage_valid[3]),
-    .in_start(stage_start[3]),
-    .in_data(stage_data[3]),
-    .in_term(stage_term[3]),
-    .in_term_ok(stage_term_ok[3]),
-    .in_cut(stage_cut[3]),
-    .in_overflow(stage_overflow[3]),
-    .in_trigger(stage_trigger[3]),
-    .in_enabled(stage_enabled[3]),
-    .in_block(stage_block[2]),
-    .in_client(decided_client),
-    .in_miss(decided_miss),
-    .in_red(decided_red),
-    .in_green(decided_green),
-    .in_metered(decided_metered),
+    .in_valid(stage_valid[4]),
+    .in_start(stage_start[4]),
+    .in_data(stage_data[4]),
+    .in_term(stage_term[4]),
+    .in_term_ok(stage_term_ok[4]),
+    .in_cut(stage_cut[4]),
+    .in_overflow(stage_overflow[4]),
+    .in_trigger(stage_trigger[4]),
+    .in_enabled(stage_enabled[4]),
+    .in_block(stage_block[3]),
+    .in_client(aligned_client),
+    .in_miss(aligned_miss),
+    .in_red(aligned_red),
+    .in_green(aligned_green),
+    .in_metered(aligned_metered),
     .in_fcs_ok(fcs_ok),
     .in_length(frame_length),
     .line_valid(line_valid),

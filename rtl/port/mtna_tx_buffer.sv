@@ -23,8 +23,17 @@ module mtna_tx_buffer
   output logic [7:0]         tx_ctrl
 );
 
-  localparam int ADDR_W = 3;                                   // TX_BUFFER_LINES entries
+  localparam int DEPTH = TX_BUFFER_LINES;
+  localparam int ADDR_W = $clog2(TX_BUFFER_LINES);
   localparam int ENTRY_W = 2 + COUNT_W + 4 * 72;
+
+  // The egress reader can deliver a line up to 17 ns behind its slot pace. A frame
+  // that follows the previous one within its gap needs two of its lines, as it keeps
+  // the lead of the stream. After an idle spell the stream takes two lines more of
+  // lead, counted in lines of any frame or, for a short frame that is whole, in words.
+  localparam int STREAM_LINES = 2;
+  localparam int RESTART_LINES = STREAM_LINES + 2;
+  localparam int RESTART_WORDS = 4 * 2;
   localparam logic [71:0] IDLE_WORD = {8'hFF, {8{XC_IDLE}}};
   localparam logic [71:0] ERROR_WORD = {8'hFF, {8{XC_ERROR}}};
 
@@ -102,6 +111,46 @@ module mtna_tx_buffer
   assign head_word = head_words[72*word_index +: 72];
   assign head_last = (word_index == 2'd3) || ({1'b0, word_index} + 1'b1 == head_count);
 
+  // FRAME ENDS IN THE BUFFER
+  // The end-of-packet flags are kept beside the FIFO, with indexes that follow its
+  // pointers, so that the reader can tell whether a whole frame is in. An entry is
+  // read only while the read count covers it, as with the FIFO storage.
+  logic [DEPTH-1:0]  eop_map;
+  logic [ADDR_W-1:0] eop_write_index;
+  logic [ADDR_W-1:0] eop_read_index;
+  logic              eop_ahead;
+
+  always_ff @(posedge core_clk) begin
+    if (wr_clearing) begin
+      eop_write_index <= '0;
+    end else if (line_valid && !wr_full) begin
+      eop_write_index <= eop_write_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (line_valid && !wr_full && !wr_clearing) begin
+      eop_map[eop_write_index] <= line_eop;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (rd_clearing) begin
+      eop_read_index <= '0;
+    end else if (rd_en && !rd_empty) begin
+      eop_read_index <= eop_read_index + 1'b1;
+    end
+  end
+
+  always_comb begin
+    eop_ahead = 1'b0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if ((k < rd_count) && eop_map[ADDR_W'(eop_read_index + ADDR_W'(k))]) begin
+        eop_ahead = 1'b1;
+      end
+    end
+  end
+
   // TERMINATE POSITION AND ERROR CHARACTERS
   logic [2:0] terminate_at;
   logic       has_error;
@@ -143,14 +192,18 @@ module mtna_tx_buffer
 
   // The gap rounded down to whole words misses 12 octets by the shortfall. The deficit
   // takes it up, and a carry out of the deficit adds an idle word instead.
-  assign fill_words = {2'b00, rd_count - 1'b1, 2'b00};
+  assign fill_words = 8'({rd_count - 1'b1, 2'b00});
   assign shortfall = terminate_at + 3'd4;
   assign deficit_sum = {1'b0, deficit} + {1'b0, shortfall};
   assign gap_next = {1'b0, terminate_at[2]} + {1'b0, deficit_sum[3]};
 
   // CLIENT WORDS
   logic        in_frame;
+  logic        streaming;       // the last frame ended and its gap has not yet run out
   logic        frame_bad;
+  logic        frame_whole_or_two;
+  logic        frame_ready;
+  logic [3:0]  restart_wait;
   logic        start;
   logic        discard;
   logic        frame_end;
@@ -160,11 +213,16 @@ module mtna_tx_buffer
   logic        error_toggle;
   logic        tx_active;
 
-  assign start = !in_frame && !rd_clearing && (gap_words == 2'd0) && !rd_empty && head_sop
-              && ((rd_count > 1) || head_eop);
+  assign frame_whole_or_two = head_sop && (eop_ahead || (rd_count >= (ADDR_W + 1)'(STREAM_LINES)));
+  assign frame_ready = frame_whole_or_two
+                    && (streaming || (rd_count >= (ADDR_W + 1)'(RESTART_LINES)) || (restart_wait == 4'(RESTART_WORDS)));
+  assign start = !in_frame && !rd_clearing && (gap_words == 2'd0) && !rd_empty && frame_ready;
   assign discard = !in_frame && !rd_clearing && (gap_words == 2'd0) && !rd_empty && !head_sop;
   assign frame_end = (in_frame || start) && !rd_clearing && !rd_empty && head_last && head_eop;
-  assign frame_cut = in_frame && rd_clearing;
+
+  // A frame that runs dry is closed with an error word, and the rest of its lines
+  // are discarded as they arrive.
+  assign frame_cut = in_frame && (rd_clearing || rd_empty);
   assign rd_en = discard || ((in_frame || start) && !rd_clearing && head_last);
 
   always_comb begin
@@ -172,7 +230,7 @@ module mtna_tx_buffer
     if (frame_cut) begin
       out_word = ERROR_WORD;
     end else if (in_frame || start) begin
-      out_word = rd_empty ? ERROR_WORD : head_word;
+      out_word = head_word;
     end
   end
 
@@ -189,18 +247,14 @@ module mtna_tx_buffer
       tx_data <= out_word[63:0];
       tx_ctrl <= out_word[71:64];
 
-      if (rd_clearing) begin
+      if (frame_cut || rd_clearing) begin
         in_frame <= 1'b0;
         word_index <= '0;
         gap_words <= '0;
       end else if (in_frame || start) begin
-        if (!rd_empty) begin
-          word_index <= head_last ? 2'd0 : word_index + 1'b1;
-          frame_bad <= (frame_bad && !start) || has_error;
-          in_frame <= !frame_end;
-        end else begin
-          frame_bad <= 1'b1;
-        end
+        word_index <= head_last ? 2'd0 : word_index + 1'b1;
+        frame_bad <= (frame_bad && !start) || has_error;
+        in_frame <= !frame_end;
         if (frame_end) begin
           if (fill_words > threshold_tx) begin
             gap_words <= '0;
@@ -212,6 +266,27 @@ module mtna_tx_buffer
       end else if (gap_words != 2'd0) begin
         gap_words <= gap_words - 1'b1;
       end
+    end
+  end
+
+  // RESTART LEAD
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n || in_frame || rd_clearing || (gap_words != 2'd0) || start || !frame_whole_or_two) begin
+      restart_wait <= '0;
+    end else if (restart_wait != 4'(RESTART_WORDS)) begin
+      restart_wait <= restart_wait + 1'b1;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      streaming <= 1'b0;
+    end else if (rd_clearing || frame_cut) begin
+      streaming <= 1'b0;
+    end else if (frame_end) begin
+      streaming <= 1'b1;
+    end else if (!in_frame && (gap_words == 2'd0) && !start) begin
+      streaming <= 1'b0;
     end
   end
 

@@ -42,7 +42,9 @@ module mtna_apb
   logic   core_started;
   logic   core_up;
   logic   acknowledge_sync;
-  logic   setup;
+  logic   settling;
+  logic   settled;
+  logic   access_start;
   logic   refuse;
   logic   ready_reg;
 
@@ -68,8 +70,26 @@ module mtna_apb
     .sync_out(acknowledge_sync)
   );
 
+  // SETTLING AFTER RESET
+  // No access starts until the synchronizers above hold real values again, two cycles
+  // after the release, because their reset values would refuse it or take a stale
+  // acknowledge for its own.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      settling <= 1'b0;
+      settled <= 1'b0;
+    end else begin
+      settling <= 1'b1;
+      settled <= settling;
+    end
+  end
+
   assign core_up = core_out_of_reset && core_started;
-  assign setup = psel && !penable;
+
+  // The pin reset is released up to three cycles ahead of this slave, so a setup phase
+  // can be missed. An access is therefore taken up in IDLE whether its setup phase or
+  // its access phase is seen, since PREADY is low in both.
+  assign access_start = psel && settled;
   assign refuse = !core_up || (pwrite && (pstrb != 4'hF));
 
   // ACCESS SEQUENCE
@@ -83,7 +103,7 @@ module mtna_apb
     end else begin
       case (state)
         IDLE: begin
-          if (setup) begin
+          if (access_start) begin
             if (refuse) begin
               ready_reg <= 1'b1;
               pslverr <= 1'b1;
@@ -136,7 +156,7 @@ module mtna_apb
   end
 
   always_ff @(posedge apb_clk) begin
-    if (state == IDLE && setup) begin
+    if (state == IDLE && access_start) begin
       request_write <= pwrite;
       request_addr <= paddr;
       request_wdata <= pwdata;

@@ -39,7 +39,6 @@ module mtna_egress
 
   logic [7:0]           alloc_row0;
   logic [7:0]           alloc_row1;
-  logic                 local_rst_n;
   logic [EGR_BANKS-1:0] alloc_take;
   logic                 write0_valid;
   logic [8:0]           write0_address;
@@ -77,16 +76,9 @@ module mtna_egress
   logic [8:0]           free_address;
   logic [9:0]           free_count;
 
-  // LOCAL RESET
-  // The reset is registered once here, so that its wide fan-out starts at a flop of
-  // this block instead of at the far end of a top-level wire.
-  always_ff @(posedge core_clk) begin
-    local_rst_n <= core_rst_n;
-  end
-
   mtna_reassembly u_reassembly (
     .core_clk(core_clk),
-    .core_rst_n(local_rst_n),
+    .core_rst_n(core_rst_n),
     .burst_valid(burst_valid),
     .burst_word(burst_word),
     .burst_port(burst_port),
@@ -124,7 +116,7 @@ module mtna_egress
 
   mtna_egress_buffer u_buffer (
     .core_clk(core_clk),
-    .core_rst_n(local_rst_n),
+    .core_rst_n(core_rst_n),
     .write0_valid(write0_valid),
     .write0_address(write0_address),
     .write0_line(write0_line),
@@ -157,7 +149,7 @@ module mtna_egress
 
   mtna_egress_reader u_reader (
     .core_clk(core_clk),
-    .core_rst_n(local_rst_n),
+    .core_rst_n(core_rst_n),
     .queue_valid(queue_valid),
     .queue_port(queue_port),
     .queue_lines(queue_lines),
@@ -191,7 +183,7 @@ module mtna_egress
   logic [31:0] dropped_blocks;
 
   always_ff @(posedge core_clk) begin
-    if (!local_rst_n) begin
+    if (!core_rst_n) begin
       closed_packets <= '0;
       dropped_blocks <= '0;
     end else begin
@@ -207,7 +199,7 @@ module mtna_egress
   logic [31:0] request_data;
 
   always_ff @(posedge core_clk) begin
-    if (!local_rst_n) begin
+    if (!core_rst_n) begin
       request_valid <= 1'b0;
       request_hit <= 1'b0;
       cfg_rsp_valid <= 1'b0;

@@ -158,14 +158,17 @@ module mtna_egress_buffer
   logic [EGR_BANKS-1:0] map_any;
   logic [7:0]   map_lowest [EGR_BANKS];
 
-  logic [15:0]  group_any [EGR_BANKS];      // groups of 16 rows with a free row, one cycle late
+  logic [15:0]  group_any [EGR_BANKS];      // groups of 16 rows with a free row
   logic [3:0]   group [EGR_BANKS];
   logic [15:0]  group_bits [EGR_BANKS];
+  logic [15:0]  group_left [EGR_BANKS];     // group_bits less the row that the refill takes
   logic [1:0]   valid_after [EGR_BANKS];
   logic [EGR_BANKS-1:0] refill;
 
   // The search starts from a registered summary of the groups to keep the wide OR
-  // out of the path. A group that was emptied in the last cycle only costs a refill.
+  // out of the path. The searched group is summarized after its refill, because a
+  // group emptied by the refill but still marked makes the next refill miss, and near
+  // full that halves the refill rate until the prefetched rows run out.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int b = 0; b < EGR_BANKS; b++) begin
@@ -174,7 +177,11 @@ module mtna_egress_buffer
     end else begin
       for (int b = 0; b < EGR_BANKS; b++) begin
         for (int g = 0; g < 16; g++) begin
-          group_any[b][g] <= free_map[b][16*g +: 16] != '0;
+          if (refill[b] && group[b] == 4'(g)) begin
+            group_any[b][g] <= group_left[b] != '0;
+          end else begin
+            group_any[b][g] <= free_map[b][16*g +: 16] != '0;
+          end
         end
       end
     end
@@ -186,6 +193,7 @@ module mtna_egress_buffer
       group_bits[b] = free_map[b][16*group[b] +: 16];
       map_any[b] = group_bits[b] != '0;
       map_lowest[b] = {group[b], lowest16(group_bits[b])};
+      group_left[b] = group_bits[b] & (group_bits[b] - 16'd1);
       valid_after[b] = alloc_take[b] ? {1'b0, ready_valid[b][1]} : ready_valid[b];
       refill[b] = ready_valid[b] != 2'b11 && map_any[b];
     end
@@ -234,12 +242,12 @@ module mtna_egress_buffer
   // BANK CHECKS
   // No lane block may wait for a bank cycle: the two writes of a burst never share a
   // bank, the reader never takes a written bank, and an allocation always finds a row.
-  writes_apart: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  writes_apart: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !(write0_valid && write1_valid && write0_address[8] == write1_address[8]));
-  read_apart: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  read_apart: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !(read_valid && ((write0_valid && write0_address[8] == read_address[8])
                   || (write1_valid && write1_address[8] == read_address[8]))));
-  allocation_ready: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  allocation_ready: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     (alloc_take & ~alloc_ready) == '0);
 
   // FREE COUNT

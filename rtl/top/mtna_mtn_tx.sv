@@ -30,6 +30,7 @@ module mtna_mtn_tx
   logic                 tx_clearing;
   logic                 head_marker;
   logic                 restarting;
+  logic                 was_clearing;
 
   mtna_async_fifo #(
     .WIDTH(LINE_W),
@@ -52,11 +53,16 @@ module mtna_mtn_tx
   );
 
   // WRITE SIDE
+  // Ready stays low for one more cycle after clearing ends. That is the cycle of the
+  // calendar's restart, which must not see a word taken, or the word that it held
+  // through the clearing (a marker after a core reset) goes out ahead of the new marker.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      was_clearing <= 1'b1;
       ready <= 1'b0;
     end else begin
-      ready <= !core_clearing && !full && (write_count <= READY_LIMIT[FIFO_ADDR_W:0]);
+      was_clearing <= core_clearing;
+      ready <= !core_clearing && !was_clearing && !full && (write_count <= READY_LIMIT[FIFO_ADDR_W:0]);
     end
   end
 

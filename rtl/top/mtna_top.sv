@@ -187,6 +187,26 @@ module mtna_top
     .rst_out_n(apb_reset_n)
   );
 
+  // CORE RESET COPIES
+  // Each subsystem takes its own registered copy of the synchronized core reset, so
+  // that no reset path crosses the east block in one cycle. Every copy is one stage
+  // deep, so all subsystems leave reset in the same cycle.
+  logic ingress_reset_n;
+  logic egress_reset_n;
+  logic lanes_reset_n;
+  logic band_reset_n;
+  logic registers_reset_n;
+  logic master_reset_n;
+
+  always_ff @(posedge core_clock) begin
+    ingress_reset_n <= core_reset_n;
+    egress_reset_n <= core_reset_n;
+    lanes_reset_n <= core_reset_n;
+    band_reset_n <= core_reset_n;
+    registers_reset_n <= core_reset_n;
+    master_reset_n <= core_reset_n;
+  end
+
   // START-UP
   logic init_done;
 
@@ -830,7 +850,7 @@ module mtna_top
 
   mtna_control_band u_control_band (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(band_reset_n),
     .enable(init_done),
     .port_nom_valid(port_nom_valid),
     .port_nom_client(port_nom_client),
@@ -864,7 +884,7 @@ module mtna_top
 
   mtna_ingress u_ingress (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(ingress_reset_n),
     .ibus_valid(ibus_valid[PORTS] && init_done),
     .ibus_line(ibus_line[PORTS]),
     .ibus_port(ibus_port[PORTS]),
@@ -902,7 +922,7 @@ module mtna_top
 
   mtna_egress u_egress (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(egress_reset_n),
     .burst_valid(burst_valid),
     .burst_word(burst_word),
     .burst_port(burst_port),
@@ -941,7 +961,7 @@ module mtna_top
 
   mtna_lane_pair u_lanes (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(lanes_reset_n),
     .tx_clk(tx_clock),
     .tx_rst_n(tx_reset_n),
     .rx_clk(mtn_rx_clock),
@@ -975,7 +995,7 @@ module mtna_top
   // TOP REGISTERS
   mtna_top_registers u_top_registers (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(registers_reset_n),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -1032,7 +1052,7 @@ module mtna_top
 
   mtna_config_master u_config_master (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(master_reset_n),
     .init_done(init_done),
     .request(apb_request),
     .request_write(apb_request_write),

@@ -509,15 +509,15 @@ module mtna_egress_tb;
           frame.fate = FATE_CUT;
           send_frame(frame, 40);
         end else if (p == 4 && n == 3) begin
-          frame = make_frame(p, 7, 500);
+          frame = make_frame(p, 1, 500);
           frame.fate = FATE_FREED;
           send_frame(frame, 3);
         end else if (p == 4 && n == 8) begin
-          frame = make_frame(p, 8, 500);
+          frame = make_frame(p, 2, 500);
           frame.fate = FATE_FREED;
           send_frame(frame, 6);
         end else if (p == 6 && n == 7) begin
-          frame = make_frame(p, 9, 64 + 8 * $urandom_range(40));
+          frame = make_frame(p, CLIENTS - 1, 64 + 8 * $urandom_range(40));
           frame.blocks[frame.blocks.size() - 1] = BAD_HEADER_BLOCK;
           frame.fate = FATE_CUT;
           send_frame(frame, 0);

@@ -1,4 +1,6 @@
 rtl/mtna_pkg.sv
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 rtl/common/mtna_sync.sv
 rtl/common/mtna_reset_sync.sv
 rtl/common/mtna_clock_mux.sv
