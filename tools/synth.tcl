@@ -28,6 +28,12 @@ link_design $top
 # CONSTRAINTS
 read_sdc -read_dir $env(SDC_DIR) $env(SDC)
 
+# CLOCK GATES
+# Enabled registers of eight bits or more get an integrated clock gate. Its SE pin comes out tied low and is
+# moved onto scan_en in the scan stage, so that every register shifts in shift mode.
+unset_dont_use ICGx1_ASAP7_75t_R
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
 # BUILD
 synthesize -effort $env(SYNTH_EFFORT)
 
