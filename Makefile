@@ -43,6 +43,7 @@ PLACE_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # DESIGN
 RTL_COMMON := rtl/mtna_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 SDC := constraints/$(LEVEL).func.sdc
+SCAN_SDC := constraints/scan_lockup.func.sdc
 SDC_DIR := /opt/signoff
 
 ifeq ($(LEVEL),mtna_port)
@@ -51,6 +52,7 @@ MACROS :=
 BLACKBOXES :=
 BLOCK_LEFS :=
 BLOCK_SLOW_LIBS :=
+BLOCK_TYPICAL_LIBS :=
 BLOCK_FAST_LIBS :=
 else
 RTL_FILES := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/port/mtna_port.sv
@@ -58,6 +60,7 @@ MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fake
 BLACKBOXES := mtna_port
 BLOCK_LEFS := $(PORT_BUILD)/abstract/mtna_port.lef
 BLOCK_SLOW_LIBS := $(PORT_BUILD)/abstract/mtna_port.slow.lib
+BLOCK_TYPICAL_LIBS := $(PORT_BUILD)/abstract/mtna_port.typical.lib
 BLOCK_FAST_LIBS := $(PORT_BUILD)/abstract/mtna_port.fast.lib
 endif
 
@@ -66,12 +69,13 @@ MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 
 # Macro views come last, because the first Liberty file sets the units.
 SLOW_LIBS := $(call kit_libs,SS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+TYPICAL_LIBS := $(call kit_libs,TT) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
 FAST_LIBS := $(call kit_libs,FF) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
 
 export TOP := $(LEVEL)
 export LEVEL BUILD THREADS SYNTH_EFFORT PLATFORM_DIR
-export TECH_LEF CELL_LEFS MACRO_LEFS BLOCK_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS PLACE_DONT_USE_CELLS
-export RTL_FILES BLACKBOXES SDC SDC_DIR
+export TECH_LEF CELL_LEFS MACRO_LEFS BLOCK_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS DONT_USE_CELLS PLACE_DONT_USE_CELLS
+export RTL_FILES BLACKBOXES SDC SCAN_SDC SDC_DIR
 export LEVEL_DIR := $(CURDIR)/flow/$(LEVEL)
 
 # CONTENT STAMPS
@@ -86,7 +90,7 @@ endef
 PICTURE_RESOLUTION_mtna_port := 0.25
 PICTURE_RESOLUTION_mtna_top := 0.7
 
-FLOW_COMMON := flow/load.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
+FLOW_COMMON := flow/load.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(SCAN_SDC) $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
 
 $(eval $(call content_stamp,synth,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC) $(BLOCK_SLOW_LIBS),$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SLOW_LIBS)))
 $(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_procs.tcl $(FLOW_COMMON) $(wildcard flow/$(LEVEL)/*.tcl),$(SLOW_LIBS) $(PLACE_DONT_USE_CELLS)))
@@ -96,7 +100,7 @@ $(eval $(call content_stamp,global,$(BUILD)/4_grid.odb flow/global_place.tcl $(F
 $(eval $(call content_stamp,stitch,$(BUILD)/5_global.odb flow/scan_stitch.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,place,$(BUILD)/6_stitch.odb flow/place.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,report,$(BUILD)/7_place.odb flow/report.tcl $(FLOW_COMMON),))
-$(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(FAST_LIBS)))
+$(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
 
 # STAGES
@@ -147,8 +151,9 @@ $(BUILD)/reports/summary.txt: $(BUILD)/stamps/report.sha
 
 # Each corner's view is written in a session of its own, so that no view takes another corner's delays.
 $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract.sha | $(BUILD)/abstract
-	CORNER=slow $(PNR_CMD) flow/abstract.tcl > $(BUILD)/logs/abstract_slow.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_slow.log; exit 1; }
-	CORNER=fast $(PNR_CMD) flow/abstract.tcl > $(BUILD)/logs/abstract_fast.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_fast.log; exit 1; }
+	for corner in slow typical fast; do \
+	  CORNER=$$corner $(PNR_CMD) flow/abstract.tcl > $(BUILD)/logs/abstract_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
 
 runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PICTURE_DEF=$(BUILD)/7_place.def PICTURE_PNG=$(CURDIR)/$@ $(PICTURE_CMD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
@@ -157,7 +162,7 @@ runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha
 # REBUILD_PORT=0 asks the top to take the abstract that is there.
 REBUILD_PORT ?= 1
 ifeq ($(LEVEL)$(REBUILD_PORT),mtna_top1)
-$(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) &: FORCE
+$(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS) &: FORCE
 	$(MAKE) LEVEL=mtna_port THREADS=$(THREADS) abstract
 endif
 

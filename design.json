@@ -183,7 +183,8 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/mtna_top.func.sdc"
+      "constraints/mtna_top.func.sdc",
+      "constraints/scan_lockup.func.sdc"
     ]
   },
   "goal": {

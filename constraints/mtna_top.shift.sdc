@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks test_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input while the chains shift
 set_case_analysis 1 [get_ports scan_en]
+# Each partition's own root mux takes test_clk in this mode, so the recovered
+# client clocks reach no register and are held low
+set_case_analysis 0 [get_ports {port*_rx_clk}]
 
 # DERATES
 set_timing_derate -early 0.95

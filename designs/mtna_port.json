@@ -83,7 +83,8 @@
   "flow": {
     "config": "flow/mtna_port/settings.tcl",
     "sdc": [
-      "constraints/mtna_port.func.sdc"
+      "constraints/mtna_port.func.sdc",
+      "constraints/scan_lockup.func.sdc"
     ]
   },
   "goal": {

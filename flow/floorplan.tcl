@@ -11,12 +11,17 @@ read_sdc $::env(SDC)
 set_wire_values
 
 # MEASURED AREA
+# Flops are counted at the size of their scan twins, since the outline is set for the netlist after the swap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> edge strength flavour]} {
+    set master [$db findMaster SDF${edge}x${strength}_ASAP7_75t_$flavour]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -24,7 +29,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "Synthesized standard-cell area %.1f um2, macro and partition area %.1f um2" $cell_area $macro_area]
+puts [format "Standard-cell area after the scan swap %.1f um2, macro and partition area %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
 source $level_dir/outline.tcl

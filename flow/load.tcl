@@ -7,7 +7,7 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-foreach lib [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}] {
+foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 set_dont_use $::env(PLACE_DONT_USE_CELLS)
@@ -18,8 +18,18 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
+# The lockup latches' bounds are read once the chains are stitched, since they name the latches.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    foreach sdc $::env(SCAN_SDC) {
+      read_sdc $sdc
+    }
+  }
+}
+
 if {[info exists input_db]} {
   read_db $build/$input_db
-  read_sdc $::env(SDC)
+  read_constraints
   set_wire_values
 }

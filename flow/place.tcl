@@ -16,6 +16,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
+
+# Legalization moves the long buffered nets (resets, band wires) after the first repair, so a second pass
+# takes up what it lost.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement
 

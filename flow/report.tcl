@@ -30,7 +30,10 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cell_count
-  set cell_area [expr {$cell_area + $area}]
+  # Tap cells are left out of the utilization, as in the outline's derivation.
+  if {![string match TAPCELL* $name]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
     dict incr flavours $flavour
   }
@@ -63,6 +66,22 @@ estimate_parasitics -placement
 puts $summary [format "setup_wns_ps     %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $summary [format "setup_tns_ps     %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts $summary [format "hold_wns_ps      %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# Setup by path group: one per clock, with the bounded crossings under "path delay".
+foreach group [sta::path_group_names] {
+  set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst] == 0} {
+    continue
+  }
+  set total 0.0
+  set failing 0
+  foreach path_end [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path_end slack]}]
+    incr failing
+  }
+  puts $summary [format "group %-16s wns %8.1f tns %9.1f failing %d" [string map {" " _} $group] \
+    [get_property [lindex $worst 0] slack] $total $failing]
+}
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $build/reports/place_setup.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack > $build/reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt

@@ -92,7 +92,7 @@ if {$chain_length > $max_chain_length} {
 # A chain must not end on a synchronizer's first stage (register stage1 of the synchronizer wrapper), whose
 # capture from another domain would be the last bit shifted out.
 proc first_stage {inst} {
-  return [regexp {(^|\.)stage1(\[[0-9]+\])?(\$.*)?$} [$inst getName]]
+  return [regexp {(^|\.)stage1(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName]]
 }
 
 # STITCH

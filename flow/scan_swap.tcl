@@ -43,4 +43,22 @@ foreach name $kept {
   puts "  $name"
 }
 
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the SE pin of every inferred clock gate low. It is moved onto scan_en, so that each gate
+# stays open while the chains shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne "NULL"} {
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+puts "Clock gates on scan_en: $gates"
+
 write_db $build/3_scan.odb
+write_def $build/3_scan.def

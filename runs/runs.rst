@@ -1,18 +1,31 @@
 Runs
 ====
 
-Every run below was made with ``make LEVEL=mtna_top THREADS=8 all``, which
-brings the partition and its abstract up to date first. Timing is the
-placement estimate at the slow corner with ideal clocks. Overflow and router
-DRC count are not given, because no run has been routed yet.
+Every run below was made with ``make LEVEL=mtna_top THREADS=8 all``, or by
+``make ci``, which bring the partition and its views up to date first. Timing
+is the placement estimate at the slow corner with 5% OCV and ideal clocks.
+Overflow and router DRC count are not given, because no run has been routed
+yet. Utilization is given at the floorplan after the scan swap and after
+placement.
 
-========================= ========= ======== ========= ========= ======== ============ ===========
-Run                       Level     Stage    WNS (ps)  TNS (ps)  Hold     Cells        Utilization
-========================= ========= ======== ========= ========= ======== ============ ===========
-first_placement           mtna_port placed   +51.1     0         +15.6    51,372       80.9%
-first_placement           mtna_top  placed   -347.9    -4,616    +18.3    137,215      68.4%
-========================= ========= ======== ========= ========= ======== ============ ===========
+================= ========= ======== ========= ========= ======== ======== ============= =============
+Run               Level     Stage    WNS (ps)  TNS (ps)  Hold     Cells    Start util.   Placed util.
+================= ========= ======== ========= ========= ======== ======== ============= =============
+first_placement   mtna_port placed   +51.1     0         +15.6    51,372   68%           80.9%
+first_placement   mtna_top  placed   -347.9    -4,616    +18.3    137,215  n/a           68.4%
+clock_gating      mtna_port placed   +50.3     0         +16.4    40,669   n/a           82.1%
+clock_gating      mtna_top  placed   -363.5    -363.5    +8.8     118,579  n/a           67.9%
+reset_release     mtna_top  placed   +19.8     0         +8.5     n/a      62.1%         68.5%
+strip_outline     mtna_port placed   +40.8     0         +17.6    41,919   67.7%         71.4%
+strip_outline     mtna_top  placed   +26.0     0         +8.6     111,356  62.1%         68.3%
+================= ========= ======== ========= ========= ======== ======== ============= =============
+
+Placed utilization counts tap cells in every row but the last two, which
+follow the specification's rule and leave them out.
 
 Records:
 
 - ``first_placement.rst``
+- ``clock_gating.rst``
+- ``reset_release.rst``
+- ``strip_outline.rst``

@@ -7,9 +7,12 @@ import tomllib
 from pathlib import Path
 
 UTILIZATION_TARGET = {"mtna_port": 68.0, "mtna_top": 62.0}
-UTILIZATION_TOLERANCE = 3.0      # percentage points, for buffers and scan added up to placement
+UTILIZATION_TOLERANCE = 1.0      # percentage points, at the floorplan after the scan swap
+ASPECT_RATIO = 4.5
+ASPECT_TOLERANCE = 0.01
 CHANNEL_LIMIT_UM = 12.0
 CHAIN_LIMIT = 2000
+MAX_REPEATERS = 64              # buffers and inverters between two stages of a chain, or at its ends
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Partition pins by group: edge and allowed layers.
@@ -133,7 +136,7 @@ def upper_layer(span):
 
 
 # CHECKS
-def check_utilization(level, design, sizes, failures, figures):
+def utilization_of(design, sizes):
     x_values = [row[0] for row in design["rows"]] + [row[0] + row[2] * row[3] for row in design["rows"]]
     y_values = [row[1] for row in design["rows"]]
     if not design["rows"]:
@@ -146,6 +149,8 @@ def check_utilization(level, design, sizes, failures, figures):
     missing = set()
     for component in design["components"].values():
         master = component["master"]
+        if PHYSICAL_ONLY.match(master):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
@@ -157,11 +162,23 @@ def check_utilization(level, design, sizes, failures, figures):
     if missing:
         raise CheckError(f"no LEF size for {', '.join(sorted(missing)[:5])}")
 
-    utilization = 100.0 * cell_area / (core_area - block_area)
+    return 100.0 * cell_area / (core_area - block_area)
+
+
+def check_utilization(level, start, placed, sizes, failures, figures):
+    utilization = utilization_of(start, sizes)
     target = UTILIZATION_TARGET[level]
-    figures["utilization_pct"] = round(utilization, 2)
+    figures["starting_utilization_pct"] = round(utilization, 2)
+    figures["placed_utilization_pct"] = round(utilization_of(placed, sizes), 2)
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {utilization:.1f}% is off the {target:.0f}% target by more than {UTILIZATION_TOLERANCE} points")
+        failures.append(f"starting utilization {utilization:.1f}% is off the {target:.0f}% target "
+                        f"by more than {UTILIZATION_TOLERANCE} points")
+    if level == "mtna_top":
+        die = placed["die"]
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        figures["aspect_ratio"] = round(aspect, 3)
+        if abs(aspect / ASPECT_RATIO - 1.0) > ASPECT_TOLERANCE:
+            failures.append(f"the outline is {aspect:.3f}:1, not {ASPECT_RATIO}:1")
 
 
 def check_macros(level, design, sizes, classes, failures):
@@ -175,8 +192,10 @@ def check_macros(level, design, sizes, classes, failures):
             continue
         width, height = sizes[master]
         box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
-        if component["orient"] != "N":
-            failures.append(f"macro {name} is placed {component['orient']}, not N")
+        # Partitions are never flipped; an SRAM may be mirrored about its vertical axis to face its pair partner.
+        allowed = {"N"} if master == "mtna_port" else {"N", "FN"}
+        if component["orient"] not in allowed:
+            failures.append(f"macro {name} is placed {component['orient']}, not {' or '.join(sorted(allowed))}")
         (blocks if master == "mtna_port" else rams).append((name, box))
 
     placed = blocks + rams
@@ -202,6 +221,28 @@ def check_macros(level, design, sizes, classes, failures):
         expected = [f"u_port{index}" for index in range(len(ordered))]
         if [name.replace("\\", "") for name, _ in ordered] != expected:
             failures.append("partitions are not in port order from west to east")
+
+
+def check_keepouts(design, sizes, classes, halo, failures):
+    rings = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if classes.get(master, "CORE") == "BLOCK" and master != "mtna_port":
+            width, height = sizes[master]
+            rings.append((name, component["x"] - halo, component["y"] - halo,
+                          component["x"] + width + halo, component["y"] + height + halo))
+    intruders = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if classes.get(master, "CORE") == "BLOCK" or PHYSICAL_ONLY.match(master) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        left, bottom = component["x"], component["y"]
+        for ring_name, ring_left, ring_bottom, ring_right, ring_top in rings:
+            if left < ring_right and ring_left < left + width and bottom < ring_top and ring_bottom < bottom + height:
+                intruders.append(f"cell {name} lies in the keep-out of {ring_name}")
+                break
+    failures.extend(intruders)
 
 
 def edge_of(pin, die):
@@ -276,7 +317,7 @@ def next_stage(net, end, loads, components, output_net, depth=0):
         master = components.get(instance, {}).get("master", "")
         if (pin == "SI" and master.startswith("SDF")) or (pin == "D" and master.startswith(("DLL", "DHL"))):
             return instance
-    if depth == 6:
+    if depth == MAX_REPEATERS:
         return None
     for instance, pin in terms:
         master = components.get(instance, {}).get("master", "")
@@ -305,13 +346,14 @@ def check_scan(design, settings, failures, figures):
     port_net = {name: pin["net"] for name, pin in design["pins"].items()}
 
     lengths = []
+    first_stage = re.compile(r"(^|\.)stage1(\\?\[\d+\\?\])?(\$.*)?$")
     for chain in range(expected):
         start = port_net.get(f"scan_in[{chain}]")
         end = port_net.get(f"scan_out[{chain}]")
         if start is None or end is None:
             failures.append(f"scan chain {chain} has no scan_in or scan_out pin")
             continue
-        net, flops, seen, ended = start, 0, set(), False
+        net, flops, seen, ended, last = start, 0, set(), False, None
         while net and net not in seen:
             seen.add(net)
             found = next_stage(net, end, loads, components, output_net)
@@ -322,10 +364,13 @@ def check_scan(design, settings, failures, figures):
                 break
             if components[found]["master"].startswith("SDF"):
                 flops += 1
+                last = found
             net = output_net.get(found)
         if not ended:
             failures.append(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
         lengths.append(flops)
+        if last and first_stage.search(last):
+            failures.append(f"scan chain {chain} ends on the synchronizer stage {last}")
         if flops > CHAIN_LIMIT:
             failures.append(f"scan chain {chain} holds {flops} flops, over {CHAIN_LIMIT}")
     figures["scan_chains"] = len(lengths)
@@ -338,23 +383,27 @@ def check_scan(design, settings, failures, figures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(UTILIZATION_TARGET))
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the placed design")
+    parser.add_argument("--start-def", required=True, help="the design after the scan swap, before placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
     arguments = parser.parse_args()
 
     try:
-        for path in [arguments.def_file, arguments.settings, arguments.limits, *arguments.lef]:
+        for path in [arguments.def_file, arguments.start_def, arguments.settings, arguments.limits, *arguments.lef]:
             if not Path(path).is_file():
                 raise CheckError(f"{path} does not exist")
         sizes, classes = read_lef_sizes(arguments.lef)
         design = read_def(arguments.def_file)
+        start = read_def(arguments.start_def)
         settings = read_settings(arguments.settings)
         limits = tomllib.loads(Path(arguments.limits).read_text())
         failures, figures = [], {}
-        check_utilization(arguments.level, design, sizes, failures, figures)
+        check_utilization(arguments.level, start, design, sizes, failures, figures)
         check_macros(arguments.level, design, sizes, classes, failures)
+        if arguments.level == "mtna_top":
+            check_keepouts(design, sizes, classes, float(settings["macro_halo"]), failures)
         top_layer = check_layers(design, settings, limits, failures)
         check_pins(arguments.level, design, top_layer, failures)
         check_scan(design, settings, failures, figures)

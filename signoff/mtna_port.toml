@@ -80,7 +80,7 @@ load_ff = 10.0
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/mtna_port.func.sdc"]
+sdc = ["constraints/mtna_port.func.sdc", "constraints/scan_lockup.func.sdc"]
 
 [[mode]]
 name = "shift"

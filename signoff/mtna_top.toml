@@ -23,7 +23,7 @@ output_ns = [0.0, 3.0]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/mtna_top.func.sdc"]
+sdc = ["constraints/mtna_top.func.sdc", "constraints/scan_lockup.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,5 +1,6 @@
 # OUTLINE
-set core_height 140.94              ;# 522 rows
+# The height sets a 4.5:1 strip with the partitions at 68% and the top at 62%.
+set core_height 162.00              ;# 600 rows
 set target_utilization 0.68
 set width_step 0.432                ;# lines up sites and M5 tracks in every copy
 set core_margin 0.0
@@ -19,7 +20,7 @@ set pin_step 0.192                  ;# four M4 tracks, three M6 tracks
 set pin_depth 0.4
 
 # SCAN
-set scan_chains 4
+set scan_chains 8
 
 # PLACEMENT
 set place_density 0.82

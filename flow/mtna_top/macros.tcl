@@ -108,3 +108,17 @@ foreach column [lreverse $columns] width [lreverse $column_widths] {
   }
   set x [expr {$x - $macro_channel}]
 }
+
+# KEEP-OUTS
+# A ring of the halo's width round every SRAM is kept free of standard cells, so that the pin edge stays open
+# to the router and the macro's own straps meet no rail.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "mtna_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}

@@ -2,6 +2,7 @@
 set band_height 8.1                 ;# control band under the partitions, 30 rows
 set north_gap 1.08                  ;# client wires from the north pins down to the partitions
 set channel_width 2.16              ;# between partitions, a multiple of the site and the M5 pitch
+set aspect_ratio 4.5
 set target_utilization 0.62
 set core_margin 0.0
 
@@ -33,4 +34,4 @@ set pin_depth 0.4
 set place_density 0.72
 
 # SCAN
-set scan_chains 8
+set scan_chains 16
