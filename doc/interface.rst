@@ -148,8 +148,10 @@ Control band
   The top passes each signal through two register stages each way, the same for
   every port. The next nomination of a port reaches the scheduler at most 10
   core cycles after the scheduler granted the last line of the previous one.
-  A port starts with 128 lines of ingress credit and the top with 8 lines of
-  egress credit for each port, both after ``core_rst_n``.
+  A port starts with 128 - ``CLIENTS`` lines of ingress credit (122), since
+  each client queue at the top keeps one empty line at its tail, and the top
+  starts with 8 lines of egress credit for each port, both after
+  ``core_rst_n``. ``INGRESS_FREE`` counts those tail lines as free.
 
 Ingress lines
   A line of a port carries its client, sop on the first line and eop on the
@@ -181,8 +183,12 @@ Egress lines
   the buffer is being cleared by ``tx_rst_n``.
 
 Client transmit
-  The transmit buffer starts a frame when it holds two lines of it, or the
-  whole frame, and never puts an idle word inside a frame. Between frames it
+  The transmit buffer starts a frame that follows the previous one within its
+  gap once it holds two lines of it, or the whole frame. After an idle spell it
+  waits for four lines, or for eight words of a frame that is already whole,
+  which covers the delivery jitter of the egress reader (up to about 17 ns).
+  It never puts an idle word inside a frame. If it still runs empty inside a
+  frame, it ends the frame with one error word and drops the rest. Between frames it
   keeps a deficit idle count that gives 12 octets of gap on average. While the
   buffer holds more than ``TX_FILL_THRESHOLD`` words it shortens the gap, and
   may remove a whole idle word after a terminate, so that the shortest gap is
@@ -201,7 +207,9 @@ unmapped address complete with PSLVERR and change nothing. While ``core_rst_n``
 is low, and until the core side has finished its own start-up, every access
 completes in the next cycle with PSLVERR. Otherwise an access completes once the
 core side has answered, in no fixed number of cycles. During ``apb_rst_n``
-PREADY is low.
+PREADY is low. The slave leaves reset up to three ``apb_clk`` cycles after the
+pin is released; an access whose setup phase falls in that time is carried out
+once the slave is out of reset.
 
 Top registers (byte address)
 
@@ -248,7 +256,7 @@ Port registers, at 0x1000 + 0x400 * port + offset
   0x018     TX_FRAMES            RO    0          frames sent to the client
   0x01C     TX_ERRORS            RO    0          frames sent with an error character
                                                   (closed in error, cut or underrun)
-  0x020     TX_FILL_THRESHOLD    RW    24         7:0 words in the transmit buffer above
+  0x020     TX_FILL_THRESHOLD    RW    16         7:0 words in the transmit buffer above
                                                   which the gap is shortened, compared in
                                                   whole lines of four words
   0x040     CLASS[c]             RW    see note   11:0 VLAN ID, 23:12 mask, 31 valid

@@ -222,10 +222,54 @@ and the OAM engine, which owns APB, to the south.
 - Layers: partitions M1 to M6 with pins on M5 (north and south) and M4 and M6
   (west and east); the top's M7 runs north to south only; M8 and M9 carry power.
 
+Outline derivation
+~~~~~~~~~~~~~~~~~~
+
 Top utilization is (top standard-cell area + SRAM area) / (core area -
-partition footprints). The outline is set from the measured areas so that
-partitions start at 68% and the top at 62%; the floorplan scripts derive it and
-the run records give the figures.
+partition footprints). Starting utilization is measured at the floorplan,
+after the scan swap and before placement adds buffers, and tap cells are not
+counted. The strip is held at 4.5:1, so the height is the free value. Because
+the partition footprints sum to 8 x (partition area / 0.68) whatever their
+shape, the core area must be
+
+  8 x A(partition) / 0.68 + (A(top) + A(SRAM)) / 0.62 = 4.5 x H x H
+
+We derived it from these measured areas:
+
+======================================== ============
+Figure                                   Value
+======================================== ============
+Partition cells after the scan swap      6,582 um2
+Top cells after the scan swap            12,835 um2
+SRAMs (36 macros)                        20,748 um2
+Partition footprints at 68%              77,439 um2
+Top free area at 62%                     54,166 um2
+Core height H                            171.0 um
+======================================== ============
+
+The control band takes 8.10 um (30 rows) and the client wires above the
+partitions 1.08 um, so the partitions are 600 rows (162.00 um) high. A
+partition is 60.05 um wide, its area at 68% rounded up to the 0.432 um step
+that keeps sites and M5 tracks aligned in every copy. The resulting outline:
+
+======================================== ==================
+Figure                                   Value
+======================================== ==================
+Partition core                           60.05 x 162.00 um
+Partition starting utilization           67.7%
+Top core                                 770.69 x 171.18 um
+Partition row (8 partitions, 2.16 um     495.50 um
+channels)
+East block width                         273.02 um
+East block macro packing                 212.2 um
+Top starting utilization                 62.1%
+======================================== ==================
+
+The partitions are therefore taller and narrower than the plan's 52 x 141 um.
+The east block is wider than its packing needs, and the rest is logic area.
+Every SRAM has a 1 um keep-out ring. The floorplan check fails when starting
+utilization drifts more than one point from either target, and the height must
+then be derived again.
 
 Clock trees
 -----------
