@@ -49,31 +49,32 @@ module mtna_apb
   logic   ready_reg;
 
   // CORE STATE CROSSING
+  // These synchronizers take no reset, so that each first stage samples its foreign signal
+  // alone. The settling delay below keeps their values out of use until they are fresh.
   mtna_sync u_sync_core_reset (
     .clk(apb_clk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .async_in(core_rst_n),
     .sync_out(core_out_of_reset)
   );
 
   mtna_sync u_sync_init_done (
     .clk(apb_clk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .async_in(init_done),
     .sync_out(core_started)
   );
 
   mtna_sync u_sync_acknowledge (
     .clk(apb_clk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .async_in(acknowledge),
     .sync_out(acknowledge_sync)
   );
 
   // SETTLING AFTER RESET
-  // No access starts until the synchronizers above hold real values again, two cycles
-  // after the release, because their reset values would refuse it or take a stale
-  // acknowledge for its own.
+  // No access starts until two cycles after the release, so the synchronizers above have
+  // sampled their inputs on at least two edges of a running clock.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       settling <= 1'b0;

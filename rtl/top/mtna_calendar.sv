@@ -40,6 +40,7 @@ module mtna_calendar
   localparam logic [LINE_W-1:0] IDLE_WORD = {4{IDLE_BLOCK}};
 
   // SLOT TABLES
+  logic       table_write;
   logic [2:0] table_owner [2][SLOTS];
   logic       table_enable [2][SLOTS];
 
@@ -51,7 +52,7 @@ module mtna_calendar
           table_enable[copy][slot] <= 1'b1;
         end
       end
-    end else if (standby_write) begin
+    end else if (table_write) begin
       table_owner[!copy_in_use][standby_slot] <= standby_owner;
       table_enable[!copy_in_use][standby_slot] <= standby_enable;
     end
@@ -67,11 +68,14 @@ module mtna_calendar
   end
 
   // STANDBY CHECK
+  // A standby write while a switch is pending is refused, so the copy checked is the copy
+  // that goes live at the marker.
   logic check_restart;
   logic check_done;
   logic check_pass;
 
-  assign check_restart = standby_write || (switch_request && !switch_pending);
+  assign table_write = standby_write && !switch_pending;
+  assign check_restart = table_write || (switch_request && !switch_pending);
 
   mtna_table_check u_check (
     .clk(clk),
@@ -93,48 +97,52 @@ module mtna_calendar
   logic        send_marker;
   logic        build_lane0;
   logic        build_lane1;
+  logic        switch_due;
   logic        switch_now;
 
-  assign lane_valid = out_full && lane_ready;
+  assign lane_valid = out_full && lane_ready && !lane_restart;
   assign space = !out_full || lane_ready;
   assign send_marker = marker_due && !phase && space;
   assign build_lane0 = !marker_due && !phase && space;
   assign build_lane1 = phase && space;
 
-  // A write into the standby copy in the marker's own cycle has not been checked, so the
-  // switch waits for the next marker.
-  assign switch_now = send_marker && switch_pending && check_done && check_pass && !standby_write;
+  // A switch request in a marker's own cycle is not pending yet, so it takes the next marker.
+  assign switch_due = marker_due && !phase && switch_pending && check_done && check_pass;
+  assign switch_now = switch_due && space;
 
   // OWNER OF THE NEXT SLOT
   // The owner is looked up one cycle ahead, because it selects a whole slot word from
-  // eight repackers and would otherwise start that wide select late.
+  // eight repackers and would otherwise start that wide select late. The lookup assumes
+  // that the calendar moves on, and the late lane ready only enables the register. When the
+  // calendar holds, the register already names the slot waiting to be built. After a lane
+  // restart its value is unused, because a marker comes first and reloads it.
   logic [5:0] slot_after;
   logic       copy_after;
   logic [2:0] owner;
   logic       owner_enabled;
 
   always_comb begin
-    if (lane_restart || send_marker) begin
+    if (marker_due && !phase) begin
       slot_after = '0;
-    end else if (build_lane0) begin
+    end else if (!phase) begin
       slot_after = 6'(SLOTS_PER_LANE) + 6'(position);
-    end else if (build_lane1) begin
-      slot_after = (position == 5'(SLOTS_PER_LANE - 1)) ? 6'd0 : 6'(position) + 6'd1;
+    end else if (position == 5'(SLOTS_PER_LANE - 1)) begin
+      slot_after = '0;
     end else begin
-      slot_after = phase ? 6'(SLOTS_PER_LANE) + 6'(position) : 6'(position);
+      slot_after = 6'(position) + 6'd1;
     end
     if (slot_after >= 6'(SLOTS)) begin
       slot_after = '0;
     end
   end
 
-  assign copy_after = copy_in_use ^ switch_now;
+  assign copy_after = copy_in_use ^ switch_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner <= '0;
       owner_enabled <= 1'b1;
-    end else begin
+    end else if (space) begin
       owner <= table_owner[copy_after][slot_after];
       owner_enabled <= table_enable[copy_after][slot_after];
     end
@@ -233,7 +241,7 @@ module mtna_calendar
       end else if (switch_now) begin
         copy_in_use <= !copy_in_use;
         switch_pending <= 1'b0;
-      end else if (switch_pending && check_done && !check_pass && !standby_write) begin
+      end else if (switch_pending && check_done && !check_pass) begin
         switch_pending <= 1'b0;
         switch_rejected <= 1'b1;
       end
@@ -247,13 +255,14 @@ module mtna_calendar
   // fetches, so a stale one after a table switch or restart costs nothing but order.
   logic [5:0]  now_index;
   logic        advance;
-  logic [5:0]  next_index;
+  logic [5:0]  moved_index;
   logic        sent_valid;
   logic [2:0]  sent_owner;
   logic [2:0]  refresh_port;
   logic [2:0]  search_port;
   logic [39:0] owned;
-  logic [39:0] upcoming;
+  logic [5:0]  found_held;
+  logic [5:0]  found_moved;
   logic [5:0]  found;
 
   function automatic logic [5:0] lowest_set(input logic [39:0] bits);
@@ -267,9 +276,21 @@ module mtna_calendar
     return index;
   endfunction
 
+  function automatic logic [5:0] distance_from(input logic [39:0] owned_slots, input logic [5:0] index);
+    logic [39:0] upcoming;
+    upcoming = owned_slots & ({40{1'b1}} << index);
+    if (upcoming != '0) begin
+      return lowest_set(upcoming) - index;
+    end
+    if (owned_slots != '0) begin
+      return lowest_set(owned_slots) + 6'd40 - index;
+    end
+    return 6'd63;
+  endfunction
+
   assign now_index = {position, phase};
   assign advance = (build_lane0 || build_lane1) && !lane_restart;
-  assign next_index = !advance ? now_index : (now_index == 6'd39) ? 6'd0 : now_index + 6'd1;
+  assign moved_index = (now_index == 6'd39) ? 6'd0 : now_index + 6'd1;
   assign search_port = sent_valid ? sent_owner : refresh_port;
 
   always_comb begin
@@ -279,15 +300,12 @@ module mtna_calendar
       owned[2*position_index + 1] = active_enable[SLOTS_PER_LANE + position_index]
                                  && active_owner[3*(SLOTS_PER_LANE + position_index) +: 3] == search_port;
     end
-    upcoming = owned & ({40{1'b1}} << next_index);
-    if (upcoming != '0) begin
-      found = lowest_set(upcoming) - next_index;
-    end else if (owned != '0) begin
-      found = lowest_set(owned) + 6'd40 - next_index;
-    end else begin
-      found = 6'd63;
-    end
   end
+
+  // Both distances are searched, and the late advance only picks one of them.
+  assign found_held = distance_from(owned, now_index);
+  assign found_moved = distance_from(owned, moved_index);
+  assign found = advance ? found_moved : found_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

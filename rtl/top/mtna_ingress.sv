@@ -260,6 +260,7 @@ module mtna_ingress
 
   // CONFIGURATION RESPONSE
   // Read-only registers answer reads only, so a write to them finds no unit and fails.
+  // The calendar drops a standby write while a switch is pending, and it fails here too.
   logic        response_hit;
   logic [31:0] response_data;
 
@@ -279,7 +280,7 @@ module mtna_ingress
       response_data[10:0] = free_lines;
     end
     if (at_standby) begin
-      response_hit = 1'b1;
+      response_hit = !(request_write && switch_pending);
       response_data[2:0] = standby_owner[3*table_slot +: 3];
       response_data[8] = standby_enable[table_slot];
     end

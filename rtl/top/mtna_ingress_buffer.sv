@@ -68,12 +68,20 @@ module mtna_ingress_buffer
   end
 
   // ALLOCATION
+  // Free lines pass from the bank candidates through a two-entry ready queue, which is
+  // refilled from its own registered count. The line behind an arriving line then comes
+  // straight from a register, because it fans out to every queue tail.
   logic [3:0] candidate_valid;
   logic [7:0] candidate_index [4];
   logic [1:0] bank_pointer;
   logic [1:0] chosen_bank;
   logic       any_candidate;
   logic [3:0] take;
+  logic [9:0] ready_line [2];
+  logic [1:0] ready_count;
+  logic       ready_head;
+  logic       ready_tail;
+  logic       refill;
 
   always_comb begin
     chosen_bank = bank_pointer;
@@ -85,19 +93,42 @@ module mtna_ingress_buffer
   end
 
   assign any_candidate = |candidate_valid;
-
-  // A line that finds no free line behind it is dropped. Every client holds one empty
-  // tail line, so this can only happen when the ports together hold more than
-  // 1,024 - 8 * CLIENTS lines.
-  assign enqueue_valid = in_valid && any_candidate;
-  assign enqueue_queue = in_queue;
-  assign enqueue_next = {chosen_bank, candidate_index[chosen_bank]};
+  assign refill = any_candidate && ready_count != 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_pointer <= '0;
-    end else if (enqueue_valid) begin
+    end else if (refill) begin
       bank_pointer <= chosen_bank + 2'd1;
+    end
+  end
+
+  // A line that finds no ready line behind it is dropped. Every client holds one empty
+  // tail line, so this can only happen when the ports together hold more than
+  // 1,024 - 8 * CLIENTS lines.
+  assign enqueue_valid = in_valid && ready_count != 2'd0;
+  assign enqueue_queue = in_queue;
+  assign enqueue_next = ready_line[ready_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_count <= '0;
+      ready_head <= 1'b0;
+      ready_tail <= 1'b0;
+    end else begin
+      ready_count <= ready_count + {1'b0, refill} - {1'b0, enqueue_valid};
+      if (refill) begin
+        ready_tail <= !ready_tail;
+      end
+      if (enqueue_valid) begin
+        ready_head <= !ready_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      ready_line[ready_tail] <= {chosen_bank, candidate_index[chosen_bank]};
     end
   end
 
@@ -208,7 +239,7 @@ module mtna_ingress_buffer
       .candidate_index(candidate_index[b])
     );
 
-    assign take[b] = enqueue_valid && chosen_bank == 2'(b);
+    assign take[b] = refill && chosen_bank == 2'(b);
   end
 
   // RETURN REGISTER

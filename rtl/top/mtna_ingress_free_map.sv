@@ -1,4 +1,4 @@
-// Free lines of one ingress bank, with the next line to hand out kept ready in a register.
+// Free lines of one ingress bank, with up to two lines to hand out kept ready in registers.
 module mtna_ingress_free_map #(
   parameter int RESERVED = 32          // lines 0 to RESERVED-1 start as queue tails
 ) (
@@ -43,19 +43,26 @@ module mtna_ingress_free_map #(
     return {group, group_low[group]};
   endfunction
 
-  // The candidate is held outside the map, so the search runs on the map register alone
-  // and the late take only chooses whether the found line replaces the candidate.
+  // CANDIDATE QUEUE
+  // Up to two candidates are held outside the map, and the map gives up a line whenever
+  // the registered count has room. The search and the map update then see no late take.
   logic       found_valid;
   logic [7:0] found_index;
-  logic       refill;
+  logic       fill;
+  logic [7:0] candidate [2];
+  logic [1:0] candidate_count;
+  logic       candidate_head;
+  logic       candidate_tail;
 
   assign found_valid = |free_map;
   assign found_index = lowest_set(free_map);
-  assign refill = take || !candidate_valid;
+  assign fill = found_valid && candidate_count != 2'd2;
+  assign candidate_valid = candidate_count != 2'd0;
+  assign candidate_index = candidate[candidate_head];
 
   always_comb begin
     remaining = free_map;
-    if (refill && found_valid) begin
+    if (fill) begin
       remaining[found_index] = 1'b0;
     end
     released = '0;
@@ -64,20 +71,38 @@ module mtna_ingress_free_map #(
     end
   end
 
-  // MAP AND CANDIDATE
+  // MAP AND CANDIDATES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 256; i++) begin
         free_map[i] <= (i > RESERVED);
       end
-      candidate_valid <= 1'b1;
-      candidate_index <= 8'(RESERVED);
+      candidate_count <= 2'd1;
+      candidate_head <= 1'b0;
+      candidate_tail <= 1'b1;
     end else begin
       free_map <= remaining | released;
-      if (refill) begin
-        candidate_valid <= found_valid;
-        candidate_index <= found_index;
+      candidate_count <= candidate_count + {1'b0, fill} - {1'b0, take};
+      if (fill) begin
+        candidate_tail <= !candidate_tail;
       end
+      if (take) begin
+        candidate_head <= !candidate_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate[0] <= 8'(RESERVED);
+    end else if (fill && !candidate_tail) begin
+      candidate[0] <= found_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill && candidate_tail) begin
+      candidate[1] <= found_index;
     end
   end
 

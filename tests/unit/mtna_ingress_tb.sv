@@ -400,6 +400,10 @@ module mtna_ingress_tb;
         $error("lane_valid without lane_ready");
         errors++;
       end
+      if (lane_valid && lane_restart) begin
+        $error("lane_valid during a lane restart");
+        errors++;
+      end
       if (lane_valid) begin
         if (is_marker(lane0_word, 0) || is_marker(lane1_word, 1)) begin
           if (!is_marker(lane0_word, 0) || !is_marker(lane1_word, 1)
@@ -441,8 +445,10 @@ module mtna_ingress_tb;
     end
   end
 
+  bit lane_hold = 1'b0;
+
   always @(negedge core_clk) begin
-    lane_ready <= lane_fill < LANE_BUFFER;
+    lane_ready <= !lane_hold && lane_fill < LANE_BUFFER;
   end
 
   // CONFIGURATION ACCESS
@@ -613,16 +619,24 @@ module mtna_ingress_tb;
       errors++;
     end
     // The request goes in just after a marker. A second request while pending is ignored,
-    // and a standby write while pending is checked again and used at the marker.
+    // and a standby write while pending is refused and changes nothing.
     seen_markers = markers;
     wait (markers > seen_markers);
     seen_markers = markers;
     cfg_write_word(10'h003, 32'h1);
     cfg_write_word(10'h003, 32'h1);
     expect_switch_state(3'b001, "pending table");
-    table_enable[1][5] = 1'b0;
-    cfg_write_word(10'h040 + 10'd5, 32'h000);
-    expect_switch_state(3'b001, "pending table after a standby write");
+    cfg_access(1'b1, 10'h040 + 10'd5, 32'h000, hit, value);
+    if (hit) begin
+      $error("standby write while a switch is pending answered");
+      errors++;
+    end
+    cfg_read_word(10'h040 + 10'd5, value);
+    if (value !== 32'h100) begin
+      $error("TX_STANDBY[5] reads %h after a refused write", value);
+      errors++;
+    end
+    expect_switch_state(3'b001, "pending table after a refused standby write");
     if (markers != seen_markers) begin
       $error("marker during the pending checks");
       errors++;
@@ -644,6 +658,58 @@ module mtna_ingress_tb;
       $error("write to TX_ACTIVE answered");
       errors++;
     end
+    cfg_read_word(10'h0C0 + 10'd5, value);
+    if (value !== 32'h100) begin
+      $error("TX_ACTIVE[5] reads %h after the switch", value);
+      errors++;
+    end
+
+    // A switch request that reaches the calendar in the cycle of a marker takes the next
+    // marker. The lanes are held off until the calendar waits with the marker due, and
+    // released in the cycle in which the request arrives.
+    seen_markers = markers;
+    wait (markers > seen_markers);
+    do begin
+      @(negedge core_clk);
+      #1ps;
+    end while (!(u_dut.u_calendar.marker_due && !u_dut.u_calendar.phase
+                 && u_dut.u_calendar.out_full && !lane_ready));
+    lane_hold = 1'b1;
+    repeat (6) @(negedge core_clk);
+    if (!(u_dut.u_calendar.marker_due && !u_dut.u_calendar.phase && u_dut.u_calendar.out_full)) begin
+      $error("calendar not waiting on a marker");
+      errors++;
+    end
+    seen_markers = markers;
+    fork
+      cfg_write_word(10'h003, 32'h1);
+      begin
+        repeat (2) @(negedge core_clk);
+        #1ps;
+        lane_hold = 1'b0;
+        lane_ready = 1'b1;
+        #1ps;
+        if (!(u_dut.u_calendar.send_marker && u_dut.u_calendar.switch_request)) begin
+          $error("switch request did not meet the marker");
+          errors++;
+        end
+      end
+    join
+    expect_switch_state(3'b101, "request in a marker's cycle");
+    wait (markers > seen_markers);
+    repeat (4) @(posedge core_clk);
+    if (copy_seen != 1) begin
+      $error("marker in the request's cycle switched the table");
+      errors++;
+    end
+    seen_markers = markers;
+    wait (markers > seen_markers);
+    repeat (4) @(posedge core_clk);
+    if (copy_seen != 0) begin
+      $error("marker after the request does not name copy 0");
+      errors++;
+    end
+    expect_switch_state(3'b000, "switched back to copy 0");
 
     wait_for_grants();
 
@@ -684,8 +750,12 @@ module mtna_ingress_tb;
       errors++;
     end
 
-    // A lane restart starts again with a marker.
-    @(negedge core_clk);
+    // A lane restart starts again with a marker. It is raised while a pair waits on a ready
+    // lane, which must not see that pair.
+    do begin
+      @(negedge core_clk);
+      #1ps;
+    end while (!(u_dut.u_calendar.out_full && lane_ready));
     lane_restart = 1'b1;
     @(negedge core_clk);
     lane_restart = 1'b0;

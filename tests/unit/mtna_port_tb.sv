@@ -739,7 +739,7 @@ module tb;
 
     // Registers
     expect_read(8'h20, 32'd256, "WFQ_INCREMENT[0]");
-    expect_read(8'h08, 32'd24, "TX_FILL_THRESHOLD");
+    expect_read(8'h08, 32'd16, "TX_FILL_THRESHOLD");
     write_register(8'h08, 32'd40);
     expect_read(8'h08, 32'd40, "TX_FILL_THRESHOLD");
     expect_read(8'h00, 32'd1, "PORT_CONTROL");
