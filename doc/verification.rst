@@ -58,6 +58,8 @@ Client side, on every frame:
   allowed to drop, and a duplicate is an error.
 - A frame with a bad check sequence, or one that matches no classifier entry,
   never arrives whole.
+- A frame closed in error ends in one whole error word (eight error
+  characters), and the next word is an idle or a start word.
 - At the end every frame that had to arrive has arrived.
 
 Lane side, from the first marker after a reset:
@@ -76,7 +78,10 @@ Lane side, from the first marker after a reset:
   request, and within two markers of it.
 
 Registers are checked through APB for reset values, read-back, PSLVERR cases
-and the counters named in each run. The nomination loop (10 cycles from the
+and the counters named in each run. ``INGRESS_FREE`` and ``EGRESS_FREE`` are
+polled after traffic stops until both read 1,024 and 512, and the run fails if
+they have not done so within its bound. The bound is 3 us from the check, or
+longer where a run leaves a slow backlog (12 us from the stop in ``errors``). The nomination loop (10 cycles from the
 last-line grant) and the bank-cycle assertion of DR-11 can only be seen inside
 the design and are left to assertions in the RTL.
 
@@ -105,10 +110,16 @@ resets_core   Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``   
               at once during ``core_rst_n``.
 errors        Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
               counters. A corrupted terminate, a corrupted marker and one lane
-              reset in mid-traffic. Port 4 keeps one slot and takes 9,600-octet
-              frames until RX_ABORTS counts. Free lines return to 1,024 and 512.
-table         Ports 3 and 7 trade slots 15 and 35 in mid-traffic, then a table     DR-9
-              giving port 4 a sixth slot is refused in TABLE_SWITCH.
+              reset in mid-traffic. Port 4 first has no slot, and INGRESS_FREE
+              must read 902 (its credit of 128 - ``CLIENTS`` = 122 lines held).
+              It then keeps one slot and takes 9,600-octet frames until
+              RX_ABORTS counts. Free lines return to 1,024 and 512.
+table         Ports 3 and 7 trade slots 15 and 35 in mid-traffic. Port 2 loses    DR-9
+              slot 34 in mid-frame and its transmit buffer must underrun
+              (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). A table
+              giving port 4 a sixth slot is refused in TABLE_SWITCH. A write to
+              TX_STANDBY while a switch is pending must end in PSLVERR and
+              change nothing.
 apb           Reset values, read-back, PSLVERR for strobes, read-only and          DR-7
               unmapped addresses. A write cut by ``apb_rst_n`` or ``core_rst_n``
               lands at most once.
@@ -123,6 +134,13 @@ A frame whose path is disturbed by a reset, a lane fault or a credit shortage
 may be lost or end in an error, and only then. Frames are marked so when the
 disturbance starts, together with those sent until it has settled (2 us after
 the release, or after the lanes are deskewed again).
+
+The ``errors`` bound comes from port 4, which drains one line per 51.2 ns
+through its single slot. When traffic stops its source may still send one
+9,600-octet frame (1,202 words, 3.1 us), 122 lines then wait at the top
+(6.3 us), and a stored frame of 64 lines leaves the transmit buffer (0.7 us).
+The 10.1 us is rounded up to 12 us. On the current design the counts are full
+4.3 us after the stop.
 
 The source gap in ``review_gap`` is 8 octets rather than 12, which adds half a
 client word per frame against the regenerated gap. Without the gap rule a
@@ -148,32 +166,52 @@ so a design that carries every frame reports slightly above 200 Gb/s.
 =========================  ==============  =========  ======
 Figure                     Run             Goal       Result
 =========================  ==============  =========  ======
-ingress_gbps               workload        >= 200     200.02
-egress_gbps                workload        >= 200     199.96
+ingress_gbps               workload        >= 200     200.01
+egress_gbps                workload        >= 200     199.86
 lane_skew_ns               deskew          >= 60      60.0
 deskew_blocks_lost         deskew          0          0
 =========================  ==============  =========  ======
 
 Every run stays within a few tens of microseconds of simulated time, so that
-all eleven take about 30 s together in Verilator. The ``review_gap`` run stops
-at the first fault of the current design, so its full length is not yet
-measured.
+all eleven take about 34 s together in Verilator.
 
-============  ============  =========
-Run           Simulated     Seconds
-============  ============  =========
-workload      24 us         2.6
-deskew        17 us         1.9
-sizes_small   22 us         2.7
-sizes_large   37 us         4.6
-resets_ports  21 us         2.2
-resets_core   26 us         2.9
-errors        34 us         5.0
-table         10 us         1.1
-apb           13 us         1.4
-review_gap    not measured  not measured
-review_slots  22 us         2.4
-============  ============  =========
+============  ============  =========  ======
+Run           Simulated     Seconds    Result
+============  ============  =========  ======
+workload      24 us         2.8        pass
+deskew        17 us         2.1        pass
+sizes_small   22 us         3.5        pass
+sizes_large   38 us         4.3        pass
+resets_ports  21 us         2.5        pass
+resets_core   18 us         2.6        pass
+errors        40 us         5.1        pass
+table         21 us         4.2        pass
+apb           9 us          1.2        pass
+review_gap    17 us         2.2        pass
+review_slots  22 us         3.0        pass
+============  ============  =========  ======
+
+Coverage and mutants
+--------------------
+
+All eleven runs together give the coverage below, with no exclusion. The
+partition figures count the eight copies of ``mtna_port`` as one.
+
+=========  ======================  ======================
+Level      Lines                   Branches
+=========  ======================  ======================
+mtna_top   98.1% (2,467 of 2,515)  95.4% (918 of 962)
+mtna_port  97.5% (1,168 of 1,198)  92.9% (429 of 462)
+=========  ======================  ======================
+
+Mutants are not judged yet. Before any mutant is drawn, the bench is run on the
+RTL as synthesis reads it, and there the workload run fails with nothing
+changed. The first error is an invalid sync header on a lane at 1.47 us, 409
+words after a marker. From 2.0 us octet 16 of every frame on ports 0 and 2 is
+wrong (0xF7 and 0x89 against the model's 0x88), while the other ports are
+clean. The same run passes in the simulator on the RTL as written, so the
+difference lies in how the top level's own logic is read. No mutant figure
+(of 30 and of 20) exists until that is found.
 
 Open points in the interface
 ----------------------------

@@ -19,12 +19,15 @@ module mtna_client_sink (
   int          errored_seen = 0;
   int          gap_words = 0;         // idle words still counted as gap
   bit          stray = 1'b0;          // data outside a frame already reported
+  bit          after_error = 1'b0;    // last frame closed in error, no idle seen since
   logic [71:0] start_value;
   logic [71:0] idle_value;
+  logic [71:0] error_value;
 
   initial begin
     start_value = start_word();
     idle_value = idle_word();
+    error_value = {8'hFF, {8{XC_ERROR}}};
   end
 
   function automatic void report(input string message);
@@ -63,6 +66,7 @@ module mtna_client_sink (
 
     if (!mtna_tb.sink_enable[port_number]) begin
       in_frame = 1'b0;
+      after_error = 1'b0;
     end else if ($isunknown({data, ctrl})) begin
       report("unknown transmit word");
       close = in_frame;
@@ -73,11 +77,16 @@ module mtna_client_sink (
         stray = 1'b0;
       end else if ({ctrl, data} == idle_value) begin
         stray = 1'b0;
+        after_error = 1'b0;
         if (gap_words > 0) begin
           gap_words--;
           mtna_tb.scoreboard.count_egress(port_number, $realtime);
         end
       end else begin
+        if (after_error && {ctrl, data} == error_value) begin
+          report("second error word after a frame closed in error");
+          after_error = 1'b0;
+        end
         for (int i = 0; i < 8; i++) begin
           octet_value = data[8*i +: 8];
           if (!(ctrl[i] && (octet_value == XC_IDLE || octet_value == XC_ERROR)) && !stray) begin
@@ -103,6 +112,8 @@ module mtna_client_sink (
             errored = 1'b1;
             if (octet_value != XC_ERROR) begin
               report($sformatf("control octet %02x inside a frame", octet_value));
+            end else if ({ctrl, data} != error_value) begin
+              report("frame closed by a word that is not a whole error word");
             end
           end
         end
@@ -111,10 +122,12 @@ module mtna_client_sink (
 
     if (close) begin
       in_frame = 1'b0;
+      after_error = errored;
       close_frame(errored);
     end
     if (restart) begin
       in_frame = 1'b1;
+      after_error = 1'b0;
       frame = {};
       word_times = {$realtime};
     end

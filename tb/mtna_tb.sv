@@ -72,6 +72,7 @@ module mtna_tb;
   real    lane_delay_ns [LANES];
   longint core_cycles = 0;
   int     configured_clients [PORTS];
+  real    traffic_stopped_ns = 0.0;
 
   // CLOCK SOURCES
   mtna_clock_gen core_clock (.clk(core_clk));
@@ -413,6 +414,7 @@ module mtna_tb;
   task automatic drain(input real limit_ns);
     real deadline;
     enable_traffic('1, 1'b0);
+    traffic_stopped_ns = $realtime;
     deadline = $realtime + limit_ns;
     while ($realtime < deadline && scoreboard.outstanding() > 0) begin
       #(100ns);
@@ -420,20 +422,27 @@ module mtna_tb;
     #(500ns);
   endtask
 
-  task automatic expect_free_lines();
+  // Poll until both counts hold their full values, up to limit_ns after the
+  // traffic stopped or 3 us from now, whichever ends later.
+  task automatic expect_free_lines(input real limit_ns = 0.0);
     logic [31:0] ingress;
     logic [31:0] egress;
     real deadline;
     deadline = $realtime + 3000.0;
+    if (traffic_stopped_ns + limit_ns > deadline) begin
+      deadline = traffic_stopped_ns + limit_ns;
+    end
     do begin
       apb_read(REG_INGRESS_FREE, ingress);
       apb_read(REG_EGRESS_FREE, egress);
       if (ingress == ING_LINES && egress == EGR_LINES) begin
+        $display("free lines full %0.0f ns after traffic stopped", $realtime - traffic_stopped_ns);
         return;
       end
       #(200ns);
     end while ($realtime < deadline);
-    scoreboard.fail($sformatf("free lines %0d and %0d after traffic stopped", ingress, egress));
+    scoreboard.fail($sformatf("free lines %0d and %0d, %0.0f ns after traffic stopped", ingress, egress,
+                              $realtime - traffic_stopped_ns));
   endtask
 
   // DISTURBANCES
@@ -567,14 +576,39 @@ module mtna_tb;
     monitor.copies[!monitor.in_use][slot] = entry;
   endtask
 
-  task automatic switch_table();
+  // With late_slot set, the request goes out just after a marker and is
+  // followed by a write that gives that transmit standby slot to port 4. The
+  // write must end in PSLVERR and leave the entry as it was.
+  task automatic switch_table(input int late_slot = -1);
     logic [31:0] status;
+    logic [31:0] value;
     bit accepted;
     bit rejected;
+    bit error;
+    bit completed;
+    int markers_seen;
     real deadline;
     accepted = table_accepted(monitor.copies[!monitor.in_use]);
     monitor.request_switch(accepted);
+    if (late_slot >= 0) begin
+      markers_seen = monitor.markers;
+      while (monitor.markers == markers_seen) begin
+        #(10ns);
+      end
+    end
     apb_write(REG_TABLE_SWITCH, 32'd1);
+
+    if (late_slot >= 0) begin
+      apb.call(1'b1, REG_TX_STANDBY + 16'(4 * late_slot), table_register('{enable: 1'b1, owner: 3'd4}), 4'hF,
+               value, error, completed);
+      if (!completed || !error) begin
+        scoreboard.fail($sformatf("TX_STANDBY write while a switch is pending: completed %0d, error %0d",
+                                  completed, error));
+      end
+      expect_register(REG_TX_STANDBY + 16'(4 * late_slot), 32'h0000_0107,
+                      table_register(monitor.copies[!monitor.in_use][late_slot]));
+    end
+
     rejected = 1'b0;
     deadline = $realtime + 2.5 * (SLOTS_PER_LANE * monitor.rounds + 1) * CLIENT_PERIOD_NS;
     do begin
@@ -866,8 +900,8 @@ module mtna_tb;
     end
     expect_free_lines();
 
-    // port 4 keeps one slot and takes 9,600-octet frames until its credit runs out
-    for (int s = 12; s < SLOTS; s += 8) begin
+    // port 4 with no slot holds exactly its ingress credit at the top
+    for (int s = 4; s < SLOTS; s += 8) begin
       /* verilator unroll_disable */
       write_standby(s, '{enable: 1'b0, owner: 3'd4});
     end
@@ -875,6 +909,24 @@ module mtna_tb;
     set_traffic('1, '{64, 1518, 300}, 1'b0, 12, 0);
     set_traffic(8'h10, '{9600}, 1'b0, 12, 0);
     disturb(8'h10, 1'b0);
+    enable_traffic(8'h10, 1'b1);
+    #(3us);
+    repeat (4) begin
+      apb_read(REG_INGRESS_FREE, value);
+      if (value != ING_LINES - (128 - CLIENTS)) begin
+        scoreboard.fail($sformatf("INGRESS_FREE %0d with port 4 stalled, expected %0d", value,
+                                  ING_LINES - (128 - CLIENTS)));
+      end
+      #(250ns);
+    end
+
+    // then keeps one slot and takes 9,600-octet frames until its credit runs out
+    write_standby(4, '{enable: 1'b1, owner: 3'd4});
+    for (int s = 12; s < SLOTS; s += 8) begin
+      /* verilator unroll_disable */
+      write_standby(s, '{enable: 1'b0, owner: 3'd4});
+    end
+    switch_table();
     enable_traffic('1, 1'b1);
     #(9us);
     drain(8000.0);
@@ -882,13 +934,22 @@ module mtna_tb;
     if (value == 0) begin
       scoreboard.fail("port 4 ran out of credit without an abort");
     end
-    expect_free_lines();
+
+    // Port 4 drains its own slot at one line per 51.2 ns. When traffic stops
+    // its source may still send up to 1,202 words of one frame (3.1 us), then
+    // 122 lines of credit wait at the top (6.3 us), and a stored frame of 64
+    // lines leaves the transmit buffer (0.7 us). We allow 12 us for the 10.1 us.
+    expect_free_lines(12000.0);
   endtask
 
   // SLOT TABLE SWITCH
   // Ports 3 and 7 trade slots 15 and 35, which keeps both at the same calendar
   // positions and so passes the check.
   task automatic run_table();
+    logic [31:0] value;
+    logic [31:0] closed_before;
+    logic [31:0] aborts_before;
+    logic [31:0] errors_before;
     nominal_clocks();
     power_on_reset();
     wait_init();
@@ -904,9 +965,35 @@ module mtna_tb;
     expect_register(REG_RX_ACTIVE + 16'(4 * 35), 32'h0000_0107, 32'h0000_0107);
     #(3000ns);
 
+    // port 2 loses slot 34 in mid-frame, so its transmit buffer runs dry
+    set_traffic(8'h04, '{1518}, 1'b0, 12, 0);
+    #(2000ns);
+    apb_read(REG_CLOSED_PACKETS, closed_before);
+    apb_read(port_register(2, RX_ABORTS), aborts_before);
+    apb_read(port_register(2, TX_ERRORS), errors_before);
+    disturb(8'h04, 1'b0);
+    write_standby(34, '{enable: 1'b0, owner: 3'd2});
+    switch_table();
+    set_traffic(8'h04, '{1518}, 1'b0, 12, 34);
+    settle(8'h04, 4000.0);
+    expect_register(REG_CLOSED_PACKETS, '1, closed_before);
+    expect_counter(2, RX_ABORTS, aborts_before, "RX_ABORTS");
+    apb_read(port_register(2, TX_ERRORS), value);
+    if (value == errors_before || client[2].sink.errored_seen == 0) begin
+      scoreboard.fail($sformatf("no underrun on port 2 after it lost a slot in mid-frame (TX_ERRORS %0d)", value));
+    end
+
     // port 4 would get a sixth slot beside slot 36
     write_standby(37, '{enable: 1'b1, owner: 3'd4});
     switch_table();
+    #(2000ns);
+
+    // A refused write leaves a table that passes, so a landed write shows as a
+    // rejected switch as well. This comes last because a landed write leaves the
+    // two ends on different tables.
+    write_standby(37, '{enable: 1'b1, owner: 3'd5});
+    switch_table(37);
+    expect_register(REG_TX_ACTIVE + 16'(4 * 37), 32'h0000_0107, 32'h0000_0105);
     #(2000ns);
 
     drain(6000.0);
@@ -975,7 +1062,7 @@ module mtna_tb;
       /* verilator unroll_disable */
       expect_register(port_register(p, PORT_CONTROL), 32'h0000_0003, 32'd1);
       expect_register(port_register(p, RX_FRAMES), '1, 32'd0);
-      expect_register(port_register(p, TX_FILL_THRESHOLD), '1, 32'd24);
+      expect_register(port_register(p, TX_FILL_THRESHOLD), '1, 32'd16);
       expect_register(class_register(p, 0), '1, 32'h8000_0000);
       expect_register(class_register(p, 1), 32'h8000_0000, 32'd0);
       expect_register(wfq_register(p, CLIENTS - 1), 32'h0000_FFFF, 32'd256);
@@ -989,7 +1076,7 @@ module mtna_tb;
     expect_register(REG_MARKER_ROUNDS, 32'h0000_FFFF, 32'd1234);
     apb_write(port_register(5, TX_FILL_THRESHOLD), 32'd30);
     expect_register(port_register(5, TX_FILL_THRESHOLD), '1, 32'd30);
-    expect_register(port_register(4, TX_FILL_THRESHOLD), '1, 32'd24);
+    expect_register(port_register(4, TX_FILL_THRESHOLD), '1, 32'd16);
 
     // refused accesses change nothing
     expect_slave_error(1'b1, REG_MARKER_ROUNDS, 4'h3);
