@@ -33,6 +33,7 @@ kit_libs = $(foreach vt,$(VT_FLAVOURS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 # Plain flops with a Q output have no scan twin, and the platform bars the weak xp cells.
@@ -44,6 +45,7 @@ PLACE_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 RTL_COMMON := rtl/mtna_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 SDC := constraints/$(LEVEL).func.sdc
 SCAN_SDC := constraints/scan_lockup.func.sdc
+SHIFT_SDC := constraints/$(LEVEL).shift.sdc
 SDC_DIR := /opt/signoff
 
 ifeq ($(LEVEL),mtna_port)
@@ -75,7 +77,7 @@ FAST_LIBS := $(call kit_libs,FF) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
 export TOP := $(LEVEL)
 export LEVEL BUILD THREADS SYNTH_EFFORT PLATFORM_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS BLOCK_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS DONT_USE_CELLS PLACE_DONT_USE_CELLS
-export RTL_FILES BLACKBOXES SDC SCAN_SDC SDC_DIR
+export RTL_FILES BLACKBOXES SDC SCAN_SDC SHIFT_SDC SDC_DIR
 export LEVEL_DIR := $(CURDIR)/flow/$(LEVEL)
 
 # CONTENT STAMPS
@@ -99,12 +101,18 @@ $(eval $(call content_stamp,grid,$(BUILD)/3_scan.odb flow/grid.tcl $(FLOW_COMMON
 $(eval $(call content_stamp,global,$(BUILD)/4_grid.odb flow/global_place.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,stitch,$(BUILD)/5_global.odb flow/scan_stitch.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,place,$(BUILD)/6_stitch.odb flow/place.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,cts,$(BUILD)/7_place.odb flow/cts.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,global_route,$(BUILD)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,detail_route,$(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,fill,$(BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_COMMON),))
+$(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py,$(CELL_GDS) $(CELL_LEFS)))
+$(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,report,$(BUILD)/7_place.odb flow/report.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
 
 # STAGES
-.PHONY: all synth floorplan scan grid global stitch place report abstract picture versions clean FORCE
+.PHONY: all synth floorplan scan grid global stitch place cts global_route detail_route fill gds views report abstract picture versions clean FORCE
 all: report picture
 
 synth: $(BUILD)/1_synth.v
@@ -114,11 +122,17 @@ grid: $(BUILD)/4_grid.odb
 global: $(BUILD)/5_global.odb
 stitch: $(BUILD)/6_stitch.odb
 place: $(BUILD)/7_place.odb
+cts: $(BUILD)/8_cts.odb
+global_route: $(BUILD)/9_global_route.odb
+detail_route: $(BUILD)/10_detail_route.odb
+fill: $(BUILD)/11_fill.odb
+gds: $(BUILD)/$(LEVEL).gds
+views: $(BUILD)/views/$(LEVEL).lef
 report: $(BUILD)/reports/summary.txt
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 picture: runs/$(LEVEL).png
 
-$(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/abstract:
+$(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/abstract $(BUILD)/views:
 	mkdir -p $@
 
 run_stage = $(PNR_CMD) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
@@ -145,6 +159,22 @@ $(BUILD)/6_stitch.odb: $(BUILD)/stamps/stitch.sha
 $(BUILD)/7_place.odb $(BUILD)/7_place.def &: $(BUILD)/stamps/place.sha
 	$(call run_stage,place)
 
+$(BUILD)/8_cts.odb: $(BUILD)/stamps/cts.sha
+	$(call run_stage,cts)
+
+$(BUILD)/9_global_route.odb: $(BUILD)/stamps/global_route.sha
+	$(call run_stage,global_route)
+
+$(BUILD)/10_detail_route.odb: $(BUILD)/stamps/detail_route.sha
+	$(call run_stage,detail_route)
+
+$(BUILD)/11_fill.odb $(BUILD)/11_fill.def $(BUILD)/$(LEVEL).v &: $(BUILD)/stamps/fill.sha
+	$(call run_stage,fill)
+
+$(BUILD)/$(LEVEL).gds: $(BUILD)/stamps/gds.sha
+	klayout -zz -rd def_file=$(BUILD)/11_fill.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
 $(BUILD)/reports/summary.txt: $(BUILD)/stamps/report.sha
 	$(call run_stage,report)
 	@cat $@
@@ -154,6 +184,13 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract.sha | $(BUILD)/abstract
 	for corner in slow typical fast; do \
 	  CORNER=$$corner $(PNR_CMD) flow/abstract.tcl > $(BUILD)/logs/abstract_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
 	done
+
+# Hand-off views of the routed level, one session a corner as for the placement views above.
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha $(BUILD)/$(LEVEL).gds | $(BUILD)/views
+	for corner in slow typical fast; do \
+	  CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/$(LEVEL).gds $(BUILD)/views/$(LEVEL).gds
 
 runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PICTURE_DEF=$(BUILD)/7_place.def PICTURE_PNG=$(CURDIR)/$@ $(PICTURE_CMD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }

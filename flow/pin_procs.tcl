@@ -1,10 +1,13 @@
-# Pin positions on one layer along one edge, stepping clear of the straps of that layer.
-proc edge_slots {first length step strap} {
+# Pin positions on one layer along one edge, stepping clear of the straps of that layer and of the corners.
+proc edge_slots {first length step strap {clearance 0}} {
   array set geometry $strap
   set band_low [expr {$geometry(offset) - $geometry(spacing)}]
   set band_high [expr {$geometry(offset) + 2 * $geometry(width) + 2 * $geometry(spacing)}]
   set slots {}
-  for {set position $first} {$position < $length - $step / 2} {set position [expr {$position + $step}]} {
+  for {set position $first} {$position < $length - $step / 2 - $clearance} {set position [expr {$position + $step}]} {
+    if {$position < $clearance} {
+      continue
+    }
     set phase [expr {fmod($position, $geometry(pitch))}]
     if {$phase >= $band_low && $phase <= $band_high} {
       continue

@@ -4,9 +4,9 @@ Runs
 Every run below was made with ``make LEVEL=mtna_top THREADS=8 all``, or by
 ``make ci``, which bring the partition and its views up to date first. Timing
 is the placement estimate at the slow corner with 5% OCV and ideal clocks.
-Overflow and router DRC count are not given, because no run has been routed
-yet. Utilization is given at the floorplan after the scan swap and after
-placement.
+The routed partition run gives sign-off's slow-corner setup and fast-corner
+hold instead, with no overflow and no router violation. Utilization is given
+at the floorplan after the scan swap and after placement.
 
 ================= ========= ======== ========= ========= ======== ======== ============= =============
 Run               Level     Stage    WNS (ps)  TNS (ps)  Hold     Cells    Start util.   Placed util.
@@ -18,6 +18,7 @@ clock_gating      mtna_top  placed   -363.5    -363.5    +8.8     118,579  n/a  
 reset_release     mtna_top  placed   +19.8     0         +8.5     n/a      62.1%         68.5%
 strip_outline     mtna_port placed   +40.8     0         +17.6    41,919   67.7%         71.4%
 strip_outline     mtna_top  placed   +26.0     0         +8.6     111,356  62.1%         68.3%
+partition_routing mtna_port routed   -196      n/a       -2.3     n/a      n/a           n/a
 ================= ========= ======== ========= ========= ======== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -29,3 +30,4 @@ Records:
 - ``clock_gating.rst``
 - ``reset_release.rst``
 - ``strip_outline.rst``
+- ``partition_routing.rst``

@@ -4,8 +4,8 @@ design = "designs/mtna_port.json"
 
 [files]
 synth = "build/mtna_port/1_synth.v"
-def = "build/mtna_port/final.def"
-gds = "build/mtna_port/final.gds"
+def = "build/mtna_port/11_fill.def"
+gds = "build/mtna_port/mtna_port.gds"
 
 # PORT BUDGETS
 # The partition's own budgets, derived in its functional SDC. Client ports

@@ -7,7 +7,7 @@ source $::env(LEVEL_DIR)/../pin_procs.tcl
 
 # NORTH EDGE, CLIENT
 set north [port_names {port_rx_clk port_rx_rst_n rx_data* rx_ctrl* tx_data* tx_ctrl*}]
-set m5_slots [edge_slots 0.012 $die_width $pin_step $m5_strap]
+set m5_slots [edge_slots 0.012 $die_width $pin_step $m5_strap $corner_clearance]
 foreach {name x} [spread $north $m5_slots] {
   place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
 }
@@ -20,7 +20,7 @@ foreach {name x} [spread $south $m5_slots] {
 
 # WEST AND EAST EDGES, BUSES
 # Every bus bit leaves on the east edge at the height where it enters on the west edge, so abutted copies join straight.
-set m4_slots [edge_slots 0.012 $die_height $pin_step {width 0 spacing 0 pitch 1e9 offset -1}]
+set m4_slots [edge_slots 0.012 $die_height $pin_step {width 0 spacing 0 pitch 1e9 offset -1} $corner_clearance]
 set ingress_fields {}
 foreach name [port_names ibus_in_*] {
   lappend ingress_fields [string range $name [string length ibus_in_] end]
@@ -30,7 +30,7 @@ foreach {field y} [spread $ingress_fields $m4_slots] {
   place_pin -pin_name ibus_out_$field -layer M4 -location [list $die_width $y] -pin_size [list $pin_depth 0.024] -force_to_die_boundary
 }
 
-set m6_slots [edge_slots 0.016 $die_height $pin_step $m6_strap]
+set m6_slots [edge_slots 0.016 $die_height $pin_step $m6_strap $corner_clearance]
 set egress_fields {}
 foreach name [port_names ebus_in_*] {
   lappend egress_fields [string range $name [string length ebus_in_] end]

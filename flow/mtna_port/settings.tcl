@@ -12,15 +12,35 @@ set clock_layers M4-M6
 # GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# The first M5 strap stands clear of the west edge, because its via stack next to the M4 bus pins breaks
+# their end-of-line rule.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # PINS
 set pin_step 0.192                  ;# four M4 tracks, three M6 tracks
 set pin_depth 0.4
+set corner_clearance 0.8            ;# a pin nearer a corner is reached from outside the die
 
 # SCAN
 set scan_chains 8
 
 # PLACEMENT
 set place_density 0.82
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_cluster_size 24
+set hold_margin 10
+set routing_adjustment 0.25
+
+# FILL
+# Every threshold flavour needs its own fillers, since the implant layers differ.
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,13 @@
+set input_db 9_global_route.odb
+source $::env(LEVEL_DIR)/../load.tcl
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
+  -save_guide_updates -verbose 1
+
+# RESULTS
+write_db $build/10_detail_route.odb
+check_wiring

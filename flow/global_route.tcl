@@ -1,0 +1,26 @@
+set input_db 8_cts.odb
+source $::env(LEVEL_DIR)/../load.tcl
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -allow_congestion
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# RESULTS
+write_db $build/9_global_route.odb
+estimate_parasitics -global_routing
+report_clock_latency
+report_wns
+report_tns
+report_worst_slack -min

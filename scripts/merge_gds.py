@@ -1,0 +1,43 @@
+import sys
+
+import pya
+
+# Run by the layout viewer in batch mode, which sets def_file, gds_file, tech_file, lef_files and cell_gds.
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+
+# The technology names its LEF files relative to the DEF, so they are given here by full path.
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_name = layout.top_cell().name
+
+# CELL GEOMETRY
+# The DEF reader makes outline-only cells, which are emptied so that the kit's cells take their place.
+for cell in layout.each_cell():
+    if cell.name != top_name and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds.split():
+    layout.read(path)
+
+# CHECKS
+merged = pya.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(top_name)
+top.copy_tree(layout.cell(top_name))
+
+errors = 0
+for cell in merged.each_cell():
+    if cell.is_empty():
+        print(f"empty cell {cell.name}")
+        errors += 1
+    if cell.name != top_name and cell.parent_cells() == 0:
+        print(f"orphan cell {cell.name}")
+        errors += 1
+
+merged.write(gds_file)
+print(f"wrote {gds_file} with {merged.cells()} cells, {errors} errors")
+sys.exit(1 if errors else 0)
