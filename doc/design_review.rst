@@ -196,7 +196,7 @@ sound.
        position).
      - Writes to the transmit standby copy answer PSLVERR while a switch is
        pending; a switch request in a marker's cycle takes the next marker.
-     - open: the calendar does not refuse the write yet
+     - ingress unit bench, ``table`` (a refused write in a pending switch)
    * - CR-3
      - moderate
      - A partition tree of 300 ps against a top built to 200 ps gives 190 ps

@@ -286,8 +286,13 @@ Where requests meet
   or the new value, and the order is free. A classifier entry is read once, at
   the start of a frame, and a policer's rates when its buckets are filled.
 - A table switch request while one is pending: ignored, and no error.
-- A write to a standby copy while a switch is pending: the switch uses the
-  value present at the marker.
+- A write to ``TX_STANDBY`` while a switch is pending completes with PSLVERR
+  and changes nothing, so the copy that goes live is the one that was checked.
+  A switch request that arrives in a marker's cycle takes the next marker.
+- A write to ``RX_STANDBY`` in the cycle in which a marker changes the receive
+  copy: the order is free, so software writes the receive standby copy only
+  while no switch is under way.
+- Bus fields other than valid carry meaning only while valid is high.
 - Nomination, grant and credits on one port in one cycle: each takes effect,
   and credit counters add and subtract in the same cycle.
 - Enqueue and dequeue of one client in adjacent cycles: the descriptor
