@@ -35,7 +35,9 @@ unset_dont_use ICGx1_ASAP7_75t_R
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # BUILD
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages and the hints guide the equivalence check of the final netlist.
+synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
+write_hints $out_dir/hints
 
 write_netlist $out_dir/1_synth.v
 
