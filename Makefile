@@ -60,10 +60,10 @@ else
 RTL_FILES := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/port/mtna_port.sv
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46
 BLACKBOXES := mtna_port
-BLOCK_LEFS := $(PORT_BUILD)/abstract/mtna_port.lef
-BLOCK_SLOW_LIBS := $(PORT_BUILD)/abstract/mtna_port.slow.lib
-BLOCK_TYPICAL_LIBS := $(PORT_BUILD)/abstract/mtna_port.typical.lib
-BLOCK_FAST_LIBS := $(PORT_BUILD)/abstract/mtna_port.fast.lib
+BLOCK_LEFS := $(PORT_BUILD)/views/mtna_port.lef
+BLOCK_SLOW_LIBS := $(PORT_BUILD)/views/mtna_port.slow.lib
+BLOCK_TYPICAL_LIBS := $(PORT_BUILD)/views/mtna_port.typical.lib
+BLOCK_FAST_LIBS := $(PORT_BUILD)/views/mtna_port.fast.lib
 endif
 
 MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
@@ -102,7 +102,8 @@ $(eval $(call content_stamp,global,$(BUILD)/4_grid.odb flow/global_place.tcl $(F
 $(eval $(call content_stamp,stitch,$(BUILD)/5_global.odb flow/scan_stitch.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,place,$(BUILD)/6_stitch.odb flow/place.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,cts,$(BUILD)/7_place.odb flow/cts.tcl $(FLOW_COMMON),$(THREADS)))
-$(eval $(call content_stamp,global_route,$(BUILD)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,shift_hold,$(BUILD)/8_cts.odb flow/shift_hold.tcl $(SHIFT_SDC) $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,global_route,$(BUILD)/8_shift_hold.odb flow/global_route.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,detail_route,$(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,fill,$(BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py,$(CELL_GDS) $(CELL_LEFS)))
@@ -112,7 +113,7 @@ $(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FL
 $(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
 
 # STAGES
-.PHONY: all synth floorplan scan grid global stitch place cts global_route detail_route fill gds views report abstract picture versions clean FORCE
+.PHONY: all synth floorplan scan grid global stitch place cts shift_hold global_route detail_route fill gds views report abstract picture versions clean FORCE
 all: report picture
 
 synth: $(BUILD)/1_synth.v
@@ -123,6 +124,7 @@ global: $(BUILD)/5_global.odb
 stitch: $(BUILD)/6_stitch.odb
 place: $(BUILD)/7_place.odb
 cts: $(BUILD)/8_cts.odb
+shift_hold: $(BUILD)/8_shift_hold.odb
 global_route: $(BUILD)/9_global_route.odb
 detail_route: $(BUILD)/10_detail_route.odb
 fill: $(BUILD)/11_fill.odb
@@ -162,6 +164,9 @@ $(BUILD)/7_place.odb $(BUILD)/7_place.def &: $(BUILD)/stamps/place.sha
 $(BUILD)/8_cts.odb: $(BUILD)/stamps/cts.sha
 	$(call run_stage,cts)
 
+$(BUILD)/8_shift_hold.odb: $(BUILD)/stamps/shift_hold.sha
+	$(call run_stage,shift_hold)
+
 $(BUILD)/9_global_route.odb: $(BUILD)/stamps/global_route.sha
 	$(call run_stage,global_route)
 
@@ -195,12 +200,12 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha $(BUILD)/$(LEVEL).gds | $
 runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PICTURE_DEF=$(BUILD)/7_place.def PICTURE_PNG=$(CURDIR)/$@ $(PICTURE_CMD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
-# The top reads the partition's abstract, so the partition is brought up to date first, unless
-# REBUILD_PORT=0 asks the top to take the abstract that is there.
+# The top reads the routed partition's views, so the partition is brought up to date first, unless
+# REBUILD_PORT=0 asks the top to take the views that are there.
 REBUILD_PORT ?= 1
 ifeq ($(LEVEL)$(REBUILD_PORT),mtna_top1)
 $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS) &: FORCE
-	$(MAKE) LEVEL=mtna_port THREADS=$(THREADS) abstract
+	$(MAKE) LEVEL=mtna_port THREADS=$(THREADS) views
 endif
 
 versions:

@@ -2,12 +2,29 @@ set input_db 7_place.odb
 source $::env(LEVEL_DIR)/../load.tcl
 
 # CLOCK TREES
+# A level with a trunk script takes its partitions and SRAMs off the clock nets first.
+set trunk_script $::env(LEVEL_DIR)/clock_trunk.tcl
+set has_trunk [file exists $trunk_script]
+if {$has_trunk} {
+  source $trunk_script
+  detach_clock_macros
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size
+set ::clock_tree_built 1
+if {$has_trunk} {
+  attach_clock_macros
+  build_trunk core_clk u_core_clock_mux
+  build_trunk tx_clk u_tx_clock_mux
+  detailed_placement
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  match_top_latency core_clk u_core_clock_mux $partition_core_insertion
+  match_top_latency tx_clk u_tx_clock_mux $partition_tx_insertion
+}
 
 # The port budgets count from the built tree, so the constraints are read again before any repair.
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement

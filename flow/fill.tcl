@@ -1,4 +1,6 @@
 set input_db 10_detail_route.odb
+# Port budgets count from the built tree, as the constraints find it.
+set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/../load.tcl
 set_propagated_clock [all_clocks]
 

@@ -19,7 +19,12 @@ proc set_wire_values {} {
 }
 
 # The lockup latches' bounds are read once the chains are stitched, since they name the latches.
+# A stage that sets mode to shift reads the shift constraints alone.
 proc read_constraints {} {
+  if {[info exists ::mode] && $::mode eq "shift"} {
+    read_sdc $::env(SHIFT_SDC)
+    return
+  }
   read_sdc $::env(SDC)
   if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
     foreach sdc $::env(SCAN_SDC) {

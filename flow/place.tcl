@@ -7,6 +7,13 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+# The scan inputs are held by case analysis in the functional constraints, and buffer_ports passes them over.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name scan_input -net_name scan_input
+  }
+}
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_design

@@ -137,5 +137,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join chain segments on different clock trees; the scan stitch adds them"
+
 [power]
 workload = "test=workload"

@@ -4,12 +4,12 @@ design = "design.json"
 patience = 3
 
 [vars]
-port_views = "build/mtna_port/abstract"
+port_views = "build/mtna_port/views"
 
 [files]
 synth = "build/mtna_top/1_synth.v"
-def = "build/mtna_top/final.def"
-gds = "build/mtna_top/final.gds"
+def = "build/mtna_top/11_fill.def"
+gds = "build/mtna_top/mtna_top.gds"
 
 # PORT BUDGETS
 # The tester drives and samples every port on test_clk in shift, with 3 ns on
@@ -33,7 +33,7 @@ sdc = ["constraints/mtna_top.shift.sdc"]
 [[macro]]
 name = "mtna_port"
 lef = "$port_views/mtna_port.lef"
-gds = "build/mtna_port/final.gds"
+gds = "build/mtna_port/mtna_port.gds"
 lib = { slow = "$port_views/mtna_port.slow.lib", typical = "$port_views/mtna_port.typical.lib", fast = "$port_views/mtna_port.fast.lib" }
 
 [[macro]]
@@ -85,6 +85,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join chain segments on different clock trees; the scan stitch adds them"
 
 [power]
 workload = "test=workload"

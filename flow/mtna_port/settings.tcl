@@ -7,6 +7,8 @@ set core_margin 0.0
 
 # ROUTING
 set signal_layers M2-M6
+set route_bottom_layer M2
+set route_top_layer M6
 set clock_layers M4-M6
 
 # GRID

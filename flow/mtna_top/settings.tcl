@@ -14,6 +14,8 @@ set macro_halo 1.0
 # ROUTING
 # The partitions own M1 to M6 under their footprint; the top crosses them on M7, north to south only.
 set signal_layers M2-M7
+set route_bottom_layer M2
+set route_top_layer M7
 set clock_layers M4-M7
 
 # GRID
@@ -35,3 +37,31 @@ set place_density 0.72
 
 # SCAN
 set scan_chains 16
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_cluster_size 24
+set hold_margin 10
+set routing_adjustment 0.25
+
+# TRUNKS
+# The partitions' own insertion comes from the routed partition (run partition_closure).
+set partition_core_insertion 190
+set partition_tx_insertion 103
+set trunk_node_buffer BUFx16f_ASAP7_75t_L
+set trunk_leaf_buffer BUFx12f_ASAP7_75t_L
+set trunk_delay_buffer BUFx4_ASAP7_75t_L
+set trunk_row_y 4.05                ;# middle of the control band
+set trunk_driver_offset 1.2         ;# leaf drivers sit just under the partition pins
+set trunk_delay_limit 12
+set trunk_delay_step 20
+
+# FILL
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -149,6 +149,7 @@ module mtna_port
   );
 
   logic ing_credit_q;
+  logic [PORT_W-1:0] index_q;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -160,6 +161,13 @@ module mtna_port
     end else begin
       ing_credit_q <= ing_credit;
     end
+  end
+
+  // PORT INDEX REGISTER
+  // The index is tied at the top. It is copied into a register with no reset, so that the
+  // bus-stop compares start at a register and not at a pin with a full boundary budget.
+  always_ff @(posedge core_clk) begin
+    index_q <= port_index;
   end
 
   // RECEIVE PATH
@@ -192,7 +200,7 @@ module mtna_port
   mtna_stop_ingress u_stop_ingress (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .port_index(port_index),
+    .port_index(index_q),
     .in_valid(ibus_in_valid),
     .in_line(ibus_in_line),
     .in_port(ibus_in_port),
@@ -232,7 +240,7 @@ module mtna_port
   mtna_stop_egress u_stop_egress (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .port_index(port_index),
+    .port_index(index_q),
     .in_valid(ebus_in_valid),
     .in_line(ebus_in_line),
     .in_port(ebus_in_port),

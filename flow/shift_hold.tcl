@@ -1,0 +1,21 @@
+set input_db 8_cts.odb
+set ::clock_tree_built 1
+set mode shift
+source $::env(LEVEL_DIR)/../load.tcl
+set_propagated_clock [all_clocks]
+
+# SHIFT MODE HOLD
+# In shift every root carries test_clk, so paths between the functional domains become paths of one
+# clock with unlike tree latencies, and the tester's reset inputs meet the synchronizers' clear pins.
+# Only hold is repaired here, since shift runs at 100 MHz.
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# RESULTS
+write_db $build/8_shift_hold.odb
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
