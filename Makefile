@@ -113,7 +113,7 @@ $(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FL
 $(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
 
 # STAGES
-.PHONY: all synth floorplan scan grid global stitch place cts shift_hold global_route detail_route fill gds views report abstract picture versions clean FORCE
+.PHONY: all synth floorplan scan grid global stitch place cts shift_hold global_route detail_route fill gds views report abstract picture final_check versions clean FORCE
 all: report picture
 
 synth: $(BUILD)/1_synth.v
@@ -180,6 +180,11 @@ $(BUILD)/$(LEVEL).gds: $(BUILD)/stamps/gds.sha
 	klayout -zz -rd def_file=$(BUILD)/11_fill.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
+# The routed level against what CI holds it to; it reads the pending list, so it always runs.
+final_check: $(BUILD)/11_fill.odb
+	PENDING_FILE=signoff/pending $(PNR_CMD) flow/final_check.tcl > $(BUILD)/logs/final_check.log 2>&1 || { tail -20 $(BUILD)/logs/final_check.log; exit 1; }
+	@cat $(BUILD)/reports/final_check.txt
+
 $(BUILD)/reports/summary.txt: $(BUILD)/stamps/report.sha
 	$(call run_stage,report)
 	@cat $@
@@ -215,3 +220,4 @@ clean:
 	rm -rf $(BUILD)
 
 include ci.mk
+include checks.mk
