@@ -19,7 +19,10 @@ module tb;
   logic port_rx_rst_n = 1'b0;
 
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  // The faulty case of this bench leaves tx_clk stopped, so that the transmit outputs stay unknown.
+`ifndef TX_CLOCK_STOPPED
   always #(TX_PERIOD / 2) tx_clk = !tx_clk;
+`endif
   always #(RX_PERIOD / 2) port_rx_clk = !port_rx_clk;
 
   initial begin
