@@ -219,5 +219,6 @@ versions:
 clean:
 	rm -rf $(BUILD)
 
+include tools/equiv.mk
 include ci.mk
 include checks.mk
