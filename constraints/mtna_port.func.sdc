@@ -60,7 +60,7 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 $bus_out
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # The last flop of each chain still drives scan_out in functional use. Nothing
 # reads the pin then, so it only gets a bound of one core period.
-set_max_delay 833 -to [get_ports {scan_out[*]}]
+set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Reset inputs are asserted asynchronously and released through a synchronizer

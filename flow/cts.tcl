@@ -1,4 +1,5 @@
 set input_db 7_place.odb
+set repair_corners {slow fast}
 source $::env(LEVEL_DIR)/../load.tcl
 
 # CLOCK TREES

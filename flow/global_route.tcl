@@ -1,4 +1,5 @@
 set input_db 8_shift_hold.odb
+set repair_corners {slow fast}
 # Port budgets count from the built tree, as the constraints find it.
 set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/../load.tcl

@@ -7,8 +7,18 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-foreach lib $::env([string toupper $corner]_LIBS) {
-  read_liberty $lib
+# Stages that repair hold load the fast corner beside the slow one, since hold is signed off at both.
+if {[info exists repair_corners]} {
+  define_corners {*}$repair_corners
+  foreach name $repair_corners {
+    foreach lib $::env([string toupper $name]_LIBS) {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty $lib
+  }
 }
 set_dont_use $::env(PLACE_DONT_USE_CELLS)
 

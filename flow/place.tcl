@@ -1,6 +1,9 @@
 set input_db 6_stitch.odb
 source $::env(LEVEL_DIR)/../load.tcl
 
+# The root clock muxes stay as written: cloning or sizing one splits its clock tree.
+set_dont_touch [get_cells -quiet *clock_mux.u_*]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 

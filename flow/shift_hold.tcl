@@ -1,4 +1,5 @@
 set input_db 8_cts.odb
+set repair_corners {slow fast}
 set ::clock_tree_built 1
 set mode shift
 source $::env(LEVEL_DIR)/../load.tcl

@@ -130,6 +130,21 @@ scheme = "qualified"
 from = ["*.storage"]
 reason = "elastic buffer words are read only below the synchronized write pointer"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_buffer.eop_map"]
+reason = "end-of-frame flags beside the transmit buffer are read only below the synchronized write pointer, as its words are"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_buffer.tx_active", "u_tx_buffer.frame_toggle", "u_tx_buffer.error_toggle"]
+reason = "frame and error toggles for the core-side counters, with the transmit domain's active flag that tells a cleared toggle from a frame"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.fill_threshold"]
+reason = "gap threshold register, one synchronizer a bit; a word of old and new bits lasts one transmit cycle and moves one gap decision at most"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

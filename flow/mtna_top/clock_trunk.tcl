@@ -21,6 +21,7 @@ proc pin_location {iterm} {
 proc detach_clock_macros {} {
   set ::partition_clock_pins {}
   set ::sram_clock_pins {}
+  set ::direct_clock_pins {}
   foreach inst [$::trunk_block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -29,12 +30,15 @@ proc detach_clock_macros {} {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] ne "CLOCK" && $pin ni {clk wclk rclk core_clk tx_clk}} {
+      if {$net eq "NULL" || [$iterm getSigType] ne "CLOCK" && $pin ni {clk wclk rclk core_clk tx_clk port_rx_clk}} {
         continue
       }
       if {[$master getName] eq "mtna_port"} {
         if {$pin in {core_clk tx_clk}} {
           dict lappend ::partition_clock_pins $pin $iterm
+          $iterm disconnect
+        } elseif {$pin eq "port_rx_clk"} {
+          lappend ::direct_clock_pins [list $iterm [$net getName]]
           $iterm disconnect
         }
       } elseif {$pin in {clk wclk rclk}} {
@@ -59,24 +63,36 @@ proc trunk_buffer {name master x y input_net} {
 
 # TRUNK
 # A balanced binary tree along the control band: one buffer per node, each node at the middle of the
-# partition pins below it, and one driver under each partition pin. Every pin sees the same number of
-# buffers and nearly the same wire, so the pins match without tuning.
-proc build_node {prefix pins input_net level} {
+# partition pins below it, and one driver under each partition pin. Long edges get repeaters at even
+# steps. Sibling edges have the same length, so every pin sees the same buffers and nearly the same
+# wire, and the pins match without tuning.
+proc repeat_edge {prefix from_x to_x y input_net} {
+  set count [expr {int(abs($to_x - $from_x) / $::trunk_repeater_step)}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / double($count + 1)}]
+    set net [trunk_buffer ${prefix}_repeater$index $::trunk_node_buffer $x $y $net]
+  }
+  return $net
+}
+
+proc build_node {prefix pins input_net parent_x} {
   set xs {}
   foreach iterm $pins {
     lappend xs [lindex [pin_location $iterm] 0]
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::trunk_dbu}]
+  set net [repeat_edge $prefix $parent_x $x $::trunk_row_y $input_net]
   if {[llength $pins] == 1} {
     set y [expr {[lindex [pin_location [lindex $pins 0]] 1] / double($::trunk_dbu) - $::trunk_driver_offset}]
-    set net [trunk_buffer ${prefix}_pin $::trunk_leaf_buffer $x $y $input_net]
+    set net [trunk_buffer ${prefix}_pin $::trunk_leaf_buffer $x $y $net]
     [lindex $pins 0] connect $net
     return
   }
-  set net [trunk_buffer ${prefix}_$level $::trunk_node_buffer $x $::trunk_row_y $input_net]
+  set net [trunk_buffer ${prefix}_node $::trunk_node_buffer $x $::trunk_row_y $net]
   set half [expr {[llength $pins] / 2}]
-  build_node ${prefix}0 [lrange $pins 0 [expr {$half - 1}]] $net [expr {$level + 1}]
-  build_node ${prefix}1 [lrange $pins $half end] $net [expr {$level + 1}]
+  build_node ${prefix}0 [lrange $pins 0 [expr {$half - 1}]] $net $x
+  build_node ${prefix}1 [lrange $pins $half end] $net $x
 }
 
 proc by_x {first second} {
@@ -87,12 +103,14 @@ proc build_trunk {clock mux} {
   set pins [lsort -command by_x [dict get $::partition_clock_pins $clock]]
   set root [root_net $mux]
   lassign [pin_location [[[ord::get_db_block] findInst $mux.u_select] findITerm Y]] mux_x mux_y
-  set start [trunk_buffer ${clock}_trunk $::trunk_node_buffer [expr {$mux_x / double($::trunk_dbu)}] $::trunk_row_y $root]
-  build_node ${clock}_trunk_ $pins $start 0
+  set mux_x [expr {$mux_x / double($::trunk_dbu)}]
+  set start [trunk_buffer ${clock}_trunk $::trunk_node_buffer $mux_x $::trunk_row_y $root]
+  build_node ${clock}_trunk_ $pins $start $mux_x
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin goes to the nearest leaf buffer of the tree that its clock was given.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer of its clock's tree, fed
+# from the same net. The SRAM then sees a leaf's latency, and no leaf takes the SRAM's pin load.
 proc tree_leaves {net} {
   set leaves {}
   set loads 0
@@ -108,13 +126,18 @@ proc tree_leaves {net} {
     }
   }
   if {$loads > 0} {
-    lappend leaves $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
   }
   return $leaves
 }
 
 proc attach_clock_macros {} {
   set leaves_of {}
+  set index 0
   foreach entry $::sram_clock_pins {
     lassign $entry iterm net_name
     if {![dict exists $leaves_of $net_name]} {
@@ -124,31 +147,44 @@ proc attach_clock_macros {} {
     set best ""
     set best_distance 0
     foreach leaf [dict get $leaves_of $net_name] {
-      foreach driver [$leaf getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        lassign [pin_location $driver] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
+      if {[$leaf findITerm A] eq "NULL"} {
+        continue
+      }
+      lassign [pin_location [$leaf findITerm Y]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
       }
     }
     if {$best eq ""} {
       error "no leaf of $net_name for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
+    set input [$best findITerm A]
+    if {$input eq "NULL"} {
+      error "leaf [$best getName] of $net_name has no buffer input"
+    }
+    lassign [pin_location [$best findITerm Y]] x y
+    set net [trunk_buffer sram_clock_$index $::sram_clock_buffer [expr {$x / double($::trunk_dbu)}] \
+      [expr {$y / double($::trunk_dbu)}] [$input getNet]]
+    $iterm connect $net
+    incr index
   }
   puts "attached [llength $::sram_clock_pins] SRAM clock pins to register tree leaves"
+
+  # Each client clock runs from its north pin straight into the partition below it, which builds the tree.
+  foreach entry $::direct_clock_pins {
+    lassign $entry iterm net_name
+    $iterm connect [$::trunk_block findNet $net_name]
+  }
 }
 
 # TOP SINK DELAY
 # The top's own registers must see the partition pins' latency plus the partitions' own insertion.
-# Delay buffers go between the root mux and the top tree until the mean register latency reaches that.
+# Delay buffers go between the root mux and the top tree until the mean register latency reaches that,
+# judged at the slow corner.
 proc pin_latency {pin} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
     error "no clock arrival at $pin"
   }
@@ -167,7 +203,7 @@ proc match_top_latency {clock mux partition_insertion} {
       set pin_latency [expr {max($pin_latency, [pin_latency $pin])}]
     }
     set target [expr {$pin_latency + $partition_insertion}]
-    set top_latency [mean_clock_arrival $clock]
+    set top_latency [mean_clock_arrival $clock slow]
     puts [format "%s: partition pins %.1f ps, target %.1f ps, top registers %.1f ps, delay buffers %d" \
       $clock $pin_latency $target $top_latency $added]
     if {$top_latency >= $target - $::trunk_delay_step / 2} {

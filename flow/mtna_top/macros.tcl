@@ -55,7 +55,8 @@ foreach partition $partitions {
 set east_left [expr {$core_left + $row_width + $channel_width}]
 
 # DATA MACROS
-# Back-to-back pairs with pins facing outwards into a channel; ingress at the top, egress beneath.
+# Back-to-back pairs with pins facing outwards into a channel; ingress at the top, egress beneath. The pairs
+# start east of a logic area beside P7, where both buses land with the logic that takes and gives their lines.
 lassign [master_size fakeram_256x64] egress_width egress_height
 set ingress [instances_of fakeram_256x128]
 set egress [instances_of fakeram_256x64]
@@ -64,7 +65,7 @@ expect_count $egress 8 "egress data macros"
 set ingress_y [expr {$core_top - $macro_gap - $ingress_height}]
 set egress_y [expr {$ingress_y - $macro_gap - $egress_height}]
 foreach {macros y width} [list $ingress $ingress_y $ingress_width $egress $egress_y $egress_width] {
-  set x [expr {$east_left + $macro_channel}]
+  set x [expr {$east_left + $bus_landing_width + $macro_channel}]
   foreach {west east} $macros {
     fix_macro $west $x $y R0
     if {$east ne ""} {
@@ -74,9 +75,10 @@ foreach {macros y width} [list $ingress $ingress_y $ingress_width $egress $egres
   }
 }
 
-# COLUMNS AT THE EAST EDGE
+# COLUMNS NEAR THE EAST EDGE
 # Link macros in two columns, each context register file under six deskew register files in the other two.
-# Every column faces west into its own channel, and a strip at the east edge is left for the lane logic.
+# Every column faces west into its own channel. The strip east of them holds the lane logic, which takes
+# the lane pins and writes the deskew register files, so the lane buses end before the columns.
 set links [instances_of fakeram7_256x32]
 set contexts [instances_of fakeregfile_128x64]
 set deskew [instances_of fakeregfile_32x46]
@@ -90,7 +92,7 @@ set columns [list \
   [concat [lrange $deskew 6 11] [lindex $contexts 1]]]
 set column_widths [list $link_width $link_width $context_width $context_width]
 
-set x [expr {$core_right - $macro_channel}]
+set x [expr {$core_right - $lane_strip_width}]
 foreach column [lreverse $columns] width [lreverse $column_widths] {
   set x [expr {$x - $width}]
   set y [expr {$core_top - $macro_gap}]

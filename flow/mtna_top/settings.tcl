@@ -10,6 +10,8 @@ set core_margin 0.0
 set macro_channel 5.0               ;# logic channel that a macro's pin edge faces
 set macro_gap 1.08                  ;# between macros stacked in one column
 set macro_halo 1.0
+set bus_landing_width 30.0         ;# logic area between P7 and the first data macro pair
+set lane_strip_width 30.0          ;# lane logic between the east macro columns and the lane pins
 
 # ROUTING
 # The partitions own M1 to M6 under their footprint; the top crosses them on M7, north to south only.
@@ -56,6 +58,8 @@ set trunk_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_row_y 4.05                ;# middle of the control band
 set trunk_driver_offset 1.2         ;# leaf drivers sit just under the partition pins
 set trunk_delay_limit 12
+set trunk_repeater_step 60         ;# um between trunk repeaters
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set trunk_delay_step 20
 
 # FILL
