@@ -28,48 +28,71 @@ First review
        eligible after two lines, the policer charges at the end, and a
        started packet that fails ends in an error block. Egress quota of 64
        lines a port.
-     - ``sizes`` (9,600 octets on every port), ``errors`` (credit exhausted
-       mid-packet, free counts back to 1,024 and 512)
+     - ``sizes_large`` runs 9,600-octet frames on every port at line rate, and
+       every frame must arrive whole and in order (``mtna_scoreboard``). In
+       ``errors`` port 4 runs out of credit in mid-packet, RX_ABORTS must
+       count, and INGRESS_FREE and EGRESS_FREE must return to 1,024 and 512
+       (``mtna_tb``). A full egress quota is only seen in ``mtna_egress_tb``.
    * - DR-2
      - serious
      - 64-octet frames with a kept 12-octet gap need 11 blocks for 10.5 client
        words, 104.8% of five slots.
      - The lane carries frames only and a start may follow a terminate. The
        transmit path regenerates the gap with a deficit idle count.
-     - ``sizes`` (64, 65, 68, 1,518, 9,600 octets and a mix), ``workload``
+     - ``sizes_small`` and ``sizes_large`` (64, 65, 68, 1,518 and 9,600 octets
+       and a mix) and ``workload``, with egress within 2% of ingress
+       (``mtna_tb``). The regenerated gap (5 to 19 octets, 12 on average) is
+       checked only in the unit bench of ``mtna_port``.
    * - DR-3
      - serious
      - With a repacker per lane, lane 0 could send blocks of a frame before its
        start block goes out on lane 1.
      - One repacker per port, shared by both lanes, in calendar order.
-     - ``sizes`` with 64-octet frames, order and content checked per client
+     - ``sizes_small`` at 64 octets. The blocks of each port, in calendar
+       order, must form packets that open with a start block
+       (``mtna_lane_monitor``), and frames are checked for order and content
+       per client (``mtna_scoreboard``).
    * - DR-4
      - serious
      - Lines of 4, 4 and 2 blocks with one line a slot overload the lane by
        14%, and a nomination per line gives 0.33 slots a cycle against 0.651.
      - Nomination per packet. The scheduler fetches lines by earliest next
        slot against each repacker's block count, with two lines in reserve.
-     - line-rate runs, and an assertion in the RTL on the 10-cycle loop
+     - ``workload``, ``sizes_small``, ``sizes_large`` and ``review_gap``, with
+       egress within 2% of ingress (``mtna_tb``) and no idle block inside a
+       lane packet (``mtna_lane_monitor``). Not covered: no RTL assertion holds
+       the 10-cycle loop. The unit bench of ``mtna_port`` bounds the
+       partition's share to 4 cycles.
    * - DR-5
      - moderate
      - A 16,380-word period that includes the marker shorts slots 19 and 39
        by 244 ppm.
      - One marker, then ``MARKER_ROUNDS`` whole rounds (16,381 words).
-     - bench check that every slot carries ``MARKER_ROUNDS`` words a period
+     - ``mtna_lane_monitor`` requires exactly 20 x ``MARKER_ROUNDS`` words
+       between markers. This is seen only at ``MARKER_ROUNDS`` = 16, in
+       ``resets_core``, ``errors``, ``table`` and ``review_slots``. No run sees
+       two markers at the reset value of 819.
    * - DR-6
      - serious
      - A receive reset in mid-frame moves a Gray pointer by five bits at once,
        and a clean zero replays 13 stale words.
      - Every asynchronous FIFO takes each side's reset into the other side,
        so both pointers empty together, and the reader aborts the frame.
-     - ``resets`` (each reset alone in mid-traffic at its minimum length)
+     - ``resets_ports`` (each port_rx_rst_n) and ``resets_core`` (each
+       mtn_rx_rst_n and tx_rst_n), alone for 200 ns in mid-traffic. No frame
+       may be duplicated, reordered or altered, and every frame sent after the
+       reset has settled must arrive (``mtna_scoreboard``).
    * - DR-7
      - serious
      - An APB access during core reset waits for ever, and a reset between
        acknowledge and capture writes twice.
      - Core reset and init done are synchronized into apb_clk, and an access
        during either ends at once with PSLVERR. Both resets clear the request.
-     - ``apb``, ``resets`` (access in the first cycle after each reset)
+     - ``apb`` requires PSLVERR within two cycles during core_rst_n, and a
+       write cut by apb_rst_n or core_rst_n must land at most once.
+       ``resets_ports`` and ``resets_core`` make an access in the first apb_clk
+       cycle after each reset (``mtna_tb``). Not covered: an access during init
+       only has to end within the 400-cycle time-out.
    * - DR-8
      - serious
      - A lost terminate leaves a client's packet open until the egress buffer
@@ -77,32 +100,49 @@ First review
      - One open client a port. A start while open, an error, a realignment, a
        lane reset or a full quota closes the packet and drops blocks until
        the next start.
-     - ``errors`` (corrupted terminate, corrupted marker, lane reset)
+     - ``errors`` (a corrupted terminate, a corrupted marker and one lane reset
+       in mid-traffic). Content and length are compared with the model, so a
+       spliced frame fails (``mtna_scoreboard``), and REALIGNMENTS must count.
+       A start while open, a realignment and a full quota are closed in
+       ``mtna_egress_tb``.
    * - DR-9
      - serious
      - The two ends switch a changed slot thousands of words apart, and a
        table with five adjacent slots needs a grant every three cycles.
      - Active and standby tables at both ends, switched at a marker that
        names the copy. At most five slots a port, four positions apart.
-     - ``table`` (switch in mid-traffic, rejected table)
+     - ``table`` (ports 3 and 7 trade slots 15 and 35 in mid-traffic, a sixth
+       slot for port 4). TABLE_SWITCH must agree with the model's table check
+       (``mtna_tb``), and the copy may change only at a marker after an
+       accepted request (``mtna_lane_monitor``). The four-position rule is
+       refused only in ``mtna_ingress_tb``.
    * - DR-10
      - serious
      - The east block's macros stack to 521 um against 144 um, and the top
        came to 53% utilization against 62%.
      - Buses pass through the partitions with one register stage each, an
        8 um control band, and an east block sized from its packing.
-     - floorplan check in CI, layout picture under ``runs/``
+     - The floorplan steps of ``make ci`` (``port_floorplan``,
+       ``top_floorplan``) check the starting utilization within one point of
+       62%, SRAMs east of the partitions without overlap, channels and the
+       4.5:1 outline. Layout picture ``runs/mtna_top.png``. Not covered: the
+       height of the 8 um control band.
    * - DR-11
      - serious
      - A free list in the egress link macros needs 2.98 accesses a cycle
        against 2.0.
      - Free lines in flops; the link macros see one write and one read a line.
-     - assertion in the egress buffer, 64-octet line-rate runs
+     - The assertions ``writes_apart``, ``read_apart`` and ``allocation_ready``
+       in ``mtna_egress_buffer`` (no bank takes two accesses in a cycle, and
+       every allocation finds a free row). They run in every bench run, at 64
+       octets in ``sizes_small``.
    * - DR-12
      - moderate
      - Lanes at +100 and -100 ppm drift 3.3 words a marker period.
      - Both lanes come from one transmitter, at one frequency.
-     - ``deskew`` (60 ns skew, one lane offset, own client offsets)
+     - ``deskew`` (60 ns between the lanes, both at the -80 ppm of tx_clk,
+       clients at -90 to +85 ppm). The STATUS skew field is read and no block
+       may be lost (``mtna_tb``).
 
 Second review
 -------------
@@ -127,7 +167,10 @@ settled in the specification and given a test.
      - Above the fill threshold the transmit buffer may remove a whole idle
        word after a terminate, leaving the terminate and the rest of its word
        as the gap.
-     - review case run with 68-octet frames at opposite offsets
+     - ``review_gap`` (68-octet frames, clients at +100 ppm with an 8-octet
+       average gap, tx_clk at -100 ppm). Egress must stay within 2% of ingress
+       (``mtna_tb``) and no frame may be lost (``mtna_scoreboard``). The
+       shortened gap itself is checked in the unit bench of ``mtna_port``.
    * - SR-2
      - serious
      - A nominated packet that is discarded leaves the scheduler waiting for a
@@ -136,28 +179,40 @@ settled in the specification and given a test.
        ended by an error line that the scheduler fetches as any last line.
        Only a frame still wholly inside the port is dropped, before any
        nomination can name it.
-     - ``errors`` (bad FCS and credit exhaustion after nomination)
+     - ``errors``. Three frames of port 2 with a bad check sequence must never
+       arrive whole, RX_FCS_ERRORS must count 3, and every later frame of port
+       2 must arrive. Port 4 runs out of credit in a nominated 9,600-octet
+       frame, and its lines must return to INGRESS_FREE (``mtna_tb``).
    * - SR-3
      - serious
      - A port with four slots receives lines slower than its client sends
        them, so cut-through breaks long frames.
      - On a port with fewer than five slots the egress buffer queues a packet
        only when complete, and closes a frame longer than the quota in error.
-     - review case run with a four-slot port and 1,518-octet frames
+     - ``review_slots``, where port 0 keeps four slots and takes 1,518-octet
+       frames at 75% load, and no frame may be cut (``mtna_scoreboard``). A
+       frame longer than the quota is closed only in ``mtna_egress_tb``.
    * - SR-4
      - serious
      - After a tx_clk reset alone the far end counts slots from the wrong
        word and sends whole frames to another port until the next marker.
      - After a reset that empties a lane transmit buffer, both lanes send
        invalid headers and restart the calendar with a marker.
-     - review case run with tx_rst_n in mid-traffic
+     - ``resets_core`` (tx_rst_n alone) and ``review_slots`` (three tx_rst_n
+       pulses). No frame may reach another port (``mtna_scoreboard``), and the
+       lanes must deskew again. Not covered: the invalid headers before the
+       first marker, since ``mtna_lane_monitor`` judges the lanes from that
+       marker on.
    * - SR-5
      - serious
      - Each tx_clk reset discards lines in the transmit buffers whose egress
        credits never return, until a port stops.
      - The port returns one credit for each discarded line, also for lines
        arriving during the clear.
-     - review case run with three tx_rst_n pulses, then line rate on every port
+     - ``review_slots``, where every port must carry 98% of its offered bits
+       after three tx_rst_n pulses (``mtna_tb``). The exact credit count, with
+       lines arriving during the clear, is checked in the unit bench of
+       ``mtna_port``.
 
 Review of the changes after the first synthesis
 -----------------------------------------------
@@ -188,7 +243,11 @@ sound.
      - Rule written into the interface: chosen per packet at its start from
        the receive copy in use, frames up to 2,000 octets, a longer one closed
        at its 64th line.
-     - ``review_slots``
+     - ``review_slots`` (a four-slot port carries 1,518-octet frames whole) and
+       ``table`` (port 2 drops to four slots in mid-frame, so its started
+       packet stays cut-through and underruns, and TX_ERRORS counts while
+       CLOSED_PACKETS and RX_ABORTS do not). ``mtna_egress_tb`` closes a longer
+       frame, but does not check that it ends at the 64th line.
    * - CR-2
      - serious
      - With a switch pending, a later write to the transmit standby copy goes
@@ -196,29 +255,41 @@ sound.
        position).
      - Writes to the transmit standby copy answer PSLVERR while a switch is
        pending; a switch request in a marker's cycle takes the next marker.
-     - ingress unit bench, ``table`` (a refused write in a pending switch)
+     - ``table`` (a TX_STANDBY write after a switch request must end in PSLVERR
+       and leave the entry, ``mtna_tb``). ``mtna_ingress_tb`` checks the same
+       refusal, and that a request in a marker's cycle switches at the next
+       marker.
    * - CR-3
      - moderate
      - A partition tree of 300 ps against a top built to 200 ps gives 190 ps
        of core_clk skew against 120 ps.
      - Partition insertion held to 200 ps within 15 ps, top built to the
        measured partition figure, 40 + 50 + 30 ps budget.
-     - clock tree stage and the cross-level skew script (not built yet)
+     - Not covered: no check holds the partition insertion to 200 ps within
+       15 ps. The flat clock tree check (``make clock_tree``) holds core_clk
+       to 650 ps of insertion and 120 ps of skew over both levels, but it
+       needs the routed top.
    * - CR-4
      - moderate
      - The rest of a packet cut by tx_rst_n arrives with no first line.
      - The transmit buffer drops lines up to the next first line and returns
        their credits, as it already did; the interface now says so.
-     - ``resets_ports`` (tx_rst_n alone in mid-traffic)
+     - The unit bench of ``mtna_port``, where after tx_rst_n in mid-traffic no
+       client word may stand outside a frame and every egress credit must
+       return. ``resets_core`` and ``review_slots`` pulse tx_rst_n as well, but
+       their sinks are relaxed until the reset has settled, so only the credits
+       are seen there.
    * - CR-5
      - minor
      - MARKER_ROUNDS below 232 takes more than the 216 ppm left for markers.
      - The interface gives 232 as the least value for line rate; smaller
        values serve short tests.
-     - none needed
+     - Not covered: a rule for software, which the design does not enforce. The
+       runs use 16 and the reset value of 819.
    * - CR-6
      - minor
      - A fill threshold of 32 or more never shortens the gap, so the quota
        fills in about 3 ms at 200 ppm.
      - The interface limits the threshold to 28 words.
-     - none needed
+     - Not covered: a rule for software, which the design does not enforce
+       (``apb`` writes 30 and reads it back).
