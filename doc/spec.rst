@@ -132,6 +132,35 @@ traffic allows no stall inside them.
   dequeue of one client in adjacent cycles.
 - Free lines: one allocation a cycle a bank from free maps in flops.
 
+Egress reader
+-------------
+
+The reader sends at most one line a cycle out of the two single-port banks of
+the egress buffer. It works in three stages: select, read and return. Writes
+from reassembly always have their bank, so the select must know which banks
+the writes of the next cycle take. Every line written takes its successor from
+the other bank, so those banks are the current allocations crossed over. The
+read address and read enable are registered at the end of the select, so the
+SRAM address passes only the buffer's write mux after the flops.
+
+The select ranks the ready ports by free credit, most first, which puts first
+the ports with the fewest lines on their way to the transmit buffer. Ties go
+round robin from the last port served. The best port of each bank and the best
+port overall are found from flops, and the late bank information only chooses
+between the two bank winners:
+
+- both banks free: the best port overall
+- one bank written: the best port of the other bank
+- both banks written: no read
+
+A port whose line returns can be selected again in the same cycle, because its
+next line lies in the other bank, and lines handed over by reassembly can be
+selected in the cycle they arrive. So a port still sends a line every second
+cycle at most, and a handed-over line still reaches the egress bus register
+three cycles later when no other port competes. The line and credit counts are
+taken in the read stage, and the skip bit of a first line is looked up there
+too, so that the credit refund in the return stage starts from a flop.
+
 Memories
 --------
 

@@ -65,6 +65,7 @@ module mtna_egress
   logic [2:0]           closed_step;
   logic [2:0]           dropped_step;
   logic [EGR_BANKS-1:0] bank_written;
+  logic [EGR_BANKS-1:0] bank_next;
   logic                 read_valid;
   logic [8:0]           read_address;
   logic [LINE_W-1:0]    read_line;
@@ -147,6 +148,10 @@ module mtna_egress
     .free_count(free_count)
   );
 
+  // Every line written takes its successor from the other bank, so the banks that
+  // the writes take in the next cycle are this cycle's allocations crossed over.
+  assign bank_next = {alloc_take[0], alloc_take[1]};
+
   mtna_egress_reader u_reader (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -157,7 +162,7 @@ module mtna_egress
     .queue_first_line(queue_first_line),
     .queue_skip(queue_skip),
     .egr_credit(egr_credit),
-    .bank_written(bank_written),
+    .bank_next(bank_next),
     .read_valid(read_valid),
     .read_address(read_address),
     .read_line(read_line),
