@@ -222,3 +222,4 @@ clean:
 include tools/equiv.mk
 include ci.mk
 include checks.mk
+include timing.mk
