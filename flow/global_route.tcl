@@ -12,7 +12,11 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/co
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
+# The scan enable and test mode trees are constant under the functional case analysis, which hides their
+# slew from the repair. Sign-off still holds them to the limit, so they are repaired with the case lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,7 +7,20 @@ set_dont_touch [get_cells -quiet *clock_mux.u_*]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 
+# Partial blockages only steer global placement. The tap and end cells under them are fixed, which the
+# legality check would count against the blockage, so they go before legalization.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # ELECTRICAL REPAIR
+# Ports that a level wires straight to a partition pin keep the plain wire. The partition buffers its own
+# pins, and no rows run over the partitions, so a buffer here would stand far from both ends.
+foreach pattern $direct_ports {
+  set_dont_touch [get_nets -quiet $pattern]
+}
 estimate_parasitics -placement
 buffer_ports
 # The scan inputs are held by case analysis in the functional constraints, and buffer_ports passes them over.
@@ -17,6 +30,8 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name scan_input -net_name scan_input
   }
 }
+# Later repairs would take these buffers out again, since no timing needs them.
+set_dont_touch [get_cells -quiet scan_input*]
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_design

@@ -28,6 +28,7 @@ set corner_clearance 0.8            ;# a pin nearer a corner is reached from out
 set scan_chains 8
 
 # PLACEMENT
+set direct_ports {}
 set place_density 0.82
 
 # CLOCK TREE

@@ -47,12 +47,19 @@ set partitions [instances_of mtna_port]
 if {[llength $partitions] != 8} {
   error "expected 8 partitions, found [llength $partitions]"
 }
-set x $core_left
+set x [expr {$core_left + $channel_width}]
 foreach partition $partitions {
   fix_macro $partition $x [expr {$core_bottom + $band_height}] R0
   set x [expr {$x + $port_width + $channel_width}]
 }
 set east_left [expr {$core_left + $row_width + $channel_width}]
+
+# CONTROL BAND
+# Only the band's own logic belongs under the partitions. A partial blockage keeps the east block's logic
+# out of it, since that logic's wires back to the east block would fill the band's few horizontal tracks.
+set band_blockage [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round(($east_left - $channel_width) * $dbu)}] [expr {round(($core_bottom + $band_height) * $dbu)}]]
+$band_blockage setMaxDensity $band_density
 
 # DATA MACROS
 # Back-to-back pairs with pins facing outwards into a channel; ingress at the top, egress beneath. The pairs

@@ -7,8 +7,9 @@ proc master_size {name} {
 }
 
 # PARTITION ROW
+# A channel west of P0 too, where the ties of its unused west inputs stand.
 lassign [master_size mtna_port] port_width port_height
-set row_width [expr {8 * $port_width + 7 * $channel_width}]
+set row_width [expr {8 * $port_width + 8 * $channel_width}]
 set core_height [expr {$band_height + $port_height + $north_gap}]
 
 # EAST BLOCK PACKING

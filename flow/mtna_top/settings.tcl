@@ -1,5 +1,6 @@
 # OUTLINE
 set band_height 8.1                 ;# control band under the partitions, 30 rows
+set band_density 30.0               ;# percent of the band that placement may fill
 set north_gap 1.08                  ;# client wires from the north pins down to the partitions
 set channel_width 2.16              ;# between partitions, a multiple of the site and the M5 pitch
 set aspect_ratio 4.5
@@ -35,6 +36,7 @@ set pin_step 0.192
 set pin_depth 0.4
 
 # PLACEMENT
+set direct_ports {port*_rx_data* port*_rx_ctrl* port*_tx_data* port*_tx_ctrl* port*_rx_rst_n}
 set place_density 0.72
 
 # SCAN
