@@ -36,8 +36,8 @@ module mtna_policer
   logic [19:0]          pbs [CLIENTS];
   logic [BUCKET_W-1:0]  committed [CLIENTS];
   logic [BUCKET_W-1:0]  peak [CLIENTS];
-  logic [CLIENTS-1:0]   committed_left;
-  logic [CLIENTS-1:0]   peak_left;
+  logic [2**CLIENT_W-1:0] committed_left;  // zero at and above CLIENTS
+  logic [2**CLIENT_W-1:0] peak_left;
 
   logic [CLIENTS-1:0]   pick;
   logic [1:0]           field;
@@ -56,6 +56,12 @@ module mtna_policer
   logic                 take_charge;
   logic                 take_refill;
   logic [CLIENT_W-1:0]  op_client;
+  logic [BUCKET_W-1:0]  op_committed;
+  logic [BUCKET_W-1:0]  op_peak;
+  logic [19:0]          op_cbs;
+  logic [19:0]          op_pbs;
+  logic [15:0]          op_cir;
+  logic [15:0]          op_pir;
 
   logic                 update_valid;
   logic                 update_refill;
@@ -131,7 +137,11 @@ module mtna_policer
   end
 
   // COLOR AT FRAME START
+  // A client number at or above CLIENTS finds both buckets empty and would be red.
+  // The classifier never gives one.
   always_comb begin
+    committed_left = '0;
+    peak_left = '0;
     for (int c = 0; c < CLIENTS; c++) begin
       committed_left[c] = !committed[c][BUCKET_W-1] && (committed[c] != '0);
       peak_left[c] = !peak[c][BUCKET_W-1] && (peak[c] != '0);
@@ -201,6 +211,27 @@ module mtna_policer
   end
 
   // READ
+  // The refill counter rests at CLIENTS between rounds, so the bucket read is
+  // decoded over the clients only and gives zeros for any other number.
+  always_comb begin
+    op_committed = '0;
+    op_peak = '0;
+    op_cbs = '0;
+    op_pbs = '0;
+    op_cir = '0;
+    op_pir = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (op_client == CLIENT_W'(c)) begin
+        op_committed = committed[c];
+        op_peak = peak[c];
+        op_cbs = cbs[c];
+        op_pbs = pbs[c];
+        op_cir = cir[c];
+        op_pir = pir[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
@@ -213,19 +244,19 @@ module mtna_policer
   always_ff @(posedge clk) begin
     update_refill <= !take_charge;
     update_client <= op_client;
-    update_committed <= committed[op_client];
-    update_peak <= peak[op_client];
-    update_cbs <= cbs[op_client];
-    update_pbs <= pbs[op_client];
+    update_committed <= op_committed;
+    update_peak <= op_peak;
+    update_cbs <= op_cbs;
+    update_pbs <= op_pbs;
     if (take_charge) begin
       update_committed_add <= held_green ? held_length_inverse : '0;
       update_committed_carry <= held_green;
       update_peak_add <= held_length_inverse;
       update_peak_carry <= 1'b1;
     end else begin
-      update_committed_add <= BUCKET_W'(cir[op_client]);
+      update_committed_add <= BUCKET_W'(op_cir);
       update_committed_carry <= 1'b0;
-      update_peak_add <= BUCKET_W'(pir[op_client]);
+      update_peak_add <= BUCKET_W'(op_pir);
       update_peak_carry <= 1'b0;
     end
   end

@@ -102,7 +102,11 @@ module mtna_port_config
     end else if (first_threshold) begin
       own_data = {24'd0, fill_threshold};
     end else if (first_increment) begin
-      own_data = {16'd0, increment[first_client*16 +: 16]};
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (first_client == 4'(c)) begin
+          own_data = {16'd0, increment[c*16 +: 16]};
+        end
+      end
     end
     if (first_write) begin
       own_data = '0;

@@ -115,8 +115,14 @@ module mtna_rx_packer
         with_error[i*BLOCK_W +: BLOCK_W] = pending[i];
       end
     end
-    gathered[int'(pending_count)*BLOCK_W +: BLOCK_W] = block;
-    with_error[int'(pending_count)*BLOCK_W +: BLOCK_W] = ERROR_BLOCK;
+    // The new block goes in by a loop of fixed slices. Yosys writes an indexed slice write out
+    // as a select at a negative offset, which Verilator reads as zero, so mutant runs failed.
+    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
+      if (i == int'(pending_count)) begin
+        gathered[i*BLOCK_W +: BLOCK_W] = block;
+        with_error[i*BLOCK_W +: BLOCK_W] = ERROR_BLOCK;
+      end
+    end
   end
 
   // FRAME DECISIONS

@@ -132,6 +132,7 @@ module mtna_wfq
   logic                    active_wins;
   logic                    nominate;
   logic [CLIENT_W-1:0]     winner;
+  logic                    nominated_has_packet;
   logic                    take_open;
   logic                    close_open;
   logic                    count_close;
@@ -170,8 +171,18 @@ module mtna_wfq
   // OPEN PACKET OF THE PORT
   // The queue counts follow a nomination one cycle later, in the cycle in which
   // nom_valid is out. A packet that closed in between, or closes in that cycle, is
-  // then taken as a whole packet.
-  assign take_open = nom_valid && !has_packet[nom_client];
+  // then taken as a whole packet. Reads by nom_client and active_client are decoded
+  // over the clients only and give zero for any other number.
+  always_comb begin
+    nominated_has_packet = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (nom_client == CLIENT_W'(c)) begin
+        nominated_has_packet = has_packet[c];
+      end
+    end
+  end
+
+  assign take_open = nom_valid && !nominated_has_packet;
   assign close_open = line_sent && !line_sop && line_eop;
   assign count_close = close_open && !open_nominated;
 
@@ -329,7 +340,16 @@ module mtna_wfq
   assign other.valid = stage3.valid && (stage3.client != active_client);
   assign other.tag = stage3.tag;
   assign other.client = stage3.client;
-  assign active_ready = eligible[active_client];
+
+  always_comb begin
+    active_ready = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (active_client == CLIENT_W'(c)) begin
+        active_ready = eligible[c];
+      end
+    end
+  end
+
   assign active_wins = active_ready && (!other.valid || tag_less(active_tag, other.tag));
   assign nominate = !outstanding && !high_pending && (active_wins || other.valid);
   assign winner = active_wins ? active_client : other.client;
@@ -391,7 +411,12 @@ module mtna_wfq
     if (!rst_n) begin
       active_increment <= '0;
     end else begin
-      active_increment <= increment[active_client*16 +: 16];
+      active_increment <= '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (active_client == CLIENT_W'(c)) begin
+          active_increment <= increment[c*16 +: 16];
+        end
+      end
     end
   end
 

@@ -242,12 +242,23 @@ module mtna_egress_buffer
   // BANK CHECKS
   // No lane block may wait for a bank cycle: the two writes of a burst never share a
   // bank, the reader never takes a written bank, and an allocation always finds a row.
-  writes_apart: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  // The checks wait for the first reset. Before it the write and read registers hold
+  // their start values, and the reset synchronizer gives a high reset until its first
+  // clock edge, so a start of all ones shows two writes to bank 1 at time 0.
+  bit reset_seen = 1'b0;   // checks only
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  writes_apart: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     !(write0_valid && write1_valid && write0_address[8] == write1_address[8]));
-  read_apart: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  read_apart: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     !(read_valid && ((write0_valid && write0_address[8] == read_address[8])
                   || (write1_valid && write1_address[8] == read_address[8]))));
-  allocation_ready: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  allocation_ready: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     (alloc_take & ~alloc_ready) == '0);
 
   // FREE COUNT

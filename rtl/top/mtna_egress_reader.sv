@@ -351,7 +351,17 @@ module mtna_egress_reader
 
   // CHAIN CHECK
   // The select takes the bank of a returning port's next line from the bank it left.
-  chain_alternates: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  // The check waits for the first reset, because the return registers hold their start
+  // values until then and the reset synchronizer gives a high reset up to its first edge.
+  bit reset_seen = 1'b0;   // check only
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  chain_alternates: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     return_valid |-> read_next[8] != return_address[8]);
 
 endmodule
