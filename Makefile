@@ -223,3 +223,4 @@ include tools/equiv.mk
 include ci.mk
 include checks.mk
 include timing.mk
+include signoff.mk

@@ -27,9 +27,12 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # CLIENT INTERFACE
+# The client clock enters at our own pin straight from the top's pin, with no top tree, so the
+# client inputs count from the clock at the pin. Hold then pays for our own tree's insertion here,
+# where the top cannot buffer the plain wire from its pin to ours.
 set client_in [get_ports {rx_data[*] rx_ctrl[*]}]
-set_input_delay {*}[at_mean_arrival port_rx_clk] -max [expr {0.40 * 2559.7}] $client_in
-set_input_delay {*}[at_mean_arrival port_rx_clk] -min 0 $client_in
+set_input_delay -clock port_rx_clk -max [expr {0.40 * 2559.7}] $client_in
+set_input_delay -clock port_rx_clk -min 0 $client_in
 
 set client_out [get_ports {tx_data[*] tx_ctrl[*]}]
 set_output_delay {*}[at_mean_arrival tx_clk] -max [expr {0.40 * 2560}] $client_out

@@ -12,11 +12,15 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/co
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
-# The scan enable and test mode trees are constant under the functional case analysis, which hides their
-# slew from the repair. Sign-off still holds them to the limit, so they are repaired with the case lifted.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# At a level with hardened blocks the repair buffers nearly every net against crosstalk that routing
+# might add beside the blocks (98,000 buffers and 7% of area at the top), which no limit asks for. Such
+# a level keeps the electrical repair of placement. As there, the scan and test nets are repaired with
+# the functional case analysis lifted.
+if {$repair_design_after_route} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -34,7 +34,11 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells -quiet scan_input*]
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+# The scan enable, test mode and scan chain nets are constant under the functional case analysis, which
+# hides their slew and load from the repair. Sign-off holds them to the limits in both modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # TIMING REPAIR

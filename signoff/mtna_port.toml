@@ -15,6 +15,7 @@ gds = "build/mtna_port/mtna_port.gds"
 name = "rx_*"
 modes = ["func"]
 input_pct = [0.0, 40.0]
+against = "pin"
 
 [[timing.port]]
 name = "tx_*"

@@ -15,8 +15,9 @@ set clock_layers M4-M6
 set rail_width 0.018
 set rail_pitch 0.54
 # The first M5 strap stands clear of the west edge, because its via stack next to the M4 bus pins breaks
-# their end-of-line rule.
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+# their end-of-line rule. M5 straps every 2.7 um keep the M1 rails short enough for the partition's
+# share of the drop (0.5%); at 5.4 um the drop was 0.51%.
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.35}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # PINS
@@ -38,6 +39,7 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
 set routing_adjustment 0.25
+set repair_design_after_route 1
 
 # FILL
 # Every threshold flavour needs its own fillers, since the implant layers differ.

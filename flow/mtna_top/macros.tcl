@@ -20,15 +20,18 @@ proc instances_of {master_name} {
   return $ordered
 }
 
-# Lower-left corner in microns, snapped to the site and row grid, then fixed. x is rounded up, because the
-# macro widths are no multiple of the site and a pair partner would overlap otherwise.
+# Lower-left corner in microns, snapped to the site grid and to the grid where rows and pin tracks meet,
+# then fixed. x is rounded up, because the macro widths are no multiple of the site and a pair partner would
+# overlap otherwise. y is rounded down, so that a column stacked downwards keeps its gaps. The result is
+# the y that was taken.
 proc fix_macro {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {round(ceil($x / 0.054 - 1e-6) * 0.054 * $dbu)}]
-  set y [expr {round(round($y / 0.27) * 0.27 * $dbu)}]
+  set y [expr {round(floor($y / $::macro_grid_y + 1e-6) * $::macro_grid_y * $dbu)}]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+  return [expr {$y / double($dbu)}]
 }
 
 # Fewer macros than planned are placed with a warning, since units of the RTL can still be missing.
@@ -69,17 +72,18 @@ set ingress [instances_of fakeram_256x128]
 set egress [instances_of fakeram_256x64]
 expect_count $ingress 8 "ingress data macros"
 expect_count $egress 8 "egress data macros"
-set ingress_y [expr {$core_top - $macro_gap - $ingress_height}]
-set egress_y [expr {$ingress_y - $macro_gap - $egress_height}]
-foreach {macros y width} [list $ingress $ingress_y $ingress_width $egress $egress_y $egress_width] {
+set y [expr {$core_top - $macro_gap - $ingress_height}]
+foreach {macros width height} [list $ingress $ingress_width $ingress_height $egress $egress_width $egress_height] {
   set x [expr {$east_left + $bus_landing_width + $macro_channel}]
+  set row_y $y
   foreach {west east} $macros {
-    fix_macro $west $x $y R0
+    set row_y [fix_macro $west $x $y R0]
     if {$east ne ""} {
       fix_macro $east [expr {[[$west getBBox] xMax] / double($dbu)}] $y MY
     }
     set x [expr {$x + 2 * $width + $macro_channel}]
   }
+  set y [expr {$row_y - $macro_gap - $egress_height}]
 }
 
 # COLUMNS NEAR THE EAST EDGE
@@ -108,9 +112,7 @@ foreach column [lreverse $columns] width [lreverse $column_widths] {
       continue
     }
     set height [expr {[[$macro getMaster] getHeight] / double($dbu)}]
-    set y [expr {$y - $height}]
-    fix_macro $macro $x $y R0
-    set y [expr {$y - $macro_gap}]
+    set y [expr {[fix_macro $macro $x [expr {$y - $height}] R0] - $macro_gap}]
   }
   if {$y < $core_bottom} {
     error "macro column at x $x runs below the core"

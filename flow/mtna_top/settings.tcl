@@ -1,5 +1,8 @@
 # OUTLINE
-set band_height 8.1                 ;# control band under the partitions, 30 rows
+# The partition origin and every macro sit where rows (0.27 um) and the M4 and M6 pin tracks (0.048 and
+# 0.064 um) meet, so that block and macro pins lie on the top's tracks.
+set band_height 8.64                ;# control band under the partitions, 32 rows
+set macro_grid_y 2.16               ;# rows and M4 tracks meet every 2.16 um
 set band_density 30.0               ;# percent of the band that placement may fill
 set north_gap 1.08                  ;# client wires from the north pins down to the partitions
 set channel_width 2.16              ;# between partitions, a multiple of the site and the M5 pitch
@@ -49,6 +52,7 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
 set routing_adjustment 0.25
+set repair_design_after_route 0
 
 # TRUNKS
 # The partitions' own insertion comes from the routed partition (run partition_closure).

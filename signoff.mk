@@ -1,0 +1,38 @@
+# SIGN-OFF
+# Included by the Makefile. Brings both levels to GDS and their views, then runs the sign-off command on
+# each and every own check that covers a target the command does not measure. Every step runs even after
+# an earlier one failed, and the closing line counts them. Run it from a clean checkout.
+
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 4
+
+# The own checks must still reject their faulty inputs.
+signoff_rejects = $(MAKE) checks_reject_scan && $(MAKE) checks_reject_timing && $(MAKE) checks_reject_equiv && \
+  sh -c '$(ci_rejects)'
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "=== $$name"; \
+	  if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then passed=$$((passed + 1)); tail -3 $(SIGNOFF_OUT)/$$name.log; echo "PASS $$name"; \
+	  else failed=$$((failed + 1)); tail -30 $(SIGNOFF_OUT)/$$name.log; echo "FAIL $$name"; fi; }; \
+	step port_layout $(MAKE) LEVEL=mtna_port THREADS=8 gds views final_check picture; \
+	step top_layout $(MAKE) LEVEL=mtna_top THREADS=8 REBUILD_PORT=0 gds views final_check picture; \
+	step port_signoff signoff run signoff/mtna_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtna_port; \
+	step top_signoff signoff run signoff/mtna_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtna_top; \
+	step port_scan_shift $(MAKE) LEVEL=mtna_port scan_shift; \
+	step top_scan_shift $(MAKE) LEVEL=mtna_top scan_shift; \
+	step port_four_state $(MAKE) LEVEL=mtna_port four_state; \
+	step top_four_state $(MAKE) LEVEL=mtna_top four_state; \
+	step flat_timing $(MAKE) flat_timing; \
+	step clock_tree $(MAKE) clock_tree; \
+	step crossing_report $(MAKE) crossing_report; \
+	step port_floorplan $(call ci_floorplan,mtna_port,); \
+	step top_floorplan $(call ci_floorplan,mtna_top,$(CI_TOP_LEFS)); \
+	step port_slvt python3 scripts/count_slvt.py build/mtna_port/11_fill.def; \
+	step top_slvt python3 scripts/count_slvt.py build/mtna_top/11_fill.def; \
+	step port_equiv $(MAKE) LEVEL=mtna_port THREADS=8 equiv; \
+	step top_equiv $(MAKE) LEVEL=mtna_top THREADS=8 REBUILD_PORT=0 equiv; \
+	step rejects sh -c '$(signoff_rejects)'; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
