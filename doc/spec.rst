@@ -239,13 +239,25 @@ and the OAM engine, which owns APB, to the south.
 - The two buses pass through every partition on M4 and M6 with one register
   stage each, so the top needs no wide east-west channel. Pins on facing edges
   of neighbours line up, because the copies are identical and not mirrored.
-- South control band, about 8 um high: nomination, grant and credit wires with
-  their two repeater stages, the ``core_clk`` and ``tx_clk`` trunks, resets,
-  scan and ``test_clk``.
-- East block, full height: ingress data macros in back-to-back pairs above the
-  egress data macros, with pin channels of about 5 um, and the link macros and
-  register files in columns at the east edge beside the lane logic. Macros are
-  not rotated, and their M4 pins face a logic channel.
+- South control band, 8.64 um (32 rows) high: nomination, grant and credit
+  wires with their two repeater stages, the ``core_clk`` and ``tx_clk`` trunks,
+  resets, scan and ``test_clk``. Placement may fill at most 30% of it, so that
+  east-block logic does not spread under the partitions and fill its few
+  horizontal tracks.
+- A 2.16 um channel west of P0 holds the ties of P0's unused west inputs.
+- East block, full height, from the west: a 25 um landing area where both
+  buses meet P7 with the logic that takes and gives their lines, the ingress
+  data macros in back-to-back pairs above the egress data macros, the link
+  macros and register files in four columns, and a 15 um strip at the east
+  edge for the lane logic, so that the lane buses end before the columns.
+  Every macro pin edge faces a logic channel of 7.5 um. Macros are not
+  rotated.
+- The partition origins and every macro sit on a 2.16 um grid in y, where
+  rows (0.27 um) meet the M4 and M6 tracks (0.048 and 0.064 um), so that block
+  and macro pins lie on the top's tracks.
+- Client pins stand straight above the partition pins that they reach and are
+  wired to them without a top-level buffer, since no rows run over the
+  partitions. The partitions' scan pins get top pins straight under them.
 - East edge: the MTN lanes. South edge: APB below the east block, and the
   roots of ``core_clk``, ``tx_clk`` and ``test_clk`` at mid-strip.
 - Layers: partitions M1 to M6 with pins on M5 (north and south) and M4 and M6
@@ -276,8 +288,10 @@ Top free area at 62%                     54,166 um2
 Core height H                            171.0 um
 ======================================== ============
 
-The control band takes 8.10 um (30 rows) and the client wires above the
-partitions 1.08 um, so the partitions are 600 rows (162.00 um) high. A
+The control band takes 8.64 um (32 rows) and the client wires above the
+partitions 1.08 um, so the partitions are 600 rows (162.00 um) high. The
+band was first 8.10 um, which put the partitions' M4 and M6 pins between the
+top's tracks. A
 partition is 60.05 um wide, its area at 68% rounded up to the 0.432 um step
 that keeps sites and M5 tracks aligned in every copy. The resulting outline:
 
@@ -286,12 +300,12 @@ Figure                                   Value
 ======================================== ==================
 Partition core                           60.05 x 162.00 um
 Partition starting utilization           67.7%
-Top core                                 770.69 x 171.18 um
-Partition row (8 partitions, 2.16 um     495.50 um
-channels)
+Top core                                 772.85 x 171.72 um
+Partition row (8 partitions and 8        497.66 um
+channels of 2.16 um)
 East block width                         273.02 um
-East block macro packing                 212.2 um
-Top starting utilization                 62.1%
+East block macro packing                 234.7 um
+Top starting utilization                 61.5%
 ======================================== ==================
 
 The partitions are therefore taller and narrower than the plan's 52 x 141 um.

@@ -8,7 +8,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -save_guide_updates -verbose 1
+  -save_guide_updates -verbose 1 \
+  -droute_end_iter $route_iterations
 
 # RESULTS
 write_db $build/10_detail_route.odb

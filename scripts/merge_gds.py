@@ -1,8 +1,10 @@
+import re
 import sys
 
 import pya
 
-# Run by the layout viewer in batch mode, which sets def_file, gds_file, tech_file, lef_files and cell_gds.
+# Run by the layout viewer in batch mode, which sets def_file, gds_file, tech_file, lef_files, cell_gds and
+# allow_empty (a pattern of cells that may stay empty, or an empty string).
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -29,9 +31,14 @@ merged.dbu = layout.dbu
 top = merged.create_cell(top_name)
 top.copy_tree(layout.cell(top_name))
 
+# The kit's SRAM views are abstracts with no layout, so their cells may stay empty where the caller says so.
+empty_allowed = re.compile(allow_empty) if allow_empty else None
 errors = 0
 for cell in merged.each_cell():
     if cell.is_empty():
+        if empty_allowed and empty_allowed.fullmatch(cell.name):
+            print(f"empty cell {cell.name} (no layout in the kit)")
+            continue
         print(f"empty cell {cell.name}")
         errors += 1
     if cell.name != top_name and cell.parent_cells() == 0:

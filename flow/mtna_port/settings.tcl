@@ -40,6 +40,7 @@ set clock_cluster_size 24
 set hold_margin 10
 set routing_adjustment 0.25
 set repair_design_after_route 1
+set route_iterations 64
 
 # FILL
 # Every threshold flavour needs its own fillers, since the implant layers differ.

@@ -68,7 +68,31 @@ foreach name $roots {
   place_pin -pin_name $name -layer M5 -location [list $root_x 0] -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
   set root_x [expr {$root_x + 4 * $pin_step}]
 }
-set test_names [port_names {core_rst_n tx_rst_n test_mode scan_en scan_in* scan_out*}]
+# The partitions' chains take top pins straight under their own scan pins, so that they do not run
+# along the band to the middle.
+set direct_scan {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "mtna_port"} {
+      continue
+    }
+    set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -pin_size [list 0.024 $pin_depth] \
+      -force_to_die_boundary
+    lappend direct_scan [$bterm getName]
+    break
+  }
+}
+set test_names {}
+foreach name [port_names {core_rst_n tx_rst_n test_mode scan_en scan_in* scan_out*}] {
+  if {$name ni $direct_scan} {
+    lappend test_names $name
+  }
+}
 set span [expr {[llength $test_names] * 2 * $pin_step}]
 set test_slots {}
 foreach x [edge_slots 0.012 $span $pin_step $no_strap] {

@@ -11,11 +11,11 @@ set target_utilization 0.62
 set core_margin 0.0
 
 # MACROS
-set macro_channel 5.0               ;# logic channel that a macro's pin edge faces
+set macro_channel 6.5               ;# logic channel that a macro's pin edge faces
 set macro_gap 1.08                  ;# between macros stacked in one column
 set macro_halo 1.0
-set bus_landing_width 30.0         ;# logic area between P7 and the first data macro pair
-set lane_strip_width 30.0          ;# lane logic between the east macro columns and the lane pins
+set bus_landing_width 22.0         ;# logic area between P7 and the first data macro pair
+set lane_strip_width 25.0          ;# lane logic between the east macro columns and the lane pins
 
 # ROUTING
 # The partitions own M1 to M6 under their footprint; the top crosses them on M7, north to south only.
@@ -53,6 +53,7 @@ set clock_cluster_size 24
 set hold_margin 10
 set routing_adjustment 0.25
 set repair_design_after_route 0
+set route_iterations 24
 
 # TRUNKS
 # The partitions' own insertion comes from the routed partition (run partition_closure).

@@ -194,7 +194,6 @@ module mtna_top
   logic ingress_reset_n;
   logic egress_reset_n;
   logic lanes_reset_n;
-  logic band_reset_n;
   logic registers_reset_n;
   logic master_reset_n;
 
@@ -202,7 +201,6 @@ module mtna_top
     ingress_reset_n <= core_reset_n;
     egress_reset_n <= core_reset_n;
     lanes_reset_n <= core_reset_n;
-    band_reset_n <= core_reset_n;
     registers_reset_n <= core_reset_n;
     master_reset_n <= core_reset_n;
   end
@@ -850,7 +848,7 @@ module mtna_top
 
   mtna_control_band u_control_band (
     .core_clk(core_clock),
-    .core_rst_n(band_reset_n),
+    .core_rst_n(core_reset_n),
     .enable(init_done),
     .port_nom_valid(port_nom_valid),
     .port_nom_client(port_nom_client),

@@ -8,34 +8,56 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Placed top level](runs/mtna_top.png)
+![Routed top level](runs/mtna_top.png)
 
-The block is **not signed off**. Both levels are placed; the partition is also
-routed and streamed to GDS, and the top's clock tree and routing are the next
-stage of work. The table below gives the targets of the
-specification against what the project has measured so far.
+The block is **not signed off**. Both levels are routed and streamed to GDS,
+and each has had a whole run of the sign-off command. The partition passes
+every check but the mutant bars. The top's detailed route is not clean and
+its timing after routing misses; every open item stands in `signoff/pending`
+with its figure.
+
+## Die outline
+
+| Level | Core (um) | Starting utilization | Run |
+| --- | --- | --- | --- |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.5% of the area outside the partitions | `top_routing` |
+| `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline` |
+
+The partitions sit in one row on an 8.64 um control band, with 2.16 um
+channels (one west of P0), and the east block is 273.0 um wide.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 833 ps | placed WNS +40.8 ps (partition), +26.0 ps (top), slow corner, ideal clocks | `strip_outline` |
-| Routed partition setup | no negative slack | -117 ps after fill (bus-stop paths from `port_index`) | `partition_routing` |
-| Partition core_clk tree | 200 ps within 15 ps, skew 50 ps | 185 to 197 ps, skew 11.5 ps | `partition_routing` |
-| Partition cells | about 35,000 | 35,412 synthesized at `CLIENTS` = 6 | `strip_outline` |
-| Top own cells | about 35,000 (ceiling 70,000) | 65,999 synthesized | `strip_outline` |
-| Outline | 4.5:1 strip | 770.7 x 171.2 um core (4.50:1) | `strip_outline` |
-| Starting utilization | 68% partition, 62% top | 67.7%, 62.1% | `strip_outline` |
-| Channels | at most 12 um | 2.16 um | `strip_outline` |
-| Scan chains | at most 2,000 flops | 1,406 (partition), 1,360 (top) | `strip_outline` |
-| SLVT share | at most 28% | 4.5% (partition), 13.8% (top) | `strip_outline` |
+| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +30 ps, hold +6 ps in every mode and corner | sign-off, `partition_closure` |
+| Core clock, top | as above | see `runs/top_routing.rst` | `top_routing` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | partition pins 343 ps, partition tree 182 to 197 ps, top registers matched to 533 ps (flow estimate) | `top_routing` |
+| Partition cells | about 35,000 | 35,370 synthesized at `CLIENTS` = 6 | sign-off record |
+| Top own cells | about 35,000 (ceiling 70,000) | 67,046 synthesized | `top_routing` |
+| Channels | at most 12 um | 2.16 um | `top_routing` |
+| Scan chains | at most 2,000 flops | 1,406 (partition), 1,360 (top) | `make scan_shift` |
+| SLVT share | at most 28% | 2.8% (partition), see CI log for the top | `make ci` |
+| Partition IR drop | 0.5% (its share of 2%) | see `runs/signoff_summary.rst` | sign-off |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
-| Egress throughput | 200 Gb/s | 199.86 Gb/s (missed) | bench `workload` |
+| Egress throughput | 200 Gb/s | 199.96 Gb/s (missed) | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Coverage | 90% lines and branches | top 98.1% / 95.4%, partition 97.5% / 92.9% | sign-off coverage |
-| Gray bus spread, IR drop, top clock trees | see specification | not measured yet | |
+| Coverage | 90% lines and branches | see `runs/signoff_summary.rst` | sign-off coverage |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | see `runs/signoff_summary.rst` | `make crossing_report` |
 
-Run records are under `runs/`; `runs/runs.rst` holds the table of runs.
+Run records are under `runs/`; `runs/runs.rst` holds the table of runs and
+`runs/signoff.csv` the figures of the last whole sign-off runs.
+
+## RTL freeze
+
+RTL freeze is declared at the commit that carries this line in the README.
+The last RTL changes before it each came from a report or a failing run: the
+registered port index (the routed partition's setup report), the three-stage
+egress reader (synthesis timing and the egress figure), the packer's slice
+writes (the mutant check could not run), the guarded client reads (the
+equivalence reference's x findings), the bank checks' start (gatesim from all
+ones) and the control band's per-port reset copies (the top's setup report
+after global route). A later RTL change needs a reason of the same kind.
 
 ## Using the repository
 
@@ -43,26 +65,38 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's checks of the design description and the
-testbench at both levels, synthesis, scan insertion, floorplan, power grid and
-placement of the partition and the top, the sign-off command's early checks on
-both placed levels, and the project's own floorplan, scan and SLVT checks, and
-ends with a line `N passed, N failed`.
+It runs the sign-off command's checks of the design description, the
+testbench and coverage at both levels, the flow of the partition and the top
+through detailed routing, fill, GDS and the final check of each routed level,
+the sign-off command's early checks on both placed levels, the project's own
+floorplan and SLVT checks, the equivalence of both routed netlists with the
+RTL, and the faulty inputs that the own checks must reject. It ends with a line
+`N passed, N failed`.
 
 Other targets:
 
 | Command | Result |
 | --- | --- |
-| `make LEVEL=mtna_port all` | the partition through placement and its abstract views |
-| `make LEVEL=mtna_top all` | the partition first, then the top through placement |
-| `make LEVEL=mtna_top THREADS=8 place` | one stage; a stage is redone only when its inputs' content changes |
+| `make signoff` | both levels to GDS and views, the sign-off command on each, and every own check |
+| `make LEVEL=mtna_port THREADS=8 gds views` | the routed partition, its GDS and hand-off views |
+| `make LEVEL=mtna_top THREADS=8 gds views` | the partition first, then the routed top, its GDS and views |
+| `make LEVEL=... final_check` | the routed level against CI's rules (routing, supplies, constraints, slack) |
+| `make LEVEL=... equiv` | the routed netlist proved equal to the RTL |
+| `make LEVEL=... scan_shift`, `four_state` | scan shift through every chain; no unknown control output after reset |
+| `make flat_timing`, `clock_tree`, `crossing_report` | timing, clock trees and Gray buses across the hierarchy |
 
-`build/` holds every result; it may be a link to a cache folder. The machine
-needs the sign-off command `signoff`, which is the project's sign-off (only
-SIGNOFF PASS counts as signed off), the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`, OpenROAD, Verilator and Python 3. The synthesis, layout,
-simulation and equivalence tools and the steps each one runs are listed in
-`tools/README.rst`.
+The hand-off views of a level are written to `build/LEVEL/views/`: GDS,
+LEF, Liberty for the slow, typical and fast corners (each written in a
+session of its own), netlist, SPEF and SDC for the `func` and `shift` modes.
+`build/` holds every result; it may be a link to a cache folder. A stage is
+redone only when the content of its inputs changes. The thread count is fixed
+by `THREADS`, so that runs repeat.
+
+The machine needs the sign-off command `signoff`, which is the project's
+sign-off (only SIGNOFF PASS counts as signed off), the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Verilator and
+Python 3. The synthesis, layout, simulation and equivalence tools and the
+steps each one runs are listed in `tools/README.rst`.
 
 ## Contents
 
@@ -71,37 +105,50 @@ simulation and equivalence tools and the steps each one runs are listed in
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `port/` the partition, `top/` the top |
 | `macros/` | simulation models of the kit's SRAMs and register files |
 | `tb/`, `model/` | top-level testbench and its reference model |
-| `tests/unit/` | unit benches of the RTL units |
-| `constraints/` | SDC of both levels in the `func` and `shift` modes |
+| `tests/unit/`, `tests/four_state/` | unit benches and the four-state reset benches |
+| `tests/cases/` | faulty inputs that the own checks must reject |
+| `constraints/` | SDC of both levels in the `func` and `shift` modes, and flat SDC for timing across the hierarchy |
 | `flow/` | one Tcl script per stage, and level settings |
-| `tools/` | tool layer: make include, synthesis script, tool notes |
+| `tools/` | tool layer: make include, synthesis script, equivalence job, tool notes |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | own checks and the layout picture |
+| `scripts/` | own checks, the GDS merge and the layout picture |
 | `doc/` | specification, interface, integration notes, design review, verification |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off excerpts and layout pictures |
 
 ## Own checks
 
 Where the sign-off command does not measure a target, a short script of the
-project stands in. Each was seen to fail on a bad input kept in
-`tests/cases/`.
+project stands in. Each was seen to fail on a faulty input kept in
+`tests/cases/`, and `make signoff` runs them all.
 
 - `scripts/check_floorplan.py`: starting utilization, aspect, channels,
   macro positions, orientation and keep-outs, pin sides and layers, scan chain
   lengths and ends, routing layers.
 - `scripts/count_slvt.py`: the SLVT share of cells.
+- `scripts/scan_shift.py`: a shift simulation through every chain of the
+  routed netlists (8 in the partition, 80 at the top with the partitions').
+- `tests/four_state/`: after reset no control output is unknown, at both
+  levels.
+- `scripts/flat_timing.tcl`: both netlists with every copy's SPEF, in both
+  modes at both corners.
+- `scripts/clock_tree.tcl`: insertion and skew of every clock across levels.
+- `scripts/crossings.tcl`: each Gray bus's bit-to-bit spread and delay at both
+  corners (the crossing report).
+- `flow/final_check.tcl`: a routed level has no unrouted net, router
+  violation, floating supply pin or unconstrained endpoint, and no negative
+  slack that `signoff/pending` does not name.
+- Clock-path slew is not measured by an own script, because no SDC of the
+  project limits it (`set_max_transition -clock_path`).
 
 ## Status
 
-- RTL and testbench: every unit of the plan at full size; the eleven bench runs
-  pass at both levels. RTL freeze is not declared.
-- `CLIENTS` is 6, the value nearest to 35,000 partition cells (36,475 at the
-  first synthesis against 44,516 at 16). The top's own logic stays near 66,000
-  cells, above the plan's 35,000, because its line-wide stores hold 264-bit words.
-- The mutant check cannot run yet: on the RTL as the mutant tool reads it, the
-  workload run fails with no mutant applied (`signoff/pending`).
-- Egress throughput is 0.14 Gb/s short of its goal, from transmit idle spells
-  caused by the egress reader's bank and arbitration stalls.
-- The partition is routed and streamed to GDS but misses setup by 117 ps on the
-  bus-stop paths; the top has no clock tree or routing yet.
-- Every open item stands in `signoff/pending` with its figure.
+- Every open item, with its figure, stands in `signoff/pending`; the last
+  whole sign-off runs are summarized in `runs/signoff_summary.rst`.
+- `CLIENTS` is 6, the value nearest to 35,000 partition cells. The top's own
+  logic stays near 67,000 cells, above the plan's 35,000, because its
+  line-wide stores hold 264-bit words.
+- The mutant check now runs at both levels but misses its bars; the bench was
+  extended with register read-back and further cases, and the survivors are
+  listed in `signoff/pending`.
+- Egress throughput is 0.04 Gb/s short of its goal: the remaining idle spells
+  come from egress bank conflicts, not from the reader's arbitration.
