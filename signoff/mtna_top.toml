@@ -58,6 +58,28 @@ name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
 
 # CROSSINGS
+# The partitions synchronize their own resets, so the top wires the reset pins straight to theirs.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tx_rst_n", "port*_rx_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.tx_rst_n", "u_port*.port_rx_rst_n"]
+reason = "each partition releases its resets through synchronizers of its own, which the partition's sign-off judges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_config_master.acknowledge", "u_top_registers.init_done"]
+reason = "request and acknowledge of the APB crossing, and the core's start-up flag that the slave reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_wdata", "u_apb.request_addr"]
+reason = "held by the APB slave from before its request rises until the acknowledge returns, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_master.response_error", "u_config_master.response_data"]
+reason = "held by the config master from before its acknowledge rises until the request falls, and taken by the slave only on the synchronized acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "apb_rst_n", "port*_rx_rst_n", "mtn*_rx_rst_n"]
@@ -85,6 +107,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the slave applies no protection rule, so every privilege and security level reaches the same registers"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts on PSEL in either phase, since the slave's reset can release after a setup phase; PREADY stays low until the access phase"
 
 [[allow]]
 what = "latch"
