@@ -500,4 +500,22 @@ package mtna_model_pkg;
     return {1'b1, 7'd0, 12'hFFF, 12'(vid)};
   endfunction
 
+  // POLICER
+  // Frames of one client against a peak bucket of burst octets that never refills.
+  // A frame is red when the bucket is at or below zero at its start, and a frame
+  // that passes takes its length from the bucket.
+  function automatic int policer_passes(input int lengths [$], input int burst);
+    int bucket;
+    int passed;
+    bucket = burst;
+    passed = 0;
+    foreach (lengths[i]) begin
+      if (bucket > 0) begin
+        bucket -= lengths[i];
+        passed++;
+      end
+    end
+    return passed;
+  endfunction
+
 endpackage

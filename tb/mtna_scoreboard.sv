@@ -26,6 +26,7 @@ module mtna_scoreboard (
   int      cut_frames [PORTS];
   int      lost_frames [PORTS];
   int      delivered_client [PORTS][CLIENT_SLOTS];
+  int      sent_lengths [PORTS][CLIENT_SLOTS][$];   // frames that reach the policer
   bit      skipped [PORTS][CLIENT_SLOTS];
   bit      skipped_then_delivered [PORTS][CLIENT_SLOTS];
   longint  sent_blocks = 0;
@@ -33,6 +34,7 @@ module mtna_scoreboard (
   bit      allow_cut [PORTS];
   int      lane_last_seq [PORTS][CLIENT_SLOTS];
   int      lane_frames = 0;
+  int      lane_clients [PORTS][$];   // client of each frame on the lanes, in lane order
 
   // Sinks post finished frames here and one process checks them, so the
   // checking code is built once rather than once for every sink.
@@ -77,11 +79,13 @@ module mtna_scoreboard (
       delivered_frames[p] = 0;
       cut_frames[p] = 0;
       lost_frames[p] = 0;
+      lane_clients[p] = {};
       allow_cut[p] = 1'b0;
       for (int c = 0; c < CLIENT_SLOTS; c++) begin
         /* verilator unroll_disable */
         pending[p][c] = {};
         delivered_client[p][c] = 0;
+        sent_lengths[p][c] = {};
         skipped[p][c] = 1'b0;
         skipped_then_delivered[p][c] = 1'b0;
         lane_last_seq[p][c] = -1;
@@ -151,6 +155,7 @@ module mtna_scoreboard (
     sent_frames[port]++;
     if (fate != FATE_NEVER) begin
       sent_blocks += longint'(frame_blocks(length));
+      sent_lengths[port][client].push_back(length);
     end
   endfunction
 
@@ -245,7 +250,9 @@ module mtna_scoreboard (
     for (int i = 0; i < index; i++) begin
       record = pending[port][client].pop_front();
       lost_frames[port]++;
-      skipped[port][client] = 1'b1;
+      if (record.fate != FATE_NEVER) begin
+        skipped[port][client] = 1'b1;
+      end
       if (record.fate == FATE_MUST) begin
         fail($sformatf("port %0d client %0d: seq %0d lost (next seen %0d)", port, client, record.seq, seq));
       end
@@ -315,6 +322,7 @@ module mtna_scoreboard (
       return;
     end
     lane_last_seq[owner][client] = seq;
+    lane_clients[owner].push_back(client);
   endfunction
 
   // END OF RUN

@@ -662,6 +662,27 @@ module mtna_tb;
     end
   endtask
 
+  // Port registers written and read back while frames flow, ending with the
+  // policer on at its reset rates, which must pass every frame.
+  function automatic logic [15:0] increment_pattern(input int port, input int client);
+    return 16'(192 + 48 * client + 7 * port);
+  endfunction
+
+  task automatic port_registers_in_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      apb_write(port_register(p, TX_FILL_THRESHOLD), 32'(20 + p));
+      expect_register(port_register(p, TX_FILL_THRESHOLD), '1, 32'(20 + p));
+      for (int c = 0; c < CLIENTS; c++) begin
+        /* verilator unroll_disable */
+        apb_write(wfq_register(p, c), 32'(increment_pattern(p, c)));
+        expect_register(wfq_register(p, c), '1, 32'(increment_pattern(p, c)));
+      end
+      apb_write(port_register(p, PORT_CONTROL), 32'd3);
+      expect_register(port_register(p, PORT_CONTROL), 32'h0000_0003, 32'd3);
+    end
+  endtask
+
   // DESKEW
   task automatic run_deskew();
     real client_ppm [PORTS];
@@ -675,6 +696,8 @@ module mtna_tb;
     start_clocks(-80.0, client_ppm, 2.2, 62.2);
     power_on_reset();
     wait_init();
+    configure_clients(0, CLIENTS);
+    configure_clients(5, CLIENTS);
     wait_deskew(20000.0);
 
     apb_read(REG_STATUS, status);
@@ -686,9 +709,13 @@ module mtna_tb;
                                 expected_words + 1));
     end
 
-    set_traffic('1, '{64, 1518, 68, 300, 9600, 65, 1024}, 1'b0, 12, 0);
+    // every tail length of the terminate word
+    set_traffic('1, '{64, 1518, 66, 68, 300, 67, 9600, 65, 69, 1024, 70, 71}, 1'b0, 12, 0);
     enable_traffic('1, 1'b1);
-    #(14us);
+    fork
+      #(14us);
+      port_registers_in_traffic();
+    join
     drain(8000.0);
 
     lost = scoreboard.sent_blocks - scoreboard.delivered_blocks;
@@ -701,7 +728,7 @@ module mtna_tb;
 
   // FRAME SIZES
   // A size of 0 stands for the mix of every size together.
-  task automatic run_sizes(input int sizes [3]);
+  task automatic run_sizes(input int sizes [3], input bit read_counters = 1'b0);
     real ingress;
     real egress;
     nominal_clocks();
@@ -721,6 +748,13 @@ module mtna_tb;
       drain(6000.0);
     end
     expect_free_lines();
+
+    // counters past their second nibble, from hundreds of short frames on every port
+    for (int p = 0; p < PORTS && read_counters; p++) begin
+      /* verilator unroll_disable */
+      expect_counter(p, RX_FRAMES, scoreboard.sent_frames[p], "RX_FRAMES");
+      expect_counter(p, TX_FRAMES, scoreboard.delivered_frames[p], "TX_FRAMES");
+    end
   endtask
 
   // RESETS OF THE CLIENT PORTS
@@ -825,11 +859,35 @@ module mtna_tb;
     expect_free_lines();
   endtask
 
+  // Delivered frames of a policed client against the bucket model, red drops
+  // against what was sent and not delivered.
+  task automatic expect_policed(input int port, input int client, input int burst);
+    int sent;
+    int delivered;
+    int expected;
+    sent = scoreboard.sent_lengths[port][client].size();
+    delivered = scoreboard.delivered_client[port][client];
+    expected = policer_passes(scoreboard.sent_lengths[port][client], burst);
+    if (delivered != expected) begin
+      scoreboard.fail($sformatf("port %0d client %0d: %0d of %0d frames passed the policer, expected %0d",
+                                port, client, delivered, sent, expected));
+    end
+    if (delivered == sent) begin
+      scoreboard.fail($sformatf("port %0d: policer dropped no red frame", port));
+    end
+    if (scoreboard.skipped_then_delivered[port][client]) begin
+      scoreboard.fail($sformatf("port %0d: policer passed a frame after a red one with no refill", port));
+    end
+    expect_counter(port, RX_RED_DROPS, sent - delivered, "RX_RED_DROPS");
+  endtask
+
   // ERRORS
   task automatic run_errors();
     logic [31:0] value;
-    int policed_sent;
-    int policed_delivered;
+    int policed_ports [4] = '{0, 1, 2, 5};
+    int policed_clients [4] = '{2, 2, 2, 0};
+    int policed_bursts [4] = '{1000, 1000, 1000, 1953};
+    int frames_by_client [3];
     nominal_clocks();
     power_on_reset();
     wait_init();
@@ -844,8 +902,18 @@ module mtna_tb;
     for (int field = 2; field < 4; field++) begin
       apb_write(policer_register(1, 2, field), 32'd1000);
     end
-    apb_write(port_register(1, PORT_CONTROL), 32'd3);
-    policed_client[1] = 2;
+
+    // Peak buckets alone on three more ports. Port 5 starts with 1,518, 68, 300, 65
+    // and 700 octets, so a 1,953-octet bucket passes the fifth frame by 2 octets.
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      if (policed_ports[i] != 1) begin
+        apb_write(policer_register(policed_ports[i], policed_clients[i], 1), 32'd0);
+        apb_write(policer_register(policed_ports[i], policed_clients[i], 3), policed_bursts[i]);
+      end
+      apb_write(port_register(policed_ports[i], PORT_CONTROL), 32'd3);
+      policed_client[policed_ports[i]] = policed_clients[i];
+    end
     set_marker_rounds(TUNED_ROUNDS);
 
     set_traffic('1, '{64, 1518, 68, 300, 65, 700}, 1'b0, 12, 0);
@@ -859,19 +927,16 @@ module mtna_tb;
     drain(6000.0);
     expect_counter(2, RX_FCS_ERRORS, 3, "RX_FCS_ERRORS");
     expect_counter(0, RX_CLASS_MISSES, 3, "RX_CLASS_MISSES");
-    policed_sent = client[1].source.next_seq[2];
-    policed_delivered = scoreboard.delivered_client[1][2];
-    expect_counter(1, RX_RED_DROPS, policed_sent - policed_delivered, "RX_RED_DROPS");
-    if (policed_delivered == policed_sent) begin
-      scoreboard.fail("policer dropped no red frame");
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      expect_policed(policed_ports[i], policed_clients[i], policed_bursts[i]);
+      policed_client[policed_ports[i]] = -1;
+      apb_write(port_register(policed_ports[i], PORT_CONTROL), 32'd1);
     end
-    if (scoreboard.skipped_then_delivered[1][2]) begin
-      scoreboard.fail("policer passed a frame after a red one with no refill");
-    end
-    policed_client[1] = -1;
-    apb_write(port_register(1, PORT_CONTROL), 32'd1);
 
-    // a terminate, then a marker, corrupted on the lanes
+    // a terminate, then a marker, corrupted on the lanes, while port 0 sends more
+    // bad check sequences than the low nibble of its counter holds
+    bad_fcs_requests[0] = 17;
     enable_traffic('1, 1'b1);
     #(1000ns);
     disturb('1, 1'b0);
@@ -894,20 +959,27 @@ module mtna_tb;
     settle('1, 2000.0);
 
     drain(6000.0);
+    expect_counter(0, RX_FCS_ERRORS, 17, "RX_FCS_ERRORS");
     apb_read(REG_REALIGNMENTS, value);
     if (value == 0) begin
       scoreboard.fail("REALIGNMENTS did not count the lane reset");
     end
     expect_free_lines();
 
-    // port 4 with no slot holds exactly its ingress credit at the top
+    // Port 4 with no slot holds exactly its ingress credit at the top, in short
+    // frames of its three clients. Their weights of 4, 2 and 1 are set with large
+    // increments, so that a frame costs more than the tags can differ after the
+    // mixed frames before (at most 48 lines at 256).
+    for (int c = 0; c < 3; c++) begin
+      apb_write(wfq_register(4, c), 32'((2048 << c) + 3));
+    end
     for (int s = 4; s < SLOTS; s += 8) begin
       /* verilator unroll_disable */
       write_standby(s, '{enable: 1'b0, owner: 3'd4});
     end
     switch_table();
     set_traffic('1, '{64, 1518, 300}, 1'b0, 12, 0);
-    set_traffic(8'h10, '{9600}, 1'b0, 12, 0);
+    set_traffic(8'h10, '{64}, 1'b0, 12, 0);
     disturb(8'h10, 1'b0);
     enable_traffic(8'h10, 1'b1);
     #(3us);
@@ -921,6 +993,8 @@ module mtna_tb;
     end
 
     // then keeps one slot and takes 9,600-octet frames until its credit runs out
+    set_traffic(8'h10, '{9600}, 1'b0, 12, 0);
+    scoreboard.lane_clients[4] = {};
     write_standby(4, '{enable: 1'b1, owner: 3'd4});
     for (int s = 12; s < SLOTS; s += 8) begin
       /* verilator unroll_disable */
@@ -933,6 +1007,24 @@ module mtna_tb;
     apb_read(port_register(4, RX_ABORTS), value);
     if (value == 0) begin
       scoreboard.fail("port 4 ran out of credit without an abort");
+    end
+
+    // The queued frames leave first, by least finish tag. At three lines a frame,
+    // clients 0, 1 and 2 take eight, four and two of the first fourteen. The tags
+    // left by the frames before can turn this into 7, 5, 2 or 7, 4, 3 at most.
+    frames_by_client = '{0, 0, 0};
+    for (int i = 0; i < 14 && i < scoreboard.lane_clients[4].size(); i++) begin
+      /* verilator unroll_disable */
+      if (scoreboard.lane_clients[4][i] < 3) begin
+        frames_by_client[scoreboard.lane_clients[4][i]]++;
+      end
+    end
+    $display("port 4 first queued frames by client: %0d %0d %0d", frames_by_client[0], frames_by_client[1],
+             frames_by_client[2]);
+    if (scoreboard.lane_clients[4].size() < 14 || frames_by_client[0] < 7 || frames_by_client[0] > 8 ||
+        frames_by_client[1] < 4 || frames_by_client[1] > 5 || frames_by_client[2] < 2 || frames_by_client[2] > 3) begin
+      scoreboard.fail($sformatf("port 4 sent %0d, %0d and %0d of its first queued frames for weights 4, 2 and 1",
+                                frames_by_client[0], frames_by_client[1], frames_by_client[2]));
     end
 
     // Port 4 drains its own slot at one line per 51.2 ns. When traffic stops
@@ -965,9 +1057,16 @@ module mtna_tb;
     expect_register(REG_RX_ACTIVE + 16'(4 * 35), 32'h0000_0107, 32'h0000_0107);
     #(3000ns);
 
-    // port 2 loses slot 34 in mid-frame, so its transmit buffer runs dry
+    // port 2 loses slot 34 in mid-frame, so its transmit buffer runs dry, and the
+    // trade of slots 15 and 35 goes into the other copy as well
     set_traffic(8'h04, '{1518}, 1'b0, 12, 0);
-    #(2000ns);
+    fork
+      #(2000ns);
+      begin
+        write_standby(15, '{enable: 1'b1, owner: 3'd3});
+        write_standby(35, '{enable: 1'b1, owner: 3'd7});
+      end
+    join
     apb_read(REG_CLOSED_PACKETS, closed_before);
     apb_read(port_register(2, RX_ABORTS), aborts_before);
     apb_read(port_register(2, TX_ERRORS), errors_before);
@@ -1001,6 +1100,14 @@ module mtna_tb;
   endtask
 
   // APB
+  function automatic logic [31:0] class_pattern(input int port, input int client);
+    return {client[0], 7'd0, 12'(12'h5A0 + 16 * port + client), 12'(12'h0A5 + 16 * port + client)};
+  endfunction
+
+  function automatic logic [31:0] policer_pattern(input int port, input int client, input int field);
+    return 32'(20'h1_2345 + 20'(256 * field + 16 * port + client));
+  endfunction
+
   task automatic run_apb();
     logic [31:0] value;
     bit error;
@@ -1077,6 +1184,30 @@ module mtna_tb;
     apb_write(port_register(5, TX_FILL_THRESHOLD), 32'd30);
     expect_register(port_register(5, TX_FILL_THRESHOLD), '1, 32'd30);
     expect_register(port_register(4, TX_FILL_THRESHOLD), '1, 32'd16);
+
+    // classifier and policer fields of the first and last port, each written with its own value;
+    // every port holds the same registers, and two keep the bench inside its time budget
+    for (int p = 0; p < PORTS; p += PORTS - 1) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < CLIENTS; c++) begin
+        /* verilator unroll_disable */
+        apb_write(class_register(p, c), class_pattern(p, c));
+        for (int f = 0; f < 4; f++) begin
+          /* verilator unroll_disable */
+          apb_write(policer_register(p, c, f), policer_pattern(p, c, f));
+        end
+      end
+      for (int c = 0; c < CLIENTS; c++) begin
+        /* verilator unroll_disable */
+        expect_register(class_register(p, c), '1, class_pattern(p, c));
+        for (int f = 0; f < 4; f++) begin
+          /* verilator unroll_disable */
+          expect_register(policer_register(p, c, f), (f < 2) ? 32'h0000_FFFF : 32'h000F_FFFF,
+                          policer_pattern(p, c, f));
+        end
+      end
+      expect_register(port_register(p, PORT_CONTROL), 32'h0000_0003, 32'd1);
+    end
 
     // refused accesses change nothing
     expect_slave_error(1'b1, REG_MARKER_ROUNDS, 4'h3);
@@ -1385,7 +1516,7 @@ module mtna_tb;
     case (test_name)
       "workload": run_workload();
       "deskew": run_deskew();
-      "sizes_small": run_sizes('{64, 65, 68});
+      "sizes_small": run_sizes('{64, 65, 68}, 1'b1);
       "sizes_large": run_sizes('{1518, 9600, 0});
       "resets_ports": run_resets_ports();
       "resets_core": run_resets_core();
