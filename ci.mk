@@ -30,8 +30,8 @@ ci:
 	step() { name=$$1; shift; echo "=== $$name"; \
 	  if "$$@" > $(CI_OUT)/$$name.log 2>&1; then passed=$$((passed + 1)); tail -3 $(CI_OUT)/$$name.log; echo "PASS $$name"; \
 	  else failed=$$((failed + 1)); tail -30 $(CI_OUT)/$$name.log; echo "FAIL $$name"; fi; }; \
-	step port_function signoff run signoff/mtna_port.toml --only lock,design,bench,coverage --out $(CI_OUT)/port_function; \
-	step top_function signoff run signoff/mtna_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/top_function; \
+	step port_function signoff run signoff/mtna_port.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/port_function; \
+	step top_function signoff run signoff/mtna_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function; \
 	step port_flow $(MAKE) LEVEL=mtna_port THREADS=8 gds views final_check; \
 	step top_flow $(MAKE) LEVEL=mtna_top THREADS=8 REBUILD_PORT=0 gds final_check; \
 	step port_early signoff run signoff/mtna_port.toml --early build/mtna_port/7_place.def --out $(CI_OUT)/port_early; \
