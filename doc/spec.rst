@@ -317,20 +317,30 @@ then be derived again.
 Clock trees
 -----------
 
-``core_clk`` has a designed trunk at the top from its mid-strip root to each
-partition's ``core_clk`` pin and to the east block, matched within 40 ps at the
-partition pins. Each partition's tree has a fixed insertion (target 200 ps,
-skew 50 ps), and the top's own sinks get the trunk plus that insertion. SRAM
-clock pins join the register tree, not a separate macro tree. ``tx_clk`` is
-built the same way. The trunk takes about 250 ps and a partition tree about
-200 ps, inside the 650 ps limit.
+``core_clk`` and ``tx_clk`` each have a designed trunk at the top, from the
+root mux at mid-strip to every partition's clock pin. It is a balanced binary
+tree along the control band: one buffer a node at the middle of the partition
+pins below it, repeaters every 60 um on the longer edges, and a driver under
+each pin. Sibling edges have the same length, so every pin sees the same
+buffers and nearly the same wire. The top's own registers get a tree of their
+own from the same root mux, and delay buffers between the mux and that tree
+bring the mean latency of the top's registers to the partition pins' latency
+plus the partitions' own insertion. SRAM clock pins join the register tree:
+each gets a buffer of its own beside the nearest leaf buffer of its clock.
+The client clocks run from their north pins straight into the partitions,
+which build their own trees.
 
 The skew limit of 120 ps is shared as 40 ps of trunk mismatch at the partition
 pins, 50 ps inside a partition and 30 ps between the top's own sinks and the
-partitions' registers. The partition's insertion is therefore held to 200 ps
-within 15 ps, and the top's tree is built to the insertion that the routed
-partition measures, not to the target. Clock gates inferred by synthesis sit on
-the register tree and are balanced with it.
+partitions' registers. The partition's insertion is held near 200 ps, and the
+top's delay buffers are set to the insertion that the routed partition
+measures (190 ps for ``core_clk``, 103 ps for ``tx_clk``), not to the target.
+Clock gates inferred by synthesis sit on the register tree and are balanced
+with it.
+
+With the routed levels, timed flat at the slow corner, ``core_clk`` reaches
+its 90,231 sinks between 451 and 587 ps with a skew of 59 ps, and ``tx_clk``
+between 356 and 463 ps with 46 ps (``make clock_tree``, run ``top_routing``).
 
 Power
 -----
@@ -366,15 +376,16 @@ allows. The top's own logic came to about 94,000 cells in its first synthesis,
 against the plan's 35,000, because every line-wide store (two lane transmit
 buffers, eight repackers, reassembly staging, the bus registers) holds 264-bit
 words. Clock gating of enabled registers, which synthesis infers, brings the
-partition to about 34,600 cells and the top to about 78,000. The README keeps
-the current counts with the run that made them.
+partition to 35,370 cells and the top's own logic to about 67,000. The README
+keeps the current counts with the run that made them.
 
 Scan
 ----
 
-Every functional register is a scan flop on its domain's clock. With about
-10,700 registers in a partition and 22,900 at the top, chains of at most 2,000
-flops need at least six and twelve chains. We use eight chains in each
+Every functional register is a scan flop on its domain's clock. With 11,248
+scan flops in a partition and about 21,800 at the top, chains of at most 2,000
+flops need at least six and eleven chains. The chains are 1,406 flops long in
+the partition and at most 1,368 at the top. We use eight chains in each
 partition and sixteen at the top, stitched by location after a first global
 placement. A chain crosses a clock domain only through a lockup latch and
 never ends on the first stage of a synchronizer. Clock gates take ``scan_en``
