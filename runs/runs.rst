@@ -4,8 +4,10 @@ Runs
 Every run below was made with ``make LEVEL=mtna_top THREADS=8 all``, or by
 ``make ci``, which bring the partition and its views up to date first. Timing
 is the placement estimate at the slow corner with 5% OCV and ideal clocks.
-The routed partition run gives sign-off's slow-corner setup and fast-corner
-hold instead, with no overflow and no router violation. Utilization is given
+The routed runs give sign-off's slow-corner setup and fast-corner hold for
+the partition (functional mode), and the flow's final check (both corners,
+the flow's own extraction) for the top. The routed partition has no router
+violation; the top has 12. Utilization is given
 at the floorplan after the scan swap and after placement.
 
 ================= ========= ======== ========= ========= ======== ======== ============= =============
@@ -19,6 +21,8 @@ reset_release     mtna_top  placed   +19.8     0         +8.5     n/a      62.1%
 strip_outline     mtna_port placed   +40.8     0         +17.6    41,919   67.7%         71.4%
 strip_outline     mtna_top  placed   +26.0     0         +8.6     111,356  62.1%         68.3%
 partition_routing mtna_port routed   -196      n/a       -2.3     n/a      n/a           n/a
+partition_closure mtna_port routed   +30.2     0         +6.1     n/a      67.7%         71.1%
+top_routing       mtna_top  routed   +30.1     0         +8.3     96,019   61.5%         n/a
 ================= ========= ======== ========= ========= ======== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -31,3 +35,6 @@ Records:
 - ``reset_release.rst``
 - ``strip_outline.rst``
 - ``partition_routing.rst``
+- ``partition_closure.rst``
+- ``top_routing.rst``
+- ``signoff_summary.rst`` (the whole sign-off runs of both levels)
