@@ -11,10 +11,12 @@ with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 ![Routed top level](runs/mtna_top.png)
 
 The block is **not signed off**. Both levels are routed and streamed to GDS,
-and each has had a whole run of the sign-off command. The partition passes
-every check but the mutant bars. The top's detailed route is not clean and
-its timing after routing misses; every open item stands in `signoff/pending`
-with its figure.
+and each has had a whole run of the sign-off command (`runs/signoff_summary.rst`).
+The partition passes every layout and timing check; its mutant bar is missed.
+The top meets timing in the functional mode at every corner but keeps 12
+router violations, shift-mode reset removal misses, an IR drop over its share
+and slew on its scan hops. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Die outline
 
@@ -31,26 +33,27 @@ channels (one west of P0), and the east block is 273.0 um wide.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +30 ps, hold +6 ps in every mode and corner | sign-off, `partition_closure` |
-| Core clock, top | as above | see `runs/top_routing.rst` | `top_routing` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | partition pins 343 ps, partition tree 182 to 197 ps, top registers matched to 533 ps (flow estimate) | `top_routing` |
+| Mutants | 85% of 30, 70% of 20 | top 80% and 80%, partition 70% and control met (all missed) | sign-off mutants in `make ci` |
+| Core clock, top | as above | functional mode met at every corner; shift mode removal -253 ps and hold -18 ps (missed) | sign-off, `top_routing` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 451 to 587 ps, skew 59 ps over 90,231 sinks (tx_clk 356 to 463 ps, 46 ps) | `make clock_tree`, `top_routing` |
 | Partition cells | about 35,000 | 35,370 synthesized at `CLIENTS` = 6 | sign-off record |
 | Top own cells | about 35,000 (ceiling 70,000) | 67,046 synthesized | `top_routing` |
 | Channels | at most 12 um | 2.16 um | `top_routing` |
-| Scan chains | at most 2,000 flops | 1,406 (partition), 1,360 (top) | `make scan_shift` |
-| SLVT share | at most 28% | 2.8% (partition), see CI log for the top | `make ci` |
-| Partition IR drop | 0.5% (its share of 2%) | see `runs/signoff_summary.rst` | sign-off |
+| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 shift through | `make scan_shift` |
+| SLVT share | at most 28% | 2.8% (partition), 17.6% (top) | `make ci` |
+| IR drop | 0.5% partition, 1.5% top | partition passes; top 5.53% (missed) | sign-off |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Egress throughput | 200 Gb/s | 199.96 Gb/s (missed) | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Coverage | 90% lines and branches | see `runs/signoff_summary.rst` | sign-off coverage |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | see `runs/signoff_summary.rst` | `make crossing_report` |
+| Coverage | 90% lines and branches | top 98.2% / 95.7%, partition 97.7% / 93.1% | sign-off coverage in `make ci` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 36 of 38 buses pass; deskew write pointers spread 356 and 288 ps (missed) | `make crossing_report` |
 
 Run records are under `runs/`; `runs/runs.rst` holds the table of runs and
 `runs/signoff.csv` the figures of the last whole sign-off runs.
 
 ## RTL freeze
 
-RTL freeze is declared at the commit that carries this line in the README.
+RTL freeze is declared on the RTL of commit `eed0580`, the last that changed `rtl/`.
 The last RTL changes before it each came from a report or a failing run: the
 registered port index (the routed partition's setup report), the three-stage
 egress reader (synthesis timing and the egress figure), the packer's slice
