@@ -65,6 +65,24 @@ Figure                            First        Last
 ================================= ============ ============
 Die over capacity, global route   19 to 24%    mild (no router warning)
 Buffers added after global route  98,985       0 (not run)
-Setup WNS after global route      n/a          0 ps
-Detailed route violations         stopped      see below
+Setup WNS after global route      n/a          -3 ps
+Detailed route violations         stopped      12
+Setup WNS, final check            n/a          +30.1 ps
+Hold WNS, final check             n/a          +8.3 ps
 ================================= ============ ============
+
+The final check reads the flow's own extraction with both corners loaded.
+Two middle runs show how far the top moves with small changes: with the lane
+strip at 15 um the global route put 5% of the die over capacity and setup
+reached -845 ps (lane transmit FIFO paths detoured round the east columns),
+and with the partition's first abstract, which closed every layer over the
+block, the detailed route kept 3,235 violations, 2,654 of them shorts at the
+partition pins.
+
+The 12 violations left are listed in the pending list: 8 M4 spacings where
+the two macros of a data pair stand 20 nm apart, 2 scan output pins beside
+VSS via stacks, and 2 wires past the south-east corner. A run that mended all
+three (a 0.1 um gap inside each pair, pins kept clear of the strap columns
+and of the corners) came out with 43 violations and -291 ps of setup, because
+placement moved throughout, so it was not kept; the mends wait for the next
+round of floorplan work.
