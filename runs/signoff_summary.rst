@@ -32,8 +32,12 @@ coverage, and the mutant check gives::
     OPEN  mutants      1 of 2 items passed
           fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
 
-A separate run of ``--only bench,gatesim`` on the final bench is reported
-below.
+A separate run of ``--only bench,gatesim`` on the final bench passed::
+
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      22 of 22 items passed
+
+So the partition's only open item is the mutant bar of the whole draw.
 
 Top
 ---
