@@ -43,7 +43,8 @@ Top
 ---
 
 The top passed placement, size, grid, design, LVS, equivalence, coverage,
-parasitics, corners, bench, rtl, power and macros. It failed:
+parasitics, corners, bench, rtl, power, macros and gatesim (22 of 22). It
+failed:
 
 - structure: six APB inputs that the slave does not decode (``apb_paddr[1:0]``,
   ``apb_penable``, ``apb_pprot``). They are now listed under ``[[allow]]``
@@ -63,6 +64,15 @@ parasitics, corners, bench, rtl, power and macros. It failed:
 
       fail removal/shift/SS: -0.25333 ns, mtn0_rx_rst_n to u_mtn0_rx_reset_sync.stage1$_DFF_PN0_/RESETN; 6 of 15 endpoints miss
       fail hold/shift/SS: -0.018199 ns, mtn0_rx_data[262] to u_lanes.u_mtn0_rx.captured[262]$_DFF_P_/D; 37 of 53022 endpoints miss
+
+- routing: beside the router's 12 violations, sign-off counts end-of-line
+  keep-out faults where the top's wires end next to the partitions' edge
+  shapes, which the partition's abstract shows in detail within 2 um of its
+  edge::
+
+      fail rules/Lef58EolKeepOut/M4: 3960 ... _025601_ and inst:u_port4 at 310.636 14.208 um
+      fail rules/Lef58EolKeepOut/M5: 1148 ...
+      fail rules/Lef58EolKeepOut/M6: 4708 ...
 
 - ir::
 
