@@ -14,8 +14,9 @@ The block is **not signed off**. Both levels are routed and streamed to GDS,
 and each has had a whole run of the sign-off command (`runs/signoff_summary.rst`).
 The partition passes every layout and timing check; its mutant bar is missed.
 The top meets timing in the functional mode at every corner but keeps 12
-router violations, shift-mode reset removal misses, an IR drop over its share
-and slew on its scan hops. Every open item stands in `signoff/pending` with its
+router violations and about 9,800 end-of-line faults that sign-off counts at
+the partition edges, shift-mode reset removal misses, an IR drop over its
+share and slew on its scan hops. Every open item stands in `signoff/pending` with its
 figure.
 
 ## Die outline
