@@ -42,6 +42,12 @@ So the partition's only open item is the mutant bar of the whole draw.
 Top
 ---
 
+The top's run was still in its DRC windows and its timing audits after 2 h
+40 min when the session had to land, so drc, clocks, sdc, constrained,
+exceptions, mutants, levels and record have no verdict from it. The mutant
+figure below comes from CI's run of the function checks.
+
+
 The top passed placement, size, grid, design, LVS, equivalence, coverage,
 parasitics, corners, bench, rtl, power, macros and gatesim (22 of 22). It
 failed:

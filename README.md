@@ -11,7 +11,8 @@ with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 ![Routed top level](runs/mtna_top.png)
 
 The block is **not signed off**. Both levels are routed and streamed to GDS,
-and each has had a whole run of the sign-off command (`runs/signoff_summary.rst`).
+and each has had a run of the sign-off command (`runs/signoff_summary.rst`); the top's
+run had not finished its DRC, clock, SDC and exception checks when this landed.
 The partition passes every layout and timing check; its mutant bar is missed.
 The top meets timing in the functional mode at every corner but keeps 12
 router violations and about 9,800 end-of-line faults that sign-off counts at
