@@ -5,6 +5,7 @@
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 # The own checks must still reject their faulty inputs.
 signoff_rejects = $(MAKE) checks_reject_scan && $(MAKE) checks_reject_timing && $(MAKE) checks_reject_equiv && \
@@ -18,8 +19,8 @@ signoff:
 	  else failed=$$((failed + 1)); tail -30 $(SIGNOFF_OUT)/$$name.log; echo "FAIL $$name"; fi; }; \
 	step port_layout $(MAKE) LEVEL=mtna_port THREADS=8 gds views final_check picture; \
 	step top_layout $(MAKE) LEVEL=mtna_top THREADS=8 REBUILD_PORT=0 gds views final_check picture; \
-	step port_signoff signoff run signoff/mtna_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtna_port; \
-	step top_signoff signoff run signoff/mtna_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtna_top; \
+	step port_signoff signoff run signoff/mtna_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtna_port; \
+	step top_signoff signoff run signoff/mtna_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtna_top; \
 	step port_scan_shift $(MAKE) LEVEL=mtna_port scan_shift; \
 	step top_scan_shift $(MAKE) LEVEL=mtna_top scan_shift; \
 	step port_four_state $(MAKE) LEVEL=mtna_port four_state; \

@@ -82,7 +82,7 @@ Other targets:
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | both levels to GDS and views, the sign-off command on each, and every own check |
+| `make signoff` | both levels to GDS and views, the sign-off command on each, and every own check (`SIGNOFF_JOBS`, and `SIGNOFF_FLAGS=--record` to write the figures to the run table) |
 | `make LEVEL=mtna_port THREADS=8 gds views` | the routed partition, its GDS and hand-off views |
 | `make LEVEL=mtna_top THREADS=8 gds views` | the partition first, then the routed top, its GDS and views |
 | `make LEVEL=... final_check` | the routed level against CI's rules (routing, supplies, constraints, slack) |
