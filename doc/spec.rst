@@ -330,6 +330,14 @@ each gets a buffer of its own beside the nearest leaf buffer of its clock.
 The client clocks run from their north pins straight into the partitions,
 which build their own trees.
 
+``test_clk`` enters beside the core and transmit root muxes, which take it on
+a plain wire. The partitions' ``test_clk`` pins and the root muxes of the two
+lane clocks and ``apb_clk`` get a trunk of their own, built like the
+functional ones along the band. In shift mode every domain then sees the test
+clock near the core clock's latency. Left to the electrical repair, the wire
+to the lane muxes became a chain of small buffers that arrived 700 ps after the
+core mux, and the removal checks of the lane resets failed by 253 ps.
+
 The skew limit of 120 ps is shared as 40 ps of trunk mismatch at the partition
 pins, 50 ps inside a partition and 30 ps between the top's own sinks and the
 partitions' registers. The partition's insertion is held near 200 ps, and the

@@ -18,6 +18,9 @@ if {$has_trunk} {
   attach_clock_macros
   build_trunk core_clk u_core_clock_mux
   build_trunk tx_clk u_tx_clock_mux
+  foreach port $trunk_ports {
+    build_test_trunk $port u_core_clock_mux $test_trunk_muxes
+  }
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

@@ -4,6 +4,11 @@ source $::env(LEVEL_DIR)/../load.tcl
 # The root clock muxes stay as written: cloning or sizing one splits its clock tree.
 set_dont_touch [get_cells -quiet *clock_mux.u_*]
 
+# A clock that gets a trunk of its own at the tree stage keeps its plain wire until then.
+foreach pattern $trunk_ports {
+  set_dont_touch [get_nets -quiet $pattern]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 
@@ -24,14 +29,29 @@ foreach pattern $direct_ports {
 estimate_parasitics -placement
 buffer_ports
 # The scan inputs are held by case analysis in the functional constraints, and buffer_ports passes them over.
+# Where the chains start far from their pins, each buffer stands at its pin, which is where detailed
+# placement would move it, so that the electrical repair below sees the whole wire behind it.
 set block [ord::get_db_block]
+proc port_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
+}
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name scan_input -net_name scan_input
+    set at [expr {$scan_input_repair ? [list -location [port_location $bterm]] : {}}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name scan_input -net_name scan_input {*}$at
   }
 }
+if {$test_input_buffer} {
+  set bterm [$block findBTerm test_mode]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name test_mode_input \
+    -net_name test_mode_input -location [port_location $bterm]
+}
 # Later repairs would take these buffers out again, since no timing needs them.
-set_dont_touch [get_cells -quiet scan_input*]
+if {!$scan_input_repair} {
+  set_dont_touch [get_cells -quiet scan_input*]
+}
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # The scan enable, test mode and scan chain nets are constant under the functional case analysis, which
@@ -39,6 +59,7 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_dont_touch [get_cells -quiet {scan_input* test_mode_input*}]
 detailed_placement
 
 # TIMING REPAIR

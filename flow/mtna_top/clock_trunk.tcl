@@ -108,6 +108,51 @@ proc build_trunk {clock mux} {
   build_node ${clock}_trunk_ $pins $start $mux_x
 }
 
+# TEST CLOCK TRUNK
+# In shift mode test_clk reaches the partitions and the far root muxes through a trunk of its own, so that
+# every domain sees it near the core clock's latency. Left to the electrical repair, the wire to the lane
+# muxes got a chain of small buffers and arrived 700 ps after the core mux, which broke removal and hold
+# from the tester's inputs. The muxes beside the pin keep the plain wire.
+proc build_test_trunk {port mux remote_muxes} {
+  set net [[$::trunk_block findBTerm $port] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "mtna_port" || [$inst getName] in $remote_muxes} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 8 + [llength $remote_muxes]} {
+    error "$port reaches [llength $pins] partition and mux pins"
+  }
+  # The root muxes are dont_touch, so they are released while their pins move.
+  set held {}
+  foreach iterm $pins {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend held [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  $net setDoNotTouch 0
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  lassign [pin_location [[[ord::get_db_block] findInst $mux.u_select] findITerm Y]] mux_x mux_y
+  set mux_x [expr {$mux_x / double($::trunk_dbu)}]
+  set start [trunk_buffer ${port}_trunk $::trunk_node_buffer $mux_x $::trunk_row_y $net]
+  build_node ${port}_trunk_ [lsort -command by_x $pins] $start $mux_x
+  $net setDoNotTouch 1
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  foreach inst [$::trunk_block getInsts] {
+    if {[string match ${port}_trunk* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer of its clock's tree, fed
 # from the same net. The SRAM then sees a leaf's latency, and no leaf takes the SRAM's pin load.

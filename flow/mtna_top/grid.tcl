@@ -19,12 +19,19 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 # SRAMS
 # The macros' supply pins run on M4. Straps on M5, M6 and M7 over each macro carry them up to M8, since the
 # narrow register files can sit between two of the top's M7 straps.
-define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} -halo {1.0 1.0 1.0 1.0}
-add_strap srams M5 $macro_m5_strap
-add_strap srams M6 $macro_m6_strap
-add_strap srams M7 $macro_m7_strap
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid srams -layers {M7 M8}
+proc macro_grid {name cells m5 m6 m7} {
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo {1.0 1.0 1.0 1.0}
+  add_strap $name M5 $m5
+  add_strap $name M6 $m6
+  add_strap $name M7 $m7
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
+macro_grid srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32} $macro_m5_strap $macro_m6_strap $macro_m7_strap
+
+# A register file 6 um wide took one M5 strap a net at the SRAMs' pitch and dropped 5.5% behind it, so
+# the register files get straps at a third of that pitch.
+macro_grid register_files {fakeregfile_128x64 fakeregfile_32x46} $register_file_m5_strap $register_file_m6_strap \
+  $register_file_m7_strap

@@ -69,7 +69,19 @@ foreach name $roots {
   set root_x [expr {$root_x + 4 * $pin_step}]
 }
 # The partitions' chains take top pins straight under their own scan pins, so that they do not run
-# along the band to the middle.
+# along the band to the middle. A pin under an M7 strap meets the strap's via stack, so such a pin moves
+# to the nearest M5 track clear of it.
+proc clear_of_strap {x strap} {
+  set track [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
+  for {set step 0} {$step < 100} {incr step} {
+    foreach candidate [list [expr {$track + $step * 0.048}] [expr {$track - $step * 0.048}]] {
+      if {[llength [edge_slots $candidate [expr {$candidate + 1.0}] 1.0 $strap]]} {
+        return $candidate
+      }
+    }
+  }
+  error "no track clear of the straps near $x"
+}
 set direct_scan {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -80,7 +92,7 @@ foreach bterm [$block getBTerms] {
     if {[[[$iterm getInst] getMaster] getName] ne "mtna_port"} {
       continue
     }
-    set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+    set x [clear_of_strap [expr {[[$iterm getBBox] xCenter] / double($dbu)}] $m7_strap]
     place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -pin_size [list 0.024 $pin_depth] \
       -force_to_die_boundary
     lappend direct_scan [$bterm getName]
@@ -93,11 +105,15 @@ foreach name [port_names {core_rst_n tx_rst_n test_mode scan_en scan_in* scan_ou
     lappend test_names $name
   }
 }
-set span [expr {[llength $test_names] * 2 * $pin_step}]
 set test_slots {}
-foreach x [edge_slots 0.012 $span $pin_step $no_strap] {
-  lappend test_slots [expr {$middle - 2.0 - $span + $x}]
+set x [expr {$middle - 2.0 + 0.012}]
+while {[llength $test_slots] < 2 * [llength $test_names]} {
+  set x [expr {$x - $pin_step}]
+  if {[llength [edge_slots $x [expr {$x + 1.0}] 1.0 $m7_strap]]} {
+    lappend test_slots $x
+  }
 }
+set test_slots [lsort -real $test_slots]
 foreach {name x} [spread $test_names $test_slots] {
   place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
 }

@@ -27,12 +27,15 @@ set clock_layers M4-M7
 # GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m7_strap {width 0.288 spacing 0.288 pitch 5.4 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
 set macro_m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
 set macro_m7_strap {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
+set register_file_m5_strap {width 0.12 spacing 0.072 pitch 1.8 offset 0.6}
+set register_file_m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 1.0}
+set register_file_m7_strap {width 0.544 spacing 0.544 pitch 2.7 offset 0.5}
 
 # PINS
 set pin_step 0.192
@@ -40,6 +43,9 @@ set pin_depth 0.4
 
 # PLACEMENT
 set direct_ports {port*_rx_data* port*_rx_ctrl* port*_tx_data* port*_tx_ctrl* port*_rx_rst_n}
+set trunk_ports {test_clk}           ;# left unbuffered until its trunk is built with the clock trees
+set scan_input_repair 1            ;# chains start anywhere on the strip, far from the scan pins
+set test_input_buffer 1            ;# test_mode runs to root muxes at both ends of the strip
 set place_density 0.72
 
 # SCAN
@@ -68,6 +74,7 @@ set trunk_delay_limit 12
 set trunk_repeater_step 60         ;# um between trunk repeaters
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set trunk_delay_step 20
+set test_trunk_muxes {u_mtn0_rx_clock_mux.u_select u_mtn1_rx_clock_mux.u_select u_apb_clock_mux.u_select}
 
 # FILL
 set fill_cells {}
