@@ -165,7 +165,14 @@ proc has_loads {name} {
   if {![llength $object]} {
     return -1
   }
-  expr {[llength [get_fanout -from $object -pin_levels 1]] > 1}
+  # An output pin with no net has no load, though the fanout search walks through its cell.
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $net]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  expr {[llength $loads] + [llength $outputs] > 0}
 }
 
 foreach kind {unannotated {partially unannotated}} {
@@ -233,8 +240,8 @@ foreach line [split $gaps "\n"] {
 }
 
 # SLACK BY CLOCK
-# A path to a port with only a bound on it has no capturing clock, so it is
-# counted under "none".
+# A path with only a bound on it, to a port or to a pin that the bound names,
+# has no capturing clock, so it is counted under "none".
 set path_limit 1000000
 note [format "%-16s %-6s %12s %12s %10s" clock check "WNS (ps)" "TNS (ps)" failing]
 foreach {side check} {max setup min hold} {
@@ -247,6 +254,9 @@ foreach {side check} {max setup min hold} {
     set slack [get_property $end slack]
     dict incr failing $clock
     dict set total $clock [expr {[dict exists $total $clock] ? [dict get $total $clock] + $slack : $slack}]
+    if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0]} {
+      dict set worst $clock [list $slack [get_full_name [get_property $end endpoint]]]
+    }
   }
   foreach clock [concat [lmap item [all_clocks] {get_name $item}] none] {
     if {$clock eq "none"} {
@@ -260,6 +270,10 @@ foreach {side check} {max setup min hold} {
       if {($clock eq "none") == ($capture eq "")} {
         lappend slacks [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
       }
+    }
+    # A failing bound on an internal pin is not among the paths to the ports.
+    if {[dict exists $worst $clock]} {
+      lappend slacks [dict get $worst $clock]
     }
     if {![llength $slacks]} {
       if {$clock ne "none"} {
