@@ -5,11 +5,12 @@ patience = 3
 
 [vars]
 port_views = "build/mtna_port/views"
+top_build = "build/mtna_top"
 
 [files]
-synth = "build/mtna_top/1_synth.v"
-def = "build/mtna_top/11_fill.def"
-gds = "build/mtna_top/mtna_top.gds"
+synth = "$top_build/1_synth.v"
+def = "$top_build/11_fill.def"
+gds = "$top_build/mtna_top.gds"
 
 # PORT BUDGETS
 # The tester drives and samples every port on test_clk in shift, with 3 ns on
@@ -82,9 +83,9 @@ reason = "held by the config master from before its acknowledge rises until the 
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "tx_rst_n", "apb_rst_n", "port*_rx_rst_n", "mtn*_rx_rst_n"]
+from = ["core_rst_n", "tx_rst_n", "apb_rst_n", "mtn*_rx_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously at the pin and released through a synchronizer in its domain"
+reason = "each reset is asserted asynchronously at the pin and released through a synchronizer in its domain; the client resets go only into the partitions, which the entry above takes"
 
 [[crossing]]
 scheme = "synchroniser"
