@@ -33,6 +33,7 @@ set direct_ports {}
 set trunk_ports {}
 set scan_input_repair 0
 set test_input_buffer 0
+set design_slew_margin 0
 set place_density 0.82
 
 # CLOCK TREE

@@ -46,6 +46,7 @@ set direct_ports {port*_rx_data* port*_rx_ctrl* port*_tx_data* port*_tx_ctrl* po
 set trunk_ports {test_clk}           ;# left unbuffered until its trunk is built with the clock trees
 set scan_input_repair 1            ;# chains start anywhere on the strip, far from the scan pins
 set test_input_buffer 1            ;# test_mode runs to root muxes at both ends of the strip
+set design_slew_margin 10          ;# percent; the scan enable tree reached 0.34 ns against 0.32 after routing
 set place_density 0.72
 
 # SCAN
