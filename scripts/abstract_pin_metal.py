@@ -7,27 +7,10 @@ BUCKET = 1.0  # um
 RECT = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
 
 
-def overlaps(first, second):
-    return min(first[2], second[2]) > max(first[0], second[0]) and \
-        min(first[3], second[3]) > max(first[1], second[1])
-
-
-def subtract(rect, cut):
-    """The parts of rect outside cut, as up to four rectangles."""
-    if not overlaps(rect, cut):
-        return [rect]
-    x0, y0, x1, y1 = rect
-    parts = []
-    if cut[1] > y0:
-        parts.append((x0, y0, x1, cut[1]))
-    if cut[3] < y1:
-        parts.append((x0, cut[3], x1, y1))
-    middle_low, middle_high = max(y0, cut[1]), min(y1, cut[3])
-    if cut[0] > x0:
-        parts.append((x0, middle_low, cut[0], middle_high))
-    if cut[2] < x1:
-        parts.append((cut[2], middle_low, x1, middle_high))
-    return parts
+def touches(first, second):
+    x_overlap = min(first[2], second[2]) - max(first[0], second[0])
+    y_overlap = min(first[3], second[3]) - max(first[1], second[1])
+    return x_overlap >= 0 and y_overlap >= 0 and (x_overlap > 0 or y_overlap > 0)
 
 
 def buckets(rect):
@@ -89,30 +72,42 @@ def main():
                 index[(layer, key)].append((name, rect))
 
     # OBSTRUCTIONS ON PINS
-    # Metal that overlaps a pin on its layer is on the pin's net in a clean layout, so the part of an
-    # obstruction that lies on a pin is cut away. The top then ends its wires on the pin, not inside an
-    # obstruction, and the pins stay as the layout draws them.
-    clipped = {}
+    # Metal that overlaps or abuts a pin on its layer is on the pin's net in a clean layout, so it joins
+    # the pin's port. Shapes that touch only those shapes stay, which keeps the closed interior closed.
+    moved = defaultdict(list)
+    dropped = set()
     for number, layer, rect in obs_rects:
-        pieces = [rect]
+        owners = set()
         for key in buckets(rect):
             for name, pin_rect in index.get((layer, key), ()):
-                if overlaps(rect, pin_rect):
-                    pieces = [part for piece in pieces for part in subtract(piece, pin_rect)]
-        if pieces != [rect]:
-            clipped[number] = (layer, pieces)
+                if touches(rect, pin_rect):
+                    owners.add(name)
+        if len(owners) > 1:
+            sys.exit(f"{path}:{number + 1}: obstruction on {layer} touches pins {sorted(owners)}")
+        if owners:
+            moved[owners.pop()].append((layer, rect))
+            dropped.add(number)
 
     # REWRITE
     output = []
+    pin = None
+    port_done = False
     for number, line in enumerate(lines):
-        if number not in clipped:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+            port_done = False
+        elif words == ["END"] and pin in moved and not port_done:
+            for layer, rect in moved[pin]:
+                output.append(f"      LAYER {layer} ;")
+                output.append(f"        RECT  {rect[0]:g} {rect[1]:g} {rect[2]:g} {rect[3]:g} ;")
+            port_done = True
+        elif words[:1] == ["END"] and words[1:2] == [pin]:
+            pin = None
+        if number not in dropped:
             output.append(line)
-            continue
-        indent = line[:len(line) - len(line.lstrip())]
-        for piece in clipped[number][1]:
-            output.append(f"{indent}RECT  {piece[0]:g} {piece[1]:g} {piece[2]:g} {piece[3]:g} ;")
     open(path, "w").write("\n".join(output))
-    print(f"{len(clipped)} obstruction shapes cut back from the signal pins")
+    print(f"{len(dropped)} obstruction shapes moved into {len(moved)} pins")
 
 
 if __name__ == "__main__":
