@@ -112,7 +112,7 @@ $(eval $(call content_stamp,global_route,$(BUILD)/8_shift_hold.odb flow/global_r
 $(eval $(call content_stamp,detail_route,$(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,fill,$(BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py $(BLOCK_GDS) $(BLOCK_LEFS),$(CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS) $(EMPTY_MACROS)))
-$(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl scripts/abstract_pin_metal.py $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
+$(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,report,$(BUILD)/7_place.odb flow/report.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
@@ -206,7 +206,6 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha $(BUILD)/$(LEVEL).gds | $
 	for corner in slow typical fast; do \
 	  CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/abstract_pin_metal.py $@
 	cp $(BUILD)/$(LEVEL).gds $(BUILD)/views/$(LEVEL).gds
 
 runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha

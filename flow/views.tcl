@@ -29,9 +29,8 @@ write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP).$cor
 if {$corner eq "slow"} {
   # Within 2 um of the edge the abstract keeps the real shapes, so that the top reaches each pin from
   # outside and its vias stay clear of our wires. With every layer closed over the whole block, the pins
-  # lay inside the obstruction and the top's router shorted every wire that it brought to them. The
-  # shapes are not bloated, so that metal on a pin can be told from its neighbours afterwards.
-  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $views_dir/$::env(TOP).lef
+  # lay inside the obstruction and the top's router shorted every wire that it brought to them.
+  write_abstract_lef -bloat_factor 1 -edge_detail 2.0 $views_dir/$::env(TOP).lef
   write_spef $views_dir/$::env(TOP).spef
   write_verilog $views_dir/$::env(TOP).v
   write_sdc $views_dir/$::env(TOP).func.sdc
