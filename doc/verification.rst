@@ -99,15 +99,19 @@ Run           What it checks                                                    
 workload      All ports at line rate, sizes from 64 to 9,600 octets in turn,       DR-2, DR-4
               three clients on ports 0 to 3. Prints the throughput figures.
 deskew        60 ns of skew between the lanes, ``tx_clk`` at -80 ppm, clients at   DR-12
-              -90 to +85 ppm. STATUS skew field, no block lost.
-sizes_small   64, 65 and 68 octets at line rate, one phase each.                   DR-2, DR-3
+              -90 to +85 ppm. STATUS skew field, no block lost. Sizes of 64 to
+              95 octets put the terminate in every octet of a four-block line.
+sizes_small   64, 65 and 68 octets at line rate, one phase each. The 68-octet      DR-2, DR-3
+              phase runs with TX_FILL_THRESHOLD at 255, and every sink must
+              see the 12-octet average gap.
 sizes_large   1,518 and 9,600 octets and a random mix, one phase each.             DR-1, DR-2
 resets_ports  Each ``port<p>_rx_rst_n`` alone in mid-traffic for 200 ns, an ID     DR-6
               read in the first ``apb_clk`` cycle after it.
 resets_core   Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``      DR-6, DR-7
               alone, then all thirteen together, each for 200 ns in mid-traffic
               with an access after it. PREADY low during ``apb_rst_n``, PSLVERR
-              at once during ``core_rst_n``.
+              at once during ``core_rst_n``. A last ``tx_rst_n`` with no
+              traffic leaves TX_FRAMES and TX_ERRORS as they were.
 errors        Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
               counters. A corrupted terminate, a corrupted marker and one lane
               reset in mid-traffic. Port 4 first has no slot, and INGRESS_FREE
@@ -116,8 +120,8 @@ errors        Bad check sequence, classifier miss and red frames with their     
               RX_ABORTS counts. Free lines return to 1,024 and 512.
 table         Ports 3 and 7 trade slots 15 and 35 in mid-traffic. Port 2 loses     DR-9
               slot 34 in mid-frame and its transmit buffer must underrun
-              (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). A
-              table giving port 4 a sixth slot is refused in TABLE_SWITCH. A
+              (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). Tables
+              giving port 4 or port 7 a sixth slot are refused in TABLE_SWITCH. A
               write to TX_STANDBY while a switch is pending must end in
               PSLVERR and
               change nothing.
@@ -126,9 +130,10 @@ apb           Reset values, read-back, PSLVERR for strobes, read-only and       
               lands at most once.
 review_gap    68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
               ``tx_clk`` at -100 ppm.
-review_slots  Port 0 keeps four slots and takes 1,518-octet frames at 75% load,    second review
-              then three ``tx_clk`` pulses, after which every port still carries
-              its offered rate.
+review_slots  Port 5 queues 36 frames of six clients with no slot, which must      second review
+              then leave by least finish tag. Port 0 keeps four slots and takes
+              1,518-octet frames at 75% load, then three ``tx_clk`` pulses, after
+              which every port still carries its offered rate.
 ============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
@@ -148,6 +153,34 @@ client word per frame against the regenerated gap. Without the gap rule a
 transmit buffer would then overflow its 64-line quota within a few microseconds,
 where the 200 ppm offset alone needs about 3.3 ms, which is out of reach in a
 short run.
+
+The weighted order in ``review_slots`` is judged packet by packet. Port 5's
+tags are still at their reset value, and its 36 frames of 64 octets (108 lines)
+are all queued before its slots come back, except the first two, which are
+nominated while the queue fills. Each packet on the lanes must belong to a
+client whose finish tag is the least of the clients that still have packets
+queued, and its three lines then add three times the client's WFQ_INCREMENT to
+that tag. The interface gives no rule for equal tags, so either client may go
+first. The increments (546, 545, 539, 542, 546 and 544) lie close together, so
+that tags often differ by only a few units.
+
+The gap check in ``sizes_small`` raises TX_FILL_THRESHOLD above anything the
+transmit buffer can hold, so that no gap is shortened. A 68-octet frame has its
+terminate in octet 4, so the deficit idle count gives exactly 12 octets after
+every frame, and sources and ``tx_clk`` run at the same rate. A sink counts the
+gap from the terminate character to the next start for gaps of up to 32
+octets, and the average of each port must not exceed 13 octets.
+
+The quiet ``tx_rst_n`` at the end of ``resets_core`` follows the run's last
+reset, which cleared the counters and the frame toggles of the transmit
+buffers together. When every TX_FRAMES count is even, port 0 first sends one
+more frame, so that at least one toggle is set when the reset clears it.
+
+The ``errors_closed`` run is the ``errors`` run with one more check, and it is
+not one of the sign-off runs, because the design fails it (see *Open point in the
+design* below). In the one-slot phase, every packet of port 4 that leaves
+on the lanes with 64 lines or more must reach the client as a frame closed in
+error.
 
 The ``selftest`` run is not one of the sign-off runs. It checks the model
 (CRC-32 check value, encode and decode of every tail length, block and line
@@ -174,20 +207,23 @@ deskew_blocks_lost         deskew          0          0
 =========================  ==============  =========  ======
 
 Every run stays within a few tens of microseconds of simulated time, so that
-all eleven take about 32 s together in Verilator (31.5 s measured on the
-final bench, with other runs on the machine).
+all eleven take about 33 s together in Verilator. On a loaded machine, taking
+the least of three runs of each, the final bench needs 32.7 s of CPU time
+against 31.5 s for the bench before the checks of the last mutant round (CI
+measured 29.8 s for the latter).
 
 Coverage and mutants
 --------------------
 
-All eleven runs together give the coverage below, with no exclusion. The
-partition figures count the eight copies of ``mtna_port`` as one.
+All eleven runs together give the coverage below, with no exclusion
+(``signoff run CONFIG --only coverage`` on the final bench). The partition
+figures count the eight copies of ``mtna_port`` as one.
 
 =========  ======================  ======================
 Level      Lines                   Branches
 =========  ======================  ======================
-mtna_top   98.1% (2,467 of 2,515)  95.4% (918 of 962)
-mtna_port  97.5% (1,168 of 1,198)  92.9% (429 of 462)
+mtna_top   98.2% (2,577 of 2,623)  95.7% (948 of 991)
+mtna_port  97.7% (1,205 of 1,233)  93.1% (432 of 464)
 =========  ======================  ======================
 
 The mutant check first could not run: on the RTL as Yosys writes it out, an
@@ -199,32 +235,117 @@ partition. Each survivor got a check where one could be written from the
 specification: register read-back, policer red drops against the model,
 counters read after more than 256 frames, the weighted order of three
 clients, every frame tail length from 64 to 71 octets and the standby table
-copy. The last draws gave:
+copy. At the RTL freeze the draws gave 24 of 30 and 16 of 20 at the top and
+21 of 30 and 14 of 20 in the partition.
+
+We then wrote a check from the interface for each survivor that an input can
+reach, and tried each on a copy of the RTL with the mutant applied by hand
+before running the sign-off command:
+
+====================================  ============  =============================
+Check                                 Run           Mutants caught
+====================================  ============  =============================
+Terminate in every octet of a line    deskew        terminate source of the
+                                                    decoder (block 3, octet 0)
+Weighted order of six clients         review_slots  clamp compare, tag write-back,
+                                                    pair select, active compare
+12-octet gap with no shortening       sizes_small   deficit carry
+Quiet ``tx_rst_n``                    resets_core   frame-count synchronizer
+Runts of 22 octets                    sizes_large   single-line packet count
+Port 7 refused a sixth slot           table         none (see below)
+====================================  ============  =============================
+
+The sign-off command's mutant check on the final bench
+(``signoff run signoff/mtna_port.toml --only mutants -j 4``, and the same for
+``signoff/mtna_top.toml``) gave:
 
 =========  =====================  ======================
 Level      All (bar 85%)          Control (bar 70%)
 =========  =====================  ======================
 mtna_top   24 of 30 (80%)         16 of 20 (80%)
-mtna_port  20 of 30 (67%)         13 of 20 (65%)
+mtna_port  28 of 30 (93%)         15 of 20 (75%)
 =========  =====================  ======================
 
-These figures were taken with the read-back on every port; the bench now
-reads back the first and last port only, to stay inside its time budget.
-Of the survivors, four change no output that any input can reach (pad blocks
-past a line's count, the table check's repeat over an unchanged copy, a
-period counter that still wraps every 1,024 cycles, the incoming bus of port
-0, which is tied), two need more than 2^20 events, and three need a receive
-buffer overflow or a fragmented, nearly full ingress buffer. The rest are
-not yet analysed. One weakness was found on the way: in the ``errors`` run's
-one-slot phase, port 4 delivers no frame closed at its 64th line, although
-the interface says that a longer frame is closed and sent in error there; the
-bench does not check that case.
+The partition now meets both bars. Its survivors are these:
+
+- The end-of-frame map written at an odd index (``mtna_tx_buffer``, line 133)
+  matters only while the transmit buffer holds a single line of a packet, so
+  only for a packet of one line (a runt), which may then wait for the next
+  packet. No check times that. Open.
+- ``!wr_rst_n`` lost in ``wr_clearing`` of the transmit FIFO differs only in
+  the first cycle of a core reset, before the reset synchronizer of the read
+  side's state has cleared. Every register that it feeds is cleared or
+  overwritten in the next cycle, so no output can differ.
+- The two look-through terms of ``has_packet`` in ``mtna_wfq`` (lines 224 and
+  227) are wrong for one cycle after an add or a removal of the nominated
+  client. Its eligibility is next read at its following nomination, at least
+  seven cycles later, so no output can differ.
+- ``credit > 2`` lost in ``credit_spare`` of the packer is wrong only in the
+  cycle after a line push. It is read at every fourth block of a frame and at
+  the terminate of a frame that has not started, and blocks come at most one a
+  cycle, so neither falls in that cycle.
+- Nibble 6 of RX_CLASS_MISSES needs 2^24 events.
+- The policer's period counter with bit 5 of its adder input inverted still
+  passes through zero at the same cycles, the only value that is read, so it is
+  equivalent.
+
+The top does not meet its bar. The table check's mutant at its last port turns
+the constant that stops the sequence into a one, so the check keeps running
+round the ports after its verdict. It only repeats that verdict: a standby
+write or a switch request restarts it, and the copy that a switch leaves in
+standby passed its own check when it went live (or is the reset table). The
+new port 7 case in ``table`` caught the mutant as we had first read it (the
+compare against the last port), not the one drawn. The other survivors:
+
+- Pad blocks past a line's count in the error line of port 4's packer are
+  never sent on a lane.
+- Nibble 5 of port 3's RX_FCS_ERRORS needs 2^20 events.
+- The receive buffer of port 2 overflows only when its client sends faster
+  than the core reads, which no 25G client does, and the mutant then writes
+  the rest of the cut frame after the cut marker, where the core ignores it.
+- The bank choice of the ingress buffer (bank 3 taken on a choice of bank 2)
+  and the free-map search of bank 1 need a fragmented, nearly full buffer. A
+  phase in which every port filled its credit (INGRESS_FREE at 48) and then
+  drained caught neither on a copy of the RTL, so it was not kept.
+
+Open point in the design
+------------------------
+
+In the ``errors`` run's one-slot phase port 4 keeps one enabled slot, in the
+receive copy as well, and takes 9,600-octet frames. Its ingress credit runs out
+within each frame, so each packet leaves on the lanes cut by an error block.
+The stimulus does reach the case of the interface (*Egress lines*): on a port
+with fewer than five slots "a longer one is closed in error at its 64th line",
+and "error is set on the last line of a packet that the top closed in error".
+In the run, port 4's first such packet (client 0, sequence 85) carried 2,288
+octets, 72 lines, and ended on the lanes at 36,336 ns (core cycle 43,621).
+Nothing of it reaches port 4's client, neither whole nor closed in error, and
+neither do the next two (1,808 and 1,872 octets, 57 and 59 lines), which the
+error block closes before the quota.
+
+The design drops these packets. On such a port the reassembly context starts
+a packet only at its end, and a packet that is closed before it has started is
+handed over with its skip bit set, so the egress reader frees its lines
+without sending them (``skip_now`` in ``mtna_reassembly_context``). The
+``errors_closed`` run holds the check and fails on the current RTL:
+
+.. code-block:: text
+
+    ERROR at 37681.1 ns: port 4 client 0 seq 85: 2288 octets left on the lanes at
+      36336.1 ns (core cycle 43621), but no frame closed in error reached the client
+
+Either the RTL must send a closed packet of a slow port in error, or the
+interface must say that such a packet is dropped. Until then the run stays out
+of the sign-off list.
 
 Open points in the interface
 ----------------------------
 
 Where the interface leaves a choice, the bench accepts either outcome:
 
+- Of two clients with equal finish tags, either may be nominated first.
+- A frame shorter than 64 octets may arrive whole, closed in error or not at
+  all, since a packet that fits in one lane word is closed at the top.
 - The skew field of STATUS may be positive or negative for lane 1 later than
   lane 0, and may round either way (23 or 24 words for 60 ns).
 - A new ``MARKER_ROUNDS`` value may take effect at once or at the next marker,

@@ -518,4 +518,51 @@ package mtna_model_pkg;
     return passed;
   endfunction
 
+  // WEIGHTED FAIR QUEUING
+  // Frames queued on one port with no slot, given in the order sent, against the
+  // order in which the port's packets then left on the lanes. Each packet must
+  // belong to a client with the least finish tag among the clients that still
+  // have packets queued, and its lines then add the client's increment to its
+  // tag. Equal tags may go either way. The first packet was nominated while it
+  // was alone. The result is empty when the order is right.
+  function automatic string wfq_order_error(input int sent_clients [$], input int sent_sizes [$],
+                                            input int lane_clients [$], input int increments [CLIENT_SLOTS]);
+    int     queued [CLIENT_SLOTS][$];
+    longint tag [CLIENT_SLOTS];
+    int     winner;
+    int     length;
+
+    if (lane_clients.size() != sent_clients.size()) begin
+      return $sformatf("%0d packets left on the lanes for %0d queued", lane_clients.size(), sent_clients.size());
+    end
+    for (int c = 0; c < CLIENT_SLOTS; c++) begin
+      /* verilator unroll_disable */
+      tag[c] = 0;
+    end
+    foreach (sent_clients[i]) begin
+      queued[sent_clients[i]].push_back(sent_sizes[i]);
+    end
+
+    foreach (lane_clients[k]) begin
+      winner = lane_clients[k];
+      if (winner < 0 || winner >= CLIENT_SLOTS || queued[winner].size() == 0) begin
+        return $sformatf("packet %0d belongs to client %0d, which has none queued", k, winner);
+      end
+      if (k == 0 && winner != sent_clients[0]) begin
+        return $sformatf("first packet belongs to client %0d, but client %0d was queued alone", winner,
+                         sent_clients[0]);
+      end
+      for (int c = 0; c < CLIENT_SLOTS && k > 0; c++) begin
+        /* verilator unroll_disable */
+        if (queued[c].size() > 0 && tag[c] < tag[winner]) begin
+          return $sformatf("packet %0d went to client %0d at tag %0d while client %0d waited at tag %0d", k,
+                           winner, tag[winner], c, tag[c]);
+        end
+      end
+      length = queued[winner].pop_front();
+      tag[winner] += longint'(increments[winner]) * longint'(frame_lines(length));
+    end
+    return "";
+  endfunction
+
 endpackage

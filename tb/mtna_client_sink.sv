@@ -20,6 +20,7 @@ module mtna_client_sink (
   int          gap_words = 0;         // idle words still counted as gap
   bit          stray = 1'b0;          // data outside a frame already reported
   bit          after_error = 1'b0;    // last frame closed in error, no idle seen since
+  int          gap_octets = -1;       // since the last terminate, -1 after an error or a stray word
   logic [71:0] start_value;
   logic [71:0] idle_value;
   logic [71:0] error_value;
@@ -67,6 +68,7 @@ module mtna_client_sink (
     if (!mtna_tb.sink_enable[port_number]) begin
       in_frame = 1'b0;
       after_error = 1'b0;
+      gap_octets = -1;
     end else if ($isunknown({data, ctrl})) begin
       report("unknown transmit word");
       close = in_frame;
@@ -75,14 +77,21 @@ module mtna_client_sink (
       if ({ctrl, data} == start_value) begin
         restart = 1'b1;
         stray = 1'b0;
+        if (gap_octets >= 0) begin
+          mtna_tb.scoreboard.count_gap(port_number, gap_octets, $realtime);
+        end
       end else if ({ctrl, data} == idle_value) begin
         stray = 1'b0;
         after_error = 1'b0;
+        if (gap_octets >= 0) begin
+          gap_octets += 8;
+        end
         if (gap_words > 0) begin
           gap_words--;
           mtna_tb.scoreboard.count_egress(port_number, $realtime);
         end
       end else begin
+        gap_octets = -1;
         if (after_error && {ctrl, data} == error_value) begin
           report("second error word after a frame closed in error");
           after_error = 1'b0;
@@ -108,6 +117,7 @@ module mtna_client_sink (
           frame.push_back(octet_value);
         end else begin
           close = 1'b1;
+          gap_octets = 8 - i;
           if (octet_value != XC_TERM) begin
             errored = 1'b1;
             if (octet_value != XC_ERROR) begin
@@ -123,9 +133,13 @@ module mtna_client_sink (
     if (close) begin
       in_frame = 1'b0;
       after_error = errored;
+      if (errored) begin
+        gap_octets = -1;
+      end
       close_frame(errored);
     end
     if (restart) begin
+      gap_octets = -1;
       in_frame = 1'b1;
       after_error = 1'b0;
       frame = {};

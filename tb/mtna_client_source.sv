@@ -90,9 +90,13 @@ module mtna_client_source (
     reset_state();
 
     forever begin
-      if (!mtna_tb.traffic_enable[port_number] || mtna_tb.traffic_sizes[port_number].size() == 0) begin
+      if (!mtna_tb.traffic_enable[port_number] || mtna_tb.traffic_sizes[port_number].size() == 0 ||
+          mtna_tb.traffic_budget[port_number] == 0) begin
         drive(idle);
         continue;
+      end
+      if (mtna_tb.traffic_budget[port_number] > 0) begin
+        mtna_tb.traffic_budget[port_number]--;
       end
 
       length = choose_length();
@@ -110,7 +114,8 @@ module mtna_client_source (
         mtna_tb.miss_requests[port_number]--;
         vid = 32'hABC;
         fate = FATE_NEVER;
-      end else if (client == mtna_tb.policed_client[port_number] || mtna_tb.traffic_disturbed[port_number]) begin
+      end else if (client == mtna_tb.policed_client[port_number] || mtna_tb.traffic_disturbed[port_number] ||
+                   length < 64) begin
         fate = FATE_MAY;
       end
 

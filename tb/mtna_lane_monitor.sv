@@ -31,6 +31,10 @@ module mtna_lane_monitor (
   int      start_client [PORTS];
   octets_t collected [PORTS];
   int      aborted_packets = 0;
+  int      long_ids [PORTS][$];     // packets of 64 lines or more: client and sequence number
+  real     long_times [PORTS][$];
+  int      long_octets [PORTS][$];
+  longint  long_cycles [PORTS][$];
 
   // After a restart a port may resume in the middle of a packet whose head was
   // lost with the lane buffers, so each port waits for its next start.
@@ -95,6 +99,20 @@ module mtna_lane_monitor (
     markers_since_request = 0;
   endfunction
 
+  // A packet of more lines than an egress quota holds, whole or cut on the lanes
+  function automatic void note_length(input int port);
+    int frame_port;
+    int client;
+    int seq;
+    if (frame_blocks(collected[port].size()) > BLOCKS_PER_LINE * (EGR_QUOTA - 1) &&
+        frame_identity(collected[port], frame_port, client, seq)) begin
+      long_ids[port].push_back((client << 24) | seq);
+      long_times[port].push_back($realtime);
+      long_octets[port].push_back(collected[port].size());
+      long_cycles[port].push_back(mtna_tb.core_cycles);
+    end
+  endfunction
+
   function automatic void port_block(input int port, input block_t block);
     block_kind_t kind;
     kind = block_kind(block);
@@ -129,10 +147,12 @@ module mtna_lane_monitor (
       BK_DATA: append_block_octets(block, collected[port]);
       BK_TERM: begin
         append_block_octets(block, collected[port]);
+        note_length(port);
         in_packet[port] = 1'b0;
         mtna_tb.scoreboard.lane_frame(port, start_client[port], collected[port]);
       end
       BK_ERROR: begin
+        note_length(port);
         in_packet[port] = 1'b0;
         aborted_packets++;
       end

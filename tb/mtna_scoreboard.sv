@@ -35,6 +35,9 @@ module mtna_scoreboard (
   int      lane_last_seq [PORTS][CLIENT_SLOTS];
   int      lane_frames = 0;
   int      lane_clients [PORTS][$];   // client of each frame on the lanes, in lane order
+  int      sent_clients [PORTS][$];   // client and length of each frame that may arrive, in sent order
+  int      sent_sizes [PORTS][$];
+  int      cut_ids [PORTS][$];        // client and sequence number of frames closed in error
 
   // Sinks post finished frames here and one process checks them, so the
   // checking code is built once rather than once for every sink.
@@ -67,6 +70,8 @@ module mtna_scoreboard (
   real     window_end = 0.0;
   real     ingress_bits [PORTS];
   real     egress_bits [PORTS];
+  longint  gap_octets [PORTS];
+  int      gap_count [PORTS];
 
   function automatic void clear();
     errors = 0;
@@ -80,6 +85,9 @@ module mtna_scoreboard (
       cut_frames[p] = 0;
       lost_frames[p] = 0;
       lane_clients[p] = {};
+      sent_clients[p] = {};
+      sent_sizes[p] = {};
+      cut_ids[p] = {};
       allow_cut[p] = 1'b0;
       for (int c = 0; c < CLIENT_SLOTS; c++) begin
         /* verilator unroll_disable */
@@ -115,6 +123,8 @@ module mtna_scoreboard (
       /* verilator unroll_disable */
       ingress_bits[p] = 0.0;
       egress_bits[p] = 0.0;
+      gap_octets[p] = 0;
+      gap_count[p] = 0;
     end
   endfunction
 
@@ -129,6 +139,14 @@ module mtna_scoreboard (
   function automatic void count_egress(input int port, input real word_time);
     if (word_time >= window_start && word_time < window_end) begin
       egress_bits[port] += 64.0;
+    end
+  endfunction
+
+  // Gaps of up to 32 octets count, as longer ones are idle spells.
+  function automatic void count_gap(input int port, input int octets, input real start_time);
+    if (start_time >= window_start && start_time < window_end && octets <= 32) begin
+      gap_octets[port] += octets;
+      gap_count[port]++;
     end
   endfunction
 
@@ -156,6 +174,8 @@ module mtna_scoreboard (
     if (fate != FATE_NEVER) begin
       sent_blocks += longint'(frame_blocks(length));
       sent_lengths[port][client].push_back(length);
+      sent_clients[port].push_back(client);
+      sent_sizes[port].push_back(length);
     end
   endfunction
 
@@ -271,6 +291,7 @@ module mtna_scoreboard (
 
     if (errored) begin
       cut_frames[port]++;
+      cut_ids[port].push_back((client << 24) | seq);
       if (record.fate == FATE_MUST && !allow_cut[port]) begin
         fail($sformatf("port %0d client %0d seq %0d: cut after %0d octets", port, client, seq, frame.size()));
       end

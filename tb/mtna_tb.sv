@@ -47,6 +47,7 @@ module mtna_tb;
   int  traffic_clients [PORTS];
   int  traffic_gap [PORTS];
   int  traffic_extra_idle [PORTS];
+  int  traffic_budget [PORTS];          // frames still to send, -1 for no limit
   bit  traffic_random [PORTS];
   bit  traffic_disturbed [PORTS];
   int  bad_fcs_requests [PORTS];
@@ -72,6 +73,8 @@ module mtna_tb;
   real    lane_delay_ns [LANES];
   longint core_cycles = 0;
   int     configured_clients [PORTS];
+  int     wfq_increments [CLIENT_SLOTS] = '{546, 545, 539, 542, 546, 544, 256, 256, 256, 256, 256, 256, 256, 256,
+                                           256, 256};
   real    traffic_stopped_ns = 0.0;
 
   // CLOCK SOURCES
@@ -559,6 +562,21 @@ module mtna_tb;
     end
   endtask
 
+  // Gaps of back-to-back frames in the last window, from the terminate character
+  // to the next start. A frame that had to wait for its lines adds a word or more.
+  task automatic expect_average_gap();
+    real average;
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      average = (scoreboard.gap_count[p] == 0) ? 0.0 : real'(scoreboard.gap_octets[p]) / scoreboard.gap_count[p];
+      $display("port %0d average gap %0.2f octets over %0d frames", p, average, scoreboard.gap_count[p]);
+      if (scoreboard.gap_count[p] < 20 || average > 13.0) begin
+        scoreboard.fail($sformatf("port %0d average gap %0.2f octets over %0d frames, expected 12", p, average,
+                                  scoreboard.gap_count[p]));
+      end
+    end
+  endtask
+
   task automatic expect_counter(input int port, input logic [15:0] offset, input int expected, input string name);
     logic [31:0] value;
     apb_read(port_register(port, offset), value);
@@ -709,8 +727,10 @@ module mtna_tb;
                                 expected_words + 1));
     end
 
-    // every tail length of the terminate word
-    set_traffic('1, '{64, 1518, 66, 68, 300, 67, 9600, 65, 69, 1024, 70, 71}, 1'b0, 12, 0);
+    // every tail length of the terminate word, and with 72 to 95 octets every
+    // octet of a four-block line for the terminate
+    set_traffic('1, '{64, 1518, 66, 68, 300, 67, 9600, 65, 69, 1024, 70, 71, 72, 73, 74, 75, 76, 77, 78, 79, 80,
+                      81, 82, 83, 84, 85, 86, 87, 88, 89, 90, 91, 92, 93, 94, 95}, 1'b0, 12, 0);
     enable_traffic('1, 1'b1);
     fork
       #(14us);
@@ -727,8 +747,11 @@ module mtna_tb;
   endtask
 
   // FRAME SIZES
-  // A size of 0 stands for the mix of every size together.
-  task automatic run_sizes(input int sizes [3], input bit read_counters = 1'b0);
+  // A size of 0 stands for the mix of every size together, with runts of 22
+  // octets, which take a single line and may be closed at the top. The phase of
+  // open_gap_size runs with every TX_FILL_THRESHOLD above the buffer, so that no
+  // gap is shortened, and the sinks must then see the 12-octet average gap.
+  task automatic run_sizes(input int sizes [3], input bit read_counters = 1'b0, input int open_gap_size = -1);
     real ingress;
     real egress;
     nominal_clocks();
@@ -738,13 +761,22 @@ module mtna_tb;
 
     foreach (sizes[i]) begin
       if (sizes[i] == 0) begin
-        set_traffic('1, '{64, 65, 68, 1518, 9600, 127, 333}, 1'b1, 12, 0);
+        set_traffic('1, '{64, 65, 68, 1518, 9600, 127, 333, 22}, 1'b1, 12, 0);
       end else begin
         set_traffic('1, '{sizes[i]}, 1'b0, 12, 0);
+      end
+      if (sizes[i] == open_gap_size) begin
+        for (int p = 0; p < PORTS; p++) begin
+          /* verilator unroll_disable */
+          apb_write(port_register(p, TX_FILL_THRESHOLD), 32'd255);
+        end
       end
       enable_traffic('1, 1'b1);
       measure((sizes[i] == 9600) ? 4000.0 : 1500.0, (sizes[i] == 9600) ? 7000.0 : 4000.0, ingress, egress);
       expect_line_rate($sformatf("size %0d", sizes[i]), ingress, egress);
+      if (sizes[i] == open_gap_size) begin
+        expect_average_gap();
+      end
       drain(6000.0);
     end
     expect_free_lines();
@@ -777,6 +809,54 @@ module mtna_tb;
 
     drain(6000.0);
     expect_free_lines();
+  endtask
+
+  // A tx_clk reset while no frame is sent must count no frame on any port. The
+  // run's last reset cleared the counters and the frame toggles together, so
+  // when every count is even, port 0 first sends one frame more, which leaves a
+  // toggle set for the reset to clear.
+  task automatic expect_quiet_transmit_reset();
+    logic [31:0] frames [PORTS];
+    logic [31:0] errors [PORTS];
+    int seen [PORTS];
+    bit odd;
+    real deadline;
+    odd = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      apb_read(port_register(p, TX_FRAMES), frames[p]);
+      odd |= frames[p][0];
+    end
+    if (!odd) begin
+      seen[0] = scoreboard.delivered_frames[0];
+      set_traffic(8'h01, '{64}, 1'b0, 12, 0);
+      traffic_budget[0] = 1;
+      enable_traffic(8'h01, 1'b1);
+      deadline = $realtime + 3000.0;
+      while (scoreboard.delivered_frames[0] == seen[0] && $realtime < deadline) begin
+        #(100ns);
+      end
+      enable_traffic(8'h01, 1'b0);
+      traffic_budget[0] = -1;
+      #(500ns);
+      apb_read(port_register(0, TX_FRAMES), frames[0]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      apb_read(port_register(p, TX_ERRORS), errors[p]);
+      seen[p] = scoreboard.delivered_frames[p] + scoreboard.cut_frames[p];
+    end
+    $display("TX_FRAMES before a transmit reset with no traffic: %p", frames);
+    pulse_reset("tx", 0);
+    #(500ns);
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      expect_counter(p, TX_FRAMES, frames[p], "TX_FRAMES after a transmit reset with no traffic");
+      expect_counter(p, TX_ERRORS, errors[p], "TX_ERRORS after a transmit reset with no traffic");
+      if (scoreboard.delivered_frames[p] + scoreboard.cut_frames[p] != seen[p]) begin
+        scoreboard.fail($sformatf("port %0d sent a frame during a transmit reset with no traffic", p));
+      end
+    end
   endtask
 
   // RESETS OF THE LANES, TRANSMIT, APB AND CORE
@@ -857,6 +937,7 @@ module mtna_tb;
 
     drain(6000.0);
     expect_free_lines();
+    expect_quiet_transmit_reset();
   endtask
 
   // Delivered frames of a policed client against the bucket model, red drops
@@ -881,8 +962,40 @@ module mtna_tb;
     expect_counter(port, RX_RED_DROPS, sent - delivered, "RX_RED_DROPS");
   endtask
 
+  // Every packet of port 4 that left on the lanes with 64 lines or more, from
+  // index first on, must reach the client closed in error.
+  task automatic expect_closed_at_quota(input int first);
+    int id;
+    bit found;
+    int missing;
+    missing = 0;
+    for (int i = first; i < monitor.long_ids[4].size(); i++) begin
+      /* verilator unroll_disable */
+      id = monitor.long_ids[4][i];
+      found = 1'b0;
+      foreach (scoreboard.cut_ids[4][j]) begin
+        found |= scoreboard.cut_ids[4][j] == id;
+      end
+      if (!found) begin
+        missing++;
+        scoreboard.fail({$sformatf("port 4 client %0d seq %0d: %0d octets left on the lanes at %0.1f ns (core cycle %0d)",
+                                   id >> 24, id & 32'hFF_FFFF, monitor.long_octets[4][i], monitor.long_times[4][i],
+                                   monitor.long_cycles[4][i]), ", but no frame closed in error reached the client"});
+      end
+    end
+    $display("port 4: %0d packets of 64 lines or more on the lanes, %0d not closed in error at the client",
+             monitor.long_ids[4].size() - first, missing);
+    if (monitor.long_ids[4].size() == first) begin
+      scoreboard.fail("port 4 sent no packet of 64 lines or more on the lanes");
+    end
+  endtask
+
   // ERRORS
-  task automatic run_errors();
+  // With closed_at_quota set, the one-slot phase also checks that a longer frame
+  // is closed in error at its 64th line. The design does not do so yet, so this
+  // form is kept out of the sign-off runs.
+  task automatic run_errors(input bit closed_at_quota = 1'b0);
+    int long_before;
     logic [31:0] value;
     int policed_ports [4] = '{0, 1, 2, 5};
     int policed_clients [4] = '{2, 2, 2, 0};
@@ -993,6 +1106,7 @@ module mtna_tb;
     end
 
     // then keeps one slot and takes 9,600-octet frames until its credit runs out
+    long_before = monitor.long_ids[4].size();
     set_traffic(8'h10, '{9600}, 1'b0, 12, 0);
     scoreboard.lane_clients[4] = {};
     write_standby(4, '{enable: 1'b1, owner: 3'd4});
@@ -1007,6 +1121,9 @@ module mtna_tb;
     apb_read(port_register(4, RX_ABORTS), value);
     if (value == 0) begin
       scoreboard.fail("port 4 ran out of credit without an abort");
+    end
+    if (closed_at_quota) begin
+      expect_closed_at_quota(long_before);
     end
 
     // The queued frames leave first, by least finish tag. At three lines a frame,
@@ -1086,6 +1203,10 @@ module mtna_tb;
     write_standby(37, '{enable: 1'b1, owner: 3'd4});
     switch_table();
     #(2000ns);
+
+    // and so would port 7, the last that the check visits
+    write_standby(37, '{enable: 1'b1, owner: 3'd7});
+    switch_table();
 
     // A refused write leaves a table that passes, so a landed write shows as a
     // rejected switch as well. This comes last because a landed write leaves the
@@ -1288,6 +1409,56 @@ module mtna_tb;
     expect_free_lines();
   endtask
 
+  // WEIGHTED ORDER
+  // Port 5 loses its slots and queues 36 short frames of its six clients, 108
+  // lines within its credit, with tags still at their reset value. When the
+  // slots come back the packets must leave by least finish tag. The increments
+  // lie close together, so that tags often differ by a few units only.
+  localparam int WFQ_PORT = 5;
+  localparam int WFQ_FRAMES = 36;
+
+  task automatic queue_without_slots();
+    for (int c = 0; c < CLIENTS; c++) begin
+      /* verilator unroll_disable */
+      apb_write(wfq_register(WFQ_PORT, c), 32'(wfq_increments[c]));
+    end
+    configure_clients(WFQ_PORT, CLIENTS);
+    for (int s = WFQ_PORT; s < SLOTS; s += PORTS) begin
+      /* verilator unroll_disable */
+      write_standby(s, '{enable: 1'b0, owner: 3'(WFQ_PORT)});
+    end
+    switch_table();
+
+    scoreboard.sent_clients[WFQ_PORT] = {};
+    scoreboard.sent_sizes[WFQ_PORT] = {};
+    scoreboard.lane_clients[WFQ_PORT] = {};
+    set_traffic(8'(1 << WFQ_PORT), '{64}, 1'b0, 12, 0);
+    traffic_budget[WFQ_PORT] = WFQ_FRAMES;
+    enable_traffic(8'(1 << WFQ_PORT), 1'b1);
+    while (traffic_budget[WFQ_PORT] > 0) begin
+      #(100ns);
+    end
+    #(500ns);
+    enable_traffic(8'(1 << WFQ_PORT), 1'b0);
+    traffic_budget[WFQ_PORT] = -1;
+  endtask
+
+  task automatic expect_weighted_order();
+    string error;
+    real deadline;
+    deadline = $realtime + 4000.0;
+    while (scoreboard.lane_clients[WFQ_PORT].size() < WFQ_FRAMES && $realtime < deadline) begin
+      #(100ns);
+    end
+    error = wfq_order_error(scoreboard.sent_clients[WFQ_PORT], scoreboard.sent_sizes[WFQ_PORT],
+                            scoreboard.lane_clients[WFQ_PORT], wfq_increments);
+    $display("port %0d weighted order: %0d packets, clients %p", WFQ_PORT, scoreboard.lane_clients[WFQ_PORT].size(),
+             scoreboard.lane_clients[WFQ_PORT]);
+    if (error != "") begin
+      scoreboard.fail($sformatf("port %0d weighted order: %s", WFQ_PORT, error));
+    end
+  endtask
+
   // SECOND REVIEW, FOUR SLOTS AND TRANSMIT RESETS
   task automatic run_review_slots();
     real ingress;
@@ -1296,10 +1467,13 @@ module mtna_tb;
     power_on_reset();
     wait_init();
     set_marker_rounds(TUNED_ROUNDS);
+    queue_without_slots();
 
-    // port 0 keeps four slots and takes 1,518-octet frames within them
+    // port 0 keeps four slots and takes 1,518-octet frames within them, and
+    // port 5 gets its own back
     write_standby(32, '{enable: 1'b0, owner: 3'd0});
     switch_table();
+    expect_weighted_order();
     set_traffic('1, '{64, 1518, 68, 300, 65, 700}, 1'b0, 12, 0);
     set_traffic(8'h01, '{1518}, 1'b0, 12, 34);
     enable_traffic('1, 1'b1);
@@ -1494,6 +1668,7 @@ module mtna_tb;
       traffic_clients[p] = 1;
       traffic_gap[p] = 12;
       traffic_extra_idle[p] = 0;
+      traffic_budget[p] = -1;
       traffic_random[p] = 1'b0;
       traffic_disturbed[p] = 1'b0;
       bad_fcs_requests[p] = 0;
@@ -1516,11 +1691,12 @@ module mtna_tb;
     case (test_name)
       "workload": run_workload();
       "deskew": run_deskew();
-      "sizes_small": run_sizes('{64, 65, 68}, 1'b1);
+      "sizes_small": run_sizes('{64, 65, 68}, 1'b1, 68);
       "sizes_large": run_sizes('{1518, 9600, 0});
       "resets_ports": run_resets_ports();
       "resets_core": run_resets_core();
       "errors": run_errors();
+      "errors_closed": run_errors(1'b1);
       "table": run_table();
       "apb": run_apb();
       "review_gap": run_review_gap();
