@@ -27,7 +27,7 @@ set clock_layers M4-M7
 # GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set m7_strap {width 0.288 spacing 0.288 pitch 5.4 offset 2.0}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
