@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 # The own checks must still reject their faulty inputs.
 signoff_rejects = $(MAKE) checks_reject_scan && $(MAKE) checks_reject_timing && $(MAKE) checks_reject_equiv && \
-  sh -c '$(ci_rejects)'
+  $(ci_rejects)
 
 .PHONY: signoff
 signoff:
