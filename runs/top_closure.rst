@@ -58,10 +58,23 @@ moved them to their pins, so a 370 um wire behind them went unrepaired. They
 are now placed at their pins before the repair, and so is a new buffer on
 ``test_mode``, whose plain wire to the lane muxes had 0.80 ns of slew. That
 cured ``test_mode`` but not the scan inputs (1.24 ns in the next sign-off
-run): the nets behind the inserted buffers had no parasitics, so the repair
-took them for short wires. Parasitics are now estimated again before the
-repair. The scan enable tree also ended at 0.34 ns against 0.32 ns after
-routing, so the top's placement repair keeps a slew margin of 10%.
+run): we took the cause to be nets behind the inserted buffers with no parasitics,
+which the repair would see as short wires, and estimate parasitics again
+before the repair. That did not cure it either: the sign-off run of
+``top_closure`` still finds 1.23 ns at the far chains' first flops, and the
+cause is open. The scan enable tree also ended at 0.34 ns against 0.32 ns
+after routing, and the top's placement repair was given a slew margin of 10%;
+in ``top_closure`` 35 scan-enable pins still reach 0.375 ns, so the margin did
+not help there either.
+
+In the sign-off run of ``top_closure`` the shift-mode removal checks pass. Shift
+hold misses by 13 ps at the fast corner on 366 lane inputs, and flat timing
+still finds 26 ps (slow) and 35 ps (fast) of shift hold at the partitions'
+crossing synchronizers: the test trunk reaches the partitions' ``test_clk``
+pins about 60 ps before the core trunk brings the test clock to their
+``core_clk`` pins (272.6 against 334.7 ps at ``u_port0``), since the core trunk
+starts behind the root mux and two more repeaters. A delay at the start of the
+test trunk would balance them.
 
 Power grid
 ----------
@@ -70,12 +83,20 @@ Static IR drop was 5.53% on VDD and 5.18% on VSS against the top's 1.5%, at the
 deskew register files. A register file is 6.08 um wide, so the SRAM grid's
 straps at a 5.4 um pitch gave it one M5 strap a net, which joined the M7 grid
 through three short M6 stubs. The worst logic, beside the register file
-columns, dropped 11 mV (1.6%). The register files now have straps at a third
-of that pitch on M5, M6 and M7. The top's M7 straps also ran every 5.4 um at
+columns, dropped 11 mV (1.6%). The register files now have M5 straps at a third
+of that pitch and M6 and M7 straps at half of it. The top's M7 straps also ran every 5.4 um at
 half the width for a while, which doubles the points at which the rails are
 fed for the same share of M7. With the bloated partition abstract (see above)
 that top no longer routed: 942 violations, most of them where the band meets
-the east block at x = 476 to 494 um, so the M7 straps are back at 10.8 um.
+the east block at x = 476 to 494 um, so the M7 straps are back at 10.8 um. The sign-off run of ``top_closure``
+gave::
+
+    fail drop/VDD: 2.4567 % (at most 1.5), 17.2 mV at sram_clock_12 (693.468, 76.95)
+    fail drop/VSS: 2.0317 % (at most 1.5), 14.2 mV at clkbuf_4_1_0__029402_ (683.262, 79.38)
+
+The register files are no longer the worst places. The logic west of the east
+register-file column is, as before, and it needs the rails fed more often
+there than the M7 straps do.
 
 South pins
 ----------

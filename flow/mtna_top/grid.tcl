@@ -32,6 +32,6 @@ proc macro_grid {name cells m5 m6 m7} {
 macro_grid srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32} $macro_m5_strap $macro_m6_strap $macro_m7_strap
 
 # A register file 6 um wide took one M5 strap a net at the SRAMs' pitch and dropped 5.5% behind it, so
-# the register files get straps at a third of that pitch.
+# the register files get M5 straps at a third of that pitch and M6 and M7 straps at half.
 macro_grid register_files {fakeregfile_128x64 fakeregfile_32x46} $register_file_m5_strap $register_file_m6_strap \
   $register_file_m7_strap

@@ -11,20 +11,19 @@ with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 ![Routed top level](runs/mtna_top.png)
 
 The block is **not signed off**. Both levels are routed and streamed to GDS,
-and each has had a run of the sign-off command (`runs/signoff_summary.rst`); the top's
-run had not finished its DRC, clock, SDC and exception checks when this landed.
-The partition passes every layout and timing check; its mutant bar is missed.
-The top meets timing in the functional mode at every corner but keeps 12
-router violations and about 9,800 end-of-line faults that sign-off counts at
-the partition edges, shift-mode reset removal misses, an IR drop over its
-share and slew on its scan hops. Every open item stands in `signoff/pending` with its
-figure.
+and each has had a whole run of the sign-off command on its final layout
+(`runs/signoff_summary.rst`). The partition passes every check, mutants
+included. The top passes LVS, DRC, equivalence, crossings, bench, gatesim and
+coverage, and misses setup by 45 ps on one configuration response path, hold
+in shift mode by 13 ps, static IR drop (2.46% against its 1.5%), slew on the
+scan inputs of its own chains, the mutant bar, and the router check at the
+partition pins. Every open item stands in `signoff/pending` with its figure.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.5% of the area outside the partitions | `top_routing` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.5% of the area outside the partitions | `top_routing`, unchanged in `top_closure` |
 | `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
@@ -35,20 +34,20 @@ channels (one west of P0), and the east block is 273.0 um wide.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +30 ps, hold +6 ps in every mode and corner | sign-off, `partition_closure` |
-| Mutants | 85% of 30, 70% of 20 | top 80% and 80%, partition 70% and control met (all missed) | sign-off mutants in `make ci` |
-| Core clock, top | as above | functional mode met at every corner; shift mode removal -253 ps and hold -18 ps (missed) | sign-off, `top_routing` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 451 to 587 ps, skew 59 ps over 90,231 sinks (tx_clk 356 to 463 ps, 46 ps) | `make clock_tree`, `top_routing` |
+| Core clock, top | as above | setup -45 ps on 6 endpoints of one configuration response path (missed); shift-mode hold -13 ps at the fast corner (missed) | sign-off, `top_closure` |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 75% (met); top 80% and 80% (all missed) | sign-off mutants |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 448 to 604 ps, skew 81 ps over 90,231 sinks (tx_clk 363 to 455 ps, 31 ps) | `make clock_tree`, `top_closure` |
 | Partition cells | about 35,000 | 35,370 synthesized at `CLIENTS` = 6 | sign-off record |
 | Top own cells | about 35,000 (ceiling 70,000) | 67,046 synthesized | `top_routing` |
 | Channels | at most 12 um | 2.16 um | `top_routing` |
-| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 shift through | `make scan_shift` |
+| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 shift through | `make scan_shift`, `top_closure` |
 | SLVT share | at most 28% | 2.8% (partition), 17.6% (top) | `make ci` |
-| IR drop | 0.5% partition, 1.5% top | partition passes; top 5.53% (missed) | sign-off |
+| IR drop | 0.5% partition, 1.5% top | partition passes; top 2.46% VDD, 2.03% VSS (missed) | sign-off, `top_closure` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Egress throughput | 200 Gb/s | 199.96 Gb/s (missed) | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Coverage | 90% lines and branches | top 98.2% / 95.7%, partition 97.7% / 93.1% | sign-off coverage in `make ci` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 36 of 38 buses pass; deskew write pointers spread 356 and 288 ps (missed) | `make crossing_report` |
+| Coverage | 90% lines and branches | top 98.2% / 95.7%, partition 97.7% / 93.1% | sign-off coverage |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 37 of 38 buses pass; lane 1 deskew write pointer spreads 328 ps (slow) and 176 ps (fast) (missed) | `make crossing_report`, `top_closure` |
 
 Run records are under `runs/`; `runs/runs.rst` holds the table of runs and
 `runs/signoff.csv` the figures of the last whole sign-off runs.
@@ -152,8 +151,17 @@ project stands in. Each was seen to fail on a faulty input kept in
 - `CLIENTS` is 6, the value nearest to 35,000 partition cells. The top's own
   logic stays near 67,000 cells, above the plan's 35,000, because its
   line-wide stores hold 264-bit words.
-- The mutant check now runs at both levels but misses its bars; the bench was
-  extended with register read-back and further cases, and the survivors are
-  listed in `signoff/pending`.
+- The partition's mutant check passes. The top's misses its bar of the whole
+  draw at 24 of 30; its survivors are argued in `doc/verification.rst`.
+- The bench's `errors_closed` run, which is not one of the sign-off runs,
+  fails: packets that port 4 closes at their 64th line in a one-slot phase
+  never reach the client, where the interface says they arrive closed in
+  error. The RTL is frozen, so this stands as a listed miss.
+- `make signoff` was run once from a clean checkout on an earlier commit: both
+  layouts, the partition's sign-off, every own check and the equivalence proofs
+  ran, but the top's sign-off run was ended by the machine running out of
+  memory beside other runs, and the reject step failed on a quoting error that
+  is now mended. The whole sign-off runs in `runs/signoff_summary.rst` were
+  run separately on the final layouts.
 - Egress throughput is 0.04 Gb/s short of its goal: the remaining idle spells
   come from egress bank conflicts, not from the reader's arbitration.
