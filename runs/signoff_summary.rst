@@ -43,7 +43,52 @@ Top
 ``top_closure``, from a clean checkout of its commit with ``build/`` linked to
 the routed levels. Its figures are in ``runs/signoff.csv``.
 
-TOP_RESULTS
+Passed::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  bench        27 of 27 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  macros       27 of 27 items passed
+
+with placement, size, design, grid, parasitics, corners, rtl and power.
+Open or failed, each with its row in ``signoff/pending``:
+
+- slack: the functional mode misses setup on one path, and shift mode
+  misses hold on the lane inputs. The shift-mode removal miss of run
+  ``top_routing`` (-253 ps) is gone::
+
+      fail setup/func/SS: -0.044576 ns, u_port7/ibus_out_rsp_valid to u_config_master.response_data[11]$_DFFE_PP_/D; 6 of 53611 endpoints miss
+      fail hold/shift/FF: -0.013081 ns, mtn0_rx_data[210] to u_lanes.u_mtn0_rx.captured[210]$_DFF_P_/D; 366 of 53022 endpoints miss
+
+- electrical::
+
+      fail slew/func/SS: 63 pins over; worst u_egress.u_reassembly.decode_block[0][7]$_DFF_P_/SI 1.232 ns (at most 0.32)
+      fail port_buffers: 1059 ports meet logic with no buffer or pad between
+
+- ir, down from 5.53% and 5.18%::
+
+      fail drop/VDD: 2.4567 % (at most 1.5), 17.2 mV at sram_clock_12 (693.468, 76.95)
+      fail drop/VSS: 2.0317 % (at most 1.5), 14.2 mV at clkbuf_4_1_0__029402_ (683.262, 79.38)
+
+- routing: 10 router violations, and the end-of-line faults at the partition
+  pins::
+
+      fail rules/Lef58EolKeepOut/M4: 3960 ... _025601_ and inst:u_port4 at 310.636 14.208 um
+      fail rules/Lef58EolKeepOut/M6: 4716 ...
+
+- drc, on 281 of the die's 1,404 windows::
+
+      fail rule/M5.AUX.3: 282 of 'M5 may not bend' at (0.68, 157.66) in mtna_top ...
+      fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (497.27, 135.95) in mtna_top
+      fail rule/V6.S.1-2-3: 48860 of 'Min. spacing between V6 : 45nm' at (510.56, 93.69) in mtna_top ...
+
+- mutants: 24 of 30 (80%) against 85%; control 16 of 20 meets its bar.
+
+AUDITS
 
 Own checks on the routed levels
 -------------------------------
