@@ -41,7 +41,8 @@ Top
 
 ``signoff run signoff/mtna_top.toml -j 8 --record`` on the top of run
 ``top_closure``, from a clean checkout of its commit with ``build/`` linked to
-the routed levels. Its figures are in ``runs/signoff.csv``.
+the routed levels. Two earlier starts on this layout were ended by the
+machine running out of memory beside other runs.
 
 Passed::
 
@@ -88,7 +89,11 @@ Open or failed, each with its row in ``signoff/pending``:
 
 - mutants: 24 of 30 (80%) against 85%; control 16 of 20 meets its bar.
 
-AUDITS
+The timing audit of the functional mode at the slow corner was still running
+after 1 h 45 min when this record was written, so clocks, sdc, constrained,
+exceptions, levels and record have no verdict from this run; the shift-mode
+audit had finished. In the earlier partition and top runs those audits
+took about 90 minutes each.
 
 Own checks on the routed levels
 -------------------------------

@@ -12,12 +12,14 @@ with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
 The block is **not signed off**. Both levels are routed and streamed to GDS,
 and each has had a whole run of the sign-off command on its final layout
-(`runs/signoff_summary.rst`). The partition passes every check, mutants
-included. The top passes LVS, DRC, equivalence, crossings, bench, gatesim and
+(`runs/signoff_summary.rst`); the top's run had not finished its
+functional-mode timing audit (clocks, SDC, constraint and exception checks)
+when this landed. The partition passes every check, mutants included. The top passes LVS, DRC, equivalence, crossings, bench, gatesim and
 coverage, and misses setup by 45 ps on one configuration response path, hold
 in shift mode by 13 ps, static IR drop (2.46% against its 1.5%), slew on the
-scan inputs of its own chains, the mutant bar, and the router check at the
-partition pins. Every open item stands in `signoff/pending` with its figure.
+scan inputs of its own chains, the mutant bar, DRC (via spacing in the SRAM
+grid, M5 bends in the west channel) and the router check at the partition
+pins. Every open item stands in `signoff/pending` with its figure.
 
 ## Die outline
 
