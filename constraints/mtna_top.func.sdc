@@ -84,8 +84,12 @@ set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set reset_ports [get_ports {core_rst_n tx_rst_n apb_rst_n port*_rx_rst_n mtn*_rx_rst_n}]
 set_max_delay 700 -ignore_clock_latency -from $reset_ports -to [get_pins */RESETN]
 # Every partition synchronizes its own resets, so the top only bounds the net
-# from the pin to each partition.
-set_max_delay 700 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/tx_rst_n u_port*/port_rx_rst_n}]
+# from the pin to each partition. The 700 ps bound holds from the pin to the
+# synchronizer inside the partition, so the two levels share it: the partition
+# takes up to 262 ps from its reset pins at the slow corner (run
+# partition_closure), and the top keeps 400 ps. With 700 ps at both levels the
+# flat path from core_rst_n into u_port0 took 761 ps (run top_closure).
+set_max_delay 400 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/tx_rst_n u_port*/port_rx_rst_n}]
 # Assertion also runs on through the clear arcs of the synchronizers into every
 # register of the domain. A reset is held for at least 200 ns, so it only has to
 # settle within one cycle of the fastest clock.

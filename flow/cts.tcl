@@ -26,6 +26,10 @@ if {$has_trunk} {
   estimate_parasitics -placement
   match_top_latency core_clk u_core_clock_mux $partition_core_insertion
   match_top_latency tx_clk u_tx_clock_mux $partition_tx_insertion
+  foreach port $trunk_ports {
+    match_test_trunk $port
+  }
+  detailed_placement
 }
 
 # The port budgets count from the built tree, so the constraints are read again before any repair.

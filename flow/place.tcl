@@ -56,13 +56,17 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # The scan enable, test mode and scan chain nets are constant under the functional case analysis, which
 # hides their slew and load from the repair. Sign-off holds them to the limits in both modes.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# scan_in is held too, so where chains start far from their pins its case is lifted as well: with it held,
+# the repair left the wires from the pin buffers to the chains' first flops unbuffered (slew up to
+# 1.23 ns at the slow corner, run top_closure).
+set held_ports [expr {$scan_input_repair ? {scan_en test_mode scan_in[*]} : {scan_en test_mode}}]
+unset_case_analysis [get_ports $held_ports]
 if {$scan_input_repair} {
   # The nets behind the inserted buffers have no parasitics yet, and would look short to the repair.
   estimate_parasitics -placement
 }
 repair_design {*}[expr {$design_slew_margin > 0 ? [list -slew_margin $design_slew_margin] : {}}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports $held_ports]
 set_dont_touch [get_cells -quiet {scan_input* test_mode_input*}]
 detailed_placement
 

@@ -9,6 +9,14 @@ set_propagated_clock [all_clocks]
 # In shift every root carries test_clk, so paths between the functional domains become paths of one
 # clock with unlike tree latencies, and the tester's reset inputs meet the synchronizers' clear pins.
 # Only hold is repaired here, since shift runs at 100 MHz.
+# A level may ask more margin at the tester's inputs: their least input delay is lowered by the difference,
+# so that the repair pads them further. The shift constraints name those inputs tester_in.
+if {[info exists shift_input_hold_margin] && $shift_input_hold_margin > $hold_margin} {
+  if {![info exists ::tester_in]} {
+    error "the shift constraints define no tester_in"
+  }
+  set_input_delay {*}[at_mean_arrival test_clk] -min [expr {$hold_margin - $shift_input_hold_margin}] $::tester_in
+}
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin

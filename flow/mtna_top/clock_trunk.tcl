@@ -268,3 +268,81 @@ proc match_top_latency {clock mux partition_insertion} {
   }
   puts "$clock: top registers stay early after $::trunk_delay_limit delay buffers"
 }
+
+# TEST TRUNK DELAY
+# In shift each partition's core_clk pin gets test_clk through the root mux and the core trunk, and its
+# test_clk pin through the test trunk, which has no mux; the partition was closed with both pins at one
+# latency. A delay buffer goes in front of each early test_clk pin, and stays only if it brings the pin
+# nearer its core_clk pin; judged at the slow corner. test_clk is no clock in the functional constraints,
+# so a probe clock on its port stands in for the measurement and is deleted after it.
+proc test_trunk_gap {port inst} {
+  set name [$inst getName]
+  expr {[pin_latency $name/core_clk] - [pin_latency $name/$port]}
+}
+
+proc match_test_trunk {port} {
+  create_clock -name test_trunk_probe -period 10000 [get_ports $port]
+  set_propagated_clock [get_clocks test_trunk_probe]
+  set open {}
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] getName] eq "mtna_port"} {
+      lappend open $inst
+    }
+  }
+  for {set round 0} {$round < $::test_trunk_delay_limit && [llength $open]} {incr round} {
+    set tried {}
+    foreach inst $open {
+      set gap [test_trunk_gap $port $inst]
+      puts [format "%s: %s/%s %.1f ps before %s/core_clk, delay buffers %d" $port [$inst getName] $port $gap \
+        [$inst getName] $round]
+      if {$gap <= 0} {
+        continue
+      }
+      set iterm [$inst findITerm $port]
+      lassign [pin_location $iterm] x y
+      set x [expr {$x / double($::trunk_dbu) + 1.0 * $round}]
+      set y [expr {$y / double($::trunk_dbu) - $::trunk_driver_offset}]
+      set input_net [$iterm getNet]
+      # The trunk's nets are dont_touch, which bars connecting to them; the hold is lifted while the
+      # buffer goes in.
+      $input_net setDoNotTouch 0
+      set buffer_name ${port}_trunk_delay_[$inst getName]_$round
+      set output_net [trunk_buffer $buffer_name $::trunk_delay_buffer $x $y $input_net]
+      $iterm disconnect
+      $iterm connect $output_net
+      lappend tried [list $inst $gap $input_net $output_net $buffer_name]
+    }
+    estimate_parasitics -placement
+    set open {}
+    foreach entry $tried {
+      lassign $entry inst gap input_net output_net buffer_name
+      set buffer [$::trunk_block findInst $buffer_name]
+      set new_gap [test_trunk_gap $port $inst]
+      if {abs($new_gap) < abs($gap)} {
+        $output_net setDoNotTouch 1
+        $buffer setDoNotTouch 1
+        $input_net setDoNotTouch 1
+        lappend open $inst
+        continue
+      }
+      # The buffer overshot: the pin goes back on the trunk.
+      puts [format "%s: %s takes no buffer %d (%.1f ps after it)" $port [$inst getName] $round $new_gap]
+      set iterm [$inst findITerm $port]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      $iterm connect $input_net
+      $input_net setDoNotTouch 1
+    }
+    if {[llength $tried]} {
+      estimate_parasitics -placement
+    }
+  }
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] getName] eq "mtna_port"} {
+      puts [format "%s: %s/%s ends %.1f ps before %s/core_clk" $port [$inst getName] $port \
+        [test_trunk_gap $port $inst] [$inst getName]]
+    }
+  }
+  delete_clock [get_clocks test_trunk_probe]
+}

@@ -6,7 +6,9 @@ add_strap core M7 $m7_strap
 add_strap core M8 $m8_strap
 add_strap core M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to the M7 straps end in a row of V6 cuts, which by default stand 34 nm apart
+# against the deck's 45 (48,860 V6.S markers across the die, run top_closure).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 # The default via arrays between M8 and M9 break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -26,7 +28,10 @@ proc macro_grid {name cells m5 m6 m7} {
   add_strap $name M7 $m7
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
-  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
+  # Two V6 columns and three rows under each M7 strap, as the sign-off command's notes on this kit advise for macro grids. With
+  # 0.078 here as well the top routed with 26 violations, 13 of them M6 shorts at the pin edge of an
+  # ingress SRAM, and with this pitch with 10 (runs top_final and top_final_sram078).
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid $name -layers {M7 M8}
 }
 macro_grid srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32} $macro_m5_strap $macro_m6_strap $macro_m7_strap

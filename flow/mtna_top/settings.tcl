@@ -58,6 +58,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
+# In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
+# placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
+# functional budget is half of a 2.56 ns lane cycle, so the buffers cost no functional slack.
+set shift_input_hold_margin 35
 set routing_adjustment 0.25
 set repair_design_after_route 0
 set route_iterations 24
@@ -75,6 +79,9 @@ set trunk_delay_limit 12
 set trunk_repeater_step 60         ;# um between trunk repeaters
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set trunk_delay_step 20
+# Delay buffers before each partition's test_clk pin until it sees the latency of its core_clk pin,
+# which the core trunk reaches through the root mux (about 60 ps later at the slow corner, run top_closure).
+set test_trunk_delay_limit 8
 set test_trunk_muxes {u_mtn0_rx_clock_mux.u_select u_mtn1_rx_clock_mux.u_select u_apb_clock_mux.u_select}
 
 # FILL
