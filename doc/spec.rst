@@ -221,6 +221,14 @@ partition synchronizes its own ``core_rst_n``, ``tx_rst_n`` and
 top sends nothing to the ports for 16 cycles after its core reset ends, which
 covers the one-cycle difference between the levels' releases.
 
+The release from a reset pin to the clear pins of its synchronizer is held to
+the crossing bound of 700 ps, and for a partition's resets the two levels share
+it: the top bounds the wire from its pin to the partition pins at 400 ps, and
+the partition's own path from its reset pins measures up to 262 ps at the slow
+corner (run ``partition_closure``). The partition's constraints still bound that
+path at 700 ps on their own, so the split holds by the measured figure, not by
+a constraint of the partition.
+
 Every asynchronous FIFO passes each side's reset, synchronized, to the other
 side. Either reset empties both pointers together, and the reader takes it as
 a frame abort. The minimum length of every reset is 200 ns, which is 20 cycles
@@ -336,7 +344,12 @@ lane clocks and ``apb_clk`` get a trunk of their own, built like the
 functional ones along the band. In shift mode every domain then sees the test
 clock near the core clock's latency. Left to the electrical repair, the wire
 to the lane muxes became a chain of small buffers that arrived 700 ps after the
-core mux, and the removal checks of the lane resets failed by 253 ps.
+core mux, and the removal checks of the lane resets failed by 253 ps. The core
+trunk brings the test clock to each partition's ``core_clk`` pin through the
+root mux, which the test trunk does not pass, so a partition's ``test_clk`` pin
+takes delay buffers in front of it until it is within half a buffer of its
+``core_clk`` pin at the slow corner; a buffer that overshoots is taken out
+again.
 
 The skew limit of 120 ps is shared as 40 ps of trunk mismatch at the partition
 pins, 50 ps inside a partition and 30 ps between the top's own sinks and the
