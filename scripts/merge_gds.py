@@ -22,6 +22,12 @@ top_name = layout.top_cell().name
 for cell in layout.each_cell():
     if cell.name != top_name and not cell.name.startswith("VIA_"):
         cell.clear()
+# The DEF's own vias take the top's name in front, since a block's GDS may bring a via cell of the same
+# name drawn otherwise, and reading it would add its shapes to this level's via (the top's VIA45_1_2_58_58
+# and the partition's differed on M4, and the partition's copy was no longer drawn as in its library).
+for cell in list(layout.each_cell()):
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{top_name}_{cell.name}"
 for path in cell_gds.split():
     layout.read(path)
 
