@@ -7,8 +7,9 @@ is the placement estimate at the slow corner with 5% OCV and ideal clocks.
 The routed runs give sign-off's slow-corner setup and fast-corner hold for
 the partition (functional mode), and the flow's final check (both corners,
 the flow's own extraction) for the top. The routed partition has no router
-violation; the top had 12 in run ``top_routing`` and has 10 in run
-``top_closure``, whose intermediate runs are in its record. Utilization is given
+violation; the top had 12 in run ``top_routing`` and 10 in runs
+``top_closure`` and ``top_final``, whose intermediate runs are in the record of
+``top_closure``. Utilization is given
 at the floorplan after the scan swap and after placement.
 
 ================= ========= ======== ========= ========= ======== ======== ============= =============
@@ -25,6 +26,7 @@ partition_routing mtna_port routed   -196      n/a       -2.3     n/a      n/a  
 partition_closure mtna_port routed   +30.2     0         +6.1     n/a      67.7%         71.1%
 top_routing       mtna_top  routed   +30.1     0         +8.3     96,019   61.5%         n/a
 top_closure       mtna_top  routed   -48.4     -191.8    +3.1     n/a      61.5%         n/a
+top_final         mtna_top  routed   +11.1     0         +5.5     n/a      61.5%         66.2%
 ================= ========= ======== ========= ========= ======== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which

@@ -142,3 +142,66 @@ runs that were repeated. Its setup miss is on the configuration response
 path from ``u_port7`` into ``u_config_master``, which carries eight hold
 buffers from the fast-corner repair after global route; it was not analysed
 further.
+
+Second round (run ``top_final``)
+--------------------------------
+
+The sign-off run of ``top_closure`` and the project's scripts pointed at five
+causes, and each got a change in the top's flow:
+
+- V6 spacing (48,860 markers): the deck's markers lay in the core grid's
+  stacks from the rails to the M7 straps, each ending in a row of eight V6 cuts
+  66 nm apart (34 nm of space against 45), for instance at 510.56, 93.69 um.
+  Those stacks now take a 78 nm cut pitch (seven cuts). The SRAM and
+  register-file grids take {0.34 0.08} between M6 and M7.
+- Scan-input slew (1.23 ns): the functional constraints hold ``scan_in`` by
+  case analysis, so the placement repair took each wire behind a scan input
+  buffer for a constant net and left it alone, however long. The repair now
+  lifts that case too where the chains start far from their pins, as it did for
+  ``scan_en`` and ``test_mode``.
+- Test trunk about 60 ps early at the partitions: each partition's
+  ``test_clk`` pin takes a delay buffer at a time until it is nearest its
+  ``core_clk`` pin at the slow corner; a buffer that overshoots comes out. At
+  the clock tree stage the pins stood 32 to 64 ps early and end between 5.7 ps
+  late and 7.8 ps early, with two buffers at ``u_port0`` and ``u_port1`` and one
+  at the other six.
+- Shift hold at the lane inputs (-13 ps at the fast corner): the shift-mode hold
+  repair lowers the tester inputs' least input delay by 25 ps, so that they
+  keep 35 ps of hold at placement against 10 ps elsewhere. The lane inputs have
+  half of a 2.56 ns cycle as their functional budget.
+- Flat reset release (-60.9 ps): the top bounded its reset wires to the
+  partition pins at 700 ps, and the partition takes up to 262 ps from its pins
+  to its synchronizers; the top now keeps 400 ps.
+
+The 282 M5 bends in the west channel come from the grid builder: the channel
+west of P0 has no M7 strap of its own, so it adds a pair 0.16 um wide there,
+and the via stacks on that narrow pair merge into crosses on M5. Moving the
+top's M7 straps so that a full pair stands in the channel removed the narrow pair (no DRC run), but
+it moved every strap and the south pins that step clear of them, and the
+placement repair then stopped early at -169.8 ps. The runs that separated the
+causes:
+
+=================== ========================================= ========= ========= ======= ==========
+Run                 Change                                    Placed    Setup     Hold    Router
+                                                              WNS (ps)  (ps)      (ps)    violations
+=================== ========================================= ========= ========= ======= ==========
+top_final_offset    SRAM grids at {0.34 0.08}, scan inputs,   -169.8    -179.9    +9.5    10
+                    test trunk, shift margin, reset bound,
+                    M7 offset moved to 0.528 um
+try_reset700        top_final_offset, reset bound 700 ps      -156.3    not run   not run not run
+try_scan_held       top_final_offset, scan_in case held       -168.4    not run   not run not run
+try_offset2         top_final_offset, M7 offset back at 2.0   0         +7.6      +6.2    10
+top_final_sram078   try_offset2, core stacks at 0.078, SRAM   0         -8.2      +3.1    26
+                    grids at 0.078
+top_final           try_offset2, core stacks at 0.078         0         +11.1     +5.5    10
+=================== ========================================= ========= ========= ======= ==========
+
+Setup, hold and violations are the flow's final check; the three ``try`` runs
+were made at four threads, the others at eight. In
+``top_final_sram078`` 13 of the 26 violations were M6 shorts between signal
+nets at x = 641.4 to 641.9 um, y = 87.8 to 95.8 um, at the pin edge of the
+low payload SRAM of ingress bank 2; the runs differ only in the grid's via
+arrays, so we take the shorts for a chance outcome of the router rather than
+an effect of the pitch, and did not analyse them further. The M5 bends stay
+open in ``signoff/pending``; a cure must give the west channel a strap without
+moving the others.
