@@ -111,7 +111,7 @@ $(eval $(call content_stamp,shift_hold,$(BUILD)/8_cts.odb flow/shift_hold.tcl $(
 $(eval $(call content_stamp,global_route,$(BUILD)/8_shift_hold.odb flow/global_route.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,detail_route,$(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,fill,$(BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_COMMON),))
-$(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py $(BLOCK_GDS) $(BLOCK_LEFS),$(CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS) $(EMPTY_MACROS)))
+$(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py $(BLOCK_GDS) $(BLOCK_LEFS),$(CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS) $(EMPTY_MACROS) block_gds=$(BLOCK_GDS)))
 $(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,report,$(BUILD)/7_place.odb flow/report.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
@@ -184,7 +184,7 @@ $(BUILD)/11_fill.odb $(BUILD)/11_fill.def $(BUILD)/$(LEVEL).v &: $(BUILD)/stamps
 $(BUILD)/$(LEVEL).gds: $(BUILD)/stamps/gds.sha
 	klayout -zz -rd def_file=$(BUILD)/11_fill.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" -rd cell_gds="$(CELL_GDS) $(BLOCK_GDS)" \
-	  -rd allow_empty="$(EMPTY_MACROS)" -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	  -rd block_gds="$(BLOCK_GDS)" -rd allow_empty="$(EMPTY_MACROS)" -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # The routed level against what CI holds it to; it reads the pending list, so it always runs.
 final_check: $(BUILD)/11_fill.odb

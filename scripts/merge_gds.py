@@ -3,8 +3,9 @@ import sys
 
 import pya
 
-# Run by the layout viewer in batch mode, which sets def_file, gds_file, tech_file, lef_files, cell_gds and
-# allow_empty (a pattern of cells that may stay empty, or an empty string).
+# Run by the layout viewer in batch mode, which sets def_file, gds_file, tech_file, lef_files, cell_gds,
+# block_gds (the hardened blocks' GDS among cell_gds, or an empty string) and allow_empty (a pattern of cells
+# that may stay empty, or an empty string).
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -22,12 +23,14 @@ top_name = layout.top_cell().name
 for cell in layout.each_cell():
     if cell.name != top_name and not cell.name.startswith("VIA_"):
         cell.clear()
-# The DEF's own vias take the top's name in front, since a block's GDS may bring a via cell of the same
-# name drawn otherwise, and reading it would add its shapes to this level's via (the top's VIA45_1_2_58_58
-# and the partition's differed on M4, and the partition's copy was no longer drawn as in its library).
-for cell in list(layout.each_cell()):
-    if cell.name.startswith("VIA_"):
-        cell.name = f"{top_name}_{cell.name}"
+# Where hardened blocks are merged in, the DEF's own vias take the level's name in front, since a block's
+# GDS may bring a via cell of the same name drawn otherwise, and reading it would add its shapes to this
+# level's via (the top's VIA45_1_2_58_58 and the partition's differed on M4, and the partition's copy was
+# no longer drawn as in its library). A level without blocks keeps the names.
+if block_gds.split():
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{top_name}_{cell.name}"
 for path in cell_gds.split():
     layout.read(path)
 
