@@ -17,3 +17,21 @@ mtna_port,setup_slack_ns,0.016416
 mtna_port,synth_cells,35559
 mtna_port,timed_endpoints,46687
 mtna_port,wire_length_um,254951
+mtna_top,bench_cycles,28801
+mtna_top,bench_deskew_blocks_lost,0
+mtna_top,bench_egress_gbps,199.96
+mtna_top,bench_ingress_gbps,200.01
+mtna_top,bench_lane_skew_ns,60
+mtna_top,cell_area_um2,17851.5
+mtna_top,core_area_um2,132713
+mtna_top,die_area_um2,132713
+mtna_top,excepted_endpoints,1673
+mtna_top,exceptions,25
+mtna_top,hold_slack_ns,0.006455
+mtna_top,max_delays_ns,1.933
+mtna_top,period_ns,0.833
+mtna_top,power_mw,461.134
+mtna_top,setup_slack_ns,0.021269
+mtna_top,synth_cells,67442
+mtna_top,timed_endpoints,109107
+mtna_top,wire_length_um,1.14686e+06

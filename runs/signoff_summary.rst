@@ -3,114 +3,139 @@ Whole sign-off runs
 
 Both levels had whole runs of the sign-off command on their final routed
 layouts: the partition of run ``partition_closure`` and the top of run
-``top_closure``. Neither level is signed off. The lines below are excerpts of
-the reports, and every open item stands in ``signoff/pending``.
+``top_final``. The partition is signed off; the top is not. The lines below are excerpts of
+the reports, and every open item stands in ``signoff/pending``. Each run was
+made from a clean checkout of its commit with ``build/`` linked to the routed
+levels, with ``--record``, so that its figures are in ``runs/signoff.csv``.
 
 Partition
 ---------
 
-``signoff run signoff/mtna_port.toml -j 4`` ran every check on the final
-bench and the unchanged partition layout, except drc, gatesim and mutants,
-which a run beside it ended when the machine ran out of memory. Those three
-ran again with ``--only drc,mutants,gatesim``. Every check passed, in both
-modes at the slow, typical and fast corners::
+``signoff run signoff/mtna_port.toml -j 2 --record --out build/signoff/mtna_port``
+on the unchanged partition layout, with the GDS that the partition's whole runs
+have judged since ``partition_closure`` (the GDS merge script changed in this
+round, and its output for the partition equals that file cell by cell). Every
+check passed, in both modes at the slow, typical and fast corners::
 
-    PASS  lock         2 of 2 items passed
     PASS  lvs          7 of 7 items passed
     PASS  equiv        5 of 5 items passed
+    PASS  routing      6 of 6 items passed
     PASS  crossings    9 of 9 items passed
     PASS  electrical   13 of 13 items passed
     PASS  slack        39 of 39 items passed
-    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
     PASS  bench        17 of 17 items passed
     PASS  coverage     3 of 3 items passed
-    PASS  ir           2 of 2 items passed
     PASS  clocks       16 of 16 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          23 of 23 items passed
     PASS  drc          3 of 3 items passed
     PASS  gatesim      22 of 22 items passed
     PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS mtna_port: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-The figures of the earlier whole run of the same layout (``--record``, in
-``runs/signoff.csv``) are setup +30.2 ps, hold +6.1 ps, 35,370 synthesized
-cells and 23.0 mW.
+with placement, size, structure, design, grid, parasitics, corners, power, rtl
+and exceptions. ``lock`` was not applicable in that checkout, which has
+nothing to compare the limits with; ``--only lock`` from the working tree passed
+it, 2 of 2, at both levels. The partition is signed off.
+
+Its record gives setup +16.4 ps (functional, slow corner), hold +6.6 ps (shift,
+fast corner), 35,559 synthesized cells, 23.0 mW and an IR drop of 0.23%.
 
 Top
 ---
 
 ``signoff run signoff/mtna_top.toml -j 8 --record`` on the top of run
-``top_closure``, from a clean checkout of its commit with ``build/`` linked to
-the routed levels. Two earlier starts on this layout were ended by the
-machine running out of memory beside other runs.
+``top_final`` (commit ``704f98c``)::
 
-Passed::
-
+    PASS  placement    4 of 4 items passed
     PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
     PASS  crossings    10 of 10 items passed
-    PASS  bench        27 of 27 items passed
-    PASS  coverage     3 of 3 items passed
+    PASS  slack        45 of 45 items passed
     PASS  equiv        6 of 6 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  bench        27 of 27 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  gatesim      22 of 22 items passed
     PASS  macros       27 of 27 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  exceptions   3 of 3 items passed
+    OPEN  electrical   12 of 13 items passed
+    OPEN  ir           0 of 2 items passed
+    OPEN  routing      5 of 8 items passed
+    OPEN  mutants      1 of 2 items passed
+    OPEN  goals        3 of 4 items passed
+    FAIL  levels       0 of 1 items passed
+            fail mtna_port: /var/cache/mtna/build/so_port_full4/report.json says FAIL
+    SIGNOFF FAIL mtna_top (not signed off): 22 passed; failed: levels; open: mutants, routing, ir, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-with placement, size, design, grid, parasitics, corners, rtl and power.
+with size, grid, parasitics, corners, rtl and power. Its record gives setup
++21.3 ps and hold +6.5 ps, 67,442 synthesized cells, 461 mW and 1.15 m of wire.
+The levels check read an older, unfinished partition run that had judged the
+same GDS, not the one above. With that folder moved out of ``build/``,
+``--only levels`` passes (1 of 1); every other miss of the run has its row in
+``signoff/pending``. No whole run printed that combination.
+
 Open or failed, each with its row in ``signoff/pending``:
 
-- slack: the functional mode misses setup on one path, and shift mode
-  misses hold on the lane inputs. The shift-mode removal miss of run
-  ``top_routing`` (-253 ps) is gone::
+- electrical: 1,059 client ports run straight to partition pins with no
+  top-level buffer, since no rows run over the partitions. The scan-input slew
+  of 1.23 ns and the scan-enable slew of 0.375 ns of run ``top_closure`` are
+  gone::
 
-      fail setup/func/SS: -0.044576 ns, u_port7/ibus_out_rsp_valid to u_config_master.response_data[11]$_DFFE_PP_/D; 6 of 53611 endpoints miss
-      fail hold/shift/FF: -0.013081 ns, mtn0_rx_data[210] to u_lanes.u_mtn0_rx.captured[210]$_DFF_P_/D; 366 of 53022 endpoints miss
+      fail port_buffers: 1059 ports meet logic with no buffer or pad between: port0_rx_ctrl[0], ...
 
-- electrical::
+- ir, down from 2.46% and 2.03%, and worst now at the deskew register files,
+  whose macro grid has fewer V6 cuts::
 
-      fail slew/func/SS: 63 pins over; worst u_egress.u_reassembly.decode_block[0][7]$_DFF_P_/SI 1.232 ns (at most 0.32)
-      fail port_buffers: 1059 ports meet logic with no buffer or pad between
+      fail drop/VDD: 2.2056 % (at most 1.5), 15.4 mV at u_lanes.u_mtn0_rx.g_macro[2].u_rf.u_macro (727.72, 123.024)
+      fail drop/VSS: 2.066 % (at most 1.5), 14.5 mV at u_lanes.u_mtn0_rx.g_macro[1].u_rf.u_macro (727.72, 141.696)
 
-- ir, down from 5.53% and 5.18%::
-
-      fail drop/VDD: 2.4567 % (at most 1.5), 17.2 mV at sram_clock_12 (693.468, 76.95)
-      fail drop/VSS: 2.0317 % (at most 1.5), 14.2 mV at clkbuf_4_1_0__029402_ (683.262, 79.38)
-
-- routing: 10 router violations, and the end-of-line faults at the partition
-  pins::
+- routing: the end-of-line faults at the partition pins (the flow's router
+  check has 10 violations, as in ``top_closure``)::
 
       fail rules/Lef58EolKeepOut/M4: 3960 ... _025601_ and inst:u_port4 at 310.636 14.208 um
-      fail rules/Lef58EolKeepOut/M6: 4716 ...
-
-- drc, on 281 of the die's 1,404 windows::
-
-      fail rule/M5.AUX.3: 282 of 'M5 may not bend' at (0.68, 157.66) in mtna_top ...
-      fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (497.27, 135.95) in mtna_top
-      fail rule/V6.S.1-2-3: 48860 of 'Min. spacing between V6 : 45nm' at (510.56, 93.69) in mtna_top ...
+      fail rules/Lef58EolKeepOut/M5: 1148 ...
+      fail rules/Lef58EolKeepOut/M6: 4710 ...
 
 - mutants: 24 of 30 (80%) against 85%; control 16 of 20 meets its bar.
 
-The timing audit of the functional mode at the slow corner was still running
-after 1 h 45 min when this record was written, so clocks, sdc, constrained,
-exceptions, levels and record have no verdict from this run; the shift-mode
-audit had finished. In the earlier partition and top runs those audits
-took about 90 minutes each.
+- goals: egress throughput 199.96 Gb/s against 200.
+
+Slack now passes in both modes at every corner (it missed setup by 44.6 ps and
+shift hold by 13.1 ps in ``top_closure``), and DRC passes on the deck's draw of
+281 of the die's 1,404 windows (48,860 V6 spacing markers, 282 M5 bends and one
+V4 spacing marker before).
+
+An earlier start of this run on the same layout (``so_top_final``) found LVS
+failing on the GDS merge's via names (``runs/top_closure.rst``), and failed
+slack and drc only on pending rows that no longer had a failure under them;
+its timing audits stopped when the disk filled up. The GDS was merged again
+and the run above started afresh.
 
 Own checks on the routed levels
 -------------------------------
 
 ============================== ====================================================
-Check                          Result
+Check                          Result (run ``top_final``)
 ============================== ====================================================
 ``make scan_shift``            80 of 80 top chains and 8 of 8 partition chains pass
 ``make four_state``            no unknown control output after reset, both levels
-``make clock_tree``            pass: core_clk 448 to 604 ps, skew 81 ps;
-                               tx_clk 363 to 455 ps, skew 31 ps (slow corner)
-``make crossing_report``       fail: lane 1 deskew write pointer spreads 327.7 ps
-                               (slow) and 175.7 ps (fast) against 150 ps; the other
-                               37 buses pass
-``make flat_timing``           fail: func setup -48.1 ps (configuration response)
-                               and -60.9 ps (reset release bound into u_port0);
-                               shift hold -26.2 ps (slow), -34.5 ps (fast); one
-                               endpoint without a hold check
-``make LEVEL=mtna_top equiv``  pass in CI's dry run of the final flow
+``make clock_tree``            pass: core_clk 405 to 585 ps, skew 107 ps;
+                               tx_clk 364 to 454 ps, skew 29 ps (slow corner)
+``make crossing_report``       fail: lane 1 deskew write pointer spreads 294.3 ps
+                               at the slow corner against 150 ps (134.9 ps at the
+                               fast corner passes); the other 37 buses pass
+``make flat_timing``           fail: functional setup and hold pass at both
+                               corners; shift hold -6.6 ps (slow) and -16.5 ps
+                               (fast) at the partitions' crossing synchronizers;
+                               one endpoint without a hold check
+``make LEVEL=mtna_top equiv``  pass in CI's dry run of commit ``704f98c``
 ============================== ====================================================
+
+The partition's figures from its own checks are those of
+``partition_closure``; its layout did not change.

@@ -205,3 +205,41 @@ arrays, so we take the shorts for a chance outcome of the router rather than
 an effect of the pitch, and did not analyse them further. The M5 bends stay
 open in ``signoff/pending``; a cure must give the west channel a strap without
 moving the others.
+
+GDS merge and the partition's via cells
+---------------------------------------
+
+The first sign-off run of ``top_final`` failed LVS before tracing::
+
+    fail gds/cells: 1 cells differ between the GDS and the database: mtna_port is not drawn as in its library
+
+The GDS merge reads the top's DEF, whose generated vias become cells named
+after the via, and then reads the partition's GDS, whose own vias carry the
+same kind of names. The top's ``VIA45_1_2_58_58`` and the partition's were drawn
+differently on M4, and reading the partition's GDS added its shapes to the
+top's cell of that name, so the partition's copy no longer matched its
+library; a comparison of the two GDS files cell by cell found that one cell
+and no other. Where a level merges hardened blocks, its own via cells now
+take the level's name in front. The partition keeps its names, and its GDS
+regenerated with the new script equals the signed-off one cell by cell (names,
+shapes and instances), so the signed-off file stands. The whole top run was
+then started again; the first one had also lost its timing audits when the
+disk filled up under old run folders.
+
+Shift hold across the levels, read on the routed layout
+-------------------------------------------------------
+
+Flat timing of ``top_final`` still misses shift hold at the partitions'
+crossing synchronizers, by 6.6 ps at the slow corner and 16.5 ps at the fast
+one, against 26.2 and 34.5 ps before. At the fast corner the worst path runs
+from ``u_port6``'s transmit read pointer, on the partition's ``tx_clk`` tree,
+to its synchronizer on the ``core_clk`` tree: test_clk reaches the partition's
+``tx_clk`` pin at 184 ps and its ``core_clk`` pin at 213 ps, 29 ps apart, while
+the partition was closed with both pins at one latency. At ``u_port7`` the
+``test_clk`` pin is 43 ps later than the ``core_clk`` pin, after its delay
+buffer, where the clock tree stage had measured the two within 6 ps. The
+trunks were matched on placement estimates at the slow corner, which do not
+show these gaps: a try that delays the transmit trunk until its pins meet the
+core trunk's (run ``try_txmatch``) measured them 2.7 ps apart at that stage
+and added nothing. Matching the three trunks at the partition pins needs the
+routed wires, for instance as a step on the routed database.

@@ -12,20 +12,20 @@ with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
 The block is **not signed off**. Both levels are routed and streamed to GDS,
 and each has had a whole run of the sign-off command on its final layout
-(`runs/signoff_summary.rst`); the top's run had not finished its
-functional-mode timing audit (clocks, SDC, constraint and exception checks)
-when this landed. The partition passes every check, mutants included. The top passes LVS, DRC, equivalence, crossings, bench, gatesim and
-coverage, and misses setup by 45 ps on one configuration response path, hold
-in shift mode by 13 ps, static IR drop (2.46% against its 1.5%), slew on the
-scan inputs of its own chains, the mutant bar, DRC (via spacing in the SRAM
-grid, M5 bends in the west channel) and the router check at the partition
-pins. Every open item stands in `signoff/pending` with its figure.
+(`runs/signoff_summary.rst`). The partition `mtna_port` is signed off: its run
+ends in SIGNOFF PASS with 25 checks passed, mutants included. The top (run `top_final`) meets setup and hold in both modes at every
+corner and passes LVS, equivalence, crossings, bench, gatesim and coverage; it
+misses static IR drop (2.21% against its 1.5%), the mutant bar, DRC (M5 bends
+in the west channel), the router check at the partition pins and the
+buffering of the client ports, and the project's flat timing (shift hold at
+the partitions' synchronizers) and crossing report (one Gray bus at the slow
+corner). Every open item stands in `signoff/pending` with its figure.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.5% of the area outside the partitions | `top_routing`, unchanged in `top_closure` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.5% of the area outside the partitions | `top_routing`, unchanged in `top_closure` and `top_final` |
 | `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
@@ -35,21 +35,21 @@ channels (one west of P0), and the east block is 273.0 um wide.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +30 ps, hold +6 ps in every mode and corner | sign-off, `partition_closure` |
-| Core clock, top | as above | setup -45 ps on 6 endpoints of one configuration response path (missed); shift-mode hold -13 ps at the fast corner (missed) | sign-off, `top_closure` |
+| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.4 ps, hold +6.6 ps in every mode and corner | sign-off, `partition_closure` |
+| Core clock, top | as above | setup +21.3 ps, hold +6.5 ps in every mode and corner | sign-off, `top_final` |
 | Mutants | 85% of 30, 70% of 20 | partition 93% and 75% (met); top 80% and 80% (all missed) | sign-off mutants |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 448 to 604 ps, skew 81 ps over 90,231 sinks (tx_clk 363 to 455 ps, 31 ps) | `make clock_tree`, `top_closure` |
-| Partition cells | about 35,000 | 35,370 synthesized at `CLIENTS` = 6 | sign-off record |
-| Top own cells | about 35,000 (ceiling 70,000) | 67,046 synthesized | `top_routing` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 405 to 585 ps, skew 107 ps over 90,231 sinks (tx_clk 364 to 454 ps, 29 ps) | `make clock_tree`, `top_final` |
+| Partition cells | about 35,000 | 35,559 synthesized at `CLIENTS` = 6 | sign-off record |
+| Top own cells | about 35,000 (ceiling 70,000) | 67,442 synthesized | sign-off record, `top_final` |
 | Channels | at most 12 um | 2.16 um | `top_routing` |
-| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 shift through | `make scan_shift`, `top_closure` |
-| SLVT share | at most 28% | 2.8% (partition), 17.6% (top) | `make ci` |
-| IR drop | 0.5% partition, 1.5% top | partition passes; top 2.46% VDD, 2.03% VSS (missed) | sign-off, `top_closure` |
+| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 shift through | `make scan_shift`, `top_final` |
+| SLVT share | at most 28% | 4.3% of 39,753 cells (partition), 11.8% of 94,391 (top) | `make ci` (dry run of `top_final`) |
+| IR drop | 0.5% partition, 1.5% top | partition 0.23%; top 2.21% VDD, 2.07% VSS (missed) | sign-off, `top_final` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Egress throughput | 200 Gb/s | 199.96 Gb/s (missed) | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
 | Coverage | 90% lines and branches | top 98.2% / 95.7%, partition 97.7% / 93.1% | sign-off coverage |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 37 of 38 buses pass; lane 1 deskew write pointer spreads 328 ps (slow) and 176 ps (fast) (missed) | `make crossing_report`, `top_closure` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 37 of 38 buses pass; lane 1 deskew write pointer spreads 294 ps at the slow corner (missed) and 135 ps at the fast one | `make crossing_report`, `top_final` |
 
 Run records are under `runs/`; `runs/runs.rst` holds the table of runs and
 `runs/signoff.csv` the figures of the last whole sign-off runs.
@@ -163,7 +163,11 @@ project stands in. Each was seen to fail on a faulty input kept in
   layouts, the partition's sign-off, every own check and the equivalence proofs
   ran, but the top's sign-off run was ended by the machine running out of
   memory beside other runs, and the reject step failed on a quoting error that
-  is now mended. The whole sign-off runs in `runs/signoff_summary.rst` were
-  run separately on the final layouts.
+  is now mended. The whole sign-off runs in `runs/signoff_summary.rst` and the
+  own checks of `top_final` were run separately on the final layouts.
+- In the top's whole run the sign-off command's `levels` check read an older,
+  unfinished partition run under `build/` that had judged the same GDS, and
+  failed; `--only levels` passed once that folder was moved out. Keep one
+  partition run per GDS under `build/`.
 - Egress throughput is 0.04 Gb/s short of its goal: the remaining idle spells
   come from egress bank conflicts, not from the reader's arbitration.
