@@ -14,11 +14,12 @@ The block is **not signed off**. Both levels are routed and streamed to GDS,
 and each has had a whole run of the sign-off command on its final layout
 (`runs/signoff_summary.rst`). The partition `mtna_port` is signed off: its run
 ends in SIGNOFF PASS with 25 checks passed, mutants included. The top (run `top_final`) meets setup and hold in both modes at every
-corner and passes LVS, equivalence, crossings, bench, gatesim and coverage; it
-misses static IR drop (2.21% against its 1.5%), the mutant bar, DRC (M5 bends
-in the west channel), the router check at the partition pins and the
-buffering of the client ports, and the project's flat timing (shift hold at
-the partitions' synchronizers) and crossing report (one Gray bus at the slow
+corner and passes LVS, DRC (on the deck's draw of 281 of 1,404 windows),
+equivalence, crossings, bench, gatesim, coverage and the constraint audits; it
+misses static IR drop (2.21% against its 1.5%), the mutant bar, the router
+check at the partition pins, the buffering of the client ports and the egress
+goal (199.96 Gb/s), and the project's flat timing (shift hold at the
+partitions' synchronizers) and crossing report (one Gray bus at the slow
 corner). Every open item stands in `signoff/pending` with its figure.
 
 ## Die outline
