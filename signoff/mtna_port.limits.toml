@@ -32,3 +32,7 @@ name = "tx_clk"
 modes = ["func"]
 period_ns = 2.56
 uncertainty_ns = [0.008, 0.0768]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9728.0

@@ -96,3 +96,7 @@ min = 60.0
 [[goal]]
 figure = "bench_deskew_blocks_lost"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 132714.0
