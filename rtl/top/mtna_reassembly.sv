@@ -399,6 +399,7 @@ module mtna_reassembly
   logic                update_end;
   logic                update_close;
   logic                update_slow;
+  logic                update_realign;
   logic [6:0]          lookup_address;
   logic [2:0]          enabled_slots;
 
@@ -422,6 +423,7 @@ module mtna_reassembly
     update_end <= first_end;
     update_close <= first_close;
     update_slow <= enabled_slots < 3'd5;
+    update_realign <= close_pending[op_port];
   end
 
   mtna_reassembly_context u_context (
@@ -438,6 +440,7 @@ module mtna_reassembly
     .update_end(update_end),
     .update_close(update_close),
     .update_slow(update_slow),
+    .update_realign(update_realign),
     .queue_valid(queue_valid),
     .queue_port(queue_port),
     .queue_lines(queue_lines),

@@ -19,6 +19,7 @@ module mtna_reassembly_context
   input  logic        update_end,
   input  logic        update_close,
   input  logic        update_slow,         // port with fewer than five enabled slots
+  input  logic        update_realign,      // the close comes from a realignment
 
   // LINES HANDED TO THE READER
   output logic        queue_valid,
@@ -26,7 +27,7 @@ module mtna_reassembly_context
   output logic [6:0]  queue_lines,
   output logic        queue_first,         // the first lines of a packet: mark its first line
   output logic [8:0]  queue_first_line,
-  output logic        queue_skip           // the packet was closed before it started: free, do not send
+  output logic        queue_skip           // free the packet's lines, do not send them
 );
 
   // CONTEXT WORD
@@ -49,6 +50,7 @@ module mtna_reassembly_context
   logic        two_lines;
   logic        any_lines;
   logic        start_now;
+  logic        close_now;
   logic        skip_now;
   logic        hand_valid;
   logic [6:0]  hand_lines;
@@ -114,11 +116,17 @@ module mtna_reassembly_context
   assign two_lines = old_count[6:1] != '0 || update_lines == 2'd2 || (old_count[0] && update_lines[0]);
   assign any_lines = old_count != '0 || update_lines != '0;
   assign start_now = !old_started && !update_close && (update_end || (!update_slow && two_lines));
-  assign skip_now = !old_started && update_close && any_lines;
+
+  // A slow port starts a packet only at its end, so a packet closed there before it
+  // started is handed over whole and leaves closed in error. On a fast port the close
+  // came by its second line, and the packet is freed, as is every unstarted packet
+  // that a realignment closes.
+  assign close_now = !old_started && update_close && any_lines;
+  assign skip_now = close_now && (!update_slow || update_realign);
 
   assign write_data = {47'd0, old_started || start_now, new_count, old_first};
 
-  assign hand_valid = update_valid && (old_started ? update_lines != '0 : (start_now || skip_now));
+  assign hand_valid = update_valid && (old_started ? update_lines != '0 : (start_now || close_now));
   assign hand_lines = old_started ? {5'd0, update_lines} : new_count;
 
   // HAND-OVER REGISTER

@@ -65,6 +65,9 @@ writes (the mutant check could not run), the guarded client reads (the
 equivalence reference's x findings), the bank checks' start (gatesim from all
 ones) and the control band's per-port reset copies (the top's setup report
 after global route). A later RTL change needs a reason of the same kind.
+Since the freeze, the reassembly context hands a packet that a port with fewer
+than five slots closes before its end to the reader whole, where it was freed
+unsent (the bench's failing `errors_closed` run).
 
 ## Using the repository
 
