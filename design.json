@@ -163,6 +163,7 @@
       "+test=resets_ports",
       "+test=resets_core",
       "+test=errors",
+      "+test=errors_closed",
       "+test=table",
       "+test=apb",
       "+test=review_gap",
