@@ -190,8 +190,10 @@ settled in the specification and given a test.
      - On a port with fewer than five slots the egress buffer queues a packet
        only when complete, and closes a frame longer than the quota in error.
      - ``review_slots``, where port 0 keeps four slots and takes 1,518-octet
-       frames at 75% load, and no frame may be cut (``mtna_scoreboard``). A
-       frame longer than the quota is closed only in ``mtna_egress_tb``.
+       frames at 75% load, and no frame may be cut (``mtna_scoreboard``).
+       ``errors_closed``, where port 4 keeps one slot and every packet of 64
+       lines or more on the lanes must reach the client closed in error
+       (``mtna_tb``).
    * - SR-4
      - serious
      - After a tx_clk reset alone the far end counts slots from the wrong

@@ -178,9 +178,12 @@ Egress lines
   is open, and refuses a start that finds the quota full. A packet that starts
   and ends within one lane word is shorter than any frame and is closed too. error is
   set on the last line of a packet that the top closed in error, and that line
-  ends in an error block. The port returns one credit for each line that leaves
-  its transmit buffer or is discarded from it, including lines that arrive while
-  the buffer is being cleared by ``tx_rst_n``.
+  ends in an error block. A packet closed before it is queued is still sent on a
+  port with fewer than five slots, unless a realignment closed it. On another
+  port such a packet was closed by its second line, and its lines are freed
+  unsent. The port returns one credit for each line that leaves its transmit
+  buffer or is discarded from it, including lines that arrive while the buffer
+  is being cleared by ``tx_rst_n``.
 
 Client transmit
   The transmit buffer starts a frame that follows the previous one within its
@@ -318,7 +321,7 @@ port<p>_rx_rst_n    Empties port p's receive buffer on both sides. A frame that 
                     started towards the top ends with an error line; one that has not
                     is dropped. Words at the port are ignored while it is low.
 mtn<l>_rx_rst_n     Empties lane l's capture and deskew buffers. Alignment is lost;
-                    reassembly closes every open packet (error block if started, else its
+                    reassembly closes every open packet (error block if queued, else its
                     lines are freed) and drops blocks until the next start after the
                     lanes are aligned again.
 tx_rst_n            Empties every transmit buffer on both sides and every lane transmit

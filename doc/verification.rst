@@ -93,48 +93,51 @@ markers first set ``MARKER_ROUNDS`` to 16 and pulse ``tx_rst_n``, which gives a
 period of 321 words (0.82 us). That period costs 0.31% of the lane, so 9,600-octet
 frames at line rate are only run with the reset value.
 
-============  ===================================================================  ============
-Run           What it checks                                                       Review item
-============  ===================================================================  ============
-workload      All ports at line rate, sizes from 64 to 9,600 octets in turn,       DR-2, DR-4
-              three clients on ports 0 to 3. Prints the throughput figures.
-deskew        60 ns of skew between the lanes, ``tx_clk`` at -80 ppm, clients at   DR-12
-              -90 to +85 ppm. STATUS skew field, no block lost. Sizes of 64 to
-              95 octets put the terminate in every octet of a four-block line.
-sizes_small   64, 65 and 68 octets at line rate, one phase each. The 68-octet      DR-2, DR-3
-              phase runs with TX_FILL_THRESHOLD at 255, and every sink must
-              see the 12-octet average gap.
-sizes_large   1,518 and 9,600 octets and a random mix, one phase each.             DR-1, DR-2
-resets_ports  Each ``port<p>_rx_rst_n`` alone in mid-traffic for 200 ns, an ID     DR-6
-              read in the first ``apb_clk`` cycle after it.
-resets_core   Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``      DR-6, DR-7
-              alone, then all thirteen together, each for 200 ns in mid-traffic
-              with an access after it. PREADY low during ``apb_rst_n``, PSLVERR
-              at once during ``core_rst_n``. A last ``tx_rst_n`` with no
-              traffic leaves TX_FRAMES and TX_ERRORS as they were.
-errors        Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
-              counters. A corrupted terminate, a corrupted marker and one lane
-              reset in mid-traffic. Port 4 first has no slot, and INGRESS_FREE
-              must read 902 (its credit of 128 - ``CLIENTS`` = 122 lines held).
-              It then keeps one slot and takes 9,600-octet frames until
-              RX_ABORTS counts. Free lines return to 1,024 and 512.
-table         Ports 3 and 7 trade slots 15 and 35 in mid-traffic. Port 2 loses     DR-9
-              slot 34 in mid-frame and its transmit buffer must underrun
-              (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). Tables
-              giving port 4 or port 7 a sixth slot are refused in TABLE_SWITCH. A
-              write to TX_STANDBY while a switch is pending must end in
-              PSLVERR and
-              change nothing.
-apb           Reset values, read-back, PSLVERR for strobes, read-only and          DR-7
-              unmapped addresses. A write cut by ``apb_rst_n`` or ``core_rst_n``
-              lands at most once.
-review_gap    68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
-              ``tx_clk`` at -100 ppm.
-review_slots  Port 5 queues 36 frames of six clients with no slot, which must      second review
-              then leave by least finish tag. Port 0 keeps four slots and takes
-              1,518-octet frames at 75% load, then three ``tx_clk`` pulses, after
-              which every port still carries its offered rate.
-============  ===================================================================  ============
+=============  ===================================================================  ============
+Run            What it checks                                                       Review item
+=============  ===================================================================  ============
+workload       All ports at line rate, sizes from 64 to 9,600 octets in turn,       DR-2, DR-4
+               three clients on ports 0 to 3. Prints the throughput figures.
+deskew         60 ns of skew between the lanes, ``tx_clk`` at -80 ppm, clients at   DR-12
+               -90 to +85 ppm. STATUS skew field, no block lost. Sizes of 64 to
+               95 octets put the terminate in every octet of a four-block line.
+sizes_small    64, 65 and 68 octets at line rate, one phase each. The 68-octet      DR-2, DR-3
+               phase runs with TX_FILL_THRESHOLD at 255, and every sink must
+               see the 12-octet average gap.
+sizes_large    1,518 and 9,600 octets and a random mix, one phase each.             DR-1, DR-2
+resets_ports   Each ``port<p>_rx_rst_n`` alone in mid-traffic for 200 ns, an ID     DR-6
+               read in the first ``apb_clk`` cycle after it.
+resets_core    Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``      DR-6, DR-7
+               alone, then all thirteen together, each for 200 ns in mid-traffic
+               with an access after it. PREADY low during ``apb_rst_n``, PSLVERR
+               at once during ``core_rst_n``. A last ``tx_rst_n`` with no
+               traffic leaves TX_FRAMES and TX_ERRORS as they were.
+errors         Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
+               counters. A corrupted terminate, a corrupted marker and one lane
+               reset in mid-traffic. Port 4 first has no slot, and INGRESS_FREE
+               must read 902 (its credit of 128 - ``CLIENTS`` = 122 lines held).
+               It then keeps one slot and takes 9,600-octet frames until
+               RX_ABORTS counts. Free lines return to 1,024 and 512.
+errors_closed  The ``errors`` run, and in its one-slot phase every packet of port   SR-3, CR-1
+               4 that leaves on the lanes with 64 lines or more must reach the
+               client as a frame closed in error.
+table          Ports 3 and 7 trade slots 15 and 35 in mid-traffic. Port 2 loses     DR-9
+               slot 34 in mid-frame and its transmit buffer must underrun
+               (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). Tables
+               giving port 4 or port 7 a sixth slot are refused in TABLE_SWITCH. A
+               write to TX_STANDBY while a switch is pending must end in
+               PSLVERR and
+               change nothing.
+apb            Reset values, read-back, PSLVERR for strobes, read-only and          DR-7
+               unmapped addresses. A write cut by ``apb_rst_n`` or ``core_rst_n``
+               lands at most once.
+review_gap     68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
+               ``tx_clk`` at -100 ppm.
+review_slots   Port 5 queues 36 frames of six clients with no slot, which must      second review
+               then leave by least finish tag. Port 0 keeps four slots and takes
+               1,518-octet frames at 75% load, then three ``tx_clk`` pulses, after
+               which every port still carries its offered rate.
+=============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
 may be lost or end in an error, and only then. Frames are marked so when the
@@ -176,12 +179,6 @@ reset, which cleared the counters and the frame toggles of the transmit
 buffers together. When every TX_FRAMES count is even, port 0 first sends one
 more frame, so that at least one toggle is set when the reset clears it.
 
-The ``errors_closed`` run is the ``errors`` run with one more check, and it is
-not one of the sign-off runs, because the design fails it (see *Open point in the
-design* below). In the one-slot phase, every packet of port 4 that leaves
-on the lanes with 64 lines or more must reach the client as a frame closed in
-error.
-
 The ``selftest`` run is not one of the sign-off runs. It checks the model
 (CRC-32 check value, encode and decode of every tail length, block and line
 counts, the table check), loops the sources straight into the sinks and a
@@ -207,16 +204,19 @@ deskew_blocks_lost         deskew          0          0
 =========================  ==============  =========  ======
 
 Every run stays within a few tens of microseconds of simulated time, so that
-all eleven take about 33 s together in Verilator. On a loaded machine, taking
-the least of three runs of each, the final bench needs 32.7 s of CPU time
-against 31.5 s for the bench before the checks of the last mutant round (CI
-measured 29.8 s for the latter).
+all twelve take about 36 s together in Verilator, close to the 40 s that the
+sign-off command allows. With ``errors_closed`` in the list they took 35.6 s on
+one core, 4.8 s of it in ``errors_closed``. Before it joined, on a loaded
+machine and taking the least of three runs of each, the bench needed 32.7 s
+of CPU time against 31.5 s for the bench before the checks of the last mutant
+round (CI measured 29.8 s for the latter).
 
 Coverage and mutants
 --------------------
 
-All eleven runs together give the coverage below, with no exclusion
-(``signoff run CONFIG --only coverage`` on the final bench). The partition
+The eleven runs before ``errors_closed`` joined the list give the coverage
+below, with no exclusion (``signoff run CONFIG --only coverage``). Coverage
+and mutants have not been run again with the twelfth run. The partition
 figures count the eight copies of ``mtna_port`` as one.
 
 =========  ======================  ======================
@@ -308,35 +308,50 @@ compare against the last port), not the one drawn. The other survivors:
   phase in which every port filled its credit (INGRESS_FREE at 48) and then
   drained caught neither on a copy of the RTL, so it was not kept.
 
-Open point in the design
-------------------------
+Packets closed on a slow port
+-----------------------------
 
 In the ``errors`` run's one-slot phase port 4 keeps one enabled slot, in the
-receive copy as well, and takes 9,600-octet frames. Its ingress credit runs out
-within each frame, so each packet leaves on the lanes cut by an error block.
-The stimulus does reach the case of the interface (*Egress lines*): on a port
-with fewer than five slots "a longer one is closed in error at its 64th line",
-and "error is set on the last line of a packet that the top closed in error".
-In the run, port 4's first such packet (client 0, sequence 85) carried 2,288
-octets, 72 lines, and ended on the lanes at 36,336 ns (core cycle 43,621).
-Nothing of it reaches port 4's client, neither whole nor closed in error, and
-neither do the next two (1,808 and 1,872 octets, 57 and 59 lines), which the
-error block closes before the quota.
+receive copy as well, and takes 9,600-octet frames. Its ingress credit runs
+out within each frame, so each packet leaves on the lanes cut by an error
+block. On a port with fewer than five slots the reassembly context starts a
+packet only at its end, and the interface (*Egress lines*) has a longer packet
+closed in error, with error set on its last line.
 
-The design drops these packets. On such a port the reassembly context starts
-a packet only at its end, and a packet that is closed before it has started is
-handed over with its skip bit set, so the egress reader frees its lines
-without sending them (``skip_now`` in ``mtna_reassembly_context``). The
-``errors_closed`` run holds the check and fails on the current RTL:
+Up to the RTL freeze the context handed a packet that was closed before it
+started to the egress reader with its skip bit set, and the reader freed its
+lines unsent. In ``errors_closed`` port 4's packet of client 0, sequence 85
+(2,288 octets, 72 lines on the lanes, ending at core cycle 43,621) was closed
+at the quota and never reached the client, nor did the next two (57 and 59
+lines), which the error block closes earlier. The run failed with:
 
 .. code-block:: text
 
     ERROR at 37681.1 ns: port 4 client 0 seq 85: 2288 octets left on the lanes at
       36336.1 ns (core cycle 43621), but no frame closed in error reached the client
 
-Either the RTL must send a closed packet of a slow port in error, or the
-interface must say that such a packet is dropped. Until then the run stays out
-of the sign-off list.
+A trace of the context's update in that run showed the close at core cycle
+42,962 with the port slow, the packet not started, 60 lines held and the
+closing line making 61, and ``skip_now`` set.
+
+The context now hands such a packet over whole and it leaves closed in error.
+It still frees a packet that a realignment closes before it is queued, as the
+interface gives for a lane reset, and a packet on a port with five slots that
+is closed by its second line. ``errors_closed`` passes, and port 4 counts six
+frames cut with error where it had two. It is one of the sign-off runs, and the
+sign-off command's bench check (``--only lock,design,bench``) passed all twelve.
+
+Two points stay open:
+
+- The quota close comes with the packet's 61st line, because reassembly stops
+  line writes at 60 lines held. By reading the RTL, a frame of 61 to 63 lines
+  (about 1,910 to 2,000 octets) on a slow port can therefore be closed too,
+  where the interface stores frames of up to 63 lines whole. No run checks
+  this, and ``errors_closed`` only checks that a packet of 64 lines or more
+  arrives closed in error, not the line at which it ends.
+- The unit bench ``mtna_egress_tb`` still expects the oversize frame of its
+  four-slot phase to be freed, and now fails on it (``port 3: frame 33 ends in
+  error``). It is not one of the sign-off benches.
 
 Open points in the interface
 ----------------------------
