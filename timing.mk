@@ -33,7 +33,7 @@ timing_sessions = mkdir -p $(TIMING_CHECKS); failed=0; \
   $(foreach mode,$(2),$(foreach corner,$(3),$(call timing_step,$(1),$(mode),$(corner)))) \
   test $$failed -eq 0
 
-.PHONY: flat_timing clock_tree crossing_report checks_reject_timing
+.PHONY: flat_timing clock_tree clock_slew clock_slew_port clock_slew_top crossing_report checks_reject_timing checks_reject_slew
 
 flat_timing:
 	@$(call timing_sessions,flat_timing,func shift,slow fast)
@@ -41,6 +41,19 @@ flat_timing:
 # The clock trees are those of the functional clocks; test_clk has no target.
 clock_tree:
 	@$(call timing_sessions,clock_tree,func,slow fast)
+
+# The partition is judged alone with its own constraints, the top flat with every partition copy.
+# Both levels run even when the first fails.
+clock_slew_port: export TIMING_LEVEL := mtna_port
+clock_slew_port: TIMING_SDC_PREFIX := $(CURDIR)/constraints/mtna_port
+clock_slew_port: TIMING_CHECKS := $(CURDIR)/build/mtna_port/checks
+clock_slew_top: export TIMING_LEVEL := mtna_top
+clock_slew_port clock_slew_top:
+	@$(call timing_sessions,clock_slew,func shift,slow fast)
+
+clock_slew:
+	@failed=0; $(MAKE) --no-print-directory clock_slew_port || failed=1; \
+	$(MAKE) --no-print-directory clock_slew_top || failed=1; test $$failed -eq 0
 
 # The table of both corners is written even when a corner fails, since it is a hand-off item.
 crossing_report:
@@ -79,4 +92,15 @@ checks_reject_timing:
 	echo "=== crossing_table"; \
 	if python3 scripts/crossing_table.py $(TIMING_CASES)/timing_bad_crossings.tsv $(TIMING_CASES)/timing_bad_crossings.tsv > $(TIMING_REJECTS)/crossing_table.log 2>&1; then \
 	  echo "crossing_table: passed a faulty input"; failed=1; else tail -2 $(TIMING_REJECTS)/crossing_table.log; fi; \
+	test $$failed -eq 0
+
+# The slew check at both levels: a slow clock edge, a tree buffer without parasitics, an SDC without a
+# clock-path limit, a missing SPEF.
+checks_reject_slew:
+	@mkdir -p $(TIMING_REJECTS); failed=0; \
+	$(call timing_reject,slew_top,clock_slew,TIMING_LEVEL=mtna_top TIMING_SDC=$(TIMING_CASES)/clock_slew_bad.sdc,FAIL core_clk: [0-9]+ pins over 60 ps); \
+	$(call timing_reject,slew_port,clock_slew,TIMING_LEVEL=mtna_port TIMING_SDC=$(TIMING_CASES)/clock_slew_bad.sdc,FAIL core_clk: [0-9]+ pins over 60 ps); \
+	$(call timing_reject,slew_unannotated,clock_slew,TIMING_LEVEL=mtna_port TIMING_SDC=$(TIMING_CASES)/clock_slew_bad.sdc TIMING_PORT_NETLIST=$(TIMING_CASES)/clock_slew_bad_port.v,FAIL port_rx_clk: driver port_clock_buffer/Y has no parasitics); \
+	$(call timing_reject,slew_no_limit,clock_slew,TIMING_LEVEL=mtna_top,FAIL core_clk: the SDC sets no clock-path slew limit); \
+	$(call timing_reject,slew_missing_spef,clock_slew,TIMING_LEVEL=mtna_port TIMING_PORT_SPEF=$(TIMING_CASES)/timing_absent.spef,cannot read .*timing_absent.spef); \
 	test $$failed -eq 0
