@@ -10,6 +10,9 @@ foreach clock {core_clk port_rx_clk tx_clk} {
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
+# Clock slew moves clock-to-Q and hold by about 0.3 ps a ps, so trees stay far below the library's 320 ps
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Functional mode: the root mux passes port_rx_clk, not test_clk
 set_case_analysis 0 [get_ports test_mode]

@@ -5,6 +5,9 @@ create_clock -name test_clk -period 10000 [get_ports {test_clk core_clk tx_clk}]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
+# Clock slew moves clock-to-Q and hold by about 0.3 ps a ps, so trees stay far below the library's 320 ps
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Shift mode: every root mux passes test_clk, and the reset synchronizers pass
 # their inputs straight through so that the tester controls each reset

@@ -16,6 +16,9 @@ foreach clock [all_clocks] {
     set_clock_uncertainty -hold 8 $clock
 }
 
+# Clock slew moves clock-to-Q and hold by about 0.3 ps a ps, so trees stay far below the library's 320 ps
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Functional mode: every root mux passes its functional clock, not test_clk
 set_case_analysis 0 [get_ports test_mode]

@@ -363,6 +363,31 @@ With the routed levels, timed flat at the slow corner, ``core_clk`` reaches
 its 90,231 sinks between 451 and 587 ps with a skew of 59 ps, and ``tx_clk``
 between 356 and 463 ps with 46 ps (``make clock_tree``, run ``top_routing``).
 
+Every pin of a clock tree (buffers, clock gates, root muxes and the clock pins
+of registers and SRAMs) is held to a slew of 60 ps, in both modes and at both
+corners, with ``set_max_transition -clock_path`` in each SDC. At the slow
+corner the partition's most common flop (SDFHx1, RVT) has a clock-to-Q delay
+of 84 ps at a clock slew of 20 ps, 91 ps at 40 ps and 102 ps at 80 ps. Its
+hold requirement grows from 3 to 9 and 20 ps over the same steps, and its
+setup requirement falls from 36 to 27 and 21 ps. A flop's timing therefore
+moves by about 0.3 ps for each ps of clock slew. The timing checks see this,
+but the insertion and skew figures above stop at the clock pin and do not.
+The sinks of the routed partition see 13 to 39 ps at the slow corner (23 ps at
+the median), and ``core_clk`` uses 107 ps of its 120 ps skew limit across the
+levels (run ``top_final``). A sink at 60 ps launches about 15 ps later than the
+sharpest sink, close to the 13 ps that the skew limit leaves. The limit is 7%
+of the 833 ps period, where the library's data limit of 320 ps would add some
+50 ps to every clock-to-Q delay.
+
+The routed partition of run ``partition_closure`` meets the limit in
+functional mode (54.6 ps at the slow corner). Its ``test_clk`` wire, which
+runs unbuffered for 88 um from the pin to the root mux, reaches 85.6 ps when
+the partition is timed alone and 78 ps behind the top's test trunk. The top of
+run ``top_final`` misses it on 49 pins of the ``core_clk`` register tree, at
+buffers, clock gates and SRAM clock buffers on nets where one BUFx12f drives
+up to 13 loads and 53 fF (79.0 ps), and on one upper-level buffer each of
+``tx_clk`` (62.7 ps) and ``mtn1_rx_clk`` (64.0 ps) (``make clock_slew``).
+
 Power
 -----
 
