@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 # The own checks must still reject their faulty inputs.
-signoff_rejects = $(MAKE) checks_reject_scan && $(MAKE) checks_reject_timing && $(MAKE) checks_reject_equiv && \
+signoff_rejects = $(MAKE) checks_reject_scan && $(MAKE) checks_reject_timing && $(MAKE) checks_reject_slew && $(MAKE) checks_reject_equiv && \
   $(ci_rejects)
 
 .PHONY: signoff
@@ -27,6 +27,7 @@ signoff:
 	step top_four_state $(MAKE) LEVEL=mtna_top four_state; \
 	step flat_timing $(MAKE) flat_timing; \
 	step clock_tree $(MAKE) clock_tree; \
+	step clock_slew $(MAKE) clock_slew; \
 	step crossing_report $(MAKE) crossing_report; \
 	step port_floorplan $(call ci_floorplan,mtna_port,); \
 	step top_floorplan $(call ci_floorplan,mtna_top,$(CI_TOP_LEFS)); \

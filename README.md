@@ -144,8 +144,9 @@ project stands in. Each was seen to fail on a faulty input kept in
 - `flow/final_check.tcl`: a routed level has no unrouted net, router
   violation, floating supply pin or unconstrained endpoint, and no negative
   slack that `signoff/pending` does not name.
-- Clock-path slew is not measured by an own script, because no SDC of the
-  project limits it (`set_max_transition -clock_path`).
+- `scripts/clock_slew.tcl`: the slew at every pin of every clock tree against
+  the SDC's clock-path limit, in both modes at both corners, for the partition
+  alone and for the top timed flat with every partition copy.
 
 ## Status
 
