@@ -1,37 +1,262 @@
-Integration notes
-=================
+Stuttgart-MTNA integration notes
+================================
 
-These notes are for the chip team that places Stuttgart-MTNA. The chip carries
-four copies of the block, each a strip with its client PHY column to the north
-and the OAM engine to the south.
+The chip carries four copies of ``mtna_top``, for 800G of client traffic. Each
+copy is a strip with its client PHY column to the north and the OAM engine,
+which owns APB, to the south.
 
-Placement and pins
-------------------
+Every figure names the run that gave it, as listed in *Runs* and *Whole
+sign-off runs*, and later runs will replace figures row by row. Figures marked
+(e) are estimates, because they rest on the partition's timing model or
+abstract, or on the SRAMs' typical-only views and the SRAM power that the
+specification assumes.
 
-- Client ports are on the north edge in port order, west to east.
-- The MTN lanes are on the east edge.
-- APB is on the south edge below the east block. The clock roots of
-  ``core_clk``, ``tx_clk`` and ``test_clk`` are on the south edge at mid-strip.
-- Signal routing inside the block uses M1 to M7. M8 and M9 carry the block's
-  power grid, and chip straps join it there.
+Outline
+-------
+
+==========================  ==============================================  ====================
+Item                        Figure                                          Run
+==========================  ==============================================  ====================
+Die and core                772.848 x 171.72 um, origin at the south-west   ``top_final``
+                            corner, core equal to die                       (outline unchanged
+                                                                            since ``top_routing``)
+Area                        132,713 um2 a copy, 530,854 um2 for four        ``top_final``
+Partitions inside           8 of 60.048 x 162.00 um in one row, P0 west     ``partition_closure``
+Layers used                 M1 to M7 for signals, M8 and M9 for supply,     ``top_final``
+                            over the whole outline
+Power                       461.1 mW a copy on the workload, ``func``,      ``top_final``
+                            typical corner, 0.7 V (e)                       sign-off
+==========================  ==============================================  ====================
+
+- Each copy is placed R0. No other orientation was built or checked. A
+  mirrored copy would put the lanes on the west edge and move the supply
+  straps given below.
+- The block uses every layer up to M9 across its outline, so the chip routes
+  nothing over it and reaches each pin from outside the edge on the pin's own
+  layer.
+
+Pins
+----
+
+Pin positions are read from the DEF of run ``top_final``, which its sign-off
+run judged, with ``scripts/pin_table.py build/mtna_top/11_fill.def``. A
+position is the pin centre in um from the south-west corner, in x on the north
+and south edges and in y on the east edge. Every pin is 0.024 um wide (0.032 um on M6)
+and 0.4 um deep. The pitch column gives the usual step, with the smallest and
+largest in brackets.
+
+==============  ======================  =====  =====  ========================  ==================  ===================
+Prefix          Members                 Edge   Layer  Order                     Position (um)       Pitch (um)
+==============  ======================  =====  =====  ========================  ==================  ===================
+``port0_rx_``   clk, rst_n              north  M5     clk west of rst_n         3.132, 3.324        0.192
+``port0_rx_``   data[63:0], ctrl[7:0]   north  M5     data[0] to data[63],      4.092 to 32.316     0.384 (0.192, 0.960)
+                                                      then ctrl[0] to ctrl[7],
+                                                      west to east
+``port0_tx_``   data[63:0], ctrl[7:0]   north  M5     as the receive data       32.700 to 61.116    0.384 (0.192, 0.960)
+``port<p>_``    as port 0               north  M5     as port 0                 port 0's +
+                                                                                62.208 p
+``mtn1_rx_``    clk, rst_n              east   M4     clk at the south end,     0.012, 85.452
+                                                      rst_n at the north end
+``mtn1_rx_``    data[263:0]             east   M4     south to north            0.204 to 85.068     0.384 (0.192, 0.384)
+``mtn1_tx_``    data[263:0]             east   M6     south to north            0.016 to 85.456     0.384 (0.192, 0.384)
+``mtn0_rx_``    clk, rst_n              east   M4     clk at the south end,     85.884, 171.324
+                                                      rst_n at the north end
+``mtn0_rx_``    data[263:0]             east   M4     south to north            86.076 to 170.940   0.384 (0.192, 0.384)
+``mtn0_tx_``    data[263:0]             east   M6     south to north            85.904 to 171.344   0.384 (0.192, 0.384)
+``scan_``       in[79:16], out[79:16]   south  M5     under each partition      33.852 to 494.844   see below
+(none)          core_rst_n, tx_rst_n,   south  M5     as listed, west to east   365.292 to 366.396  0.384 (0.336, 0.384)
+                test_mode, scan_en
+``scan_``       in[15:0], out[15:0]     south  M5     in[0] to in[15], then     366.780 to 384.060  0.384 (0.336, 3.120)
+                                                      out[0] to out[15], west
+                                                      to east
+(none)          core_clk, tx_clk,       south  M5     as listed, west to east   386.220 to 387.756  0.768
+                test_clk
+``apb_``        clk, paddr, penable,    south  M5     as listed, buses from     499.836 to 769.788  2.880 (2.880, 3.072)
+                pprot, prdata, pready,                bit 0, west to east
+                psel, pslverr, pstrb,
+                pwdata, pwrite, rst_n
+==============  ======================  =====  =====  ========================  ==================  ===================
+
+Port p's client pins stand 62.208 um x p east of port 0's (a partition of
+60.048 um and a channel of 2.16 um). They sit straight above the partition pins
+they reach and are wired to them without a buffer. Each partition's eight
+scan chains have top pins straight under the partition, in index order west to
+east and moved off the M7 straps, so their pitch varies (0.048 to 3.024 um,
+usually 1.344 um):
+
+=========  =======================  ====================  =======================  ====================
+Partition  Scan inputs              Position (um)         Scan outputs             Position (um)
+=========  =======================  ====================  =======================  ====================
+P0         ``scan_in[23:16]``       33.852 to 44.652      ``scan_out[23:16]``      47.676 to 59.388
+P1         ``scan_in[31:24]``       97.020 to 107.964     ``scan_out[31:24]``      109.452 to 120.300
+P2         ``scan_in[39:32]``       159.228 to 170.172    ``scan_out[39:32]``      172.092 to 183.804
+P3         ``scan_in[47:40]``       221.436 to 232.380    ``scan_out[47:40]``      234.300 to 246.012
+P4         ``scan_in[55:48]``       284.988 to 295.788    ``scan_out[55:48]``      296.508 to 308.220
+P5         ``scan_in[63:56]``       345.852 to 356.796    ``scan_out[63:56]``      357.852 to 371.388
+P6         ``scan_in[71:64]``       408.060 to 419.004    ``scan_out[71:64]``      420.924 to 432.636
+P7         ``scan_in[79:72]``       470.268 to 481.212    ``scan_out[79:72]``      483.132 to 494.844
+=========  =======================  ====================  =======================  ====================
+
+Supply
+------
+
+The block's grid ends on M9, and the chip's grid joins it there. The 36 VDD and
+36 VSS straps on M9 are pins over the full height. The M8 straps under them
+run the full width and have pin shapes at the west and east edges too. The
+figures are read from the same DEF by the same script, and the widths and
+pitches are those set in ``flow/mtna_top/settings.tcl`` for
+``flow/mtna_top/grid.tcl``.
+
+=====  =====  ==============  =====  ======  =====================  =====
+Net    Layer  Direction       Width  Pitch   Centres (um)           Count
+=====  =====  ==============  =====  ======  =====================  =====
+VDD    M9     north to south  1.6    21.6    x = 7.2 to 763.2       36
+VSS    M9     north to south  1.6    21.6    x = 4.0 to 760.0       36
+VDD    M8     west to east    1.6    10.8    y = 5.2 to 167.2       16
+VSS    M8     west to east    1.6    10.8    y = 2.0 to 164.0       16
+=====  =====  ==============  =====  ======  =====================  =====
+
+The specification allows a static drop of 2% a rail. It gives 0.5% to the
+inside of a partition and 1.5% to the top, because the drops of the two levels
+add. Each level's drop is measured from its own top supply pins, fed along their
+whole length (the partition's M6 pins, the top's M9 pins), at 0.7 V on the
+workload's power. The specification keeps no part of the 2% for the chip's
+grid, so the drop from the chip's supply to the M9 pins comes on top of the
+block's figures unless the chip takes it out of the block's share.
+
+==============  =======  ======================  ======================  =====================
+Level           Limit    VDD                     VSS                     Run
+==============  =======  ======================  ======================  =====================
+``mtna_port``   0.5%     0.23% (1.62 mV)         0.21% (1.48 mV)         ``partition_closure``
+``mtna_top``    1.5%     2.21% (15.4 mV) (e)     2.07% (14.5 mV) (e)     ``top_final``, missed
+==============  =======  ======================  ======================  =====================
+
+The top's worst points lie at the deskew register files of the east column
+(x = 727.7 um). Until the top meets its share, the block drops up to 2.44% of
+VDD below its M9 pins.
 
 Clocks
 ------
 
-- ``core_clk`` (1.2 GHz) and ``tx_clk`` (390.625 MHz) come from the chip's
-  PLLs. Each port's receive clock and each lane's receive clock come from a
-  CDR and are asynchronous to everything else.
-- Both MTN receive clocks must come from the same far-end transmitter, so they
-  share one frequency. The block aligns up to 60 ns of skew between them.
-- In scan shift ``test_mode`` selects ``test_clk`` at every root of the block.
+All functional clocks are asynchronous to each other. Both lane receive clocks
+must come from the same far-end transmitter, so they share one frequency, and
+the block aligns up to 60 ns of skew between them.
+
+====================  ==========================  ================  ==========================  =========================
+Clock                 Pin                         Source            Frequency (SDC period)      Reaches
+====================  ==========================  ================  ==========================  =========================
+``core_clk``          south, x = 386.220          core PLL          1.2 GHz (833 ps)            top and all partitions
+``tx_clk``            south, x = 386.988          PHY transmit PLL  390.625 MHz (2,560 ps)      top and all partitions
+``port<p>_rx_clk``    north, x = 3.132 + 62.208p  client CDR        390.625 MHz +/-100 ppm      partition p only, without
+                                                                    (2,559.7 ps)                a top-level buffer
+``mtn0_rx_clk``       east, y = 85.884            MTN CDR           as the client clocks        top
+``mtn1_rx_clk``       east, y = 0.012             MTN CDR           as the client clocks        top
+``apb_clk``           south, x = 499.836          chip              100 MHz (10 ns)             top
+``test_clk``          south, x = 387.756          tester            100 MHz (10 ns), shift      every root, through a mux
+====================  ==========================  ================  ==========================  =========================
+
+Insertion is the arrival at every register, latch and SRAM clock pin, late
+and with the 5% derate, from the clock pin. Skew is the spread of the mean of
+early and late arrival over the same sinks. Both levels are timed flat, every
+partition copy with its own parasitics. Each cell gives the least and most
+insertion, then the skew, in ps:
+
+======================  =======  ===================  ===================  ===================  =========
+Clock                   Sinks    Slow                 Typical              Fast                 Limit
+======================  =======  ===================  ===================  ===================  =========
+``core_clk`` (e)        90,231   405 to 585, 107      305 to 437, 79       248 to 354, 64       650, 120
+``tx_clk``              1,580    364 to 454, 29       275 to 341, 21       225 to 278, 17       650, 120
+``port<p>_rx_clk``      2,442    181 to 227, 12       132 to 165, 10       105 to 131, 8        650, 120
+``mtn0_rx_clk`` (e)     283      181 to 231, 16       135 to 172, 13       109 to 139, 11       380, 60
+``mtn1_rx_clk`` (e)     283      245 to 310, 24       185 to 231, 16       151 to 187, 11       380, 60
+``apb_clk``             95       259 to 305, 7        195 to 227, 4        158 to 183, 2        380, 60
+``test_clk``            112,008  350 to 627, 207      264 to 477, 160      216 to 391, 133      none
+======================  =======  ===================  ===================  ===================  =========
+
+- The slow and fast columns of the functional clocks are those of
+  ``make clock_tree`` on the layouts of runs ``top_final`` and
+  ``partition_closure``. We ran it again on the same layouts and it gave the
+  same tables.
+- The typical column and the ``test_clk`` row (mode ``shift``, with
+  ``scripts/test_clock_tree.tcl``) were taken on the same layouts by the same
+  sessions, at the typical corner with the kit's typical libraries::
+
+      make THREADS=4 --eval 'TIMING_LIBS_typical = $(call kit_libs,TT) $(TIMING_MACROS:%=$(LIB_DIR)/%.lib)' \
+        --eval 'trees: ; @$(call timing_sessions,clock_tree,func,typical); $(call timing_sessions,test_clock_tree,shift,slow typical fast)' trees
+
+- ``core_clk`` and the lane clocks reach SRAM and register file clock pins,
+  whose load comes from the typical-only views, hence (e).
+- ``test_clk`` has no target. After routing the partitions' three clock pins
+  see it at different times, which gives the flat hold misses in ``shift``
+  (open items).
+- Every clock pin is taken to be driven by a BUFx4_ASAP7_75t_R, as every other
+  input is.
+
+Port budgets
+------------
+
+The chip must meet these budgets at every port. A budget is the share of the
+period that lies outside the block, either the chip's own delay to an input or
+the chip's delay and setup after an output. Every minimum is 0, so the chip must
+hold each input until the clock reaches the block's registers and may expect
+each output to stay until then. The block keeps the rest of the period, less
+3% setup uncertainty (8 ps for hold).
+
+=====================================  =====================  ========================
+Ports                                  Clock                  Outside the block (max)
+=====================================  =====================  ========================
+``port<p>_rx_data``, ``_rx_ctrl`` in   ``port<p>_rx_clk``     40%, 1,023.9 ps
+``port<p>_tx_data``, ``_tx_ctrl`` out  ``tx_clk``             40%, 1,024 ps
+``mtn<l>_rx_data`` in                  ``mtn<l>_rx_clk``      50%, 1,279.9 ps
+``mtn<l>_tx_data`` out                 ``tx_clk``             50%, 1,280 ps
+``apb_p*`` in and out                  ``apb_clk``            5 ns
+=====================================  =====================  ========================
+
+- Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output
+  to carry 10 fF, in both modes.
+- The budgets count from the mean arrival of the clock at the block's port
+  registers, not from the clock pin, as the sign-off command times them. At the
+  slow corner that arrival lies 431 ps after the ``tx_clk`` pin, 209 and 287 ps
+  after the ``mtn0_rx_clk`` and ``mtn1_rx_clk`` pins and 286 ps after the
+  ``apb_clk`` pin (e) (sign-off, ``top_final``). The client receive
+  registers sit in the partitions, 181 to 227 ps after their pin (above).
+- Sign-off of run ``top_final`` meets every budget in both modes at all three
+  corners (e). Its closest output path is hold on ``port1_tx_data[19]``, with
+  91 ps at the fast corner.
+- Client pins are wired straight to partition pins without a top-level
+  buffer (open items), so the chip's driver sees the partition's input.
+- In ``shift`` every other input and output is driven or sampled by the
+  tester on ``test_clk``, with 3 ns of the 10 ns cycle on each side.
 
 Resets
 ------
 
-Each of the thirteen reset inputs is active low and may be asserted and
-released at any time, without sequencing against the others. Each must stay low
-for at least 200 ns. The block synchronizes every reset itself. What each reset
-alone does is listed in *Stuttgart-MTNA interface*, section Resets.
+Each clock domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a three-stage synchronizer in its domain,
+and the resets need no order among themselves. Each must stay low for at
+least 200 ns, which is 20 cycles of ``apb_clk``, the slowest clock, and covers
+every synchronizer and handshake that it clears.
+
+====================  ========================  ==========================================================
+Reset                 Pin                       What it clears alone
+====================  ========================  ==========================================================
+``core_rst_n``        south, x = 365.292        every ``core_clk`` register, and both sides of every
+                                                asynchronous buffer with a core side. APB accesses end
+                                                in PSLVERR until init is done.
+``tx_rst_n``          south, x = 365.628        every client and lane transmit buffer on both sides. The
+                                                calendar restarts at a marker.
+``port<p>_rx_rst_n``  north, x = 3.324 +        port p's receive buffer on both sides. A frame already
+                      62.208 p                  on its way to the top ends with an error line.
+``mtn<l>_rx_rst_n``   east, at the north end    lane l's capture and deskew buffers. Alignment is lost
+                      of lane l's pins          and reassembly closes every open packet.
+``apb_rst_n``         south, x = 769.788        the APB slave and its request crossing. An access in
+                                                flight takes effect at most once.
+====================  ========================  ==========================================================
+
+The full behaviour of each reset is in *Stuttgart-MTNA interface*, section
+Resets. The release from a pin to its synchronizer is held to 700 ps inside the
+block. In ``shift`` the synchronizers pass their pins straight through, so the
+tester drives each reset directly.
 
 Software
 --------
@@ -39,15 +264,102 @@ Software
 After ``core_rst_n`` the block passes every frame of a port to client 0, with
 the default slot table (slot s to port s mod 8) at both ends of the link. The
 slot table is changed by writing the standby copies at both ends and then
-``TABLE_SWITCH`` at the transmitting end; the check result and the copy in use
+``TABLE_SWITCH`` at the transmitting end. The check result and the copy in use
 can be read back from the same register. An access that arrives during core
-reset, or before the core side has started, completes at once with PSLVERR and
-should be repeated.
+reset, or before the core side has started, completes in the next cycle with
+PSLVERR and should be repeated.
+
+Scan
+----
+
+The block has 80 scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``.
+
+==========================  =====================================  ===================  ==============  =====================
+Chains                      Pins                                   Flops                Lockup latches  Run
+==========================  =====================================  ===================  ==============  =====================
+top, k = 0 to 15            mid-strip, south edge                  1,368 (chain 15:     4, in chain 15  ``top_final``
+                                                                   1,361)
+partition p, chain c,       under partition p, south edge          1,406 each           2 a partition   ``partition_closure``
+k = 16 + 8p + c
+==========================  =====================================  ===================  ==============  =====================
+
+The longest chain is 1,406 flops against a limit of 2,000, so one load takes
+1,406 shift cycles, 14.06 us at 100 MHz. ``make scan_shift`` shifts through all
+80 chains of the routed netlists of run ``top_final`` without a wrong bit.
+
+===========  =========  ====================================================
+test_mode    scan_en    Use
+===========  =========  ====================================================
+0            0          functional. Both pins must be held at 0.
+1            1          shift at 100 MHz. Every root mux passes ``test_clk``,
+                        the reset synchronizers pass their pins through and
+                        every clock gate is enabled.
+1            0          capture on ``test_clk``. No constraint times this
+                        mode, so it is unchecked.
+===========  =========  ====================================================
+
+``test_mode`` and ``scan_en`` are single pins that the block buffers itself.
 
 Views
 -----
 
-``make`` builds the hand-off views under ``build/``: the GDS, the LEF abstract
-of the block, Liberty timing views per corner, the netlist, SPEF, and the
-constraints of both modes (``func`` and ``shift``). Figures that rest on the
-SRAMs' typical-only models are estimates.
+``make LEVEL=mtna_top views`` writes the hand-off views to
+``build/mtna_top/views/`` with ``flow/views.tcl``, from the routed and filled
+layout:
+
+- one session a corner (slow, typical, fast), so that no view takes another
+  corner's delays
+- parasitics extracted from the layout, then a Liberty timing model of the
+  ``func`` constraints with every ``set_driving_cell`` line taken out, because
+  a driving cell would count into every arc of a clock port, and with
+  ``test_clk`` declared as a 10 ns clock, so that the parent sees its pin as a
+  clock
+- in the slow session also the LEF abstract, SPEF and netlist, the ``func``
+  SDC as timed there (without the driving cells) and the ``shift`` SDC as
+  written (with them)
+- the merged GDS, copied beside them
+
+The abstract keeps the real shapes within 2 um of the edge and closes every
+layer inside that. With every layer closed over the whole block, the pins lay
+inside the obstruction and the parent's router shorted every wire that it
+brought to them. The partition's views, which the top used, were written the
+same way, and the router check still finds end-of-line faults where the top's
+wires end on partition pins (open items).
+
+The top's own views of run ``top_final`` were not read for these notes. The
+pins and straps above come from its DEF.
+
+Timing models
+-------------
+
+How far the Liberty models follow the flat timing of the routed block is
+checked in *Stuttgart-MTNA timing models*.
+
+Open items
+----------
+
+The block is not signed off. These items stand in ``signoff/pending`` with the
+figures of run ``top_final``:
+
+=========================  ===============================================  ===========================================
+Item                       Figure                                           Bearing on the chip
+=========================  ===============================================  ===========================================
+Static IR drop, top        2.21% on VDD and 2.07% on VSS against 1.5% (e)   the block drops up to 2.44% below its M9
+                                                                            pins
+Router check               10 router violations, and 3,960 M4, 1,148 M5     none at the pins. DRC passes on the deck's
+                           and 4,710 M6 end-of-line keep-out markers        draw of 281 of 1,404 windows
+                           where the top's wires end on partition pins
+Client port buffers        1,059 client ports without a top-level buffer    the chip drives partition pins directly
+Flat timing in ``shift``   hold -6.6 ps at the slow corner (20 endpoints)   shift through those synchronizers is not
+                           and -16.5 ps at the fast corner (166) at the     proven at either corner
+                           partitions' crossing synchronizers, and one
+                           endpoint without a hold check
+Crossing report            lane 1 deskew write pointer spreads 294.3 ps     none at the pins
+                           against 150 ps at the slow corner (134.9 ps
+                           at the fast corner)
+Egress throughput          199.96 Gb/s against 200 Gb/s                     none at the pins
+Bench ``errors_closed``    with one slot, packets of port 4 with 64 lines   a frame over 2,000 octets on a port with
+                           or more never reach the client, where they       one slot is lost instead of arriving
+                           should arrive closed in error                    closed in error
+Mutants, top               24 of 30 caught (80%) against 85%                none
+=========================  ===============================================  ===========================================
