@@ -53,6 +53,12 @@ foreach partition $partitions {
 }
 
 # CONSTRAINTS
+# The scan flops' Liberty checks D against the clock only while SE is 0, and repeats those checks
+# without the condition for tools that cannot evaluate one. In shift SE is held at 1, so there only
+# the conditional checks are kept: D is then not checked, and SI is. The functional mode keeps both.
+if {$mode eq "shift"} {
+  set sta_cond_default_arcs_enabled 0
+}
 # Port budgets count from the built tree, as in the routed stages.
 set ::clock_tree_built 1
 read_sdc [input_file TIMING_SDC]
