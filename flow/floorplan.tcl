@@ -47,4 +47,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # PINS
 source $level_dir/pins.tcl
 
+# BOUNDARY CELLS
+if {[file exists $level_dir/boundary.tcl]} {
+  source $level_dir/boundary.tcl
+}
+
 write_db $build/2_floorplan.odb

@@ -78,8 +78,10 @@ foreach {macros width height} [list $ingress $ingress_width $ingress_height $egr
   set row_y $y
   foreach {west east} $macros {
     set row_y [fix_macro $west $x $y R0]
+    # The partner stands one site clear of the first: snapped up from the first's edge alone, the two
+    # pin edges' M4 shapes stood 20 nm apart, and the router counted each pair as a spacing fault.
     if {$east ne ""} {
-      fix_macro $east [expr {[[$west getBBox] xMax] / double($dbu)}] $y MY
+      fix_macro $east [expr {[[$west getBBox] xMax] / double($dbu) + 0.054}] $y MY
     }
     set x [expr {$x + 2 * $width + $macro_channel}]
   }

@@ -5,6 +5,8 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set no_strap {width 0 spacing 0 pitch 1e9 offset -1}
+# The router took wires past the die's edge to pins within a few tracks of the south-east corner (run top_final).
+set corner_clearance 1.0
 
 # NORTH EDGE, CLIENTS
 # Each client pin stands straight above the partition pin that its net reaches.
@@ -35,11 +37,11 @@ set half [expr {$die_height / 2.0}]
 foreach lane {0 1} {
   set bottom [expr {$lane == 0 ? $half : 0.0}]
   set m4_slots {}
-  foreach y [edge_slots 0.012 $half $pin_step $no_strap] {
+  foreach y [edge_slots 0.012 $half $pin_step $no_strap $corner_clearance] {
     lappend m4_slots [expr {$bottom + $y}]
   }
   set m6_slots {}
-  foreach y [edge_slots 0.016 $half $pin_step $no_strap] {
+  foreach y [edge_slots 0.016 $half $pin_step $no_strap $corner_clearance] {
     lappend m6_slots [expr {$bottom + $y}]
   }
   foreach {name y} [spread [port_names [list mtn${lane}_rx_*]] $m4_slots] {
@@ -52,7 +54,7 @@ foreach lane {0 1} {
 
 # SOUTH EDGE, APB UNDER THE EAST BLOCK
 set east_slots {}
-foreach x [edge_slots 0.012 [expr {$die_width - $east_left}] $pin_step $no_strap] {
+foreach x [edge_slots 0.012 [expr {$die_width - $east_left}] $pin_step $no_strap $corner_clearance] {
   lappend east_slots [expr {$east_left + $x}]
 }
 foreach {name x} [spread [port_names apb_*] $east_slots] {

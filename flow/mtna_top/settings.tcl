@@ -42,7 +42,7 @@ set pin_step 0.192
 set pin_depth 0.4
 
 # PLACEMENT
-set direct_ports {port*_rx_data* port*_rx_ctrl* port*_tx_data* port*_tx_ctrl* port*_rx_rst_n}
+set direct_ports {port*_rx_data* port*_rx_ctrl* port*_tx_data* port*_tx_ctrl* port*_rx_rst_n} ;# buffered at their pins
 set trunk_ports {test_clk}           ;# left unbuffered until its trunk is built with the clock trees
 set scan_input_repair 1            ;# chains start anywhere on the strip, far from the scan pins
 set test_input_buffer 1            ;# test_mode runs to root muxes at both ends of the strip
@@ -58,6 +58,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
+set eco_hold_margin 2                ;# ps, at the routed stage's own extraction
 # In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
 # placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
 # functional budget is half of a 2.56 ns lane cycle, so the buffers cost no functional slack.
