@@ -9,6 +9,11 @@ foreach pattern $trunk_ports {
   set_dont_touch [get_nets -quiet $pattern]
 }
 
+# GROUPS
+if {[file exists $::env(LEVEL_DIR)/groups.tcl]} {
+  source $::env(LEVEL_DIR)/groups.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 
@@ -21,8 +26,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # ELECTRICAL REPAIR
-# Ports that a level wires straight to a partition pin keep the plain wire. The partition buffers its own
-# pins, and no rows run over the partitions, so a buffer here would stand far from both ends.
+# Ports that a level buffers at its floorplan keep the buffer that stands at their pin.
 foreach pattern $direct_ports {
   set_dont_touch [get_nets -quiet $pattern]
 }
@@ -47,6 +51,16 @@ if {$test_input_buffer} {
   set bterm [$block findBTerm test_mode]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name test_mode_input \
     -net_name test_mode_input -location [port_location $bterm]
+}
+# In the functional mode test_clk is no clock, so no tree is built on it, and the repairs held its wire from
+# the pin to the partition's root mux only to the data slew limit (85.6 ps at the mux in shift, run
+# partition_closure, against the clock-path limit of 60 ps). A level that asks for it drives that wire from
+# a clock buffer at the pin.
+if {[info exists test_clock_buffer] && $test_clock_buffer ne ""} {
+  set bterm [$block findBTerm test_clk]
+  insert_buffer -buffer_cell $test_clock_buffer -net [[$bterm getNet] getName] -buffer_name test_clock_input \
+    -net_name test_clock_input -location [port_location $bterm]
+  set_dont_touch [get_cells -quiet test_clock_input*]
 }
 # Later repairs would take these buffers out again, since no timing needs them.
 if {!$scan_input_repair} {

@@ -33,6 +33,7 @@ set direct_ports {}
 set trunk_ports {}
 set scan_input_repair 0
 set test_input_buffer 0
+set test_clock_buffer BUFx12f_ASAP7_75t_L
 set design_slew_margin 0
 set place_density 0.82
 
@@ -42,6 +43,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
+set eco_hold_margin 2                ;# ps, at the routed stage's own extraction
 set routing_adjustment 0.25
 set repair_design_after_route 1
 set route_iterations 64

@@ -1,0 +1,68 @@
+# GRAY POINTER GROUPS
+# Each Gray pointer register is held in one small region with the first stage of its synchronizer, where
+# the first placement put that stage beside the reading logic. Every bit then has a short wire of the same
+# kind. Timing-driven placement alone spread one deskew write pointer over 294 ps (run top_final).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set pointers {}
+set stages {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(.*)\.u_sync_((wr|rd)_gray)\.stage1\\\[([0-9]+)\\\]} $name -> prefix bus side bit]} {
+    dict set stages $prefix.$bus $bit $inst
+  } elseif {[regexp {^(.*)\.((wr|rd)_gray)\\\[([0-9]+)\\\]} $name -> prefix bus side bit]} {
+    dict set pointers $prefix.$bus $bit $inst
+  }
+}
+
+set group_count 0
+dict for {bus bits} $pointers {
+  if {![dict exists $stages $bus]} {
+    error "Gray pointer $bus has no synchronizer first stage"
+  }
+  set members {}
+  set area 0
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {bit pointer} $bits {
+    if {![dict exists $stages $bus $bit]} {
+      error "bit $bit of Gray pointer $bus has no synchronizer first stage"
+    }
+    set stage [dict get $stages $bus $bit]
+    lassign [$stage getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    foreach inst [list $pointer $stage] {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+
+  # A quarter filled, since other cells may stand in the region too, a whole number of rows high and about
+  # square. At half filled the legalizer found no room for the last bits.
+  set count [dict size $bits]
+  set side [expr {sqrt(4.0 * $area)}]
+  set height [expr {max(2, int(ceil($side / $row_height))) * $row_height}]
+  set width [expr {int(ceil(4.0 * $area / $height))}]
+  set center_x [expr {round($sum_x / $count)}]
+  set center_y [expr {round($sum_y / $count / $row_height) * $row_height}]
+  set left [expr {$center_x - $width / 2}]
+  set bottom [expr {$center_y - $height / 2 / $row_height * $row_height}]
+
+  set region [odb::dbRegion_create $block gray_[string map {. _} $bus]]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]
+  set group [odb::dbGroup_create $region gray_[string map {. _} $bus]]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Gray group %s: %d bits in %.2f x %.2f um at %.1f, %.1f" $bus $count [expr {$width / double($dbu)}] \
+    [expr {$height / double($dbu)}] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]]
+  incr group_count
+}
+if {$group_count == 0} {
+  error "no Gray pointer found"
+}
