@@ -14,29 +14,33 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# The partitions bring their grid up to M6 pins; the top's M7 straps land on them.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mtna_port
+# The partitions bring their grid up to M6 pins; the top's M7 straps land on them. No halo: the rows of the
+# north gap start 0.27 um above the partitions, and their rails take vias up to the same straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mtna_port -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS
 # The macros' supply pins run on M4. Straps on M5, M6 and M7 over each macro carry them up to M8, since the
 # narrow register files can sit between two of the top's M7 straps.
-proc macro_grid {name cells m5 m6 m7} {
+proc macro_grid {name cells m5 m6 m7 m7_cut_pitch} {
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo {1.0 1.0 1.0 1.0}
   add_strap $name M5 $m5
   add_strap $name M6 $m6
   add_strap $name M7 $m7
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
-  # Two V6 columns and three rows under each M7 strap, as the sign-off command's notes on this kit advise for macro grids. With
-  # 0.078 here as well the top routed with 26 violations, 13 of them M6 shorts at the pin edge of an
-  # ingress SRAM, and with this pitch with 10 (runs top_final and top_final_sram078).
-  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $m7_cut_pitch
   add_pdn_connect -grid $name -layers {M7 M8}
 }
-macro_grid srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32} $macro_m5_strap $macro_m6_strap $macro_m7_strap
+# Two V6 columns and three rows under each M7 strap over the SRAMs. With 0.078 there as well the top routed
+# with 26 violations, 13 of them M6 shorts at the pin edge of an ingress SRAM, and with this pitch with 10
+# (runs top_final and top_final_sram078).
+macro_grid srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32} $macro_m5_strap $macro_m6_strap $macro_m7_strap \
+  {0.34 0.08}
 
 # A register file 6 um wide took one M5 strap a net at the SRAMs' pitch and dropped 5.5% behind it, so
-# the register files get M5 straps at a third of that pitch and M6 and M7 straps at half.
+# the register files get M5 straps at a third of that pitch and M6 and M7 straps at half. Their M6 to M7
+# crossings take the core grid's 78 nm cut pitch: with the SRAMs' pitch each had 6 cuts, and the deskew
+# register files became the worst drop of the top (2.21%, run top_final).
 macro_grid register_files {fakeregfile_128x64 fakeregfile_32x46} $register_file_m5_strap $register_file_m6_strap \
-  $register_file_m7_strap
+  $register_file_m7_strap {0.078 0.078}
