@@ -110,15 +110,16 @@ $(eval $(call content_stamp,cts,$(BUILD)/7_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(eval $(call content_stamp,shift_hold,$(BUILD)/8_cts.odb flow/shift_hold.tcl $(SHIFT_SDC) $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,global_route,$(BUILD)/8_shift_hold.odb flow/global_route.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,detail_route,$(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(THREADS)))
-$(eval $(call content_stamp,fill,$(BUILD)/10_detail_route.odb flow/fill.tcl $(FLOW_COMMON),))
+$(eval $(call content_stamp,eco,$(BUILD)/10_detail_route.odb flow/eco.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call content_stamp,fill,$(BUILD)/10_eco.odb flow/fill.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py $(BLOCK_GDS) $(BLOCK_LEFS),$(CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS) $(EMPTY_MACROS) block_gds=$(BLOCK_GDS)))
-$(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
+$(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl scripts/abstract_pins.py $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,report,$(BUILD)/7_place.odb flow/report.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
 
 # STAGES
-.PHONY: all synth floorplan scan grid global stitch place cts shift_hold global_route detail_route fill gds views report abstract picture final_check versions clean FORCE
+.PHONY: all synth floorplan scan grid global stitch place cts shift_hold global_route detail_route eco fill gds views report abstract picture final_check versions clean FORCE
 all: report picture
 
 synth: $(BUILD)/1_synth.v
@@ -132,6 +133,7 @@ cts: $(BUILD)/8_cts.odb
 shift_hold: $(BUILD)/8_shift_hold.odb
 global_route: $(BUILD)/9_global_route.odb
 detail_route: $(BUILD)/10_detail_route.odb
+eco: $(BUILD)/10_eco.odb
 fill: $(BUILD)/11_fill.odb
 gds: $(BUILD)/$(LEVEL).gds
 views: $(BUILD)/views/$(LEVEL).lef
@@ -178,6 +180,9 @@ $(BUILD)/9_global_route.odb: $(BUILD)/stamps/global_route.sha
 $(BUILD)/10_detail_route.odb: $(BUILD)/stamps/detail_route.sha
 	$(call run_stage,detail_route)
 
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha
+	$(call run_stage,eco)
+
 $(BUILD)/11_fill.odb $(BUILD)/11_fill.def $(BUILD)/$(LEVEL).v &: $(BUILD)/stamps/fill.sha
 	$(call run_stage,fill)
 
@@ -206,6 +211,7 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha $(BUILD)/$(LEVEL).gds | $
 	for corner in slow typical fast; do \
 	  CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/abstract_pins.py $(BUILD)/views/$(LEVEL).lef
 	cp $(BUILD)/$(LEVEL).gds $(BUILD)/views/$(LEVEL).gds
 
 runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha

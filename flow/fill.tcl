@@ -1,4 +1,4 @@
-set input_db 10_detail_route.odb
+set input_db 10_eco.odb
 # Port budgets count from the built tree, as the constraints find it.
 set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/../load.tcl

@@ -1,0 +1,102 @@
+set input_db 10_detail_route.odb
+set repair_corners {slow fast}
+# Port budgets count from the built tree, as the constraints find it.
+set ::clock_tree_built 1
+source $::env(LEVEL_DIR)/../load.tcl
+set_propagated_clock [all_clocks]
+
+# ROUTED TIMING
+# The repairs before routing worked on estimates. At the top, hold buffers that global routing's estimate
+# asked for on the configuration response path cost 52 ps of setup once routed, where hold kept 147 ps
+# (run top_eco). This stage repairs on the routed wires' extraction, one for both corners as in the final check.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+
+# A layout that meets both is passed on as it is. Each repair pads endpoints that meet hold by little,
+# and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+  puts [format "ECO: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_slack $hold_slack]
+  write_db $build/10_eco.odb
+  exit
+}
+
+# REPAIR
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -start_incremental
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 0
+}
+# Only true misses are mended here. With the placement stages' margin the repair put 3,371 buffers on
+# 23 scan endpoints that had 3 ps (run top_eco).
+if {$hold_slack < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+detailed_placement
+check_placement
+
+# Nets whose pins changed, moved or were resized lose their wires, and the router takes them again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# DETAILED ROUTE
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -save_guide_updates -verbose 1 \
+  -droute_end_iter $route_iterations
+
+# RESULTS
+write_db $build/10_eco.odb
+check_wiring
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
