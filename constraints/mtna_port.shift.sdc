@@ -32,6 +32,11 @@ source /opt/signoff/sdc.tcl
 set tester_in [get_ports {rx_* ibus_in_* ebus_in_* grant_* ing_credit port_index[*] *_rst_n scan_in[*]}]
 set_input_delay {*}[at_mean_arrival test_clk] -max 3000 $tester_in
 set_input_delay {*}[at_mean_arrival test_clk] -min 0 $tester_in
+# At the top these inputs come from the end of another chain segment or from a reset pin, timed on test_clk
+# by the top's own trunk. Its arrival there may lead this block's by up to 20 ps (the shift window of the
+# specification), so their hold counts from 20 ps earlier.
+set boundary_in [get_ports {*_rst_n scan_in[*]}]
+set_input_delay {*}[at_mean_arrival test_clk] -min -20 $boundary_in
 
 set_output_delay {*}[at_mean_arrival test_clk] -max 3000 [all_outputs]
 set_output_delay {*}[at_mean_arrival test_clk] -min 0 [all_outputs]

@@ -263,9 +263,14 @@ and the OAM engine, which owns APB, to the south.
 - The partition origins and every macro sit on a 2.16 um grid in y, where
   rows (0.27 um) meet the M4 and M6 tracks (0.048 and 0.064 um), so that block
   and macro pins lie on the top's tracks.
-- Client pins stand straight above the partition pins that they reach and are
-  wired to them without a top-level buffer, since no rows run over the
-  partitions. The partitions' scan pins get top pins straight under them.
+- Client pins stand straight above the partition pins that they reach. Each
+  client data, control and reset port has a buffer of its own between the
+  pin and the partition, in the two middle rows of the 1.08 um gap between
+  the partitions and the north edge, each as near its pin as the row allows.
+  The lowest gap row stays empty because its rail lies on the partitions' own
+  edge rail, and the highest because its rail lies on the die's edge beside
+  the client pins. The partitions' scan pins get top pins straight under
+  them.
 - East edge: the MTN lanes. South edge: APB below the east block, and the
   roots of ``core_clk``, ``tx_clk`` and ``test_clk`` at mid-strip.
 - Layers: partitions M1 to M6 with pins on M5 (north and south) and M4 and M6
@@ -438,3 +443,15 @@ partition and sixteen at the top, stitched by location after a first global
 placement. A chain crosses a clock domain only through a lockup latch and
 never ends on the first stage of a synchronizer. Clock gates take ``scan_en``
 on their test enable, so every register shifts in ``shift``.
+
+In ``shift`` a partition's chain heads and reset synchronizers are driven
+across the boundary, from the end of another chain segment or from a reset
+pin, which the top clocks on its own ``test_clk`` trunk. That trunk may reach
+the driver up to 20 ps before the partition's clock pins see the test clock,
+so the partition's shift constraints let its ``scan_in`` and reset inputs
+arrive 20 ps before its mean clock arrival, and hold is repaired against that.
+The top meets the window when flat timing across both levels passes in
+``shift`` at both corners. The scan flops' Liberty checks ``D`` only while
+``SE`` is 0, and repeats those checks without the condition. Our flat timing
+check keeps only the conditional checks in ``shift``, where ``SE`` is held at 1
+and ``D`` is not captured.
