@@ -19,4 +19,13 @@ module fakeram7_256x32 (
     end
   end
 
+  // RANDOM START
+  initial begin
+    if ($test$plusargs("random_memories")) begin
+      foreach (memory[address]) begin
+        memory[address] = $urandom();
+      end
+    end
+  end
+
 endmodule

@@ -19,4 +19,13 @@ module fakeram_256x128 (
     end
   end
 
+  // RANDOM START
+  initial begin
+    if ($test$plusargs("random_memories")) begin
+      foreach (memory[address]) begin
+        memory[address] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
+    end
+  end
+
 endmodule

@@ -25,4 +25,13 @@ module fakeregfile_128x64 (
     end
   end
 
+  // RANDOM START
+  initial begin
+    if ($test$plusargs("random_memories")) begin
+      foreach (memory[address]) begin
+        memory[address] = {$urandom(), $urandom()};
+      end
+    end
+  end
+
 endmodule

@@ -25,4 +25,13 @@ module fakeregfile_32x46 (
     end
   end
 
+  // RANDOM START
+  initial begin
+    if ($test$plusargs("random_memories")) begin
+      foreach (memory[address]) begin
+        memory[address] = 46'({$urandom(), $urandom()});
+      end
+    end
+  end
+
 endmodule
