@@ -162,6 +162,7 @@
       "+test=sizes_large",
       "+test=resets_ports",
       "+test=resets_core",
+      "+test=resets_sweep +verilator+rand+reset+2 +random_memories",
       "+test=errors",
       "+test=table",
       "+test=apb",

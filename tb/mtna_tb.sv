@@ -501,11 +501,12 @@ module mtna_tb;
     end
   endtask
 
-  // A reset pulse of the minimum length, released just after a rising apb_clk
-  // edge so that an access posted at once has its setup phase in the next cycle.
+  // A reset pulse of exactly the minimum length, asserted and released in the
+  // first half of an apb_clk cycle, so that an access posted at the release has
+  // its setup phase in the next cycle.
   task automatic pulse_reset(input string name, input int index);
     @(posedge apb_clk);
-    #($urandom_range(9000) * 1ps);
+    #($urandom_range(4000, 1) * 1ps);
     if (name != "port" && name != "mtn" && name != "apb") begin
       lanes_restart(name != "tx");
     end
@@ -524,8 +525,6 @@ module mtna_tb;
       end
     endcase
     #(RESET_NS * 1ns);
-    @(posedge apb_clk);
-    #(1ps);
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
     apb_rst_n = 1'b1;
@@ -1650,6 +1649,8 @@ module mtna_tb;
     $display("self-test: %0d faults caught", scoreboard.caught);
   endtask
 
+  `include "mtna_reset_sweep.svh"
+
   // WATCHDOG
   initial begin
     #(150us);
@@ -1695,6 +1696,7 @@ module mtna_tb;
       "sizes_large": run_sizes('{1518, 9600, 0});
       "resets_ports": run_resets_ports();
       "resets_core": run_resets_core();
+      "resets_sweep": run_resets_sweep();
       "errors": run_errors();
       "errors_closed": run_errors(1'b1);
       "table": run_table();
