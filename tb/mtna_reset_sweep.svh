@@ -256,17 +256,21 @@
     core_restart();
 
     set_traffic('1, '{64, 1518, 68, 300, 65, 700}, 1'b0, 12, 0);
+    $display("%0.0f ns: port resets", $realtime);
     client_frames_after_release();
     #(1000ns);
 
+    $display("%0.0f ns: lane reset sweep", $realtime);
     for (int j = 0; j < LANE_POINTS; j++) begin
       /* verilator unroll_disable */
       sweep_lane_point(j % LANES, j);
     end
+    $display("%0.0f ns: tx_rst_n sweep", $realtime);
     for (int j = 0; j < CROSSING_POINTS; j++) begin
       /* verilator unroll_disable */
       sweep_pointer_point(1'b0, j);
     end
+    $display("%0.0f ns: core_rst_n sweep", $realtime);
     for (int j = 0; j < CROSSING_POINTS; j++) begin
       /* verilator unroll_disable */
       sweep_pointer_point(1'b1, j);
