@@ -105,13 +105,20 @@ sizes_small   64, 65 and 68 octets at line rate, one phase each. The 68-octet   
               phase runs with TX_FILL_THRESHOLD at 255, and every sink must
               see the 12-octet average gap.
 sizes_large   1,518 and 9,600 octets and a random mix, one phase each.             DR-1, DR-2
-resets_ports  Each ``port<p>_rx_rst_n`` alone in mid-traffic for 200 ns, an ID     DR-6
-              read in the first ``apb_clk`` cycle after it.
+resets_ports  Each ``port<p>_rx_rst_n`` alone in mid-traffic for exactly 200 ns,   DR-6
+              an ID read in the first ``apb_clk`` cycle after it.
 resets_core   Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``      DR-6, DR-7
-              alone, then all thirteen together, each for 200 ns in mid-traffic
-              with an access after it. PREADY low during ``apb_rst_n``, PSLVERR
-              at once during ``core_rst_n``. A last ``tx_rst_n`` with no
-              traffic leaves TX_FRAMES and TX_ERRORS as they were.
+              alone, then all thirteen together, each for exactly 200 ns in
+              mid-traffic with an access after it. PREADY low during
+              ``apb_rst_n``, PSLVERR at once during ``core_rst_n``. A last
+              ``tx_rst_n`` with no traffic leaves TX_FRAMES and TX_ERRORS as
+              they were.
+resets_sweep  From a random start, all thirteen resets together for 200 ns, then   DR-6, DR-7
+              ``apb_rst_n`` and ``core_rst_n`` swept over the cycles of an APB
+              write, a start word in the first cycle after each port reset,
+              ``mtn<l>_rx_rst_n`` swept over a deskew write pointer crossing and
+              ``tx_rst_n`` over a transmit buffer's pointer crossings (see
+              *Reset tests*).
 errors        Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
               counters. A corrupted terminate, a corrupted marker and one lane
               reset in mid-traffic. Port 4 first has no slot, and INGRESS_FREE
@@ -176,6 +183,134 @@ reset, which cleared the counters and the frame toggles of the transmit
 buffers together. When every TX_FRAMES count is even, port 0 first sends one
 more frame, so that at least one toggle is set when the reset clears it.
 
+Reset tests
+~~~~~~~~~~~
+
+Every reset pulse of the bench lasts exactly 200 ns, the minimum length that
+*Stuttgart-MTNA interface* (*Resets*) gives. The exceptions are the power-on
+resets of the other runs (400 ns, longer in ``apb``) and the two cut writes of
+``apb``, which last 200 to 210 ns. A pulse of ``pulse_reset`` starts and ends in the first half of
+an ``apb_clk`` cycle, so an access posted at the release has its setup phase
+sampled on the first rising edge after it.
+
+``resets_sweep`` runs with ``+verilator+rand+reset+2 +random_memories`` and
+starts from a random state:
+
+- Every variable of the RTL and the bench without a declared initial value
+  starts random, with the seed that the sign-off command passes. This takes in
+  every flop of the design, the reset synchronizers and the read registers of
+  the macro models.
+- Every word of every macro model gets its own value from ``$urandom``.
+- A register array of the RTL (FIFO storage, slot tables, the egress free map)
+  starts with one random word repeated in each entry, because the simulator
+  draws one value for each variable.
+- The reset pins, clocks and inputs of the design are not random. The bench
+  sets them at time zero.
+
+All thirteen resets are low from time zero and are released together 200 ns
+after the last clock starts (port 6, at 2.15 ns). An ID read follows in the
+first ``apb_clk`` cycle, and the reset values of the top registers and of
+every port's counters, fill threshold and first classifier entry are read
+back. The run then sweeps each reset across the cycles of one transfer between
+clocks, with these points:
+
+=======================  ===============================  ======  ==============================================
+Crossing                 Reset                            Points  Placement of the assertion
+=======================  ===============================  ======  ==============================================
+APB request and          ``apb_rst_n``, then              8 each  in each ``apb_clk`` cycle of a write, from the
+acknowledge              ``core_rst_n``                           cycle that samples its setup phase to three
+                                                                  cycles after PREADY, one core cycle later in
+                                                                  the cycle at each point
+Deskew write pointer     ``mtn0_rx_rst_n`` and            5       0 to 4 core cycles after a lane clock edge,
+                         ``mtn1_rx_rst_n`` in turn                lanes in turn
+Transmit buffer          ``tx_rst_n``, then               6 each  0 to 5 core cycles after a ``tx_clk`` edge
+pointers                 ``core_rst_n``
+=======================  ===============================  ======  ==============================================
+
+The number of APB points is the measured length of an undisturbed write plus
+four, and the run prints it. The lane clocks are ``tx_clk`` delayed by 1.3 and
+4.9 ns, so the ``core_rst_n`` points of the last sweep also fall across one
+lane cycle of the deskew write pointer, on its reading side.
+
+Traffic restarts between points. A cut write is followed by a new one, and
+after each lane, transmit or core point the lanes are deskewed again and the
+frames settle for 1 us. Each point checks what the interface gives for its
+reset:
+
+- ``apb_rst_n``: the cut write completes without PSLVERR once the slave is
+  out of reset, reads back, and a later write to the same register sticks.
+- ``core_rst_n``: the cut write completes, with or without PSLVERR, and the
+  register holds its reset value after init done and 200 ns later.
+- Lane resets: the release falls in the lane cycle before a marker, so the
+  first lane word after it is that marker. The lanes must deskew again,
+  REALIGNMENTS must count, and frames may be lost only while the lane is
+  disturbed.
+- ``tx_rst_n``: an ID read in the first ``apb_clk`` cycle after it, the lanes
+  deskew again, and frames may be lost or cut only while disturbed.
+- ``core_rst_n`` in traffic: the same, with PSLVERR allowed for the first
+  access, and ``MARKER_ROUNDS`` back at its reset value after init done.
+- An access in the first cycle after an APB or core point, unless the cut
+  write itself is still waiting for the slave.
+
+Between the APB and lane sweeps each port is reset once with its source idle.
+The source is enabled so that a start word is captured on the first rising
+edge of ``port<p>_rx_clk`` after the release. That frame may be dropped,
+because the port's logic leaves reset on the third edge, and every later frame
+must arrive. At the end every frame that had to arrive has arrived and the
+free lines return to 1,024 and 512.
+
+We tried the run's checks on copies of the bench and the RTL before adding it.
+Prints from a copy showed distinct random words in the macro models and random
+APB slave state before the first clock edge with the two plusargs, and zeros
+without them. Moving the bench's timing by one cycle failed the start word,
+marker and read-back checks. Each of these changes, made by hand on a copy of
+the RTL, failed the run:
+
+- A core reset no longer ends an access that waits for its acknowledge: the
+  write cut at the first ``core_rst_n`` point never completes.
+- A lane reset no longer empties the core side of the deskew buffer: frames
+  arrive altered during the lane sweep.
+- The read side's reset no longer empties the write side of the asynchronous
+  FIFO: frames arrive duplicated and altered from the first ``tx_rst_n``
+  points on.
+
+The list of reset tests and the runs that cover it:
+
+====================================  =============================  ==========================================
+Test                                  Covered by                     Not covered
+====================================  =============================  ==========================================
+Each reset alone at 200 ns            ``resets_ports`` (each port),  ``review_slots`` makes no access after its
+                                      ``resets_core`` (lanes,        ``tx_rst_n`` pulses
+                                      ``tx_rst_n``, ``apb_rst_n``,
+                                      ``core_rst_n``),
+                                      ``resets_sweep``
+All thirteen together at 200 ns       ``resets_core`` (in            none
+                                      mid-traffic),
+                                      ``resets_sweep`` (from a
+                                      random start)
+Random start state                    ``resets_sweep``               every other run starts from zeros; register
+                                                                     arrays of the RTL repeat one word
+Each cycle of the APB handshake       ``resets_sweep``               ``apb`` cuts one write at one point for each
+                                                                     reset; the core-side cycles of the
+                                                                     handshake are only reached at one core
+                                                                     phase each
+Each cycle of a deskew pointer        ``resets_sweep``               ``core_rst_n`` (the reading side) is swept
+crossing                                                             against ``tx_clk``, not against the lane
+                                                                     clock itself
+Each cycle of a transmit buffer       ``resets_sweep``               none
+pointer crossing
+Outcome of each reset alone           ``resets_ports``,              ``resets_ports`` and ``resets_core`` assert
+                                      ``resets_core``,               at one random time each
+                                      ``resets_sweep``
+APB access in the first cycle         ``resets_ports``,              none
+after a reset                         ``resets_core``,
+                                      ``resets_sweep``
+Client word in the first cycle        ``resets_sweep``               ``resets_ports`` leaves the sources running,
+after a port reset                                                   with words at random positions
+Lane word in the first cycle after    ``resets_sweep``               ``resets_core`` and ``errors`` do not time
+a lane reset                                                         the release against the lane words
+====================================  =============================  ==========================================
+
 The ``errors_closed`` run is the ``errors`` run with one more check, and it is
 not one of the sign-off runs, because the design fails it (see *Open point in the
 design* below). In the one-slot phase, every packet of port 4 that leaves
@@ -207,10 +342,14 @@ deskew_blocks_lost         deskew          0          0
 =========================  ==============  =========  ======
 
 Every run stays within a few tens of microseconds of simulated time, so that
-all eleven take about 33 s together in Verilator. On a loaded machine, taking
-the least of three runs of each, the final bench needs 32.7 s of CPU time
-against 31.5 s for the bench before the checks of the last mutant round (CI
-measured 29.8 s for the latter).
+the eleven runs before ``resets_sweep`` took about 33 s together in Verilator.
+On a loaded machine, taking the least of three runs of each, that bench needed
+32.7 s of CPU time against 31.5 s for the bench before the checks of the last
+mutant round (CI measured 29.8 s for the latter). ``resets_sweep`` is the
+longest run at 53 us. In the sign-off command's bench check with it
+(``--only lock,design,bench``, load average 13 on 15 cores) the twelve runs
+took 31.0 s together, 4.6 s of them for ``resets_sweep``, against 21.0 s for
+the eleven in the same check before it was added, under a lighter load.
 
 Coverage and mutants
 --------------------
@@ -357,6 +496,9 @@ Where the interface leaves a choice, the bench accepts either outcome:
 - A corrupted marker may or may not cause a realignment.
 - The first access after ``core_rst_n`` may still meet the start-up and end in
   PSLVERR, or return the ID.
+- A frame whose start word is captured in the first cycles after a port reset
+  is released may be dropped or arrive whole, since the port's logic is still
+  leaving reset.
 
 The policer check assumes that a bucket is limited to its size at each refill,
 so a smaller CBS takes effect at the next refill. Red frames must then form
@@ -370,6 +512,7 @@ From the repository root, with Verilator::
 
     verilator --binary --timing -Wno-fatal --top mtna_tb -f tb/bench.f -Mdir build/bench/obj -o sim
     build/bench/obj/sim +test=workload +period_ns=0.833
+    build/bench/obj/sim +verilator+seed+1 +test=resets_sweep +verilator+rand+reset+2 +random_memories +period_ns=0.833
 
 ``tb/bench.f`` lists the package, the RTL folders, the macro models, the kit
 cell models that the reset synchronizer instantiates, the model and the bench.
