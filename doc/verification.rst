@@ -347,8 +347,8 @@ On a loaded machine, taking the least of three runs of each, that bench needed
 32.7 s of CPU time against 31.5 s for the bench before the checks of the last
 mutant round (CI measured 29.8 s for the latter). ``resets_sweep`` is the
 longest run at 53 us. In the sign-off command's bench check with it
-(``--only lock,design,bench``, load average 13 on 15 cores) the twelve runs
-took 31.0 s together, 4.6 s of them for ``resets_sweep``, against 21.0 s for
+(``--only lock,design,bench``, load average 11 on 15 cores) the twelve runs
+took 29.1 s together, 4.8 s of them for ``resets_sweep``, against 21.0 s for
 the eleven in the same check before it was added, under a lighter load.
 
 Coverage and mutants
