@@ -514,7 +514,8 @@ From the repository root, with Verilator::
     build/bench/obj/sim +test=workload +period_ns=0.833
     build/bench/obj/sim +verilator+seed+1 +test=resets_sweep +verilator+rand+reset+2 +random_memories +period_ns=0.833
 
-``tb/bench.f`` lists the package, the RTL folders, the macro models, the kit
-cell models that the reset synchronizer instantiates, the model and the bench.
+``tb/bench.f`` lists the package, the RTL folders, the macro models, the
+bench's include folder, the kit cell models that the reset synchronizer
+instantiates, the model and the bench.
 The same list runs in the four-state simulator. ``make four_state`` runs the
 four-state reset benches of ``tests/four_state/`` at both levels.

@@ -3,6 +3,7 @@ rtl/mtna_pkg.sv
 -y rtl/port
 -y rtl/top
 -y macros
++incdir+tb
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 model/mtna_model_pkg.sv
