@@ -163,7 +163,6 @@
       "+test=resets_ports",
       "+test=resets_core",
       "+test=resets_sweep +verilator+rand+reset+2 +random_memories",
-      "+test=errors",
       "+test=errors_closed",
       "+test=table",
       "+test=apb",

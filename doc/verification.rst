@@ -91,7 +91,9 @@ Runs
 Each entry below is one plusargs entry (``+test=NAME``). Runs that need several
 markers first set ``MARKER_ROUNDS`` to 16 and pulse ``tx_rst_n``, which gives a
 period of 321 words (0.82 us). That period costs 0.31% of the lane, so 9,600-octet
-frames at line rate are only run with the reset value.
+frames at line rate are only run with the reset value. The sign-off command
+takes twelve runs at most, so the ``errors`` run, which is ``errors_closed``
+without its last check, is not in the list.
 
 =============  ===================================================================  ============
 Run            What it checks                                                       Review item
@@ -119,15 +121,14 @@ resets_sweep   From a random start, all thirteen resets together for 200 ns, the
                ``mtn<l>_rx_rst_n`` swept over a deskew write pointer crossing and
                ``tx_rst_n`` over a transmit buffer's pointer crossings (see
                *Reset tests*).
-errors         Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
-               counters. A corrupted terminate, a corrupted marker and one lane
+errors_closed  Bad check sequence, classifier miss and red frames with their        DR-1, DR-8,
+               counters. A corrupted terminate, a corrupted marker and one lane    SR-3, CR-1
                reset in mid-traffic. Port 4 first has no slot, and INGRESS_FREE
                must read 902 (its credit of 128 - ``CLIENTS`` = 122 lines held).
                It then keeps one slot and takes 9,600-octet frames until
-               RX_ABORTS counts. Free lines return to 1,024 and 512.
-errors_closed  The ``errors`` run, and in its one-slot phase every packet of port   SR-3, CR-1
-               4 that leaves on the lanes with 64 lines or more must reach the
-               client as a frame closed in error.
+               RX_ABORTS counts, and every packet of port 4 that leaves on the
+               lanes with 64 lines or more must reach the client as a frame
+               closed in error. Free lines return to 1,024 and 512.
 table          Ports 3 and 7 trade slots 15 and 35 in mid-traffic. Port 2 loses     DR-9
                slot 34 in mid-frame and its transmit buffer must underrun
                (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). Tables
