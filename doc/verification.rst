@@ -477,17 +477,16 @@ is closed by its second line. ``errors_closed`` passes, and port 4 counts six
 frames cut with error where it had two. It is one of the sign-off runs, and the
 sign-off command's bench check (``--only lock,design,bench``) passed all twelve.
 
-Two points stay open:
+One point stays open. The quota close comes with the packet's 61st line,
+because reassembly stops line writes at 60 lines held. By reading the RTL, a
+frame of 61 to 63 lines (about 1,910 to 2,000 octets) on a slow port can
+therefore be closed too, where the interface stores frames of up to 63 lines
+whole. No run checks this, and ``errors_closed`` only checks that a packet of
+64 lines or more arrives closed in error, not the line at which it ends.
 
-- The quota close comes with the packet's 61st line, because reassembly stops
-  line writes at 60 lines held. By reading the RTL, a frame of 61 to 63 lines
-  (about 1,910 to 2,000 octets) on a slow port can therefore be closed too,
-  where the interface stores frames of up to 63 lines whole. No run checks
-  this, and ``errors_closed`` only checks that a packet of 64 lines or more
-  arrives closed in error, not the line at which it ends.
-- The unit bench ``mtna_egress_tb`` still expects the oversize frame of its
-  four-slot phase to be freed, and now fails on it (``port 3: frame 33 ends in
-  error``). It is not one of the sign-off benches.
+The unit bench ``mtna_egress_tb`` expected the oversize frame of its four-slot
+phase to be freed. It now expects it cut in error, and passes with the fixed
+reassembly (315 frames whole, 9 cut with error, 4 closed and freed).
 
 Open points in the interface
 ----------------------------

@@ -604,13 +604,13 @@ module mtna_egress_tb;
     check_counters("quota", 1, 0, frame.blocks.size(), closed_before, dropped_before);
     check_free("quota");
 
-    // Port with four slots: whole frames only, an oversize frame is closed and freed
+    // Port with four slots: whole frames only, an oversize frame leaves closed in error at its 64th line
     port_slots[3*3 +: 3] = 3'd4;
     slot_enabled[35] = 1'b0;
     send_random(3, 1518);
     send_random(3, 800);
     frame = make_frame(3, 2, 9600);
-    frame.fate = FATE_FREED;
+    frame.fate = FATE_CUT;
     send_frame(frame, 0);
     send_random(3, 1518);
     send_random(3, 64);
