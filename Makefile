@@ -201,11 +201,30 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/stamps/abstract.sha | $(BUILD)/abstract
 	  CORNER=$$corner $(PNR_CMD) flow/abstract.tcl > $(BUILD)/logs/abstract_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
-# Hand-off views of the routed level, one session a corner as for the placement views above.
+# Hand-off views of the routed level, one session a corner as for the placement views above, and one a mode
+# for the constraints. A hand-off SDC must stand alone: it reads no file and names no machine path, helper
+# proc or tool, it keeps the port delays, and each exception has its reason above it.
+HANDOFF_SDC_BANNED := (^|[[:space:];{["])(source|read_sdc|include|proc|at_mean_arrival|mean_clock_arrival)([[:space:]]|$$)|(^|[[:space:]{"])(\.{0,2}|~)/[[:alnum:]_.]|\.tcl([^[:alnum:]_]|$$)|generated-by|$(PNR_TOOL)|$(SYNTH_TOOL)
+HANDOFF_EXCEPTION := ^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)([[:space:]]|$$)
+HANDOFF_CASE_func := 0
+HANDOFF_CASE_shift := 1
+# Arguments: SDC file, mode.
+check_handoff_sdc = test -s $(1) && ! grep -n -E '$(HANDOFF_SDC_BANNED)' $(1) && \
+  grep -q '^set_input_delay' $(1) && grep -q '^set_output_delay' $(1) && \
+  test $$(grep -c -E '^set_case_analysis $(HANDOFF_CASE_$(2)) \[get_ports \{(test_mode|scan_en)\}\]' $(1)) -eq 2 && \
+  awk '/$(HANDOFF_EXCEPTION)/ && previous !~ /^\#|$(HANDOFF_EXCEPTION)/ { print "no reason: " $$0; bad = 1 } { previous = $$0 } END { exit bad }' $(1) \
+  || { echo "FAIL hand-off SDC $(1)"; false; }
+
 $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha $(BUILD)/$(LEVEL).gds | $(BUILD)/views
+	@rm -f $@
 	for corner in slow typical fast; do \
-	  CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$mode.log; rm -f $@; exit 1; }; \
+	done
+	$(call check_handoff_sdc,$(BUILD)/views/$(LEVEL).func.sdc,func) || { rm -f $@; exit 1; }
+	$(call check_handoff_sdc,$(BUILD)/views/$(LEVEL).shift.sdc,shift) || { rm -f $@; exit 1; }
 	cp $(BUILD)/$(LEVEL).gds $(BUILD)/views/$(LEVEL).gds
 
 runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha

@@ -24,7 +24,7 @@ scan_shift_run = python3 scripts/scan_shift.py --level $(1) $(addprefix --netlis
   $(addprefix --models ,$(CELL_MODELS) $(3)) $(addprefix --clock ,$(4)) --work $(5) \
   --jobs $(CHECK_JOBS) --timeout $(CHECK_TIMEOUT)
 
-.PHONY: scan_shift four_state four_state_gates checks_reject_scan
+.PHONY: scan_shift four_state four_state_gates checks_reject_scan checks_reject_handoff
 
 scan_shift:
 	@mkdir -p $(CHECKS_DIR)
@@ -63,3 +63,12 @@ checks_reject_scan:
 	grep '^FAIL chain 1: first wrong cycle' $(REJECT_DIR)/scan_enable.log
 	! FLOW_HOME=$(FLOW_HOME) timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f tests/cases/four_state_bad_port.f --top tb > $(REJECT_DIR)/four_state.log 2>&1
 	grep 'unknown control output tx_ctrl' $(REJECT_DIR)/four_state.log
+
+# The hand-off SDC check of the views target must fail on an SDC that sources a file and on one with an
+# exception that has no reason.
+checks_reject_handoff:
+	@mkdir -p $(REJECT_DIR)
+	! { $(call check_handoff_sdc,tests/cases/handoff_bad_source.sdc,func); } > $(REJECT_DIR)/handoff_source.log
+	grep 'source /opt/signoff/sdc.tcl' $(REJECT_DIR)/handoff_source.log
+	! { $(call check_handoff_sdc,tests/cases/handoff_bad_reason.sdc,func); } > $(REJECT_DIR)/handoff_reason.log
+	grep '^no reason: set_max_delay' $(REJECT_DIR)/handoff_reason.log

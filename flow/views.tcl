@@ -1,12 +1,126 @@
 source $::env(LEVEL_DIR)/../load.tcl
 read_db $build/11_fill.odb
 
+set views_dir $build/views
+set sources [list $::env(SDC)]
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  lappend sources $::env(SCAN_SDC)
+}
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so each corner's extraction gives the same RC and only the cells differ.
+set ::clock_tree_built 1
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+if {[info exists ::env(VIEW_MODE)]} {
+  # HAND-OFF CONSTRAINTS
+  # Each mode is read in a session of its own, since read_sdc adds to what is already there. write_sdc drops
+  # comments, so every exception is recorded as it is read and written again under the comment above it.
+  set mode $::env(VIEW_MODE)
+  if {$mode eq "shift"} {
+    set sources [list $::env(SHIFT_SDC)]
+  }
+  set exceptions {}
+  foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
+    rename $command ::view_$command
+    proc $command {args} [string map [list COMMAND $command] {
+      lappend ::exceptions [list COMMAND [dict get [info frame -1] cmd] $args]
+      uplevel 1 [list ::view_COMMAND {*}$args]
+    }]
+  }
+  foreach path $sources {
+    read_sdc $path
+  }
+  set_propagated_clock [all_clocks]
+
+  # The comment block above a statement, or above its loop or the statements it shares the block with
+  proc exception_reason {statement sources} {
+    set first [string trim [lindex [split $statement "\n"] 0]]
+    foreach path $sources {
+      set source_sdc [open $path]
+      set lines [split [read $source_sdc] "\n"]
+      close $source_sdc
+      set row [lsearch -exact [lmap line $lines {string trim $line}] $first]
+      if {$row < 0} continue
+      set reason {}
+      for {set row [expr {$row - 1}]} {$row >= 0} {incr row -1} {
+        set line [string trim [lindex $lines $row]]
+        if {[string match "#*" $line]} {
+          set reason [linsert $reason 0 $line]
+        } elseif {[llength $reason] || $line eq ""} {
+          break
+        }
+      }
+      return $reason
+    }
+    return {}
+  }
+
+  proc object_names {objects} {
+    set getters {Port get_ports Pin get_pins Clock get_clocks Instance get_cells Net get_nets}
+    set parts [lmap object $objects {
+      format {[%s {%s}]} [dict get $getters [sta::object_type $object]] [get_full_name $object]
+    }]
+    if {[llength $parts] == 1} {
+      return [lindex $parts 0]
+    }
+    return "\[list [join $parts]\]"
+  }
+
+  set raw_path $build/views.$mode.sdc
+  write_sdc -no_timestamp $raw_path
+  set raw_sdc [open $raw_path]
+  set handoff [open $views_dir/$::env(TOP).$mode.sdc w]
+  # The banner ahead of current_design names the tool, so it goes.
+  set started 0
+  set in_exception 0
+  while {[gets $raw_sdc line] >= 0} {
+    if {[regexp {^current_design\M} $line]} {
+      set started 1
+    }
+    if {[regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\M} $line]} {
+      set in_exception 1
+    }
+    if {$started && !$in_exception} {
+      puts $handoff $line
+    }
+    if {![string match {*\\} $line]} {
+      set in_exception 0
+    }
+  }
+  close $raw_sdc
+
+  if {[llength $exceptions]} {
+    puts $handoff "###############################################################################"
+    puts $handoff "# Exceptions"
+    puts $handoff "###############################################################################"
+  }
+  set last_reason {}
+  foreach exception $exceptions {
+    lassign $exception command statement arguments
+    set reason [exception_reason $statement $sources]
+    if {![llength $reason]} {
+      error "$command has no written reason: $statement"
+    }
+    if {$reason ne $last_reason} {
+      puts $handoff [join $reason "\n"]
+      set last_reason $reason
+    }
+    set words [lmap argument $arguments {
+      expr {[llength $argument] && [sta::is_object [lindex $argument 0]] ? [object_names $argument] : $argument}
+    }]
+    puts $handoff [join [concat $command $words]]
+  }
+  close $handoff
+  puts "hand-off $mode constraints: [llength $exceptions] exceptions"
+  exit
+}
+
 # VIEW CONSTRAINTS
 # As for the placement views, the driving cells are left out, and test_clk is declared so that the top sees a clock.
-set views_dir $build/views
-set view_path $views_dir/views.$corner.sdc
+set view_path $build/views.$corner.sdc
 set view_sdc [open $view_path w]
-foreach path [concat $::env(SDC) $::env(SCAN_SDC)] {
+foreach path $sources {
   set source_sdc [open $path]
   while {[gets $source_sdc line] >= 0} {
     if {![regexp {^\s*set_driving_cell} $line]} {
@@ -17,27 +131,18 @@ foreach path [concat $::env(SDC) $::env(SCAN_SDC)] {
 }
 puts $view_sdc {create_clock -name test_clk -period 10000 [get_ports test_clk]}
 close $view_sdc
-set ::clock_tree_built 1
 read_sdc $view_path
 set_propagated_clock [all_clocks]
 
-# PARASITICS
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
 # VIEWS
 write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP).$corner.lib
+write_spef $views_dir/$::env(TOP).$corner.spef
 if {$corner eq "slow"} {
   # Within 2 um of the edge the abstract keeps the real shapes, so that the top reaches each pin from
   # outside and its vias stay clear of our wires. With every layer closed over the whole block, the pins
   # lay inside the obstruction and the top's router shorted every wire that it brought to them.
   write_abstract_lef -bloat_factor 1 -edge_detail 2.0 $views_dir/$::env(TOP).lef
-  write_spef $views_dir/$::env(TOP).spef
   write_verilog $views_dir/$::env(TOP).v
-  write_sdc $views_dir/$::env(TOP).func.sdc
-  set ::clock_tree_built 1
-  read_sdc $::env(SHIFT_SDC)
-  set_propagated_clock [all_clocks]
-  write_sdc $views_dir/$::env(TOP).shift.sdc
 }
 report_worst_slack -max
 report_worst_slack -min
