@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 
 # The own checks must still reject their faulty inputs.
 signoff_rejects = $(MAKE) checks_reject_scan && $(MAKE) checks_reject_timing && $(MAKE) checks_reject_equiv && \
+  $(MAKE) checks_reject_models && $(MAKE) checks_reject_handoff && \
   $(ci_rejects)
 
 .PHONY: signoff
@@ -28,6 +29,8 @@ signoff:
 	step flat_timing $(MAKE) flat_timing; \
 	step clock_tree $(MAKE) clock_tree; \
 	step crossing_report $(MAKE) crossing_report; \
+	step port_compare_models $(MAKE) LEVEL=mtna_port compare_models; \
+	step top_compare_models $(MAKE) LEVEL=mtna_top compare_models; \
 	step port_floorplan $(call ci_floorplan,mtna_port,); \
 	step top_floorplan $(call ci_floorplan,mtna_top,$(CI_TOP_LEFS)); \
 	step port_slvt python3 scripts/count_slvt.py build/mtna_port/11_fill.def; \

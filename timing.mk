@@ -80,3 +80,41 @@ checks_reject_timing:
 	if python3 scripts/crossing_table.py $(TIMING_CASES)/timing_bad_crossings.tsv $(TIMING_CASES)/timing_bad_crossings.tsv > $(TIMING_REJECTS)/crossing_table.log 2>&1; then \
 	  echo "crossing_table: passed a faulty input"; failed=1; else tail -2 $(TIMING_REJECTS)/crossing_table.log; fi; \
 	test $$failed -eq 0
+
+# MODEL COMPARISON
+# Each corner's Liberty model of a level against the routed level and that corner's SPEF, in a session
+# of its own in the router's shell, whose delay calculation is the one that wrote the model. Every corner
+# runs even after an earlier one failed.
+COMPARE_DIR = $(BUILD)/checks/compare_models
+# Slews and load between the models' table points (ps, fF)
+COMPARE_SLEW := 30
+COMPARE_LOAD := 10
+# Both sides read one extraction, so only the round trip through SPEF and the delay calculation differ (ps).
+COMPARE_EXTRACTION_TOLERANCE := 1.0
+COMPARE_LIBS_slow = $(SLOW_LIBS)
+COMPARE_LIBS_typical = $(TYPICAL_LIBS)
+COMPARE_LIBS_fast = $(FAST_LIBS)
+
+# Arguments: design, corner, model, libraries, netlist, SPEF, SDC, work folder, and a slew of its own if any.
+compare_session = mkdir -p $(8) && COMPARE_TOP=$(1) COMPARE_CORNER=$(2) COMPARE_MODEL=$(3) COMPARE_LIBS="$(4)" \
+  COMPARE_NETLIST=$(5) COMPARE_SPEF=$(6) COMPARE_SDC=$(7) COMPARE_WORK=$(8) COMPARE_SLEW=$(or $(9),$(COMPARE_SLEW)) \
+  COMPARE_LOAD=$(COMPARE_LOAD) COMPARE_EXTRACTION_TOLERANCE=$(COMPARE_EXTRACTION_TOLERANCE) \
+  timeout $(TIMING_TIME_LIMIT) $(PNR_CMD) scripts/compare_models.tcl > $(8)/compare_models.log 2>&1
+
+compare_step = if $(call compare_session,$(LEVEL),$(1),$(BUILD)/views/$(LEVEL).$(1).lib,$(COMPARE_LIBS_$(1)),$(BUILD)/views/$(LEVEL).v,$(BUILD)/views/$(LEVEL).$(1).spef,$(BUILD)/views/$(LEVEL).func.sdc,$(COMPARE_DIR)/$(1)); \
+  then grep -E '^(note|PASS|.* worst )' $(COMPARE_DIR)/$(1)/compare_models.log; \
+  else failed=1; grep -E '(FAIL|cannot read|^Error|^note|.* worst )' $(COMPARE_DIR)/$(1)/compare_models.log | head -40; echo "FAIL compare_models $(LEVEL) $(1)"; fi;
+
+.PHONY: compare_models checks_reject_models
+
+compare_models:
+	@failed=0; $(foreach corner,slow typical fast,$(call compare_step,$(corner))) test $$failed -eq 0
+
+# The small partition of the timing cases with its own model, in which one arc is 20 ps off. Its clock pins
+# lie straight on register pins, so it is read at a table point (20 ps), where the rest of its model agrees.
+checks_reject_models:
+	@mkdir -p $(TIMING_REJECTS); echo "=== models"; \
+	if $(call compare_session,mtna_port,slow,$(TIMING_CASES)/models_bad_port.lib,$(TIMING_LIBS_slow),$(TIMING_CASES)/timing_bad_port.v,$(TIMING_CASES)/timing_bad_port.spef,$(TIMING_CASES)/models_bad.sdc,$(TIMING_REJECTS)/models,20); then \
+	  echo "models: passed a faulty input"; exit 1; fi; \
+	grep -E '^dout output_max rise .* FAIL$$' $(TIMING_REJECTS)/models/compare_models.log && \
+	grep '^FAIL mtna_port slow: 1 of ' $(TIMING_REJECTS)/models/compare_models.log
