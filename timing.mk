@@ -94,14 +94,19 @@ COMPARE_EXTRACTION_TOLERANCE := 1.0
 COMPARE_LIBS_slow = $(SLOW_LIBS)
 COMPARE_LIBS_typical = $(TYPICAL_LIBS)
 COMPARE_LIBS_fast = $(FAST_LIBS)
+COMPARE_BLOCKS_slow = $(BLOCK_SLOW_LIBS)
+COMPARE_BLOCKS_typical = $(BLOCK_TYPICAL_LIBS)
+COMPARE_BLOCKS_fast = $(BLOCK_FAST_LIBS)
 
-# Arguments: design, corner, model, libraries, netlist, SPEF, SDC, work folder, and a slew of its own if any.
+# Arguments: design, corner, model, libraries, netlist, SPEF, SDC, work folder, a slew of its own if any,
+# and the models of the hardened blocks inside.
 compare_session = mkdir -p $(8) && COMPARE_TOP=$(1) COMPARE_CORNER=$(2) COMPARE_MODEL=$(3) COMPARE_LIBS="$(4)" \
+  COMPARE_BLOCK_MODELS="$(10)" \
   COMPARE_NETLIST=$(5) COMPARE_SPEF=$(6) COMPARE_SDC=$(7) COMPARE_WORK=$(8) COMPARE_SLEW=$(or $(9),$(COMPARE_SLEW)) \
   COMPARE_LOAD=$(COMPARE_LOAD) COMPARE_EXTRACTION_TOLERANCE=$(COMPARE_EXTRACTION_TOLERANCE) \
   timeout $(TIMING_TIME_LIMIT) $(PNR_CMD) scripts/compare_models.tcl > $(8)/compare_models.log 2>&1
 
-compare_step = if $(call compare_session,$(LEVEL),$(1),$(BUILD)/views/$(LEVEL).$(1).lib,$(COMPARE_LIBS_$(1)),$(BUILD)/views/$(LEVEL).v,$(BUILD)/views/$(LEVEL).$(1).spef,$(BUILD)/views/$(LEVEL).func.sdc,$(COMPARE_DIR)/$(1)); \
+compare_step = if $(call compare_session,$(LEVEL),$(1),$(BUILD)/views/$(LEVEL).$(1).lib,$(COMPARE_LIBS_$(1)),$(BUILD)/views/$(LEVEL).v,$(BUILD)/views/$(LEVEL).$(1).spef,$(BUILD)/views/$(LEVEL).func.sdc,$(COMPARE_DIR)/$(1),,$(COMPARE_BLOCKS_$(1))); \
   then grep -E '^(note|PASS|.* worst )' $(COMPARE_DIR)/$(1)/compare_models.log; \
   else failed=1; grep -E '(FAIL|cannot read|^Error|^note|.* worst )' $(COMPARE_DIR)/$(1)/compare_models.log | head -40; echo "FAIL compare_models $(LEVEL) $(1)"; fi;
 

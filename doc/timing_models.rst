@@ -34,6 +34,12 @@ reader reads it, and the same arc is timed on the layout in the router's shell:
   the reader derates cell delays itself.
 - Each arc is read from the slack at its pin, and read again from its worst path
   to or from the related clock when that first figure is outside the tolerance.
+  A pin with arcs against two clocks (``core_rst_n`` at the top) gets its port
+  delay against one clock at a time.
+- Insertion is the earliest and latest clock arrival over the registers and
+  macros that the clock reaches. At a clock pin of a partition, the insertion
+  of the partition's own model at the slew there is added, as the model writer
+  does.
 
 An arc fails when the model and the layout differ by more than its tolerance,
 and an arc that cannot be timed fails too. Minimum pulse width and minimum
@@ -71,37 +77,36 @@ These figures come from ``make LEVEL=mtna_port compare_models`` and
 ``make LEVEL=mtna_top compare_models`` on the last routed databases of both
 levels and the views written from them. Every arc was read.
 
-+------------+---------+-------+--------+-------+----------------+----------------+---------------+
-| Level      | Corner  | Arcs  | Failed | Hold  | Setup          | Clock to output| Insertion     |
-+============+=========+=======+========+=======+================+================+===============+
-| mtna_port  | slow    | 5,719 | 41     | 0.35  | 2.85           | 8.92           | 0.33          |
-+------------+---------+-------+--------+-------+----------------+----------------+---------------+
-| mtna_port  | typical | 5,719 | 26     | 0.28  | 2.86           | 5.98           | 0.29          |
-+------------+---------+-------+--------+-------+----------------+----------------+---------------+
-| mtna_port  | fast    | 5,719 | 22     | 0.18  | 2.87           | 4.22           | 0.22          |
-+------------+---------+-------+--------+-------+----------------+----------------+---------------+
-| mtna_top   | slow    | 9,563 | 236    | 0.34  | 2.31 (see text)| 6.72           | 225 (see text)|
-+------------+---------+-------+--------+-------+----------------+----------------+---------------+
-| mtna_top   | typical | 9,563 | 238    | 0.42  | 2.35 (see text)| 4.34           | 166 (see text)|
-+------------+---------+-------+--------+-------+----------------+----------------+---------------+
-| mtna_top   | fast    | 9,563 | 241    | 0.39  | 2.38 (see text)| 3.71           | 133 (see text)|
-+------------+---------+-------+--------+-------+----------------+----------------+---------------+
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| Level      | Corner  | Arcs  | Failed | Hold | Setup | Clock to output | Insertion |
++============+=========+=======+========+======+=======+=================+===========+
+| mtna_port  | slow    | 5,719 | 41     | 0.35 | 2.85  | 8.92            | 0.32      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_port  | typical | 5,719 | 26     | 0.28 | 2.86  | 5.98            | 0.29      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_port  | fast    | 5,719 | 22     | 0.18 | 2.87  | 4.22            | 0.22      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_top   | slow    | 9,563 | 197    | 0.34 | 2.31  | 6.72            | 0.05      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_top   | typical | 9,563 | 199    | 0.42 | 2.35  | 4.34            | 0.04      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_top   | fast    | 9,563 | 202    | 0.39 | 2.38  | 3.71            | 0.03      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
 
-The columns give the largest difference in ps between model and layout. The
-check fails at both levels:
+The columns give the largest difference in ps between model and layout. Hold
+and insertion agree everywhere, and the check fails at both levels on setup
+and clock-to-output:
 
 - At the partition the misses are clock-to-output at outputs whose last net is
   long (``ebus_out_count[0]``: 6.5 ps of wire delay to its pin at 10 fF), and
   setup at ``port_index[*]``, ``grant_valid`` and ``ibus_in_sop``. In each the
   model is faster than the layout, by up to 8.9 ps at the slow corner, so a
   reader gains setup slack at those outputs that the layout does not have.
-- At the top, setup misses by 1.3 to 2.4 ps at the APB and MTN lane inputs in
-  the same way.
-- Two kinds of top miss lie in the check, not in the model. The insertion of a
-  clock that reaches the partitions is measured over the top's own registers
-  only, without the partitions' insertion from their models, so it comes out
-  low (``port0_rx_clk``, which reaches no top register, by 225 ps at the slow
-  corner). And ``core_rst_n``, which has arcs against two clocks, is timed on
-  a path launched by the other clock, so its setup is read as thousands of ps.
-  Until both are fixed, the top's insertion and its ``core_rst_n`` rows are not
-  judged by the check.
+- At the top, setup misses by 1.3 to 2.3 ps at the slow corner on 162 arcs of
+  the MTN lane inputs (``mtn0_rx_data``, ``mtn1_rx_data``) and 25 of the APB
+  inputs, and
+  clock-to-output by up to 6.7 ps at ``port0_tx_*`` and ``port7_tx_*``, in the
+  same direction.
+
+A reader of these models should allow for these differences, or take the
+level's netlist and SPEF where they matter.

@@ -1,4 +1,5 @@
 set model_path $::env(COMPARE_MODEL)
+set block_models [expr {[info exists ::env(COMPARE_BLOCK_MODELS)] ? $::env(COMPARE_BLOCK_MODELS) : {}}]
 # Inputs are driven with this slew and outputs carry this load, between the tables' points, where the
 # model's interpolation errs most.
 set slew $::env(COMPARE_SLEW)
@@ -6,60 +7,67 @@ set load $::env(COMPARE_LOAD)
 set extraction_tolerance $::env(COMPARE_EXTRACTION_TOLERANCE)
 set rounding 0.01 ;# the model's values are written to 0.01 ps
 
-foreach path [concat $::env(COMPARE_LIBS) $model_path $::env(COMPARE_NETLIST) $::env(COMPARE_SPEF) $::env(COMPARE_SDC)] {
+foreach path [concat $::env(COMPARE_LIBS) $model_path $block_models $::env(COMPARE_NETLIST) $::env(COMPARE_SPEF) $::env(COMPARE_SDC)] {
   if {![file readable $path]} {
     puts "FAIL cannot read $path"
     exit 1
   }
 }
 
-# MODEL
-set templates {}
-set arcs {}
-set pin_capacitance {}
-set model [open $model_path]
-set depth 0
-while {[gets $model line] >= 0} {
-  if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> name]} {
-    set template $name
-  } elseif {[regexp {^\s*(index_[12])\("([^"]*)"\)} $line -> index values] && $depth == 2} {
-    dict set templates $template $index [split $values ,]
-  } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-  } elseif {[regexp {^\s*capacitance : ([\d.]+)} $line -> capacitance]} {
-    dict set pin_capacitance $pin $capacitance
-  } elseif {[regexp {^\s*timing\(\)} $line]} {
-    set group [dict create pin $pin related "" type "" early 0 tables {}]
-    set group_depth $depth
-  } elseif {[regexp {^\s*related_pin : "([^"]*)"} $line -> related]} {
-    dict set group related $related
-  } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
-    dict set group type $type
-  } elseif {[regexp {^\s*sdf_cond : } $line]} {
-    # The early times stand in the group with an sdf_cond.
-    dict set group early 1
-  } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\((\w+)\)} $line -> table table_template]} {
-    set rows {}
-    set text ""
-  } elseif {[info exists rows] && [regexp {values\(|^\s*"} $line]} {
-    append text $line
-    if {[string match {*);*} $line]} {
-      foreach row [regexp -all -inline {"[^"]*"} $text] {
-        lappend rows [split [string trim $row \"] ,]
+# MODELS
+# {cell NAME arcs {{pin related type early tables} ...} capacitance {pin fF}}, each table as {index_1 index_2 rows}
+proc read_model {path} {
+  set templates {}
+  set arcs {}
+  set capacitance {}
+  set cell ""
+  set depth 0
+  set model [open $path]
+  while {[gets $model line] >= 0} {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+      dict set templates $template {index_1 {} index_2 {}}
+    } elseif {[regexp {^\s*(index_[12])\("([^"]*)"\)} $line -> index values] && $depth == 2} {
+      dict set templates $template $index [split $values ,]
+    } elseif {[regexp {^\s*cell\s*\("?([^")]+)"?\)} $line -> cell]} {
+    } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    } elseif {[regexp {^\s*capacitance : ([\d.]+)} $line -> value]} {
+      dict set capacitance $pin $value
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set group [dict create pin $pin related "" type "" early 0 tables {}]
+      set group_depth $depth
+    } elseif {[regexp {^\s*related_pin : "([^"]*)"} $line -> related]} {
+      dict set group related $related
+    } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+      dict set group type $type
+    } elseif {[regexp {^\s*sdf_cond : } $line]} {
+      # The early times stand in the group with an sdf_cond.
+      dict set group early 1
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\((\w+)\)} $line -> table template]} {
+      set rows {}
+      set text ""
+    } elseif {[info exists rows] && [regexp {values\(|^\s*"} $line]} {
+      append text $line
+      if {[string match {*);*} $line]} {
+        foreach row [regexp -all -inline {"[^"]*"} $text] {
+          lappend rows [split [string trim $row \"] ,]
+        }
+        set indices [expr {$template eq "scalar" ? {index_1 {} index_2 {}} : [dict get $templates $template]}]
+        dict set group tables $table [list [dict get $indices index_1] [dict get $indices index_2] $rows]
+        unset rows
       }
-      dict set group tables $table [list $table_template $rows]
-      unset rows
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {[info exists group] && $depth == $group_depth} {
+      lappend arcs $group
+      unset group
     }
   }
-  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-  if {[info exists group] && $depth == $group_depth} {
-    lappend arcs $group
-    unset group
+  close $model
+  if {![llength $arcs]} {
+    puts "FAIL $path: no timing groups read"
+    exit 1
   }
-}
-close $model
-if {![llength $arcs]} {
-  puts "FAIL $model_path: no timing groups read"
-  exit 1
+  return [dict create cell $cell arcs $arcs capacitance $capacitance]
 }
 
 # Linear interpolation in one index, with the bound on its error from the second differences nearby
@@ -89,15 +97,13 @@ proc along {points values value} {
 
 # Value and interpolation bound of a table at index_1 = first and index_2 = second
 proc look_up {table first second} {
-  lassign $table template rows
-  if {$template eq "scalar"} {
+  lassign $table index_1 index_2 rows
+  if {![llength $index_1]} {
     return [list [lindex $rows 0 0] 0.0]
   }
-  set index_1 [dict get $::templates $template index_1]
-  if {[llength $rows] == 1 && [llength [lindex $rows 0]] == [llength $index_1]} {
+  if {![llength $index_2]} {
     return [along $index_1 [lindex $rows 0] $first]
   }
-  set index_2 [dict get $::templates $template index_2]
   set column {}
   set bound 0.0
   foreach row $rows {
@@ -107,6 +113,27 @@ proc look_up {table first second} {
   }
   lassign [along $index_1 $column $first] value column_bound
   return [list $value [expr {$bound + $column_bound}]]
+}
+
+set model [read_model $model_path]
+set arcs [dict get $model arcs]
+set pin_capacitance [dict get $model capacitance]
+
+# Insertion inside each hardened block: {cell {pin {min|max {rise|fall table}}}}
+set block_insertion {}
+foreach path $block_models {
+  set block [read_model $path]
+  foreach group [dict get $block arcs] {
+    switch [dict get $group type] {
+      min_clock_tree_path { set side min }
+      max_clock_tree_path { set side max }
+      default { continue }
+    }
+    dict for {table entry} [dict get $group tables] {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      dict set block_insertion [dict get $block cell] [dict get $group pin] $side $edge $entry
+    }
+  }
 }
 
 # LAYOUT
@@ -143,15 +170,6 @@ foreach clock [all_clocks] {
 }
 set_input_transition $slew [all_inputs]
 set_load $load [all_outputs]
-foreach group $arcs {
-  dict with group {
-    if {$type in {setup_rising hold_rising}} {
-      set_input_delay 0 -clock $related -add_delay [get_ports $pin]
-    } elseif {$type eq "rising_edge"} {
-      set_output_delay 0 -clock $related -add_delay [get_ports $pin]
-    }
-  }
-}
 
 proc picoseconds {seconds} {
   expr {$seconds * 1e12}
@@ -159,7 +177,7 @@ proc picoseconds {seconds} {
 
 # Setup and hold at the pin from the worst path that the related clock captures
 proc constraint_at {pin related edge side} {
-  set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $related] -path_delay $side -group_path_count 1]
+  set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $related] -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     return ""
   }
@@ -174,31 +192,39 @@ proc constraint_at {pin related edge side} {
 }
 
 proc output_delay_at {pin related edge side} {
-  set ends [find_timing_paths -from [get_clocks $related] -${edge}_to [get_ports $pin] -path_delay $side -group_path_count 1]
+  set ends [find_timing_paths -from [get_clocks $related] -${edge}_to [get_ports $pin] -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     return ""
   }
   return [picoseconds [[lindex $ends 0] data_arrival_time]]
 }
 
-# {edge side} latency, from the report's latency lines
+# {edge {min|max latency}} over the clock's sinks. A sink on a hardened block adds the insertion of the
+# block's own model at the slew that reaches it.
 proc clock_latencies {clock} {
-  with_output_to_variable text [list report_clock_latency -clock $clock]
+  set edges [lmap time [[lindex [get_clocks $clock] 0] waveform] {picoseconds $time}]
   set found {}
-  foreach line [split $text "\n"] {
-    regexp {^(rise|fall) -> } $line -> edge
-    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> min max]} {
-      dict set found "$edge min" $min
-      dict set found "$edge max" $max
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    # A block's other clock pins come along with the one that this clock reaches.
+    if {$clock ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} continue
+    set cell [get_property [$pin instance] ref_name]
+    set name [get_property $pin lib_pin_name]
+    foreach edge {rise fall} edge_time $edges {
+      foreach side {min max} {
+        set latency [expr {[get_property $pin arrival_${side}_$edge] - $edge_time}]
+        if {[dict exists $::block_insertion $cell $name $side $edge]} {
+          set table [dict get $::block_insertion $cell $name $side $edge]
+          set latency [expr {$latency + [lindex [look_up $table [get_property $pin slew_${side}_$edge] 0] 0]}]
+        }
+        if {![dict exists $found $edge $side] || ($side eq "min" ? $latency < [dict get $found $edge $side] : $latency > [dict get $found $edge $side])} {
+          dict set found $edge $side $latency
+        }
+      }
     }
   }
   return $found
 }
 
-# COMPARISON
-# Constraint arcs carry the level's derates, since a reader applies none to a check. Delay arcs are read
-# without them, since the reader derates cell delays itself. Each arc is first read from the slack at its
-# pin, and an arc outside its tolerance is read again from its worst path to or from the related clock.
 proc from_slack {pin related kind edge} {
   set side [expr {$kind in {setup output_max} ? "max" : "min"}]
   set slack [get_property [get_ports $pin] slack_${side}_$edge]
@@ -218,31 +244,50 @@ proc from_path {pin related kind edge} {
   }
 }
 
+# COMPARISON
+# Constraint arcs carry the level's derates, since a reader applies none to a check. Delay arcs are read
+# without them, since the reader derates cell delays itself. A pin with arcs against several clocks gets
+# its delay against one clock at a time, so that each path starts on the clock of its arc. Each arc is
+# first read from the slack at its pin, and an arc outside its tolerance is read again from its worst path.
 set kinds {setup_rising setup hold_rising hold max_clock_tree_path insertion_max min_clock_tree_path insertion_min}
 set rows {}
 set skipped {}
 set measured {}
-foreach derated {1 0} {
+set clocks_of {}
+set passes {}
+foreach group $arcs {
+  dict with group {}
+  if {$type in {min_pulse_width minimum_period}} {
+    dict incr skipped $type
+  } elseif {$type ne "rising_edge" && ![dict exists $kinds $type]} {
+    lappend rows [list "$pin $type" $related - - - - "cannot read"]
+  } elseif {$type in {max_clock_tree_path min_clock_tree_path}} {
+    dict lappend passes "0 0" $group
+  } else {
+    if {![dict exists $clocks_of $pin] || $related ni [dict get $clocks_of $pin]} {
+      dict lappend clocks_of $pin $related
+    }
+    set derated [expr {$type ne "rising_edge"}]
+    dict lappend passes "$derated [lsearch [dict get $clocks_of $pin] $related]" $group
+  }
+}
+
+foreach pass [lsort -decreasing -index 0 [lsort -index 1 -integer [dict keys $passes]]] {
+  lassign $pass derated position
   if {!$derated} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
   }
-  foreach group $arcs {
+  foreach group [dict get $passes $pass] {
     dict with group {}
-    if {$type in {min_pulse_width minimum_period}} {
-      if {$derated} {
-        dict incr skipped $type
-      }
-      continue
+    if {$type in {setup_rising hold_rising}} {
+      set_input_delay 0 -clock $related [get_ports $pin]
+    } elseif {$type eq "rising_edge"} {
+      set_output_delay 0 -clock $related [get_ports $pin]
     }
-    if {$type ne "rising_edge" && ![dict exists $kinds $type]} {
-      if {$derated} {
-        lappend rows [list "$pin $type" $related - - - - "cannot read"]
-      }
-      continue
-    }
-    set delay_arc [expr {$type in {rising_edge max_clock_tree_path min_clock_tree_path}}]
-    if {$delay_arc == $derated} continue
+  }
+  foreach group [dict get $passes $pass] {
+    dict with group {}
     if {$type eq "rising_edge"} {
       set kind [expr {$early ? "output_min" : "output_max"}]
     } else {
@@ -267,8 +312,8 @@ foreach derated {1 0} {
       }
       set tolerance [expr {$bound + $extraction_tolerance + $rounding}]
       if {$kind in {insertion_max insertion_min}} {
-        set key "$edge [string range $kind 10 end]"
-        set layout [expr {[dict exists $measured $pin $key] ? [dict get $measured $pin $key] : ""}]
+        set side [string range $kind 10 end]
+        set layout [expr {[dict exists $measured $pin $edge $side] ? [dict get $measured $pin $edge $side] : ""}]
       } else {
         set layout [from_slack $pin $related $kind $edge]
         if {$layout eq "" || abs($value - $layout) > $tolerance} {
