@@ -1,0 +1,112 @@
+Timing models
+=============
+
+Each level (``mtna_port`` and ``mtna_top``) is handed off with a Liberty model per
+corner, written from the routed database in a session that loads only that
+corner. The model is timed with the level's functional constraints without
+their driving cells and with uncertainty left to the reader. It carries:
+
+- setup and hold at every input, against its related clock, with the level's
+  5% OCV derates inside,
+- early and late clock-to-output at every output (the early group is the one with
+  an ``sdf_cond``),
+- the smallest and largest insertion from each clock pin to the registers,
+- minimum pulse width and minimum period at the clock pins.
+
+A Liberty arc cannot carry a path exception, so the reader takes the exceptions
+from the hand-off SDC. The model writer leaves out exceptions with ``-to`` or
+``-through`` in any case.
+
+Comparison with the layout
+--------------------------
+
+``make LEVEL=... compare_models`` checks each corner's model against the
+routed netlist and that corner's SPEF. For every arc the model is read as a
+reader reads it, and the same arc is timed on the layout in the router's shell:
+
+- Every input is driven with 30 ps and every output carries 10 fF. Both lie
+  between the tables' points (20 and 40 ps, and the load axes), where linear
+  interpolation errs most.
+- The load axis of an output counts the pin's own capacitance, as OpenSTA does
+  when it reads the model, so the model is read at 10 fF plus that capacitance.
+- Setup and hold are timed with the derates and without exceptions or
+  uncertainty. Clock-to-output and insertion are timed without derates, because
+  the reader derates cell delays itself.
+- Each arc is read from the slack at its pin, and read again from its worst path
+  to or from the related clock when that first figure is outside the tolerance.
+  A pin with arcs against two clocks (``core_rst_n`` at the top) gets its port
+  delay against one clock at a time.
+- Insertion is the earliest and latest clock arrival over the registers and
+  macros that the clock reaches. At a clock pin of a partition, the insertion
+  of the partition's own model at the slew there is added, as the model writer
+  does.
+
+An arc fails when the model and the layout differ by more than its tolerance,
+and an arc that cannot be timed fails too. Minimum pulse width and minimum
+period are not compared. The table of each level and corner (arc, clock,
+model, layout, difference, tolerance and verdict) is written to
+``build/LEVEL/checks/compare_models/CORNER/compare_models.log``.
+
+Tolerance
+---------
+
+The tolerance of an arc is the sum of three terms:
+
+- The interpolation error of the table at the point read. For linear
+  interpolation over an interval of width *h* it is at most *h*\ :sup:`2`/8
+  times the second derivative, which is taken from the second differences of
+  the table on either side of the interval. The error of each axis is added.
+  On the partition this term is 0.1 to 3 ps, largest for outputs, whose load
+  axis jumps from 11.5 to 46 fF.
+- 1 ps for the round trip through SPEF. The model was written from the
+  router's own extraction and the check reads the SPEF written from that
+  extraction, so only the written precision and the reduction of the
+  parasitics differ. On the partition every hold arc and all but 12 setup arcs
+  agreed within 0.5 ps at every corner.
+- 0.01 ps for the values, which the model writes to 0.01 ps.
+
+The check runs in the router's shell because its delay calculation is the one
+that wrote the model. OpenSTA 3.1.0 reading the same SPEF gave up to 12.7 ps
+more setup at ``ibus_in_client[0]`` at the slow corner, where an input buffer
+drives 14 fF with a 118 ps slew.
+
+Results
+-------
+
+These figures come from ``make LEVEL=mtna_port compare_models`` and
+``make LEVEL=mtna_top compare_models`` on the last routed databases of both
+levels and the views written from them. Every arc was read.
+
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| Level      | Corner  | Arcs  | Failed | Hold | Setup | Clock to output | Insertion |
++============+=========+=======+========+======+=======+=================+===========+
+| mtna_port  | slow    | 5,719 | 41     | 0.35 | 2.85  | 8.92            | 0.32      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_port  | typical | 5,719 | 26     | 0.28 | 2.86  | 5.98            | 0.29      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_port  | fast    | 5,719 | 22     | 0.18 | 2.87  | 4.22            | 0.22      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_top   | slow    | 9,563 | 197    | 0.34 | 2.31  | 6.72            | 0.05      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_top   | typical | 9,563 | 199    | 0.42 | 2.35  | 4.34            | 0.04      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+| mtna_top   | fast    | 9,563 | 202    | 0.39 | 2.38  | 3.71            | 0.03      |
++------------+---------+-------+--------+------+-------+-----------------+-----------+
+
+The columns give the largest difference in ps between model and layout. Hold
+and insertion agree everywhere, and the check fails at both levels on setup
+and clock-to-output:
+
+- At the partition the misses are clock-to-output at outputs whose last net is
+  long (``ebus_out_count[0]``: 6.5 ps of wire delay to its pin at 10 fF), and
+  setup at ``port_index[*]``, ``grant_valid`` and ``ibus_in_sop``. In each the
+  model is faster than the layout, by up to 8.9 ps at the slow corner, so a
+  reader gains setup slack at those outputs that the layout does not have.
+- At the top, setup misses by 1.3 to 2.3 ps at the slow corner on 162 arcs of
+  the MTN lane inputs (``mtn0_rx_data``, ``mtn1_rx_data``) and 25 of the APB
+  inputs, and
+  clock-to-output by up to 6.7 ps at ``port0_tx_*`` and ``port7_tx_*``, in the
+  same direction.
+
+A reader of these models should allow for these differences, or take the
+level's netlist and SPEF where they matter.
