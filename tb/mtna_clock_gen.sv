@@ -20,6 +20,12 @@ module mtna_clock_gen (
     running = 1'b1;
   endfunction
 
+  // The edge already scheduled keeps the old offset.
+  function automatic void retune(input real offset_ppm);
+    ppm = offset_ppm;
+    half_period = period_ns / (2.0 * (1.0 + ppm * 1.0e-6));
+  endfunction
+
   initial begin
     clk = 1'b0;
     wait (running);

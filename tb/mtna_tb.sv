@@ -1078,6 +1078,7 @@ module mtna_tb;
       scoreboard.fail("REALIGNMENTS did not count the lane reset");
     end
     expect_free_lines();
+    overflow_receive_buffer();
 
     // Port 4 with no slot holds exactly its ingress credit at the top, in short
     // frames of its three clients. Their weights of 4, 2 and 1 are set with large
@@ -1151,6 +1152,102 @@ module mtna_tb;
     expect_free_lines(12000.0);
   endtask
 
+  // RECEIVE BUFFER OVERFLOW
+  // Port 2's client runs four times too fast, at 1.3 words a core cycle, so each
+  // 1,518-octet frame overflows the receive buffer and each 64-octet frame after
+  // it fits. Each frame of the burst ends up in RX_FRAMES, in RX_ABORTS or in
+  // neither, since a frame lost whole may share the abort of the frame before it.
+  // None has a bad check sequence.
+  task automatic overflow_receive_buffer();
+    localparam int BURST = 8;
+    logic [31:0] frames_before;
+    logic [31:0] aborts_before;
+    logic [31:0] fcs_before;
+    logic [31:0] frames;
+    logic [31:0] aborts;
+    int delivered_before;
+    int delivered;
+    apb_read(port_register(2, RX_FRAMES), frames_before);
+    apb_read(port_register(2, RX_ABORTS), aborts_before);
+    apb_read(port_register(2, RX_FCS_ERRORS), fcs_before);
+    delivered_before = scoreboard.delivered_frames[2];
+
+    disturb(8'h04, 1'b0);
+    client[2].rx_clock.retune(3.0e6);
+    set_traffic(8'h04, '{1518, 64}, 1'b0, 12, 0);
+    traffic_budget[2] = BURST;
+    enable_traffic(8'h04, 1'b1);
+    while (traffic_budget[2] > 0) begin
+      #(100ns);
+    end
+    #(500ns);
+    enable_traffic(8'h04, 1'b0);
+    traffic_budget[2] = -1;
+    client[2].rx_clock.retune(0.0);
+    settle(8'h04, 3000.0);
+
+    apb_read(port_register(2, RX_FRAMES), frames);
+    apb_read(port_register(2, RX_ABORTS), aborts);
+    frames -= frames_before;
+    aborts -= aborts_before;
+    delivered = scoreboard.delivered_frames[2] - delivered_before;
+    $display("port 2 overflow burst of %0d frames: RX_FRAMES +%0d, RX_ABORTS +%0d, %0d delivered", BURST, frames,
+             aborts, delivered);
+    if (aborts == 0 || frames + aborts > BURST) begin
+      scoreboard.fail($sformatf("port 2 counted %0d frames and %0d aborts for an overflowing burst of %0d", frames,
+                                aborts, BURST));
+    end
+    if (frames != delivered) begin
+      scoreboard.fail($sformatf("port 2 RX_FRAMES rose by %0d, but %0d frames of the burst arrived", frames,
+                                delivered));
+    end
+    expect_counter(2, RX_FCS_ERRORS, fcs_before, "RX_FCS_ERRORS after the overflow burst");
+  endtask
+
+  // FULL INGRESS BUFFER
+  // While tx_rst_n is held the calendar stands still and no line leaves the ingress
+  // buffer, so every port spends its credit, the last line perhaps on the error line
+  // of a cut frame. The clients run 10% fast, so the buffer stays full after the
+  // release and every freed line is taken again at once. Lines leave oldest first,
+  // so in 6 us the freed lines pass through every bank from its lowest line to its
+  // highest. Traffic then stops until the buffers are empty.
+  task automatic fill_ingress_buffer();
+    logic [31:0] value;
+    set_traffic(8'hFB, '{64, 68, 300, 65}, 1'b0, 12, 0);
+    disturb('1, 1'b1);
+    retune_clients(1.0e5);
+    lanes_restart(1'b0);
+    tx_rst_n = 1'b0;
+    #(1500ns);
+    apb_read(REG_INGRESS_FREE, value);
+    if (value < ING_LINES - PORTS * (128 - CLIENTS) || value > ING_LINES - PORTS * (127 - CLIENTS)) begin
+      scoreboard.fail($sformatf("INGRESS_FREE %0d with every port out of credit, expected %0d to %0d", value,
+                                ING_LINES - PORTS * (128 - CLIENTS), ING_LINES - PORTS * (127 - CLIENTS)));
+    end
+    tx_rst_n = 1'b1;
+    #(6000ns);
+
+    enable_traffic('1, 1'b0);
+    traffic_stopped_ns = $realtime;
+    retune_clients(0.0);
+    wait_deskew(20000.0);
+    expect_free_lines();
+    settle('1, 0.0);
+    set_traffic(8'hFB, '{64, 1518, 68, 300, 65, 700}, 1'b0, 12, 0);
+    enable_traffic('1, 1'b1);
+  endtask
+
+  function automatic void retune_clients(input real offset_ppm);
+    client[0].rx_clock.retune(offset_ppm);
+    client[1].rx_clock.retune(offset_ppm);
+    client[2].rx_clock.retune(offset_ppm);
+    client[3].rx_clock.retune(offset_ppm);
+    client[4].rx_clock.retune(offset_ppm);
+    client[5].rx_clock.retune(offset_ppm);
+    client[6].rx_clock.retune(offset_ppm);
+    client[7].rx_clock.retune(offset_ppm);
+  endfunction
+
   // SLOT TABLE SWITCH
   // Ports 3 and 7 trade slots 15 and 35, which keeps both at the same calendar
   // positions and so passes the check.
@@ -1198,6 +1295,9 @@ module mtna_tb;
     if (value == errors_before || client[2].sink.errored_seen == 0) begin
       scoreboard.fail($sformatf("no underrun on port 2 after it lost a slot in mid-frame (TX_ERRORS %0d)", value));
     end
+
+    // every port out of ingress credit, then draining from a full buffer
+    fill_ingress_buffer();
 
     // port 4 would get a sixth slot beside slot 36
     write_standby(37, '{enable: 1'b1, owner: 3'd4});
@@ -1328,6 +1428,22 @@ module mtna_tb;
         end
       end
       expect_register(port_register(p, PORT_CONTROL), 32'h0000_0003, 32'd1);
+    end
+
+    // PBS of the ports in between, written first and read back after
+    for (int p = 1; p < PORTS - 1; p++) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < CLIENTS; c++) begin
+        /* verilator unroll_disable */
+        apb_write(policer_register(p, c, 3), policer_pattern(p, c, 3));
+      end
+    end
+    for (int p = 1; p < PORTS - 1; p++) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < CLIENTS; c++) begin
+        /* verilator unroll_disable */
+        expect_register(policer_register(p, c, 3), 32'h000F_FFFF, policer_pattern(p, c, 3));
+      end
     end
 
     // refused accesses change nothing
