@@ -114,20 +114,22 @@ resets_core   Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``   
               traffic leaves TX_FRAMES and TX_ERRORS as they were.
 errors        Bad check sequence, classifier miss and red frames with their        DR-1, DR-8
               counters. A corrupted terminate, a corrupted marker and one lane
-              reset in mid-traffic. Port 4 first has no slot, and INGRESS_FREE
-              must read 902 (its credit of 128 - ``CLIENTS`` = 122 lines held).
-              It then keeps one slot and takes 9,600-octet frames until
-              RX_ABORTS counts. Free lines return to 1,024 and 512.
+              reset in mid-traffic. Port 2's client sends eight frames four
+              times too fast, so that its receive buffer overflows. Port 4 first
+              has no slot, and INGRESS_FREE must read 902 (its credit of 128 -
+              ``CLIENTS`` = 122 lines held). It then keeps one slot and takes
+              9,600-octet frames until RX_ABORTS counts. Free lines return to
+              1,024 and 512.
 table         Ports 3 and 7 trade slots 15 and 35 in mid-traffic. Port 2 loses     DR-9
               slot 34 in mid-frame and its transmit buffer must underrun
-              (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). Tables
-              giving port 4 or port 7 a sixth slot are refused in TABLE_SWITCH. A
-              write to TX_STANDBY while a switch is pending must end in
-              PSLVERR and
-              change nothing.
+              (TX_ERRORS counts, RX_ABORTS and CLOSED_PACKETS do not). The
+              ingress buffer is filled while ``tx_rst_n`` is held and kept full
+              for 6 us after it. Tables giving port 4 or port 7 a sixth slot are
+              refused in TABLE_SWITCH. A write to TX_STANDBY while a switch is
+              pending must end in PSLVERR and change nothing.
 apb           Reset values, read-back, PSLVERR for strobes, read-only and          DR-7
               unmapped addresses. A write cut by ``apb_rst_n`` or ``core_rst_n``
-              lands at most once.
+              lands at most once. PBS is read back on every port.
 review_gap    68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
               ``tx_clk`` at -100 ppm.
 review_slots  Port 5 queues 36 frames of six clients with no slot, which must      second review
@@ -210,7 +212,10 @@ Every run stays within a few tens of microseconds of simulated time, so that
 all eleven take about 33 s together in Verilator. On a loaded machine, taking
 the least of three runs of each, the final bench needs 32.7 s of CPU time
 against 31.5 s for the bench before the checks of the last mutant round (CI
-measured 29.8 s for the latter).
+measured 29.8 s for the latter). The overflow, full-buffer and PBS checks of
+the next round add about 2 s (0.4 s in ``errors``, 1.1 s in ``table`` and 0.5 s
+in ``apb``). One run of each on a loaded machine took 32.9 s of CPU time with
+them and 31.2 s without.
 
 Coverage and mutants
 --------------------
@@ -289,24 +294,128 @@ The partition now meets both bars. Its survivors are these:
   passes through zero at the same cycles, the only value that is read, so it is
   equivalent.
 
-The top does not meet its bar. The table check's mutant at its last port turns
-the constant that stops the sequence into a one, so the check keeps running
-round the ports after its verdict. It only repeats that verdict: a standby
-write or a switch request restarts it, and the copy that a switch leaves in
-standby passed its own check when it went live (or is the reset table). The
-new port 7 case in ``table`` caught the mutant as we had first read it (the
-compare against the last port), not the one drawn. The other survivors:
+The top does not meet its bar. A later run of its mutant check caught 24 of 30
+and 15 of 20, and we wrote the checks below for its survivors.
 
-- Pad blocks past a line's count in the error line of port 4's packer are
-  never sent on a lane.
-- Nibble 5 of port 3's RX_FCS_ERRORS needs 2^20 events.
-- The receive buffer of port 2 overflows only when its client sends faster
-  than the core reads, which no 25G client does, and the mutant then writes
-  the rest of the cut frame after the cut marker, where the core ignores it.
-- The bank choice of the ingress buffer (bank 3 taken on a choice of bank 2)
-  and the free-map search of bank 1 need a fragmented, nearly full buffer. A
-  phase in which every port filled its credit (INGRESS_FREE at 48) and then
-  drained caught neither on a copy of the RTL, so it was not kept.
+- Port 2's receive buffer with ``is_start`` inverted as the condition of
+  ``dropping <= lost``. After an overflow the writer then stores the rest of
+  the cut frame, and each further lost word puts in another cut marker. The
+  packer counts an abort for every marker that finds no frame open, so
+  RX_ABORTS counts many times per frame, and the stored rest keeps the buffer
+  full for the next frame. The ``errors`` run now overflows port 2 (see
+  *Receive buffer overflow* below).
+- The bank choice of the ingress buffer, in which bank 3 takes its candidate
+  on a choice of bank 2 instead of bank 3. Bank 3 then loses one line at the
+  first choice of bank 2 and hands each later line out a turn before it takes
+  it. While every bank has a candidate nothing else differs, but once a bank
+  runs dry, bank 3 hands a line out twice or pops an empty candidate queue.
+- The free-map search of bank 1, with bit 0 of the nibble ignored where
+  ``index[1]`` is formed in one of its 17 searches (16 groups and the group
+  level). When the lowest free line of the map opens its nibble and the other
+  three lines of that nibble are taken, the search returns a line in use. With
+  a mostly empty buffer the lowest free line is seldom alone in its nibble,
+  and the higher groups are never searched. The ``table`` run now fills the
+  ingress buffer (see *Full ingress buffer* below), which reaches both this
+  mutant and the bank choice.
+- The table check with ``running`` kept set at the last port (the constant
+  that stops the sequence turned into a one). The check then goes round the
+  ports again after its verdict, and it can only repeat that verdict, because
+  a standby write or a switch request restarts it, and the copy that a switch
+  leaves in standby passed its own check when it went live (or is the reset
+  table). We count it as equivalent. The port 7 case in ``table`` catches the
+  compare against the last port, which we first took for this mutant.
+- Pad blocks past a line's count in the error line of port 4's packer. Pad
+  blocks are stored in the ingress buffer and dropped by the repacker, so they
+  never reach a lane. Equivalent at the pins.
+- Nibble 5 of port 3's RX_FCS_ERRORS changes only after 2^20 events. At two
+  client words or more a frame and one word a core cycle, that is at least
+  1.7 ms of traffic, about 200 s of simulation. Not covered.
+
+The control survivors were these:
+
+- ``eop_ahead`` of the transmit buffer (line 148). The notes name neither the
+  port nor the term of the search, and we found no check for it. Not covered.
+- The lost reset of ``frames_next`` in the port configuration. ``frame_sent``
+  stays low for the first two cycles after a core reset, and ``frames_next``
+  is formed again from the cleared count in the first, so no output can
+  differ.
+- A PBS write of the policer. The ``apb`` run read the policer back only on
+  ports 0 and 7, and it now writes PBS of every client of ports 1 to 6 and
+  reads it back.
+- ``tail1_data`` of the frame check loaded without ``advance``. It differs
+  only when the receive pipeline stalls with a terminate in the check, and a
+  port stalls only while the ingress bus ahead of it is busy. The notes do not
+  name the port. Not covered.
+- The lost reset of ``port_lines`` in reassembly. A core reset while a port
+  holds egress lines would leave its count high and cut its later frames at
+  the quota. No run resets the core while a port holds that many lines. Not
+  covered.
+
+Receive buffer overflow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A 25G client never overflows its receive buffer, since it sends 0.33 words a
+core cycle and the core reads up to one. Port 2's client clock therefore runs four times too fast for a burst
+of eight frames, 1,518 and 64 octets in turn, which puts 1.3 words a core cycle
+into the buffer. Each 1,518-octet frame overflows, and each 64-octet frame
+after it fits in the buffer that the cut frame left empty. The run checks the
+counters of *Stuttgart-MTNA interface* (*Registers*) over the burst:
+
+- RX_ABORTS counts, and RX_FRAMES and RX_ABORTS together count at most eight.
+  A frame lost whole may share the abort of the frame before it, so the sum
+  may be lower.
+- RX_FRAMES rises by the frames of the burst that reach the client whole.
+- RX_FCS_ERRORS does not change, since every frame of the burst is good.
+
+The ingress bus carries only port 2's lines at that time, at most 0.25 lines a
+cycle.
+
+Full ingress buffer
+~~~~~~~~~~~~~~~~~~~
+
+While ``tx_rst_n`` is held the calendar stands still, so no line leaves the
+ingress buffer. The ``table`` run holds it for 1.5 us with the clients 10%
+fast, so every port spends its credit of 122 lines, the last one only if its
+credit runs out inside a frame. INGRESS_FREE must then read 48 to 56. After the
+release the clients stay fast for 6 us, so the buffer stays full and each line
+freed is taken again at once, while the lines freed move from the lowest line
+of each bank to its highest. Traffic then stops, INGRESS_FREE and EGRESS_FREE
+must return to 1,024 and 512, and the run goes on with frames that must
+arrive. With 4 us instead of 6 us one of the 17 searches of the free-map
+mutant was not caught.
+
+Hand-applied mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Each new check was tried on a copy of the RTL under ``build/``, with the
+mutations written in by hand behind plusargs (``+mutant=NAME``,
+``+search_call=N`` for the free-map search and ``+mutant_port=P`` to keep a
+mutation to one port's copy), so that one build served them all. With no
+plusarg the copy is the RTL, and every run passes on it. Built with the bench
+before these checks, the copy passes ``errors``, ``table`` and ``apb`` with
+each of the first four mutations of the table below, except the searches of
+groups 0 and 1.
+
+======================================  ============  ====================================
+Mutation                                Run           Result with the mutation
+======================================  ============  ====================================
+``!is_start`` for ``dropping``, port 2  errors        RX_FRAMES +0 and RX_ABORTS +157 for
+                                                      the burst (+4, +4 and 4 frames
+                                                      delivered on the RTL)
+Bank 3 takes on a choice of bank 2      table         a frame with a bad check sequence on
+                                                      the lanes, then port 4's frames in
+                                                      port 1's slots
+One of the 17 searches of bank 1        table         each of the 17, tried alone, puts a
+                                                      bad check sequence, another port's
+                                                      frame or a broken packet on the
+                                                      lanes. Groups 0 and 1 also fail in
+                                                      the run's first microseconds.
+Lost PBS write, port 3 client 3         apb           PBS of port 3 client 3 reads FFFFF
+``running`` kept set                    all eleven    every run passes
+Pad past the count, every port          all eleven    every run passes
+Compare against port 6                  table         the table copy changes with no
+                                                      accepted request
+======================================  ============  ====================================
 
 Open point in the design
 ------------------------
