@@ -222,12 +222,15 @@ Coverage and mutants
 
 All eleven runs together give the coverage below, with no exclusion
 (``signoff run CONFIG --only coverage`` on the final bench). The partition
-figures count the eight copies of ``mtna_port`` as one.
+figures count the eight copies of ``mtna_port`` as one. The top's figures come
+from ``signoff run signoff/mtna_top.toml --only lock,design,bench,coverage``
+with the overflow, full-buffer and PBS checks, and the partition's from the
+bench before them.
 
 =========  ======================  ======================
 Level      Lines                   Branches
 =========  ======================  ======================
-mtna_top   98.2% (2,577 of 2,623)  95.7% (948 of 991)
+mtna_top   98.5% (2,583 of 2,623)  96.0% (951 of 991)
 mtna_port  97.7% (1,205 of 1,233)  93.1% (432 of 464)
 =========  ======================  ======================
 
