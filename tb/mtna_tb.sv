@@ -76,6 +76,7 @@ module mtna_tb;
   int     wfq_increments [CLIENT_SLOTS] = '{546, 545, 539, 542, 546, 544, 256, 256, 256, 256, 256, 256, 256, 256,
                                            256, 256};
   real    traffic_stopped_ns = 0.0;
+  real    workload_window_ns = 12000.0;   // +window_ns for long workload runs
 
   // CLOCK SOURCES
   mtna_clock_gen core_clock (.clk(core_clk));
@@ -130,6 +131,15 @@ module mtna_tb;
     .rx_clk  (mtn_rx_clk[1]),
     .tx_data (lane_tx_data[1]),
     .rx_data (mtn_rx_data[1])
+  );
+
+  mtna_word_monitor words (
+    .tx_clk  (tx_clk),
+    .rx_clk  (port_rx_clk),
+    .rx_data (port_rx_data),
+    .rx_ctrl (port_rx_ctrl),
+    .tx_data (port_tx_data),
+    .tx_ctrl (port_tx_ctrl)
   );
 
   mtna_lane_monitor monitor (
@@ -666,7 +676,8 @@ module mtna_tb;
 
     set_traffic('1, '{64, 1518, 65, 576, 68, 9600, 128, 1500, 256, 71, 1024, 64}, 1'b0, 12, 0);
     enable_traffic('1, 1'b1);
-    measure(4000.0, 12000.0, ingress, egress);
+    measure(4000.0, workload_window_ns, ingress, egress);
+    words.report();
     $display("FIGURE ingress_gbps %0.2f", ingress);
     $display("FIGURE egress_gbps %0.2f", egress);
     expect_line_rate("workload", ingress, egress);
@@ -1652,7 +1663,8 @@ module mtna_tb;
 
   // WATCHDOG
   initial begin
-    #(150us);
+    void'($value$plusargs("window_ns=%f", workload_window_ns));
+    #(150us + (workload_window_ns - 12000.0) * 1ns);
     $display("ERROR at %0.1f ns: watchdog, run did not finish", $realtime);
     $display("BENCH FAIL");
     $finish;
