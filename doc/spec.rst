@@ -161,6 +161,29 @@ three cycles later when no other port competes. The line and credit counts are
 taken in the read stage, and the skip bit of a first line is looked up there
 too, so that the credit refund in the return stage starts from a flop.
 
+Throughput figures
+------------------
+
+The throughput goal of 200 Gb/s each way is measured with every port at line
+rate and back-to-back frames. Ingress is counted at the client receive pins and
+egress at the client transmit pins. A word is carried when it belongs to a
+whole frame or is one of the first two idle words after one, which is the most
+that a 12-octet gap takes. The window opens after 4 us of traffic and lasts
+about 12 us.
+
+The window is counted in whole words of each port's own clock. Each port's
+carried bits are divided by the span of the words that the window holds at
+that port, which is their number times the port's word period, and the eight
+ports are summed. A design that carries every word then reads eight times the
+client rate at its clock offset, 200.01 Gb/s at +50 ppm.
+
+A window of fixed length must not be used, because it cuts a word. At
++50 ppm, 12 us hold 4,687.7 transmit words, so a port gives 4,687 or 4,688
+of them depending on the phase of the window, and the eight ports together
+move by 0.043 Gb/s. That step is four times the 0.01 Gb/s that the clock
+offset leaves above 200 Gb/s, so a design that carries every word could read
+199.98 Gb/s.
+
 Memories
 --------
 
