@@ -191,26 +191,115 @@ checks must catch.
 Figures
 -------
 
-The throughput figures count whole client words that carry a frame or its gap,
-over a 12 us window after 4 us of traffic. Ingress is counted at the sources
-and egress at the sinks, where up to two idle words after each frame count as
-its gap. In ``workload`` the clients run at +60 ppm and ``tx_clk`` at +50 ppm,
-so a design that carries every frame reports slightly above 200 Gb/s.
+The throughput figures are defined in *Stuttgart-MTNA specification*,
+*Throughput figures*. Ingress is counted at the sources and egress at the
+sinks, and each port's carried words are divided by the span of the whole
+words of its own clock that the window holds. In ``workload`` the clients run
+at +60 ppm and ``tx_clk`` at +50 ppm, so a design that carries every word
+reports 200.01 Gb/s each way. The window opens after 4 us of traffic and lasts
+12 us, and ``+window_ns`` sets another length for long runs.
 
 =========================  ==============  =========  ======
 Figure                     Run             Goal       Result
 =========================  ==============  =========  ======
 ingress_gbps               workload        >= 200     200.01
-egress_gbps                workload        >= 200     199.96
+egress_gbps                workload        >= 200     199.99
 lane_skew_ns               deskew          >= 60      60.0
 deskew_blocks_lost         deskew          0          0
 =========================  ==============  =========  ======
+
+Transmit words
+~~~~~~~~~~~~~~
+
+At the end of ``workload`` the word monitor (``tb/mtna_word_monitor.sv``)
+puts every word at each client transmit pin in the window into one class:
+frame, gap (the first two idle words after a frame), stall (any further idle
+word), error or other. The carried words, frame and gap, must equal the
+sinks' count, or the run fails. The monitor also follows the backlog, the
+carried words taken in at the receive pins less those given out at the
+transmit pins, in intervals of 12 us. A rate shortfall shows as a minimum that
+keeps rising.
+
+The cause of a stall lies inside the design, which the bench does not reach.
+``tb/probe/mtna_egress_probe.sv`` binds into the transmit buffers and the
+egress reader and names it. It is not part of the bench, and is added to the
+build for a diagnosis::
+
+    verilator --binary --timing -Wno-fatal --top mtna_tb -f tb/bench.f \
+        tb/probe/mtna_egress_probe.sv -Mdir build/probe -o sim
+    build/probe/sim +test=workload +period_ns=0.833 +window_ns=120000
+
+The probe judges each word at the transmit buffer. A missing line of the next
+frame is held (the reader has it and has not read it), in flight (read, but
+not yet seen by the FIFO's read side) or upstream (not yet handed over by
+reassembly). After an idle spell the transmit buffer waits for its restart
+lead of four lines or eight words. For each stall the probe prints when the
+frame's first lines were handed over, when the second was read, and the
+cycles that the reader spent on it by cause.
+
+We ran ``workload`` with windows of 12, 48 and 120 us on the RTL of the
+freeze, and took the egress figure by both definitions (ingress gave 200.01
+in each):
+
+==============================  ============  ==============  ===========
+Run                             Stall words   Fixed length    Whole words
+==============================  ============  ==============  ===========
+workload                        3             199.96          199.99
+workload ``+window_ns=48000``   22            199.98          199.98
+workload ``+window_ns=120000``  37            199.99          199.99
+==============================  ============  ==============  ===========
+
+The 12 us window held 4,687 words at every sink. With a fixed length the
+figure could therefore not exceed 199.98 Gb/s even with no stall, and the
+window's phase took 0.031 of the 0.047 Gb/s that the design fell short of
+200.01. That part was a fault of the definition, which the specification now
+corrects. The rest is real. In the 12 us window port 6 has one stall of 5
+words, of which the sink counts 2 as the gap of a frame that had left none, and
+every other word is frame or gap:
+
+=======  =====  =====  ===  =====  =======
+Port     Words  Frame  Gap  Stall  Carried
+=======  =====  =====  ===  =====  =======
+0 to 3   4,687  4,661  26   0      4,687
+4, 5, 7  4,687  4,662  25   0      4,687
+6        4,687  4,657  27   3      4,684
+=======  =====  =====  ===  =====  =======
+
+Over 120 us the monitor counts six stall spells on five ports, 37 words or
+99 ppm of the words, spread over the run. Ports 0 to 2 have none, and their
+backlog keeps the same band in all ten intervals (port 0 from -56 to 1,166
+words). After a spell the port's least backlog stays 4 to 7 words higher to
+the end of the run. The shortfall is therefore sustained. It lies
+below the 200 ppm that the transmit gap rule absorbs once a buffer is above
+its fill threshold, so we do not expect it to end in loss, but no run was long
+enough to show that.
+
+The probe shows the same course in all six spells. The next frame's first
+lines are handed over 9 to 19 ns before the transmit buffer needs its second
+line. Of the 47 idle words beyond the gap that the probe counts at the
+buffers, 8 found a line of that frame read but still on its way to the FIFO's
+read side, 1 found it not yet read, and 38 were the restart lead, which turns
+one late word into 4 to 8 idle words.
+
+Bank conflicts held the second line for 7 cycles in the spell of port 6 at
+11,958 ns, the one in the 12 us window, where another port also went first
+twice. They held it for 3 cycles in two spells and for 1 or none in the other
+three, whose handover came only 9 to 13 ns before the need. A reader free of
+bank conflicts could therefore have saved at most three of the six spells. We
+made no change to the reader. The spells come mainly from the timing of the
+handover, since reassembly gathers two lines of a packet before it hands the
+packet over, and from the transmit buffer's restart lead, and both lie
+outside the egress units.
 
 Every run stays within a few tens of microseconds of simulated time, so that
 all eleven take about 33 s together in Verilator. On a loaded machine, taking
 the least of three runs of each, the final bench needs 32.7 s of CPU time
 against 31.5 s for the bench before the checks of the last mutant round (CI
-measured 29.8 s for the latter).
+measured 29.8 s for the latter). With the word monitor and the whole-word
+figures the eleven runs need 31.8 s of CPU time against 30.8 s without them,
+again the least of three runs of each. The sign-off command's bench check
+then reported 40 s for the runs, at the limit of its note, on a machine
+shared with other runs.
 
 Coverage and mutants
 --------------------

@@ -64,6 +64,7 @@ module mtna_client_sink (
     close = 1'b0;
     errored = 1'b0;
     restart = 1'b0;
+    mtna_tb.scoreboard.count_word(1'b1, port_number, $realtime);
 
     if (!mtna_tb.sink_enable[port_number]) begin
       in_frame = 1'b0;

@@ -67,6 +67,7 @@ module mtna_client_source (
   // Words change on the falling edge, half a cycle clear of the capture edge.
   task automatic drive(input logic [71:0] word);
     @(negedge clk);
+    mtna_tb.scoreboard.count_word(1'b0, port_number, $realtime);
     data = word[63:0];
     ctrl = word[71:64];
   endtask

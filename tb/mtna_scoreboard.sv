@@ -72,6 +72,9 @@ module mtna_scoreboard (
   real     egress_bits [PORTS];
   longint  gap_octets [PORTS];
   int      gap_count [PORTS];
+  int      window_samples [2][PORTS];   // words seen in the window, at the sources and at the sinks
+  real     first_sample [2][PORTS];
+  real     last_sample [2][PORTS];
 
   function automatic void clear();
     errors = 0;
@@ -125,6 +128,8 @@ module mtna_scoreboard (
       egress_bits[p] = 0.0;
       gap_octets[p] = 0;
       gap_count[p] = 0;
+      window_samples[0][p] = 0;
+      window_samples[1][p] = 0;
     end
   endfunction
 
@@ -148,6 +153,37 @@ module mtna_scoreboard (
       gap_octets[port] += octets;
       gap_count[port]++;
     end
+  endfunction
+
+  // Every word that a source drives or a sink samples in the window.
+  function automatic void count_word(input bit egress, input int port, input real word_time);
+    if (word_time >= window_start && word_time < window_end) begin
+      if (window_samples[egress][port] == 0) begin
+        first_sample[egress][port] = word_time;
+      end
+      last_sample[egress][port] = word_time;
+      window_samples[egress][port]++;
+    end
+  endfunction
+
+  // The figures divide each port's carried bits by the whole words that the window
+  // holds at that port, so that a window edge never cuts a word of one port's clock.
+  function automatic real whole_word_gbps(input bit egress);
+    real total;
+    real period;
+    int  count;
+    total = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      count = window_samples[egress][p];
+      if (count < 2) begin
+        fail($sformatf("port %0d: %0d words in the throughput window", p, count));
+        continue;
+      end
+      period = (last_sample[egress][p] - first_sample[egress][p]) / (count - 1);
+      total += (egress ? egress_bits[p] : ingress_bits[p]) / (count * period);
+    end
+    return total;
   endfunction
 
   function automatic real window_gbps(input bit egress);

@@ -561,8 +561,8 @@ module mtna_tb;
     scoreboard.open_window($realtime, $realtime + window_ns);
     #(window_ns * 1ns);
     #((1000.0 + (longest + 20) / 8 * CLIENT_PERIOD_NS) * 1ns);
-    ingress = scoreboard.window_gbps(1'b0);
-    egress = scoreboard.window_gbps(1'b1);
+    ingress = scoreboard.whole_word_gbps(1'b0);
+    egress = scoreboard.whole_word_gbps(1'b1);
   endtask
 
   task automatic expect_line_rate(input string label, input real ingress, input real egress);
@@ -680,6 +680,8 @@ module mtna_tb;
     words.report();
     $display("FIGURE ingress_gbps %0.2f", ingress);
     $display("FIGURE egress_gbps %0.2f", egress);
+    $display("workload over a fixed %0.0f ns ingress_gbps %0.3f egress_gbps %0.3f", workload_window_ns,
+             scoreboard.window_gbps(1'b0), scoreboard.window_gbps(1'b1));
     expect_line_rate("workload", ingress, egress);
 
     drain(8000.0);
