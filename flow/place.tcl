@@ -30,17 +30,63 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 foreach pattern $direct_ports {
   set_dont_touch [get_nets -quiet $pattern]
 }
-estimate_parasitics -placement
-buffer_ports
-# The scan inputs are held by case analysis in the functional constraints, and buffer_ports passes them over.
-# Where the chains start far from their pins, each buffer stands at its pin, which is where detailed
-# placement would move it, so that the electrical repair below sees the whole wire behind it.
 set block [ord::get_db_block]
 proc port_location {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
 }
+# A reset pin that feeds the partitions and the level's own synchronizers gets a branch of its own for the
+# synchronizers, behind a buffer at the pin. In shift their hold and removal checks ask for padding, which
+# the repair put on the shared wire, and the partitions' functional release bound then missed by up to
+# 239 ps (run top_slew). Synthesis has already buffered the pin, so its loads are found through buffers.
+proc reset_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[reset_loads [$output getNet]]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+foreach port $reset_branch_ports {
+  set bterm [$block findBTerm $port]
+  set branch {}
+  foreach iterm [reset_loads [$bterm getNet]] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend branch $iterm
+    }
+  }
+  if {[llength $branch] == 0} {
+    continue
+  }
+  set net [odb::dbNet_create $block ${port}_sync]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${port}_sync]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $net
+  lassign [port_location $bterm] x y
+  $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $branch {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "$port: [llength $branch] synchronizer loads on a branch of their own"
+}
+estimate_parasitics -placement
+buffer_ports
+# The scan inputs are held by case analysis in the functional constraints, and buffer_ports passes them over.
+# Where the chains start far from their pins, each buffer stands at its pin, which is where detailed
+# placement would move it, so that the electrical repair below sees the whole wire behind it.
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     set at [expr {$scan_input_repair ? [list -location [port_location $bterm]] : {}}]

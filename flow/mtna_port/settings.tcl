@@ -30,6 +30,7 @@ set scan_chains 8
 
 # PLACEMENT
 set direct_ports {}
+set reset_branch_ports {}
 set trunk_ports {}
 set scan_input_repair 0
 set test_input_buffer 0

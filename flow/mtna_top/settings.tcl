@@ -43,6 +43,7 @@ set pin_depth 0.4
 
 # PLACEMENT
 set direct_ports {port*_rx_data* port*_rx_ctrl* port*_tx_data* port*_tx_ctrl* port*_rx_rst_n} ;# buffered at their pins
+set reset_branch_ports {core_rst_n tx_rst_n apb_rst_n mtn0_rx_rst_n mtn1_rx_rst_n}
 set trunk_ports {test_clk}           ;# left unbuffered until its trunk is built with the clock trees
 set scan_input_repair 1            ;# chains start anywhere on the strip, far from the scan pins
 set test_input_buffer 1            ;# test_mode runs to root muxes at both ends of the strip
@@ -57,6 +58,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_cluster_size 24
+set clock_slew_target 50             ;# ps at the placement estimate, for the 60 ps limit
 set hold_margin 10
 set eco_hold_margin 2                ;# ps, at the routed stage's own extraction
 # In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
