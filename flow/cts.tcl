@@ -24,6 +24,11 @@ if {$has_trunk} {
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  if {[info exists clock_slew_target]} {
+    upsize_clock_drivers $clock_slew_target
+    detailed_placement
+    estimate_parasitics -placement
+  }
   match_top_latency core_clk u_core_clock_mux $partition_core_insertion
   match_top_latency tx_clk u_tx_clock_mux $partition_tx_insertion
   foreach port $trunk_ports {

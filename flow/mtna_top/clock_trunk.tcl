@@ -346,3 +346,49 @@ proc match_test_trunk {port} {
   }
   delete_clock [get_clocks test_trunk_probe]
 }
+
+# CLOCK SLEW
+# The tree builder sizes its buffers for the registers, and the SRAM clock buffers and clock gates joined
+# their nets afterwards, so some tree nets drive up to 13 loads and 53 fF (79 ps of slew, run top_final,
+# against the 60 ps of the specification). A tree cell whose loads see more than the target at the slow
+# corner's estimate takes the next size up, until none does or no larger size is left.
+proc upsize_clock_drivers {target} {
+  set ladders {
+    {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set resized 0
+    foreach cell [get_cells -filter "ref_name=~BUFx* || ref_name=~ICGx*"] {
+      if {![regexp {^(BUFx[0-9a-z]+|ICGx[0-9a-zA-Z]+)_(ASAP7_75t_[LRS]+)$} [get_property $cell ref_name] -> size flavour]} {
+        continue
+      }
+      set output [get_pins -of_objects $cell -filter "direction==output"]
+      if {[llength $output] != 1 || ![get_property $output is_clock]} {
+        continue
+      }
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $target} {
+        continue
+      }
+      foreach ladder $ladders {
+        set step [lsearch -exact $ladder $size]
+        if {$step >= 0 && $step + 1 < [llength $ladder]} {
+          set bigger [get_lib_cells -quiet */[lindex $ladder [expr {$step + 1}]]_$flavour]
+          if {[llength $bigger] > 0} {
+            replace_cell $cell [lindex $bigger 0]
+            incr resized
+          }
+        }
+      }
+    }
+    puts "clock slew round $round: $resized tree cells upsized"
+    if {$resized == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
