@@ -116,7 +116,7 @@ $(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py $(BLOC
 $(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl scripts/abstract_pins.py $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
 $(eval $(call content_stamp,report,$(BUILD)/7_place.odb flow/report.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,abstract,$(BUILD)/7_place.odb flow/abstract.tcl $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
-$(eval $(call content_stamp,picture,$(BUILD)/7_place.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
+$(eval $(call content_stamp,picture,$(BUILD)/11_fill.def scripts/layout_picture.tcl,$(PICTURE_RESOLUTION_$(LEVEL))))
 
 # STAGES
 .PHONY: all synth floorplan scan grid global stitch place cts shift_hold global_route detail_route eco fill gds views report abstract picture final_check versions clean FORCE
@@ -234,7 +234,7 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha $(BUILD)/$(LEVEL).gds | $
 	cp $(BUILD)/$(LEVEL).gds $(BUILD)/views/$(LEVEL).gds
 
 runs/$(LEVEL).png: $(BUILD)/stamps/picture.sha
-	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PICTURE_DEF=$(BUILD)/7_place.def PICTURE_PNG=$(CURDIR)/$@ $(PICTURE_CMD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(LEVEL)) PICTURE_DEF=$(BUILD)/11_fill.def PICTURE_PNG=$(CURDIR)/$@ $(PICTURE_CMD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
 # The top reads the routed partition's views, so the partition is brought up to date first, unless
 # REBUILD_PORT=0 asks the top to take the views that are there.

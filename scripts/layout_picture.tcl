@@ -19,4 +19,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Fill and decap cells would hide the placed cells under one even grey.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
