@@ -13,16 +13,6 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_worst_slack -max
 report_worst_slack -min
 
-# A layout that meets both is passed on as it is. Each repair pads endpoints that meet hold by little,
-# and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
-  puts [format "ECO: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_slack $hold_slack]
-  write_db $build/10_eco.odb
-  exit
-}
-
 # REPAIR
 set block [ord::get_db_block]
 proc net_pins {net} {
@@ -43,10 +33,31 @@ set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
+
+# The tree stage sizes the clock trees on estimates, which read their slew lower than the routed wires
+# do. Here each tree cell whose loads see more than the target takes the next size up.
+set upsized 0
+set trunk_script $::env(LEVEL_DIR)/clock_trunk.tcl
+if {[info exists eco_clock_slew_target] && [file exists $trunk_script]} {
+  source $trunk_script
+  set upsized [upsize_clock_drivers $eco_clock_slew_target 0]
+}
+
+# A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
+# and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
+if {$upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+  puts [format "ECO: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_slack $hold_slack]
+  write_db $build/10_eco.odb
+  exit
+}
+puts [format "ECO: setup %.1f ps, hold %.1f ps, %d clock tree cells upsized" $setup_slack $hold_slack $upsized]
+
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0
 }
@@ -54,6 +65,9 @@ if {$setup_slack < 0} {
 # 23 scan endpoints that had 3 ps (run top_eco).
 if {$hold_slack < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
+  # The hold buffers lie on paths into the SRAMs' write data, whose 50 ps hold time they serve, and took
+  # the setup of two of them to -3.5 ps (run top_branch), so setup is repaired once more.
+  repair_timing -setup -setup_margin 0
 }
 detailed_placement
 check_placement

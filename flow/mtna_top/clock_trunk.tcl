@@ -352,11 +352,12 @@ proc match_test_trunk {port} {
 # their nets afterwards, so some tree nets drive up to 13 loads and 53 fF (79 ps of slew, run top_final,
 # against the 60 ps of the specification). A tree cell whose loads see more than the target at the slow
 # corner's estimate takes the next size up, until none does or no larger size is left.
-proc upsize_clock_drivers {target} {
+proc upsize_clock_drivers {target {estimate 1}} {
   set ladders {
     {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
     {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
   }
+  set total 0
   for {set round 0} {$round < 6} {incr round} {
     set resized 0
     foreach cell [get_cells -filter "ref_name=~BUFx* || ref_name=~ICGx*"] {
@@ -381,6 +382,7 @@ proc upsize_clock_drivers {target} {
           if {[llength $bigger] > 0} {
             replace_cell $cell [lindex $bigger 0]
             incr resized
+            incr total
           }
         }
       }
@@ -389,6 +391,9 @@ proc upsize_clock_drivers {target} {
     if {$resized == 0} {
       break
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
   }
+  return $total
 }

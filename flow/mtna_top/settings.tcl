@@ -61,6 +61,7 @@ set clock_cluster_size 24
 set clock_slew_target 50             ;# ps at the placement estimate, for the 60 ps limit
 set hold_margin 10
 set eco_hold_margin 2                ;# ps, at the routed stage's own extraction
+set eco_clock_slew_target 55         ;# ps at the routed extraction, for the 60 ps limit
 # In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
 # placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
 # functional budget is half of a 2.56 ns lane cycle, so the buffers cost no functional slack.
