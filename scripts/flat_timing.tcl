@@ -236,9 +236,14 @@ foreach line [split $gaps "\n"] {
   }
   if {[string match "unconstrained endpoint*" $kind]} {
     set port [get_ports -quiet $name]
+    set pin [get_pins -quiet $name]
     if {[llength $port] && [get_property $port direction] eq "input" \
           && [llength [get_fanout -from $port -pin_levels 1]] == 1} {
       note "constraints: input $name drives nothing"
+    } elseif {[llength $pin] && [string is double -strict [get_property $pin slack_max]]} {
+      # The timer also lists an endpoint whose hold check a written hold false path removes, such as the
+      # first stage of a synchronizer on a reset pin. It keeps its maximum delay bound and is not counted.
+      note "constraints: $name has a maximum delay bound and no hold check"
     } else {
       fail "constraints: unconstrained endpoint $name"
     }
