@@ -97,7 +97,8 @@ endef
 PICTURE_RESOLUTION_mtna_port := 0.25
 PICTURE_RESOLUTION_mtna_top := 0.7
 
-FLOW_COMMON := flow/load.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(SCAN_SDC) $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
+# The level's own scripts (trunks, groups, boundary cells) are sourced by several stages.
+FLOW_COMMON := flow/load.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(SDC) $(SCAN_SDC) $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS)
 
 $(eval $(call content_stamp,synth,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC) $(BLOCK_SLOW_LIBS),$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SLOW_LIBS)))
 $(eval $(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_procs.tcl $(FLOW_COMMON) $(wildcard flow/$(LEVEL)/*.tcl),$(SLOW_LIBS) $(PLACE_DONT_USE_CELLS)))
