@@ -24,6 +24,13 @@ if {$has_trunk} {
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  # Each root mux drives both its register tree and its trunk, and the mux's own size cannot change, so its
+  # output had 66 ps of slew (run top_branch). One strong buffer beside it takes both loads. Long tree edges
+  # get repeaters: one upper edge of the mtn0_rx_clk tree reached 104 ps.
+  buffer_root_muxes $root_mux_buffer
+  repair_clock_nets -max_wire_length $clock_max_wire_length
+  detailed_placement
+  estimate_parasitics -placement
   if {[info exists clock_slew_target]} {
     upsize_clock_drivers $clock_slew_target
     detailed_placement

@@ -69,8 +69,9 @@ foreach port $reset_branch_ports {
   if {[llength $branch] == 0} {
     continue
   }
+  # The buffer and its net must not share a name, which a netlist reader would refuse.
   set net [odb::dbNet_create $block ${port}_sync]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${port}_sync]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${port}_sync_buffer]
   [$buffer findITerm A] connect [$bterm getNet]
   [$buffer findITerm Y] connect $net
   lassign [port_location $bterm] x y

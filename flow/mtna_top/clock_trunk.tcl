@@ -5,9 +5,18 @@
 set trunk_block [ord::get_db_block]
 set trunk_dbu [$trunk_block getDbUnitsPerMicron]
 
+# The root net is the mux output, or the output of the buffer that stands after the mux once it has one.
 proc root_net {mux} {
   set inst [[ord::get_db_block] findInst $mux.u_select]
-  return [[$inst findITerm Y] getNet]
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match [string map {. _} $mux.u_select]_root* [$buffer getName]]} {
+      return [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
 }
 
 proc pin_location {iterm} {
@@ -365,7 +374,7 @@ proc upsize_clock_drivers {target {estimate 1}} {
         continue
       }
       set output [get_pins -of_objects $cell -filter "direction==output"]
-      if {[llength $output] != 1 || ![get_property $output is_clock]} {
+      if {[llength $output] != 1 || [llength [get_property $output clocks]] == 0} {
         continue
       }
       set worst 0.0
@@ -396,4 +405,26 @@ proc upsize_clock_drivers {target {estimate 1}} {
     }
   }
   return $total
+}
+
+# ROOT MUX BUFFERS
+proc buffer_root_muxes {cell} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match *clock_mux.u_select [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 3} {
+      continue
+    }
+    lassign [pin_location [$inst findITerm Y]] x y
+    set name [string map {. _} [$inst getName]]_root
+    # The mux is dont_touch, so it is released while the buffer goes in after it.
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$x / double($::trunk_dbu)}] [expr {$y / double($::trunk_dbu)}]]
+    $inst setDoNotTouch 1
+    puts "root buffer after [$inst getName] for [expr {[llength [$net getITerms]] - 1}] loads"
+  }
 }

@@ -59,8 +59,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_slew_target 50             ;# ps at the placement estimate, for the 60 ps limit
+set root_mux_buffer BUFx16f_ASAP7_75t_L
+set clock_max_wire_length 100        ;# um between clock repeaters
 set hold_margin 10
 set eco_hold_margin 2                ;# ps, at the routed stage's own extraction
+set eco_rounds 3
 set eco_clock_slew_target 55         ;# ps at the routed extraction, for the 60 ps limit
 # In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
 # placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
