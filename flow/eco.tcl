@@ -14,6 +14,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+# Each round repairs on the last extraction, routes the changed nets again and extracts anew, since a
+# repaired path reads differently once routed. Rounds stop when all is met or a round gains nothing.
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
@@ -25,92 +27,97 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
+set trunk_script $::env(LEVEL_DIR)/clock_trunk.tcl
+if {[file exists $trunk_script]} {
+  source $trunk_script
 }
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -start_incremental
+set_thread_count $::env(THREADS)
 
-# The tree stage sizes the clock trees on estimates, which read their slew lower than the routed wires
-# do. Here each tree cell whose loads see more than the target takes the next size up.
-set upsized 0
-set trunk_script $::env(LEVEL_DIR)/clock_trunk.tcl
-if {[info exists eco_clock_slew_target] && [file exists $trunk_script]} {
-  source $trunk_script
-  set upsized [upsize_clock_drivers $eco_clock_slew_target 0]
-}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set before {}
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+  }
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+  global_route -start_incremental
 
-# A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
-# and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
-if {$upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
-  puts [format "ECO: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_slack $hold_slack]
-  write_db $build/10_eco.odb
-  exit
-}
-puts [format "ECO: setup %.1f ps, hold %.1f ps, %d clock tree cells upsized" $setup_slack $hold_slack $upsized]
+  # The tree stage sizes the clock trees on estimates, which read their slew lower than the routed wires
+  # do. Here each tree cell whose loads see more than the target takes the next size up.
+  set upsized 0
+  if {[info exists eco_clock_slew_target] && [llength [info procs upsize_clock_drivers]]} {
+    set upsized [upsize_clock_drivers $eco_clock_slew_target 0]
+  }
 
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0
-}
-# Only true misses are mended here. With the placement stages' margin the repair put 3,371 buffers on
-# 23 scan endpoints that had 3 ps (run top_eco).
-if {$hold_slack < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-  # The hold buffers lie on paths into the SRAMs' write data, whose 50 ps hold time they serve, and took
-  # the setup of two of them to -3.5 ps (run top_branch), so setup is repaired once more.
-  repair_timing -setup -setup_margin 0
-}
-detailed_placement
-check_placement
+  # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
+  # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
+  if {$upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+    puts [format "ECO round %d: setup %.1f ps and hold %.1f ps met, nothing to repair" $round $setup_slack $hold_slack]
+    break
+  }
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d clock tree cells upsized" $round $setup_slack \
+    $hold_slack $upsized]
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  # Only true misses are mended here. With the placement stages' margin the repair put 3,371 buffers on
+  # 23 scan endpoints that had 3 ps (run top_eco).
+  if {$hold_slack < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+    # The hold buffers lie on paths into the SRAMs' write data, whose 50 ps hold time they serve, and took
+    # the setup of two of them to -3.5 ps (run top_branch), so setup is repaired once more.
+    repair_timing -setup -setup_margin 0
+  }
+  detailed_placement
+  check_placement
 
-# Nets whose pins changed, moved or were resized lose their wires, and the router takes them again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
+  # Nets whose pins changed, moved or were resized lose their wires, and the router takes them again.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
       }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
   }
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    dict set changed $name $net
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: [dict size $changed] nets to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -save_guide_updates -verbose 1 -droute_end_iter $route_iterations
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set gained [expr {[sta::worst_slack_cmd max] * 1e12 - $setup_slack}]
+  puts [format "ECO round %d: setup %.1f ps after routing" $round [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$setup_slack < 0 && $gained <= 0} {
+    break
   }
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-
-# DETAILED ROUTE
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -save_guide_updates -verbose 1 \
-  -droute_end_iter $route_iterations
 
 # RESULTS
 write_db $build/10_eco.odb
 check_wiring
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min

@@ -45,6 +45,7 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
 set eco_hold_margin 2                ;# ps, at the routed stage's own extraction
+set eco_rounds 3
 set routing_adjustment 0.25
 set repair_design_after_route 1
 set route_iterations 64
