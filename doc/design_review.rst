@@ -295,3 +295,68 @@ sound.
      - The interface limits the threshold to 28 words.
      - Not covered: a rule for software, which the design does not enforce
        (``apb`` writes 30 and reads it back).
+
+Review of the changes after the first full pass
+-----------------------------------------------
+
+Closing the first full pass changed four pieces of the structure: a buffer
+at every client port, a shift-mode timing window between the levels, a branch
+of its own for the top's reset synchronizers, and a buffer after the root
+clock muxes. One reviewer with no part in them worked cases through them from
+the requirements, the plan and the changed scripts and constraints. The
+buffer count (1,160) and their room in the north gap (about 44% of two rows),
+the hold gain at the client ports and the root buffer's effect on skew and
+insertion were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-7
+     - minor
+     - The partition is closed at its own pins against the 40% client budget,
+       and the top's buffer and about 1 um of wire add some 20 to 25 ps to
+       every client input and 10 to 20 ps to every output, so a client path
+       with less slack than that in the partition would fail at the top's
+       pins.
+     - None in the partition: the budget is judged where the client is, at
+       the top's pins, and the partition's client paths keep far more slack
+       than the buffer takes.
+     - The top's sign-off timing, which holds every client port of the top to
+       its budget in both modes at both corners (run ``top_release``).
+   * - CR-8
+     - moderate
+     - The shift window lets a partition's scan and reset inputs arrive 20 ps
+       before the partition's mean test clock arrival, but the top's drivers
+       are timed on a trunk whose lead over a partition's registers is not
+       derived: the trunk mismatch (40 ps) and the top-to-partition share
+       (30 ps) would allow up to 65 ps. Bus and band inputs keep a minimum of
+       0 though they too come from flops on the same trunks.
+     - The window stands as a budget of the partition, and flat timing of
+       both levels in shift at both corners decides whether the top meets it;
+       where it does not, the miss stands in the pending list with its
+       figure.
+     - ``make flat_timing`` in shift mode (run ``top_release``).
+   * - CR-9
+     - minor
+     - ``apb_rst_n`` and the two lane resets reach no partition, so their
+       branch holds every load and separates nothing; the search for the
+       synchronizers' loads follows only buffers, so an inverter pair from
+       synthesis would carry partition pins onto the branch.
+     - Harmless for the three resets; the partitions' reset pins of
+       ``core_rst_n`` and ``tx_rst_n`` are reached through buffers only in the
+       synthesized netlist.
+     - The top's 400 ps bound to every partition reset pin, held by the flow's
+       final check and the sign-off timing (run ``top_release``).
+   * - CR-10
+     - none
+     - No fault shown for the root mux buffer: it is common to the register
+       tree and the trunk, so skew does not change, and insertion rises by
+       an estimated 15 to 25 ps.
+     - None.
+     - ``make clock_tree`` and ``make clock_slew`` (run ``top_release``).
