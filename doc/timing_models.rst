@@ -1,5 +1,5 @@
-Timing models
-=============
+Stuttgart-MTNA timing models
+============================
 
 Each level (``mtna_port`` and ``mtna_top``) is handed off with a Liberty model per
 corner, written from the routed database in a session that loads only that
