@@ -9,7 +9,9 @@ the partition (functional mode), and the flow's final check (both corners,
 the flow's own extraction) for the top. The routed partition has no router
 violation; the top had 12 in run ``top_routing`` and 10 in runs
 ``top_closure`` and ``top_final``, whose intermediate runs are in the record of
-``top_closure``. Utilization is given
+``top_closure``, and none from ``top_eco`` on. From ``top_eco`` on the top's
+figures are the final check's after the repair stage on the routed wires,
+except for ``top_eco``, whose figure is from before that stage. Utilization is given
 at the floorplan after the scan swap and after placement.
 
 ================= ========= ======== ========= ========= ======== ======== ============= =============
@@ -27,6 +29,11 @@ partition_closure mtna_port routed   +30.2     0         +6.1     n/a      67.7%
 top_routing       mtna_top  routed   +30.1     0         +8.3     96,019   61.5%         n/a
 top_closure       mtna_top  routed   -48.4     -191.8    +3.1     n/a      61.5%         n/a
 top_final         mtna_top  routed   +11.1     0         +5.5     n/a      61.5%         66.2%
+top_eco           mtna_top  routed   -52.2     -584.5    +3.0     n/a      61.5%         n/a
+partition_release mtna_port routed   +16.4     0         +9.3     n/a      67.7%         n/a
+top_slew          mtna_top  routed   -27.7     -642.9    +8.8     n/a      61.5%         n/a
+top_branch        mtna_top  routed   -3.5      -5.5      +10.0    n/a      61.5%         n/a
+top_release       mtna_top  routed   +0.9      0         +9.8     n/a      61.5%         n/a
 ================= ========= ======== ========= ========= ======== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -42,3 +49,6 @@ Records:
 - ``partition_closure.rst``
 - ``top_routing.rst``
 - ``signoff_summary.rst`` (the whole sign-off runs of both levels)
+- ``closure.rst`` (runs ``top_eco`` to ``top_release`` and ``partition_release``)
+- ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
+  ``top_release`` and ``partition_release``)
