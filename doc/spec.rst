@@ -294,6 +294,12 @@ and the OAM engine, which owns APB, to the south.
   edge rail, and the highest because its rail lies on the die's edge beside
   the client pins. The partitions' scan pins get top pins straight under
   them.
+  The client budget of 40% of the period is judged at the top's pins, where
+  the client is, and the partition closes its client ports against the same
+  40% at its own pins. The top's buffer and its wire take about 20 to 25 ps of
+  an input and 10 to 20 ps of an output at the slow corner, where the
+  partition's client paths keep 1,083 ps (inputs) and 943 ps (outputs) of
+  setup slack (run ``partition_release``), and hold only gains from them.
 - East edge: the MTN lanes. South edge: APB below the east block, and the
   roots of ``core_clk``, ``tx_clk`` and ``test_clk`` at mid-strip.
 - Layers: partitions M1 to M6 with pins on M5 (north and south) and M4 and M6
@@ -407,14 +413,17 @@ sharpest sink, close to the 13 ps that the skew limit leaves. The limit is 7%
 of the 833 ps period, where the library's data limit of 320 ps would add some
 50 ps to every clock-to-Q delay.
 
-The routed partition of run ``partition_closure`` meets the limit in
-functional mode (54.6 ps at the slow corner). Its ``test_clk`` wire, which
-runs unbuffered for 88 um from the pin to the root mux, reaches 85.6 ps when
-the partition is timed alone and 78 ps behind the top's test trunk. The top of
-run ``top_final`` misses it on 49 pins of the ``core_clk`` register tree, at
-buffers, clock gates and SRAM clock buffers on nets where one BUFx12f drives
-up to 13 loads and 53 fF (79.0 ps), and on one upper-level buffer each of
-``tx_clk`` (62.7 ps) and ``mtn1_rx_clk`` (64.0 ps) (``make clock_slew``).
+In run ``top_final`` the partition's ``test_clk`` wire, 88 um unbuffered from
+the pin to the root mux, reached 85.6 ps, and the top's ``core_clk`` register
+tree 79.0 ps on 49 pins. The partition's ``test_clk`` now starts at a clock
+buffer at its pin. At the top each root mux that drives both a tree and a
+trunk drives one strong buffer beside it, clock edges over 100 um get
+repeaters, and tree cells are sized up where their loads see more than 50 ps
+at the tree stage's estimate and 55 ps on the routed extraction. In runs
+``partition_release`` and ``top_release`` every clock meets the limit at both
+corners and in both modes, at worst 49.1 ps in the partition and 55.6 ps at
+the top (``make clock_slew``). The deeper trees cost insertion: ``core_clk``
+reaches the top's own registers at up to 660.5 ps, 10.5 ps over its target.
 
 Power
 -----
