@@ -6,7 +6,10 @@ copy is a strip with its client PHY column to the north and the OAM engine,
 which owns APB, to the south.
 
 Every figure names the run that gave it, as listed in *Runs* and *Whole
-sign-off runs*, and later runs will replace figures row by row. Figures marked
+sign-off runs*. The layout figures come from the release runs, ``top_release``
+for the top and ``partition_release`` for the partition. Their sign-off is not
+finished, so the IR drop, router check, power and sign-off timing figures are
+still those of runs ``top_final`` and ``partition_closure``. Figures marked
 (e) are estimates, because they rest on the partition's timing model or
 abstract, or on the SRAMs' typical-only views and the SRAM power that the
 specification assumes.
@@ -17,12 +20,12 @@ Outline
 ==========================  ==============================================  ====================
 Item                        Figure                                          Run
 ==========================  ==============================================  ====================
-Die and core                772.848 x 171.72 um, origin at the south-west   ``top_final``
+Die and core                772.848 x 171.72 um, origin at the south-west   ``top_release``
                             corner, core equal to die                       (outline unchanged
                                                                             since ``top_routing``)
-Area                        132,713 um2 a copy, 530,854 um2 for four        ``top_final``
-Partitions inside           8 of 60.048 x 162.00 um in one row, P0 west     ``partition_closure``
-Layers used                 M1 to M7 for signals, M8 and M9 for supply,     ``top_final``
+Area                        132,713 um2 a copy, 530,854 um2 for four        ``top_release``
+Partitions inside           8 of 60.048 x 162.00 um in one row, P0 west     ``partition_release``
+Layers used                 M1 to M7 for signals, M8 and M9 for supply,     ``top_release``
                             over the whole outline
 Power                       461.1 mW a copy on the workload, ``func``,      ``top_final``
                             typical corner, 0.7 V (e)                       sign-off
@@ -38,11 +41,12 @@ Power                       461.1 mW a copy on the workload, ``func``,      ``to
 Pins
 ----
 
-Pin positions are read from the DEF of run ``top_final``, which its sign-off
-run judged, with ``scripts/pin_table.py build/mtna_top/11_fill.def``. A
-position is the pin centre in um from the south-west corner, in x on the north
-and south edges and in y on the east edge. Every pin is 0.024 um wide (0.032 um on M6)
-and 0.4 um deep. The pitch column gives the usual step, with the smallest and
+Pin positions are read from the DEF of run ``top_release`` with
+``scripts/pin_table.py build/mtna_top/11_fill.def``. Since run ``top_final``
+the lane pins on the east edge and the APB pins have moved by up to 1.2 um,
+and every other pin has stayed in place. A position is the pin centre in um
+from the south-west corner, in x on the north and south edges and in y on the
+east edge. Every pin is 0.024 um wide (0.032 um on M6) and 0.4 um deep. The pitch column gives the usual step, with the smallest and
 largest in brackets.
 
 ==============  ======================  =====  =====  ========================  ==================  ===================
@@ -55,14 +59,14 @@ Prefix          Members                 Edge   Layer  Order                     
 ``port0_tx_``   data[63:0], ctrl[7:0]   north  M5     as the receive data       32.700 to 61.116    0.384 (0.192, 0.960)
 ``port<p>_``    as port 0               north  M5     as port 0                 port 0's +
                                                                                 62.208 p
-``mtn1_rx_``    clk, rst_n              east   M4     clk at the south end,     0.012, 85.452
+``mtn1_rx_``    clk, rst_n              east   M4     clk at the south end,     1.164, 84.492
                                                       rst_n at the north end
-``mtn1_rx_``    data[263:0]             east   M4     south to north            0.204 to 85.068     0.384 (0.192, 0.384)
-``mtn1_tx_``    data[263:0]             east   M6     south to north            0.016 to 85.456     0.384 (0.192, 0.384)
-``mtn0_rx_``    clk, rst_n              east   M4     clk at the south end,     85.884, 171.324
+``mtn1_rx_``    data[263:0]             east   M4     south to north            1.356 to 84.108     0.384 (0.192, 0.384)
+``mtn1_tx_``    data[263:0]             east   M6     south to north            1.168 to 84.496     0.384 (0.192, 0.384)
+``mtn0_rx_``    clk, rst_n              east   M4     clk at the south end,     87.036, 170.364
                                                       rst_n at the north end
-``mtn0_rx_``    data[263:0]             east   M4     south to north            86.076 to 170.940   0.384 (0.192, 0.384)
-``mtn0_tx_``    data[263:0]             east   M6     south to north            85.904 to 171.344   0.384 (0.192, 0.384)
+``mtn0_rx_``    data[263:0]             east   M4     south to north            87.228 to 169.980   0.384 (0.192, 0.384)
+``mtn0_tx_``    data[263:0]             east   M6     south to north            87.056 to 170.384   0.384 (0.192, 0.384)
 ``scan_``       in[79:16], out[79:16]   south  M5     under each partition      33.852 to 494.844   see below
 (none)          core_rst_n, tx_rst_n,   south  M5     as listed, west to east   365.292 to 366.396  0.384 (0.336, 0.384)
                 test_mode, scan_en
@@ -71,18 +75,22 @@ Prefix          Members                 Edge   Layer  Order                     
                                                       to east
 (none)          core_clk, tx_clk,       south  M5     as listed, west to east   386.220 to 387.756  0.768
                 test_clk
-``apb_``        clk, paddr, penable,    south  M5     as listed, buses from     499.836 to 769.788  2.880 (2.880, 3.072)
+``apb_``        clk, paddr, penable,    south  M5     as listed, buses from     500.988 to 768.828  2.880
                 pprot, prdata, pready,                bit 0, west to east
                 psel, pslverr, pstrb,
                 pwdata, pwrite, rst_n
 ==============  ======================  =====  =====  ========================  ==================  ===================
 
 Port p's client pins stand 62.208 um x p east of port 0's (a partition of
-60.048 um and a channel of 2.16 um). They sit straight above the partition pins
-they reach and are wired to them without a buffer. Each partition's eight
-scan chains have top pins straight under the partition, in index order west to
-east and moved off the M7 straps, so their pitch varies (0.048 to 3.024 um,
-usually 1.344 um):
+60.048 um and a channel of 2.16 um), straight above the partition pins they
+reach. Every client data, control and ``rx_rst_n`` pin passes through a buffer
+of its own, placed in the 1.08 um gap between the partitions and the north
+edge. An input drives a BUFx2_ASAP7_75t_R and an output is driven by a
+BUFx4_ASAP7_75t_R, 1,160 buffers in all (``top_release``). Only
+``port<p>_rx_clk`` is wired to its partition pin without a buffer. Each
+partition's eight scan chains have top pins straight under the partition, in
+index order west to east and moved off the M7 straps, so their pitch varies
+(0.048 to 3.120 um, usually 1.344 um):
 
 =========  =======================  ====================  =======================  ====================
 Partition  Scan inputs              Position (um)         Scan outputs             Position (um)
@@ -103,8 +111,8 @@ Supply
 The block's grid ends on M9, and the chip's grid joins it there. The 36 VDD and
 36 VSS straps on M9 are pins over the full height. The M8 straps under them
 run the full width and have pin shapes at the west and east edges too. The
-figures are read from the same DEF by the same script, and the widths and
-pitches are those set in ``flow/mtna_top/settings.tcl`` for
+figures are read from the same DEF of run ``top_release`` by the same script,
+and the widths and pitches are those set in ``flow/mtna_top/settings.tcl`` for
 ``flow/mtna_top/grid.tcl``.
 
 =====  =====  ==============  =====  ======  =====================  =====
@@ -149,9 +157,9 @@ Clock                 Pin                         Source            Frequency (S
 ``tx_clk``            south, x = 386.988          PHY transmit PLL  390.625 MHz (2,560 ps)      top and all partitions
 ``port<p>_rx_clk``    north, x = 3.132 + 62.208p  client CDR        390.625 MHz +/-100 ppm      partition p only, without
                                                                     (2,559.7 ps)                a top-level buffer
-``mtn0_rx_clk``       east, y = 85.884            MTN CDR           as the client clocks        top
-``mtn1_rx_clk``       east, y = 0.012             MTN CDR           as the client clocks        top
-``apb_clk``           south, x = 499.836          chip              100 MHz (10 ns)             top
+``mtn0_rx_clk``       east, y = 87.036            MTN CDR           as the client clocks        top
+``mtn1_rx_clk``       east, y = 1.164             MTN CDR           as the client clocks        top
+``apb_clk``           south, x = 500.988          chip              100 MHz (10 ns)             top
 ``test_clk``          south, x = 387.756          tester            100 MHz (10 ns), shift      every root, through a mux
 ====================  ==========================  ================  ==========================  =========================
 
@@ -249,7 +257,7 @@ Reset                 Pin                       What it clears alone
                       62.208 p                  on its way to the top ends with an error line.
 ``mtn<l>_rx_rst_n``   east, at the north end    lane l's capture and deskew buffers. Alignment is lost
                       of lane l's pins          and reassembly closes every open packet.
-``apb_rst_n``         south, x = 769.788        the APB slave and its request crossing. An access in
+``apb_rst_n``         south, x = 768.828        the APB slave and its request crossing. An access in
                                                 flight takes effect at most once.
 ====================  ========================  ==========================================================
 
