@@ -172,19 +172,19 @@ insertion, then the skew, in ps:
 ======================  =======  ===================  ===================  ===================  =========
 Clock                   Sinks    Slow                 Typical              Fast                 Limit
 ======================  =======  ===================  ===================  ===================  =========
-``core_clk`` (e)        90,231   405 to 585, 107      305 to 437, 79       248 to 354, 64       650, 120
-``tx_clk``              1,580    364 to 454, 29       275 to 341, 21       225 to 278, 17       650, 120
-``port<p>_rx_clk``      2,442    181 to 227, 12       132 to 165, 10       105 to 131, 8        650, 120
-``mtn0_rx_clk`` (e)     283      181 to 231, 16       135 to 172, 13       109 to 139, 11       380, 60
-``mtn1_rx_clk`` (e)     283      245 to 310, 24       185 to 231, 16       151 to 187, 11       380, 60
-``apb_clk``             95       259 to 305, 7        195 to 227, 4        158 to 183, 2        380, 60
-``test_clk``            112,008  350 to 627, 207      264 to 477, 160      216 to 391, 133      none
+``core_clk`` (e)        90,232   477 to 661, 101      362 to 481, 59       297 to 380, 38       650, 120
+``tx_clk``              1,580    373 to 485, 49       282 to 366, 36       232 to 299, 30       650, 120
+``port<p>_rx_clk``      2,442    191 to 242, 15       142 to 180, 12       114 to 145, 11       650, 120
+``mtn0_rx_clk`` (e)     283      198 to 240, 7        146 to 181, 10       117 to 148, 12       380, 60
+``mtn1_rx_clk`` (e)     283      260 to 318, 14       197 to 237, 8        160 to 194, 9        380, 60
+``apb_clk``             95       252 to 320, 26       191 to 236, 14       157 to 189, 8        380, 60
+``test_clk``            112,009  359 to 645, 216      271 to 487, 163      222 to 399, 134      none
 ======================  =======  ===================  ===================  ===================  =========
 
 - The slow and fast columns of the functional clocks are those of
-  ``make clock_tree`` on the layouts of runs ``top_final`` and
-  ``partition_closure``. We ran it again on the same layouts and it gave the
-  same tables.
+  ``make clock_tree`` on copies of the routed databases of runs
+  ``top_release`` and ``partition_release``. The ``port<p>_rx_clk`` row spans
+  all eight ports, whose figures differ by less than 1 ps.
 - The typical column and the ``test_clk`` row (mode ``shift``, with
   ``scripts/test_clock_tree.tcl``) were taken on the same layouts by the same
   sessions, at the typical corner with the kit's typical libraries::
@@ -194,9 +194,18 @@ Clock                   Sinks    Slow                 Typical              Fast 
 
 - ``core_clk`` and the lane clocks reach SRAM and register file clock pins,
   whose load comes from the typical-only views, hence (e).
-- ``test_clk`` has no target. After routing the partitions' three clock pins
-  see it at different times, which gives the flat hold misses in ``shift``
-  (open items).
+- ``core_clk`` misses its insertion limit at the slow corner, with 660.5 ps
+  against 650 ps at a top register of the reassembly
+  (``u_egress.u_reassembly.stage_block[1][1][16]``), so ``make clock_tree``
+  fails on the release layouts. Its sinks in the partitions reach 587 ps at
+  most, and every other clock meets both limits at every corner.
+- ``test_clk`` has no target. Its skew lies mostly inside each level (up to
+  190 ps at the top and 178 ps in a partition at the slow corner). How the
+  test clock may arrive across the boundary is set by the shift window under
+  *Scan*.
+- Both levels limit clock-path slew to 60 ps in both modes
+  (``set_max_transition -clock_path``), which ``make clock_slew`` checks. It
+  was not run for these notes.
 - Every clock pin is taken to be driven by a BUFx4_ASAP7_75t_R, as every other
   input is.
 
@@ -224,15 +233,20 @@ Ports                                  Clock                  Outside the block 
   to carry 10 fF, in both modes.
 - The budgets count from the mean arrival of the clock at the block's port
   registers, not from the clock pin, as the sign-off command times them. At the
-  slow corner that arrival lies 431 ps after the ``tx_clk`` pin, 209 and 287 ps
+  slow corner that arrival lay 431 ps after the ``tx_clk`` pin, 209 and 287 ps
   after the ``mtn0_rx_clk`` and ``mtn1_rx_clk`` pins and 286 ps after the
-  ``apb_clk`` pin (e) (sign-off, ``top_final``). The client receive
-  registers sit in the partitions, 181 to 227 ps after their pin (above).
+  ``apb_clk`` pin in run ``top_final`` (e) (sign-off). The release run's trees
+  are later (*Clocks*), and its sign-off figures are not known yet. The client
+  receive registers sit in the partitions, 191 to 242 ps after their pin
+  (``top_release``).
 - Sign-off of run ``top_final`` meets every budget in both modes at all three
   corners (e). Its closest output path is hold on ``port1_tx_data[19]``, with
   91 ps at the fast corner.
-- Client pins are wired straight to partition pins without a top-level
-  buffer (open items), so the chip's driver sees the partition's input.
+- Every client data, control and receive reset pin sees one top-level buffer
+  (*Pins*), so the chip's driver sees a BUFx2_ASAP7_75t_R input and each
+  client output comes from a BUFx4_ASAP7_75t_R. The buffer and its wire take
+  some 20 to 25 ps of each client input's share inside the block and 10 to
+  20 ps of each output's (estimate of *Design review*, CR-7).
 - In ``shift`` every other input and output is driven or sampled by the
   tester on ``test_clk``, with 3 ns of the 10 ns cycle on each side.
 
