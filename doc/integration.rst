@@ -299,15 +299,17 @@ The block has 80 scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``.
 ==========================  =====================================  ===================  ==============  =====================
 Chains                      Pins                                   Flops                Lockup latches  Run
 ==========================  =====================================  ===================  ==============  =====================
-top, k = 0 to 15            mid-strip, south edge                  1,368 (chain 15:     4, in chain 15  ``top_final``
-                                                                   1,361)
-partition p, chain c,       under partition p, south edge          1,406 each           2 a partition   ``partition_closure``
+top, k = 0 to 15            mid-strip, south edge                  1,368 (chain 15:     4, in chain 15  ``top_release``
+                                                                   1,362)
+partition p, chain c,       under partition p, south edge          1,406 each           2 a partition   ``partition_release``
 k = 16 + 8p + c
 ==========================  =====================================  ===================  ==============  =====================
 
 The longest chain is 1,406 flops against a limit of 2,000, so one load takes
-1,406 shift cycles, 14.06 us at 100 MHz. ``make scan_shift`` shifts through all
-80 chains of the routed netlists of run ``top_final`` without a wrong bit.
+1,406 shift cycles, 14.06 us at 100 MHz. The chain lengths are those of each
+run's stitch report. ``make scan_shift`` shifted through all 80 chains of the
+routed netlists of run ``top_final`` without a wrong bit. The release netlists
+were not shifted for these notes.
 
 ===========  =========  ====================================================
 test_mode    scan_en    Use
@@ -321,6 +323,25 @@ test_mode    scan_en    Use
 ===========  =========  ====================================================
 
 ``test_mode`` and ``scan_en`` are single pins that the block buffers itself.
+
+In ``shift`` the top drives each partition's chain heads and reset inputs,
+from the end of another chain segment or from a reset pin, on its own
+``test_clk`` trunk. That trunk may reach the driver up to 20 ps before the
+partition's clock pins see the test clock, which is the shift window of
+*Stuttgart-MTNA specification*, section Scan. The partition's shift
+constraints therefore let its ``scan_in`` and reset inputs arrive 20 ps before
+its mean test clock arrival, and its hold is repaired against that (run
+``partition_release``). The top meets the window when flat timing of both
+levels passes in ``shift`` at both corners.
+
+We ran that timing (``scripts/flat_timing.tcl`` in ``shift``, as
+``make flat_timing`` runs it) on the layouts of runs ``top_release`` and
+``partition_release``. No partition input misses hold at either corner, and
+the slow corner passes with 7.2 ps of hold slack. At the fast corner 34 client
+transmit outputs miss hold by up to 6.9 ps (``port3_tx_data[62]``). Each comes
+from a partition's ``u_tx_buffer.tx_data`` register through the top's output
+buffer, and the tester samples it with a minimum output delay of 0, so a
+tester that samples the client outputs in ``shift`` must allow for it.
 
 Views
 -----
