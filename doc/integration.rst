@@ -348,35 +348,60 @@ Views
 
 ``make LEVEL=mtna_top views`` writes the hand-off views to
 ``build/mtna_top/views/`` with ``flow/views.tcl``, from the routed and filled
-layout:
+layout. Each corner and each mode is run in a session of its own, so that no
+view takes another corner's delays and no mode's constraints are read on top
+of another's.
 
-- one session a corner (slow, typical, fast), so that no view takes another
-  corner's delays
-- parasitics extracted from the layout, then a Liberty timing model of the
-  ``func`` constraints with every ``set_driving_cell`` line taken out, because
-  a driving cell would count into every arc of a clock port, and with
+==========================  ======================  ==============================================
+File                        Session                 Contents
+==========================  ======================  ==============================================
+``mtna_top.<corner>.lib``   slow, typical, fast     Liberty timing model of the ``func``
+                                                    constraints
+``mtna_top.<corner>.spef``  slow, typical, fast     parasitics of that session's extraction
+``mtna_top.lef``            slow                    abstract
+``mtna_top.v``              slow                    netlist
+``mtna_top.func.sdc``       ``func``                hand-off constraints of the functional mode
+``mtna_top.shift.sdc``      ``shift``               hand-off constraints of the shift mode
+``mtna_top.gds``            none                    merged GDS, copied beside the views
+==========================  ======================  ==============================================
+
+- The Liberty models are timed with every ``set_driving_cell`` line taken out,
+  because a driving cell would count into every arc of a clock port, and with
   ``test_clk`` declared as a 10 ns clock, so that the parent sees its pin as a
-  clock
-- in the slow session also the LEF abstract, SPEF and netlist, the ``func``
-  SDC as timed there (without the driving cells) and the ``shift`` SDC as
-  written (with them)
-- the merged GDS, copied beside them
+  clock.
+- ASAP7 has one set of extraction rules, so the three SPEF files carry the
+  same RC and only the cells differ between corners.
+- A hand-off SDC holds the level's own constraints of its mode as read in its
+  session, written again to stand alone. The views target fails when one reads
+  a file, names a machine path, a procedure of the flow or a tool, lacks its
+  port delays or its mode's case analysis of ``test_mode`` and ``scan_en``, or
+  has an exception without the comment that gives its reason.
 
 The abstract keeps the real shapes within 2 um of the edge and closes every
 layer inside that. With every layer closed over the whole block, the pins lay
 inside the obstruction and the parent's router shorted every wire that it
-brought to them. The partition's views, which the top used, were written the
-same way, and the router check still finds end-of-line faults where the top's
-wires end on partition pins (open items).
+brought to them. ``scripts/abstract_pins.py`` then leaves out every
+obstruction shape that lies wholly inside a pin of its layer (1,083 in the
+top's abstract of run ``top_release``, 1,453 in the partition's).
 
-The top's own views of run ``top_final`` were not read for these notes. The
-pins and straps above come from its DEF.
+For these notes we wrote both levels' views with ``make views``, its earlier
+stages taken as made, from copies of the routed databases of runs
+``top_release`` and ``partition_release``. Every session ran and both hand-off
+SDC files of each level passed the target's checks. The top's ``func`` SDC carries 23 exceptions and the partition's 14,
+each under its reason, and neither ``shift`` SDC has one. The partition's
+abstract, Liberty models, netlist and slow SPEF came out byte for byte as run
+``partition_release`` had written them, so the top was built on the same
+partition views. The views kept in the release builds predate the corner SPEF
+and mode SDC sessions, and the top's predate its layout too, so both levels'
+views must be written again there before they are handed off.
 
 Timing models
 -------------
 
-How far the Liberty models follow the flat timing of the routed block is
-checked in *Stuttgart-MTNA timing models*.
+How far each corner's Liberty model follows its routed level, read with that
+corner's SPEF, is checked by ``make LEVEL=... compare_models`` and described in
+*Stuttgart-MTNA timing models*, with its results and the arcs where a reader
+should allow for a difference or take the netlist and SPEF instead.
 
 Open items
 ----------
