@@ -139,9 +139,12 @@ Level           Limit    VDD                     VSS                     Run
 ``mtna_top``    1.5%     2.21% (15.4 mV) (e)     2.07% (14.5 mV) (e)     ``top_final``, missed
 ==============  =======  ======================  ======================  =====================
 
-The top's worst points lie at the deskew register files of the east column
-(x = 727.7 um). Until the top meets its share, the block drops up to 2.44% of
-VDD below its M9 pins.
+In run ``top_final`` the top's worst points lay at the deskew register files
+of the east column (x = 727.7 um), and the block dropped up to 2.44% of VDD
+below its M9 pins. The supply vias of those register files between M6 and M7
+now take the core grid's cut pitch of 78 nm, which leaves the logic channel
+west of the link macro columns (about x = 688 um) as the next worst area. The
+drop of run ``top_release`` has not been measured yet.
 
 Clocks
 ------
@@ -406,28 +409,55 @@ should allow for a difference or take the netlist and SPEF instead.
 Open items
 ----------
 
-The block is not signed off. These items stand in ``signoff/pending`` with the
-figures of run ``top_final``:
+The block is not signed off. These items stand in ``signoff/pending``. The
+sign-off of the release runs is not finished, so the figures are those of run
+``top_final`` unless a row names another source.
 
 =========================  ===============================================  ===========================================
 Item                       Figure                                           Bearing on the chip
 =========================  ===============================================  ===========================================
 Static IR drop, top        2.21% on VDD and 2.07% on VSS against 1.5% (e)   the block drops up to 2.44% below its M9
-                                                                            pins
-Router check               10 router violations, and 3,960 M4, 1,148 M5     none at the pins. DRC passes on the deck's
-                           and 4,710 M6 end-of-line keep-out markers        draw of 281 of 1,404 windows
-                           where the top's wires end on partition pins
-Client port buffers        1,059 client ports without a top-level buffer    the chip drives partition pins directly
-Flat timing in ``shift``   hold -6.6 ps at the slow corner (20 endpoints)   shift through those synchronizers is not
-                           and -16.5 ps at the fast corner (166) at the     proven at either corner
-                           partitions' crossing synchronizers, and one
-                           endpoint without a hold check
+                           (``top_final``). The deskew register files'      pins until the top meets its share
+                           supply vias have since been changed (*Supply*)
+Router check at the        3,960 M4, 1,148 M5 and 4,710 M6 end-of-line      none at the block's own pins. DRC passed
+partition pins             keep-out markers where the top's wires end on    on the deck's draw of 281 of 1,404 windows
+                           partition pins (``top_final``). The same routed  (``top_final``)
+                           top read with the abstract that leaves out the
+                           obstruction inside the pins gives 1,720, 62 and
+                           262, where a partition wire leaves its pin
+                           within the keep-out. The router's own check
+                           found 10 violations in ``top_final`` and none
+                           since run ``top_eco`` (the final check report
+                           of ``top_release`` included)
+Flat timing in ``shift``   hold -6.6 ps at the slow corner (20 endpoints)   on the release layouts the partition
+                           and -16.5 ps at the fast corner (166) at the     boundary holds at both corners, and 34
+                           partition boundary (``top_final``). 120 of the   client transmit outputs miss by up to
+                           166 were ``D`` checks of scan flops, which the   6.9 ps at the fast corner (*Scan*)
+                           Liberty makes only while ``SE`` is 0. The rest
+                           were chain heads, client reset synchronizers
+                           and two client outputs, which the shift window
+                           and the client port buffers were to cover
 Crossing report            lane 1 deskew write pointer spreads 294.3 ps     none at the pins
-                           against 150 ps at the slow corner (134.9 ps
-                           at the fast corner)
-Egress throughput          199.96 Gb/s against 200 Gb/s                     none at the pins
-Bench ``errors_closed``    with one slot, packets of port 4 with 64 lines   a frame over 2,000 octets on a port with
-                           or more never reach the client, where they       one slot is lost instead of arriving
-                           should arrive closed in error                    closed in error
-Mutants, top               24 of 30 caught (80%) against 85%                none
+                           against 150 ps at the slow corner (134.9 ps at
+                           the fast corner) (``top_final``). Each Gray
+                           pointer register is now placed in one region
+                           with its synchronizer's first stage
+Egress throughput          199.99 Gb/s against 200 Gb/s (199.96 by the      none at the pins
+                           former fixed-window count), bench ``workload``
+Timing models              the Liberty models are faster than their routed  a reader of the models sees up to 8.9 ps
+                           level on a few boundary arcs, by up to 8.9 ps    more setup slack at those arcs than the
+                           in the partition and 6.7 ps at the top, against  layout has
+                           tolerances of 1 to 3 ps (``make
+                           compare_models``)
 =========================  ===============================================  ===========================================
+
+Three more misses are known that ``signoff/pending`` does not list:
+
+- ``make clock_tree`` on the release layouts fails on ``core_clk`` insertion
+  at the slow corner, 660.5 ps against 650 ps (*Clocks*).
+- Flat timing in ``shift`` on the release layouts fails hold at the fast
+  corner on 34 client transmit outputs, by up to 6.9 ps (*Scan*).
+- The bench's ``errors_closed`` run, which is not a sign-off run, fails. With
+  one slot, packets of port 4 with 64 lines or more never reach the client,
+  so a frame over 2,000 octets on a port with one slot is lost instead of
+  arriving closed in error.
