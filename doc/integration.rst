@@ -6,7 +6,10 @@ copy is a strip with its client PHY column to the north and the OAM engine,
 which owns APB, to the south.
 
 Every figure names the run that gave it, as listed in *Runs* and *Whole
-sign-off runs*, and later runs will replace figures row by row. Figures marked
+sign-off runs*. The layout figures come from the release runs, ``top_release``
+for the top and ``partition_release`` for the partition. Their sign-off is not
+finished, so the IR drop, router check, power and sign-off timing figures are
+still those of runs ``top_final`` and ``partition_closure``. Figures marked
 (e) are estimates, because they rest on the partition's timing model or
 abstract, or on the SRAMs' typical-only views and the SRAM power that the
 specification assumes.
@@ -17,12 +20,12 @@ Outline
 ==========================  ==============================================  ====================
 Item                        Figure                                          Run
 ==========================  ==============================================  ====================
-Die and core                772.848 x 171.72 um, origin at the south-west   ``top_final``
+Die and core                772.848 x 171.72 um, origin at the south-west   ``top_release``
                             corner, core equal to die                       (outline unchanged
                                                                             since ``top_routing``)
-Area                        132,713 um2 a copy, 530,854 um2 for four        ``top_final``
-Partitions inside           8 of 60.048 x 162.00 um in one row, P0 west     ``partition_closure``
-Layers used                 M1 to M7 for signals, M8 and M9 for supply,     ``top_final``
+Area                        132,713 um2 a copy, 530,854 um2 for four        ``top_release``
+Partitions inside           8 of 60.048 x 162.00 um in one row, P0 west     ``partition_release``
+Layers used                 M1 to M7 for signals, M8 and M9 for supply,     ``top_release``
                             over the whole outline
 Power                       461.1 mW a copy on the workload, ``func``,      ``top_final``
                             typical corner, 0.7 V (e)                       sign-off
@@ -38,11 +41,12 @@ Power                       461.1 mW a copy on the workload, ``func``,      ``to
 Pins
 ----
 
-Pin positions are read from the DEF of run ``top_final``, which its sign-off
-run judged, with ``scripts/pin_table.py build/mtna_top/11_fill.def``. A
-position is the pin centre in um from the south-west corner, in x on the north
-and south edges and in y on the east edge. Every pin is 0.024 um wide (0.032 um on M6)
-and 0.4 um deep. The pitch column gives the usual step, with the smallest and
+Pin positions are read from the DEF of run ``top_release`` with
+``scripts/pin_table.py build/mtna_top/11_fill.def``. Since run ``top_final``
+the lane pins on the east edge and the APB pins have moved by up to 1.2 um,
+and every other pin has stayed in place. A position is the pin centre in um
+from the south-west corner, in x on the north and south edges and in y on the
+east edge. Every pin is 0.024 um wide (0.032 um on M6) and 0.4 um deep. The pitch column gives the usual step, with the smallest and
 largest in brackets.
 
 ==============  ======================  =====  =====  ========================  ==================  ===================
@@ -55,14 +59,14 @@ Prefix          Members                 Edge   Layer  Order                     
 ``port0_tx_``   data[63:0], ctrl[7:0]   north  M5     as the receive data       32.700 to 61.116    0.384 (0.192, 0.960)
 ``port<p>_``    as port 0               north  M5     as port 0                 port 0's +
                                                                                 62.208 p
-``mtn1_rx_``    clk, rst_n              east   M4     clk at the south end,     0.012, 85.452
+``mtn1_rx_``    clk, rst_n              east   M4     clk at the south end,     1.164, 84.492
                                                       rst_n at the north end
-``mtn1_rx_``    data[263:0]             east   M4     south to north            0.204 to 85.068     0.384 (0.192, 0.384)
-``mtn1_tx_``    data[263:0]             east   M6     south to north            0.016 to 85.456     0.384 (0.192, 0.384)
-``mtn0_rx_``    clk, rst_n              east   M4     clk at the south end,     85.884, 171.324
+``mtn1_rx_``    data[263:0]             east   M4     south to north            1.356 to 84.108     0.384 (0.192, 0.384)
+``mtn1_tx_``    data[263:0]             east   M6     south to north            1.168 to 84.496     0.384 (0.192, 0.384)
+``mtn0_rx_``    clk, rst_n              east   M4     clk at the south end,     87.036, 170.364
                                                       rst_n at the north end
-``mtn0_rx_``    data[263:0]             east   M4     south to north            86.076 to 170.940   0.384 (0.192, 0.384)
-``mtn0_tx_``    data[263:0]             east   M6     south to north            85.904 to 171.344   0.384 (0.192, 0.384)
+``mtn0_rx_``    data[263:0]             east   M4     south to north            87.228 to 169.980   0.384 (0.192, 0.384)
+``mtn0_tx_``    data[263:0]             east   M6     south to north            87.056 to 170.384   0.384 (0.192, 0.384)
 ``scan_``       in[79:16], out[79:16]   south  M5     under each partition      33.852 to 494.844   see below
 (none)          core_rst_n, tx_rst_n,   south  M5     as listed, west to east   365.292 to 366.396  0.384 (0.336, 0.384)
                 test_mode, scan_en
@@ -71,18 +75,22 @@ Prefix          Members                 Edge   Layer  Order                     
                                                       to east
 (none)          core_clk, tx_clk,       south  M5     as listed, west to east   386.220 to 387.756  0.768
                 test_clk
-``apb_``        clk, paddr, penable,    south  M5     as listed, buses from     499.836 to 769.788  2.880 (2.880, 3.072)
+``apb_``        clk, paddr, penable,    south  M5     as listed, buses from     500.988 to 768.828  2.880
                 pprot, prdata, pready,                bit 0, west to east
                 psel, pslverr, pstrb,
                 pwdata, pwrite, rst_n
 ==============  ======================  =====  =====  ========================  ==================  ===================
 
 Port p's client pins stand 62.208 um x p east of port 0's (a partition of
-60.048 um and a channel of 2.16 um). They sit straight above the partition pins
-they reach and are wired to them without a buffer. Each partition's eight
-scan chains have top pins straight under the partition, in index order west to
-east and moved off the M7 straps, so their pitch varies (0.048 to 3.024 um,
-usually 1.344 um):
+60.048 um and a channel of 2.16 um), straight above the partition pins they
+reach. Every client data, control and ``rx_rst_n`` pin passes through a buffer
+of its own, placed in the 1.08 um gap between the partitions and the north
+edge. An input drives a BUFx2_ASAP7_75t_R and an output is driven by a
+BUFx4_ASAP7_75t_R, 1,160 buffers in all (``top_release``). Only
+``port<p>_rx_clk`` is wired to its partition pin without a buffer. Each
+partition's eight scan chains have top pins straight under the partition, in
+index order west to east and moved off the M7 straps, so their pitch varies
+(0.048 to 3.120 um, usually 1.344 um):
 
 =========  =======================  ====================  =======================  ====================
 Partition  Scan inputs              Position (um)         Scan outputs             Position (um)
@@ -103,8 +111,8 @@ Supply
 The block's grid ends on M9, and the chip's grid joins it there. The 36 VDD and
 36 VSS straps on M9 are pins over the full height. The M8 straps under them
 run the full width and have pin shapes at the west and east edges too. The
-figures are read from the same DEF by the same script, and the widths and
-pitches are those set in ``flow/mtna_top/settings.tcl`` for
+figures are read from the same DEF of run ``top_release`` by the same script,
+and the widths and pitches are those set in ``flow/mtna_top/settings.tcl`` for
 ``flow/mtna_top/grid.tcl``.
 
 =====  =====  ==============  =====  ======  =====================  =====
@@ -131,9 +139,12 @@ Level           Limit    VDD                     VSS                     Run
 ``mtna_top``    1.5%     2.21% (15.4 mV) (e)     2.07% (14.5 mV) (e)     ``top_final``, missed
 ==============  =======  ======================  ======================  =====================
 
-The top's worst points lie at the deskew register files of the east column
-(x = 727.7 um). Until the top meets its share, the block drops up to 2.44% of
-VDD below its M9 pins.
+In run ``top_final`` the top's worst points lay at the deskew register files
+of the east column (x = 727.7 um), and the block dropped up to 2.44% of VDD
+below its M9 pins. The supply vias of those register files between M6 and M7
+now take the core grid's cut pitch of 78 nm, which leaves the logic channel
+west of the link macro columns (about x = 688 um) as the next worst area. The
+drop of run ``top_release`` has not been measured yet.
 
 Clocks
 ------
@@ -149,9 +160,9 @@ Clock                 Pin                         Source            Frequency (S
 ``tx_clk``            south, x = 386.988          PHY transmit PLL  390.625 MHz (2,560 ps)      top and all partitions
 ``port<p>_rx_clk``    north, x = 3.132 + 62.208p  client CDR        390.625 MHz +/-100 ppm      partition p only, without
                                                                     (2,559.7 ps)                a top-level buffer
-``mtn0_rx_clk``       east, y = 85.884            MTN CDR           as the client clocks        top
-``mtn1_rx_clk``       east, y = 0.012             MTN CDR           as the client clocks        top
-``apb_clk``           south, x = 499.836          chip              100 MHz (10 ns)             top
+``mtn0_rx_clk``       east, y = 87.036            MTN CDR           as the client clocks        top
+``mtn1_rx_clk``       east, y = 1.164             MTN CDR           as the client clocks        top
+``apb_clk``           south, x = 500.988          chip              100 MHz (10 ns)             top
 ``test_clk``          south, x = 387.756          tester            100 MHz (10 ns), shift      every root, through a mux
 ====================  ==========================  ================  ==========================  =========================
 
@@ -164,19 +175,19 @@ insertion, then the skew, in ps:
 ======================  =======  ===================  ===================  ===================  =========
 Clock                   Sinks    Slow                 Typical              Fast                 Limit
 ======================  =======  ===================  ===================  ===================  =========
-``core_clk`` (e)        90,231   405 to 585, 107      305 to 437, 79       248 to 354, 64       650, 120
-``tx_clk``              1,580    364 to 454, 29       275 to 341, 21       225 to 278, 17       650, 120
-``port<p>_rx_clk``      2,442    181 to 227, 12       132 to 165, 10       105 to 131, 8        650, 120
-``mtn0_rx_clk`` (e)     283      181 to 231, 16       135 to 172, 13       109 to 139, 11       380, 60
-``mtn1_rx_clk`` (e)     283      245 to 310, 24       185 to 231, 16       151 to 187, 11       380, 60
-``apb_clk``             95       259 to 305, 7        195 to 227, 4        158 to 183, 2        380, 60
-``test_clk``            112,008  350 to 627, 207      264 to 477, 160      216 to 391, 133      none
+``core_clk`` (e)        90,232   477 to 661, 101      362 to 481, 59       297 to 380, 38       650, 120
+``tx_clk``              1,580    373 to 485, 49       282 to 366, 36       232 to 299, 30       650, 120
+``port<p>_rx_clk``      2,442    191 to 242, 15       142 to 180, 12       114 to 145, 11       650, 120
+``mtn0_rx_clk`` (e)     283      198 to 240, 7        146 to 181, 10       117 to 148, 12       380, 60
+``mtn1_rx_clk`` (e)     283      260 to 318, 14       197 to 237, 8        160 to 194, 9        380, 60
+``apb_clk``             95       252 to 320, 26       191 to 236, 14       157 to 189, 8        380, 60
+``test_clk``            112,009  359 to 645, 216      271 to 487, 163      222 to 399, 134      none
 ======================  =======  ===================  ===================  ===================  =========
 
 - The slow and fast columns of the functional clocks are those of
-  ``make clock_tree`` on the layouts of runs ``top_final`` and
-  ``partition_closure``. We ran it again on the same layouts and it gave the
-  same tables.
+  ``make clock_tree`` on copies of the routed databases of runs
+  ``top_release`` and ``partition_release``. The ``port<p>_rx_clk`` row spans
+  all eight ports, whose figures differ by less than 1 ps.
 - The typical column and the ``test_clk`` row (mode ``shift``, with
   ``scripts/test_clock_tree.tcl``) were taken on the same layouts by the same
   sessions, at the typical corner with the kit's typical libraries::
@@ -186,9 +197,18 @@ Clock                   Sinks    Slow                 Typical              Fast 
 
 - ``core_clk`` and the lane clocks reach SRAM and register file clock pins,
   whose load comes from the typical-only views, hence (e).
-- ``test_clk`` has no target. After routing the partitions' three clock pins
-  see it at different times, which gives the flat hold misses in ``shift``
-  (open items).
+- ``core_clk`` misses its insertion limit at the slow corner, with 660.5 ps
+  against 650 ps at a top register of the reassembly
+  (``u_egress.u_reassembly.stage_block[1][1][16]``), so ``make clock_tree``
+  fails on the release layouts. Its sinks in the partitions reach 587 ps at
+  most, and every other clock meets both limits at every corner.
+- ``test_clk`` has no target. Its skew lies mostly inside each level (up to
+  190 ps at the top and 178 ps in a partition at the slow corner). How the
+  test clock may arrive across the boundary is set by the shift window under
+  *Scan*.
+- Both levels limit clock-path slew to 60 ps in both modes
+  (``set_max_transition -clock_path``), which ``make clock_slew`` checks. It
+  was not run for these notes.
 - Every clock pin is taken to be driven by a BUFx4_ASAP7_75t_R, as every other
   input is.
 
@@ -216,15 +236,20 @@ Ports                                  Clock                  Outside the block 
   to carry 10 fF, in both modes.
 - The budgets count from the mean arrival of the clock at the block's port
   registers, not from the clock pin, as the sign-off command times them. At the
-  slow corner that arrival lies 431 ps after the ``tx_clk`` pin, 209 and 287 ps
+  slow corner that arrival lay 431 ps after the ``tx_clk`` pin, 209 and 287 ps
   after the ``mtn0_rx_clk`` and ``mtn1_rx_clk`` pins and 286 ps after the
-  ``apb_clk`` pin (e) (sign-off, ``top_final``). The client receive
-  registers sit in the partitions, 181 to 227 ps after their pin (above).
+  ``apb_clk`` pin in run ``top_final`` (e) (sign-off). The release run's trees
+  are later (*Clocks*), and its sign-off figures are not known yet. The client
+  receive registers sit in the partitions, 191 to 242 ps after their pin
+  (``top_release``).
 - Sign-off of run ``top_final`` meets every budget in both modes at all three
   corners (e). Its closest output path is hold on ``port1_tx_data[19]``, with
   91 ps at the fast corner.
-- Client pins are wired straight to partition pins without a top-level
-  buffer (open items), so the chip's driver sees the partition's input.
+- Every client data, control and receive reset pin sees one top-level buffer
+  (*Pins*), so the chip's driver sees a BUFx2_ASAP7_75t_R input and each
+  client output comes from a BUFx4_ASAP7_75t_R. The buffer and its wire take
+  some 20 to 25 ps of each client input's share inside the block and 10 to
+  20 ps of each output's (estimate of *Design review*, CR-7).
 - In ``shift`` every other input and output is driven or sampled by the
   tester on ``test_clk``, with 3 ns of the 10 ns cycle on each side.
 
@@ -249,7 +274,7 @@ Reset                 Pin                       What it clears alone
                       62.208 p                  on its way to the top ends with an error line.
 ``mtn<l>_rx_rst_n``   east, at the north end    lane l's capture and deskew buffers. Alignment is lost
                       of lane l's pins          and reassembly closes every open packet.
-``apb_rst_n``         south, x = 769.788        the APB slave and its request crossing. An access in
+``apb_rst_n``         south, x = 768.828        the APB slave and its request crossing. An access in
                                                 flight takes effect at most once.
 ====================  ========================  ==========================================================
 
@@ -277,15 +302,17 @@ The block has 80 scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``.
 ==========================  =====================================  ===================  ==============  =====================
 Chains                      Pins                                   Flops                Lockup latches  Run
 ==========================  =====================================  ===================  ==============  =====================
-top, k = 0 to 15            mid-strip, south edge                  1,368 (chain 15:     4, in chain 15  ``top_final``
-                                                                   1,361)
-partition p, chain c,       under partition p, south edge          1,406 each           2 a partition   ``partition_closure``
+top, k = 0 to 15            mid-strip, south edge                  1,368 (chain 15:     4, in chain 15  ``top_release``
+                                                                   1,362)
+partition p, chain c,       under partition p, south edge          1,406 each           2 a partition   ``partition_release``
 k = 16 + 8p + c
 ==========================  =====================================  ===================  ==============  =====================
 
 The longest chain is 1,406 flops against a limit of 2,000, so one load takes
-1,406 shift cycles, 14.06 us at 100 MHz. ``make scan_shift`` shifts through all
-80 chains of the routed netlists of run ``top_final`` without a wrong bit.
+1,406 shift cycles, 14.06 us at 100 MHz. The chain lengths are those of each
+run's stitch report. ``make scan_shift`` shifted through all 80 chains of the
+routed netlists of run ``top_final`` without a wrong bit. The release netlists
+were not shifted for these notes.
 
 ===========  =========  ====================================================
 test_mode    scan_en    Use
@@ -300,66 +327,130 @@ test_mode    scan_en    Use
 
 ``test_mode`` and ``scan_en`` are single pins that the block buffers itself.
 
+In ``shift`` the top drives each partition's chain heads and reset inputs,
+from the end of another chain segment or from a reset pin, on its own
+``test_clk`` trunk. That trunk may reach the driver up to 20 ps before the
+partition's clock pins see the test clock, which is the shift window of
+*Stuttgart-MTNA specification*, section Scan. The partition's shift
+constraints therefore let its ``scan_in`` and reset inputs arrive 20 ps before
+its mean test clock arrival, and its hold is repaired against that (run
+``partition_release``). The top meets the window when flat timing of both
+levels passes in ``shift`` at both corners.
+
+We ran that timing (``scripts/flat_timing.tcl`` in ``shift``, as
+``make flat_timing`` runs it) on the layouts of runs ``top_release`` and
+``partition_release``. No partition input misses hold at either corner, and
+the slow corner passes with 7.2 ps of hold slack. At the fast corner 34 client
+transmit outputs miss hold by up to 6.9 ps (``port3_tx_data[62]``). Each comes
+from a partition's ``u_tx_buffer.tx_data`` register through the top's output
+buffer, and the tester samples it with a minimum output delay of 0, so a
+tester that samples the client outputs in ``shift`` must allow for it.
+
 Views
 -----
 
 ``make LEVEL=mtna_top views`` writes the hand-off views to
 ``build/mtna_top/views/`` with ``flow/views.tcl``, from the routed and filled
-layout:
+layout. Each corner and each mode is run in a session of its own, so that no
+view takes another corner's delays and no mode's constraints are read on top
+of another's.
 
-- one session a corner (slow, typical, fast), so that no view takes another
-  corner's delays
-- parasitics extracted from the layout, then a Liberty timing model of the
-  ``func`` constraints with every ``set_driving_cell`` line taken out, because
-  a driving cell would count into every arc of a clock port, and with
+==========================  ======================  ==============================================
+File                        Session                 Contents
+==========================  ======================  ==============================================
+``mtna_top.<corner>.lib``   slow, typical, fast     Liberty timing model of the ``func``
+                                                    constraints
+``mtna_top.<corner>.spef``  slow, typical, fast     parasitics of that session's extraction
+``mtna_top.lef``            slow                    abstract
+``mtna_top.v``              slow                    netlist
+``mtna_top.func.sdc``       ``func``                hand-off constraints of the functional mode
+``mtna_top.shift.sdc``      ``shift``               hand-off constraints of the shift mode
+``mtna_top.gds``            none                    merged GDS, copied beside the views
+==========================  ======================  ==============================================
+
+- The Liberty models are timed with every ``set_driving_cell`` line taken out,
+  because a driving cell would count into every arc of a clock port, and with
   ``test_clk`` declared as a 10 ns clock, so that the parent sees its pin as a
-  clock
-- in the slow session also the LEF abstract, SPEF and netlist, the ``func``
-  SDC as timed there (without the driving cells) and the ``shift`` SDC as
-  written (with them)
-- the merged GDS, copied beside them
+  clock.
+- ASAP7 has one set of extraction rules, so the three SPEF files carry the
+  same RC and only the cells differ between corners.
+- A hand-off SDC holds the level's own constraints of its mode as read in its
+  session, written again to stand alone. The views target fails when one reads
+  a file, names a machine path, a procedure of the flow or a tool, lacks its
+  port delays or its mode's case analysis of ``test_mode`` and ``scan_en``, or
+  has an exception without the comment that gives its reason.
 
 The abstract keeps the real shapes within 2 um of the edge and closes every
 layer inside that. With every layer closed over the whole block, the pins lay
 inside the obstruction and the parent's router shorted every wire that it
-brought to them. The partition's views, which the top used, were written the
-same way, and the router check still finds end-of-line faults where the top's
-wires end on partition pins (open items).
+brought to them. ``scripts/abstract_pins.py`` then leaves out every
+obstruction shape that lies wholly inside a pin of its layer (1,083 in the
+top's abstract of run ``top_release``, 1,453 in the partition's).
 
-The top's own views of run ``top_final`` were not read for these notes. The
-pins and straps above come from its DEF.
+For these notes we wrote both levels' views with ``make views``, its earlier
+stages taken as made, from copies of the routed databases of runs
+``top_release`` and ``partition_release``. Every session ran and both hand-off
+SDC files of each level passed the target's checks. The top's ``func`` SDC carries 23 exceptions and the partition's 14,
+each under its reason, and neither ``shift`` SDC has one. The partition's
+abstract, Liberty models, netlist and slow SPEF came out byte for byte as run
+``partition_release`` had written them, so the top was built on the same
+partition views. The views kept in the release builds predate the corner SPEF
+and mode SDC sessions, and the top's predate its layout too, so both levels'
+views must be written again there before they are handed off.
 
 Timing models
 -------------
 
-How far the Liberty models follow the flat timing of the routed block is
-checked in *Stuttgart-MTNA timing models*.
+How far each corner's Liberty model follows its routed level, read with that
+corner's SPEF, is checked by ``make LEVEL=... compare_models`` and described in
+*Stuttgart-MTNA timing models*, with its results and the arcs where a reader
+should allow for a difference or take the netlist and SPEF instead.
 
 Open items
 ----------
 
-The block is not signed off. These items stand in ``signoff/pending`` with the
-figures of run ``top_final``:
+The block is not signed off. These items stand in ``signoff/pending``. The
+sign-off of the release runs is not finished, so the figures are those of run
+``top_final`` unless a row names another source.
 
 =========================  ===============================================  ===========================================
 Item                       Figure                                           Bearing on the chip
 =========================  ===============================================  ===========================================
 Static IR drop, top        2.21% on VDD and 2.07% on VSS against 1.5% (e)   the block drops up to 2.44% below its M9
-                                                                            pins
-Router check               10 router violations, and 3,960 M4, 1,148 M5     none at the pins. DRC passes on the deck's
-                           and 4,710 M6 end-of-line keep-out markers        draw of 281 of 1,404 windows
-                           where the top's wires end on partition pins
-Client port buffers        1,059 client ports without a top-level buffer    the chip drives partition pins directly
-Flat timing in ``shift``   hold -6.6 ps at the slow corner (20 endpoints)   shift through those synchronizers is not
-                           and -16.5 ps at the fast corner (166) at the     proven at either corner
-                           partitions' crossing synchronizers, and one
-                           endpoint without a hold check
-Crossing report            lane 1 deskew write pointer spreads 294.3 ps     none at the pins
-                           against 150 ps at the slow corner (134.9 ps
-                           at the fast corner)
-Egress throughput          199.96 Gb/s against 200 Gb/s                     none at the pins
-Bench ``errors_closed``    with one slot, packets of port 4 with 64 lines   a frame over 2,000 octets on a port with
-                           or more never reach the client, where they       one slot is lost instead of arriving
-                           should arrive closed in error                    closed in error
-Mutants, top               24 of 30 caught (80%) against 85%                none
+                           (``top_final``). The deskew register files'      pins until the top meets its share
+                           supply vias have since been changed (*Supply*)
+Router check at the        3,960 M4, 1,148 M5 and 4,710 M6 end-of-line      none at the block's own pins. DRC passed
+partition pins             keep-out markers where the top's wires end on    on the deck's draw of 281 of 1,404 windows
+                           partition pins (``top_final``). The same routed  (``top_final``)
+                           top read with the abstract that leaves out the
+                           obstruction inside the pins gives 1,720, 62 and
+                           262, where a partition wire leaves its pin
+                           within the keep-out. The router's own check
+                           found 10 violations in ``top_final`` and none
+                           since run ``top_eco`` (the final check report
+                           of ``top_release`` included)
+Flat timing in ``shift``   34 client transmit outputs miss the tester's     the chip's tester must allow 6.9 ps
+                           hold at the top's pins by up to 6.9 ps at the    less hold at those outputs in shift
+                           fast corner (``top_release``); the partition
+                           boundary holds at both corners
+Crossing report            lane 0 transmit read pointer spreads 153.7 ps    none at the pins
+                           against 150 ps at the slow corner (56.1 ps
+                           fast); lane 1's deskew write pointer went from
+                           294.3 to 19.3 ps (``top_release``)
+Clock tree                 ``core_clk`` reaches the top's own registers at  none at the pins; the clock pins'
+                           up to 660.5 ps against 650 ps at the slow        insertion is as in *Clocks*
+                           corner, skew 101.2 ps (``top_release``)
+Egress throughput          199.99 Gb/s against 200 Gb/s (199.96 by the      none at the pins
+                           former fixed-window count), bench ``workload``
+Timing models              the Liberty models are faster than their routed  a reader of the models sees up to 8.9 ps
+                           level on a few boundary arcs, by up to 8.9 ps    more setup slack at those arcs than the
+                           in the partition and 6.7 ps at the top, against  layout has
+                           tolerances of 1 to 3 ps (``make
+                           compare_models``)
 =========================  ===============================================  ===========================================
+
+One weakness is known by reading the RTL and is not checked by any run: a
+port with fewer than five slots closes a packet at its 61st line, because
+reassembly stops writing lines at 60 held, so a frame of 61 to 63 lines (about
+1,910 to 2,000 octets) on such a port can arrive closed in error, where the
+interface stores frames of up to 63 lines whole.
