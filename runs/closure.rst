@@ -49,7 +49,16 @@ their layer (1,453 shapes in the partition's abstract), which is that pin's
 own metal, and keeps every other shape (``scripts/abstract_pins.py``, run by
 the views target). Read against the unchanged routing of ``top_final``, the
 check then counted 1,720, 62 and 262 faults: those left are where the
-partition's wire leaves the pin within the keep-out distance.
+partition's wire leaves the pin within the keep-out distance. The sign-off
+run of ``top_release``, routed with the new abstract, counted 1,192 on M4,
+14 on M5 (the client clock pins, which have no top buffer) and 410 on M6,
+and LVS passed 7 of 7 with it::
+
+    fail rules/Lef58EolKeepOut/M4: 1192 ... _023065_ and inst:u_port7 at 497.260 21.312 um
+    PASS  lvs          7 of 7 items passed
+
+A cure for the rest needs the partition's pins to reach further in than its
+own wire, or its wire to leave each pin at the pin's inner end; it stays open.
 
 The router's 10 violations had two causes. Eight were M4 spacing between the
 two macros of each data pair: the partner was placed at the first macro's
@@ -73,6 +82,21 @@ in ``top_final_sram078``. The IR map of ``top_final``
 sign-off run's voltages) shows the next area, the logic channel west of the
 link macro columns near x = 688 um, at about 1.2 to 1.5%.
 
+In ``top_release`` the register files are no longer the worst, but the new
+rows of the north gap are (``runs/mtna_top_ir.png``)::
+
+    fail drop/VDD: 7.3539 % (at most 1.5), 51.5 mV at port5_tx_data_62__buffer861 (367.929, 171.45)
+    fail drop/VSS: 3.4524 % (at most 1.5), 24.2 mV at rebuffer13546 (526.878, 171.18)
+
+The gap's upper row has its VDD rail at 171.45 um, inside the 0.4 um depth
+of the client pins on M5 (171.32 to 171.72 um), so the grid could put few
+supply vias from that rail up to the M7 straps, and the rail carries the
+buffers' current along the row; the VSS figure is at the east block's top row,
+where that rail joins. Keeping the buffers in the lower gap row alone, whose
+rails at 170.91 and 171.18 um stay clear of the pins (the row holds 1,160
+buffers at about 80% of its length), or pins of 0.2 um depth, would let the
+rails take vias at every strap; neither was run before the release.
+
 Client port buffers
 -------------------
 
@@ -89,6 +113,17 @@ try). The buffers are fixed and left to no repair; the wire from a buffer to
 its partition pin stays open to hold repair. The first placements also showed
 that a buffer inserted after its row's orientation is set must be moved back,
 and that an instance and its net must not share a name.
+
+Sign-off's electrical check of ``top_release`` finds every client port
+buffered, but one other port now unbuffered::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_rst_n
+
+The reset branch (below, *Setup after routing*) took every load of
+``apb_rst_n``, which reaches no partition, behind its buffer, and a later
+repair removed that buffer, so the pin meets the reset synchronizer's bypass
+mux. The branch buffer must be kept from the repairs, as the client buffers
+are; that was found after the release run.
 
 Reassembly, ``errors_closed``
 -----------------------------
@@ -225,7 +260,13 @@ hold buffers from global routing's estimate, where the routed path keeps
 rounds, each followed by routing of the changed nets and a new extraction.
 In ``top_release`` it took the scheduler's read line path from -96.8 ps to
 -23.0, -0.9 and +0.6 ps in three rounds; the final check reads setup +0.9 ps,
-hold +9.8 ps and no router violation. Two other tries were withdrawn: a
+hold +9.8 ps and no router violation.
+
+In ``top_slew`` the shift-mode hold repair had put up to 239 ps of padding on
+the wire from ``core_rst_n`` to the partitions, for the removal checks of the
+top's own reset synchronizers, and the partitions' 400 ps release bound
+missed by 21 ps after routing. The loads of each reset pin other than the
+partitions now hang on a branch behind a buffer at the pin. Two other tries were withdrawn: a
 20 ps setup margin at global route made that repair resize 11,352 cells and
 end at -545 ps, and a reset branch that named its buffer and net alike was
 refused by the sign-off command's netlist reader.
