@@ -97,6 +97,21 @@ rails at 170.91 and 171.18 um stay clear of the pins (the row holds 1,160
 buffers at about 80% of its length), or pins of 0.2 um depth, would let the
 rails take vias at every strap; neither was run before the release.
 
+DRC
+---
+
+``top_final`` passed the deck on its draw of 281 of 1,404 windows. On the same
+draw ``top_release`` has three markers::
+
+    fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (498.88, 171.15) in mtna_top, (498.88, 171.21) in mtna_top
+    fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (437.65, 10.38) in mtna_top
+
+The two M5 markers lie at the east end of the north gap's rows, where the
+gap's supply vias meet those of the east block's row at the same height. The
+V5 marker lies at P7's west edge, where a top via stands beside one of the
+partition's own; the abstract carries no cut layers, so the router cannot see
+it. Both stay open.
+
 Client port buffers
 -------------------
 
