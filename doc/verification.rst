@@ -438,17 +438,17 @@ and the word monitor with the whole-word figures about 1 s (31.8 s against
 Coverage and mutants
 --------------------
 
-The coverage below has no exclusion (``signoff run CONFIG --only coverage``).
-The top's figures come from the bench with the overflow, full-buffer and PBS
-checks but before ``errors_closed`` and ``resets_sweep`` joined the list, and the
-partition's from the bench before them. The partition figures count the eight
-copies of ``mtna_port`` as one.
+The coverage below has no exclusion, from the sign-off runs of
+``make signoff`` on the release bench (runs ``top_release`` and
+``partition_release``). The partition figures count the eight copies of
+``mtna_port`` as one. In that run the top's mutant draws gave 27 of 30 and 16
+of 20, and the partition's 28 of 30 and 15 of 20; every bar is met.
 
 =========  ======================  ======================
 Level      Lines                   Branches
 =========  ======================  ======================
-mtna_top   98.5% (2,583 of 2,623)  96.0% (951 of 991)
-mtna_port  97.7% (1,205 of 1,233)  93.1% (432 of 464)
+mtna_top   99.2% (2,602 of 2,624)  98.3% (974 of 991)
+mtna_port  98.2% (1,211 of 1,233)  93.8% (435 of 464)
 =========  ======================  ======================
 
 The mutant check first could not run: on the RTL as Yosys writes it out, an

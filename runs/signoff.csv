@@ -1,37 +1,37 @@
 name,figure,value
 mtna_port,bench_cycles,28801
 mtna_port,bench_deskew_blocks_lost,0
-mtna_port,bench_egress_gbps,199.96
+mtna_port,bench_egress_gbps,199.99
 mtna_port,bench_ingress_gbps,200.01
 mtna_port,bench_lane_skew_ns,60
-mtna_port,cell_area_um2,7210.89
+mtna_port,cell_area_um2,7219.74
 mtna_port,core_area_um2,9727.78
 mtna_port,die_area_um2,9727.78
 mtna_port,excepted_endpoints,457
 mtna_port,exceptions,19
-mtna_port,hold_slack_ns,0.006592
+mtna_port,hold_slack_ns,0.006995
 mtna_port,max_delays_ns,1.533
 mtna_port,period_ns,0.833
-mtna_port,power_mw,23.0341
-mtna_port,setup_slack_ns,0.016416
+mtna_port,power_mw,22.84
+mtna_port,setup_slack_ns,0.016418
 mtna_port,synth_cells,35559
 mtna_port,timed_endpoints,46687
-mtna_port,wire_length_um,254951
+mtna_port,wire_length_um,255097
 mtna_top,bench_cycles,28801
 mtna_top,bench_deskew_blocks_lost,0
-mtna_top,bench_egress_gbps,199.96
+mtna_top,bench_egress_gbps,199.99
 mtna_top,bench_ingress_gbps,200.01
 mtna_top,bench_lane_skew_ns,60
-mtna_top,cell_area_um2,17851.5
+mtna_top,cell_area_um2,18560.4
 mtna_top,core_area_um2,132713
 mtna_top,die_area_um2,132713
 mtna_top,excepted_endpoints,1673
 mtna_top,exceptions,25
-mtna_top,hold_slack_ns,0.006455
+mtna_top,hold_slack_ns,0.006522
 mtna_top,max_delays_ns,1.933
 mtna_top,period_ns,0.833
-mtna_top,power_mw,461.134
-mtna_top,setup_slack_ns,0.021269
-mtna_top,synth_cells,67442
-mtna_top,timed_endpoints,109107
-mtna_top,wire_length_um,1.14686e+06
+mtna_top,power_mw,462.282
+mtna_top,setup_slack_ns,0.007695
+mtna_top,synth_cells,67475
+mtna_top,timed_endpoints,109111
+mtna_top,wire_length_um,1.20606e+06
