@@ -8,66 +8,92 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level](runs/mtna_top.png)
+![Routed top level, run top_release](runs/mtna_top.png)
 
-The block is **not signed off**. Both levels are routed and streamed to GDS,
-and each has had a whole run of the sign-off command on its final layout
-(`runs/signoff_summary.rst`). The partition `mtna_port` is signed off: its run
-ends in SIGNOFF PASS with 25 checks passed, mutants included. The top (run `top_final`) meets setup and hold in both modes at every
-corner and passes LVS, DRC (on the deck's draw of 281 of 1,404 windows),
-equivalence, crossings, bench, gatesim, coverage and the constraint audits; it
-misses static IR drop (2.21% against its 1.5%), the mutant bar, the router
-check at the partition pins, the buffering of the client ports and the egress
-goal (199.96 Gb/s), and the project's flat timing (shift hold at the
-partitions' synchronizers) and crossing report (one Gray bus at the slow
-corner). Every open item stands in `signoff/pending` with its figure.
+**Release 1.0** is made from runs `partition_release` and `top_release`, which
+one `make signoff` built from a clean checkout of commit `79e9456`
+(`runs/make_signoff.rst`); later commits change only documents, run records
+and the pending list. The block is **not signed off**. The partition
+`mtna_port` ends in SIGNOFF PASS. The top `mtna_top` ends in
+SIGNOFF FAIL: it meets setup and hold in both modes at every corner and passes LVS, equivalence, crossings, bench, gatesim, coverage, mutants and the constraint audits, and misses IR drop, the end-of-line rule at the partition pins, the egress goal, three DRC markers and one port buffer. What 1.0 delivers and every open item are in
+`doc/release.rst`; each open item also stands in `signoff/pending` with its
+figure.
+
+Closed since the first full pass: the router's violations at the macro pairs
+and the die corner, the client port buffers, the `errors_closed` design miss,
+the clock-path slew limit at both levels, the flat shift hold at the partition
+boundary (but for 34 client outputs by up to 6.9 ps) and lane 1's Gray pointer
+spread. Open at the top: IR drop (7.35% at the north gap's rail), 1,616 end-of-line faults at the partition pins, three DRC markers, `apb_rst_n` without a buffer, the egress goal (199.99 Gb/s), `core_clk` insertion (660.5 ps), one Gray bus (153.7 ps), 34 client outputs in flat shift hold, and the timing models' fit.
+
+## Targets and results
+
+Sign-off figures are from the `make signoff` run; the own checks ran in the
+same run on the same layouts.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.4 ps, hold +7.0 ps in every mode and corner | sign-off, `partition_release` |
+| Core clock, top | as above | setup +7.7 ps, hold +6.5 ps in every mode and corner | sign-off, `top_release` |
+| Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
+| Clock-path slew | 60 ps at every tree pin (specification) | 49.1 ps (partition), 55.6 ps (top), both modes and corners | `make clock_slew`, `top_release` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 477 to 660.5 ps (missed by 10.5 ps), skew 101.2 ps | `make clock_tree`, `top_release` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 37 of 38 buses pass; lane 0 transmit read pointer spreads 153.7 ps at the slow corner (missed) | `make crossing_report`, `top_release` (`runs/crossing_report.txt`) |
+| Flat timing across levels | every path of both modes at both corners | functional passes; shift passes at the slow corner and misses hold by 6.9 ps on 34 client outputs at the fast corner | `make flat_timing`, `top_release` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.22% VSS; top 7.35% VDD, 3.45% VSS (missed) | sign-off (`runs/mtna_top_ir.png`) |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; top 90% and 80% | sign-off |
+| Coverage | 90% lines and branches | partition 98.2% / 93.8%; top 99.2% / 98.3% | sign-off |
+| Partition cells | about 35,000 | 35,559 synthesized at `CLIENTS` = 6 | sign-off |
+| Top own cells | about 35,000 (ceiling 70,000) | 67,475 synthesized | sign-off |
+| SLVT share | at most 28% | 4.7% of 39,765 cells (partition), 12.6% of 116,625 (top) | `make signoff` |
+| Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
+| Starting utilization | 68% partitions, 62% top | 67.7% and 61.5% | `make signoff` floorplan check |
+| Channels | at most 12 um | 2.16 um | floorplan check |
+| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 shift through | `make scan_shift`, `top_release` |
+| Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
+| Egress throughput | 200 Gb/s | 199.99 Gb/s (missed; 199.96 by the former count) | bench `workload` |
+| Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
+| Power | none | partition 22.8 mW, top 462.3 mW (the SRAMs at the specification's figures) | sign-off |
+
+Clock insertion and skew at the slow corner, both levels timed flat (the
+integration notes give the typical and fast corners):
+
+| Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
+| --- | --- | --- | --- | --- |
+| `core_clk` | 90,232 | 477 to 661 | 101 | 650, 120 |
+| `tx_clk` | 1,580 | 373 to 485 | 49 | 650, 120 |
+| `port<p>_rx_clk` | 2,442 each | 191 to 242 | 15 | 650, 120 |
+| `mtn0_rx_clk` | 283 | 198 to 240 | 7 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 260 to 318 | 14 | 380, 60 |
+| `apb_clk` | 95 | 252 to 320 | 26 | 380, 60 |
+| `test_clk` (shift) | 112,009 | 359 to 645 | 216 | none |
+
+Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
+`runs/closure.rst` the causes and fixes of this round, and
+`runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.5% of the area outside the partitions | `top_routing`, unchanged in `top_closure` and `top_final` |
-| `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.5% of the area outside the partitions | `top_routing`, unchanged since |
+| `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline`, unchanged since |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
-channels (one west of P0), and the east block is 273.0 um wide.
-
-## Targets and results
-
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.4 ps, hold +6.6 ps in every mode and corner | sign-off, `partition_closure` |
-| Core clock, top | as above | setup +21.3 ps, hold +6.5 ps in every mode and corner | sign-off, `top_final` |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 75% (met); top 80% and 80% (all missed) | sign-off mutants |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 405 to 585 ps, skew 107 ps over 90,231 sinks (tx_clk 364 to 454 ps, 29 ps) | `make clock_tree`, `top_final` |
-| Partition cells | about 35,000 | 35,559 synthesized at `CLIENTS` = 6 | sign-off record |
-| Top own cells | about 35,000 (ceiling 70,000) | 67,442 synthesized | sign-off record, `top_final` |
-| Channels | at most 12 um | 2.16 um | `top_routing` |
-| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 shift through | `make scan_shift`, `top_final` |
-| SLVT share | at most 28% | 4.3% of 39,753 cells (partition), 11.8% of 94,391 (top) | `make ci` (dry run of `top_final`) |
-| IR drop | 0.5% partition, 1.5% top | partition 0.23%; top 2.21% VDD, 2.07% VSS (missed) | sign-off, `top_final` |
-| Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
-| Egress throughput | 200 Gb/s | 199.96 Gb/s (missed) | bench `workload` |
-| Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Coverage | 90% lines and branches | top 98.2% / 95.7%, partition 97.7% / 93.1% | sign-off coverage |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 37 of 38 buses pass; lane 1 deskew write pointer spreads 294 ps at the slow corner (missed) and 135 ps at the fast one | `make crossing_report`, `top_final` |
-
-Run records are under `runs/`; `runs/runs.rst` holds the table of runs and
-`runs/signoff.csv` the figures of the last whole sign-off runs.
+channels (one west of P0), under a 1.08 um gap that holds a buffer for every
+client port, and the east block is 273.0 um wide.
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit `eed0580`, the last that changed `rtl/`.
-The last RTL changes before it each came from a report or a failing run: the
-registered port index (the routed partition's setup report), the three-stage
-egress reader (synthesis timing and the egress figure), the packer's slice
-writes (the mutant check could not run), the guarded client reads (the
-equivalence reference's x findings), the bank checks' start (gatesim from all
-ones) and the control band's per-port reset copies (the top's setup report
-after global route). A later RTL change needs a reason of the same kind.
-Since the freeze, the reassembly context hands a packet that a port with fewer
-than five slots closes before its end to the reader whole, where it was freed
-unsent (the bench's failing `errors_closed` run).
+RTL freeze is declared on the RTL of commit `eed0580`. The last RTL changes before it each came from a report or a failing
+run: the registered port index (the routed partition's setup report), the
+three-stage egress reader (synthesis timing and the egress figure), the
+packer's slice writes (the mutant check could not run), the guarded client
+reads (the equivalence reference's x findings), the bank checks' start
+(gatesim from all ones) and the control band's per-port reset copies (the
+top's setup report after global route). A later RTL change needs a reason of
+the same kind. Since the freeze, the reassembly context hands a packet that a
+port with fewer than five slots closes before its end to the reader whole,
+where it was freed unsent (the bench's failing `errors_closed` run).
 
 ## Using the repository
 
@@ -76,37 +102,39 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's checks of the design description, the
-testbench and coverage at both levels, the flow of the partition and the top
-through detailed routing, fill, GDS and the final check of each routed level,
-the sign-off command's early checks on both placed levels, the project's own
-floorplan and SLVT checks, the equivalence of both routed netlists with the
-RTL, and the faulty inputs that the own checks must reject. It ends with a line
-`N passed, N failed`.
+testbench, coverage and mutants at both levels, the flow of the partition and
+the top through detailed routing, the repair stage, fill, GDS and the final
+check of each routed level, the sign-off command's early checks on both placed
+levels, the project's own floorplan and SLVT checks, the equivalence of both
+routed netlists with the RTL, and the faulty inputs that the own checks must
+reject. It ends with a line `N passed, N failed`.
 
 Other targets:
 
 | Command | Result |
 | --- | --- |
-| `make signoff` | both levels to GDS and views, the sign-off command on each, and every own check (`SIGNOFF_JOBS`, and `SIGNOFF_FLAGS=--record` to write the figures to the run table) |
+| `make signoff` | both levels to GDS and views, the sign-off command on each, and every own check (`SIGNOFF_FLAGS=--record` writes the figures to the run table); run it from a clean checkout, never with `-n`, since make runs recipe lines that call make even then |
 | `make LEVEL=mtna_port THREADS=8 gds views` | the routed partition, its GDS and hand-off views |
 | `make LEVEL=mtna_top THREADS=8 gds views` | the partition first, then the routed top, its GDS and views |
 | `make LEVEL=... final_check` | the routed level against CI's rules (routing, supplies, constraints, slack) |
 | `make LEVEL=... equiv` | the routed netlist proved equal to the RTL |
 | `make LEVEL=... scan_shift`, `four_state` | scan shift through every chain; no unknown control output after reset |
-| `make flat_timing`, `clock_tree`, `crossing_report` | timing, clock trees and Gray buses across the hierarchy |
+| `make LEVEL=... compare_models` | each corner's Liberty model against the routed level |
+| `make flat_timing`, `clock_tree`, `clock_slew`, `crossing_report` | timing, clock trees, clock-path slew and Gray buses across the hierarchy |
+| `make ir_map` | the top's IR drop map from its sign-off run (`runs/mtna_top_ir.png`) |
 
 The hand-off views of a level are written to `build/LEVEL/views/`: GDS,
-LEF, Liberty for the slow, typical and fast corners (each written in a
-session of its own), netlist, SPEF and SDC for the `func` and `shift` modes.
-`build/` holds every result; it may be a link to a cache folder. A stage is
-redone only when the content of its inputs changes. The thread count is fixed
-by `THREADS`, so that runs repeat.
+LEF, Liberty and SPEF for the slow, typical and fast corners (each Liberty
+written in a session of its own), netlist, and SDC for the `func` and `shift`
+modes. `build/` holds every result; it may be a link to a cache folder. A
+stage is redone only when the content of its inputs changes. The thread count
+is fixed by `THREADS`, so that runs repeat; `make signoff` and CI use 8.
 
 The machine needs the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS counts as signed off), the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Verilator and
-Python 3. The synthesis, layout, simulation and equivalence tools and the
-steps each one runs are listed in `tools/README.rst`.
+Python 3 with NumPy. The synthesis, layout, simulation and equivalence tools
+and the steps each one runs are listed in `tools/README.rst`.
 
 ## Contents
 
@@ -114,16 +142,16 @@ steps each one runs are listed in `tools/README.rst`.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `port/` the partition, `top/` the top |
 | `macros/` | simulation models of the kit's SRAMs and register files |
-| `tb/`, `model/` | top-level testbench and its reference model |
+| `tb/`, `model/` | top-level testbench and its reference model; `tb/probe/` a diagnosis probe outside the sign-off bench |
 | `tests/unit/`, `tests/four_state/` | unit benches and the four-state reset benches |
 | `tests/cases/` | faulty inputs that the own checks must reject |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes, and flat SDC for timing across the hierarchy |
-| `flow/` | one Tcl script per stage, and level settings |
+| `flow/` | one Tcl script per stage, and level settings and scripts |
 | `tools/` | tool layer: make include, synthesis script, equivalence job, tool notes |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | own checks, the GDS merge and the layout picture |
-| `doc/` | specification, interface, integration notes, design review, verification |
-| `runs/` | run table, run records, sign-off excerpts and layout pictures |
+| `scripts/` | own checks, the GDS merge, the abstract's pin shapes, pictures and pin tables |
+| `doc/` | specification, interface, integration notes, timing models, design review, verification, release |
+| `runs/` | run table, run records, sign-off excerpts and pictures |
 
 ## Own checks
 
@@ -140,39 +168,22 @@ project stands in. Each was seen to fail on a faulty input kept in
 - `tests/four_state/`: after reset no control output is unknown, at both
   levels.
 - `scripts/flat_timing.tcl`: both netlists with every copy's SPEF, in both
-  modes at both corners.
+  modes at both corners. In `shift` it keeps only the scan flops' conditional
+  checks of `D`, which the Liberty makes only while `SE` is 0.
 - `scripts/clock_tree.tcl`: insertion and skew of every clock across levels.
-- `scripts/crossings.tcl`: each Gray bus's bit-to-bit spread and delay at both
-  corners (the crossing report).
-- `flow/final_check.tcl`: a routed level has no unrouted net, router
-  violation, floating supply pin or unconstrained endpoint, and no negative
-  slack that `signoff/pending` does not name.
 - `scripts/clock_slew.tcl`: the slew at every pin of every clock tree against
   the SDC's clock-path limit, in both modes at both corners, for the partition
   alone and for the top timed flat with every partition copy.
+- `scripts/crossings.tcl`: each Gray bus's bit-to-bit spread and delay at both
+  corners (the crossing report).
+- `scripts/compare_models.tcl`: each corner's Liberty model of a level against
+  its routed layout and that corner's SPEF, within a tolerance derived in the
+  timing models note.
+- The views target: each hand-off SDC reads no file, names no path, keeps its
+  port delays and gives every exception its reason.
+- `flow/final_check.tcl`: a routed level has no unrouted net, router
+  violation, floating supply pin or unconstrained endpoint, and no negative
+  slack that `signoff/pending` does not name.
 
-## Status
-
-- Every open item, with its figure, stands in `signoff/pending`; the last
-  whole sign-off runs are summarized in `runs/signoff_summary.rst`.
-- `CLIENTS` is 6, the value nearest to 35,000 partition cells. The top's own
-  logic stays near 67,000 cells, above the plan's 35,000, because its
-  line-wide stores hold 264-bit words.
-- The partition's mutant check passes. The top's misses its bar of the whole
-  draw at 24 of 30; its survivors are argued in `doc/verification.rst`.
-- The bench's `errors_closed` run, which is not one of the sign-off runs,
-  fails: packets that port 4 closes at their 64th line in a one-slot phase
-  never reach the client, where the interface says they arrive closed in
-  error. The RTL is frozen, so this stands as a listed miss.
-- `make signoff` was run once from a clean checkout on an earlier commit: both
-  layouts, the partition's sign-off, every own check and the equivalence proofs
-  ran, but the top's sign-off run was ended by the machine running out of
-  memory beside other runs, and the reject step failed on a quoting error that
-  is now mended. The whole sign-off runs in `runs/signoff_summary.rst` and the
-  own checks of `top_final` were run separately on the final layouts.
-- In the top's whole run the sign-off command's `levels` check read an older,
-  unfinished partition run under `build/` that had judged the same GDS, and
-  failed; `--only levels` passed once that folder was moved out. Keep one
-  partition run per GDS under `build/`.
-- Egress throughput is 0.04 Gb/s short of its goal: the remaining idle spells
-  come from egress bank conflicts, not from the reader's arbitration.
+`scripts/test_clock_tree.tcl` and `scripts/pin_table.py` measure figures for
+the integration notes and are no checks.
