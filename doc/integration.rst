@@ -7,9 +7,9 @@ which owns APB, to the south.
 
 Every figure names the run that gave it, as listed in *Runs* and *Whole
 sign-off runs*. The layout figures come from the release runs, ``top_release``
-for the top and ``partition_release`` for the partition. Their sign-off is not
-finished, so the IR drop, router check, power and sign-off timing figures are
-still those of runs ``top_final`` and ``partition_closure``. Figures marked
+for the top and ``partition_release`` for the partition, and their sign-off
+figures from the ``make signoff`` run that built them (``runs/make_signoff.rst``),
+where a row names no other run. Figures marked
 (e) are estimates, because they rest on the partition's timing model or
 abstract, or on the SRAMs' typical-only views and the SRAM power that the
 specification assumes.
@@ -27,7 +27,7 @@ Area                        132,713 um2 a copy, 530,854 um2 for four        ``to
 Partitions inside           8 of 60.048 x 162.00 um in one row, P0 west     ``partition_release``
 Layers used                 M1 to M7 for signals, M8 and M9 for supply,     ``top_release``
                             over the whole outline
-Power                       461.1 mW a copy on the workload, ``func``,      ``top_final``
+Power                       462.3 mW a copy on the workload, ``func``,      ``top_release``
                             typical corner, 0.7 V (e)                       sign-off
 ==========================  ==============================================  ====================
 
@@ -135,16 +135,15 @@ block's figures unless the chip takes it out of the block's share.
 ==============  =======  ======================  ======================  =====================
 Level           Limit    VDD                     VSS                     Run
 ==============  =======  ======================  ======================  =====================
-``mtna_port``   0.5%     0.23% (1.62 mV)         0.21% (1.48 mV)         ``partition_closure``
-``mtna_top``    1.5%     2.21% (15.4 mV) (e)     2.07% (14.5 mV) (e)     ``top_final``, missed
+``mtna_port``   0.5%     0.21% (1.48 mV)         0.22% (1.52 mV)         ``partition_release``
+``mtna_top``    1.5%     7.35% (51.5 mV) (e)     3.45% (24.2 mV) (e)     ``top_release``, missed
 ==============  =======  ======================  ======================  =====================
 
-In run ``top_final`` the top's worst points lay at the deskew register files
-of the east column (x = 727.7 um), and the block dropped up to 2.44% of VDD
-below its M9 pins. The supply vias of those register files between M6 and M7
-now take the core grid's cut pitch of 78 nm, which leaves the logic channel
-west of the link macro columns (about x = 688 um) as the next worst area. The
-drop of run ``top_release`` has not been measured yet.
+In run ``top_release`` the worst points lie in the north gap, at the client
+port buffers, whose upper row has its VDD rail under the client pins and takes
+few supply vias (``runs/mtna_top_ir.png``); the deskew register files, worst
+in run ``top_final`` at 2.21% and 2.07%, no longer are. Away from the north
+gap's rows the top stays under about 1.5%.
 
 Clocks
 ------
@@ -238,13 +237,12 @@ Ports                                  Clock                  Outside the block 
   registers, not from the clock pin, as the sign-off command times them. At the
   slow corner that arrival lay 431 ps after the ``tx_clk`` pin, 209 and 287 ps
   after the ``mtn0_rx_clk`` and ``mtn1_rx_clk`` pins and 286 ps after the
-  ``apb_clk`` pin in run ``top_final`` (e) (sign-off). The release run's trees
-  are later (*Clocks*), and its sign-off figures are not known yet. The client
+  ``apb_clk`` pin in run ``top_final`` (e) (sign-off); the release run's trees
+  are later (*Clocks*). The client
   receive registers sit in the partitions, 191 to 242 ps after their pin
   (``top_release``).
-- Sign-off of run ``top_final`` meets every budget in both modes at all three
-  corners (e). Its closest output path is hold on ``port1_tx_data[19]``, with
-  91 ps at the fast corner.
+- Sign-off of run ``top_release`` meets every budget in both modes at all three
+  corners (e), setup by 7.7 ps and hold by 6.5 ps at worst.
 - Every client data, control and receive reset pin sees one top-level buffer
   (*Pins*), so the chip's driver sees a BUFx2_ASAP7_75t_R input and each
   client output comes from a BUFx4_ASAP7_75t_R. The buffer and its wire take
@@ -311,8 +309,7 @@ k = 16 + 8p + c
 The longest chain is 1,406 flops against a limit of 2,000, so one load takes
 1,406 shift cycles, 14.06 us at 100 MHz. The chain lengths are those of each
 run's stitch report. ``make scan_shift`` shifted through all 80 chains of the
-routed netlists of run ``top_final`` without a wrong bit. The release netlists
-were not shifted for these notes.
+routed netlists of run ``top_release`` without a wrong bit.
 
 ===========  =========  ====================================================
 test_mode    scan_en    Use
@@ -409,26 +406,24 @@ should allow for a difference or take the netlist and SPEF instead.
 Open items
 ----------
 
-The block is not signed off. These items stand in ``signoff/pending``. The
-sign-off of the release runs is not finished, so the figures are those of run
-``top_final`` unless a row names another source.
+The block is not signed off. These items stand in ``signoff/pending``, with
+the figures of run ``top_release`` unless a row names another run.
 
 =========================  ===============================================  ===========================================
 Item                       Figure                                           Bearing on the chip
 =========================  ===============================================  ===========================================
-Static IR drop, top        2.21% on VDD and 2.07% on VSS against 1.5% (e)   the block drops up to 2.44% below its M9
-                           (``top_final``). The deskew register files'      pins until the top meets its share
-                           supply vias have since been changed (*Supply*)
-Router check at the        3,960 M4, 1,148 M5 and 4,710 M6 end-of-line      none at the block's own pins. DRC passed
-partition pins             keep-out markers where the top's wires end on    on the deck's draw of 281 of 1,404 windows
-                           partition pins (``top_final``). The same routed  (``top_final``)
-                           top read with the abstract that leaves out the
-                           obstruction inside the pins gives 1,720, 62 and
-                           262, where a partition wire leaves its pin
-                           within the keep-out. The router's own check
-                           found 10 violations in ``top_final`` and none
-                           since run ``top_eco`` (the final check report
-                           of ``top_release`` included)
+Static IR drop, top        7.35% on VDD and 3.45% on VSS against 1.5% (e)   the block drops up to 7.35% below its M9
+                           at the north gap's client port buffers           pins at the north gap until the top meets
+                                                                            its share
+Router check at the        1,192 M4, 14 M5 and 410 M6 end-of-line           none at the block's own pins
+partition pins             keep-out markers where the top's wires end on
+                           partition pins (9,818 in ``top_final``); the
+                           router's own check has no violation
+DRC                        2 M5 width markers at the north gap's east end   none at the block's own pins
+                           and 1 V5 spacing marker at P7's west edge, on
+                           the deck's draw of 281 of 1,404 windows
+Port buffer                ``apb_rst_n`` meets its synchronizer's bypass    the chip drives ``apb_rst_n`` into a mux
+                           mux with no buffer                               input, not a buffer
 Flat timing in ``shift``   34 client transmit outputs miss the tester's     the chip's tester must allow 6.9 ps
                            hold at the top's pins by up to 6.9 ps at the    less hold at those outputs in shift
                            fast corner (``top_release``); the partition

@@ -1,6 +1,10 @@
 Whole sign-off runs
 ===================
 
+The latest whole runs of both levels are those of ``make signoff`` on runs
+``partition_release`` and ``top_release`` (``runs/make_signoff.rst``). The
+runs below are those of the first full pass.
+
 Both levels had whole runs of the sign-off command on their final routed
 layouts: the partition of run ``partition_closure`` and the top of run
 ``top_final``. The partition is signed off; the top is not. The lines below are excerpts of
