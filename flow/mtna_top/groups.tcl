@@ -5,6 +5,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_x [[$block getCoreArea] xMin]
 
 set pointers {}
 set stages {}
@@ -15,6 +17,44 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^(.*)\.((wr|rd)_gray)\\\[([0-9]+)\\\]} $name -> prefix bus side bit]} {
     dict set pointers $prefix.$bus $bit $inst
   }
+}
+
+# Row spans by height, so that a region never stands over a macro or outside the rows
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# The spans of x that rows cover at every height from bottom up to bottom + height
+proc free_spans {bottom height} {
+  set spans {{-1e12 1e12}}
+  for {set y $bottom} {$y < $bottom + $height} {incr y $::row_height} {
+    if {![dict exists $::rows_at $y]} {
+      return {}
+    }
+    # Abutting row segments form one span.
+    set merged {}
+    foreach span [lsort -integer -index 0 [dict get $::rows_at $y]] {
+      if {[llength $merged] > 0 && [lindex $merged end 1] >= [lindex $span 0]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+      } else {
+        lappend merged $span
+      }
+    }
+    set next {}
+    foreach first $spans {
+      foreach second $merged {
+        set low [expr {max([lindex $first 0], [lindex $second 0])}]
+        set high [expr {min([lindex $first 1], [lindex $second 1])}]
+        if {$high > $low} {
+          lappend next [list $low $high]
+        }
+      }
+    }
+    set spans $next
+  }
+  return $spans
 }
 
 set group_count 0
@@ -51,6 +91,30 @@ dict for {bus bits} $pointers {
   set center_y [expr {round($sum_y / $count / $row_height) * $row_height}]
   set left [expr {$center_x - $width / 2}]
   set bottom [expr {$center_y - $height / 2 / $row_height * $row_height}]
+  # Where the synchronizer stands at a macro's edge, the region moves to the nearest place that lies
+  # wholly on rows. One deskew pointer's region lay partly over a macro and held 122% (run top_rows).
+  set best ""
+  set best_distance 0
+  for {set shift -8} {$shift <= 8} {incr shift} {
+    set try_bottom [expr {$bottom + $shift * $row_height}]
+    foreach span [free_spans $try_bottom $height] {
+      lassign $span low high
+      set low [expr {$core_x + int(ceil(($low - $core_x) / double($site_width))) * $site_width}]
+      if {$high - $low < $width} {
+        continue
+      }
+      set try_left [expr {min(max($left, $low), $high - $width)}]
+      set distance [expr {abs($try_left - $left) + abs($shift) * $row_height}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $try_left $try_bottom]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no place on rows for the region of Gray pointer $bus"
+  }
+  lassign $best left bottom
 
   set region [odb::dbRegion_create $block gray_[string map {. _} $bus]]
   $region setRegionType INCLUSIVE
