@@ -134,6 +134,57 @@ close $view_sdc
 read_sdc $view_path
 set_propagated_clock [all_clocks]
 
+# BOUNDARY NETS
+# The metal of each net that has a pin, within the abstract's edge band, one rectangle a line in microns.
+# The views target joins it to its pin's port.
+proc write_edge_nets {path band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set inner [list [expr {[$die xMin] + $band * $dbu}] [expr {[$die yMin] + $band * $dbu}] \
+    [expr {[$die xMax] - $band * $dbu}] [expr {[$die yMax] - $band * $dbu}]]
+  set out [open $path w]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # A net with two pins would give both ports the same metal.
+    if {[llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      set boxes {}
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] via_x via_y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] eq "ROUTING"} {
+            lappend boxes [list [[$box getTechLayer] getName] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+              [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+          }
+        }
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        if {$x0 < [lindex $inner 0] || $y0 < [lindex $inner 1] || $x1 > [lindex $inner 2] || $y1 > [lindex $inner 3]} {
+          puts $out [format "%s %s %.3f %.3f %.3f %.3f" [$bterm getName] $layer [expr {$x0 / double($dbu)}] \
+            [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        }
+      }
+    }
+  }
+  close $out
+}
+
 # VIEWS
 write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP).$corner.lib
 write_spef $views_dir/$::env(TOP).$corner.spef
@@ -142,6 +193,7 @@ if {$corner eq "slow"} {
   # outside and its vias stay clear of our wires. With every layer closed over the whole block, the pins
   # lay inside the obstruction and the top's router shorted every wire that it brought to them.
   write_abstract_lef -bloat_factor 1 -edge_detail 2.0 $views_dir/$::env(TOP).lef
+  write_edge_nets $build/abstract_edge_nets.txt 2.0
   write_verilog $views_dir/$::env(TOP).v
 }
 report_worst_slack -max

@@ -2,73 +2,236 @@
 import argparse
 import re
 import sys
+from collections import defaultdict
 
 RECT = re.compile(r"^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
+# LEF coordinates carry three decimals; shapes are compared in nanometres.
+SCALE = 1000
+BUCKET = 2000
+
+
+def to_nm(values):
+    return tuple(round(float(value) * SCALE) for value in values)
 
 
 def parse(lines):
-    """Pin shapes and obstruction shapes by layer, with the line index of each obstruction rectangle."""
-    pins = {}
-    obstructions = {}
+    """Pin shapes, the line that closes each pin's first port, and obstruction rectangles by layer."""
+    pins = defaultdict(list)
+    port_end = {}
+    obstructions = defaultdict(list)
     pin = None
+    in_port = False
     in_obs = False
     layer = None
+    size = None
     for index, line in enumerate(lines):
         words = line.split()
         if not words:
             continue
-        if words[0] == "PIN":
+        if words[0] == "SIZE" and size is None:
+            size = to_nm((words[1], words[3]))
+        elif words[0] == "PIN":
             pin = words[1]
+        elif words[0] == "PORT":
+            in_port = True
+        elif words[0] == "END" and len(words) == 1 and in_port:
+            in_port = False
+            port_end.setdefault(pin, index)
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
         elif words[0] == "OBS":
             in_obs = True
+        elif words[0] == "END" and len(words) == 1 and in_obs:
+            in_obs = False
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT":
             match = RECT.match(line)
             if not match:
                 raise ValueError(f"line {index + 1}: cannot read {line.strip()}")
-            box = tuple(float(value) for value in match.groups())
+            box = to_nm(match.groups())
             if in_obs:
-                obstructions.setdefault(layer, []).append((box, index))
+                obstructions[layer].append((box, index))
             elif pin is not None:
-                pins.setdefault(layer, []).append(box)
-    return pins, obstructions
+                pins[pin].append((layer, box))
+    return size, pins, port_end, obstructions
 
 
-def inside(shape, box):
-    return (shape[0] >= box[0] - 1e-6 and shape[1] >= box[1] - 1e-6 and
-            shape[2] <= box[2] + 1e-6 and shape[3] <= box[3] + 1e-6)
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def touches(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def subtract(box, cutter):
+    """The parts of box outside cutter, as up to four rectangles."""
+    if not overlaps(box, cutter):
+        return [box]
+    x0, y0, x1, y1 = box
+    parts = []
+    if cutter[1] > y0:
+        parts.append((x0, y0, x1, cutter[1]))
+    if cutter[3] < y1:
+        parts.append((x0, cutter[3], x1, y1))
+    middle_y0 = max(y0, cutter[1])
+    middle_y1 = min(y1, cutter[3])
+    if cutter[0] > x0:
+        parts.append((x0, middle_y0, cutter[0], middle_y1))
+    if cutter[2] < x1:
+        parts.append((cutter[2], middle_y0, x1, middle_y1))
+    return parts
+
+
+def subtract_all(box, cutters):
+    pieces = [box]
+    for cutter in cutters:
+        pieces = [part for piece in pieces for part in subtract(piece, cutter)]
+        if not pieces:
+            break
+    return pieces
+
+
+def buckets(box):
+    for x in range(box[0] // BUCKET, box[2] // BUCKET + 1):
+        for y in range(box[1] // BUCKET, box[3] // BUCKET + 1):
+            yield x, y
+
+
+def read_net_shapes(path, size, band):
+    """Each boundary net's own metal within the edge band, by pin, as the flow wrote it in microns."""
+    inner = (band, band, size[0] - band, size[1] - band)
+    shapes = defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 6:
+                raise ValueError(f"{path}:{number}: cannot read {line.strip()}")
+            pin, layer = fields[0], fields[1]
+            for piece in subtract(to_nm(fields[2:]), inner):
+                shapes[pin].append((layer, piece))
+    return shapes
+
+
+def read_widths(path):
+    """Each routing layer's minimum width from the technology LEF."""
+    widths = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER" and not line.startswith(" "):
+                layer = words[1]
+            elif len(words) >= 2 and words[0] == "WIDTH" and layer is not None and layer not in widths:
+                widths[layer] = round(float(words[1]) * SCALE)
+            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+                layer = None
+    return widths
+
+
+def format_rect(box):
+    return "        RECT  " + " ".join(f"{value / SCALE:g}" for value in box) + " ;"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
+    parser.add_argument("--nets", help="boundary nets' shapes: pin, layer and rectangle in microns a line")
+    parser.add_argument("--tech", help="technology LEF, for the layers' minimum widths")
+    parser.add_argument("--band", type=float, default=2.0, help="edge band of the abstract in microns")
     parser.add_argument("--out", help="written in place when not given")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
         lines = handle.read().split("\n")
-    pins, obstructions = parse(lines)
+    size, pins, port_end, obstructions = parse(lines)
+    if size is None:
+        sys.exit(f"{args.lef}: no SIZE")
     if not pins:
         sys.exit(f"{args.lef}: no pin shapes")
     if not obstructions:
         sys.exit(f"{args.lef}: no obstructions")
 
-    # The abstract repeats each pin's own metal as an obstruction. The top's router then takes a wire that
-    # ends on the pin for one that ends against a foreign shape, and the end-of-line keep-out rule fails at
-    # nearly every partition pin (9,818 faults in run top_final). An obstruction that lies wholly inside a
-    # pin on its layer is that pin's metal, so it goes; every other shape stays.
-    dropped = set()
-    for layer, shapes in obstructions.items():
-        for shape, index in shapes:
-            if any(inside(shape, box) for box in pins.get(layer, [])):
-                dropped.add(index)
+    # The abstract repeats each pin's metal, and the partition's wire that leaves the pin, as obstructions.
+    # The top's router then takes a wire that ends on the pin for one that ends against a foreign shape,
+    # and the end-of-line keep-out rule failed at nearly every partition pin (9,818 faults in run top_final,
+    # and still 1,616 with only the shapes inside pins left out, run top_release). Each pin's own net
+    # within the edge band therefore joins the pin's port and leaves the obstructions. Other nets' metal
+    # stays, since neighbouring pins' wires touch in the merged obstruction shapes.
+    extra = defaultdict(list)
+    widths = {}
+    if args.nets and not args.tech:
+        sys.exit("--nets needs --tech")
+    if args.tech:
+        widths = read_widths(args.tech)
+        if not widths:
+            sys.exit(f"{args.tech}: no layer widths")
+    if args.nets:
+        net_shapes = read_net_shapes(args.nets, size, round(args.band * SCALE))
+        unknown = sorted(set(net_shapes) - set(pins))
+        if unknown:
+            sys.exit(f"{args.nets}: shapes of {len(unknown)} pins that the abstract lacks, first {unknown[0]}")
+        # Only the metal that continues the pin on its own layer joins the port. Wires on other layers
+        # would let the top's router take the pin deep inside the partition's edge band (21 end-of-line
+        # faults on M3 at the east edge of u_port7, run top_rows).
+        for pin, shapes in net_shapes.items():
+            joined = list(pins[pin])
+            left = [shape for shape in shapes if any(shape[0] == layer for layer, _ in joined)]
+            grown = True
+            while grown:
+                grown = False
+                for shape in list(left):
+                    if any(shape[0] == layer and touches(shape[1], box) for layer, box in joined):
+                        joined.append(shape)
+                        extra[pin].append(shape)
+                        left.remove(shape)
+                        grown = True
+    cutters = defaultdict(lambda: defaultdict(list))
+    for pin, shapes in pins.items():
+        for layer, box in shapes + extra.get(pin, []):
+            for key in buckets(box):
+                cutters[layer][key].append(box)
 
+    replaced = {}
+    cut = 0
+    for layer, shapes in obstructions.items():
+        for box, index in shapes:
+            near = {cutter for key in buckets(box) for cutter in cutters[layer].get(key, [])}
+            near = [cutter for cutter in near if overlaps(box, cutter)]
+            if not near:
+                continue
+            # What is left of a shape narrower than the layer allows is the edge of the pin's own metal
+            # in the merged obstruction, not a wire of another net.
+            pieces = subtract_all(box, sorted(near))
+            if layer in widths:
+                pieces = [piece for piece in pieces if min(piece[2] - piece[0], piece[3] - piece[1]) >= widths[layer]]
+            replaced[index] = pieces
+            cut += 1
+
+    added = defaultdict(list)
+    for pin, shapes in extra.items():
+        by_layer = defaultdict(list)
+        for layer, box in shapes:
+            by_layer[layer].append(box)
+        for layer in sorted(by_layer):
+            added[port_end[pin]].append(f"      LAYER {layer} ;")
+            added[port_end[pin]].extend(format_rect(box) for box in sorted(set(by_layer[layer])))
+
+    output = []
+    for index, line in enumerate(lines):
+        if index in added:
+            output.extend(added[index])
+        if index in replaced:
+            indent = line[:len(line) - len(line.lstrip())]
+            output.extend(indent + format_rect(box).lstrip() for box in replaced[index])
+        else:
+            output.append(line)
     with open(args.out or args.lef, "w") as handle:
-        handle.write("\n".join(line for index, line in enumerate(lines) if index not in dropped))
-    print(f"{args.lef}: {len(dropped)} obstruction shapes inside pins left out")
+        handle.write("\n".join(output))
+    pieces = sum(len(boxes) for boxes in replaced.values())
+    print(f"{args.lef}: {cut} obstruction shapes cut back to {pieces} pieces clear of their pins' nets, "
+          f"{sum(len(shapes) for shapes in extra.values())} net shapes added to {len(extra)} ports")
 
 
 if __name__ == "__main__":
