@@ -77,6 +77,9 @@ foreach port $reset_branch_ports {
   lassign [port_location $bterm] x y
   $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
   $buffer setPlacementStatus PLACED
+  # A later repair took the buffer of apb_rst_n out again, which reaches no partition, and left the pin
+  # driving its synchronizer's bypass mux alone (run top_release).
+  $buffer setDoNotTouch 1
   foreach iterm $branch {
     $iterm disconnect
     $iterm connect $net
