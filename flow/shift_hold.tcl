@@ -17,11 +17,6 @@ if {[info exists shift_input_hold_margin] && $shift_input_hold_margin > $hold_ma
   }
   set_input_delay {*}[at_mean_arrival test_clk] -min [expr {$hold_margin - $shift_input_hold_margin}] $::tester_in
 }
-# The same for outputs whose hold a level's model reads too well.
-if {[info exists shift_output_hold_margin] && $shift_output_hold_margin > $hold_margin} {
-  set_output_delay {*}[at_mean_arrival test_clk] -min [expr {$hold_margin - $shift_output_hold_margin}] \
-    [get_ports $shift_output_hold_ports]
-}
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin

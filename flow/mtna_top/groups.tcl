@@ -1,12 +1,36 @@
 # GRAY POINTER GROUPS
-# Each Gray pointer register is held in one small region with the first stage of its synchronizer, where
-# the first placement put that stage beside the reading logic. Every bit then has a short wire of the same
-# kind. Timing-driven placement alone spread one deskew write pointer over 294 ps (run top_final).
+# Each Gray pointer register is held in one small region with the first stage of its synchronizer. Every bit
+# then has a short wire of the same kind. Timing-driven placement alone spread one deskew write pointer over
+# 294 ps (run top_final). A lane's write pointer goes among the other registers of its lane clock, whose
+# tree is small and has a tight insertion target: regions where the first placement put the synchronizers,
+# or the pointers, drew them 130 to 170 um west of their lanes, and mtn0_rx_clk and mtn1_rx_clk reached them
+# at 471 and 454 ps against 380 ps (runs top_gap and top_pointer). The pointers on core_clk and tx_clk,
+# whose trees span the strip, stay where the first placement put them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core_x [[$block getCoreArea] xMin]
+
+# The middle of the other registers on a clock net, and the driver's name
+proc clock_net_centre {iterm} {
+  set net [$iterm getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [[$other getInst] getName]
+      continue
+    }
+    lassign [[$other getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  return [list $driver [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
 
 set pointers {}
 set stages {}
@@ -71,7 +95,7 @@ dict for {bus bits} $pointers {
       error "bit $bit of Gray pointer $bus has no synchronizer first stage"
     }
     set stage [dict get $stages $bus $bit]
-    lassign [$stage getLocation] x y
+    lassign [$pointer getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     foreach inst [list $pointer $stage] {
@@ -87,8 +111,14 @@ dict for {bus bits} $pointers {
   set side [expr {sqrt(4.0 * $area)}]
   set height [expr {max(2, int(ceil($side / $row_height))) * $row_height}]
   set width [expr {int(ceil(4.0 * $area / $height))}]
-  set center_x [expr {round($sum_x / $count)}]
-  set center_y [expr {round($sum_y / $count / $row_height) * $row_height}]
+  lassign [clock_net_centre [$pointer findITerm CLK]] driver clock_x clock_y
+  if {[string match u_mtn*_rx_clock_mux* $driver]} {
+    set center_x [expr {round($clock_x)}]
+    set center_y [expr {round($clock_y / $row_height) * $row_height}]
+  } else {
+    set center_x [expr {round($sum_x / $count)}]
+    set center_y [expr {round($sum_y / $count / $row_height) * $row_height}]
+  }
   set left [expr {$center_x - $width / 2}]
   set bottom [expr {$center_y - $height / 2 / $row_height * $row_height}]
   # Where the synchronizer stands at a macro's edge, the region moves to the nearest place that lies

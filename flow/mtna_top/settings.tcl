@@ -69,11 +69,6 @@ set eco_clock_slew_target 55         ;# ps at the routed extraction, for the 60 
 # placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
 # functional budget is half of a 2.56 ns lane cycle, so the buffers cost no functional slack.
 set shift_input_hold_margin 35
-# The client transmit outputs come from the partitions' flops, whose Liberty model read their shift hold at
-# the top's pins up to 9 ps better than flat timing on the routed levels (-6.9 ps at the fast corner on 34
-# outputs, run top_release). Their functional setup keeps 484 ps or more.
-set shift_output_hold_margin 25
-set shift_output_hold_ports {port*_tx_data[*] port*_tx_ctrl[*]}
 set routing_adjustment 0.25
 set repair_design_after_route 0
 set route_iterations 24
