@@ -3,6 +3,41 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_strap core M7 $m7_strap
+# CHANNEL STRAPS
+# A logic channel between two macro columns that is wider than the strap pitch kept only one strap of each
+# net, at its two edges, since the others fall on the macros' halos. The SRAM clock buffers and link logic in
+# the 13 um channel west of the link macros then dropped 2.43% on VDD (run top_release). Such a channel gets
+# a pair of its own in the middle.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_left [[[ord::get_db_block] getCoreArea] xMin]
+set columns {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "mtna_port"} {
+    set box [$inst getBBox]
+    lappend columns [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box xMax] / double($dbu) + $macro_halo}]]
+  }
+}
+set merged {}
+foreach column [lsort -real -index 0 $columns] {
+  if {[llength $merged] > 0 && [lindex $merged end 1] >= [lindex $column 0]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], [lindex $column 1])}]
+  } else {
+    lappend merged $column
+  }
+}
+set pair_width [expr {2 * [dict get $m7_strap width] + [dict get $m7_strap spacing]}]
+for {set index 1} {$index < [llength $merged]} {incr index} {
+  set low [lindex $merged [expr {$index - 1}] 1]
+  set high [lindex $merged $index 0]
+  if {$high - $low < [dict get $m7_strap pitch]} {
+    continue
+  }
+  set offset [expr {($low + $high - $pair_width) / 2.0 - $core_left / double($dbu)}]
+  add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
+    -pitch [dict get $m7_strap pitch] -offset [format %.3f $offset] -number_of_straps 1
+  puts [format "Channel straps at %.2f um between macro columns %.2f and %.2f um" [expr {$offset + $core_left / double($dbu)}] $low $high]
+}
 add_strap core M8 $m8_strap
 add_strap core M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
