@@ -181,7 +181,9 @@ $(BUILD)/9_global_route.odb: $(BUILD)/stamps/global_route.sha
 $(BUILD)/10_detail_route.odb: $(BUILD)/stamps/detail_route.sha
 	$(call run_stage,detail_route)
 
+# The repair rounds on the shift constraints where the level sets any, then those on the functional ones.
 $(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha
+	ECO_MODE=shift $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/eco_shift.log 2>&1 || { tail -40 $(BUILD)/logs/eco_shift.log; exit 1; }
 	$(call run_stage,eco)
 
 $(BUILD)/11_fill.odb $(BUILD)/11_fill.def $(BUILD)/$(LEVEL).v &: $(BUILD)/stamps/fill.sha

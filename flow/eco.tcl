@@ -1,4 +1,14 @@
-set input_db 10_detail_route.odb
+# The stage runs twice. Where a level asks for it, the first pass repairs shift hold on the routed database,
+# and the second repairs on the functional constraints from there. The other order lost 8 ps of functional
+# setup to the shift pass's new wires (run top_shift).
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+source $::env(LEVEL_DIR)/settings.tcl
+set shift_pass [expr {[info exists eco_shift_rounds] && $eco_shift_rounds > 0}]
+if {$mode eq "shift" && !$shift_pass} {
+  puts "No shift rounds at this level"
+  exit
+}
+set input_db [expr {$mode eq "func" && $shift_pass ? "10_eco_shift.odb" : "10_detail_route.odb"}]
 set repair_corners {slow fast}
 # Port budgets count from the built tree, as the constraints find it.
 set ::clock_tree_built 1
@@ -35,7 +45,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_thread_count $::env(THREADS)
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# In shift only hold is repaired: the placement stage's shift repair worked on estimates, and at the top a
+# Gray pointer's synchronizer missed its shift hold by 5 ps in sign-off's extraction (run top_channel).
+set rounds [expr {$mode eq "shift" ? $eco_shift_rounds : $eco_rounds}]
+if {$mode eq "shift" && [info exists eco_shift_hold_margin]} {
+  set eco_hold_margin $eco_shift_hold_margin
+}
+for {set round 1} {$round <= $rounds} {incr round} {
   set before {}
   foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
@@ -51,19 +67,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # The tree stage sizes the clock trees on estimates, which read their slew lower than the routed wires
   # do. Here each tree cell whose loads see more than the target takes the next size up.
   set upsized 0
-  if {[info exists eco_clock_slew_target] && [llength [info procs upsize_clock_drivers]]} {
+  if {$mode eq "func" && [info exists eco_clock_slew_target] && [llength [info procs upsize_clock_drivers]]} {
     set upsized [upsize_clock_drivers $eco_clock_slew_target 0]
   }
 
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
   # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
   if {$upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
-    puts [format "ECO round %d: setup %.1f ps and hold %.1f ps met, nothing to repair" $round $setup_slack $hold_slack]
+    puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps met, nothing to repair" $round $mode $setup_slack $hold_slack]
     break
   }
-  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d clock tree cells upsized" $round $setup_slack \
+  puts [format "ECO round %d (%s): setup %.1f ps, hold %.1f ps, %d clock tree cells upsized" $round $mode $setup_slack \
     $hold_slack $upsized]
-  if {$setup_slack < 0} {
+  if {$mode eq "func" && $setup_slack < 0} {
     repair_timing -setup -setup_margin 0
   }
   # Only true misses are mended here. With the placement stages' margin the repair put 3,371 buffers on
@@ -72,7 +88,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -hold -hold_margin $eco_hold_margin
     # The hold buffers lie on paths into the SRAMs' write data, whose 50 ps hold time they serve, and took
     # the setup of two of them to -3.5 ps (run top_branch), so setup is repaired once more.
-    repair_timing -setup -setup_margin 0
+    if {$mode eq "func"} {
+      repair_timing -setup -setup_margin 0
+    }
   }
   detailed_placement
   check_placement
@@ -104,20 +122,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO round $round: [dict size $changed] nets to route again"
+  puts "ECO round $round ($mode): [dict size $changed] nets to route again"
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
   detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -save_guide_updates -verbose 1 -droute_end_iter $route_iterations
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set gained [expr {[sta::worst_slack_cmd max] * 1e12 - $setup_slack}]
-  puts [format "ECO round %d: setup %.1f ps after routing" $round [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  if {$setup_slack < 0 && $gained <= 0} {
+  set hold_gained [expr {[sta::worst_slack_cmd min] * 1e12 - $hold_slack}]
+  puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps after routing" $round $mode [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {($setup_slack < 0 && $gained <= 0) || ($mode eq "shift" && $hold_gained <= 0)} {
     break
   }
 }
 
 # RESULTS
-write_db $build/10_eco.odb
+write_db $build/[expr {$mode eq "shift" ? "10_eco_shift.odb" : "10_eco.odb"}]
 check_wiring
 report_worst_slack -max
 report_worst_slack -min

@@ -47,7 +47,7 @@ set reset_branch_ports {core_rst_n tx_rst_n apb_rst_n mtn0_rx_rst_n mtn1_rx_rst_
 set trunk_ports {test_clk}           ;# left unbuffered until its trunk is built with the clock trees
 set scan_input_repair 1            ;# chains start anywhere on the strip, far from the scan pins
 set test_input_buffer 1            ;# test_mode runs to root muxes at both ends of the strip
-set design_slew_margin 10          ;# percent; the scan enable tree reached 0.34 ns against 0.32 after routing
+set design_slew_margin 20          ;# percent; the scan enable tree reached 0.34 ns against 0.32 after routing at 0, and 0.3201 ns at 10 (run top_channel)
 set place_density 0.72
 
 # SCAN
@@ -64,6 +64,9 @@ set clock_max_wire_length 100        ;# um between clock repeaters
 set hold_margin 10
 set eco_hold_margin 2                ;# ps, at the routed stage's own extraction
 set eco_rounds 3
+set eco_shift_rounds 2
+# Sign-off's extraction read one shift hold path 10 ps worse than the flow's own (run top_channel).
+set eco_shift_hold_margin 10
 set eco_clock_slew_target 55         ;# ps at the routed extraction, for the 60 ps limit
 # In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
 # placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
