@@ -360,3 +360,59 @@ insertion were found sound.
        an estimated 15 to 25 ps.
      - None.
      - ``make clock_tree`` and ``make clock_slew`` (run ``top_release``).
+
+Review of the changes of the second closure round
+-------------------------------------------------
+
+The second round changed the north gap to one row of client buffers, moved
+the Gray pointer regions, gave the partition's abstract ports the metal that
+continues each pin, added a shift-hold pass to the repair stage and a strap
+pair to the wide logic channel. One reviewer with no part in them worked
+cases through the scripts and the placed and routed files of run
+``top_round2``. Found sound: every one of the 1,160 buffers fits the single
+row within 0.36 um of its pin and the taps stay within 31 um of each other,
+the region search keeps each region on rows, no port takes another net's
+metal, the partition's repair stage is unchanged by the shift pass, and the
+channel pair stands clear of the macros' halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-11
+     - moderate
+     - A lane write pointer's region now stands among its lane clock's
+       registers and takes the synchronizers' first stages with it, while the
+       second stages stay with the reading logic: ``u_mtn1_rx``'s bit 3 has
+       its two stages 198 um apart, and ``u_mtn0_rx``'s bits 4 and 5 have
+       140 and 170 um. The wire between the two stages, which should be the
+       shortest of the crossing, is its longest, and shortens the first
+       stage's settling time.
+     - Open. Keeping both stages together in the reading domain, with the
+       pointer at its lane and a bound on the pointer-to-stage wires, or
+       adding the second stages to the group, needs a new placement.
+     - Not covered: the stage-to-stage path is timed in core_clk and meets
+       setup, but no check computes settling time (run ``top_round2``).
+   * - CR-12
+     - minor
+     - After the abstract's cut, an obstruction beside pin ``rx_data[6]`` on
+       M5 (3.744 to 3.840 um) holds only a 24 nm wire of another net at its
+       west edge, and the 72 nm beside the pin is empty but kept, because
+       the piece is wider than the layer's minimum.
+     - None yet. Writing every net's metal in the edge band would let the
+       cut shrink such pieces to the foreign metal.
+     - The router's own check (no violation) and sign-off's LVS, both on the
+       new abstract (run ``top_round2``).
+   * - CR-13
+     - minor
+     - The highest row piece at the die's west end (0 to 1.13 um,
+       171.45 to 171.72 um) and its end cells survive the north gap's rework,
+       because the test for dropped rows demands a top below the die's top
+       edge. It lies 2 um west of the first client pin.
+     - None needed now; the test would take equal tops too.
+     - The floorplan check (run ``top_round2``).

@@ -382,7 +382,13 @@ layer inside that. With every layer closed over the whole block, the pins lay
 inside the obstruction and the parent's router shorted every wire that it
 brought to them. ``scripts/abstract_pins.py`` then leaves out every
 obstruction shape that lies wholly inside a pin of its layer (1,083 in the
-top's abstract of run ``top_release``, 1,453 in the partition's).
+top's abstract of run ``top_release``, 1,453 in the partition's). After the
+release the script does more: the views target writes the routed level's
+metal of each pin's net within the 2 um band, each port takes the part that
+continues its pin on the pin's own layer, and the obstructions are cut back by
+it (4,262 shapes added to 1,443 ports of the partition, from run
+``top_gap`` on). The parent then sees no obstruction where its wire ends on a
+pin, and sign-off's LVS passes with these abstracts (``runs/closure_round2.rst``).
 
 For these notes we wrote both levels' views with ``make views``, its earlier
 stages taken as made, from copies of the routed databases of runs

@@ -288,11 +288,12 @@ and the OAM engine, which owns APB, to the south.
   and macro pins lie on the top's tracks.
 - Client pins stand straight above the partition pins that they reach. Each
   client data, control and reset port has a buffer of its own between the
-  pin and the partition, in the two middle rows of the 1.08 um gap between
-  the partitions and the north edge, each as near its pin as the row allows.
-  The lowest gap row stays empty because its rail lies on the partitions' own
-  edge rail, and the highest because its rail lies on the die's edge beside
-  the client pins. The partitions' scan pins get top pins straight under
+  pin and the partition, in the second of the four rows of the 1.08 um gap
+  between the partitions and the north edge, each as near its pin as the row
+  allows. That row runs on into the east block's row at the same height. The
+  lowest gap row stays empty because its rail lies on the partitions' own edge
+  rail, and the two upper ones because their shared VDD rail lies under the
+  client pins, which leave room for few supply vias. The partitions' scan pins get top pins straight under
   them.
   The client budget of 40% of the period is judged at the top's pins, where
   the client is, and the partition closes its client ports against the same

@@ -12,29 +12,40 @@ violation; the top had 12 in run ``top_routing`` and 10 in runs
 ``top_closure``, and none from ``top_eco`` on. From ``top_eco`` on the top's
 figures are the final check's after the repair stage on the routed wires,
 except for ``top_eco``, whose figure is from before that stage. Utilization is given
-at the floorplan after the scan swap and after placement.
+at the floorplan after the scan swap and after placement. Overflow counts the
+tracks that global routing left over the layers' capacity, and DRC the
+router's violations at the end of the flow; overflow was recorded from run
+``top_rows`` on.
 
-================= ========= ======== ========= ========= ======== ======== ============= =============
-Run               Level     Stage    WNS (ps)  TNS (ps)  Hold     Cells    Start util.   Placed util.
-================= ========= ======== ========= ========= ======== ======== ============= =============
-first_placement   mtna_port placed   +51.1     0         +15.6    51,372   68%           80.9%
-first_placement   mtna_top  placed   -347.9    -4,616    +18.3    137,215  n/a           68.4%
-clock_gating      mtna_port placed   +50.3     0         +16.4    40,669   n/a           82.1%
-clock_gating      mtna_top  placed   -363.5    -363.5    +8.8     118,579  n/a           67.9%
-reset_release     mtna_top  placed   +19.8     0         +8.5     n/a      62.1%         68.5%
-strip_outline     mtna_port placed   +40.8     0         +17.6    41,919   67.7%         71.4%
-strip_outline     mtna_top  placed   +26.0     0         +8.6     111,356  62.1%         68.3%
-partition_routing mtna_port routed   -196      n/a       -2.3     n/a      n/a           n/a
-partition_closure mtna_port routed   +30.2     0         +6.1     n/a      67.7%         71.1%
-top_routing       mtna_top  routed   +30.1     0         +8.3     96,019   61.5%         n/a
-top_closure       mtna_top  routed   -48.4     -191.8    +3.1     n/a      61.5%         n/a
-top_final         mtna_top  routed   +11.1     0         +5.5     n/a      61.5%         66.2%
-top_eco           mtna_top  routed   -52.2     -584.5    +3.0     n/a      61.5%         n/a
-partition_release mtna_port routed   +16.4     0         +9.3     n/a      67.7%         n/a
-top_slew          mtna_top  routed   -27.7     -642.9    +8.8     n/a      61.5%         n/a
-top_branch        mtna_top  routed   -3.5      -5.5      +10.0    n/a      61.5%         n/a
-top_release       mtna_top  routed   +0.9      0         +9.8     n/a      61.5%         n/a
-================= ========= ======== ========= ========= ======== ======== ============= =============
+================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
+Run               Level     Stage    WNS (ps)  TNS (ps)  Hold     Overflow DRC   Cells    Start util.   Placed util.
+================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
+first_placement   mtna_port placed   +51.1     0         +15.6    n/a      n/a   51,372   68%           80.9%
+first_placement   mtna_top  placed   -347.9    -4,616    +18.3    n/a      n/a   137,215  n/a           68.4%
+clock_gating      mtna_port placed   +50.3     0         +16.4    n/a      n/a   40,669   n/a           82.1%
+clock_gating      mtna_top  placed   -363.5    -363.5    +8.8     n/a      n/a   118,579  n/a           67.9%
+reset_release     mtna_top  placed   +19.8     0         +8.5     n/a      n/a   n/a      62.1%         68.5%
+strip_outline     mtna_port placed   +40.8     0         +17.6    n/a      n/a   41,919   67.7%         71.4%
+strip_outline     mtna_top  placed   +26.0     0         +8.6     n/a      n/a   111,356  62.1%         68.3%
+partition_routing mtna_port routed   -196      n/a       -2.3     n/a      0     n/a      n/a           n/a
+partition_closure mtna_port routed   +30.2     0         +6.1     n/a      0     n/a      67.7%         71.1%
+top_routing       mtna_top  routed   +30.1     0         +8.3     n/a      12    96,019   61.5%         n/a
+top_closure       mtna_top  routed   -48.4     -191.8    +3.1     n/a      10    n/a      61.5%         n/a
+top_final         mtna_top  routed   +11.1     0         +5.5     n/a      10    n/a      61.5%         66.2%
+top_eco           mtna_top  routed   -52.2     -584.5    +3.0     n/a      0     n/a      61.5%         n/a
+partition_release mtna_port routed   +16.4     0         +9.3     n/a      0     n/a      67.7%         n/a
+top_slew          mtna_top  routed   -27.7     -642.9    +8.8     n/a      0     n/a      61.5%         n/a
+top_branch        mtna_top  routed   -3.5      -5.5      +10.0    n/a      0     n/a      61.5%         n/a
+top_release       mtna_top  routed   +0.9      0         +9.8     n/a      0     n/a      61.5%         n/a
+top_rows          mtna_top  routed   -44.8     -44.8     +8.0     0        105   n/a      61.6%         n/a
+top_gap           mtna_top  routed   +16.2     0         +9.6     0        0     n/a      61.6%         n/a
+top_pointer       mtna_top  routed   +39.4     0         +8.7     0        0     n/a      61.6%         n/a
+top_lanes         mtna_top  routed   +19.2     0         +8.4     0        0     n/a      61.6%         n/a
+top_channel       mtna_top  routed   +19.0     0         +9.3     0        0     n/a      61.6%         n/a
+top_shift         mtna_top  routed   -4.8      -4.8      +10.3    0        0     n/a      61.6%         n/a
+top_round2        mtna_top  routed   +3.2      0         +10.3    0        0     n/a      61.6%         66.3%
+top_round3        mtna_top  routed   -27.2     -27.2     +10.0    0        0     n/a      61.6%         n/a
+================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
 follow the specification's rule and leave them out.
@@ -50,5 +61,6 @@ Records:
 - ``top_routing.rst``
 - ``signoff_summary.rst`` (the whole sign-off runs of both levels)
 - ``closure.rst`` (runs ``top_eco`` to ``top_release`` and ``partition_release``)
+- ``closure_round2.rst`` (runs ``top_rows`` to ``top_round3``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)

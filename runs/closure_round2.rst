@@ -1,0 +1,192 @@
+Closure, second round
+=====================
+
+The release run ``top_release`` left the top open on IR drop at the north gap,
+end-of-line faults at the partition pins, three DRC markers, one unbuffered
+port, the egress goal, and four of the project's own checks (core_clk
+insertion, one Gray bus, flat shift hold on 34 client outputs, and the fit of
+the timing models). This round worked on the layout items. The partition did
+not change: its GDS, DEF and views are byte for byte those that its whole
+sign-off run of this round judged (SIGNOFF PASS, 28 checks, on the GDS of
+``partition_release``).
+
+==================  ===========================================================================
+Run                 What changed
+==================  ===========================================================================
+``top_rows``        One north gap row joined to the east block's row; Gray regions kept on
+                    rows; an abstract whose ports took the pin net's metal on every layer;
+                    a clock buffer list without BUFx4; a shift hold margin on client outputs
+``top_gap``         The abstract's ports take only the metal that continues a pin on its own
+                    layer; the clock buffer list as before
+``top_pointer``     No shift hold margin on the client outputs; Gray regions at the pointers
+``top_lanes``       The lanes' write pointer regions among their lane clock's registers
+``top_channel``     An M7 strap pair in the logic channel west of the link macros
+``top_shift``       A shift-hold pass in the repair stage after the functional one; 20% slew
+                    margin at placement
+``top_round2``      The shift-hold pass ahead of the functional one
+``top_round3``      The functional pass repairs slew on the routed extraction with the case
+                    analysis of the scan enable and test mode lifted; taken back, and
+                    ``top_round2`` built again from the same scripts
+==================  ===========================================================================
+
+Each run was judged at the flow's final check and, from ``top_gap`` on, by the
+project's clock, crossing and flat timing scripts. ``top_channel`` and the
+first build of ``top_round2`` had sign-off runs that were stopped after their
+first checks, once those had shown the next fault; the second build of
+``top_round2``, equal to the first, had a whole one.
+
+North gap and east block rows (IR)
+----------------------------------
+
+Sign-off's IR check of ``top_release``::
+
+    fail drop/VDD: 7.3539 % (at most 1.5), 51.5 mV at port5_tx_data_62__buffer861 (367.929, 171.45)
+    fail drop/VSS: 3.4524 % (at most 1.5), 24.2 mV at rebuffer13546 (526.878, 171.18)
+
+Two causes. The gap's upper row had its VDD rail at 171.45 um under the client
+pins, so the grid found room for supply stacks at only a few of the 46 M7
+straps over the partitions. And where the gap's rows met the east block's rows
+end to end at 498.69 um, the grid gave the east rows' rails (170.91, 171.18 and
+171.45 um) M1 and M2 shapes but no M1 to M2 via array, so the cells from 498.7
+to 527.3 um drew their current along the M1 rail from the west. The gap now
+has one row, 170.91 to 171.18 um, whose rails take a stack at every strap, and
+that row runs on into the east block's row at the same height, which the
+floorplan replaces. Its via arrays now span the whole row (0.016 to
+527.294 um). The buffers take 75% of the row over each partition and stand at
+most 0.36 um from their pins. Tap cells go every 25 um over the partitions,
+and the end cells of the dropped row pieces at the west end go with them (their
+leftover end cells stopped placement once, DPL-0033, in ``top_rows``).
+
+Under those spots the release's voltages showed 2.43% on VDD in the logic
+channel west of the link macros (690, 160 um). That 13 um channel had one M7
+strap of each net, at its two edges, since the others of the 10.8 um pitch fall
+on the macros' halos. The grid script now finds channels between macro columns
+wider than the strap pitch and puts a pair in the middle (one channel, pair at
+687.49 um).
+
+=========================  =====================  ====================  ===================
+Point                      ``top_release``        ``top_channel``       ``top_round3``
+=========================  =====================  ====================  ===================
+North gap, VDD             7.35%                  0.29%                 see below
+East block top rows, VSS   3.45%                  0.08%                 see below
+Channel at 690 um, VDD     2.43%                  0.90%                 see below
+Worst, VDD                 7.35%                  2.08% (register file  see below
+                                                  ``g_macro[2]``)
+Worst, VSS                 3.45%                  2.00% (register file  see below
+                                                  ``g_macro[1]``)
+=========================  =====================  ====================  ===================
+
+What is left is at the lane 0 deskew register files (727.7 um), each drawing
+the specification's 1 mW through its own macro grid. That is open.
+
+Gray pointer regions
+--------------------
+
+The regions were centred where the first placement put each bus's first
+synchronizer stages. With the new floorplan the first placement drew both lane
+write pointers' stages to the channel at 603 um, partly over a macro's halo,
+and the legalizer refused the region (utilization 122%). Each region now moves
+to the nearest place that lies wholly on rows. It then legalized, but the
+lane clocks had to reach their write pointers 130 to 170 um west of the lanes:
+
+=========================  ===============  ===============  ===============  ===============
+Clock (slow corner)        ``top_release``  ``top_gap``      ``top_pointer``  ``top_lanes``
+=========================  ===============  ===============  ===============  ===============
+``mtn0_rx_clk`` insertion  240.3 ps         471.2 ps         355.1 ps         195.5 ps
+``mtn1_rx_clk`` insertion  317.7 ps         331.1 ps         454.0 ps         309.1 ps
+Limit                      380 ps           380 ps           380 ps           380 ps
+=========================  ===============  ===============  ===============  ===============
+
+A lane's write pointer region now stands among the other registers of its lane
+clock; the pointers on core_clk and tx_clk, whose trees span the strip, keep
+their first placement. The review of this round found that the lane pointers'
+first synchronizer stages now sit up to 198 um from their second stages
+(``doc/design_review.rst``, CR-11), which shortens their settling time.
+
+Abstract at the partition pins (routing)
+----------------------------------------
+
+The release's abstract still counted as an obstruction any piece of a pin's own
+metal that reached past the pin, such as a via enclosure 7 nm beyond its inner
+end, and 1,616 end-of-line faults remained. The views target now writes each
+pin net's metal within the 2 um edge band from the routed partition, and the
+abstract's port takes the part that continues the pin on its own layer; the
+obstructions are cut back by it, and leftover slivers thinner than the layer's
+minimum width are dropped (2,436 obstruction pieces left of 3,985 cut, 4,262
+shapes added to 1,443 ports). A first version that also took the net's metal
+on other layers let the router reach the pins on M3 deep in the edge band of
+``u_port7``, with 21 end-of-line faults there and 105 router violations in
+all (``top_rows``). From ``top_gap`` on the router ends with none, and
+sign-off's LVS passes 7 of 7 with the new abstract (``top_channel``,
+``top_round3``).
+
+Shift hold and the repair stage
+-------------------------------
+
+A shift hold margin of 25 ps on the client transmit outputs, meant for the
+34 outputs that flat timing found 6.9 ps short, asked for more hold buffers
+than the single gap row holds: the shift repair stopped with
+``No room was found in the rows for more hold cells`` at -143 ps, and flat shift
+hold read -118.5 ps at the lane reset synchronizers (``top_gap``). It was taken
+back. Without it the client outputs passed flat timing from ``top_pointer``
+on.
+
+Sign-off of ``top_channel`` then read one shift hold path at -5.0 ps, from lane
+0's transmit read pointer to its first synchronizer stage, which the flow's
+extraction had at +4.6 ps::
+
+    fail hold/shift/FF: -0.005036 ns (at least 0), u_lanes.u_mtn0_tx.u_fifo.rd_gray[3]$_SDFFE_PP0P_/QN to u_lanes.u_mtn0_tx.u_fifo.u_sync_rd_gray.stage1[3]$_DFF_P_/D
+
+The repair stage now runs a pass on the shift constraints with 10 ps of margin
+on the routed extraction, where a level asks for it (the top). Run after the
+functional pass it rerouted 6,849 nets and cost 8 ps of functional setup
+(-4.8 ps, ``top_shift``), so it runs first and the functional pass follows.
+Sign-off's slack check of ``top_round2`` passed 45 of 45, and the
+flow's final check reads +3.2 ps of setup and +10.3 ps of hold.
+
+Scan enable slew (electrical)
+-----------------------------
+
+``top_channel``'s electrical check failed on 5 scan enable pins at 0.3201 ns
+against 0.32 ns, and with 20% slew margin at placement ``top_round2`` failed
+on 39 at 0.3225 ns: the routed wires of the deskew's scan enable branch read
+longer than the placement estimate, whatever the margin. In ``top_round3`` the
+functional repair pass lifted the case analysis on ``scan_en`` and
+``test_mode`` and ran the electrical repair on the routed extraction. It found
+40 slew faults, but its buffers and sizes reached 1,432 nets, which the router
+took again, and setup fell from -4.3 to -27.0 ps, so the pass stopped. That
+was taken back; a repair of only the held trees' drivers is the next step,
+and the scan enable slew stays open. ``apb_rst_n`` keeps its branch buffer
+from ``top_gap`` on (the port buffer item passes).
+
+Clock trees
+-----------
+
+A clock buffer list without BUFx4, meant to speed up the top's register tree,
+made it slower at the placement estimate (603.9 against 597.3 ps mean) and
+left 105 router violations (``top_rows``); it was taken back. The top's tree
+is built from the mid-strip root over registers along the whole strip, in
+eleven levels, and lands some 50 ps after its target before any delay
+buffer. Its latest register moved with each placement:
+
+================  ==================  ==========================  ====================
+Run               core_clk, latest    Other clock findings        Gray buses
+================  ==================  ==========================  ====================
+``top_release``   660.5 ps            none                        37 of 38
+``top_gap``       659.4 ps            mtn0_rx_clk 471.2 ps        not run
+``top_pointer``   598.9 ps            mtn1_rx_clk 454.0 ps        not run
+``top_lanes``     592.7 ps            none                        38 of 38
+``top_channel``   671.6 ps            none                        37 of 38 (194.2 ps)
+``top_round2``    594.1 ps            mtn1_rx_clk skew 62.7 ps;   38 of 38
+                                      clock slew 61.4 ps
+================  ==================  ==========================  ====================
+
+A tree for the top's own registers that starts from the trunk near the east
+block, rather than from the root, is the cure that these figures point to; it
+was not tried in this round.
+
+What was not run
+----------------
+
+No ``make signoff`` from a clean checkout was made in this round. The
+egress goal and the model fit were not worked on.
