@@ -11,6 +11,13 @@ The block is not signed off. The partition ``mtna_port`` ends in SIGNOFF
 PASS. The top ``mtna_top`` does not, and its open items are listed below with
 their figures and causes.
 
+After 1.0 the top's layout was reworked, which this note does not cover: the
+north gap's single row, the partition abstract's ports, the Gray pointer
+regions, the wide channel's straps and the repair stage's shift pass. The
+current scripts build run ``top_round2``, whose figures the README gives
+(``runs/closure_round2.rst``). No release has been declared from it, because
+no ``make signoff`` from a clean checkout has been made of it.
+
 What the release holds
 ----------------------
 

@@ -64,20 +64,22 @@ on the macros' halos. The grid script now finds channels between macro columns
 wider than the strap pitch and puts a pair in the middle (one channel, pair at
 687.49 um).
 
-=========================  =====================  ====================  ===================
-Point                      ``top_release``        ``top_channel``       ``top_round3``
-=========================  =====================  ====================  ===================
-North gap, VDD             7.35%                  0.29%                 see below
-East block top rows, VSS   3.45%                  0.08%                 see below
-Channel at 690 um, VDD     2.43%                  0.90%                 see below
-Worst, VDD                 7.35%                  2.08% (register file  see below
-                                                  ``g_macro[2]``)
-Worst, VSS                 3.45%                  2.00% (register file  see below
-                                                  ``g_macro[1]``)
-=========================  =====================  ====================  ===================
+=========================  =====================  ====================  ====================
+Point                      ``top_release``        ``top_channel``       ``top_round2``
+=========================  =====================  ====================  ====================
+North gap                  7.35% VDD              0.35% VSS             0.34% VSS
+East block top rows        3.45% VSS              0.08% VSS             0.08% VSS
+Channel at 690 um          2.43% VDD              0.90% VDD             0.97% VDD
+Worst, VDD                 7.35%                  2.08% (register file  2.08% (register file
+                                                  ``g_macro[2]``)       ``g_macro[2]``)
+Worst, VSS                 3.45%                  2.00% (register file  2.00% (register file
+                                                  ``g_macro[1]``)       ``g_macro[1]``)
+=========================  =====================  ====================  ====================
 
 What is left is at the lane 0 deskew register files (727.7 um), each drawing
-the specification's 1 mW through its own macro grid. That is open.
+the specification's 1 mW through its own macro grid: 31 of 203,187 pins over
+1.5% on VDD and 1 on VSS, all at those macros (``runs/mtna_top_ir.png``,
+``make ir_map`` from the sign-off run of ``top_round2``). That is open.
 
 Gray pointer regions
 --------------------
@@ -118,7 +120,44 @@ on other layers let the router reach the pins on M3 deep in the edge band of
 ``u_port7``, with 21 end-of-line faults there and 105 router violations in
 all (``top_rows``). From ``top_gap`` on the router ends with none, and
 sign-off's LVS passes 7 of 7 with the new abstract (``top_channel``,
-``top_round3``).
+``top_round2``). Sign-off's router check of ``top_round2``::
+
+    fail rules/Lef58EolKeepOut/M4: 246 ... _023102_ and inst:u_port7 at 497.149 40.320 um
+    fail rules/Lef58EolKeepOut/M5: 50 ... _023683_ and inst:u_port7 at 440.304 9.040 um
+    fail rules/Lef58EolKeepOut/M6: 262 ... _023380_ and inst:u_port7 at 438.016 20.736 um
+
+============  ===============  ===============  ===============
+Layer         ``top_final``    ``top_release``  ``top_round2``
+============  ===============  ===============  ===============
+M4            3,960            1,192            246
+M5            1,148            14               50
+M6            4,710            410              262
+============  ===============  ===============  ===============
+
+Read at the abstract, the faults left have another cause. The abstract is
+written with its shapes bloated (a bloat factor of 1) and merged, so that on a
+pin's track the gap between the pin's own metal and the next wire of another
+net is filled: beside ``ibus_out_line[51]`` of ``u_port7`` a 68 nm obstruction
+on M4 joins the pin's end to the next wire, and ``nom_client[1]``'s M5 pin and
+``ebus_out_line[17]``'s M6 pin each run straight into an obstruction on their
+track. The partition's own routing keeps its spacing there, so the top's wire,
+which lies on the pin, ends where the partition's wire ends. An abstract
+written without the bloat within the edge band is the next step; it was not
+run.
+
+DRC
+---
+
+On the deck's draw, ``top_release`` had two M5.W.3 markers where the gap's
+rows met the east block's row, at a supply stack that the grid had cut to 5
+cuts there, and one V5 spacing marker at P7's west edge. With the single gap
+row that runs on into the east block's row the stack is whole and the M5
+markers are gone. The V5 marker stays (``top_round2``)::
+
+    fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (437.65, 10.77) in mtna_top
+
+A top via there stands beside one of the partition's own, and the abstract
+carries no cut layers, so the router cannot see it. That stays open.
 
 Shift hold and the repair stage
 -------------------------------
