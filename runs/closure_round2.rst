@@ -6,9 +6,9 @@ end-of-line faults at the partition pins, three DRC markers, one unbuffered
 port, the egress goal, and four of the project's own checks (core_clk
 insertion, one Gray bus, flat shift hold on 34 client outputs, and the fit of
 the timing models). This round worked on the layout items. The partition did
-not change: its GDS, DEF and views are byte for byte those that its whole
-sign-off run of this round judged (SIGNOFF PASS, 28 checks, on the GDS of
-``partition_release``).
+not change: its layout is that of ``partition_release``, its GDS, DEF and
+views stayed byte for byte the same through this round's flow changes, and a
+whole sign-off run of it in this round passed again (SIGNOFF PASS, 28 checks).
 
 ==================  ===========================================================================
 Run                 What changed
@@ -29,8 +29,9 @@ Run                 What changed
                     ``top_round2`` built again from the same scripts
 ==================  ===========================================================================
 
-Each run was judged at the flow's final check and, from ``top_gap`` on, by the
-project's clock, crossing and flat timing scripts. ``top_channel`` and the
+Each run was judged at the flow's final check, and from ``top_gap`` on by the
+project's clock tree script and, where the tables below name them, its
+crossing report and flat timing. ``top_channel`` and the
 first build of ``top_round2`` had sign-off runs that were stopped after their
 first checks, once those had shown the next fault; the second build of
 ``top_round2``, equal to the first, had a whole one.
@@ -167,8 +168,21 @@ A shift hold margin of 25 ps on the client transmit outputs, meant for the
 than the single gap row holds: the shift repair stopped with
 ``No room was found in the rows for more hold cells`` at -143 ps, and flat shift
 hold read -118.5 ps at the lane reset synchronizers (``top_gap``). It was taken
-back. Without it the client outputs passed flat timing from ``top_pointer``
-on.
+back. Without it the client outputs passed flat timing in ``top_pointer`` and
+``top_round2`` and missed by up to 6.4 ps on 33 of them in ``top_channel``,
+since the gap between the partition's model and flat timing moves with each
+layout:
+
+================  ===============================================================
+Run               Flat shift hold (functional mode passed in every run)
+================  ===============================================================
+``top_release``   -6.9 ps at 34 client outputs, fast corner
+``top_gap``       -118.5 ps slow, -76.1 ps fast, at the lane reset synchronizers
+``top_pointer``   -0.5 ps at one scan input inside ``u_port5``, slow corner
+``top_channel``   -6.4 ps at 33 client outputs (fast), -3.0 ps inside ``u_port5``
+                  (slow)
+``top_round2``    -0.4 ps at one scan input inside ``u_port7``, fast corner
+================  ===============================================================
 
 Sign-off of ``top_channel`` then read one shift hold path at -5.0 ps, from lane
 0's transmit read pointer to its first synchronizer stage, which the flow's
@@ -223,6 +237,35 @@ Run               core_clk, latest    Other clock findings        Gray buses
 A tree for the top's own registers that starts from the trunk near the east
 block, rather than from the root, is the cure that these figures point to; it
 was not tried in this round.
+
+Sign-off of ``top_round2``
+--------------------------
+
+``signoff run signoff/mtna_top.toml -j 8 --record`` on the layout of
+``top_round2``, with the partition's run of this round beside it for the
+levels check, ended in about two hours and five minutes::
+
+    OPEN  electrical   11 of 13 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  ir           0 of 2 items passed
+    PASS  bench        28 of 28 items passed
+    OPEN  routing      5 of 8 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 4 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        4 of 5 items passed
+    SIGNOFF OPEN mtna_top (not signed off): 24 passed; open: routing, ir, drc, electrical, goals
+
+Setup is +16.9 ps at the slow corner and hold +10.0 ps at the fast corner over
+both modes; coverage 99.2% of lines and 98.3% of branches, mutants 90% and
+80%, 67,475 synthesized cells, 460.8 mW. Its figures are in
+``runs/signoff.csv``. The own checks on the same layout: scan shift through
+all 80 chains, four-state, floorplan, SLVT (11.9%) and the crossing report
+pass; the clock tree (``mtn1_rx_clk`` skew), clock slew, flat timing and the
+model comparison fail as listed in ``signoff/pending``.
 
 What was not run
 ----------------

@@ -1,9 +1,11 @@
 Whole sign-off runs
 ===================
 
-The latest whole runs of both levels are those of ``make signoff`` on runs
-``partition_release`` and ``top_release`` (``runs/make_signoff.rst``). The
-runs below are those of the first full pass.
+The latest whole run of the top is that of run ``top_round2``, and the
+partition had one on its unchanged layout in the same round
+(``runs/closure_round2.rst``). Before them came those of ``make signoff`` on
+runs ``partition_release`` and ``top_release`` (``runs/make_signoff.rst``).
+The runs below are those of the first full pass.
 
 Both levels had whole runs of the sign-off command on their final routed
 layouts: the partition of run ``partition_closure`` and the top of run
