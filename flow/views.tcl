@@ -135,14 +135,21 @@ read_sdc $view_path
 set_propagated_clock [all_clocks]
 
 # BOUNDARY NETS
+# The die less the abstract's edge band, in database units
+proc band_inner {band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  list [expr {[$die xMin] + $band * $dbu}] [expr {[$die yMin] + $band * $dbu}] \
+    [expr {[$die xMax] - $band * $dbu}] [expr {[$die yMax] - $band * $dbu}]
+}
+
 # The metal of each net that has a pin, within the abstract's edge band, one rectangle a line in microns.
 # The views target joins it to its pin's port.
 proc write_edge_nets {path band} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set inner [list [expr {[$die xMin] + $band * $dbu}] [expr {[$die yMin] + $band * $dbu}] \
-    [expr {[$die xMax] - $band * $dbu}] [expr {[$die yMax] - $band * $dbu}]]
+  set inner [band_inner $band]
   set out [open $path w]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -185,6 +192,60 @@ proc write_edge_nets {path band} {
   close $out
 }
 
+# The via cuts of every net within the abstract's edge band, a layer and a rectangle in microns a line.
+# The views target adds them to the abstract's obstructions.
+proc write_edge_cuts {path band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inner [band_inner $band]
+  set out [open $path w]
+  foreach net [$block getNets] {
+    set vias {}
+    if {[$net getWire] ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin [$net getWire]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend vias [concat [$shape getViaXY] $via]
+        }
+      }
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lappend vias [concat [$box getViaXY] $via]
+        }
+      }
+    }
+    foreach entry $vias {
+      lassign $entry via_x via_y via
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] ne "CUT"} {
+          continue
+        }
+        set x0 [expr {$via_x + [$box xMin]}]
+        set y0 [expr {$via_y + [$box yMin]}]
+        set x1 [expr {$via_x + [$box xMax]}]
+        set y1 [expr {$via_y + [$box yMax]}]
+        if {$x0 < [lindex $inner 0] || $y0 < [lindex $inner 1] || $x1 > [lindex $inner 2] || $y1 > [lindex $inner 3]} {
+          puts $out [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] [expr {$x0 / double($dbu)}] \
+            [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        }
+      }
+    }
+  }
+  close $out
+}
+
 # VIEWS
 write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP).$corner.lib
 write_spef $views_dir/$::env(TOP).$corner.spef
@@ -194,6 +255,7 @@ if {$corner eq "slow"} {
   # lay inside the obstruction and the top's router shorted every wire that it brought to them.
   write_abstract_lef -bloat_factor 1 -edge_detail 2.0 $views_dir/$::env(TOP).lef
   write_edge_nets $build/abstract_edge_nets.txt 2.0
+  write_edge_cuts $build/abstract_edge_cuts.txt 2.0
   write_verilog $views_dir/$::env(TOP).v
 }
 report_worst_slack -max

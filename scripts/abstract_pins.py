@@ -99,35 +99,90 @@ def buckets(box):
             yield x, y
 
 
+def read_rows(path, count):
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != count:
+                raise ValueError(f"{path}:{number}: cannot read {line.strip()}")
+            yield fields
+
+
 def read_net_shapes(path, size, band):
     """Each boundary net's own metal within the edge band, by pin, as the flow wrote it in microns."""
     inner = (band, band, size[0] - band, size[1] - band)
     shapes = defaultdict(list)
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if len(fields) != 6:
-                raise ValueError(f"{path}:{number}: cannot read {line.strip()}")
-            pin, layer = fields[0], fields[1]
-            for piece in subtract(to_nm(fields[2:]), inner):
-                shapes[pin].append((layer, piece))
+    for pin, layer, *box in read_rows(path, 6):
+        for piece in subtract(to_nm(box), inner):
+            shapes[pin].append((layer, piece))
     return shapes
 
 
-def read_widths(path):
-    """Each routing layer's minimum width from the technology LEF."""
+def read_rules(path):
+    """Each routing layer's minimum width, direction and end-of-line keep-out from the technology LEF."""
     widths = {}
+    directions = {}
+    keepouts = {}
     layer = None
     with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "LAYER" and not line.startswith(" "):
-                layer = words[1]
-            elif len(words) >= 2 and words[0] == "WIDTH" and layer is not None and layer not in widths:
-                widths[layer] = round(float(words[1]) * SCALE)
-            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
-                layer = None
-    return widths
+        text = handle.read()
+    for line in text.split("\n"):
+        words = line.replace('"', " ").split()
+        if len(words) >= 2 and words[0] == "LAYER" and not line.startswith(" "):
+            layer = words[1]
+        elif layer is None:
+            continue
+        elif len(words) >= 2 and words[0] == "WIDTH" and layer not in widths:
+            widths[layer] = round(float(words[1]) * SCALE)
+        elif len(words) >= 2 and words[0] == "DIRECTION":
+            directions[layer] = words[1]
+        elif "EOLKEEPOUT" in words and "EXTENSION" in words:
+            at = words.index("EXTENSION")
+            keepouts[layer] = tuple(round(float(value) * SCALE) for value in words[at + 1:at + 4])
+        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+    return widths, directions, keepouts
+
+
+def keepout_boxes(shapes, size, direction, extension):
+    """The end-of-line keep-out at the inner end of a pin's metal on its layer, on the pin's own track.
+
+    shapes are the pin's rectangles on one layer, the first being the port's own; the run along the
+    track through it ends on the block's edge at one side and inside the block at the other. The
+    keep-out's side extensions are left out: cut back there, the obstructions over the next track
+    kept slivers of minimum width where the top's wires run.
+    """
+    backward, side, forward = extension
+    side = 0
+    first = shapes[0]
+    if direction == "HORIZONTAL":
+        low, high = first[1], first[3]
+        run = [box for box in shapes if box[1] < high and low < box[3]]
+        start, end = min(box[0] for box in run), max(box[2] for box in run)
+        if start <= 0:
+            return [(end - backward, low - side, end + forward, high + side)]
+        if end >= size[0]:
+            return [(start - forward, low - side, start + backward, high + side)]
+    else:
+        low, high = first[0], first[2]
+        run = [box for box in shapes if box[0] < high and low < box[2]]
+        start, end = min(box[1] for box in run), max(box[3] for box in run)
+        if start <= 0:
+            return [(low - side, end - backward, high + side, end + forward)]
+        if end >= size[1]:
+            return [(low - side, start - forward, high + side, start + backward)]
+    return []
+
+
+def read_cuts(path, size, band):
+    """Via cuts of every net within the edge band, by layer, as the flow wrote them in microns."""
+    inner = (band, band, size[0] - band, size[1] - band)
+    cuts = defaultdict(set)
+    for layer, *values in read_rows(path, 5):
+        box = to_nm(values)
+        if not (inner[0] <= box[0] and inner[1] <= box[1] and box[2] <= inner[2] and box[3] <= inner[3]):
+            cuts[layer].add(box)
+    return cuts
 
 
 def format_rect(box):
@@ -138,7 +193,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--nets", help="boundary nets' shapes: pin, layer and rectangle in microns a line")
-    parser.add_argument("--tech", help="technology LEF, for the layers' minimum widths")
+    parser.add_argument("--tech", help="technology LEF, for the layers' widths, directions and end-of-line rules")
+    parser.add_argument("--cuts", help="via cuts within the edge band: layer and rectangle in microns a line")
     parser.add_argument("--band", type=float, default=2.0, help="edge band of the abstract in microns")
     parser.add_argument("--out", help="written in place when not given")
     args = parser.parse_args()
@@ -161,12 +217,14 @@ def main():
     # stays, since neighbouring pins' wires touch in the merged obstruction shapes.
     extra = defaultdict(list)
     widths = {}
+    directions = {}
+    keepouts = {}
     if args.nets and not args.tech:
         sys.exit("--nets needs --tech")
     if args.tech:
-        widths = read_widths(args.tech)
-        if not widths:
-            sys.exit(f"{args.tech}: no layer widths")
+        widths, directions, keepouts = read_rules(args.tech)
+        if not widths or not keepouts:
+            sys.exit(f"{args.tech}: no layer widths or end-of-line keep-out rules")
     if args.nets:
         net_shapes = read_net_shapes(args.nets, size, round(args.band * SCALE))
         unknown = sorted(set(net_shapes) - set(pins))
@@ -193,6 +251,22 @@ def main():
             for key in buckets(box):
                 cutters[layer][key].append(box)
 
+    # The obstructions are bloated by a spacing, and so reach into the end-of-line keep-out at the inner
+    # end of each pin's metal, where the partition's own layout has none of our shapes. A top wire that
+    # ends on the pin then failed the keep-out rule against them (558 faults in run top_round2). The
+    # keep-out is cleared of obstructions on the pin's layer.
+    cleared = 0
+    if keepouts:
+        for pin, shapes in pins.items():
+            layer = shapes[0][0]
+            if layer not in keepouts or layer not in directions:
+                continue
+            own = [box for shape_layer, box in shapes + extra.get(pin, []) if shape_layer == layer]
+            for box in keepout_boxes(own, size, directions[layer], keepouts[layer]):
+                for key in buckets(box):
+                    cutters[layer][key].append(box)
+                cleared += 1
+
     replaced = {}
     cut = 0
     for layer, shapes in obstructions.items():
@@ -218,6 +292,20 @@ def main():
             added[port_end[pin]].append(f"      LAYER {layer} ;")
             added[port_end[pin]].extend(format_rect(box) for box in sorted(set(by_layer[layer])))
 
+    # The abstract has no cut layers, so the top's router put a V5 cut beside one of ours in run top_round2.
+    cut_count = 0
+    if args.cuts:
+        cuts = read_cuts(args.cuts, size, round(args.band * SCALE))
+        if not cuts:
+            sys.exit(f"{args.cuts}: no via cuts in the edge band")
+        end = max(index for _, index in (entry for shapes in obstructions.values() for entry in shapes)) + 1
+        if lines[end].split() != ["END"]:
+            sys.exit(f"{args.lef}: obstructions do not end at line {end + 1}")
+        for layer in sorted(cuts):
+            added[end].append(f"      LAYER {layer} ;")
+            added[end].extend(format_rect(box) for box in sorted(cuts[layer]))
+            cut_count += len(cuts[layer])
+
     output = []
     for index, line in enumerate(lines):
         if index in added:
@@ -231,7 +319,8 @@ def main():
         handle.write("\n".join(output))
     pieces = sum(len(boxes) for boxes in replaced.values())
     print(f"{args.lef}: {cut} obstruction shapes cut back to {pieces} pieces clear of their pins' nets, "
-          f"{sum(len(shapes) for shapes in extra.values())} net shapes added to {len(extra)} ports")
+          f"{sum(len(shapes) for shapes in extra.values())} net shapes added to {len(extra)} ports, "
+          f"{cleared} pin ends' keep-outs cleared, {cut_count} via cuts added")
 
 
 if __name__ == "__main__":
