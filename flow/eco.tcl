@@ -37,6 +37,61 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# HELD NETS
+# The scan enable and test mode trees are constant under both modes' case analysis, so the repairs read no
+# slew on them, while sign-off reads their slew with the case lifted: 39 scan enable pins at 0.3225 ns
+# against 0.32 ns after routing (run top_round2). With the case lifted, each buffer in those trees whose loads
+# see more than the target takes the next size up, until none does or no larger size is left.
+proc upsize_held_drivers {ports value target} {
+  set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  unset_case_analysis [get_ports $ports]
+  set total 0
+  for {set round 0} {$round < 6} {incr round} {
+    set nets [get_nets -of_objects [get_ports $ports]]
+    set drivers {}
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+          set cell [get_cells -of_objects $pin]
+          if {[string match BUFx* [get_property $cell ref_name]]} {
+            lappend drivers $cell
+            lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+          }
+        }
+      }
+      set nets $next
+    }
+    set resized 0
+    foreach cell $drivers {
+      if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[LRS]+)$} [get_property $cell ref_name] -> size flavour]} {
+        continue
+      }
+      set worst 0.0
+      set output [get_pins -of_objects $cell -filter "direction==output"]
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      set step [lsearch -exact $ladder $size]
+      if {$worst <= $target || $step < 0 || $step + 1 >= [llength $ladder]} {
+        continue
+      }
+      set bigger [get_lib_cells -quiet */[lindex $ladder [expr {$step + 1}]]_$flavour]
+      if {[llength $bigger] > 0} {
+        puts [format "%s: %s to %s for %.1f ps at its loads" [get_full_name $cell] $size [lindex $ladder [expr {$step + 1}]] $worst]
+        replace_cell $cell [lindex $bigger 0]
+        incr resized
+        incr total
+      }
+    }
+    if {$resized == 0} {
+      break
+    }
+  }
+  set_case_analysis $value [get_ports $ports]
+  return $total
+}
+
 set trunk_script $::env(LEVEL_DIR)/clock_trunk.tcl
 if {[file exists $trunk_script]} {
   source $trunk_script
@@ -71,13 +126,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set upsized [upsize_clock_drivers $eco_clock_slew_target 0]
   }
 
+  if {$mode eq "func" && [info exists eco_held_slew_target]} {
+    incr upsized [upsize_held_drivers {scan_en test_mode} 0 $eco_held_slew_target]
+  }
+
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
   # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
   if {$upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
     puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps met, nothing to repair" $round $mode $setup_slack $hold_slack]
     break
   }
-  puts [format "ECO round %d (%s): setup %.1f ps, hold %.1f ps, %d clock tree cells upsized" $round $mode $setup_slack \
+  puts [format "ECO round %d (%s): setup %.1f ps, hold %.1f ps, %d clock and held tree cells upsized" $round $mode $setup_slack \
     $hold_slack $upsized]
   if {$mode eq "func" && $setup_slack < 0} {
     repair_timing -setup -setup_margin 0

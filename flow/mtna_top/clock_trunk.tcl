@@ -360,10 +360,12 @@ proc match_test_trunk {port} {
 # The tree builder sizes its buffers for the registers, and the SRAM clock buffers and clock gates joined
 # their nets afterwards, so some tree nets drive up to 13 loads and 53 fF (79 ps of slew, run top_final,
 # against the 60 ps of the specification). A tree cell whose loads see more than the target at the slow
-# corner's estimate takes the next size up, until none does or no larger size is left.
+# corner's estimate takes the next size up, until none does or no larger size is left. The ladder holds every
+# buffer size, since the placement repair puts its own sizes on long tree wires: a BUFx6f there drove 89 um
+# to a 61.4 ps slew and was passed over as not in the ladder (run top_round2).
 proc upsize_clock_drivers {target {estimate 1}} {
   set ladders {
-    {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
   }
   set total 0
