@@ -29,7 +29,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# M9 at the M8 pitch: at twice that, the lane 0 deskew register files, midway between two M9 VDD straps,
+# dropped 2.08% where the lane 1 column under a strap dropped 1.14% (run top_round2).
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
 set macro_m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
 set macro_m7_strap {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
