@@ -395,7 +395,10 @@ channel pair stands clear of the macros' halos.
        stage's settling time.
      - Open. Keeping both stages together in the reading domain, with the
        pointer at its lane and a bound on the pointer-to-stage wires, or
-       adding the second stages to the group, needs a new placement.
+       adding the second stages to the group, needs a new placement. The
+       second stages added to the groups (run ``top_s14b``) left the top's
+       global route at -498 ps and its final setup at -612 ps, so that was
+       taken back.
      - Not covered: the stage-to-stage path is timed in core_clk and meets
        setup, but no check computes settling time (run ``top_round2``).
    * - CR-12
@@ -416,3 +419,51 @@ channel pair stands clear of the macros' halos.
        edge. It lies 2 um west of the first client pin.
      - None needed now; the test would take equal tops too.
      - The floorplan check (run ``top_round2``).
+
+Review of a transmit buffer change for the egress goal
+------------------------------------------------------
+
+To reach the egress goal, a change to the partition's transmit buffer kept
+its stream for four idle words after a frame's gap, so that a frame up to four
+words late started on two lines instead of the restart lead of four. The
+bench then read 200.01 Gb/s of egress with all twelve runs passing. One
+reviewer with no part in the change worked cases through the buffer's RTL at
+both versions, with a directed bench on the buffer alone that wrote the lines
+at chosen times. The change was not taken, and the egress goal stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-14
+     - serious
+     - Frame A of two lines ends with no gap, and frame B of six lines
+       follows 1 to 4 words after A's end, its second line on pace and its
+       later lines 17 ns behind, within the egress reader's bound. With the
+       change B starts on two lines, its third line is not in when needed,
+       and B is cut with an error word. The old rule waits for four lines and
+       sends B whole. A frame late after its gap means that the whole stream
+       has slipped, so its lead is 10.24 ns plus that line's delay, not the
+       31 ns of the restart lead that the change's reasoning assumed.
+     - Change not taken. A late start on three lines, or on a whole frame,
+       with its throughput measured, is the next step.
+     - The review's directed bench on the buffer (sweep of B's phase around
+       A's end, 1 ns steps); not in the repository.
+   * - CR-15
+     - moderate
+     - Already in the buffer as built: a frame of a slipped stream that is on
+       time after its gap, with its second line in 4 to 10 ns before its
+       start, starts on two lines and underruns when the next line comes at
+       the reader's 17 ns bound. The interface's statement that the two-line
+       start covers the reader's delivery jitter holds only for a stream
+       that has not slipped.
+     - Open. Either the reader's bound must be shown to hold for a slipped
+       stream, or the two-line start needs a check of its lead.
+     - Not covered by the bench, whose runs never bring a slipped stream and
+       a line at the reader's bound together. The review's directed bench
+       shows it from -10 to -4 ns of the sweep.

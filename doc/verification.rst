@@ -426,6 +426,29 @@ handover, since reassembly gathers two lines of a packet before it hands the
 packet over, and from the transmit buffer's restart lead, and both lie
 outside the egress units.
 
+We then tried four restart rules on a copy of the transmit buffer, and
+measured for each the least time by which a frame's later lines were in before
+they were needed, over all twelve runs:
+
+=======================================  ===============  ===============  ===========
+Rule after an idle spell                 Stall words      Egress (Gb/s)    Least lead
+                                         12 / 120 us      12 / 120 us
+=======================================  ===============  ===============  ===========
+Four lines or eight words (as built)     3 / 37           199.99 / 199.99  7.7 ns
+Three lines or four words                4 / 19           199.99 / 200.00  5.1 ns
+Two lines, no lead                       0 / 1            200.01 / 200.01  0.0 ns
+Stream kept for four idle words          0 / 1            200.01 / 200.01  7.7 ns
+=======================================  ===============  ===============  ===========
+
+The last rule passed every run and reached the goal, but the design review of
+the change found a frame that it cuts with an error word where the rule as
+built sends it whole (CR-14 in the design review), so it was not taken. A frame
+that is late after its gap belongs to a stream that has slipped, and starting
+it on two lines leaves about 10 ns of lead against the reader's 17 ns. The
+same review found that the rule as built has a narrower form of the hole, for
+a slipped stream's frame that is on time (CR-15). Neither case arises in the
+bench's runs, which is why they pass. The egress figure stays at 199.99 Gb/s.
+
 Every run stays within a few tens of microseconds of simulated time, so that
 all twelve take about 36 s together in Verilator, close to the 40 s that the
 sign-off command allows. ``errors_closed`` took 4.8 s and ``resets_sweep``
