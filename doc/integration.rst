@@ -389,6 +389,14 @@ continues its pin on the pin's own layer, and the obstructions are cut back by
 it (4,262 shapes added to 1,443 ports of the partition, from run
 ``top_gap`` on). The parent then sees no obstruction where its wire ends on a
 pin, and sign-off's LVS passes with these abstracts (``runs/closure_round2.rst``).
+Two more steps followed (``runs/closure_round3.rst``). The obstructions are
+bloated by a spacing, so they reached into the end-of-line keep-out at the
+inner end of each pin's metal, where the level itself has no shape, and a
+parent wire ending on the pin failed the keep-out rule. That keep-out is now
+cleared on the pin's own track (1,444 pin ends of the partition). The via cuts
+within the edge band join the obstructions on their cut layers (127,146 cuts
+of the partition on V1 to V5), so that the parent's vias keep their spacing to
+the level's own.
 
 For these notes we wrote both levels' views with ``make views``, its earlier
 stages taken as made, from copies of the routed databases of runs

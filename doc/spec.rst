@@ -430,7 +430,9 @@ Power
 -----
 
 Partitions have M1 rails and M5 and M6 straps, with their supply pins on M6.
-The top adds M7 to M9, with M8 and M9 for power only. Each SRAM has straps on
+The top adds M7 to M9, with M8 and M9 for power only. Its M7, M8 and M9
+straps come in pairs every 10.8 um, so that no point of the top lies more than
+about 5 um from an M9 strap of each net. Each SRAM has straps on
 M5 to M7 over it at a 5.4 um pitch, and each register file at 1.8 um on M5 and 2.7 um on M6 and M7,
 since a register file is only 6.08 um wide. The static IR drop of 2%
 a rail is shared as 0.5% inside a partition and 1.5% at the top, since the
