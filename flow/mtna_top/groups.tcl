@@ -81,6 +81,20 @@ proc free_spans {bottom height} {
   return $spans
 }
 
+# Regions already made, so that no two overlap. A cell that stands in another group's region is placed
+# illegally, and where the regions of the two lanes' transmit read pointers shared four rows, four pointer
+# bits failed sign-off's placement check (run top_s14c).
+set taken {}
+proc overlaps_taken {x0 y0 x1 y1} {
+  foreach box $::taken {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set group_count 0
 dict for {bus bits} $pointers {
   if {![dict exists $stages $bus]} {
@@ -133,11 +147,21 @@ dict for {bus bits} $pointers {
       if {$high - $low < $width} {
         continue
       }
-      set try_left [expr {min(max($left, $low), $high - $width)}]
-      set distance [expr {abs($try_left - $left) + abs($shift) * $row_height}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [list $try_left $try_bottom]
-        set best_distance $distance
+      # Beside each region already made, as well as straight at the wanted place
+      set tries [list $left]
+      foreach box $taken {
+        lappend tries [lindex $box 2] [expr {[lindex $box 0] - $width}]
+      }
+      foreach try $tries {
+        set try_left [expr {min(max($try, $low), $high - $width)}]
+        if {[overlaps_taken $try_left $try_bottom [expr {$try_left + $width}] [expr {$try_bottom + $height}]]} {
+          continue
+        }
+        set distance [expr {abs($try_left - $left) + abs($shift) * $row_height}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $try_left $try_bottom]
+          set best_distance $distance
+        }
       }
     }
   }
@@ -145,6 +169,7 @@ dict for {bus bits} $pointers {
     error "no place on rows for the region of Gray pointer $bus"
   }
   lassign $best left bottom
+  lappend taken [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
 
   set region [odb::dbRegion_create $block gray_[string map {. _} $bus]]
   $region setRegionType INCLUSIVE
