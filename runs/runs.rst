@@ -45,6 +45,10 @@ top_channel       mtna_top  routed   +19.0     0         +9.3     0        0    
 top_shift         mtna_top  routed   -4.8      -4.8      +10.3    0        0     n/a      61.6%         n/a
 top_round2        mtna_top  routed   +3.2      0         +10.3    0        0     n/a      61.6%         66.3%
 top_round3        mtna_top  routed   -27.2     -27.2     +10.0    0        0     n/a      61.6%         n/a
+top_s14a          mtna_top  routed   +9.2      0         +10.0    n/a      0     n/a      61.6%         n/a
+top_s14b          mtna_top  routed   -612.0    n/a       +11.3    n/a      0     n/a      61.6%         n/a
+top_s14c          mtna_top  routed   +26.0     0         +10.0    0        0     n/a      61.6%         66.9%
+top_s14d          mtna_top  routed   +31.3     0         +10.5    0        0     n/a      61.6%         66.8%
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -62,5 +66,6 @@ Records:
 - ``signoff_summary.rst`` (the whole sign-off runs of both levels)
 - ``closure.rst`` (runs ``top_eco`` to ``top_release`` and ``partition_release``)
 - ``closure_round2.rst`` (runs ``top_rows`` to ``top_round3``)
+- ``closure_round3.rst`` (runs ``top_s14a`` to ``top_s14d``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)
