@@ -1,6 +1,105 @@
 ``make signoff`` from a clean checkout
 ======================================
 
+Commit ``7298ef5``
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+``7298ef5`` with an empty ``build/``, at eight threads. It built the partition
+(run ``partition_release``: DEF and abstract byte for byte as in the working
+tree) and the top (run ``top_s14c``: DEF byte for byte as the working tree's
+build of the same scripts), ran the sign-off command on each, and every own
+check. The lines below are excerpts of its output.
+
+::
+
+    PASS port_layout
+    PASS top_layout
+    PASS port_scan_shift
+    PASS top_scan_shift
+    PASS port_four_state
+    PASS top_four_state
+    FAIL test_clk: hold WNS -10.3 ps over 1 endpoints, worst at u_port5/u_rx.u_buffer.u_fifo.storage[21][1]$_DFFE_PP_/SI
+    FAIL test_clk: hold WNS -9.8 ps over 18 endpoints, worst at u_port5/u_rx.u_buffer.u_fifo.storage[21][1]$_DFFE_PP_/SI
+    FAIL flat_timing
+    FAIL core_clk: skew 162.2 ps over 120 ps, from u_egress.u_buffer.g_bank[1].g_payload[1].u_payload.u_macro/clk to u_lanes.u_mtn0_tx.u_fifo.storage[0][209]$_DFFE_PP_/CLK
+    FAIL clock_tree
+    PASS clock_slew
+    PASSED: 38 buses at both corners
+    PASS crossing_report
+    FAIL mtna_port slow: 12 of 5719 arcs over their tolerance or unread
+    FAIL port_compare_models
+    FAIL mtna_top slow: 157 of 9563 arcs over their tolerance or unread
+    FAIL top_compare_models
+    PASS port_floorplan
+    PASS top_floorplan
+    PASS port_slvt
+    PASS top_slvt
+    PASS port_equiv
+    PASS top_equiv
+    PASS rejects
+    PASS port_signoff
+    FAIL top_signoff
+    PASS top_ir_map
+    17 passed, 5 failed
+
+The partition's whole run::
+
+    SIGNOFF PASS mtna_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +16.4 ps and hold +7.0 ps over both modes and the three corners, as
+in ``partition_release``. The top's whole run::
+
+    FAIL  placement    3 of 4 items passed
+            fail legal: check_placement: region placement (4): u_lanes.u_mtn1_tx.u_fifo.rd_gray[0]$_SDFFE_PP0P_, u_lanes.u_mtn1_tx.u_fifo.rd_gray[1]$_SDFFE_PP0P_ and 2 more
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        15 of 15 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        28 of 28 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row mtna_top:ir: remove the row
+    PASS  macros       27 of 27 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  routing      5 of 6 items passed
+            fail rules/Lef58EolKeepOut/M4: 8 in routing/violations.txt: _023960_ and inst:u_port7 at 438.016 120.948 um, ...
+    PASS  mutants      2 of 2 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row mtna_top:drc: remove the row
+    PASS  clocks       19 of 19 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        4 of 5 items passed
+            fail bench_egress_gbps: 199.99 (at least 200)
+    SIGNOFF FAIL mtna_top (not signed off): 23 passed; failed: placement, ir, drc; open: routing, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Figures: setup +21.9 ps and
+hold +9.7 ps over both modes and the three corners, mutants 27 of 30 and 16
+of 20, coverage 99.2% of lines and 98.3% of branches, 67,475 synthesized
+cells, 459.3 mW, IR drop 1.34% on VDD and 1.22% on VSS. The check of the
+levels read exactly one partition run, the one of this ``make signoff``.
+
+The top's placement check failed on overlapping Gray regions, which the next
+commit cures (run ``top_s14d``). The IR and DRC checks found nothing under
+the rows that the pending list still had for them, so those rows are gone
+from it.
+The causes of the other misses are in ``runs/closure_round3.rst``.
+
+Commit ``79e9456`` (release 1.0)
+--------------------------------
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 ``79e9456`` with an empty ``build/``. It built both levels from the RTL to GDS
 and their hand-off views (runs ``partition_release`` and ``top_release``),
@@ -10,7 +109,7 @@ DEF, the ones that the flow had built in the working tree at eight threads.
 The lines below are excerpts of its output (``build/signoff/*.log``).
 
 Steps
------
+~~~~~
 
 ::
 
@@ -47,7 +146,7 @@ The failing own checks stand in ``signoff/pending`` with their causes
 (``runs/closure.rst``).
 
 Partition
----------
+~~~~~~~~~
 
 ::
 
@@ -73,7 +172,7 @@ VDD and 0.22% on VSS, mutants 28 of 30 and 15 of 20, coverage 98.2% of lines
 and 93.8% of branches, 35,559 synthesized cells, die 9,727.8 um2, 22.8 mW.
 
 Top
----
+~~~
 
 ::
 

@@ -1,11 +1,13 @@
 Whole sign-off runs
 ===================
 
-The latest whole run of the top is that of run ``top_round2``, and the
-partition had one on its unchanged layout in the same round
-(``runs/closure_round2.rst``). Before them came those of ``make signoff`` on
-runs ``partition_release`` and ``top_release`` (``runs/make_signoff.rst``).
-The runs below are those of the first full pass.
+The latest whole runs of both levels are those of the second ``make signoff``
+from a clean checkout, on runs ``partition_release`` and ``top_s14c``
+(``runs/make_signoff.rst``). Run ``top_s14d``, which the current scripts build,
+had sign-off's layout checks (``runs/closure_round3.rst``). Before them came
+the whole run of ``top_round2`` (``runs/closure_round2.rst``) and the first
+``make signoff`` on ``partition_release`` and ``top_release``. The runs below
+are those of the first full pass.
 
 Both levels had whole runs of the sign-off command on their final routed
 layouts: the partition of run ``partition_closure`` and the top of run
