@@ -176,6 +176,39 @@ already made. In ``top_s14d`` lane 1's region lies below lane 0's (80.46 to
 83.97 um), and the flow's final check reads +31.3 ps of setup and +10.5 ps of
 hold.
 
+Sign-off's layout checks of ``top_s14d``
+----------------------------------------
+
+``signoff run`` with ``--only`` on every check that reads the top's layout or
+its netlist (the bench, coverage, mutants, RTL checks and the SDC audits were
+left out, since the RTL and constraints did not change from ``top_s14c``)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        15 of 15 items passed
+    PASS  macros       27 of 27 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row mtna_top:ir: remove the row
+    PASS  gatesim      24 of 24 items passed
+    OPEN  routing      5 of 6 items passed
+            fail rules/Lef58EolKeepOut/M4: 8 in .../routing/violations.txt: _023960_ and inst:u_port7 at 438.016 120.948 um, ...
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row mtna_top:drc: remove the row
+
+Setup +48.0 ps and hold +10.3 ps over both modes and the three corners,
+461.1 mW, IR drop 1.38% on VDD and 1.44% on VSS. The IR and DRC rows are gone
+from the pending list. With the groups fix every layout check passes but
+routing's eight end-of-line faults.
+
 Egress goal
 -----------
 
