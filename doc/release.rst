@@ -12,11 +12,14 @@ PASS. The top ``mtna_top`` does not, and its open items are listed below with
 their figures and causes.
 
 After 1.0 the top's layout was reworked, which this note does not cover: the
-north gap's single row, the partition abstract's ports, the Gray pointer
-regions, the wide channel's straps and the repair stage's shift pass. The
-current scripts build run ``top_round2``, whose figures the README gives
-(``runs/closure_round2.rst``). No release has been declared from it, because
-no ``make signoff`` from a clean checkout has been made of it.
+north gap's single row, the partition abstract's ports, keep-outs and cuts,
+the Gray pointer regions, the channel and M9 straps, and the repair stage's
+shift pass and tree sizing. A second ``make signoff`` from a clean checkout
+built run ``top_s14c`` (``runs/make_signoff.rst``), and the current scripts
+build run ``top_s14d``, whose figures the README gives
+(``runs/closure_round2.rst``, ``runs/closure_round3.rst``). No release has
+been declared from them, since the top is not signed off and the current
+scripts have not had a ``make signoff`` of their own.
 
 What the release holds
 ----------------------
