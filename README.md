@@ -41,7 +41,7 @@ client outputs (0.6 ps), and the timing models' fit. Each stands in
 Top figures are from run `top_s14d`: the own checks and the sign-off
 command's layout checks on it (`runs/closure_round3.rst`), with bench,
 coverage and mutants from the whole sign-off run of `make signoff` on
-`top_s14c`, whose RTL and netlist checks do not depend on the layout.
+`top_s14c`, since those checks read the RTL alone.
 Partition figures are from that `make signoff` run, on the partition's
 unchanged layout.
 
