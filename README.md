@@ -73,8 +73,9 @@ unchanged layout.
 | Power | none | partition 22.8 mW, top 461.1 mW (the SRAMs at the specification's figures) | sign-off, `top_s14d` |
 
 Clock insertion and skew at the slow corner, both levels timed flat
-(`make clock_tree`, `top_s14d`; the integration notes give the release's
-typical and fast corners):
+(`make clock_tree`, and `scripts/test_clock_tree.tcl` for `test_clk`, on run
+`top_s14d`; the integration notes give the release's typical and fast
+corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
@@ -84,7 +85,7 @@ typical and fast corners):
 | `mtn0_rx_clk` | 283 | 171 to 223 | 20 | 380, 60 |
 | `mtn1_rx_clk` | 283 | 253 to 353 | 56 | 380, 60 |
 | `apb_clk` | 95 | 235 to 288 | 12 | 380, 60 |
-| `test_clk` (shift, `top_release`) | 112,009 | 359 to 645 | 216 | none |
+| `test_clk` (shift) | 112,009 | 359 to 646 | 216 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
 `runs/closure.rst`, `runs/closure_round2.rst` and `runs/closure_round3.rst`
