@@ -183,7 +183,9 @@ $(BUILD)/10_detail_route.odb: $(BUILD)/stamps/detail_route.sha
 
 # The repair rounds on the shift constraints where the level sets any, then those on the functional ones.
 $(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha
-	ECO_MODE=shift $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/eco_shift.log 2>&1 || { tail -40 $(BUILD)/logs/eco_shift.log; exit 1; }
+	for corner in fast slow; do \
+	  ECO_MODE=shift ECO_CORNER=$$corner $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/eco_shift_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/eco_shift_$$corner.log; exit 1; }; \
+	done
 	$(call run_stage,eco)
 
 $(BUILD)/11_fill.odb $(BUILD)/11_fill.def $(BUILD)/$(LEVEL).v &: $(BUILD)/stamps/fill.sha

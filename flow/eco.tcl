@@ -8,8 +8,18 @@ if {$mode eq "shift" && !$shift_pass} {
   puts "No shift rounds at this level"
   exit
 }
-set input_db [expr {$mode eq "func" && $shift_pass ? "10_eco_shift.odb" : "10_detail_route.odb"}]
+# Shift hold is repaired one corner a session. With both corners loaded, the tester ports' budgets counted
+# from a register that sat near the mean arrival of neither corner, and the pass left a client output 3.2 ps
+# short of hold at the fast corner, where it had read 10.5 ps (run top_s14d).
 set repair_corners {slow fast}
+if {$mode eq "shift"} {
+  set repair_corners [list $::env(ECO_CORNER)]
+  set input_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_detail_route.odb" : "10_eco_shift_fast.odb"}]
+  set output_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_eco_shift_fast.odb" : "10_eco_shift.odb"}]
+} else {
+  set input_db [expr {$shift_pass ? "10_eco_shift.odb" : "10_detail_route.odb"}]
+  set output_db 10_eco.odb
+}
 # Port budgets count from the built tree, as the constraints find it.
 set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/../load.tcl
@@ -92,6 +102,57 @@ proc upsize_held_drivers {ports value target} {
   return $total
 }
 
+# OUTPUT HOLD
+# The client ports' buffers and both their nets are dont_touch, so the hold repair passes over the outputs
+# behind them, and in shift a client output that the two-corner pass had left at 10.5 ps met hold by 3.9 ps
+# at the fast corner alone (run top_s14d). Each output short of the margin gets a delay buffer ahead of its
+# port buffer, beside it, and the next one if that was not enough.
+proc pad_output_hold {margin cell} {
+  set block [ord::get_db_block]
+  set padded 0
+  for {set step 1} {$step <= 3} {incr step} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      lappend short [get_full_name [get_property $path endpoint]]
+    }
+    set count 0
+    foreach name $short {
+      set port_net [get_nets -of_objects [get_ports $name]]
+      set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction==output"]]
+      if {![string match BUF* [get_property $port_buffer ref_name]]} {
+        continue
+      }
+      set buffer_input [get_pins -of_objects $port_buffer -filter "direction==input"]
+      set inner [$block findNet [get_full_name [get_nets -of_objects $buffer_input]]]
+      set port_inst [$block findInst [get_full_name $port_buffer]]
+      set location [$port_inst getLocation]
+      set dbu [$block getDbUnitsPerMicron]
+      $inner setDoNotTouch 0
+      $port_inst setDoNotTouch 0
+      set base [string map {[ _ ] _} $name]_hold$step
+      insert_buffer -buffer_cell $cell -load_pins $buffer_input -buffer_name $base -net_name $base \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+      $inner setDoNotTouch 1
+      $port_inst setDoNotTouch 1
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+    puts "output hold step $step: $count outputs under [format %.1f $margin] ps padded"
+    incr padded $count
+  }
+  # The functional pass must keep them.
+  foreach inst [$block getInsts] {
+    if {[string match *_hold? [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+  return $padded
+}
+
 set trunk_script $::env(LEVEL_DIR)/clock_trunk.tcl
 if {[file exists $trunk_script]} {
   source $trunk_script
@@ -140,6 +201,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $hold_slack $upsized]
   if {$mode eq "func" && $setup_slack < 0} {
     repair_timing -setup -setup_margin 0
+  }
+  if {$mode eq "shift"} {
+    pad_output_hold $eco_hold_margin BUFx2_ASAP7_75t_R
   }
   # Only true misses are mended here. With the placement stages' margin the repair put 3,371 buffers on
   # 23 scan endpoints that had 3 ps (run top_eco).
@@ -196,7 +260,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # RESULTS
-write_db $build/[expr {$mode eq "shift" ? "10_eco_shift.odb" : "10_eco.odb"}]
+write_db $build/$output_db
 check_wiring
 report_worst_slack -max
 report_worst_slack -min
