@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -138,39 +139,40 @@ def read_rules(path):
             directions[layer] = words[1]
         elif "EOLKEEPOUT" in words and "EXTENSION" in words:
             at = words.index("EXTENSION")
-            keepouts[layer] = tuple(round(float(value) * SCALE) for value in words[at + 1:at + 4])
+            # Rounded up, since a keep-out of 24.25 nm taken as 24 nm missed a piece 0.25 nm inside it.
+            keepouts[layer] = tuple(math.ceil(float(value) * SCALE - 1e-6) for value in words[at + 1:at + 4])
         elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
             layer = None
     return widths, directions, keepouts
 
 
 def keepout_boxes(shapes, size, direction, extension):
-    """The end-of-line keep-out at the inner end of a pin's metal on its layer, on the pin's own track.
+    """The end-of-line keep-out at the inner end of a pin's metal on its layer.
 
     shapes are the pin's rectangles on one layer, the first being the port's own; the run along the
     track through it ends on the block's edge at one side and inside the block at the other. The
-    keep-out's side extensions are left out: cut back there, the obstructions over the next track
-    kept slivers of minimum width where the top's wires run.
+    keep-out is cleared on the pin's own track, and to the sides only beyond the end, where the
+    partition's own layout keeps the same keep-out free. Cut back beside the pin as well, the
+    obstructions over the next track kept slivers of minimum width where the top's wires run.
     """
     backward, side, forward = extension
-    side = 0
     first = shapes[0]
     if direction == "HORIZONTAL":
         low, high = first[1], first[3]
         run = [box for box in shapes if box[1] < high and low < box[3]]
         start, end = min(box[0] for box in run), max(box[2] for box in run)
         if start <= 0:
-            return [(end - backward, low - side, end + forward, high + side)]
+            return [(end - backward, low, end + forward, high), (end, low - side, end + forward, high + side)]
         if end >= size[0]:
-            return [(start - forward, low - side, start + backward, high + side)]
+            return [(start - forward, low, start + backward, high), (start - forward, low - side, start, high + side)]
     else:
         low, high = first[0], first[2]
         run = [box for box in shapes if box[0] < high and low < box[2]]
         start, end = min(box[1] for box in run), max(box[3] for box in run)
         if start <= 0:
-            return [(low - side, end - backward, high + side, end + forward)]
+            return [(low, end - backward, high, end + forward), (low - side, end, high + side, end + forward)]
         if end >= size[1]:
-            return [(low - side, start - forward, high + side, start + backward)]
+            return [(low, start - forward, high, start + backward), (low - side, start - forward, high + side, start)]
     return []
 
 
@@ -262,10 +264,11 @@ def main():
             if layer not in keepouts or layer not in directions:
                 continue
             own = [box for shape_layer, box in shapes + extra.get(pin, []) if shape_layer == layer]
-            for box in keepout_boxes(own, size, directions[layer], keepouts[layer]):
+            boxes = keepout_boxes(own, size, directions[layer], keepouts[layer])
+            for box in boxes:
                 for key in buckets(box):
                     cutters[layer][key].append(box)
-                cleared += 1
+            cleared += 1 if boxes else 0
 
     replaced = {}
     cut = 0
