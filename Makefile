@@ -111,7 +111,8 @@ $(eval $(call content_stamp,cts,$(BUILD)/7_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(eval $(call content_stamp,shift_hold,$(BUILD)/8_cts.odb flow/shift_hold.tcl $(SHIFT_SDC) $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,global_route,$(BUILD)/8_shift_hold.odb flow/global_route.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,detail_route,$(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(THREADS)))
-$(eval $(call content_stamp,eco,$(BUILD)/10_detail_route.odb flow/eco.tcl $(FLOW_COMMON),$(THREADS)))
+ECO_INPUTS_mtna_top := flow/flat_hold_list.tcl scripts/flat_timing.tcl constraints/mtna_top.flat.shift.sdc
+$(eval $(call content_stamp,eco,$(BUILD)/10_detail_route.odb flow/eco.tcl $(ECO_INPUTS_$(LEVEL)) $(FLOW_COMMON),$(THREADS)))
 $(eval $(call content_stamp,fill,$(BUILD)/10_eco.odb flow/fill.tcl $(FLOW_COMMON),))
 $(eval $(call content_stamp,gds,$(BUILD)/11_fill.def scripts/merge_gds.py $(BLOCK_GDS) $(BLOCK_LEFS),$(CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS) $(EMPTY_MACROS) block_gds=$(BLOCK_GDS)))
 $(eval $(call content_stamp,views,$(BUILD)/11_fill.odb flow/views.tcl scripts/abstract_pins.py $(SHIFT_SDC) $(FLOW_COMMON),$(TYPICAL_LIBS) $(FAST_LIBS)))
@@ -181,12 +182,25 @@ $(BUILD)/9_global_route.odb: $(BUILD)/stamps/global_route.sha
 $(BUILD)/10_detail_route.odb: $(BUILD)/stamps/detail_route.sha
 	$(call run_stage,detail_route)
 
-# The repair rounds on the shift constraints where the level sets any, then those on the functional ones.
+# The top's routed, repaired layout is timed flat in shift with the partition's routed netlist, and each
+# client output under the margin is listed for the last pass of the repair stage.
+flat_hold_list = TIMING_MODE=shift TIMING_CORNER=$(1) TIMING_REPORT_DIR=$(BUILD)/reports TIMING_LIBS="$(TIMING_LIBS_$(1))" \
+  TIMING_SDC=$(CURDIR)/constraints/mtna_top.flat.shift.sdc TIMING_TOP_NETLIST=$(BUILD)/10_eco_func.v \
+  TIMING_TOP_SPEF=$(BUILD)/10_eco_func.spef TIMING_PORT_NETLIST=$(PORT_BUILD)/mtna_port.v \
+  TIMING_PORT_SPEF=$(PORT_BUILD)/mtna_port.spef FLAT_HOLD_LIST=$(BUILD)/flat_hold.$(1).txt \
+  $(PNR_CMD) flow/flat_hold_list.tcl > $(BUILD)/logs/flat_hold_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/flat_hold_$(1).log; exit 1; }
+
+# The repair rounds on the shift constraints where the level sets any, then those on the functional ones,
+# then the padding of the outputs that flat timing lists.
 $(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha
 	for corner in fast slow; do \
 	  ECO_MODE=shift ECO_CORNER=$$corner $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/eco_shift_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/eco_shift_$$corner.log; exit 1; }; \
 	done
 	$(call run_stage,eco)
+	rm -f $(BUILD)/flat_hold.*.txt
+	$(if $(filter mtna_top,$(LEVEL)),$(call flat_hold_list,fast))
+	$(if $(filter mtna_top,$(LEVEL)),$(call flat_hold_list,slow))
+	ECO_MODE=flat $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/eco_flat.log 2>&1 || { tail -40 $(BUILD)/logs/eco_flat.log; exit 1; }
 
 $(BUILD)/11_fill.odb $(BUILD)/11_fill.def $(BUILD)/$(LEVEL).v &: $(BUILD)/stamps/fill.sha
 	$(call run_stage,fill)

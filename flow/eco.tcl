@@ -1,24 +1,38 @@
-# The stage runs twice. Where a level asks for it, the first pass repairs shift hold on the routed database,
-# and the second repairs on the functional constraints from there. The other order lost 8 ps of functional
-# setup to the shift pass's new wires (run top_shift).
+# The stage runs in passes. Where a level asks for it, the first passes repair shift hold on the routed
+# database, and the next repairs on the functional constraints from there. The other order lost 8 ps of
+# functional setup to the shift pass's new wires (run top_shift). A last pass pads the outputs that the
+# flat timing of both levels finds short of hold.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 source $::env(LEVEL_DIR)/settings.tcl
+set build $::env(BUILD)
 set shift_pass [expr {[info exists eco_shift_rounds] && $eco_shift_rounds > 0}]
 if {$mode eq "shift" && !$shift_pass} {
   puts "No shift rounds at this level"
+  exit
+}
+if {$mode eq "flat" && !$shift_pass} {
+  file copy -force $build/10_eco_func.odb $build/10_eco.odb
+  puts "No flat pass at this level"
   exit
 }
 # Shift hold is repaired one corner a session. With both corners loaded, the tester ports' budgets counted
 # from a register that sat near the mean arrival of neither corner, and the pass left a client output 3.2 ps
 # short of hold at the fast corner, where it had read 10.5 ps (run top_s14d).
 set repair_corners {slow fast}
-if {$mode eq "shift"} {
-  set repair_corners [list $::env(ECO_CORNER)]
-  set input_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_detail_route.odb" : "10_eco_shift_fast.odb"}]
-  set output_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_eco_shift_fast.odb" : "10_eco_shift.odb"}]
-} else {
-  set input_db [expr {$shift_pass ? "10_eco_shift.odb" : "10_detail_route.odb"}]
-  set output_db 10_eco.odb
+switch $mode {
+  shift {
+    set repair_corners [list $::env(ECO_CORNER)]
+    set input_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_detail_route.odb" : "10_eco_shift_fast.odb"}]
+    set output_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_eco_shift_fast.odb" : "10_eco_shift.odb"}]
+  }
+  flat {
+    set input_db 10_eco_func.odb
+    set output_db 10_eco.odb
+  }
+  default {
+    set input_db [expr {$shift_pass ? "10_eco_shift.odb" : "10_detail_route.odb"}]
+    set output_db 10_eco_func.odb
+  }
 }
 # Port budgets count from the built tree, as the constraints find it.
 set ::clock_tree_built 1
@@ -105,37 +119,41 @@ proc upsize_held_drivers {ports value target} {
 # OUTPUT HOLD
 # The client ports' buffers and both their nets are dont_touch, so the hold repair passes over the outputs
 # behind them, and in shift a client output that the two-corner pass had left at 10.5 ps met hold by 3.9 ps
-# at the fast corner alone (run top_s14d). Each output short of the margin gets a delay buffer ahead of its
-# port buffer, beside it, and the next one if that was not enough.
-proc pad_output_hold {margin cell} {
+# at the fast corner alone (run top_s14d). Such an output gets a delay buffer ahead of its port buffer,
+# beside it, and the next one if that was not enough.
+proc pad_output {name step cell} {
   set block [ord::get_db_block]
+  set port_net [get_nets -of_objects [get_ports $name]]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction==output"]]
+  if {![string match BUF* [get_property $port_buffer ref_name]]} {
+    return 0
+  }
+  set buffer_input [get_pins -of_objects $port_buffer -filter "direction==input"]
+  set inner [$block findNet [get_full_name [get_nets -of_objects $buffer_input]]]
+  set port_inst [$block findInst [get_full_name $port_buffer]]
+  set location [$port_inst getLocation]
+  set dbu [$block getDbUnitsPerMicron]
+  $inner setDoNotTouch 0
+  $port_inst setDoNotTouch 0
+  set base [string map {[ _ ] _} $name]_hold$step
+  insert_buffer -buffer_cell $cell -load_pins $buffer_input -buffer_name $base -net_name $base \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  $inner setDoNotTouch 1
+  $port_inst setDoNotTouch 1
+  # Later passes must keep it.
+  set padding [[[$port_inst findITerm A] getNet] getFirstOutput]
+  [$padding getInst] setDoNotTouch 1
+  [[$port_inst findITerm A] getNet] setDoNotTouch 1
+  return 1
+}
+
+proc pad_output_hold {margin cell} {
   set padded 0
   for {set step 1} {$step <= 3} {incr step} {
-    set short {}
+    set count 0
     foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1 \
                     -slack_max $margin] {
-      lappend short [get_full_name [get_property $path endpoint]]
-    }
-    set count 0
-    foreach name $short {
-      set port_net [get_nets -of_objects [get_ports $name]]
-      set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction==output"]]
-      if {![string match BUF* [get_property $port_buffer ref_name]]} {
-        continue
-      }
-      set buffer_input [get_pins -of_objects $port_buffer -filter "direction==input"]
-      set inner [$block findNet [get_full_name [get_nets -of_objects $buffer_input]]]
-      set port_inst [$block findInst [get_full_name $port_buffer]]
-      set location [$port_inst getLocation]
-      set dbu [$block getDbUnitsPerMicron]
-      $inner setDoNotTouch 0
-      $port_inst setDoNotTouch 0
-      set base [string map {[ _ ] _} $name]_hold$step
-      insert_buffer -buffer_cell $cell -load_pins $buffer_input -buffer_name $base -net_name $base \
-        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-      $inner setDoNotTouch 1
-      $port_inst setDoNotTouch 1
-      incr count
+      incr count [pad_output [get_full_name [get_property $path endpoint]] $step $cell]
     }
     if {$count == 0} {
       break
@@ -143,13 +161,38 @@ proc pad_output_hold {margin cell} {
     puts "output hold step $step: $count outputs under [format %.1f $margin] ps padded"
     incr padded $count
   }
-  # The functional pass must keep them.
-  foreach inst [$block getInsts] {
-    if {[string match *_hold? [$inst getName]]} {
-      $inst setDoNotTouch 1
-      [[$inst findITerm Y] getNet] setDoNotTouch 1
+  return $padded
+}
+
+# FLAT OUTPUT HOLD
+# The tester's budgets count from the register nearest the mean clock arrival. Timed flat, with the
+# partitions' registers among them, that register was 19 ps later than the one the top finds alone, and
+# 8 client outputs that the shift pass had left over its margin missed hold by up to 2.1 ps (run top_s15b).
+# The flat timing of the repaired layout lists each output under the margin with its slack at each corner;
+# each gets one delay buffer for every 10 ps that it lacks.
+set eco_flat_hold_margin 5 ;# ps, flat, at the router's own extraction as the check reads it
+proc pad_flat_outputs {paths margin cell} {
+  set worst {}
+  foreach path $paths {
+    set list [open $path]
+    while {[gets $list line] >= 0} {
+      if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+        error "$path: unparsed line '$line'"
+      }
+      if {$slack < $margin && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
+        dict set worst $name $slack
+      }
+    }
+    close $list
+  }
+  set padded 0
+  dict for {name slack} $worst {
+    set count [expr {min(3, int(floor(($margin - $slack) / 10.0)) + 1)}]
+    for {set step 1} {$step <= $count} {incr step} {
+      incr padded [pad_output $name flat$step $cell]
     }
   }
+  puts "flat output hold: [dict size $worst] outputs under [format %.1f $margin] ps, $padded delay buffers"
   return $padded
 }
 
@@ -163,7 +206,7 @@ set_thread_count $::env(THREADS)
 
 # In shift only hold is repaired: the placement stage's shift repair worked on estimates, and at the top a
 # Gray pointer's synchronizer missed its shift hold by 5 ps in sign-off's extraction (run top_channel).
-set rounds [expr {$mode eq "shift" ? $eco_shift_rounds : $eco_rounds}]
+set rounds [expr {$mode eq "shift" ? $eco_shift_rounds : ($mode eq "flat" ? 1 : $eco_rounds)}]
 if {$mode eq "shift" && [info exists eco_shift_hold_margin]} {
   set eco_hold_margin $eco_shift_hold_margin
 }
@@ -191,9 +234,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     incr upsized [upsize_held_drivers {scan_en test_mode} 0 $eco_held_slew_target]
   }
 
+  if {$mode eq "flat"} {
+    if {[pad_flat_outputs [glob -nocomplain $build/flat_hold.*.txt] $eco_flat_hold_margin BUFx2_ASAP7_75t_R] == 0} {
+      break
+    }
+  }
+
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
   # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
-  if {$upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+  if {$mode ne "flat" && $upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
     puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps met, nothing to repair" $round $mode $setup_slack $hold_slack]
     break
   }
@@ -207,7 +256,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   # Only true misses are mended here. With the placement stages' margin the repair put 3,371 buffers on
   # 23 scan endpoints that had 3 ps (run top_eco).
-  if {$hold_slack < $eco_hold_margin} {
+  if {$mode ne "flat" && $hold_slack < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
     # The hold buffers lie on paths into the SRAMs' write data, whose 50 ps hold time they serve, and took
     # the setup of two of them to -3.5 ps (run top_branch), so setup is repaired once more.
@@ -261,6 +310,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 # RESULTS
 write_db $build/$output_db
+if {$mode eq "func" && $shift_pass} {
+  write_verilog $build/10_eco_func.v
+  write_spef $build/10_eco_func.spef
+}
 check_wiring
 report_worst_slack -max
 report_worst_slack -min
