@@ -38,6 +38,14 @@ for {set index 1} {$index < [llength $merged]} {incr index} {
     -pitch [dict get $m7_strap pitch] -offset [format %.3f $offset] -number_of_straps 1
   puts [format "Channel straps at %.2f um between macro columns %.2f and %.2f um" [expr {$offset + $core_left / double($dbu)}] $low $high]
 }
+# The core pair nearest the last column's east edge falls on the halo of the queue descriptors' register
+# file and is cut over its height, so the rows beside that file drew from straps 10 um away and dropped
+# 1.60% on VDD (run top_s15b). The channel east of the last column gets a pair at the halo's edge.
+set offset [expr {[lindex $merged end 1] + [dict get $m7_strap spacing] - $core_left / double($dbu)}]
+add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
+  -pitch [dict get $m7_strap pitch] -offset [format %.3f $offset] -number_of_straps 1
+puts [format "East channel straps at %.2f um beside the macro column ending at %.2f um" \
+  [expr {$offset + $core_left / double($dbu)}] [lindex $merged end 1]]
 add_strap core M8 $m8_strap
 add_strap core M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
