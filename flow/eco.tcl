@@ -164,35 +164,80 @@ proc pad_output_hold {margin cell} {
   return $padded
 }
 
-# FLAT OUTPUT HOLD
+# FLAT HOLD
 # The tester's budgets count from the register nearest the mean clock arrival. Timed flat, with the
 # partitions' registers among them, that register was 19 ps later than the one the top finds alone, and
 # 8 client outputs that the shift pass had left over its margin missed hold by up to 2.1 ps (run top_s15b).
-# The flat timing of the repaired layout lists each output under the margin with its slack at each corner;
-# each gets one delay buffer for every 10 ps that it lacks.
+# The flat timing of the repaired layout lists each output under the margin, and each path into a
+# partition under it by the top's pin that drives the partition's input, with its slack at each corner.
+# Each gets one delay buffer for every 10 ps that it lacks, ahead of the output's port buffer or of the
+# partition's input.
 set eco_flat_hold_margin 5 ;# ps, flat, at the router's own extraction as the check reads it
-proc pad_flat_outputs {paths margin cell} {
+
+# The partition's input pins that a top pin drives
+proc partition_loads {driver partition} {
+  set names {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] eq $partition} {
+      lappend names [get_property $pin lib_pin_name]
+    }
+  }
+  return $names
+}
+
+proc pad_partition_input {partition names step cell} {
+  set block [ord::get_db_block]
+  set loads [lmap name $names {get_pins $partition/$name}]
+  set net [get_nets -of_objects [lindex $loads 0]]
+  set db_net [$block findNet [get_full_name $net]]
+  set held [$db_net isDoNotTouch]
+  $db_net setDoNotTouch 0
+  set box [[[$block findInst $partition] findITerm [lindex $names 0]] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set base [string map {[ _ ] _} $partition/[lindex $names 0]]_hold$step
+  set base [string map {/ _} $base]
+  insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $base -net_name $base \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  $db_net setDoNotTouch $held
+  return 1
+}
+
+proc pad_flat_hold {paths margin cell} {
   set worst {}
   foreach path $paths {
     set list [open $path]
     while {[gets $list line] >= 0} {
-      if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+      if {[regexp {^port (\S+) (-?[0-9.]+)$} $line -> name slack]} {
+        set key [list port $name]
+      } elseif {[regexp {^pin (\S+) (\S+) (-?[0-9.]+)$} $line -> driver partition slack]} {
+        set key [list pin $driver $partition]
+      } else {
         error "$path: unparsed line '$line'"
       }
-      if {$slack < $margin && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
-        dict set worst $name $slack
+      if {$slack < $margin && (![dict exists $worst $key] || $slack < [dict get $worst $key])} {
+        dict set worst $key $slack
       }
     }
     close $list
   }
   set padded 0
-  dict for {name slack} $worst {
+  dict for {key slack} $worst {
     set count [expr {min(3, int(floor(($margin - $slack) / 10.0)) + 1)}]
+    if {[lindex $key 0] eq "pin"} {
+      set names [partition_loads [lindex $key 1] [lindex $key 2]]
+      if {![llength $names]} {
+        continue
+      }
+    }
     for {set step 1} {$step <= $count} {incr step} {
-      incr padded [pad_output $name flat$step $cell]
+      if {[lindex $key 0] eq "port"} {
+        incr padded [pad_output [lindex $key 1] flat$step $cell]
+      } else {
+        incr padded [pad_partition_input [lindex $key 2] $names flat$step $cell]
+      }
     }
   }
-  puts "flat output hold: [dict size $worst] outputs under [format %.1f $margin] ps, $padded delay buffers"
+  puts "flat hold: [dict size $worst] outputs and partition inputs under [format %.1f $margin] ps, $padded delay buffers"
   return $padded
 }
 
@@ -235,7 +280,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   if {$mode eq "flat"} {
-    if {[pad_flat_outputs [glob -nocomplain $build/flat_hold.*.txt] $eco_flat_hold_margin BUFx2_ASAP7_75t_R] == 0} {
+    if {[pad_flat_hold [glob -nocomplain $build/flat_hold.*.txt] $eco_flat_hold_margin BUFx2_ASAP7_75t_R] == 0} {
       break
     }
   }
