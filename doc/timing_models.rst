@@ -70,6 +70,41 @@ that wrote the model. OpenSTA 3.1.0 reading the same SPEF gave up to 12.7 ps
 more setup at ``ibus_in_client[0]`` at the slow corner, where an input buffer
 drives 14 fF with a 118 ps slew.
 
+Cause of the setup misses
+-------------------------
+
+Every setup arc outside its tolerance lies at an input whose pin drives a long
+wire: the 11 partition inputs with 4.2 to 14.7 fF on the model's pin, where
+every other input has 1.5 fF or less and agrees within 0.03 ps. The model
+writer times the wire from the pin as if the pin switched in no time, at every
+input slew of the table, while the delay calculation of the routed level lets
+the wire's late delay grow with the slew at the pin. At ``ibus_in_abort`` in
+the slow corner that delay is 9.96 ps at 0 ps of slew and 14.36 ps at 160 ps.
+
+We timed the routed partition at every pair of the model's own table points
+for three of these pins, with the writing session's settings. At 0 ps of input
+slew model and layout agree exactly for every clock slew, which rules out the
+endpoint, the clock edge, the latency, reconvergence and the derates. At
+other slews they differ by the wire's added delay alone, the same for rise and
+fall and for every clock slew:
+
+=================  ======  ======  ======  ======  ======  ======
+Input slew (ps)    5       10      20      40      80      160
+=================  ======  ======  ======  ======  ======  ======
+Model less layout  -0.13   -0.50   -1.88   -3.50   -4.27   -4.41
+=================  ======  ======  ======  ======  ======  ======
+
+That difference equals the late wire delay at that slew less the one at 0 ps
+to within 0.01 ps. Hold arcs agree, since the early wire delay does not depend
+on the slew. Read at a table point (20 ps) the check still failed 11 to 12 arcs
+a corner, so interpolation is not the cause. Six changes to the writing
+session left the setup tables as they were: an input slew of 20 ps, no drive
+on the inputs, no input delays, the SPEF read in place of the extraction, and
+two settings of the timer. The top's setup misses at the APB and lane inputs
+show the same pattern. The cure lies in the layout: an input buffer at each
+pin keeps the wire that the model misreads short. It needs a new hardening of
+both levels and has not been made.
+
 Results
 -------
 
