@@ -13,13 +13,12 @@ their figures and causes.
 
 After 1.0 the top's layout was reworked, which this note does not cover: the
 north gap's single row, the partition abstract's ports, keep-outs and cuts,
-the Gray pointer regions, the channel and M9 straps, and the repair stage's
-shift pass and tree sizing. A second ``make signoff`` from a clean checkout
-built run ``top_s14c`` (``runs/make_signoff.rst``), and the current scripts
-build run ``top_s14d``, whose figures the README gives
-(``runs/closure_round2.rst``, ``runs/closure_round3.rst``). No release has
-been declared from them, since the top is not signed off and the current
-scripts have not had a ``make signoff`` of their own.
+the Gray pointer regions, the channel and M9 straps, the east channel's strap
+pair, and the repair stage's shift and flat passes and tree sizing. The latest
+``make signoff`` from a clean checkout, of commit ``eb745e2``, built run
+``top_s15c`` (``runs/make_signoff.rst``, ``runs/closure_round2.rst`` to
+``runs/closure_round4.rst``). No release has been declared from it, since the
+top is not signed off.
 
 What the release holds
 ----------------------

@@ -432,7 +432,10 @@ Power
 Partitions have M1 rails and M5 and M6 straps, with their supply pins on M6.
 The top adds M7 to M9, with M8 and M9 for power only. Its M7, M8 and M9
 straps come in pairs every 10.8 um, so that no point of the top lies more than
-about 5 um from an M9 strap of each net. Each SRAM has straps on
+about 5 um from an M9 strap of each net. Where an M7 pair falls on a macro's
+halo it is cut there, so a logic channel wider than the pitch between two macro
+columns gets a pair of its own in the middle, and the channel east of the last
+column a pair at the column's halo. Each SRAM has straps on
 M5 to M7 over it at a 5.4 um pitch, and each register file at 1.8 um on M5 and 2.7 um on M6 and M7,
 since a register file is only 6.08 um wide. The static IR drop of 2%
 a rail is shared as 0.5% inside a partition and 1.5% at the top, since the
@@ -486,7 +489,11 @@ the driver up to 20 ps before the partition's clock pins see the test clock,
 so the partition's shift constraints let its ``scan_in`` and reset inputs
 arrive 20 ps before its mean clock arrival, and hold is repaired against that.
 The top meets the window when flat timing across both levels passes in
-``shift`` at both corners. The scan flops' Liberty checks ``D`` only while
+``shift`` at both corners. The port budgets count from the register nearest
+the mean clock arrival, which flat timing chooses among the partitions'
+registers too, so the top's repair stage ends with a pass that times both
+levels flat in ``shift`` and pads, on the top's side, every output and every
+path into a partition with less than 5 ps of hold. The scan flops' Liberty checks ``D`` only while
 ``SE`` is 0, and repeats those checks without the condition. Our flat timing
 check keeps only the conditional checks in ``shift``, where ``SE`` is held at 1
 and ``D`` is not captured.

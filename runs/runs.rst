@@ -49,6 +49,9 @@ top_s14a          mtna_top  routed   +9.2      0         +10.0    n/a      0    
 top_s14b          mtna_top  routed   -612.0    n/a       +11.3    n/a      0     n/a      61.6%         n/a
 top_s14c          mtna_top  routed   +26.0     0         +10.0    0        0     n/a      61.6%         66.9%
 top_s14d          mtna_top  routed   +31.3     0         +10.5    0        0     n/a      61.6%         66.8%
+top_s15a          mtna_top  routed   +31.2     0         +10.2    0        0     n/a      61.6%         66.8%
+top_s15b          mtna_top  routed   +17.9     0         +10.0    n/a      0     n/a      61.6%         n/a
+top_s15c          mtna_top  routed   +15.1     0         +11.3    n/a      0     n/a      61.6%         66.3%
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -67,5 +70,6 @@ Records:
 - ``closure.rst`` (runs ``top_eco`` to ``top_release`` and ``partition_release``)
 - ``closure_round2.rst`` (runs ``top_rows`` to ``top_round3``)
 - ``closure_round3.rst`` (runs ``top_s14a`` to ``top_s14d``)
+- ``closure_round4.rst`` (runs ``top_s15a`` to ``top_s15c``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)
