@@ -109,39 +109,36 @@ Results
 -------
 
 These figures come from ``make LEVEL=mtna_port compare_models`` and
-``make LEVEL=mtna_top compare_models`` on the last routed databases of both
-levels and the views written from them. Every arc was read.
+``make LEVEL=mtna_top compare_models`` in the ``make signoff`` run of runs
+``partition_release`` and ``top_s15c``, on the views written from them. Every
+arc was read.
 
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
 | Level      | Corner  | Arcs  | Failed | Hold | Setup | Clock to output | Insertion |
 +============+=========+=======+========+======+=======+=================+===========+
-| mtna_port  | slow    | 5,719 | 41     | 0.35 | 2.85  | 8.92            | 0.32      |
+| mtna_port  | slow    | 5,719 | 12     | 0.34 | 2.91  | 0.67            | 0.31      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_port  | typical | 5,719 | 26     | 0.28 | 2.86  | 5.98            | 0.29      |
+| mtna_port  | typical | 5,719 | 11     | 0.28 | 2.91  | 0.41            | 0.28      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_port  | fast    | 5,719 | 22     | 0.18 | 2.87  | 4.22            | 0.22      |
+| mtna_port  | fast    | 5,719 | 12     | 0.18 | 2.92  | 0.42            | 0.21      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_top   | slow    | 9,563 | 197    | 0.34 | 2.31  | 6.72            | 0.05      |
+| mtna_top   | slow    | 9,563 | 162    | 0.36 | 2.92  | 3.90            | 0.06      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_top   | typical | 9,563 | 199    | 0.42 | 2.35  | 4.34            | 0.04      |
+| mtna_top   | typical | 9,563 | 161    | 0.44 | 2.93  | 2.38            | 0.05      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_top   | fast    | 9,563 | 202    | 0.39 | 2.38  | 3.71            | 0.03      |
+| mtna_top   | fast    | 9,563 | 177    | 0.38 | 2.93  | 1.63            | 0.04      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
 
 The columns give the largest difference in ps between model and layout. Hold
-and insertion agree everywhere, and the check fails at both levels on setup
-and clock-to-output:
-
-- At the partition the misses are clock-to-output at outputs whose last net is
-  long (``ebus_out_count[0]``: 6.5 ps of wire delay to its pin at 10 fF), and
-  setup at ``port_index[*]``, ``grant_valid`` and ``ibus_in_sop``. In each the
-  model is faster than the layout, by up to 8.9 ps at the slow corner, so a
-  reader gains setup slack at those outputs that the layout does not have.
-- At the top, setup misses by 1.3 to 2.3 ps at the slow corner on 162 arcs of
-  the MTN lane inputs (``mtn0_rx_data``, ``mtn1_rx_data``) and 25 of the APB
-  inputs, and
-  clock-to-output by up to 6.7 ps at ``port0_tx_*`` and ``port7_tx_*``, in the
-  same direction.
+and insertion agree everywhere. The partition fails on input setup alone, at
+``ibus_in_abort``, ``ibus_in_count[0]``, ``port_index[*]`` and ``grant_valid``,
+for the cause above. The top fails on input setup at the APB and lane inputs
+(``apb_pwdata[21]`` by 2.9 ps), for the same cause, and at the slow corner on
+the clock-to-output of ``mtn0_tx_data[0]``, by 2.8 ps late and 3.9 ps early,
+which was not diagnosed. In each the model is faster than the layout. At the
+setup arcs and the late clock-to-output a reader therefore gains setup slack
+that the layout does not have, and at the early clock-to-output loses hold
+slack that it has.
 
 A reader of these models should allow for these differences, or take the
 level's netlist and SPEF where they matter.
