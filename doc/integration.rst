@@ -393,7 +393,8 @@ Two more steps followed (``runs/closure_round3.rst``). The obstructions are
 bloated by a spacing, so they reached into the end-of-line keep-out at the
 inner end of each pin's metal, where the level itself has no shape, and a
 parent wire ending on the pin failed the keep-out rule. That keep-out is now
-cleared on the pin's own track (1,444 pin ends of the partition). The via cuts
+cleared on the pin's own track and, beyond the pin's end only, to its sides
+(1,444 pin ends of the partition, ``runs/closure_round4.rst``). The via cuts
 within the edge band join the obstructions on their cut layers (127,146 cuts
 of the partition on V1 to V5), so that the parent's vias keep their spacing to
 the level's own.
@@ -421,41 +422,20 @@ Open items
 ----------
 
 The block is not signed off. These items stand in ``signoff/pending``, with
-the figures of run ``top_release`` unless a row names another run.
+the figures of the ``make signoff`` run of runs ``partition_release`` and
+``top_s15c``. Every other check of the sign-off command and every own check
+passed in that run.
 
 =========================  ===============================================  ===========================================
 Item                       Figure                                           Bearing on the chip
 =========================  ===============================================  ===========================================
-Static IR drop, top        7.35% on VDD and 3.45% on VSS against 1.5% (e)   the block drops up to 7.35% below its M9
-                           at the north gap's client port buffers           pins at the north gap until the top meets
-                                                                            its share
-Router check at the        1,192 M4, 14 M5 and 410 M6 end-of-line           none at the block's own pins
-partition pins             keep-out markers where the top's wires end on
-                           partition pins (9,818 in ``top_final``); the
-                           router's own check has no violation
-DRC                        2 M5 width markers at the north gap's east end   none at the block's own pins
-                           and 1 V5 spacing marker at P7's west edge, on
-                           the deck's draw of 281 of 1,404 windows
-Port buffer                ``apb_rst_n`` meets its synchronizer's bypass    the chip drives ``apb_rst_n`` into a mux
-                           mux with no buffer                               input, not a buffer
-Flat timing in ``shift``   34 client transmit outputs miss the tester's     the chip's tester must allow 6.9 ps
-                           hold at the top's pins by up to 6.9 ps at the    less hold at those outputs in shift
-                           fast corner (``top_release``); the partition
-                           boundary holds at both corners
-Crossing report            lane 0 transmit read pointer spreads 153.7 ps    none at the pins
-                           against 150 ps at the slow corner (56.1 ps
-                           fast); lane 1's deskew write pointer went from
-                           294.3 to 19.3 ps (``top_release``)
-Clock tree                 ``core_clk`` reaches the top's own registers at  none at the pins; the clock pins'
-                           up to 660.5 ps against 650 ps at the slow        insertion is as in *Clocks*
-                           corner, skew 101.2 ps (``top_release``)
 Egress throughput          199.99 Gb/s against 200 Gb/s (199.96 by the      none at the pins
                            former fixed-window count), bench ``workload``
-Timing models              the Liberty models are faster than their routed  a reader of the models sees up to 8.9 ps
-                           level on a few boundary arcs, by up to 8.9 ps    more setup slack at those arcs than the
-                           in the partition and 6.7 ps at the top, against  layout has
-                           tolerances of 1 to 3 ps (``make
-                           compare_models``)
+Timing models              the Liberty models are faster than their routed  a reader of the models sees up to 3 ps
+                           level at the setup of inputs whose pin drives a  more setup slack at those inputs than the
+                           long wire, by up to 2.9 ps in the partition and  layout has
+                           3.0 ps at the top, against tolerances of 1.2 to
+                           3.7 ps (``make compare_models``)
 =========================  ===============================================  ===========================================
 
 One weakness is known by reading the RTL and is not checked by any run: a

@@ -22,7 +22,10 @@ Run                 What changed
 
 ``top_s15a`` was built again by ``make signoff`` in a clean clone, which was
 stopped after its own checks and the partition's sign-off run to start the
-next round. ``top_s15b`` and ``top_s15c`` had the own checks and sign-off's
+next round. Two more ``make signoff`` runs were stopped early: one of the
+commit of ``top_s15b``, once its IR miss was known, and one of that commit with
+the abstract change taken back, kept as a fallback while ``top_s15c`` was
+checked. ``top_s15b`` and ``top_s15c`` had the own checks and sign-off's
 checks of the layout items that they changed. The last ``make signoff``
 (``runs/make_signoff.rst``) built ``top_s15c`` again from a clean checkout.
 

@@ -1,6 +1,97 @@
 ``make signoff`` from a clean checkout
 ======================================
 
+Commit ``eb745e2``
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+``eb745e2`` with an empty ``build/``, at eight threads. It built the partition
+(run ``partition_release``: DEF byte for byte as before) and the top (run
+``top_s15c``: DEF byte for byte as the working tree's build of the same
+scripts), ran the sign-off command on each, and every own check. The lines
+below are excerpts of its output.
+
+::
+
+    PASS port_layout
+    PASS top_layout
+    PASS port_scan_shift
+    PASS top_scan_shift
+    PASS port_four_state
+    PASS top_four_state
+    PASS flat_timing shift slow
+    PASS flat_timing shift fast
+    PASS flat_timing
+    PASS clock_tree
+    PASS clock_slew
+    PASSED: 38 buses at both corners
+    PASS crossing_report
+    FAIL mtna_port slow: 12 of 5719 arcs over their tolerance or unread
+    FAIL port_compare_models
+    FAIL mtna_top slow: 162 of 9563 arcs over their tolerance or unread
+    FAIL top_compare_models
+    PASS port_floorplan
+    PASS top_floorplan
+    PASS port_slvt
+    PASS top_slvt
+    PASS port_equiv
+    PASS top_equiv
+    PASS rejects
+    PASS port_signoff
+    PASS top_ir_map
+    20 passed, 2 failed
+
+The partition's whole run::
+
+    SIGNOFF PASS mtna_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +16.4 ps and hold +7.0 ps over both modes and the three corners, as
+in ``partition_release``. The top's whole run::
+
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        28 of 28 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       27 of 27 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        4 of 5 items passed
+            fail bench_egress_gbps: 199.99 (at least 200)
+    SIGNOFF OPEN mtna_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Figures: setup +21.2 ps and hold +10.4 ps over both modes and the three
+corners, IR drop 1.34% on VDD and 1.21% on VSS, 67,475 synthesized cells,
+460.7 mW, mutants 27 of 30 and 16 of 20 with the survivors named in the
+verification notes. The top's only open item is the egress goal. The top took
+2 h 16 min, most of it in the SDC audits, and the whole ``make signoff`` about
+3 h 12 min.
+
+Two own checks fail, on the timing models' fit, whose cause is in
+*Stuttgart-MTNA timing models*. An earlier ``make signoff`` of commit
+``faac595`` (run ``top_s15a``) was stopped after its own checks, all of which
+passed but the model fit, and the partition's whole run (SIGNOFF PASS), to
+start the run above.
+
 Commit ``7298ef5``
 ------------------
 

@@ -22,16 +22,16 @@ mtna_top,bench_deskew_blocks_lost,0
 mtna_top,bench_egress_gbps,199.99
 mtna_top,bench_ingress_gbps,200.01
 mtna_top,bench_lane_skew_ns,60
-mtna_top,cell_area_um2,18020
+mtna_top,cell_area_um2,18294.8
 mtna_top,core_area_um2,132713
 mtna_top,die_area_um2,132713
 mtna_top,excepted_endpoints,1673
 mtna_top,exceptions,25
-mtna_top,hold_slack_ns,0.009696
+mtna_top,hold_slack_ns,0.010354
 mtna_top,max_delays_ns,1.933
 mtna_top,period_ns,0.833
-mtna_top,power_mw,459.279
-mtna_top,setup_slack_ns,0.021908
+mtna_top,power_mw,460.715
+mtna_top,setup_slack_ns,0.021207
 mtna_top,synth_cells,67475
 mtna_top,timed_endpoints,109111
-mtna_top,wire_length_um,1.17629e+06
+mtna_top,wire_length_um,1.13753e+06

@@ -1,13 +1,15 @@
 Whole sign-off runs
 ===================
 
-The latest whole runs of both levels are those of the second ``make signoff``
-from a clean checkout, on runs ``partition_release`` and ``top_s14c``
-(``runs/make_signoff.rst``). Run ``top_s14d``, which the current scripts build,
-had sign-off's layout checks (``runs/closure_round3.rst``). Before them came
-the whole run of ``top_round2`` (``runs/closure_round2.rst``) and the first
-``make signoff`` on ``partition_release`` and ``top_release``. The runs below
-are those of the first full pass.
+The latest whole runs of both levels are those of the third ``make signoff``
+from a clean checkout, on runs ``partition_release`` and ``top_s15c``
+(``runs/make_signoff.rst``): the partition ends in SIGNOFF PASS (26 checks),
+the top in SIGNOFF OPEN (27 checks passed, the egress goal open). Before them
+came the second ``make signoff`` on ``top_s14c``, the layout checks of
+``top_s14d`` (``runs/closure_round3.rst``), the whole run of ``top_round2``
+(``runs/closure_round2.rst``) and the first ``make signoff`` on
+``partition_release`` and ``top_release``. The runs below are those of the
+first full pass.
 
 Both levels had whole runs of the sign-off command on their final routed
 layouts: the partition of run ``partition_closure`` and the top of run

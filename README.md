@@ -8,7 +8,7 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s14d](runs/mtna_top.png)
+![Routed top level, run top_s15c](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
@@ -16,87 +16,82 @@ one `make signoff` built from a clean checkout of commit `79e9456`
 off**. The partition `mtna_port` ends in SIGNOFF PASS; the top `mtna_top`
 does not.
 
-Since the release the top's layout was reworked in two rounds
-(`runs/closure_round2.rst`, `runs/closure_round3.rst`). A second `make signoff`
-from a clean checkout, of commit `7298ef5`, built both levels again (runs
-`partition_release`, whose layout is unchanged, and `top_s14c`) and ran the
-sign-off command and every own check on them (`runs/make_signoff.rst`). One
-script changed after it: the Gray pointer regions no longer overlap, which
-failed sign-off's placement check in `top_s14c`. The figures below are those
-of run `top_s14d`, which the current scripts build, from the own checks and
-the sign-off command's layout checks on it, and from the clean run's whole
-sign-off where a check does not depend on the top's layout (bench, coverage,
-mutants).
+Since the release the top's layout was reworked in three rounds
+(`runs/closure_round2.rst`, `runs/closure_round3.rst`,
+`runs/closure_round4.rst`). The latest `make signoff` from a clean checkout, of
+commit `eb745e2`, built both levels again (runs `partition_release`, whose
+layout is unchanged, and `top_s15c`, byte for byte the working tree's build)
+and ran the sign-off command and every own check on them
+(`runs/make_signoff.rst`). Later commits change only documents, run records
+and the text of the pending rows. The figures below are from that run.
 
-The partition passes its whole sign-off run (26 checks). The top meets setup
-and hold in both modes at every corner, the electrical limits, IR drop (1.38%
-and 1.44% against 1.5%), LVS, DRC and every Gray bus, clock slew and clock tree
-target. Open at the top: 8 end-of-line faults at one pin of each partition
-(558 in `top_round2`), the egress goal (199.99 Gb/s), flat shift hold at two
-client outputs (0.6 ps), and the timing models' fit. Each stands in
-`signoff/pending` with its figure.
+The partition passes its whole sign-off run (26 checks). The top's whole run
+ends in SIGNOFF OPEN with 27 checks passed, among them placement, routing,
+DRC, LVS, IR drop (1.34% and 1.21% against 1.5%), electrical limits, setup
+and hold in both modes at every corner, bench, coverage, mutants, gate-level
+simulation, equivalence, crossings and the SDC audits. Open at the top: the
+egress goal (199.99 Gb/s). Every own check passes but the timing models' fit,
+whose cause lies in the model writer (`doc/timing_models.rst`). Both items
+stand in `signoff/pending` with their figures, causes and attempts.
 
 ## Targets and results
 
-Top figures are from run `top_s14d`: the own checks and the sign-off
-command's layout checks on it (`runs/closure_round3.rst`), with bench,
-coverage and mutants from the whole sign-off run of `make signoff` on
-`top_s14c`, since those checks read the RTL alone.
-Partition figures are from that `make signoff` run, on the partition's
-unchanged layout.
+Figures are from the `make signoff` run of commit `eb745e2` (runs
+`partition_release` and `top_s15c`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.4 ps, hold +7.0 ps in every mode and corner | sign-off, `partition_release` |
-| Core clock, top | as above | setup +48.0 ps, hold +10.3 ps in every mode and corner | sign-off, `top_s14d` |
+| Core clock, top | as above | setup +21.2 ps, hold +10.4 ps in every mode and corner | sign-off, `top_s15c` |
 | Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | 49.1 ps (partition), 54.0 ps (top) | `make clock_slew`, `top_s14d` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 471.3 to 618.2 ps, skew 63.7 ps | `make clock_tree`, `top_s14d` |
-| Other clocks | 380 ps, 60 ps at the top | met; the closest is `mtn1_rx_clk` at 55.9 ps of skew | `make clock_tree`, `top_s14d` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 61.4 ps, worst delay 421.9 ps | `make crossing_report`, `top_s14d` |
-| Flat timing across levels | every path of both modes at both corners | functional passes at both corners, shift at the slow corner; shift hold misses by 0.6 ps at two client outputs at the fast corner | `make flat_timing`, `top_s14d` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.22% VSS; top 1.38% VDD, 1.44% VSS | sign-off (`runs/mtna_top_ir.png`), `top_s14d` |
-| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off, `top_s14d` |
-| Routing and DRC | no fault | partition clean; top 8 end-of-line faults on M4, one at a pin of each partition; no DRC marker outside a stock block's classes | sign-off, `top_s14d` |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; top 90% and 80% | sign-off, `make signoff` |
-| Coverage | 90% lines and branches | partition 98.2% / 93.8%; top 99.2% / 98.3% | sign-off, `make signoff` |
+| Clock-path slew | 60 ps at every tree pin (specification) | 49.1 ps (partition), 56.1 ps (top) | `make clock_slew`, `top_s15c` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 464.1 to 596.7 ps, skew 57.7 ps | `make clock_tree`, `top_s15c` |
+| Other clocks | 380 ps, 60 ps at the top | met; the closest is `mtn1_rx_clk` at 25.8 ps of skew | `make clock_tree`, `top_s15c` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 98.0 ps, worst delay 410.9 ps | `make crossing_report`, `top_s15c` |
+| Flat timing across levels | every path of both modes at both corners | passes; shift hold +4.2 ps (fast) and +12.7 ps (slow), functional setup +15.1 ps | `make flat_timing`, `top_s15c` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.22% VSS; top 1.34% VDD, 1.21% VSS | sign-off (`runs/mtna_top_ir.png`), `top_s15c` |
+| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off, `top_s15c` |
+| Routing and DRC | no fault | no fault at either level; no DRC marker outside a stock block's classes (the deck's draw of 281 of 1,404 windows at the top) | sign-off, `top_s15c` |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; top 90% and 80% | sign-off |
+| Coverage | 90% lines and branches | partition 98.2% / 93.8%; top passes (3 of 3 items) | sign-off |
 | Partition cells | about 35,000 | 35,559 synthesized at `CLIENTS` = 6 | sign-off |
 | Top own cells | about 35,000 (ceiling 70,000) | 67,475 synthesized | sign-off |
-| SLVT share | at most 28% | 4.1% of 42,403 cells (partition), 12.4% of 116,737 (top) | own check, `make signoff` and `top_s14d` |
+| SLVT share | at most 28% | 4.1% of 42,403 cells (partition), 13.7% of 114,786 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
 | Starting utilization | 68% partitions, 62% top | 67.7% and 61.6% | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
-| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 chains shift through | `make scan_shift`, `top_s14d` |
+| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 chains shift through | `make scan_shift` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Egress throughput | 200 Gb/s | 199.99 Gb/s (missed; 199.96 by the former count) | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Power | none | partition 22.8 mW, top 461.1 mW (the SRAMs at the specification's figures) | sign-off, `top_s14d` |
+| Timing models | within the tolerance of each arc (timing models note) | missed at input setup: 11 to 12 of 5,719 partition arcs by up to 2.9 ps, 161 to 177 of 9,563 top arcs by up to 3.9 ps | `make compare_models` |
+| Power | none | partition 22.8 mW, top 460.7 mW (the SRAMs at the specification's figures) | sign-off, `top_s15c` |
 
 Clock insertion and skew at the slow corner, both levels timed flat
 (`make clock_tree`, and `scripts/test_clock_tree.tcl` for `test_clk`, on run
-`top_s14d`; the integration notes give the release's typical and fast
+`top_s15c`; the integration notes give the release's typical and fast
 corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 90,232 | 471 to 618 | 64 | 650, 120 |
-| `tx_clk` | 1,580 | 372 to 489 | 54 | 650, 120 |
+| `core_clk` | 90,232 | 464 to 597 | 58 | 650, 120 |
+| `tx_clk` | 1,580 | 370 to 480 | 48 | 650, 120 |
 | `port<p>_rx_clk` | 2,442 each | 191 to 242 | 15 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 171 to 223 | 20 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 253 to 353 | 56 | 380, 60 |
-| `apb_clk` | 95 | 235 to 288 | 12 | 380, 60 |
-| `test_clk` (shift) | 112,009 | 359 to 646 | 216 | none |
+| `mtn0_rx_clk` | 283 | 206 to 258 | 16 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 228 to 293 | 26 | 380, 60 |
+| `apb_clk` | 95 | 283 to 332 | 5 | 380, 60 |
+| `test_clk` (shift) | 112,009 | 356 to 643 | 217 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst`, `runs/closure_round2.rst` and `runs/closure_round3.rst`
-the causes and fixes of the three closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round4.rst`
+the causes and fixes of the four closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.6% of the area outside the partitions (61.5% before the north gap kept a single row) | `top_s14d`; outline unchanged since `top_routing` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.6% of the area outside the partitions (61.5% before the north gap kept a single row) | `top_s15c`; outline unchanged since `top_routing` |
 | `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline`, unchanged since |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
