@@ -21,6 +21,7 @@ proc read_model {path} {
   set arcs {}
   set capacitance {}
   set cell ""
+  set pin ""
   set depth 0
   set model [open $path]
   while {[gets $model line] >= 0} {
@@ -30,8 +31,13 @@ proc read_model {path} {
       dict set templates $template $index [split $values ,]
     } elseif {[regexp {^\s*cell\s*\("?([^")]+)"?\)} $line -> cell]} {
     } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      # A bus group's own capacitance line precedes its pins, and would otherwise overwrite the pin before it.
+      set pin ""
     } elseif {[regexp {^\s*capacitance : ([\d.]+)} $line -> value]} {
-      dict set capacitance $pin $value
+      if {$pin ne ""} {
+        dict set capacitance $pin $value
+      }
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       set group [dict create pin $pin related "" type "" early 0 tables {}]
       set group_depth $depth
