@@ -15,11 +15,6 @@ EQUIV_TOOL := eqcheck
 SIM_RUN = $(SIM_TOOL) sim --timescale 1ps/10fs --seed 1
 SIM_GATE_OPTIONS := -nospecify
 
-# Four-state runs leave every register unknown at the start. Sources without a time unit take
-# the benches' unit, and gate-level runs drop the cells' path delays and timing checks.
-SIM_RUN = $(SIM_TOOL) sim --timescale 1ps/10fs --seed 1
-SIM_GATE_OPTIONS := -nospecify
-
 # PICTURES
 # The router's database cannot be read by the open tool, so pictures are drawn from DEF.
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
