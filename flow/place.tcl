@@ -88,6 +88,36 @@ foreach port $reset_branch_ports {
 }
 estimate_parasitics -placement
 buffer_ports
+
+# INPUT BUFFERS
+# The timing repair took the buffers of some inputs out and drove the pin's wire from a buffer up to 90 um
+# away (ibus_in_abort, the APB and lane data, run top_s15c). The timing models then read those inputs up
+# to 2.9 ps early, since the model writer times a pin's wire at no input slew. Each input buffer that
+# buffer_ports added therefore stands at its pin and stays as it is, and so does its wire to the pin.
+# Outputs keep their repairs. The models read them within tolerance, and with the partition's output
+# buffers held its clock-to-output fell by 15 ps at the fast corner, and the top's shift hold repair left
+# 576 client outputs up to 36 ps short (run top_s16a).
+set dbu [$block getDbUnitsPerMicron]
+set kept_input_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+      || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+    continue
+  }
+  lassign [port_location $bterm] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr kept_input_buffers
+}
+puts "Input buffers kept at their pins: $kept_input_buffers"
+
 # The scan inputs are held by case analysis in the functional constraints, and buffer_ports passes them over.
 # Where the chains start far from their pins, each buffer stands at its pin, which is where detailed
 # placement would move it, so that the electrical repair below sees the whole wire behind it.
