@@ -393,14 +393,18 @@ channel pair stands clear of the macros' halos.
        140 and 170 um. The wire between the two stages, which should be the
        shortest of the crossing, is its longest, and shortens the first
        stage's settling time.
-     - Open. Keeping both stages together in the reading domain, with the
-       pointer at its lane and a bound on the pointer-to-stage wires, or
-       adding the second stages to the group, needs a new placement. The
-       second stages added to the groups (run ``top_s14b``) left the top's
-       global route at -498 ps and its final setup at -612 ps, so that was
-       taken back.
-     - Not covered: the stage-to-stage path is timed in core_clk and meets
-       setup, but no check computes settling time (run ``top_round2``).
+     - Fixed. A lane's write pointer keeps its region among its lane clock's
+       registers, and both stages of its synchronizer share a second region
+       where the first placement put the second stages, beside the deskew
+       logic. Adding the second stages to the pointer's region was tried
+       twice and taken back: for every Gray bus (run ``top_s14b``, final
+       setup -612 ps) and for the two lane pointers only (run ``top_s16c``,
+       routed setup -278 ps at the queue descriptors).
+     - Query of the routed top: stage to stage at most 4.7 um, pointer to
+       first stage 163 to 197 um. ``make crossing_report``: the lane write
+       pointers spread 100.3 and 111.3 ps at the slow corner, with 433.6 and
+       514.1 ps of delay (run ``top_s16d``). Settling time is still not
+       computed by any check.
    * - CR-12
      - minor
      - After the abstract's cut, an obstruction beside pin ``rx_data[6]`` on
