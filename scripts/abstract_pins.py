@@ -66,29 +66,51 @@ def touches(first, second):
     return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
 
 
-def subtract(box, cutter):
-    """The parts of box outside cutter, as up to four rectangles."""
+def kept_area(parts, width):
+    return sum((part[2] - part[0]) * (part[3] - part[1]) for part in parts
+               if min(part[2] - part[0], part[3] - part[1]) >= width)
+
+
+def subtract(box, cutter, width=0):
+    """The parts of box outside cutter, as up to four rectangles.
+
+    The parts are either slabs across the box's full width above and below the cutter, or slabs over its
+    full height beside it. Pieces narrower than width are dropped later, so the cut that keeps more area
+    in wider pieces is taken. Cut into slabs across, a wire on the next track that a keep-out box grazed
+    by 4 nm left only pieces too thin to keep, and its whole obstruction was lost.
+    """
     if not overlaps(box, cutter):
         return [box]
     x0, y0, x1, y1 = box
-    parts = []
+    across = []
     if cutter[1] > y0:
-        parts.append((x0, y0, x1, cutter[1]))
+        across.append((x0, y0, x1, cutter[1]))
     if cutter[3] < y1:
-        parts.append((x0, cutter[3], x1, y1))
+        across.append((x0, cutter[3], x1, y1))
     middle_y0 = max(y0, cutter[1])
     middle_y1 = min(y1, cutter[3])
     if cutter[0] > x0:
-        parts.append((x0, middle_y0, cutter[0], middle_y1))
+        across.append((x0, middle_y0, cutter[0], middle_y1))
     if cutter[2] < x1:
-        parts.append((cutter[2], middle_y0, x1, middle_y1))
-    return parts
+        across.append((cutter[2], middle_y0, x1, middle_y1))
+    beside = []
+    if cutter[0] > x0:
+        beside.append((x0, y0, cutter[0], y1))
+    if cutter[2] < x1:
+        beside.append((cutter[2], y0, x1, y1))
+    middle_x0 = max(x0, cutter[0])
+    middle_x1 = min(x1, cutter[2])
+    if cutter[1] > y0:
+        beside.append((middle_x0, y0, middle_x1, cutter[1]))
+    if cutter[3] < y1:
+        beside.append((middle_x0, cutter[3], middle_x1, y1))
+    return beside if kept_area(beside, width) > kept_area(across, width) else across
 
 
-def subtract_all(box, cutters):
+def subtract_all(box, cutters, width=0):
     pieces = [box]
     for cutter in cutters:
-        pieces = [part for piece in pieces for part in subtract(piece, cutter)]
+        pieces = [part for piece in pieces for part in subtract(piece, cutter, width)]
         if not pieces:
             break
     return pieces
@@ -280,7 +302,7 @@ def main():
                 continue
             # What is left of a shape narrower than the layer allows is the edge of the pin's own metal
             # in the merged obstruction, not a wire of another net.
-            pieces = subtract_all(box, sorted(near))
+            pieces = subtract_all(box, sorted(near), widths.get(layer, 0))
             if layer in widths:
                 pieces = [piece for piece in pieces if min(piece[2] - piece[0], piece[3] - piece[1]) >= widths[layer]]
             replaced[index] = pieces
