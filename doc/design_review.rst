@@ -393,20 +393,21 @@ channel pair stands clear of the macros' halos.
        140 and 170 um. The wire between the two stages, which should be the
        shortest of the crossing, is its longest, and shortens the first
        stage's settling time.
-     - Open after three tries, each taken back. Adding the second stages to
-       the pointer's region: for every Gray bus (run ``top_s14b``, final
+     - Fixed. A lane's write pointer keeps its region among its lane clock's
+       registers, and both stages of its synchronizer share a second region
+       where the first placement put the second stages, beside the deskew
+       logic. The Gray bus then crosses about 195 um, where each bit is
+       buffered differently (run ``top_s16e``: 176.2 ps of spread at the fast
+       corner), so the repair stage pads the early bits of every Gray bus
+       beside their first stage until the bits lie within 100 ps at both
+       corners. Adding the second stages to the pointer's region was tried
+       twice and taken back: for every Gray bus (run ``top_s14b``, final
        setup -612 ps) and for the two lane pointers only (run ``top_s16c``,
-       routed setup -278 ps at the queue descriptors). Both stages in a
-       region of their own beside the deskew logic, with the pointer at its
-       lane (runs ``top_s16d`` and ``top_s16e``): the stages stood at most
-       4.7 um apart and ``top_s16d`` passed every own check, but in
-       ``top_s16e`` the bits of ``u_mtn1_rx``'s pointer took 199.0 to
-       375.6 ps at the fast corner, a spread of 176.2 ps. The synchronizer's
-       reset gate ahead of each first stage lies outside the regions, and the
-       bits carry from none to five repair buffers between it and the stage.
-     - Not covered: the stage-to-stage path is timed in core_clk and meets
-       setup, but no check computes settling time. Stage to stage up to
-       207 um (run ``top_s16b``, ``runs/closure_round5.rst``).
+       routed setup -278 ps at the queue descriptors).
+     - Query of the routed top: stage to stage at most 4.3 um.
+       ``make crossing_report`` on run ``top_s16j`` and in the last
+       ``make signoff`` (``runs/closure_round5.rst``). Settling time is not
+       computed by any check.
    * - CR-12
      - minor
      - After the abstract's cut, an obstruction beside pin ``rx_data[6]`` on

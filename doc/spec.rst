@@ -229,9 +229,15 @@ at 100 MHz).
 
 Every crossing is a Gray pointer or a request and acknowledge: eight receive
 and eight transmit buffers, two lane transmit buffers, two deskew buffers and
-the APB crossing. Each Gray bus is bounded by a maximum delay of 700 ps, and
-its synchronizers are placed beside the reading logic so that the bit-to-bit
-spread stays within 150 ps at both corners.
+the APB crossing. Each Gray bus is bounded by a maximum delay of 700 ps. A pointer
+register stands in a small placement region with its synchronizer's first
+stages, so that every bit has a short wire of the same kind and the bit-to-bit
+spread stays within 150 ps at both corners. A lane's write pointer stays among
+its lane clock's registers at the east edge instead, and both stages of its
+synchronizer share a region of their own beside the deskew logic that reads
+them, so that the wire between the two stages stays short. The repair stage
+pads the early bits of any Gray bus beside their first stage until the bits'
+delays lie within 100 ps of each other at both corners.
 
 Resets
 ------

@@ -164,6 +164,157 @@ proc pad_output_hold {margin cell} {
   return $padded
 }
 
+# DATA SLEW
+# Routed wires can be longer than the placement's estimate: in run top_s16g a BUFx6f drove a detoured wire to
+# u_ingress.u_calendar.table_enable[0][9] at 413 ps of slew against the library's 320 ps, and sign-off's
+# electrical check failed there and at one more pin. Each load pin over its limit gets a buffer halfway
+# along the straight line from its driver, which halves the wire that it sees.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc split_slew_wires {pins cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach name $pins {
+    set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+    set driver [expr {[llength $pin] ? [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] : {}}]
+    if {![llength $pin] || [get_property $pin direction] ne "input" || [llength $driver] != 1} {
+      puts "slew at $name: no single driver found"
+      continue
+    }
+    # In a clock tree a new buffer would add a stage: one copy of a BUFx24 put 68 um before a core_clk
+    # tree buffer took the tree's insertion from 639.6 to 662.8 ps, over 650 (run top_s16j). Where the
+    # driver is a repeater with this one load, it moves halfway between its own driver and the load, so
+    # that its two wires share the length.
+    set driver_cell [get_cells -of_objects $driver]
+    if {[llength [get_property $pin clocks]]} {
+      set feed [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]] \
+        -filter "direction==output"]
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+      if {![string match BUFx* [get_property $driver_cell ref_name]] || [llength $loads] != 1 || [llength $feed] != 1} {
+        puts "slew at $name: clock tree wire whose driver is no repeater of one load"
+        continue
+      }
+      set from [[$block findInst [get_full_name [get_cells -of_objects $feed]]] getLocation]
+      set to [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+      set repeater [$block findInst [get_full_name $driver_cell]]
+      $repeater setLocation [expr {round(([lindex $from 0] + [lindex $to 0]) / 2.0)}] [expr {round(([lindex $from 1] + [lindex $to 1]) / 2.0)}]
+      $repeater setPlacementStatus PLACED
+      incr added
+      continue
+    }
+    set from [[$block findInst [get_full_name $driver_cell]] getLocation]
+    set to [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}]
+    set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]
+    set base slew_split[incr ::slew_splits]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $base -net_name $base -location [list $x $y]
+    incr added
+  }
+  return $added
+}
+set slew_splits 0
+
+# GRAY BUS SPREAD
+# A lane's write pointer crosses 165 to 195 um to its synchronizer, and each bit of that wire is buffered
+# on its own, ahead of the synchronizer's reset gate or behind it. In run top_s16e the bits of one pointer
+# took 199.0 to 375.6 ps at the fast corner, 176.2 ps apart against the specification's 150. Here the
+# bits of each Gray bus that arrive early at their first stage, at either corner, get delay buffers beside
+# that stage until the bus lies within the target. The delay is taken from the pointer's clock pin, as the
+# 700 ps bound counts it, since the two latencies differ little within one region.
+set gray_spread_target 100 ;# ps at each corner, to leave room for the latencies that the crossing report counts
+set gray_step {slow 25 fast 14} ;# ps, the most one BUFx2 adds there, so that a bit is not padded past the others
+
+proc gray_buses {} {
+  set buses {}
+  foreach cell [all_registers -cells] {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {[regexp {^(.*)\.u_sync_(wr|rd)_gray\.stage1\[(\d+)\]} $name -> owner side bit]} {
+      dict set buses $owner.${side}_gray $bit stage $cell
+    } elseif {[regexp {^(.*)\.(wr|rd)_gray\[(\d+)\]} $name -> owner side bit]} {
+      dict set buses $owner.${side}_gray $bit pointer $cell
+    }
+  }
+  return $buses
+}
+
+# The delay of each bit from its pointer's clock pin to its first stage's D pin: {bus {bit {corner ps}}}
+proc gray_delays {} {
+  set delays {}
+  dict for {bus bits} [gray_buses] {
+    dict for {bit cells} $bits {
+      if {![dict exists $cells pointer] || ![dict exists $cells stage]} {
+        continue
+      }
+      set from [get_pins -of_objects [dict get $cells pointer] -filter "is_register_clock == 1"]
+      set to [get_pins -of_objects [dict get $cells stage] -filter "name == D"]
+      foreach corner $::repair_corners {
+        set ends [find_timing_paths -from $from -to $to -path_delay max -corner $corner]
+        if {[llength $ends]} {
+          dict set delays $bus $bit $corner [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+        }
+      }
+    }
+  }
+  return $delays
+}
+
+# Delay buffers for each early bit: {bus {bit count}}. A bit is padded by what it lacks at its worse
+# corner, but never past the latest bit of either corner, so that no spread grows.
+proc gray_pads {target step} {
+  set pads {}
+  dict for {bus bits} [gray_delays] {
+    set latest {}
+    foreach corner $::repair_corners {
+      dict set latest $corner [tcl::mathfunc::max {*}[lmap {bit times} $bits {dict get $times $corner}]]
+    }
+    dict for {bit times} $bits {
+      set count 0
+      set room 1000
+      foreach corner $::repair_corners {
+        set early [expr {[dict get $latest $corner] - [dict get $times $corner] - $target}]
+        set count [expr {max($count, int(ceil($early / [dict get $step $corner])))}]
+        set room [expr {min($room, int(floor(([dict get $latest $corner] - [dict get $times $corner]) / [dict get $step $corner])))}]
+      }
+      set count [expr {min($count, $room)}]
+      if {$count > 0} {
+        dict set pads $bus $bit $count
+      }
+    }
+  }
+  return $pads
+}
+
+proc pad_gray {pads cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set buses [gray_buses]
+  dict for {bus bits} $pads {
+    dict for {bit count} $bits {
+      set stage [dict get $buses $bus $bit stage]
+      set location [[$block findInst [get_full_name $stage]] getLocation]
+      for {set step 1} {$step <= $count} {incr step} {
+        set base [string map {. _ [ _ ] _} $bus]_${bit}_spread[incr ::gray_padding]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects $stage -filter "name == D"] -buffer_name $base \
+          -net_name $base -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+        incr added
+      }
+    }
+  }
+  return $added
+}
+set gray_padding 0
+
 # FLAT HOLD
 # The tester's budgets count from the register nearest the mean clock arrival. Timed flat, with the
 # partitions' registers among them, that register was 19 ps later than the one the top finds alone, and
@@ -252,6 +403,10 @@ set_thread_count $::env(THREADS)
 # In shift only hold is repaired: the placement stage's shift repair worked on estimates, and at the top a
 # Gray pointer's synchronizer missed its shift hold by 5 ps in sign-off's extraction (run top_channel).
 set rounds [expr {$mode eq "shift" ? $eco_shift_rounds : ($mode eq "flat" ? 1 : $eco_rounds)}]
+# The top's setup came out at +0.0 ps once its slew and Gray bus repairs were routed (run top_s16h). Sign-off's
+# extraction has read the top 6 to 7 ps above the flow's, but a layout at zero leaves nothing for that
+# difference, so the functional pass repairs setup to a small margin.
+set setup_target [expr {$mode eq "func" ? 5 : 0}] ;# ps
 if {$mode eq "shift" && [info exists eco_shift_hold_margin]} {
   set eco_hold_margin $eco_shift_hold_margin
 }
@@ -285,16 +440,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 
+  set gray_plan [expr {$mode eq "func" ? [gray_pads $gray_spread_target $gray_step] : {}}]
+  set slew_pins [expr {$mode eq "func" ? [slew_violators] : {}}]
+
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
   # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
-  if {$mode ne "flat" && $upsized == 0 && $setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+  if {$mode ne "flat" && $upsized == 0 && $setup_slack >= $setup_target && $hold_slack >= $eco_hold_margin && ![dict size $gray_plan]
+      && ![llength $slew_pins]} {
     puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps met, nothing to repair" $round $mode $setup_slack $hold_slack]
     break
   }
   puts [format "ECO round %d (%s): setup %.1f ps, hold %.1f ps, %d clock and held tree cells upsized" $round $mode $setup_slack \
     $hold_slack $upsized]
-  if {$mode eq "func" && $setup_slack < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$mode eq "func" && $setup_slack < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target
+  }
+  if {[dict size $gray_plan]} {
+    puts "ECO round $round ($mode): [pad_gray $gray_plan BUFx2_ASAP7_75t_R] delay buffers on Gray bus bits: $gray_plan"
+  }
+  if {[llength $slew_pins]} {
+    puts "ECO round $round ($mode): [split_slew_wires $slew_pins BUFx4_ASAP7_75t_R] wires split or repeaters moved for slew at [join $slew_pins {, }]"
   }
   if {$mode eq "shift"} {
     pad_output_hold $eco_hold_margin BUFx2_ASAP7_75t_R
@@ -306,7 +471,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # The hold buffers lie on paths into the SRAMs' write data, whose 50 ps hold time they serve, and took
     # the setup of two of them to -3.5 ps (run top_branch), so setup is repaired once more.
     if {$mode eq "func"} {
-      repair_timing -setup -setup_margin 0
+      repair_timing -setup -setup_margin $setup_target
     }
   }
   detailed_placement

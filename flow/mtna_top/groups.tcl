@@ -34,10 +34,13 @@ proc clock_net_centre {iterm} {
 
 set pointers {}
 set stages {}
+set second_stages {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(.*)\.u_sync_((wr|rd)_gray)\.stage1\\\[([0-9]+)\\\]} $name -> prefix bus side bit]} {
     dict set stages $prefix.$bus $bit $inst
+  } elseif {[regexp {^(.*)\.u_sync_((wr|rd)_gray)\.stage2\\\[([0-9]+)\\\]} $name -> prefix bus side bit]} {
+    dict set second_stages $prefix.$bus $bit $inst
   } elseif {[regexp {^(.*)\.((wr|rd)_gray)\\\[([0-9]+)\\\]} $name -> prefix bus side bit]} {
     dict set pointers $prefix.$bus $bit $inst
   }
@@ -95,61 +98,35 @@ proc overlaps_taken {x0 y0 x1 y1} {
   return 0
 }
 
-set group_count 0
-dict for {bus bits} $pointers {
-  if {![dict exists $stages $bus]} {
-    error "Gray pointer $bus has no synchronizer first stage"
-  }
-  set members {}
+# One region for the cells, a quarter filled, since other cells may stand in it too, a whole number of rows
+# high and about square. At half filled the legalizer found no room for the last bits. Where the wanted place
+# lies at a macro's edge, the region moves to the nearest place that lies wholly on rows. One deskew
+# pointer's region lay partly over a macro and held 122% (run top_rows).
+proc place_region {name cells center_x center_y} {
   set area 0
-  set sum_x 0.0
-  set sum_y 0.0
-  dict for {bit pointer} $bits {
-    if {![dict exists $stages $bus $bit]} {
-      error "bit $bit of Gray pointer $bus has no synchronizer first stage"
-    }
-    set stage [dict get $stages $bus $bit]
-    lassign [$pointer getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    foreach inst [list $pointer $stage] {
-      lappend members $inst
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-
-  # A quarter filled, since other cells may stand in the region too, a whole number of rows high and about
-  # square. At half filled the legalizer found no room for the last bits.
-  set count [dict size $bits]
   set side [expr {sqrt(4.0 * $area)}]
-  set height [expr {max(2, int(ceil($side / $row_height))) * $row_height}]
+  set height [expr {max(2, int(ceil($side / $::row_height))) * $::row_height}]
   set width [expr {int(ceil(4.0 * $area / $height))}]
-  lassign [clock_net_centre [$pointer findITerm CLK]] driver clock_x clock_y
-  if {[string match u_mtn*_rx_clock_mux* $driver]} {
-    set center_x [expr {round($clock_x)}]
-    set center_y [expr {round($clock_y / $row_height) * $row_height}]
-  } else {
-    set center_x [expr {round($sum_x / $count)}]
-    set center_y [expr {round($sum_y / $count / $row_height) * $row_height}]
-  }
-  set left [expr {$center_x - $width / 2}]
-  set bottom [expr {$center_y - $height / 2 / $row_height * $row_height}]
-  # Where the synchronizer stands at a macro's edge, the region moves to the nearest place that lies
-  # wholly on rows. One deskew pointer's region lay partly over a macro and held 122% (run top_rows).
+  set center_y [expr {round($center_y / $::row_height) * $::row_height}]
+  set left [expr {round($center_x) - $width / 2}]
+  set bottom [expr {$center_y - $height / 2 / $::row_height * $::row_height}]
   set best ""
   set best_distance 0
   for {set shift -8} {$shift <= 8} {incr shift} {
-    set try_bottom [expr {$bottom + $shift * $row_height}]
+    set try_bottom [expr {$bottom + $shift * $::row_height}]
     foreach span [free_spans $try_bottom $height] {
       lassign $span low high
-      set low [expr {$core_x + int(ceil(($low - $core_x) / double($site_width))) * $site_width}]
+      set low [expr {$::core_x + int(ceil(($low - $::core_x) / double($::site_width))) * $::site_width}]
       if {$high - $low < $width} {
         continue
       }
       # Beside each region already made, as well as straight at the wanted place
       set tries [list $left]
-      foreach box $taken {
+      foreach box $::taken {
         lappend tries [lindex $box 2] [expr {[lindex $box 0] - $width}]
       }
       foreach try $tries {
@@ -157,7 +134,7 @@ dict for {bus bits} $pointers {
         if {[overlaps_taken $try_left $try_bottom [expr {$try_left + $width}] [expr {$try_bottom + $height}]]} {
           continue
         }
-        set distance [expr {abs($try_left - $left) + abs($shift) * $row_height}]
+        set distance [expr {abs($try_left - $left) + abs($shift) * $::row_height}]
         if {$best eq "" || $distance < $best_distance} {
           set best [list $try_left $try_bottom]
           set best_distance $distance
@@ -166,20 +143,61 @@ dict for {bus bits} $pointers {
     }
   }
   if {$best eq ""} {
-    error "no place on rows for the region of Gray pointer $bus"
+    error "no place on rows for the region $name"
   }
   lassign $best left bottom
-  lappend taken [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+  lappend ::taken [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
 
-  set region [odb::dbRegion_create $block gray_[string map {. _} $bus]]
+  set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]
-  set group [odb::dbGroup_create $region gray_[string map {. _} $bus]]
-  foreach inst $members {
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "Gray group %s: %d bits in %.2f x %.2f um at %.1f, %.1f" $bus $count [expr {$width / double($dbu)}] \
-    [expr {$height / double($dbu)}] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]]
+  puts [format "Gray group %s: %d cells in %.2f x %.2f um at %.1f, %.1f" $name [llength $cells] \
+    [expr {$width / double($::dbu)}] [expr {$height / double($::dbu)}] [expr {$left / double($::dbu)}] [expr {$bottom / double($::dbu)}]]
+}
+
+# The middle of some cells' places
+proc centre_of {cells} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+}
+
+# A lane's write pointer stays at its lane, and both stages of its synchronizer stand together where the
+# first placement put the second stages, beside the core logic that reads them. With the first stages beside
+# the pointer, a second stage stood 198 um from its first (review item CR-11), and with both stages at the
+# lane the top missed setup by 278 ps at the queue descriptors (run top_s16c).
+set group_count 0
+dict for {bus bits} $pointers {
+  set pointer_cells {}
+  set first_cells {}
+  set second_cells {}
+  dict for {bit pointer} $bits {
+    foreach {table kind} {stages first second_stages second} {
+      if {![dict exists [set $table] $bus $bit]} {
+        error "bit $bit of Gray pointer $bus has no synchronizer $kind stage"
+      }
+    }
+    lappend pointer_cells $pointer
+    lappend first_cells [dict get $stages $bus $bit]
+    lappend second_cells [dict get $second_stages $bus $bit]
+  }
+  set name gray_[string map {. _} $bus]
+  lassign [clock_net_centre [[lindex $pointer_cells 0] findITerm CLK]] driver clock_x clock_y
+  if {[string match u_mtn*_rx_clock_mux* $driver]} {
+    place_region $name $pointer_cells $clock_x $clock_y
+    place_region ${name}_sync [concat $first_cells $second_cells] {*}[centre_of $second_cells]
+  } else {
+    place_region $name [concat $pointer_cells $first_cells] {*}[centre_of $pointer_cells]
+  }
   incr group_count
 }
 if {$group_count == 0} {
