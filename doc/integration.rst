@@ -394,7 +394,12 @@ bloated by a spacing, so they reached into the end-of-line keep-out at the
 inner end of each pin's metal, where the level itself has no shape, and a
 parent wire ending on the pin failed the keep-out rule. That keep-out is now
 cleared on the pin's own track and, beyond the pin's end only, to its sides
-(1,444 pin ends of the partition, ``runs/closure_round4.rst``). The via cuts
+(1,444 pin ends of the partition, ``runs/closure_round4.rst``). Where a
+keep-out box grazes the obstruction of a wire on the next track, the cut now
+keeps the wire's obstruction whole but for the grazed corner. Cut into slabs
+across its width, it left only pieces thinner than the layer allows, which
+the script drops, and the parent's router shorted two nets across the lost
+wires (``runs/closure_round5.rst``). The via cuts
 within the edge band join the obstructions on their cut layers (127,146 cuts
 of the partition on V1 to V5), so that the parent's vias keep their spacing to
 the level's own.
@@ -415,15 +420,17 @@ Timing models
 
 How far each corner's Liberty model follows its routed level, read with that
 corner's SPEF, is checked by ``make LEVEL=... compare_models`` and described in
-*Stuttgart-MTNA timing models*, with its results and the arcs where a reader
-should allow for a difference or take the netlist and SPEF instead.
+*Stuttgart-MTNA timing models*, with its results. Every data input of both
+levels meets a buffer at its pin, held there through the repairs, so that the
+models time no long wire from a pin. All arcs of both levels' models fit
+their layouts at every corner (runs ``partition_s16b`` and ``top_s16k``).
 
 Open items
 ----------
 
-The block is not signed off. These items stand in ``signoff/pending``, with
-the figures of the ``make signoff`` run of runs ``partition_release`` and
-``top_s15c``. Every other check of the sign-off command and every own check
+The block is not signed off. This item stands in ``signoff/pending``, with
+the figure of the ``make signoff`` run of runs ``partition_s16b`` and
+``top_s16k``. Every other check of the sign-off command and every own check
 passed in that run.
 
 =========================  ===============================================  ===========================================
@@ -431,11 +438,6 @@ Item                       Figure                                           Bear
 =========================  ===============================================  ===========================================
 Egress throughput          199.99 Gb/s against 200 Gb/s (199.96 by the      none at the pins
                            former fixed-window count), bench ``workload``
-Timing models              the Liberty models are faster than their routed  a reader of the models sees up to 3 ps
-                           level at the setup of inputs whose pin drives a  more setup slack at those inputs than the
-                           long wire, by up to 2.9 ps in the partition and  layout has
-                           3.0 ps at the top, against tolerances of 1.2 to
-                           3.7 ps (``make compare_models``)
 =========================  ===============================================  ===========================================
 
 One weakness is known by reading the RTL and is not checked by any run: a

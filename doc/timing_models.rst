@@ -61,7 +61,7 @@ The tolerance of an arc is the sum of three terms:
 - 1 ps for the round trip through SPEF. The model was written from the
   router's own extraction and the check reads the SPEF written from that
   extraction, so only the written precision and the reduction of the
-  parasitics differ. On the partition every hold arc and all but 12 setup arcs
+  parasitics differ. On ``partition_release`` every hold arc and all but 12 setup arcs
   agreed within 0.5 ps at every corner.
 - 0.01 ps for the values, which the model writes to 0.01 ps.
 
@@ -73,13 +73,14 @@ drives 14 fF with a 118 ps slew.
 Cause of the setup misses
 -------------------------
 
-Every setup arc outside its tolerance lies at an input whose pin drives a long
-wire: the 11 partition inputs with 4.2 to 14.7 fF on the model's pin, where
-every other input has 1.5 fF or less and agrees within 0.03 ps. The model
-writer times the wire from the pin as if the pin switched in no time, at every
-input slew of the table, while the delay calculation of the routed level lets
-the wire's late delay grow with the slew at the pin. At ``ibus_in_abort`` in
-the slow corner that delay is 9.96 ps at 0 ps of slew and 14.36 ps at 160 ps.
+In runs ``partition_release`` and ``top_s15c`` every setup arc outside its
+tolerance lay at an input whose pin drove a long wire: the 11 partition inputs
+with 4.2 to 14.7 fF on the model's pin, where every other input had 1.5 fF or
+less and agreed within 0.03 ps. The model writer times the wire from the pin
+as if the pin switched in no time, at every input slew of the table, while the
+delay calculation of the routed level lets the wire's late delay grow with the
+slew at the pin. At ``ibus_in_abort`` in the slow corner that delay was
+9.96 ps at 0 ps of slew and 14.36 ps at 160 ps.
 
 We timed the routed partition at every pair of the model's own table points
 for three of these pins, with the writing session's settings. At 0 ps of input
@@ -101,44 +102,44 @@ a corner, so interpolation is not the cause. Six changes to the writing
 session left the setup tables as they were: an input slew of 20 ps, no drive
 on the inputs, no input delays, the SPEF read in place of the extraction, and
 two settings of the timer. The top's setup misses at the APB and lane inputs
-show the same pattern. The cure lies in the layout: an input buffer at each
-pin keeps the wire that the model misreads short. It needs a new hardening of
-both levels and has not been made.
+show the same pattern.
+
+The cure lies in the layout. Port buffering puts a buffer at every input pin,
+but the timing repair took some of them out again and drove the pin's wire
+from a buffer near the loads, up to 90 um away. Placement now keeps each input
+buffer at its pin and holds it with its wire to the pin (``dont_touch``), so
+that every data input of the routed partition has at most 1.5 um of wire
+before its buffer. The outputs keep their repairs, since they fit without the
+rule (``runs/closure_round5.rst``).
 
 Results
 -------
 
 These figures come from ``make LEVEL=mtna_port compare_models`` and
-``make LEVEL=mtna_top compare_models`` in the ``make signoff`` run of runs
-``partition_release`` and ``top_s15c``, on the views written from them. Every
-arc was read.
+``make LEVEL=mtna_top compare_models`` on the views of runs
+``partition_s16b`` and ``top_s16k``, the layouts that the last ``make signoff``
+built (``runs/make_signoff.rst``). Every arc was read and every arc passed.
 
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
 | Level      | Corner  | Arcs  | Failed | Hold | Setup | Clock to output | Insertion |
 +============+=========+=======+========+======+=======+=================+===========+
-| mtna_port  | slow    | 5,719 | 12     | 0.34 | 2.91  | 0.67            | 0.31      |
+| mtna_port  | slow    | 5,719 | 0      | 0.03 | 0.36  | 0.77            | 0.41      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_port  | typical | 5,719 | 11     | 0.28 | 2.91  | 0.41            | 0.28      |
+| mtna_port  | typical | 5,719 | 0      | 0.02 | 0.29  | 0.63            | 0.36      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_port  | fast    | 5,719 | 12     | 0.18 | 2.92  | 0.42            | 0.21      |
+| mtna_port  | fast    | 5,719 | 0      | 0.02 | 0.20  | 0.47            | 0.26      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_top   | slow    | 9,563 | 162    | 0.36 | 2.92  | 3.90            | 0.06      |
+| mtna_top   | slow    | 9,563 | 0      | 0.18 | 0.67  | 1.15            | 0.17      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_top   | typical | 9,563 | 161    | 0.44 | 2.93  | 2.38            | 0.05      |
+| mtna_top   | typical | 9,563 | 0      | 0.14 | 0.67  | 1.04            | 0.14      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
-| mtna_top   | fast    | 9,563 | 177    | 0.38 | 2.93  | 1.63            | 0.04      |
+| mtna_top   | fast    | 9,563 | 0      | 0.11 | 0.70  | 0.82            | 0.11      |
 +------------+---------+-------+--------+------+-------+-----------------+-----------+
 
-The columns give the largest difference in ps between model and layout. Hold
-and insertion agree everywhere. The partition fails on input setup alone, at
-``ibus_in_abort``, ``ibus_in_count[0]``, ``port_index[*]`` and ``grant_valid``,
-for the cause above. The top fails on input setup at the APB and lane inputs
-(``apb_pwdata[21]`` by 2.9 ps), for the same cause, and at the slow corner on
-the clock-to-output of ``mtn0_tx_data[0]``, by 2.8 ps late and 3.9 ps early,
-which was not diagnosed. In each the model is faster than the layout. At the
-setup arcs and the late clock-to-output a reader therefore gains setup slack
-that the layout does not have, and at the early clock-to-output loses hold
-slack that it has.
-
-A reader of these models should allow for these differences, or take the
-level's netlist and SPEF where they matter.
+The columns give the largest difference in ps between model and layout. The
+runs before the input buffers were held (``partition_release`` and
+``top_s15c``) failed 11 to 12 partition arcs and 161 to 177 top arcs a
+corner, all at input setup by up to 2.9 ps, for the cause above. The top's
+clock-to-output miss of 3.9 ps at ``mtn0_tx_data[0]`` in those runs was a
+fault of the comparison script, which read the capacitance of the next bus
+group as that pin's (``runs/closure_round5.rst``).

@@ -15,7 +15,11 @@ except for ``top_eco``, whose figure is from before that stage. Utilization is g
 at the floorplan after the scan swap and after placement. Overflow counts the
 tracks that global routing left over the layers' capacity, and DRC the
 router's violations at the end of the flow; overflow was recorded from run
-``top_rows`` on.
+``top_rows`` on. A run stopped before its end gives the figures of the last
+stage it reached: ``top_s16c`` its routed setup ahead of the repair stage,
+``top_s16f`` the setup and overflow of its global routing, and ``top_s16h``
+the repair stage's own. Cells counts the routed level's instances where the
+SLVT count read them.
 
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 Run               Level     Stage    WNS (ps)  TNS (ps)  Hold     Overflow DRC   Cells    Start util.   Placed util.
@@ -52,6 +56,19 @@ top_s14d          mtna_top  routed   +31.3     0         +10.5    0        0    
 top_s15a          mtna_top  routed   +31.2     0         +10.2    0        0     n/a      61.6%         66.8%
 top_s15b          mtna_top  routed   +17.9     0         +10.0    n/a      0     n/a      61.6%         n/a
 top_s15c          mtna_top  routed   +15.1     0         +11.3    n/a      0     n/a      61.6%         66.3%
+partition_s16a    mtna_port routed   +17.4     0         +8.2     n/a      0     n/a      67.7%         n/a
+partition_s16b    mtna_port routed   +13.3     0         +9.4     n/a      0     43,061   67.7%         71.2%
+top_s16a          mtna_top  repair   n/a       n/a       n/a      n/a      n/a   n/a      61.6%         n/a
+top_s16b          mtna_top  routed   +28.0     0         +11.2    n/a      0     113,288  61.6%         66.4%
+top_s16c          mtna_top  repair   -277.8    n/a       +10.2    n/a      n/a   n/a      61.6%         n/a
+top_s16d          mtna_top  routed   +30.4     0         +10.8    n/a      0     116,478  61.6%         n/a
+top_s16e          mtna_top  routed   +0.2      0         +10.6    n/a      0     n/a      61.6%         n/a
+top_s16f          mtna_top  routing  -1,180.1  n/a       n/a      183,322  n/a   n/a      61.6%         n/a
+top_s16g          mtna_top  routed   +0.2      0         +10.6    n/a      0     n/a      61.6%         n/a
+top_s16h          mtna_top  repair   +0.0      0         +10.6    n/a      n/a   n/a      61.6%         n/a
+top_s16i          mtna_top  routed   +7.0      0         +10.6    n/a      0     n/a      61.6%         n/a
+top_s16j          mtna_top  routed   +6.4      0         +9.8     n/a      0     n/a      61.6%         n/a
+top_s16k          mtna_top  routed   +6.4      0         +10.6    n/a      0     n/a      61.6%         n/a
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -71,5 +88,6 @@ Records:
 - ``closure_round2.rst`` (runs ``top_rows`` to ``top_round3``)
 - ``closure_round3.rst`` (runs ``top_s14a`` to ``top_s14d``)
 - ``closure_round4.rst`` (runs ``top_s15a`` to ``top_s15c``)
+- ``closure_round5.rst`` (runs ``partition_s16a`` to ``top_s16k``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)
