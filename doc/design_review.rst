@@ -405,7 +405,7 @@ channel pair stands clear of the macros' halos.
        setup -612 ps) and for the two lane pointers only (run ``top_s16c``,
        routed setup -278 ps at the queue descriptors).
      - Query of the routed top: stage to stage at most 4.3 um.
-       ``make crossing_report`` on run ``top_s16j`` and in the last
+       ``make crossing_report`` on run ``top_s16k`` and in the last
        ``make signoff`` (``runs/closure_round5.rst``). Settling time is not
        computed by any check.
    * - CR-12

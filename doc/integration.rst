@@ -430,8 +430,10 @@ Open items
 
 The block is not signed off. This item stands in ``signoff/pending``, with
 the figure of the ``make signoff`` run of runs ``partition_s16b`` and
-``top_s16k``. Every other check of the sign-off command and every own check
-passed in that run.
+``top_s16k``. Every own check passed in that run, and so did the partition's
+whole sign-off run. The top's run had not finished when these notes were
+written: its checks of routing, DRC, mutants, the SDC audits and levels had
+not reported (``runs/make_signoff.rst``).
 
 =========================  ===============================================  ===========================================
 Item                       Figure                                           Bearing on the chip

@@ -14,11 +14,13 @@ their figures and causes.
 After 1.0 the top's layout was reworked, which this note does not cover: the
 north gap's single row, the partition abstract's ports, keep-outs and cuts,
 the Gray pointer regions, the channel and M9 straps, the east channel's strap
-pair, and the repair stage's shift and flat passes and tree sizing. The latest
-``make signoff`` from a clean checkout, of commit ``eb745e2``, built run
-``top_s15c`` (``runs/make_signoff.rst``, ``runs/closure_round2.rst`` to
-``runs/closure_round4.rst``). No release has been declared from it, since the
-top is not signed off.
+pair, the repair stage's shift and flat passes and tree sizing, the input
+buffers held at both levels' pins, the lane pointers' synchronizer regions,
+and the repair stage's Gray bus, slew and setup steps. The latest
+``make signoff`` from a clean checkout, of commit ``d41420b``, built runs
+``partition_s16b`` and ``top_s16k`` (``runs/make_signoff.rst``,
+``runs/closure_round2.rst`` to ``runs/closure_round5.rst``). No release has
+been declared from it, since the top is not signed off.
 
 What the release holds
 ----------------------

@@ -225,7 +225,8 @@ Run            Setup (ps)  Hold (ps)   Crossing report        Sign-off's layout 
 ``top_s16g``   +0.2        +10.6       passes, 124.2 ps (FF)  electrical fails at 2 pins
 ``top_s16i``   +7.0        +10.6       passes, 114.5 ps (FF)  clock slew 62.2 ps (own check)
 ``top_s16j``   +6.4        +9.8        passes, 114.5 ps (FF)  pass (clock tree 662.8 ps)
-``top_s16k``   see below   see below   see below              see below
+``top_s16k``   +6.4        +10.6       passes, 114.5 ps (FF)  pass but routing and DRC,
+                                                              not yet reported
 =============  ==========  ==========  =====================  ==========================
 
 Setup and hold are the flow's final check. Sign-off's layout checks were
@@ -260,9 +261,21 @@ abstract this keeps 58 obstruction shapes that were lost before, among them
 both wires. On ``top_s16e``, ``top_s16g`` and ``top_s16j`` the same comparison finds no top
 wire on a partition wire of another net.
 
+The ``make signoff`` of ``top_s16k``
+------------------------------------
+
+Every own check passed, and the partition's whole run ended in SIGNOFF PASS
+(setup +16.9 ps, hold +1.3 ps). The top's whole run had passed 19 checks
+when these records were written, among them LVS, electrical limits, slack
+(setup +12.9 ps, hold +10.4 ps) and IR drop (1.34% and 1.21%), and had not
+yet reported routing, DRC, mutants, the SDC audits, levels and goals
+(``runs/make_signoff.rst``).
+
 What is still open
 ------------------
 
 - The egress goal (199.99 Gb/s). No RTL was changed in this round.
+- The top's sign-off checks that had not reported on ``top_s16k``: routing,
+  DRC, mutants, the SDC audits, levels and goals.
 - Review item CR-15 (``doc/design_review.rst``).
 - No check computes the synchronizers' settling time.

@@ -1,6 +1,78 @@
 ``make signoff`` from a clean checkout
 ======================================
 
+Commit ``d41420b``
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+``d41420b`` with an empty ``build/``, at eight threads. It built the partition
+(run ``partition_s16b``) and the top (run ``top_s16k``), both DEFs byte for
+byte as the working tree's builds of the same scripts, ran the sign-off
+command on each, and every own check. The lines below are excerpts of its
+output::
+
+    PASS port_layout
+    PASS top_layout
+    PASS port_scan_shift
+    PASS top_scan_shift
+    PASS port_four_state
+    PASS top_four_state
+    PASS flat_timing
+    PASS clock_tree
+    PASS clock_slew
+    PASSED: 38 buses at both corners
+    PASS crossing_report
+    PASS port_compare_models
+    PASS top_compare_models
+    PASS port_floorplan
+    PASS top_floorplan
+    PASS port_slvt
+    PASS top_slvt
+    PASS port_equiv
+    PASS top_equiv
+    PASS rejects
+    PASS port_signoff
+
+Every own check passed. The partition's whole run::
+
+    SIGNOFF PASS mtna_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +16.9 ps (functional, slow corner) and hold +1.3 ps (shift, fast
+corner), 23.3 mW. The partition's mutant survivors are those named in the
+verification notes. The top's whole run had not finished when
+these records were written, about 35 minutes into it. These checks had
+reported::
+
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 104 s
+    PASS  design       14 of 14 items passed, 199 s
+    PASS  crossings    10 of 10 items passed, 224 s
+    PASS  equiv        6 of 6 items passed, 500 s
+    PASS  lvs          7 of 7 items passed, 692 s
+    PASS  bench        28 of 28 items passed, 1130 s
+    PASS  coverage     3 of 3 items passed, 1252 s
+    PASS  electrical   13 of 13 items passed, 1268 s
+    PASS  parasitics   3 of 3 items passed, 1268 s
+    PASS  slack        45 of 45 items passed, 1273 s
+    PASS  corners      11 of 11 items passed, 1273 s
+    PASS  power        15 of 15 items passed, 1490 s
+    PASS  rtl          6 of 6 items passed, 1739 s
+    PASS  macros       27 of 27 items passed, 1777 s
+    PASS  ir           2 of 2 items passed, 1834 s
+    PASS  gatesim      24 of 24 items passed, 2068 s
+
+Figures: setup +12.9 ps (functional, slow corner) and hold +10.4 ps (fast
+corner), IR drop 1.34% on VDD and 1.21% on VSS (``runs/mtna_top_ir.png``,
+drawn by ``make ir_map`` from this run's IR results). Routing, DRC, mutants,
+the SDC audits (clocks, constrained, exceptions, sdc), levels and goals had
+not reported, and the steps ``top_signoff`` and ``top_ir_map`` had not
+ended, so this ``make signoff`` has no closing line. The egress goal is known
+to stay open, since the RTL and bench are those of the earlier runs.
+``runs/signoff.csv`` holds the partition's figures from this run, written by
+its ``--record``; its top lines are still those of ``top_s15c``.
+
 Commit ``eb745e2``
 ------------------
 

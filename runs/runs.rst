@@ -18,7 +18,8 @@ router's violations at the end of the flow; overflow was recorded from run
 ``top_rows`` on. A run stopped before its end gives the figures of the last
 stage it reached: ``top_s16c`` its routed setup ahead of the repair stage,
 ``top_s16f`` the setup and overflow of its global routing, and ``top_s16h``
-the repair stage's own. Cells counts the routed level's instances where the
+the repair stage's own. ``partition_s16a`` had no sign-off run and gives the
+flow's final check. Cells counts the routed level's instances where the
 SLVT count read them.
 
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
@@ -57,7 +58,7 @@ top_s15a          mtna_top  routed   +31.2     0         +10.2    0        0    
 top_s15b          mtna_top  routed   +17.9     0         +10.0    n/a      0     n/a      61.6%         n/a
 top_s15c          mtna_top  routed   +15.1     0         +11.3    n/a      0     n/a      61.6%         66.3%
 partition_s16a    mtna_port routed   +17.4     0         +8.2     n/a      0     n/a      67.7%         n/a
-partition_s16b    mtna_port routed   +13.3     0         +9.4     n/a      0     43,061   67.7%         71.2%
+partition_s16b    mtna_port routed   +16.9     0         +1.3     n/a      0     43,061   67.7%         71.2%
 top_s16a          mtna_top  repair   n/a       n/a       n/a      n/a      n/a   n/a      61.6%         n/a
 top_s16b          mtna_top  routed   +28.0     0         +11.2    n/a      0     113,288  61.6%         66.4%
 top_s16c          mtna_top  repair   -277.8    n/a       +10.2    n/a      n/a   n/a      61.6%         n/a

@@ -1,12 +1,15 @@
 Whole sign-off runs
 ===================
 
-The latest whole runs of both levels are those of the third ``make signoff``
-from a clean checkout, on runs ``partition_release`` and ``top_s15c``
+The latest whole runs are those of the last ``make signoff`` from a clean
+checkout, on runs ``partition_s16b`` and ``top_s16k``
 (``runs/make_signoff.rst``): the partition ends in SIGNOFF PASS (26 checks),
-the top in SIGNOFF OPEN (27 checks passed, the egress goal open). Before them
-came the second ``make signoff`` on ``top_s14c``, the layout checks of
-``top_s14d`` (``runs/closure_round3.rst``), the whole run of ``top_round2``
+and the top's run had passed 19 of its checks, setup, hold, LVS and IR among
+them, when the records were written, with routing, DRC, mutants, the SDC
+audits, levels and goals still to report. Before them came the ``make
+signoff`` on ``top_s15c`` (SIGNOFF OPEN, the egress goal alone open), the
+second one on ``top_s14c``, the layout checks of ``top_s14d``
+(``runs/closure_round3.rst``), the whole run of ``top_round2``
 (``runs/closure_round2.rst``) and the first ``make signoff`` on
 ``partition_release`` and ``top_release``. The runs below are those of the
 first full pass.

@@ -8,7 +8,7 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s15c](runs/mtna_top.png)
+![Routed top level, run top_s16k](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
@@ -16,47 +16,47 @@ one `make signoff` built from a clean checkout of commit `79e9456`
 off**. The partition `mtna_port` ends in SIGNOFF PASS; the top `mtna_top`
 does not.
 
-Since the release the top's layout was reworked in three rounds
-(`runs/closure_round2.rst`, `runs/closure_round3.rst`,
-`runs/closure_round4.rst`). The latest `make signoff` from a clean checkout, of
-commit `eb745e2`, built both levels again (runs `partition_release`, whose
-layout is unchanged, and `top_s15c`, byte for byte the working tree's build)
-and ran the sign-off command and every own check on them
-(`runs/make_signoff.rst`). Later commits change only documents, run records
-and the text of the pending rows. The figures below are from that run.
+Since the release the top's layout was reworked in four rounds
+(`runs/closure_round2.rst` to `runs/closure_round5.rst`). The latest
+`make signoff` from a clean checkout, of commit `d41420b`, built both levels
+again (runs `partition_s16b` and `top_s16k`, byte for byte the working tree's
+builds) and ran the sign-off command and every own check on them
+(`runs/make_signoff.rst`). Later commits change only documents and run
+records. The figures below are from that run.
 
 The partition passes its whole sign-off run (26 checks). The top's whole run
-ends in SIGNOFF OPEN with 27 checks passed, among them placement, routing,
-DRC, LVS, IR drop (1.34% and 1.21% against 1.5%), electrical limits, setup
-and hold in both modes at every corner, bench, coverage, mutants, gate-level
-simulation, equivalence, crossings and the SDC audits. Open at the top: the
-egress goal (199.99 Gb/s). Every own check passes but the timing models' fit,
-whose cause lies in the model writer (`doc/timing_models.rst`). Both items
-stand in `signoff/pending` with their figures, causes and attempts.
+had not finished when these records were written. Of its checks, placement,
+size, structure, grid, design, crossings, equivalence, LVS, bench,
+coverage, electrical limits, parasitics, setup and hold in both modes at
+every corner, corners, power, RTL, macros, IR drop (1.34% and 1.21% against
+1.5%) and gate-level simulation had passed. Routing, DRC, mutants, the SDC
+audits, levels and goals had not yet reported for this layout. The egress
+goal (199.99 Gb/s) stays open in `signoff/pending` with its cause and three
+attempts. Every own check passes, the timing models' fit included.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit `eb745e2` (runs
-`partition_release` and `top_s15c`).
+Figures are from the `make signoff` run of commit `d41420b` (runs
+`partition_s16b` and `top_s16k`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.4 ps, hold +7.0 ps in every mode and corner | sign-off, `partition_release` |
-| Core clock, top | as above | setup +21.2 ps, hold +10.4 ps in every mode and corner | sign-off, `top_s15c` |
+| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.9 ps, hold +1.3 ps in every mode and corner | sign-off, `partition_s16b` |
+| Core clock, top | as above | setup +12.9 ps, hold +10.4 ps in every mode and corner | sign-off, `top_s16k` |
 | Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | 49.1 ps (partition), 56.1 ps (top) | `make clock_slew`, `top_s15c` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 464.1 to 596.7 ps, skew 57.7 ps | `make clock_tree`, `top_s15c` |
-| Other clocks | 380 ps, 60 ps at the top | met; the closest is `mtn1_rx_clk` at 25.8 ps of skew | `make clock_tree`, `top_s15c` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 98.0 ps, worst delay 410.9 ps | `make crossing_report`, `top_s15c` |
-| Flat timing across levels | every path of both modes at both corners | passes; shift hold +4.2 ps (fast) and +12.7 ps (slow), functional setup +15.1 ps | `make flat_timing`, `top_s15c` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.22% VSS; top 1.34% VDD, 1.21% VSS | sign-off (`runs/mtna_top_ir.png`), `top_s15c` |
-| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off, `top_s15c` |
-| Routing and DRC | no fault | no fault at either level; no DRC marker outside a stock block's classes (the deck's draw of 281 of 1,404 windows at the top) | sign-off, `top_s15c` |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; top 90% and 80% | sign-off |
-| Coverage | 90% lines and branches | partition 98.2% / 93.8%; top passes (3 of 3 items) | sign-off |
+| Clock-path slew | 60 ps at every tree pin (specification) | 53.5 ps (partition), 56.1 ps (top) | `make clock_slew`, `top_s16k` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 480.0 to 638.6 ps, skew 76.2 ps | `make clock_tree`, `top_s16k` |
+| Other clocks | 380 ps, 60 ps at the top | met; the closest is `mtn1_rx_clk` at 313.8 ps and 30.2 ps of skew | `make clock_tree`, `top_s16k` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 114.5 ps, worst delay 585.3 ps | `make crossing_report`, `top_s16k` |
+| Flat timing across levels | every path of both modes at both corners | passes; shift hold +6.3 ps (fast) and +20.2 ps (slow), functional setup +6.4 ps | `make flat_timing`, `top_s16k` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.24% VDD, 0.21% VSS; top 1.34% VDD, 1.21% VSS (`runs/mtna_top_ir.png`) | sign-off, `top_s16k` |
+| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off, `top_s16k` |
+| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow, sign-off routing and DRC not yet reported for this layout | sign-off, `top_s16k` |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; top not yet reported for this layout (90% and 80% on `top_s15c`, same RTL and bench) | sign-off |
+| Coverage | 90% lines and branches | partition and top pass (3 of 3 items each) | sign-off |
 | Partition cells | about 35,000 | 35,559 synthesized at `CLIENTS` = 6 | sign-off |
-| Top own cells | about 35,000 (ceiling 70,000) | 67,475 synthesized | sign-off |
-| SLVT share | at most 28% | 4.1% of 42,403 cells (partition), 13.7% of 114,786 (top) | own check |
+| Top own cells | about 35,000 (ceiling 70,000) | 67,475 synthesized (`top_s15c`, same RTL) | sign-off |
+| SLVT share | at most 28% | 6.4% of 43,061 cells (partition), 11.2% of 117,481 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
 | Starting utilization | 68% partitions, 62% top | 67.7% and 61.6% | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
@@ -64,34 +64,34 @@ Figures are from the `make signoff` run of commit `eb745e2` (runs
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Egress throughput | 200 Gb/s | 199.99 Gb/s (missed; 199.96 by the former count) | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Timing models | within the tolerance of each arc (timing models note) | missed at input setup: 11 to 12 of 5,719 partition arcs by up to 2.9 ps, 161 to 177 of 9,563 top arcs by up to 3.9 ps | `make compare_models` |
-| Power | none | partition 22.8 mW, top 460.7 mW (the SRAMs at the specification's figures) | sign-off, `top_s15c` |
+| Timing models | within the tolerance of each arc (timing models note) | every arc of both levels at all three corners (5,719 and 9,563 a corner) | `make compare_models` |
+| Power | none | partition 23.3 mW; the top's figure was not read from this run | sign-off |
 
 Clock insertion and skew at the slow corner, both levels timed flat
 (`make clock_tree`, and `scripts/test_clock_tree.tcl` for `test_clk`, on run
-`top_s15c`; the integration notes give the release's typical and fast
+`top_s16k`; the integration notes give the release's typical and fast
 corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 90,232 | 464 to 597 | 58 | 650, 120 |
-| `tx_clk` | 1,580 | 370 to 480 | 48 | 650, 120 |
-| `port<p>_rx_clk` | 2,442 each | 191 to 242 | 15 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 206 to 258 | 16 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 228 to 293 | 26 | 380, 60 |
-| `apb_clk` | 95 | 283 to 332 | 5 | 380, 60 |
-| `test_clk` (shift) | 112,009 | 356 to 643 | 217 | none |
+| `core_clk` | 90,232 | 480 to 639 | 76 | 650, 120 |
+| `tx_clk` | 1,580 | 375 to 495 | 57 | 650, 120 |
+| `port<p>_rx_clk` | 2,442 each | 191 to 242 | 14 | 650, 120 |
+| `mtn0_rx_clk` | 283 | 226 to 282 | 19 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 241 to 314 | 30 | 380, 60 |
+| `apb_clk` | 95 | 214 to 255 | 5 | 380, 60 |
+| `test_clk` (shift) | 112,009 | 367 to 641 | 202 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round4.rst`
-the causes and fixes of the four closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round5.rst`
+the causes and fixes of the five closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.6% of the area outside the partitions (61.5% before the north gap kept a single row) | `top_s15c`; outline unchanged since `top_routing` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.6% of the area outside the partitions (61.5% before the north gap kept a single row) | `top_s16k`; outline unchanged since `top_routing` |
 | `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline`, unchanged since |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
