@@ -17,10 +17,14 @@ Data flow
 A client frame enters its port partition on ``port_rx_clk``. The receive
 elastic buffer drops whole idle words and hands the frame to ``core_clk``. The
 frame check, the 64b/66b encoder and the classifier work on it in one pipeline.
-The encoder writes the client index into the start block, and four blocks make
-one line. The policer colours the frame at its start and charges its length at
-its end. Lines leave the partition eastwards on the ingress bus, which passes
-through every partition with one register stage in each.
+A frame is bad when its check sequence or its terminate is wrong, when its
+start word holds anything but the start character and the preamble octets as
+data, or when the next start comes before its terminate. A bad frame counts in
+RX_FCS_ERRORS. The encoder writes the client index into the start block, and
+four blocks make one line. The policer colours the frame at its start and
+charges its length at its end. Lines leave the partition eastwards on the
+ingress bus, which passes through every partition with one register stage in
+each.
 
 At the top the ingress buffer links each line to its client queue as it is
 written. The port's nominator offers its best client for one packet at a time.
@@ -73,7 +77,8 @@ Unit                Clock           Job
 ==================  ==============  ===============================================
 rx buffer           port_rx_clk,    asynchronous FIFO with Gray pointers; whole idle
                     core_clk        words are not written
-fcs                 core_clk        CRC-32; a bad frame ends in an error line or is
+fcs                 core_clk        CRC-32, with the start word and terminate
+                                    checks; a bad frame ends in an error line or is
                                     dropped before its first line leaves
 encoder             core_clk        64b/66b blocks, client index in the start block,
                                     four blocks a line

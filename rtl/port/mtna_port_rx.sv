@@ -68,6 +68,7 @@ module mtna_port_rx
   logic                is_term;
   logic [2:0]          term_octets;
   logic                term_ok;
+  logic                start_ok;
   logic                trigger;
   logic [11:0]         vid;
 
@@ -76,7 +77,7 @@ module mtna_port_rx
   logic                parsed_start;
   logic                parsed_data;
   logic                parsed_term;
-  logic                parsed_term_ok;
+  logic                parsed_control_ok;
   logic                parsed_cut;
   logic                parsed_overflow;
   logic                parsed_trigger;
@@ -90,7 +91,7 @@ module mtna_port_rx
   logic [4:0]          stage_start;
   logic [4:0]          stage_data;
   logic [4:0]          stage_term;
-  logic [4:0]          stage_term_ok;
+  logic [4:0]          stage_control_ok;
   logic [4:0]          stage_cut;
   logic [4:0]          stage_overflow;
   logic [4:0]          stage_trigger;
@@ -207,6 +208,10 @@ module mtna_port_rx
   end
 
   assign term_ok = (word_data[8*term_octets +: 8] == XC_TERM);
+
+  // A start word still opens a frame when octets 1 to 7 are not the preamble as
+  // data, and the packer drops that frame as errored.
+  assign start_ok = (word_ctrl[7:1] == 7'h00) && (word_data[63:8] == {8'hD5, {6{8'h55}}});
   assign is_start = !word_cut && word_ctrl[0] && (word_data[7:0] == XC_START);
   assign is_data = !word_cut && !is_start && in_frame && (word_ctrl == 8'h00);
   assign is_term = !word_cut && !is_start && in_frame && (word_ctrl != 8'h00);
@@ -254,7 +259,7 @@ module mtna_port_rx
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      parsed_term_ok <= term_ok;
+      parsed_control_ok <= is_start ? start_ok : term_ok;
       parsed_overflow <= word_overflow;
       parsed_enabled <= port_control[0];
       parsed_word <= word_data;
@@ -345,7 +350,7 @@ module mtna_port_rx
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      stage_term_ok <= {stage_term_ok[3:0], parsed_term_ok};
+      stage_control_ok <= {stage_control_ok[3:0], parsed_control_ok};
       stage_overflow <= {stage_overflow[3:0], parsed_overflow};
       stage_enabled <= {stage_enabled[3:0], parsed_enabled};
       stage_block[0] <= encoded_block;
@@ -376,7 +381,7 @@ module mtna_port_rx
     .in_start(stage_start[4]),
     .in_data(stage_data[4]),
     .in_term(stage_term[4]),
-    .in_term_ok(stage_term_ok[4]),
+    .in_control_ok(stage_control_ok[4]),
     .in_cut(stage_cut[4]),
     .in_overflow(stage_overflow[4]),
     .in_trigger(stage_trigger[4]),

@@ -11,7 +11,7 @@ module mtna_rx_packer
   input  logic                in_start,
   input  logic                in_data,
   input  logic                in_term,
-  input  logic                in_term_ok,     // terminate character where the first control octet is
+  input  logic                in_control_ok,  // a whole start word, or a terminate where the first control octet is
   input  logic                in_cut,
   input  logic                in_overflow,
   input  logic                in_trigger,     // the frame decision travels with this word
@@ -55,6 +55,7 @@ module mtna_rx_packer
   logic                active;
   logic                started;
   logic                dropping;
+  logic                errored;          // dropped for its start word, counted at its end
   logic [CLIENT_W-1:0] client;
   logic                charged;
   logic                green;
@@ -69,6 +70,7 @@ module mtna_rx_packer
   logic                active_next;
   logic                started_next;
   logic                dropping_next;
+  logic                errored_next;
   logic [CLIENT_W-1:0] client_next;
   logic                charged_next;
   logic                green_next;
@@ -102,7 +104,7 @@ module mtna_rx_packer
   logic                pop;
 
   assign advance = (queue_count != 2'd2);
-  assign fcs_bad = !(in_term_ok && in_fcs_ok);
+  assign fcs_bad = !(in_control_ok && in_fcs_ok);
   assign block = (in_term && fcs_bad) ? ERROR_BLOCK : in_block;
 
   // Blocks held so far with the new block after them
@@ -130,6 +132,7 @@ module mtna_rx_packer
     active_next = active;
     started_next = started;
     dropping_next = dropping;
+    errored_next = errored;
     client_next = client;
     charged_next = charged;
     green_next = green;
@@ -152,9 +155,13 @@ module mtna_rx_packer
     drop_now = dropping;
 
     if (in_valid && (in_cut || in_start)) begin
-      // An open frame ends in an error line if it has started and is dropped if not
-      if (active && !dropping) begin
-        abort_event = 1'b1;
+      // An open frame ends in an error line if it has started and is dropped if not.
+      // A start ends it as a missing terminate, and only a cut counts as an abort.
+      if (active && errored) begin
+        fcs_event = 1'b1;
+      end else if (active && !dropping) begin
+        fcs_event = in_start;
+        abort_event = in_cut;
         if (started) begin
           push = 1'b1;
           push_line = with_error;
@@ -167,7 +174,8 @@ module mtna_rx_packer
 
       active_next = in_start;
       started_next = 1'b0;
-      dropping_next = in_start && !in_enabled;
+      dropping_next = in_start && !(in_enabled && in_control_ok);
+      errored_next = in_start && in_enabled && !in_control_ok;
       pending_next[0] = in_block;
       pending_count_next = in_start ? 2'd1 : 2'd0;
     end else if (in_valid && active && (in_data || in_term)) begin
@@ -186,6 +194,7 @@ module mtna_rx_packer
 
       if (drop_now) begin
         dropping_next = 1'b1;
+        fcs_event = errored && in_term;
       end else if (in_term) begin
         pending_count_next = 2'd0;
         push_eop = 1'b1;
@@ -239,6 +248,7 @@ module mtna_rx_packer
       active_next = active;
       started_next = started;
       dropping_next = dropping;
+      errored_next = errored;
       client_next = client;
       charged_next = charged;
       green_next = green;
@@ -259,6 +269,7 @@ module mtna_rx_packer
       active <= 1'b0;
       started <= 1'b0;
       dropping <= 1'b0;
+      errored <= 1'b0;
       client <= '0;
       charged <= 1'b0;
       green <= 1'b0;
@@ -267,6 +278,7 @@ module mtna_rx_packer
       active <= active_next;
       started <= started_next;
       dropping <= dropping_next;
+      errored <= errored_next;
       client <= client_next;
       charged <= charged_next;
       green <= green_next;
