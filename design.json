@@ -160,14 +160,12 @@
       "+test=deskew",
       "+test=sizes_small",
       "+test=sizes_large",
-      "+test=resets_ports",
-      "+test=resets_core",
+      "+test=resets",
       "+test=resets_sweep +verilator+rand+reset+2 +random_memories",
       "+test=errors_closed",
       "+test=table",
       "+test=apb",
-      "+test=review_gap",
-      "+test=review_slots"
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

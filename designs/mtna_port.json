@@ -60,13 +60,11 @@
       "+test=deskew",
       "+test=sizes_small",
       "+test=sizes_large",
-      "+test=resets_ports",
-      "+test=resets_core",
+      "+test=resets",
       "+test=errors",
       "+test=table",
       "+test=apb",
-      "+test=review_gap",
-      "+test=review_slots"
+      "+test=review"
     ],
     "instance": "dut.u_port0"
   },

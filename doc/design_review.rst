@@ -58,7 +58,7 @@ First review
        14%, and a nomination per line gives 0.33 slots a cycle against 0.651.
      - Nomination per packet. The scheduler fetches lines by earliest next
        slot against each repacker's block count, with two lines in reserve.
-     - ``workload``, ``sizes_small``, ``sizes_large`` and ``review_gap``, with
+     - ``workload``, ``sizes_small``, ``sizes_large`` and ``review``, with
        egress within 2% of ingress (``mtna_tb``) and no idle block inside a
        lane packet (``mtna_lane_monitor``). Not covered: no RTL assertion holds
        the 10-cycle loop. The unit bench of ``mtna_port`` bounds the
@@ -70,7 +70,7 @@ First review
      - One marker, then ``MARKER_ROUNDS`` whole rounds (16,381 words).
      - ``mtna_lane_monitor`` requires exactly 20 x ``MARKER_ROUNDS`` words
        between markers. This is seen only at ``MARKER_ROUNDS`` = 16, in
-       ``resets_core``, ``errors``, ``table`` and ``review_slots``. No run sees
+       ``resets``, ``errors``, ``table`` and ``review``. No run sees
        two markers at the reset value of 819.
    * - DR-6
      - serious
@@ -78,10 +78,10 @@ First review
        and a clean zero replays 13 stale words.
      - Every asynchronous FIFO takes each side's reset into the other side,
        so both pointers empty together, and the reader aborts the frame.
-     - ``resets_ports`` (each port_rx_rst_n) and ``resets_core`` (each
-       mtn_rx_rst_n and tx_rst_n), alone for 200 ns in mid-traffic. No frame
-       may be duplicated, reordered or altered, and every frame sent after the
-       reset has settled must arrive (``mtna_scoreboard``).
+     - ``resets`` (each port_rx_rst_n, mtn_rx_rst_n and tx_rst_n), alone for
+       200 ns in mid-traffic. No frame may be duplicated, reordered or
+       altered, and every frame sent after the reset has settled must arrive
+       (``mtna_scoreboard``).
    * - DR-7
      - serious
      - An APB access during core reset waits for ever, and a reset between
@@ -90,9 +90,9 @@ First review
        during either ends at once with PSLVERR. Both resets clear the request.
      - ``apb`` requires PSLVERR within two cycles during core_rst_n, and a
        write cut by apb_rst_n or core_rst_n must land at most once.
-       ``resets_ports`` and ``resets_core`` make an access in the first apb_clk
-       cycle after each reset (``mtna_tb``). Not covered: an access during init
-       only has to end within the 400-cycle time-out.
+       ``resets`` makes an access in the first apb_clk cycle after each
+       reset (``mtna_tb``). Not covered: an access during init only has to
+       end within the 400-cycle time-out.
    * - DR-8
      - serious
      - A lost terminate leaves a client's packet open until the egress buffer
@@ -167,7 +167,7 @@ settled in the specification and given a test.
      - Above the fill threshold the transmit buffer may remove a whole idle
        word after a terminate, leaving the terminate and the rest of its word
        as the gap.
-     - ``review_gap`` (68-octet frames, clients at +100 ppm with an 8-octet
+     - ``review`` (68-octet frames, clients at +100 ppm with an 8-octet
        average gap, tx_clk at -100 ppm). Egress must stay within 2% of ingress
        (``mtna_tb``) and no frame may be lost (``mtna_scoreboard``). The
        shortened gap itself is checked in the unit bench of ``mtna_port``.
@@ -189,7 +189,7 @@ settled in the specification and given a test.
        them, so cut-through breaks long frames.
      - On a port with fewer than five slots the egress buffer queues a packet
        only when complete, and closes a frame longer than the quota in error.
-     - ``review_slots``, where port 0 keeps four slots and takes 1,518-octet
+     - ``review``, where port 0 keeps four slots and takes 1,518-octet
        frames at 75% load, and no frame may be cut (``mtna_scoreboard``).
        ``errors_closed``, where port 4 keeps one slot and every packet of 64
        lines or more on the lanes must reach the client closed in error
@@ -200,7 +200,7 @@ settled in the specification and given a test.
        word and sends whole frames to another port until the next marker.
      - After a reset that empties a lane transmit buffer, both lanes send
        invalid headers and restart the calendar with a marker.
-     - ``resets_core`` (tx_rst_n alone) and ``review_slots`` (three tx_rst_n
+     - ``resets`` (tx_rst_n alone) and ``review`` (three tx_rst_n
        pulses). No frame may reach another port (``mtna_scoreboard``), and the
        lanes must deskew again. Not covered: the invalid headers before the
        first marker, since ``mtna_lane_monitor`` judges the lanes from that
@@ -211,7 +211,7 @@ settled in the specification and given a test.
        credits never return, until a port stops.
      - The port returns one credit for each discarded line, also for lines
        arriving during the clear.
-     - ``review_slots``, where every port must carry 98% of its offered bits
+     - ``review``, where every port must carry 98% of its offered bits
        after three tx_rst_n pulses (``mtna_tb``). The exact credit count, with
        lines arriving during the clear, is checked in the unit bench of
        ``mtna_port``.
@@ -245,7 +245,7 @@ sound.
      - Rule written into the interface: chosen per packet at its start from
        the receive copy in use, frames up to 2,000 octets, a longer one closed
        at its 64th line.
-     - ``review_slots`` (a four-slot port carries 1,518-octet frames whole) and
+     - ``review`` (a four-slot port carries 1,518-octet frames whole) and
        ``table`` (port 2 drops to four slots in mid-frame, so its started
        packet stays cut-through and underruns, and TX_ERRORS counts while
        CLOSED_PACKETS and RX_ABORTS do not). ``mtna_egress_tb`` closes a longer
@@ -278,7 +278,7 @@ sound.
        their credits, as it already did; the interface now says so.
      - The unit bench of ``mtna_port``, where after tx_rst_n in mid-traffic no
        client word may stand outside a frame and every egress credit must
-       return. ``resets_core`` and ``review_slots`` pulse tx_rst_n as well, but
+       return. ``resets`` and ``review`` pulse tx_rst_n as well, but
        their sinks are relaxed until the reset has settled, so only the credits
        are seen there.
    * - CR-5

@@ -107,14 +107,14 @@ sizes_small    64, 65 and 68 octets at line rate, one phase each. The 68-octet  
                phase runs with TX_FILL_THRESHOLD at 255, and every sink must
                see the 12-octet average gap.
 sizes_large    1,518 and 9,600 octets and a random mix, one phase each.             DR-1, DR-2
-resets_ports   Each ``port<p>_rx_rst_n`` alone in mid-traffic for exactly 200 ns,   DR-6
-               an ID read in the first ``apb_clk`` cycle after it.
-resets_core    Each lane reset, ``tx_rst_n``, ``apb_rst_n`` and ``core_rst_n``      DR-6, DR-7
-               alone, then all thirteen together, each for exactly 200 ns in
-               mid-traffic with an access after it. PREADY low during
-               ``apb_rst_n``, PSLVERR at once during ``core_rst_n``. A last
-               ``tx_rst_n`` with no traffic leaves TX_FRAMES and TX_ERRORS as
-               they were.
+resets         Each ``port<p>_rx_rst_n`` alone in mid-traffic for exactly 200 ns,   DR-6, DR-7
+               an ID read in the first ``apb_clk`` cycle after it. Then, after a
+               power-on reset, each lane reset, ``tx_rst_n``, ``apb_rst_n`` and
+               ``core_rst_n`` alone, then all thirteen together, each for
+               exactly 200 ns in mid-traffic with an access after it. PREADY
+               low during ``apb_rst_n``, PSLVERR at once during ``core_rst_n``.
+               A last ``tx_rst_n`` with no traffic leaves TX_FRAMES and
+               TX_ERRORS as they were.
 resets_sweep   From a random start, all thirteen resets together for 200 ns, then   DR-6, DR-7
                ``apb_rst_n`` and ``core_rst_n`` swept over the cycles of an APB
                write, a start word in the first cycle after each port reset,
@@ -141,12 +141,13 @@ table          Ports 3 and 7 trade slots 15 and 35 in mid-traffic. Port 2 loses 
 apb            Reset values, read-back, PSLVERR for strobes, read-only and          DR-7
                unmapped addresses. A write cut by ``apb_rst_n`` or ``core_rst_n``
                lands at most once. PBS is read back on every port.
-review_gap     68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
-               ``tx_clk`` at -100 ppm.
-review_slots   Port 5 queues 36 frames of six clients with no slot, which must      second review
-               then leave by least finish tag. Port 0 keeps four slots and takes
-               1,518-octet frames at 75% load, then three ``tx_clk`` pulses, after
-               which every port still carries its offered rate.
+review         68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
+               ``tx_clk`` at -100 ppm. Then, after a power-on reset with every
+               clock retuned to its nominal rate, port 5 queues 36 frames of six
+               clients with no slot, which must then leave by least finish tag.
+               Port 0 keeps four slots and takes 1,518-octet frames at 75% load,
+               then three ``tx_clk`` pulses, after which every port still
+               carries its offered rate.
 =============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
@@ -161,13 +162,13 @@ through its single slot. When traffic stops its source may still send one
 The 10.1 us is rounded up to 12 us. On the current design the counts are full
 4.3 us after the stop.
 
-The source gap in ``review_gap`` is 8 octets rather than 12, which adds half a
+The source gap in ``review`` is 8 octets rather than 12, which adds half a
 client word per frame against the regenerated gap. Without the gap rule a
 transmit buffer would then overflow its 64-line quota within a few microseconds,
 where the 200 ppm offset alone needs about 3.3 ms, which is out of reach in a
 short run.
 
-The weighted order in ``review_slots`` is judged packet by packet. Port 5's
+The weighted order in ``review`` is judged packet by packet. Port 5's
 tags are still at their reset value, and its 36 frames of 64 octets (108 lines)
 are all queued before its slots come back, except the first two, which are
 nominated while the queue fills. Each packet on the lanes must belong to a
@@ -184,7 +185,7 @@ every frame, and sources and ``tx_clk`` run at the same rate. A sink counts the
 gap from the terminate character to the next start for gaps of up to 32
 octets, and the average of each port must not exceed 13 octets.
 
-The quiet ``tx_rst_n`` at the end of ``resets_core`` follows the run's last
+The quiet ``tx_rst_n`` at the end of ``resets`` follows the run's last
 reset, which cleared the counters and the frame toggles of the transmit
 buffers together. When every TX_FRAMES count is even, port 0 first sends one
 more frame, so that at least one toggle is set when the reset clears it.
@@ -285,12 +286,11 @@ The list of reset tests and the runs that cover it:
 ====================================  =============================  ==========================================
 Test                                  Covered by                     Not covered
 ====================================  =============================  ==========================================
-Each reset alone at 200 ns            ``resets_ports`` (each port),  ``review_slots`` makes no access after its
-                                      ``resets_core`` (lanes,        ``tx_rst_n`` pulses
-                                      ``tx_rst_n``, ``apb_rst_n``,
+Each reset alone at 200 ns            ``resets`` (each port, lanes,  ``review`` makes no access after its
+                                      ``tx_rst_n``, ``apb_rst_n``,   ``tx_rst_n`` pulses
                                       ``core_rst_n``),
                                       ``resets_sweep``
-All thirteen together at 200 ns       ``resets_core`` (in            none
+All thirteen together at 200 ns       ``resets`` (in                 none
                                       mid-traffic),
                                       ``resets_sweep`` (from a
                                       random start)
@@ -305,15 +305,13 @@ crossing                                                             against ``t
                                                                      clock itself
 Each cycle of a transmit buffer       ``resets_sweep``               none
 pointer crossing
-Outcome of each reset alone           ``resets_ports``,              ``resets_ports`` and ``resets_core`` assert
-                                      ``resets_core``,               at one random time each
-                                      ``resets_sweep``
-APB access in the first cycle         ``resets_ports``,              none
-after a reset                         ``resets_core``,
-                                      ``resets_sweep``
-Client word in the first cycle        ``resets_sweep``               ``resets_ports`` leaves the sources running,
+Outcome of each reset alone           ``resets``,                    ``resets`` asserts each at one random
+                                      ``resets_sweep``               time
+APB access in the first cycle         ``resets``,                    none
+after a reset                         ``resets_sweep``
+Client word in the first cycle        ``resets_sweep``               ``resets`` leaves the sources running,
 after a port reset                                                   with words at random positions
-Lane word in the first cycle after    ``resets_sweep``               ``resets_core`` and ``errors`` do not time
+Lane word in the first cycle after    ``resets_sweep``               ``resets`` and ``errors`` do not time
 a lane reset                                                         the release against the lane words
 ====================================  =============================  ==========================================
 
@@ -495,10 +493,10 @@ Check                                 Run           Mutants caught
 ====================================  ============  =============================
 Terminate in every octet of a line    deskew        terminate source of the
                                                     decoder (block 3, octet 0)
-Weighted order of six clients         review_slots  clamp compare, tag write-back,
+Weighted order of six clients         review        clamp compare, tag write-back,
                                                     pair select, active compare
 12-octet gap with no shortening       sizes_small   deficit carry
-Quiet ``tx_rst_n``                    resets_core   frame-count synchronizer
+Quiet ``tx_rst_n``                    resets        frame-count synchronizer
 Runts of 22 octets                    sizes_large   single-line packet count
 Port 7 refused a sixth slot           table         none (see below)
 ====================================  ============  =============================

@@ -356,6 +356,7 @@ module mtna_tb;
   endtask
 
   task automatic power_on_reset();
+    lanes_restart(1'b1);
     core_rst_n = 1'b0;
     tx_rst_n = 1'b0;
     apb_rst_n = 1'b0;
@@ -803,7 +804,6 @@ module mtna_tb;
 
   // RESETS OF THE CLIENT PORTS
   task automatic run_resets_ports();
-    nominal_clocks();
     power_on_reset();
     wait_init();
     wait_deskew(20000.0);
@@ -882,7 +882,6 @@ module mtna_tb;
     logic [31:0] value;
     bit error;
     bit completed;
-    nominal_clocks();
     power_on_reset();
     wait_init();
     set_marker_rounds(TUNED_ROUNDS);
@@ -950,6 +949,12 @@ module mtna_tb;
     drain(6000.0);
     expect_free_lines();
     expect_quiet_transmit_reset();
+  endtask
+
+  task automatic run_resets();
+    nominal_clocks();
+    run_resets_ports();
+    run_resets_core();
   endtask
 
   // Delivered frames of a policed client against the bucket model, red drops
@@ -1591,7 +1596,6 @@ module mtna_tb;
   task automatic run_review_slots();
     real ingress;
     real egress;
-    nominal_clocks();
     power_on_reset();
     wait_init();
     set_marker_rounds(TUNED_ROUNDS);
@@ -1627,6 +1631,17 @@ module mtna_tb;
     expect_line_rate("after transmit resets", ingress, egress);
     drain(6000.0);
     expect_free_lines();
+  endtask
+
+  // The gap part leaves every port with one client. Running clocks keep their
+  // phases when retuned, so the slots part keeps the lane skews of the first.
+  task automatic run_review();
+    run_review_gap();
+    tx_clock.retune(0.0);
+    lane0_clock.retune(0.0);
+    lane1_clock.retune(0.0);
+    retune_clients(0.0);
+    run_review_slots();
   endtask
 
   // BENCH SELF-TEST
@@ -1824,15 +1839,13 @@ module mtna_tb;
       "deskew": run_deskew();
       "sizes_small": run_sizes('{64, 65, 68}, 1'b1, 68);
       "sizes_large": run_sizes('{1518, 9600, 0});
-      "resets_ports": run_resets_ports();
-      "resets_core": run_resets_core();
+      "resets": run_resets();
       "resets_sweep": run_resets_sweep();
       "errors": run_errors();
       "errors_closed": run_errors(1'b1);
       "table": run_table();
       "apb": run_apb();
-      "review_gap": run_review_gap();
-      "review_slots": run_review_slots();
+      "review": run_review();
       "selftest": run_selftest();
       default: scoreboard.fail({"unknown test ", test_name});
     endcase
