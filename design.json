@@ -165,7 +165,8 @@
       "+test=errors_closed",
       "+test=table",
       "+test=apb",
-      "+test=review"
+      "+test=review",
+      "+test=closes"
     ]
   },
   "spec": "doc/spec.rst",

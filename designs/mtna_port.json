@@ -64,7 +64,8 @@
       "+test=errors",
       "+test=table",
       "+test=apb",
-      "+test=review"
+      "+test=review",
+      "+test=closes"
     ],
     "instance": "dut.u_port0"
   },

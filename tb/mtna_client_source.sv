@@ -80,6 +80,10 @@ module mtna_client_source (
     int seq;
     int vid;
     bit bad;
+    bit open;
+    bit marred;
+    int marred_octet;
+    logic [71:0] marred_word;
     int gap;
     int load_words;
     fate_t fate;
@@ -122,9 +126,31 @@ module mtna_client_source (
 
       frame = build_frame(port_number, client, seq, length, vid, bad);
       frame_words(frame, words);
+
+      // a frame that ends in data, or an error character in the start word
+      open = mtna_tb.open_frames[port_number] > 0;
+      marred = mtna_tb.start_error_octet[port_number] > 0;
+      if (open) begin
+        mtna_tb.open_frames[port_number]--;
+        while (words[words.size() - 1][71:64] != 8'h00) begin
+          void'(words.pop_back());
+        end
+      end
+      if (marred) begin
+        marred_octet = mtna_tb.start_error_octet[port_number];
+        marred_word = words[0];
+        marred_word[8*marred_octet +: 8] = XC_ERROR;
+        marred_word[64 + marred_octet] = 1'b1;
+        words[0] = marred_word;
+        mtna_tb.start_error_octet[port_number] = 0;
+      end
+      if (open || marred) begin
+        fate = FATE_NEVER;
+        mtna_tb.fault_ids[port_number] = (client << 24) | seq;
+      end
       mtna_tb.scoreboard.note_sent(port_number, client, seq, length, vid, bad, fate);
 
-      gap = gap_words(length);
+      gap = open ? mtna_tb.open_gap[port_number] : gap_words(length);
       foreach (words[i]) begin
         drive(words[i]);
         mtna_tb.scoreboard.count_ingress(port_number);

@@ -12,9 +12,13 @@ module mtna_lane_model (
 
   // CONTROLS
   bit enable = 1'b0;
+  bit scripted = 1'b0;             // streams come only from push_blocks
   int rounds = 16;
   int clients = 3;
   bit corrupt_terminate = 1'b0;    // next terminate block gets an unknown type
+  bit copy = 1'b0;                 // table copy named in the markers
+  bit switch_pending = 1'b0;       // standby table and the other copy from the next marker
+  slot_table_t standby_value;
 
   // STATE
   blocks_t     stream [PORTS];
@@ -56,6 +60,18 @@ module mtna_lane_model (
     end
   endfunction
 
+  // A scripted stream is pushed in whole words, so a slot word either takes
+  // four blocks or stays idle.
+  function automatic void push_blocks(input int port, input blocks_t blocks);
+    foreach (blocks[i]) begin
+      stream[port].push_back(blocks[i]);
+    end
+  endfunction
+
+  function automatic int backlog(input int port);
+    return stream[port].size();
+  endfunction
+
   // Whole frames are queued before a slot takes blocks, so a packet never
   // runs dry on the lane. Every seventh slot of a port waits between packets
   // to put idle words on the lane as well.
@@ -64,7 +80,10 @@ module mtna_lane_model (
     block_t block;
     int owner;
     owner = int'(table_value[slot].owner);
-    if (stream[owner].size() == 0 && (word_index + slot) % 7 == 0) begin
+    if (!table_value[slot].enable || (scripted && stream[owner].size() < BLOCKS_PER_LINE)) begin
+      return {BLOCKS_PER_LINE{idle_block()}};
+    end
+    if (!scripted && stream[owner].size() == 0 && (word_index + slot) % 7 == 0) begin
       return {BLOCKS_PER_LINE{idle_block()}};
     end
     while (stream[owner].size() < BLOCKS_PER_LINE) begin
@@ -88,6 +107,7 @@ module mtna_lane_model (
     head[1:0] = SYNC_CTRL;
     head[9:2] = BT_ORDSET;
     head[17:10] = MARKER_CODE;
+    head[18] = copy;
     head[33:26] = 8'(lane);
     word = {BLOCKS_PER_LINE{idle_block()}};
     word[BLOCK_W-1:0] = head;
@@ -102,6 +122,11 @@ module mtna_lane_model (
       lane1_data = {BLOCKS_PER_LINE{66'd0}};
     end else begin
       if (word_index == 0) begin
+        if (switch_pending) begin
+          table_value = standby_value;
+          copy = !copy;
+          switch_pending = 1'b0;
+        end
         lane0_data = marker_word(0);
         lane1_data = marker_word(1);
       end else begin

@@ -39,6 +39,16 @@ module mtna_scoreboard (
   int      sent_sizes [PORTS][$];
   int      cut_ids [PORTS][$];        // client and sequence number of frames closed in error
 
+  // Every frame at a sink in order of arrival, with its client and sequence
+  // number, or -1 for a frame too short to carry them
+  typedef struct {
+    int id;
+    int octets;
+    bit errored;
+  } arrival_note_t;
+
+  arrival_note_t arrivals [PORTS][$];
+
   // Sinks post finished frames here and one process checks them, so the
   // checking code is built once rather than once for every sink.
   typedef struct {
@@ -91,6 +101,7 @@ module mtna_scoreboard (
       sent_clients[p] = {};
       sent_sizes[p] = {};
       cut_ids[p] = {};
+      arrivals[p] = {};
       allow_cut[p] = 1'b0;
       for (int c = 0; c < CLIENT_SLOTS; c++) begin
         /* verilator unroll_disable */
@@ -268,6 +279,12 @@ module mtna_scoreboard (
     record_t record;
     octets_t expected;
     int compare_length;
+    arrival_note_t note;
+
+    note.id = frame_identity(frame, frame_port, client, seq) ? ((client << 24) | seq) : -1;
+    note.octets = frame.size();
+    note.errored = errored;
+    arrivals[port].push_back(note);
 
     if (!frame_identity(frame, frame_port, client, seq)) begin
       if (errored && (allow_cut[port] || may_lose(port))) begin

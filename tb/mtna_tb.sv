@@ -66,6 +66,7 @@ module mtna_tb;
   logic [263:0] lane_tx_data [LANES];
   logic [263:0] model_data [LANES];
   logic [63:0]  tamper_mask = '0;
+  bit           far_end = 1'b0;       // the model transmitter feeds the design's receive lanes
 
   // RUN STATE
   string  test_name;
@@ -122,14 +123,14 @@ module mtna_tb;
   mtna_lane_loop lane0_loop (
     .tx_clk  (tx_clk),
     .rx_clk  (mtn_rx_clk[0]),
-    .tx_data (lane_tx_data[0]),
+    .tx_data (far_end ? model_data[0] : lane_tx_data[0]),
     .rx_data (mtn_rx_data[0])
   );
 
   mtna_lane_loop lane1_loop (
     .tx_clk  (tx_clk),
     .rx_clk  (mtn_rx_clk[1]),
-    .tx_data (lane_tx_data[1]),
+    .tx_data (far_end ? model_data[1] : lane_tx_data[1]),
     .rx_data (mtn_rx_data[1])
   );
 
@@ -1794,6 +1795,7 @@ module mtna_tb;
   endtask
 
   `include "mtna_reset_sweep.svh"
+  `include "mtna_closes.svh"
 
   // WATCHDOG
   initial begin
@@ -1846,6 +1848,7 @@ module mtna_tb;
       "table": run_table();
       "apb": run_apb();
       "review": run_review();
+      "closes": run_closes();
       "selftest": run_selftest();
       default: scoreboard.fail({"unknown test ", test_name});
     endcase
