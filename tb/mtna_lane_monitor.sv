@@ -36,6 +36,18 @@ module mtna_lane_monitor (
   int      long_octets [PORTS][$];
   longint  long_cycles [PORTS][$];
 
+  // LITERAL SYNC HEADERS
+  // Bit 0 of a block goes first on the lane (IEEE 802.3 Clause 49), so a data
+  // block carries 2'b10 and a control block 2'b01. The values are typed here
+  // and not taken from the package, so that a wrong constant there is caught.
+  localparam logic [1:0] LITERAL_DATA = 2'b10;
+  localparam logic [1:0] LITERAL_CONTROL = 2'b01;
+
+  bit      literal_open [PORTS];
+  bit      literal_hunting [PORTS];
+  bit      literal_reported = 1'b0;   // the first fault fails the run, the rest are counted
+  int      literal_faults = 0;
+
   // After a restart a port may resume in the middle of a packet whose head was
   // lost with the lane buffers, so each port waits for its next start.
   function automatic void restart();
@@ -44,6 +56,8 @@ module mtna_lane_monitor (
       /* verilator unroll_disable */
       in_packet[p] = 1'b0;
       hunting[p] = 1'b1;
+      literal_open[p] = 1'b0;
+      literal_hunting[p] = 1'b1;
     end
   endfunction
 
@@ -58,6 +72,56 @@ module mtna_lane_monitor (
 
   function automatic void fail(input string message);
     mtna_tb.scoreboard.fail({"lane: ", message});
+  endfunction
+
+  function automatic void literal_fault(input string message);
+    literal_faults++;
+    if (!literal_reported) begin
+      literal_reported = 1'b1;
+      fail(message);
+    end
+  endfunction
+
+  function automatic bit literal_control_type(input logic [7:0] block_type);
+    case (block_type)
+      8'h1E, 8'h78, 8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // A marker or an idle word: control blocks only, block 0 of first_type and
+  // the others of type 0x1E
+  function automatic void literal_word(input logic [263:0] word, input logic [7:0] first_type, input string what);
+    block_t block;
+    for (int k = 0; k < BLOCKS_PER_LINE; k++) begin
+      block = lane_block(word, k);
+      if (block[1:0] != LITERAL_CONTROL || block[9:2] != ((k == 0) ? first_type : 8'h1E)) begin
+        literal_fault($sformatf("%s block %0d has sync header %b and type %02x, expected %b and %02x", what, k,
+                                block[1:0], block[9:2], LITERAL_CONTROL, (k == 0) ? first_type : 8'h1E));
+      end
+    end
+  endfunction
+
+  // Within a port's stream a data header stands only inside a packet, and a
+  // control header only on a block type of Clause 49.
+  function automatic void literal_block(input int port, input block_t block);
+    logic [7:0] block_type;
+    block_type = block[9:2];
+    if (block[1:0] == LITERAL_DATA) begin
+      if (!literal_open[port] && !literal_hunting[port]) begin
+        literal_fault($sformatf("port %0d block with the data header %b outside a packet", port, LITERAL_DATA));
+      end
+    end else if (block[1:0] != LITERAL_CONTROL) begin
+      literal_fault($sformatf("port %0d block with sync header %b", port, block[1:0]));
+    end else if (!literal_control_type(block_type)) begin
+      literal_fault($sformatf("port %0d block with the control header %b and type %02x", port, LITERAL_CONTROL,
+                              block_type));
+    end else if (block_type == BT_START) begin
+      literal_open[port] = 1'b1;
+      literal_hunting[port] = 1'b0;
+    end else begin
+      literal_open[port] = 1'b0;
+    end
   endfunction
 
   function automatic void begin_period(input logic [263:0] word0, input logic [263:0] word1);
@@ -168,12 +232,14 @@ module mtna_lane_monitor (
     slot_entry_t entry;
     entry = copies[in_use][slot];
     if (!entry.enable) begin
+      literal_word(word, 8'h1E, $sformatf("disabled slot %0d", slot));
       if (!is_idle_word(word)) begin
         fail($sformatf("disabled slot %0d carries a word that is not idle", slot));
       end
       return;
     end
     for (int k = 0; k < BLOCKS_PER_LINE; k++) begin
+      literal_block(int'(entry.owner), lane_block(word, k));
       port_block(int'(entry.owner), lane_block(word, k));
     end
   endfunction
@@ -199,6 +265,8 @@ module mtna_lane_monitor (
         if (aligned) begin
           rounds_before = rounds;
         end
+        literal_word(lane0_data, BT_ORDSET, "lane 0 marker");
+        literal_word(lane1_data, BT_ORDSET, "lane 1 marker");
         begin_period(lane0_data, lane1_data);
       end else if (aligned) begin
         words_since_marker++;
