@@ -19,8 +19,10 @@ Client word
 
 Block
   One 66-bit block stands for one client word. Bits ``[1:0]`` are the sync
-  header (``01`` data, ``10`` control) and bits ``[65:2]`` the payload, whose
-  octet 0 is the block type of a control block. Block types follow IEEE 802.3
+  header, with the value 2'b10 on a data block and 2'b01 on a control block,
+  and bits ``[65:2]`` the payload, whose octet 0 is the block type of a control
+  block. Bit 0 of a block is sent first on a lane, so the headers go out as
+  IEEE 802.3 Clause 49 sends them (0 then 1 for data). Block types follow IEEE 802.3
   Clause 49: 0x1E (all control: idle 0x00 or error 0x1E in each 7-bit code),
   0x78 (start in lane 0), 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
   (terminate after 0 to 7 data octets), and 0x4B (ordered set, used only for

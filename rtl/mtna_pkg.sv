@@ -18,8 +18,8 @@ package mtna_pkg;
   parameter int COUNT_W = 3;                          // valid blocks in a line, 1 to 4
 
   // Sync header field values; bit 0 of a block is sent first.
-  parameter logic [1:0] SYNC_DATA = 2'b01;
-  parameter logic [1:0] SYNC_CTRL = 2'b10;
+  parameter logic [1:0] SYNC_DATA = 2'b10;
+  parameter logic [1:0] SYNC_CTRL = 2'b01;
 
   // Block type field of control blocks (payload octet 0)
   parameter logic [7:0] BT_CTRL = 8'h1E;     // all control: idle or error codes

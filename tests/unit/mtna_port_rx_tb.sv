@@ -91,7 +91,7 @@ module tb;
   int          want_red = 0;
   int          want_aborts = 0;
 
-  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b10};
+  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, SYNC_CTRL};
 
   function automatic logic [31:0] crc32(input byte octets [$]);
     logic [31:0] state;
@@ -150,14 +150,14 @@ module tb;
     line_t       lines [$];
 
     payload = {8'hD5, {5{8'h55}}, 8'(client), 8'h78};
-    blocks.push_back({payload, 2'b10});
+    blocks.push_back({payload, SYNC_CTRL});
     full_words = octets.size() / 8;
     rest = octets.size() % 8;
     for (int w = 0; w < full_words; w++) begin
       for (int i = 0; i < 8; i++) begin
         payload[8*i +: 8] = octets[8*w + i];
       end
-      blocks.push_back({payload, 2'b01});
+      blocks.push_back({payload, SYNC_DATA});
     end
     payload = '0;
     payload[7:0] = (rest == 0) ? 8'h87 : (rest == 1) ? 8'h99 : (rest == 2) ? 8'hAA : (rest == 3) ? 8'hB4 :
@@ -165,7 +165,7 @@ module tb;
     for (int i = 0; i < rest; i++) begin
       payload[8 + 8*i +: 8] = octets[8*full_words + i];
     end
-    blocks.push_back(bad_fcs ? ERROR_BLOCK : {payload, 2'b10});
+    blocks.push_back(bad_fcs ? ERROR_BLOCK : {payload, SYNC_CTRL});
 
     line_total = (blocks.size() + 3) / 4;
     for (int l = 0; l < line_total; l++) begin
