@@ -9,10 +9,10 @@ set partitions {0 1 2 3 4 5 6 7}
 set reset_ports [get_ports {core_rst_n tx_rst_n apb_rst_n port*_rx_rst_n mtn*_rx_rst_n}]
 
 # RESETS
-# The top bounds each partition's reset pins by 700 ps and the partition
-# bounds the way on to its synchronizers' clear pins by the same figure. The
-# top's bound names hierarchical pins, which end no path in the flat design,
-# so the whole release path from the top pin to each clear pin gets the one
+# The top bounds each partition's reset pins by 400 ps and the partition
+# bounds the way on to its synchronizers' clear pins by 700 ps. The top's
+# bound names hierarchical pins, which end no path in the flat design, so the
+# whole release path from the top pin to each clear pin gets the 700 ps
 # crossing bound instead. Assertion into the partition registers is covered by
 # the top's 833 ps bound from the reset pins.
 foreach partition $partitions {

@@ -91,8 +91,10 @@ set_max_delay 700 -ignore_clock_latency -from $reset_ports -to [get_pins */RESET
 # synchronizer inside the partition, so the two levels share it: the partition
 # takes up to 262 ps from its reset pins at the slow corner (run
 # partition_closure), and the top keeps 400 ps. With 700 ps at both levels the
-# flat path from core_rst_n into u_port0 took 761 ps (run top_closure).
-set_max_delay 400 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/tx_rst_n u_port*/port_rx_rst_n}]
+# flat path from core_rst_n into u_port0 took 761 ps (run top_closure). The
+# bound names the reset ports as well as the pins, because the timer ranks an
+# exception with -from and -to above the 833 ps one below with -from alone.
+set_max_delay 400 -ignore_clock_latency -from $reset_ports -to [get_pins {u_port*/core_rst_n u_port*/tx_rst_n u_port*/port_rx_rst_n}]
 # Assertion also runs on through the clear arcs of the synchronizers into every
 # register of the domain. A reset is held for at least 200 ns, so it only has to
 # settle within one cycle of the fastest clock.
