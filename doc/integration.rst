@@ -150,7 +150,8 @@ Clocks
 
 All functional clocks are asynchronous to each other. Both lane receive clocks
 must come from the same far-end transmitter, so they share one frequency, and
-the block aligns up to 60 ns of skew between them.
+the block aligns up to 60 ns of skew between them while ``MARKER_ROUNDS`` is 3
+or more.
 
 ====================  ==========================  ================  ==========================  =========================
 Clock                 Pin                         Source            Frequency (SDC period)      Reaches

@@ -30,7 +30,10 @@ Block
 
 Client index
   The encoder writes the client index into octet 1 of the start block, where the
-  first preamble octet stood. The transmit decoder writes 0x55 back.
+  first preamble octet stood. The transmit decoder writes 0x55 back. The
+  receiver takes a start block whose index is at or above ``CLIENTS`` as an
+  error block, so its packet is dropped and counted in DROPPED_BLOCKS. Both ends
+  of a link must therefore be built with the same ``CLIENTS``.
 
 Line
   A line is four blocks, block ``k`` in bits ``[66*k+65:66*k]``, with a count of
@@ -56,6 +59,9 @@ Marker
   marker word has block 0 as an ordered set with octet 1 = 0x4D, octet 2 bit 0 =
   the table copy in use from this marker on, and octet 3 = the lane number;
   blocks 1 to 3 are idle blocks. The word after a marker is calendar position 0.
+  A lane pair loses alignment when a marker is missing or corrupted on either
+  lane where one is due, or when a marker comes where none is due. Invalid
+  words between markers close the packets that they hit but lose no alignment.
 
 Slot table
   40 entries of owner port (3 bits) and enable, in two copies at each end,
@@ -63,8 +69,10 @@ Slot table
   The transmitter changes to its standby copy at a marker when a switch has been
   requested and the copy passed its check, and writes the copy's number into
   that marker. The receiver uses, from each marker on, the receive copy that the
-  marker names. A table passes its check when every port has at most five
-  enabled slots and any two slots of one port lie at least four calendar
+  marker names. That copy must equal the far end's transmit copy, which passed
+  its check there, since the receiver checks nothing. A table passes its check
+  when every port has at most five enabled slots and any two enabled slots of
+  one port lie at least four calendar
   positions apart, counted round the 20 positions. The reset table gives slot
   ``s`` to port ``s mod 8``, enabled, in both copies at both ends.
 
@@ -168,14 +176,13 @@ Ingress lines
 Egress lines
   Lines reach a port in packet order, each against one egress credit. Each port
   has a quota of 64 egress lines, which includes the empty line that its chain
-  keeps at its tail (so EGRESS_FREE reads 512 at rest). A packet is queued to
-  its port once two lines are in, except on a port that has fewer than five
-  enabled slots in the receive copy in use when the packet starts. Such a port
-  receives lines slower than its client sends them, so its packets are queued
-  only when complete. Because the quota includes the tail line, a stored frame
-  there holds at most 63 lines (frames up to 2,000 octets), and a longer one is
-  closed in error at its 64th line. The choice is made once, at the start of a
-  packet, so a table switch in mid-packet does not change it. Reassembly closes a
+  keeps at its tail (so EGRESS_FREE reads 512 at rest). A packet is queued once
+  two lines are in while its port has five enabled slots in the receive copy in
+  use, and otherwise when it is complete. A packet already queued stays queued.
+  A port with fewer than five slots receives lines slower than its client sends
+  them, so its packets are stored until complete. Because the quota includes
+  the tail line, a stored frame holds at most 63 lines (frames up to 2,000
+  octets), and a longer one is closed in error at its 64th line. Reassembly closes a
   packet in error when a start, an idle block or an error block comes while it
   is open, and refuses a start that finds the quota full. A packet that starts
   and ends within one lane word is shorter than any frame and is closed too. error is
@@ -210,7 +217,10 @@ APB4 with 32-bit data. ``paddr[1:0]`` and ``pprot`` are ignored. A write with
 ``pstrb`` other than 0xF, a write to a read-only register and an access to an
 unmapped address complete with PSLVERR and change nothing. While ``core_rst_n``
 is low, and until the core side has finished its own start-up, every access
-completes in the next cycle with PSLVERR. Otherwise an access completes once the
+completes in the next cycle with PSLVERR. The slave learns of ``core_rst_n``
+through a two-stage synchronizer, so an access set up in the first
+``apb_clk`` cycles after the fall still goes to the core side and completes
+with PSLVERR one or two cycles later. Otherwise an access completes once the
 core side has answered, in no fixed number of cycles. During ``apb_rst_n``
 PREADY is low. The slave leaves reset up to three ``apb_clk`` cycles after the
 pin is released; an access whose setup phase falls in that time is carried out
@@ -223,19 +233,26 @@ Top registers (byte address)
   ========  ===================  ====  =========  ==========================================
   0x0000    ID                   RO    4D544E41   identifier
   0x0004    STATUS               RO    -          0 init done, 1 lane 0 aligned, 2 lane 1
-                                                  aligned, 3 lanes deskewed, 15:8 lane 1 skew
+                                                  aligned, 3 lanes deskewed (set at the first
+                                                  pair of markers that the lanes align on),
+                                                  15:8 lane 1 skew
                                                   against lane 0 in lane words (signed,
                                                   positive when lane 1 is late)
-  0x0008    MARKER_ROUNDS        RW    819        15:0 whole rounds between markers;
-                                                  line rate needs at least 232
+  0x0008    MARKER_ROUNDS        RW    819        15:0 whole rounds between markers, at
+                                                  least 3; line rate needs at least 232,
+                                                  and below 232 a frame may be cut at its
+                                                  client port
   0x000C    TABLE_SWITCH         RW    0          write 1 to bit 0 to check the transmit
                                                   standby copy and switch at the next marker.
                                                   Read: 0 pending, 1 rejected, 2 transmit
-                                                  copy in use, 3 receive copy in use
-  0x0010    REALIGNMENTS         RO    0          losses of alignment after the first one,
-                                                  lane resets included
+                                                  copy in use, 3 receive copy in use;
+                                                  1 holds until the next request that is
+                                                  not ignored
+  0x0010    REALIGNMENTS         RO    0          every loss of alignment since
+                                                  ``core_rst_n``, lane resets included
   0x0014    CLOSED_PACKETS       RO    0          packets closed in error by reassembly
-  0x0018    DROPPED_BLOCKS       RO    0          blocks dropped by reassembly outside packets
+  0x0018    DROPPED_BLOCKS       RO    0          blocks other than idle dropped by
+                                                  reassembly outside packets
   0x001C    INGRESS_FREE         RO    1024       free ingress lines
   0x0020    EGRESS_FREE          RO    512        free egress lines
   0x0100    TX_STANDBY[0..39]    RW    default    2:0 owner port, 8 enable; the transmit copy
@@ -253,7 +270,9 @@ Port registers, at 0x1000 + 0x400 * port + offset
   0x000     PORT_CONTROL         RW    1          0 receive enable, 1 policer enable
   0x004     RX_FRAMES            RO    0          frames whose last line left without abort
   0x008     RX_FCS_ERRORS        RO    0          frames with a bad check sequence, a bad
-                                                  terminate or an error character
+                                                  terminate (the frame ends in an idle,
+                                                  error or start character instead of a
+                                                  terminate) or an error character
   0x00C     RX_CLASS_MISSES      RO    0          frames that matched no entry
   0x010     RX_RED_DROPS         RO    0          red frames dropped
   0x014     RX_ABORTS            RO    0          frames cut or dropped for credit, receive
@@ -273,16 +292,41 @@ Port registers, at 0x1000 + 0x400 * port + offset
   ========  ===================  ====  =========  ==========================================
 
 Counters count up and wrap at 2^32, and only ``core_rst_n`` clears them.
+A frame is counted once. One that matches no entry is counted only in
+RX_CLASS_MISSES, and one cut for credit or by a receive reset only in
+RX_ABORTS, whatever its check sequence. Characters after a terminate in its
+own word are ignored.
+
+Receive enable (PORT_CONTROL bit 0) is sampled at a start word. A frame that
+starts while it is 0 is dropped and counted nowhere.
+
 The policer colours a frame red when its peak bucket is at or below zero,
 yellow when only its committed bucket is, and green otherwise. At the end of the
-frame its length is taken from both buckets if it was green and from the peak
-bucket if it was yellow. Every 1,024 cycles each client's buckets gain CIR and
-PIR bytes, up to CBS and PBS, and both start full. After
-reset CLASS[0] is valid with mask 0, so that every frame goes to client 0, and
-the other entries are invalid. The first valid entry in client order whose
-VLAN ID matches under its mask (``(vid ^ entry) & mask == 0``) gives the client;
-an untagged frame has VLAN ID 0. Registers of clients at or above ``CLIENTS``
-are unmapped.
+frame its length, from the destination address to the check sequence, is taken
+from both buckets if it was green and from the peak bucket if it was yellow.
+Every 1,024 cycles each client's buckets gain CIR and PIR bytes, up to CBS and
+PBS, and both start full. A bucket above a newly written size is cut to it at
+the next refill. While PORT_CONTROL bit 1 is 0 every frame passes and no bucket
+is charged.
+
+After reset CLASS[0] is valid with mask 0, so that every frame goes to client
+0, and the other entries are invalid. A frame is tagged when its type is
+0x8100, and an untagged frame has VLAN ID 0. The first valid entry in client
+order whose VLAN ID matches under its mask (``(vid ^ entry) & mask == 0``)
+gives the client. Registers of clients at or above ``CLIENTS`` are unmapped.
+
+Each granted line adds WFQ_INCREMENT to its client's finish tag, and the port
+nominates the ready client with the least tag. When a client becomes busy again, a
+tag below the tag of the last nominated client is raised to it, so an idle
+client restarts level with the busy ones.
+
+Both ends of a link must hold the same ``MARKER_ROUNDS``, since the receiver
+expects markers at its local value. At the transmitter a new value ends the
+period in progress at the first round boundary at which its round count has
+reached the new value. A write in service makes the receiver lose alignment
+once (REALIGNMENTS counts it) and close the packets on their way. With 1 or 2
+rounds a marker of one period can be paired with one of another, so the lanes
+may read as deskewed while misaligned.
 
 Where requests meet
 -------------------

@@ -282,12 +282,12 @@ and the OAM engine, which owns APB, to the south.
   east-block logic does not spread under the partitions and fill its few
   horizontal tracks.
 - A 2.16 um channel west of P0 holds the ties of P0's unused west inputs.
-- East block, full height, from the west: a 25 um landing area where both
+- East block, full height, from the west: a 22 um landing area where both
   buses meet P7 with the logic that takes and gives their lines, the ingress
   data macros in back-to-back pairs above the egress data macros, the link
-  macros and register files in four columns, and a 15 um strip at the east
+  macros and register files in four columns, and a 25 um strip at the east
   edge for the lane logic, so that the lane buses end before the columns.
-  Every macro pin edge faces a logic channel of 7.5 um. Macros are not
+  Every macro pin edge faces a logic channel of 6.5 um. Macros are not
   rotated.
 - The partition origins and every macro sit on a 2.16 um grid in y, where
   rows (0.27 um) meet the M4 and M6 tracks (0.048 and 0.064 um), so that block

@@ -714,20 +714,22 @@ Where the interface leaves a choice, the bench accepts either outcome:
   all, since a packet that fits in one lane word is closed at the top.
 - The skew field of STATUS may be positive or negative for lane 1 later than
   lane 0, and may round either way (23 or 24 words for 60 ns).
-- A new ``MARKER_ROUNDS`` value may take effect at once or at the next marker,
-  so the lanes go unchecked until the following ``tx_rst_n`` restart.
 - After a ``tx_rst_n`` or ``core_rst_n`` restart a port stream may resume in
   the middle of a packet whose head was lost, and each port is judged again
   from its next start block.
 - The first marker after a core reset may name either table copy.
-- A corrupted marker may or may not cause a realignment.
 - The first access after ``core_rst_n`` may still meet the start-up and end in
   PSLVERR, or return the ID.
 
-The policer check assumes that a bucket is limited to its size at each refill,
-so a smaller CBS takes effect at the next refill. Red frames must then form
-the tail of the policed client's frames, and RX_RED_DROPS must count exactly
-the frames that did not arrive.
+A bucket is cut to a smaller CBS at its next refill (interface, Registers).
+Red frames must then form the tail of the policed client's frames, and
+RX_RED_DROPS must count exactly the frames that did not arrive.
+
+A write of ``MARKER_ROUNDS`` in service makes the receiver lose alignment once,
+so the bench leaves the lanes unchecked after such a write until the following
+``tx_rst_n`` restart. The interface has a corrupted marker lose alignment, but
+``errors_closed`` does not read REALIGNMENTS after the marker that it
+corrupts.
 
 Running
 -------
