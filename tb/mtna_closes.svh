@@ -345,7 +345,9 @@
   // STORED FRAMES AT THE QUOTA
   // Ports 0 to 4 keep one slot each and take one frame each, the longest of 60
   // to 64 lines (32 octets a line less 9). A frame of 64 lines is closed in
-  // error at its 64th line, after the 2,008 octets of its first 63.
+  // error when its 64th line comes. The quota leaves it 63 lines, the last of
+  // which ends in the error block, so the client gets the 1,976 octets of the
+  // first 62 lines and at most three data blocks of the 63rd.
   task automatic close_stored_lengths();
     int counts [PORTS] = '{1, 1, 1, 1, 1, 5, 5, 5};
     int ids [PORTS];
@@ -371,7 +373,7 @@
       /* verilator unroll_disable */
       lines = 60 + p;
       problem = judge_case(p, first[p], ids[p], (lines < EGR_QUOTA) ? WANT_WHOLE : WANT_CUT,
-                           24 + 32 * (EGR_QUOTA - 2), 24 + 32 * (EGR_QUOTA - 2) + 24, -1);
+                           24 + 32 * (EGR_QUOTA - 3), 24 + 32 * (EGR_QUOTA - 3) + 24, -1);
       $display("stored frame of %0d lines (%0d octets) on a one-slot port: %s", lines, 32 * lines - 9,
                (problem == "") ? pick(lines < EGR_QUOTA, "whole", "closed in error at its 64th line") : problem);
       if (problem != "") begin
