@@ -16,6 +16,10 @@ Client word
   octet 0 only), terminate (0xFD) and error (0xFE). A frame is a start word
   (0xFB followed by six 0x55 octets and 0xD5), the frame octets from the
   destination address to the frame check sequence, and a terminate character.
+  A start word with anything else in octets 1 to 7, a control character
+  included, starts an errored frame, which is dropped and counted in
+  RX_FCS_ERRORS. A start word also ends a frame still open, which then has a
+  bad terminate.
 
 Block
   One 66-bit block stands for one client word. Bits ``[1:0]`` are the sync
