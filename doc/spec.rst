@@ -25,7 +25,7 @@ through every partition with one register stage in each.
 At the top the ingress buffer links each line to its client queue as it is
 written. The port's nominator offers its best client for one packet at a time.
 The slot scheduler holds the nomination until the packet's last line and
-fetches lines into the port's repacker by earliest next slot. The repacker
+fetches lines into the port's repacker by the slot that each line serves. The repacker
 drops pad blocks and hands out four blocks per slot in calendar order, and the
 two MTN transmitters send one lane word per slot with a marker every period.
 
@@ -99,7 +99,7 @@ ingress buffer      core_clk        1,024 lines in 4 banks, linked per client, f
                                     lines in flops
 queue descriptors   core_clk        head, tail and packet count a client in a
                                     128x64 register file, with forwarding
-slot scheduler      core_clk        nominations, line fetch by earliest next slot
+slot scheduler      core_clk        nominations, line fetch by earliest deadline
 repackers (8)       core_clk        four blocks a slot in calendar order
 calendar            core_clk        slot tables, markers, table check and switch
 mtn tx (2)          core_clk,       lane word FIFO to tx_clk, restart at a marker
@@ -131,6 +131,40 @@ traffic allows no stall inside them.
 - Queue descriptors: read, update and write with forwarding, for enqueue and
   dequeue of one client in adjacent cycles.
 - Free lines: one allocation a cycle a bank from free maps in flops.
+
+Slot scheduler and repackers
+----------------------------
+
+The scheduler fetches at most one line a cycle out of the four single-port
+banks of the ingress buffer. A port has at most one fetch under way, since the
+address of its next line comes back with the line, and at most two fetched
+lines that its repacker has not yet emptied. A fetch takes four cycles from the
+pick to the line at the repacker.
+
+A fetched line serves the first slot word that the blocks already held by the
+repacker, in its slot word and line store, cannot fill. Each repacker reports
+how many upcoming slot words those blocks fill, up to two, and the scheduler
+ranks the eligible ports by a deadline: the distance to the port's next slot
+plus 7 for each such word, registered. Two slots of a port lie at least 7
+places apart in calendar order, so the deadline is never later than the slot
+that the line serves. Ties go to the lower port.
+
+Line writes cannot wait. The buffer looks up the tail of each arriving line's
+queue as the line enters, so the bank of every write is known a cycle ahead,
+and a port whose next line lies in that bank is not picked in that cycle.
+Fetches are therefore never refused, and the fetch port serves another port
+instead.
+
+A packet's first line moves into the slot word once the packet's second line
+is held or has gone to the banks, or at once when it is the packet's last
+line. A line that has gone to the banks reaches the repacker two cycles later
+and moves within two more, while a port's slots are at least eight cycles
+apart, so the second line is in before the word after the first line is built.
+Between packets, the nomination loop, the head read and two fetches take
+at least 18 cycles from the return of a packet's last line until the next
+packet's first line may move. A slot word that is sent before then ends in idle
+blocks after the terminate, which costs slot capacity but never opens a gap
+inside a packet.
 
 Egress reader
 -------------

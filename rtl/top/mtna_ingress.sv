@@ -60,6 +60,11 @@ module mtna_ingress
   logic [9:0]        read_line;
   logic [2:0]        read_port;
   logic              read_accept;
+  logic              write_ahead_valid;
+  logic [1:0]        write_ahead_bank;
+  logic [7:0]        fetch_issued;
+  logic [6:0]        ahead_queue;
+  logic [1:0]        ahead_bank;
   logic              return_valid;
   logic [2:0]        return_port;
   logic [LINE_W-1:0] return_data;
@@ -82,10 +87,15 @@ module mtna_ingress
     .enqueue_queue(enqueue_queue),
     .enqueue_next(enqueue_next),
     .enqueue_line(enqueue_line),
+    .ahead_queue(ahead_queue),
+    .ahead_bank(ahead_bank),
     .read_valid(read_valid),
     .read_line(read_line),
     .read_port(read_port),
     .read_accept(read_accept),
+    .write_ahead_valid(write_ahead_valid),
+    .write_ahead_bank(write_ahead_bank),
+    .fetch_issued(fetch_issued),
     .return_valid(return_valid),
     .return_port(return_port),
     .return_data(return_data),
@@ -112,6 +122,8 @@ module mtna_ingress
     .enqueue_queue(enqueue_queue),
     .enqueue_next(enqueue_next),
     .enqueue_line(enqueue_line),
+    .ahead_queue(ahead_queue),
+    .ahead_bank(ahead_bank),
     .lookup_client(lookup_client),
     .lookup_tail(lookup_tail),
     .head_read(head_read),
@@ -125,6 +137,7 @@ module mtna_ingress
   // SCHEDULER
   logic [47:0] slot_distance;
   logic [7:0]  line_done;
+  logic [15:0] covered;
 
   mtna_slot_scheduler u_scheduler (
     .clk(core_clk),
@@ -138,10 +151,13 @@ module mtna_ingress
     .lookup_tail(lookup_tail),
     .slot_distance(slot_distance),
     .line_done(line_done),
+    .covered(covered),
     .read_valid(read_valid),
     .read_line(read_line),
     .read_port(read_port),
     .read_accept(read_accept),
+    .write_ahead_valid(write_ahead_valid),
+    .write_ahead_bank(write_ahead_bank),
     .return_valid(return_valid),
     .return_port(return_port),
     .return_next(return_next),
@@ -167,7 +183,9 @@ module mtna_ingress
       .line_data(return_data),
       .line_count(return_count),
       .line_eop(return_eop),
+      .line_coming(fetch_issued[p]),
       .line_done(line_done[p]),
+      .covered(covered[2*p +: 2]),
       .take(take[p]),
       .slot_word(slot_words[LINE_W*p +: LINE_W]),
       .slot_fill(slot_fills[3*p +: 3])

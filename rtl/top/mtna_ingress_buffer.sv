@@ -19,12 +19,17 @@ module mtna_ingress_buffer
   output logic [6:0]         enqueue_queue,
   output logic [9:0]         enqueue_next,
   input  logic [9:0]         enqueue_line,
+  output logic [6:0]         ahead_queue,
+  input  logic [1:0]         ahead_bank,
 
   // FETCH
   input  logic               read_valid,
   input  logic [9:0]         read_line,
   input  logic [2:0]         read_port,
   output logic               read_accept,
+  output logic               write_ahead_valid,   // a line write takes write_ahead_bank next cycle
+  output logic [1:0]         write_ahead_bank,
+  output logic [7:0]         fetch_issued,        // a port's fetch went to the banks, back in two cycles
 
   output logic               return_valid,
   output logic [2:0]         return_port,
@@ -66,6 +71,22 @@ module mtna_ingress_buffer
     in_abort <= ibus_abort;
     in_count <= ibus_count;
   end
+
+  // BANK OF THE NEXT WRITE
+  // The tail of the arriving line's queue is looked up as the line enters, so the
+  // scheduler knows a cycle ahead which bank the write will take. A tail that the
+  // enqueue of this cycle replaces is taken from the enqueue instead.
+  assign ahead_queue = {ibus_port, ibus_client};
+
+  always_ff @(posedge clk) begin
+    if (enqueue_valid && enqueue_queue == ahead_queue) begin
+      write_ahead_bank <= enqueue_next[9:8];
+    end else begin
+      write_ahead_bank <= ahead_bank;
+    end
+  end
+
+  assign write_ahead_valid = in_valid;
 
   // ALLOCATION
   // Free lines pass from the bank candidates through a two-entry ready queue, which is
@@ -175,8 +196,12 @@ module mtna_ingress_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_valid <= 1'b0;
+      fetch_issued <= '0;
     end else begin
       issued_valid <= issue;
+      for (int p = 0; p < PORTS; p++) begin
+        fetch_issued[p] <= issue && read_port == 3'(p);
+      end
     end
   end
 

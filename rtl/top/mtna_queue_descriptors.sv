@@ -10,6 +10,8 @@ module mtna_queue_descriptors
   input  logic [6:0]   enqueue_queue,      // port * 16 + client
   input  logic [9:0]   enqueue_next,       // line pre-allocated behind the one written
   output logic [9:0]   enqueue_line,       // line that takes the data
+  input  logic [6:0]   ahead_queue,        // queue of the line arriving at the buffer
+  output logic [1:0]   ahead_bank,         // bank of that queue's tail line
 
   // TAIL OF EACH PORT'S CLIENT
   input  logic [31:0]  lookup_client,
@@ -79,6 +81,7 @@ module mtna_queue_descriptors
   end
 
   assign enqueue_line = tail[enqueue_queue[6:4]][client_index(enqueue_queue[3:0])];
+  assign ahead_bank = tail[ahead_queue[6:4]][client_index(ahead_queue[3:0])][9:8];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin

@@ -10,7 +10,9 @@ module mtna_repacker
   input  logic [LINE_W-1:0] line_data,
   input  logic [2:0]        line_count,
   input  logic              line_eop,
+  input  logic              line_coming,    // a fetched line of this port arrives next cycle
   output logic              line_done,      // one line fully moved into the slot word
+  output logic [1:0]        covered,        // upcoming slot words that the held blocks fill, at most 2
 
   // SLOT WORD
   input  logic              take,           // the calendar sends the staged blocks now
@@ -35,10 +37,12 @@ module mtna_repacker
   end
 
   // MOVE INTO THE SLOT WORD
-  // A packet's first line waits until a second line of the packet, or its end, is held
-  // as well, so that the packet keeps pace with its slots while further lines are fetched.
+  // A packet's first line waits until a second line of the packet is held or on its way
+  // from the banks, or the first line ends the packet, so that the packet keeps pace with
+  // its slots while further lines are fetched. A line on its way arrives in the next
+  // cycle and moves within two more, and a port's slots are at least eight cycles apart.
   // Up to four blocks of the head line move in a cycle, so a word is complete within two
-  // cycles of a take, and a port's slots are at least eight cycles apart.
+  // cycles of a take.
   logic [LINE_W-1:0] head_data;
   logic [2:0]        head_count;          // copies of the head line's count and end
   logic              head_eop;
@@ -54,11 +58,22 @@ module mtna_repacker
   assign head_data = store_data[read_slot];
 
   assign base = take ? 3'd0 : slot_fill;
-  assign may_move = used != 2'd0 && (!starting || used == 2'd2 || head_eop);
+  assign may_move = used != 2'd0 && (!starting || used == 2'd2 || head_eop || line_coming);
   assign space = 3'd4 - base;
   assign left = head_count - 3'(offset);
   assign moved = !may_move ? 3'd0 : (left < space) ? left : space;
   assign finished = may_move && left <= space;
+
+  // HELD BLOCKS
+  // Blocks in the slot word and the line store, with a line arriving now counted in, so
+  // that the scheduler sees the count of a port that it may pick again.
+  logic [4:0] held;
+  logic [2:0] head_left;
+  logic [2:0] second_count;
+
+  assign head_left = (used != 2'd0) ? left : 3'd0;
+  assign second_count = (used == 2'd2) ? store_count[!read_slot] : 3'd0;
+  assign held = 5'(slot_fill) + 5'(head_left) + 5'(second_count) + (line_valid ? 5'(line_count) : 5'd0);
 
   // Positions past the moved blocks take data as well. They lie beyond slot_fill, so the
   // calendar never sends them, and this keeps the block count off the wide enables.
@@ -83,6 +98,7 @@ module mtna_repacker
       head_eop <= 1'b0;
       used <= '0;
       line_done <= 1'b0;
+      covered <= '0;
     end else begin
       slot_fill <= base + moved;
       line_done <= finished;
@@ -99,6 +115,8 @@ module mtna_repacker
       if (line_valid) begin
         write_slot <= !write_slot;
       end
+
+      covered <= (held >= 5'd8) ? 2'd2 : (held >= 5'd4) ? 2'd1 : 2'd0;
 
       used <= used + 2'(line_valid) - 2'(finished);
 

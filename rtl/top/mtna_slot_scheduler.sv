@@ -1,4 +1,4 @@
-// Slot scheduler: holds one nomination a port and fetches its lines by earliest next slot.
+// Slot scheduler: holds one nomination a port and fetches its lines by the slot each line serves.
 module mtna_slot_scheduler
   import mtna_pkg::*;
 (
@@ -19,12 +19,15 @@ module mtna_slot_scheduler
   // SLOT ORDER AND REPACKER ROOM
   input  logic [47:0] slot_distance,      // calendar positions to each port's next slot
   input  logic [7:0]  line_done,          // a repacker has emptied one line
+  input  logic [15:0] covered,            // upcoming slot words that each repacker can fill
 
   // FETCH
   output logic        read_valid,
   output logic [9:0]  read_line,
   output logic [2:0]  read_port,
   input  logic        read_accept,
+  input  logic        write_ahead_valid,
+  input  logic [1:0]  write_ahead_bank,
 
   input  logic        return_valid,
   input  logic [2:0]  return_port,
@@ -117,6 +120,8 @@ module mtna_slot_scheduler
   assign lookup_client = client_next;
 
   // ELIGIBLE PORTS
+  // A port whose line lies in the bank that a line write takes next cycle waits a
+  // cycle, so that the fetch port goes to a line that the banks can read.
   logic [7:0] eligible;
   logic       request_free;
 
@@ -124,11 +129,28 @@ module mtna_slot_scheduler
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      eligible[p] = active[p] && !waiting[p] && written[p] && outstanding[p] < REPACK_LINES && request_free;
+      eligible[p] = active[p] && !waiting[p] && written[p] && outstanding[p] < REPACK_LINES && request_free
+                 && !(write_ahead_valid && fetch_line[p][9:8] == write_ahead_bank);
     end
   end
 
-  // EARLIEST NEXT SLOT
+  // DEADLINE OF EACH PORT
+  // A fetched line serves the first slot word that the repacker cannot fill from the
+  // blocks it holds. Two slots of a port lie at least 7 places apart in calendar order,
+  // so each covered word adds 7 to the distance to the next slot, and the deadline is
+  // never later than the slot that the line serves. It is registered, so it lags the
+  // calendar by a cycle.
+  logic [5:0] deadline [PORTS];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [6:0] sum;
+      sum = 7'(slot_distance[6*p +: 6]) + 7'(7 * int'(covered[2*p +: 2]));
+      deadline[p] <= (sum > 7'd63) ? 6'd63 : sum[5:0];
+    end
+  end
+
+  // EARLIEST DEADLINE
   logic [9:0] key_level1 [4];             // {ineligible, distance, port}
   logic [9:0] key_level2 [2];
   logic       pick_valid;
@@ -143,8 +165,8 @@ module mtna_slot_scheduler
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      key_level1[i] = earlier({!eligible[2*i], slot_distance[12*i +: 6], 3'(2*i)},
-                              {!eligible[2*i+1], slot_distance[12*i + 6 +: 6], 3'(2*i + 1)});
+      key_level1[i] = earlier({!eligible[2*i], deadline[2*i], 3'(2*i)},
+                              {!eligible[2*i+1], deadline[2*i + 1], 3'(2*i + 1)});
     end
     for (int i = 0; i < 2; i++) begin
       key_level2[i] = earlier(key_level1[2*i], key_level1[2*i + 1]);
