@@ -167,7 +167,8 @@
       "+test=table",
       "+test=apb",
       "+test=review_gap",
-      "+test=review_slots"
+      "+test=review_slots",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -113,7 +113,7 @@ module mtna_lane_monitor (
     end
   endfunction
 
-  function automatic void port_block(input int port, input block_t block);
+  function automatic void port_block(input int port, input int slot, input block_t block);
     block_kind_t kind;
     kind = block_kind(block);
 
@@ -157,7 +157,8 @@ module mtna_lane_monitor (
         aborted_packets++;
       end
       default: begin
-        fail($sformatf("port %0d block of kind %s inside a packet", port, kind.name()));
+        fail($sformatf("port %0d block of kind %s inside a packet, slot %0d, core cycle %0d", port, kind.name(), slot,
+                       mtna_tb.core_cycles));
         in_packet[port] = 1'b0;
         hunting[port] = 1'b1;
       end
@@ -174,7 +175,7 @@ module mtna_lane_monitor (
       return;
     end
     for (int k = 0; k < BLOCKS_PER_LINE; k++) begin
-      port_block(int'(entry.owner), lane_block(word, k));
+      port_block(int'(entry.owner), slot, lane_block(word, k));
     end
   endfunction
 

@@ -1779,6 +1779,7 @@ module mtna_tb;
   endtask
 
   `include "mtna_reset_sweep.svh"
+  `include "mtna_line_rate.svh"
 
   // WATCHDOG
   initial begin
@@ -1833,6 +1834,7 @@ module mtna_tb;
       "apb": run_apb();
       "review_gap": run_review_gap();
       "review_slots": run_review_slots();
+      "line_rate": run_line_rate();
       "selftest": run_selftest();
       default: scoreboard.fail({"unknown test ", test_name});
     endcase
