@@ -142,12 +142,14 @@ lines that its repacker has not yet emptied. A fetch takes four cycles from the
 pick to the line at the repacker.
 
 A fetched line serves the first slot word that the blocks already held by the
-repacker, in its slot word and line store, cannot fill. Each repacker reports
-how many upcoming slot words those blocks fill, up to two, and the scheduler
-ranks the eligible ports by a deadline: the distance to the port's next slot
-plus 7 for each such word, registered. Two slots of a port lie at least 7
-places apart in calendar order, so the deadline is never later than the slot
-that the line serves. Ties go to the lower port.
+repacker, in its slot word and line store, cannot fill. A packet's first line
+is not counted while it waits for its second, since the line being fetched is
+then the one that it waits for. Each repacker reports how many upcoming slot
+words the counted blocks fill, up to two, and the scheduler ranks the eligible
+ports by a registered deadline: the distance to the port's next slot plus 7
+for each such word. Two slots of a port lie at least 7 places apart in
+calendar order, so the deadline is never later than the slot that the line
+serves. Ties go to the lower port.
 
 Line writes cannot wait. The buffer looks up the tail of each arriving line's
 queue as the line enters, so the bank of every write is known a cycle ahead,
@@ -158,7 +160,7 @@ instead.
 A packet's first line moves into the slot word once the packet's second line
 is held or has gone to the banks, or at once when it is the packet's last
 line. A line that has gone to the banks reaches the repacker two cycles later
-and moves within two more, while a port's slots are at least eight cycles
+and moves within two more, while a port's slots are at least seven cycles
 apart, so the second line is in before the word after the first line is built.
 Between packets, the nomination loop, the head read and two fetches take
 at least 18 cycles from the return of a packet's last line until the next

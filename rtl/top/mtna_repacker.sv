@@ -40,7 +40,7 @@ module mtna_repacker
   // A packet's first line waits until a second line of the packet is held or on its way
   // from the banks, or the first line ends the packet, so that the packet keeps pace with
   // its slots while further lines are fetched. A line on its way arrives in the next
-  // cycle and moves within two more, and a port's slots are at least eight cycles apart.
+  // cycle and moves within two more, and a port's slots are at least seven cycles apart.
   // Up to four blocks of the head line move in a cycle, so a word is complete within two
   // cycles of a take.
   logic [LINE_W-1:0] head_data;
@@ -66,14 +66,25 @@ module mtna_repacker
 
   // HELD BLOCKS
   // Blocks in the slot word and the line store, with a line arriving now counted in, so
-  // that the scheduler sees the count of a port that it may pick again.
+  // that the scheduler sees the count of a port that it may pick again. A packet's first
+  // line counts only once its second line is in or it ends the packet, because until then
+  // it cannot move and the line being fetched is the one that it waits for.
   logic [4:0] held;
   logic [2:0] head_left;
   logic [2:0] second_count;
+  logic [2:0] arriving_count;
+  logic       head_waits;
+  logic       second_waits;
+  logic       arriving_waits;
 
-  assign head_left = (used != 2'd0) ? left : 3'd0;
-  assign second_count = (used == 2'd2) ? store_count[!read_slot] : 3'd0;
-  assign held = 5'(slot_fill) + 5'(head_left) + 5'(second_count) + (line_valid ? 5'(line_count) : 5'd0);
+  assign head_waits = starting && !head_eop && used != 2'd2 && !line_valid;
+  assign second_waits = head_eop && !store_eop[!read_slot];
+  assign arriving_waits = !line_eop && ((used == 2'd0) ? starting : head_eop);
+
+  assign head_left = (used != 2'd0 && !head_waits) ? left : 3'd0;
+  assign second_count = (used == 2'd2 && !second_waits) ? store_count[!read_slot] : 3'd0;
+  assign arriving_count = (line_valid && !arriving_waits) ? line_count : 3'd0;
+  assign held = 5'(slot_fill) + 5'(head_left) + 5'(second_count) + 5'(arriving_count);
 
   // Positions past the moved blocks take data as well. They lie beyond slot_fill, so the
   // calendar never sends them, and this keeps the block count off the wide enables.
