@@ -166,7 +166,8 @@
       "+test=table",
       "+test=apb",
       "+test=review",
-      "+test=closes"
+      "+test=closes",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1796,6 +1796,7 @@ module mtna_tb;
 
   `include "mtna_reset_sweep.svh"
   `include "mtna_closes.svh"
+  `include "mtna_line_rate.svh"
 
   // WATCHDOG
   initial begin
@@ -1849,6 +1850,7 @@ module mtna_tb;
       "apb": run_apb();
       "review": run_review();
       "closes": run_closes();
+      "line_rate": run_line_rate();
       "selftest": run_selftest();
       default: scoreboard.fail({"unknown test ", test_name});
     endcase
