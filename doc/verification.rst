@@ -149,10 +149,10 @@ review_slots   Port 5 queues 36 frames of six clients with no slot, which must  
                which every port still carries its offered rate.
 line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4
                819. First 64-octet frames with clients at +50 ppm for 5 us, with
-               no idle block inside a lane packet. Then 88-octet frames for 30 us,
-               and lengths of 64 to 160 octets in 33 steps of 1 us, three lengths
-               32 octets apart at a time, with at most 64 ingress lines in use.
-               Every frame must arrive, and RX_ABORTS must stay at 0.
+               no idle block inside a lane packet. Then 88-octet frames for 30
+               us, and lengths of 64 to 160 octets in 33 steps of 1.2 us, three
+               lengths 32 octets apart at a time, with at most 64 ingress lines
+               in use. Every frame must arrive, and RX_ABORTS must stay at 0.
 =============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
