@@ -122,7 +122,7 @@ resets_sweep   From a random start, all thirteen resets together for 200 ns, the
                ``tx_rst_n`` over a transmit buffer's pointer crossings (see
                *Reset tests*).
 errors_closed  Bad check sequence, classifier miss and red frames with their        DR-1, DR-8,
-               counters. A corrupted terminate, a corrupted marker and one lane    SR-3, CR-1
+               counters. A corrupted terminate, a corrupted marker and one lane     SR-3, CR-1
                reset in mid-traffic. Port 2's client sends eight frames four
                times too fast, so that its receive buffer overflows. Port 4 first
                has no slot, and INGRESS_FREE must read 902 (its credit of 128 -
@@ -159,6 +159,12 @@ closes         A client frame that ends in a data word, followed by the next sta
                start position in a slot word, are sent ending in an error word. On
                five slots, with the port idle and still sending, 8 to 12 blocks
                closed by an error block are sent and 4 to 7 are freed.
+line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4
+               819. First 64-octet frames with clients at +50 ppm for 5 us, with
+               no idle block inside a lane packet. Then 88-octet frames for 30
+               us, and lengths of 64 to 160 octets in 33 steps of 1.2 us, three
+               lengths 32 octets apart at a time, with at most 64 ingress lines
+               in use. Every frame must arrive, and RX_ABORTS must stay at 0.
 =============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
