@@ -132,6 +132,49 @@ traffic allows no stall inside them.
   dequeue of one client in adjacent cycles.
 - Free lines: one allocation a cycle a bank from free maps in flops.
 
+Reassembly
+----------
+
+Reassembly takes one burst (a slot word of one port) a cycle. Each port has one
+open packet, its client, up to three staged blocks, its tail line and its line
+count. A burst writes at most two lines, one in each bank. The blocks ahead of
+the first block other than data continue the open packet. A terminate ends it,
+and any other block closes it with an error block in that place. A realignment
+closes every open packet at the port's next operation, which may be a cycle
+without a burst.
+
+The last start of a burst opens the port's packet when only data follows it.
+On a port with fewer than five slots a packet that a block of its own start
+burst closes is kept as well:
+
+- with no packet open at the burst, the first such packet is written at once
+  as one line, its blocks moved back to block 0 and handed over whole;
+- otherwise the last start is opened with its blocks staged and closed at the
+  port's next operation, so its line follows the lines of the burst.
+
+A packet that neither rule keeps (a third packet in one burst) is dropped and
+counted in CLOSED_PACKETS. On a port with five slots such packets are never
+written. A packet closed in the burst after its start is written on a slow
+port even if its start filled no line.
+
+The context of a client holds the packet's first line, its line count and
+whether it has been queued. A packet on a port with five slots is queued once
+two lines are in, or once three are in when this burst also closes it, since
+a packet closed by its first or second line is freed. A slow port queues at
+the end, and hands a packet closed earlier over whole, except after a
+realignment. The queue test reads the old count and the burst's line number
+directly, so the context loop keeps its length.
+
+Each port may hold 63 lines besides its tail line (the quota of 64). An open
+packet keeps one line back for its close, so with 62 lines held a packet that
+fills a line is closed in that line, whose fourth block becomes the error
+block. A frame of 63 lines is therefore stored whole and one that needs a 64th
+line is closed in its 63rd. A start is refused with more than 60 lines held,
+which leaves room for the two lines of its burst and the reserved one. Because
+a chain alternates banks, 64 lines are 32 of each bank, and eight ports at
+their quota fill both 256-line banks exactly, so an allocation always finds a
+row.
+
 Egress reader
 -------------
 

@@ -59,9 +59,11 @@ module mtna_reassembly
 
   localparam logic [BLOCK_W-1:0] ERROR_BLOCK = {{8{CC_ERROR}}, BT_CTRL, SYNC_CTRL};
 
-  // Line writes stop at 60 lines held, so that a burst (two lines) and the closing
-  // line still fit and a chain with its tail line never holds more than 32 lines of a bank.
-  localparam int QUOTA_STOP = EGR_QUOTA - 4;
+  // A port holds at most 63 lines besides its tail line, so that its chain never
+  // holds more than 32 lines of a bank. An open packet keeps one line back for its
+  // close, and a start needs room for two lines of the burst besides that one.
+  localparam int QUOTA_LAST = EGR_QUOTA - 2;
+  localparam int QUOTA_START = EGR_QUOTA - 4;
 
   function automatic logic [2:0] block_kind(input logic [BLOCK_W-1:0] block);
     logic [7:0] block_type;
@@ -126,6 +128,7 @@ module mtna_reassembly
   logic [PORTS-1:0]    port_fresh;           // started by the last burst, context not yet written
   logic [PORTS-1:0]    port_fresh_written;   // that start filled a whole line
   logic [PORTS-1:0]    close_pending;        // closed by a realignment, not yet processed
+  logic [PORTS-1:0]    close_short;          // closed inside its start burst, not yet processed
   logic [CLIENT_W-1:0] port_client [PORTS];
   logic [8:0]          port_first [PORTS];   // first line of a fresh packet
   logic [8:0]          port_tail [PORTS];    // empty line at the end of the chain
@@ -141,7 +144,7 @@ module mtna_reassembly
   logic [PORTS-1:0]    pending_open;
   logic [PORT_W-1:0]   pending_port;
 
-  assign pending_open = close_pending & port_open;
+  assign pending_open = (close_pending | close_short) & port_open;
 
   always_comb begin
     pending_port = '0;
@@ -158,7 +161,10 @@ module mtna_reassembly
 
   // BLOCK WALK
   logic                op_open;
-  logic                quota_full;
+  logic                op_slow;
+  logic                quota_last;
+  logic                start_ok;
+  logic                quota_close;
   logic                close_first;
   logic                in_first;
   logic                first_end;
@@ -170,8 +176,21 @@ module mtna_reassembly
   logic [2:0]          kind [BLOCKS_PER_LINE];
 
   assign op_open = op_valid && port_open[op_port];
-  assign quota_full = port_lines[op_port] >= 7'(QUOTA_STOP);
-  assign close_first = close_pending[op_port] || quota_full;
+  // Quota tests a port, from the counters alone, ahead of the port select
+  logic [PORTS-1:0]    port_quota_last;
+  logic [PORTS-1:0]    port_start_ok;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_quota_last[p] = port_lines[p] >= 7'(QUOTA_LAST);
+      port_start_ok[p] = port_lines[p] <= 7'(QUOTA_START);
+    end
+  end
+
+  assign op_slow = port_slots[3*op_port +: 3] < 3'd5;
+  assign quota_last = port_quota_last[op_port];
+  assign start_ok = port_start_ok[op_port];
+  assign close_first = close_pending[op_port] || close_short[op_port];
 
   always_comb begin
     for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
@@ -185,7 +204,10 @@ module mtna_reassembly
   logic [2:0]          other_kind;
   logic                any_start;
   logic [1:0]          last_start;
+  logic [1:0]          first_start;
   logic                data_after_start;
+  logic [2:0]          last_closer;          // first non-data block after the last start
+  logic [2:0]          first_closer;         // first non-data block after the first start
 
   always_comb begin
     first_other = 3'd4;
@@ -205,20 +227,58 @@ module mtna_reassembly
         last_start = 2'(i);
       end
     end
-    data_after_start = 1'b1;
-    for (int i = 1; i < BLOCKS_PER_LINE; i++) begin
-      if (2'(i) > last_start && kind[i] != KIND_DATA) begin
-        data_after_start = 1'b0;
+    first_start = '0;
+    for (int i = BLOCKS_PER_LINE - 1; i >= 0; i--) begin
+      if (kind[i] == KIND_START) begin
+        first_start = 2'(i);
       end
     end
+    last_closer = 3'd4;
+    first_closer = 3'd4;
+    for (int i = BLOCKS_PER_LINE - 1; i >= 1; i--) begin
+      if (2'(i) > last_start && kind[i] != KIND_DATA) begin
+        last_closer = 3'(i);
+      end
+      if (2'(i) > first_start && kind[i] != KIND_DATA) begin
+        first_closer = 3'(i);
+      end
+    end
+    data_after_start = last_closer[2];
   end
 
+  // With 62 lines held the next line must close the packet, so a packet that fills
+  // a line in this burst is closed with its fourth block turned into the error block.
+  logic [2:0]          first_reach;
+
+  assign first_reach = 3'(stage_count[op_port]) + first_other;
   assign other_kind = kind[first_other[1:0]];
   assign in_first = op_open && !close_first;
-  assign first_end = in_first && !first_other[2] && other_kind == KIND_TERM;
-  assign first_close = op_open && (close_first || (!first_other[2] && other_kind != KIND_TERM));
-  assign first_blocks = in_first ? first_other + {2'd0, first_end} : 3'd0;
-  assign next_open = any_start && data_after_start && !quota_full;
+  assign quota_close = in_first && quota_last && first_reach[2];
+  assign first_end = in_first && !quota_close && !first_other[2] && other_kind == KIND_TERM;
+  assign first_close = op_open && (close_first || quota_close || (!first_other[2] && other_kind != KIND_TERM));
+  assign first_blocks = !in_first ? 3'd0
+                      : quota_close ? 3'd3 - 3'(stage_count[op_port])
+                      : first_other + {2'd0, first_end};
+
+  // The line count of the first packet is formed without the quota close, which
+  // only selects one line at the end.
+  logic                plain_done;
+  logic [2:0]          plain_total;
+
+  assign plain_done = op_open && (close_first || !first_other[2]);
+  assign plain_total = 3'(stage_count[op_port]) + (in_first ? first_other : 3'd0) + {2'd0, plain_done};
+
+  // SHORT PACKETS
+  // On a slow port a packet closed inside its start burst is still sent. When no packet
+  // was open, the first such packet is written at once through the second line of the
+  // assembly, shifted back to block 0. Otherwise the last start is opened with its blocks
+  // staged and closed at the port's next operation. Any other such packet is dropped.
+  logic                short_now;
+  logic                defer_close;
+
+  assign short_now = op_burst && !op_open && op_slow && start_ok && any_start && !first_closer[2];
+  assign defer_close = op_burst && op_slow && !data_after_start && !(short_now && first_start == last_start);
+  assign next_open = any_start && start_ok && (data_after_start || defer_close);
   assign next_start = last_start;
   assign next_client = decode_client[last_start];
 
@@ -234,7 +294,7 @@ module mtna_reassembly
 
   for (genvar i = 0; i < BLOCKS_PER_LINE; i++) begin : g_walk
     assign dropped_block[i] = !open_before[i] && kind[i] != KIND_START && kind[i] != KIND_IDLE;
-    assign open_before[i+1] = kind[i] == KIND_START ? !quota_full
+    assign open_before[i+1] = kind[i] == KIND_START ? start_ok
                             : (kind[i] == KIND_DATA && open_before[i]);
   end
 
@@ -259,23 +319,32 @@ module mtna_reassembly
   assign first_has_lines = !port_fresh[op_port] || port_fresh_written[op_port];
   assign total = 3'(held) + first_blocks + {2'd0, first_close};
 
-  // A packet closed before any of its lines was written is dropped whole.
+  // A packet closed before any of its lines was written is dropped whole, except on a
+  // slow port where it is sent unless a realignment closed it.
   always_comb begin
-    if (!op_open || (first_close && !first_has_lines)) begin
+    if (!op_open || (first_close && !first_has_lines && (!op_slow || close_pending[op_port]))) begin
       first_lines = 2'd0;
-    end else if (first_done) begin
-      first_lines = total > 3'd4 ? 2'd2 : 2'd1;
+    end else if (quota_close) begin
+      first_lines = 2'd1;
+    end else if (plain_done) begin
+      first_lines = plain_total > 3'd4 ? 2'd2 : 2'd1;
     end else begin
-      first_lines = {1'b0, total >= 3'd4};
+      first_lines = {1'b0, plain_total >= 3'd4};
     end
   end
 
-  assign next_line = next_open && next_start == 2'd0;
-  assign lines = first_lines + {1'b0, next_line};
+  assign next_line = next_open && data_after_start && next_start == 2'd0;
+  assign lines = first_lines + {1'b0, next_line} + {1'b0, short_now};
 
+  // A short packet starting at block s is assembled with a shift of 4 - s, so that it
+  // lies in the second line of the sequence (the first when s is 0).
+  logic [1:0]          short_shift;
   logic [2:0]          error_position;
+  logic                short_second;
 
-  assign error_position = 3'(held) + first_blocks;
+  assign short_shift = 2'(3'd4 - 3'(first_start));
+  assign short_second = short_now && first_start != 2'd0;
+  assign error_position = short_now ? 3'(short_shift) + first_closer : 3'(held) + first_blocks;
 
   // LINE ADDRESSES
   // Lines of a port chain alternate between banks, so the two writes of one burst
@@ -324,11 +393,15 @@ module mtna_reassembly
 
   assign keep_first = op_open && !first_done;
   assign open_next = keep_first || next_open;
-  assign stage_from = keep_first ? 2'(3'd4 - 3'(held)) : next_start;
+  // Staged blocks matter only for a packet left open. With no block other than data the
+  // open packet keeps its tail, and otherwise the last start is the one left open.
+  assign stage_from = first_other[2] ? 2'(3'd4 - 3'(held)) : next_start;
 
   always_comb begin
     if (keep_first) begin
       stage_next_count = held;
+    end else if (next_open && !data_after_start) begin
+      stage_next_count = 2'(last_closer - 3'(next_start));
     end else if (next_open && !next_line) begin
       stage_next_count = 2'(3'd4 - 3'(next_start));
     end else begin
@@ -352,6 +425,7 @@ module mtna_reassembly
       port_fresh <= '0;
       port_fresh_written <= '0;
       close_pending <= '0;
+      close_short <= '0;
       for (int p = 0; p < PORTS; p++) begin
         port_tail[p] <= 9'(p);
         port_lines[p] <= '0;
@@ -364,6 +438,7 @@ module mtna_reassembly
           port_fresh[p] <= next_open;
           port_fresh_written[p] <= next_line;
           close_pending[p] <= decode_realign && open_next;
+          close_short[p] <= !keep_first && next_open && !data_after_start;
           port_tail[p] <= tail_next;
           port_lines[p] <= port_lines[p] + {5'd0, lines} - {6'd0, release_mask[p]};
           stage_count[p] <= stage_next_count;
@@ -400,6 +475,8 @@ module mtna_reassembly
   logic                update_close;
   logic                update_slow;
   logic                update_realign;
+  logic                update_short;
+  logic [8:0]          update_short_line;
   logic [6:0]          lookup_address;
   logic [2:0]          enabled_slots;
 
@@ -409,8 +486,10 @@ module mtna_reassembly
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       update_valid <= 1'b0;
+      update_short <= 1'b0;
     end else begin
       update_valid <= op_open;
+      update_short <= short_now;
     end
   end
 
@@ -424,6 +503,7 @@ module mtna_reassembly
     update_close <= first_close;
     update_slow <= enabled_slots < 3'd5;
     update_realign <= close_pending[op_port];
+    update_short_line <= tail;
   end
 
   mtna_reassembly_context u_context (
@@ -441,6 +521,8 @@ module mtna_reassembly
     .update_close(update_close),
     .update_slow(update_slow),
     .update_realign(update_realign),
+    .update_short(update_short),
+    .update_short_line(update_short_line),
     .queue_valid(queue_valid),
     .queue_port(queue_port),
     .queue_lines(queue_lines),
@@ -475,8 +557,8 @@ module mtna_reassembly
       step_open <= 1'b0;
       step_dropped <= '0;
     end else begin
-      write0_valid <= op_valid && lines != 2'd0;
-      write1_valid <= op_valid && lines == 2'd2;
+      write0_valid <= op_valid && lines != 2'd0 && !short_second;
+      write1_valid <= op_valid && (lines == 2'd2 || short_second);
       write_banks <= banks_taken;
       step_close <= op_valid && first_close;
       step_starts <= op_valid ? start_count : 3'd0;
@@ -490,16 +572,20 @@ module mtna_reassembly
   always_ff @(posedge core_clk) begin
     write0_address <= tail;
     write0_next <= other_line;
-    write1_address <= other_line;
-    write1_next <= same_line;
+    write1_address <= short_second ? tail : other_line;
+    write1_next <= short_second ? other_line : same_line;
     write_burst <= decode_block;
     write_held <= stage_block[op_port];
-    write_shift <= held;
-    write_close <= first_close;
+    write_shift <= short_now ? short_shift : held;
+    write_close <= first_close || short_now;
     write_error_position <= error_position;
-    write0_burst <= first_lines == 2'd0;
-    write1_burst <= first_lines != 2'd2;
-    if (first_lines == 2'd0) begin
+    write0_burst <= first_lines == 2'd0 && !short_now;
+    write1_burst <= first_lines != 2'd2 && !short_second;
+    if (short_now) begin
+      write0_count <= 3'(error_position[1:0]) + 3'd1;
+      write0_eop <= 1'b1;
+      write0_error <= 1'b1;
+    end else if (first_lines == 2'd0) begin
       write0_count <= 3'd4;
       write0_eop <= 1'b0;
       write0_error <= 1'b0;
@@ -508,7 +594,11 @@ module mtna_reassembly
       write0_eop <= first_done && first_lines == 2'd1;
       write0_error <= first_close && first_lines == 2'd1;
     end
-    if (first_lines == 2'd2) begin
+    if (short_second) begin
+      write1_count <= 3'(error_position[1:0]) + 3'd1;
+      write1_eop <= 1'b1;
+      write1_error <= 1'b1;
+    end else if (first_lines == 2'd2) begin
       write1_count <= total - 3'd4;
       write1_eop <= 1'b1;
       write1_error <= first_close;

@@ -20,6 +20,8 @@ module mtna_reassembly_context
   input  logic        update_close,
   input  logic        update_slow,         // port with fewer than five enabled slots
   input  logic        update_realign,      // the close comes from a realignment
+  input  logic        update_short,        // a whole one-line packet of the port, no context
+  input  logic [8:0]  update_short_line,
 
   // LINES HANDED TO THE READER
   output logic        queue_valid,
@@ -48,6 +50,8 @@ module mtna_reassembly_context
   logic        old_started;
   logic [6:0]  new_count;
   logic        two_lines;
+  logic        three_lines;
+  logic        queue_ready;
   logic        any_lines;
   logic        start_now;
   logic        close_now;
@@ -114,15 +118,19 @@ module mtna_reassembly_context
   // The start and skip tests look at the old count and the line increment directly,
   // so that they do not wait for the adder.
   assign two_lines = old_count[6:1] != '0 || update_lines == 2'd2 || (old_count[0] && update_lines[0]);
+  assign three_lines = old_count[6:2] != '0 || (old_count[1] && (old_count[0] || update_lines != '0))
+                    || (old_count[0] && update_lines == 2'd2);
   assign any_lines = old_count != '0 || update_lines != '0;
-  assign start_now = !old_started && !update_close && (update_end || (!update_slow && two_lines));
+  assign queue_ready = update_close ? three_lines : two_lines;
+  assign start_now = !old_started && (update_end || (!update_slow && queue_ready));
 
   // A slow port starts a packet only at its end, so a packet closed there before it
-  // started is handed over whole and leaves closed in error. On a fast port the close
-  // came by its second line, and the packet is freed, as is every unstarted packet
-  // that a realignment closes.
+  // started is handed over whole and leaves closed in error. On a fast port a packet
+  // closed by its first or second line is freed, as is every unstarted packet that a
+  // realignment closes. The close line of a fast packet with two lines before it
+  // starts the packet instead.
   assign close_now = !old_started && update_close && any_lines;
-  assign skip_now = close_now && (!update_slow || update_realign);
+  assign skip_now = close_now && !start_now && (!update_slow || update_realign);
 
   assign write_data = {47'd0, old_started || start_now, new_count, old_first};
 
@@ -134,16 +142,24 @@ module mtna_reassembly_context
     if (!core_rst_n) begin
       queue_valid <= 1'b0;
     end else begin
-      queue_valid <= hand_valid;
+      queue_valid <= hand_valid || update_short;
     end
   end
 
+  // A short packet is handed over in a cycle without an update, since it opens no context.
   always_ff @(posedge core_clk) begin
     queue_port <= update_address[6:4];
-    queue_lines <= hand_lines;
-    queue_first <= !old_started;
-    queue_first_line <= old_first;
-    queue_skip <= skip_now;
+    if (update_valid) begin
+      queue_lines <= hand_lines;
+      queue_first <= !old_started;
+      queue_first_line <= old_first;
+      queue_skip <= skip_now;
+    end else begin
+      queue_lines <= 7'd1;
+      queue_first <= 1'b1;
+      queue_first_line <= update_short_line;
+      queue_skip <= 1'b0;
+    end
   end
 
 endmodule
