@@ -144,18 +144,27 @@ closes every open packet at the port's next operation, which may be a cycle
 without a burst.
 
 The last start of a burst opens the port's packet when only data follows it.
-On a port with fewer than five slots a packet that a block of its own start
-burst closes is kept as well:
+On a port with five slots every other packet that starts in the burst is
+closed there and never written. On a port with fewer than five slots each such
+packet is sent as one line that ends in an error block:
 
-- with no packet open at the burst, the first such packet is written at once
-  as one line, its blocks moved back to block 0 and handed over whole;
-- otherwise the last start is opened with its blocks staged and closed at the
-  port's next operation, so its line follows the lines of the burst.
+- its line takes a write slot that the open packet's lines leave free, and is
+  handed over behind that packet's lines, or alone when no packet was open;
+- a packet of the last start that finds no slot is opened with its blocks
+  staged and closed at the port's next operation.
 
-A packet that neither rule keeps (a third packet in one burst) is dropped and
-counted in CLOSED_PACKETS. On a port with five slots such packets are never
-written. A packet closed in the burst after its start is written on a slow
-port even if its start filled no line.
+One burst hands over at most two such lines, and one when a packet was open.
+A packet left over after that is dropped and counted in CLOSED_PACKETS. This
+takes four starts in one burst, three after an open packet, or two after an
+open packet that needs both write slots.
+A packet closed in the burst after its start is written on a slow port even if
+its start filled no line.
+
+The operation stage reads the state of one port, selected by the burst or, in
+a cycle without one, by a port with a close waiting that was picked a cycle
+earlier. Everything that depends on the burst alone (the first block other
+than data, the starts and their closers, the line sums for each number of held
+blocks and the dropped blocks) is decoded in the stage before.
 
 The context of a client holds the packet's first line, its line count and
 whether it has been queued. A packet on a port with five slots is queued once

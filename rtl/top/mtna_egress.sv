@@ -60,6 +60,8 @@ module mtna_egress
   logic                 queue_first;
   logic [8:0]           queue_first_line;
   logic                 queue_skip;
+  logic                 queue_extra;
+  logic [8:0]           queue_extra_line;
   logic                 release_valid;
   logic [PORT_W-1:0]    release_port;
   logic [2:0]           closed_step;
@@ -109,6 +111,8 @@ module mtna_egress
     .queue_first(queue_first),
     .queue_first_line(queue_first_line),
     .queue_skip(queue_skip),
+    .queue_extra(queue_extra),
+    .queue_extra_line(queue_extra_line),
     .release_valid(release_valid),
     .release_port(release_port),
     .closed_step(closed_step),
@@ -161,6 +165,8 @@ module mtna_egress
     .queue_first(queue_first),
     .queue_first_line(queue_first_line),
     .queue_skip(queue_skip),
+    .queue_extra(queue_extra),
+    .queue_extra_line(queue_extra_line),
     .egr_credit(egr_credit),
     .bank_next(bank_next),
     .read_valid(read_valid),

@@ -12,6 +12,8 @@ module mtna_egress_reader
   input  logic                queue_first,
   input  logic [8:0]          queue_first_line,
   input  logic                queue_skip,
+  input  logic                queue_extra,
+  input  logic [8:0]          queue_extra_line,
 
   // CREDITS
   input  logic [PORTS-1:0]    egr_credit,
@@ -110,7 +112,7 @@ module mtna_egress_reader
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      lines_ready[p] = has_lines[p] || (queue_valid && queue_port == PORT_W'(p) && queue_lines != '0);
+      lines_ready[p] = has_lines[p] || (queue_port == PORT_W'(p) && ((queue_valid && queue_lines != '0) || queue_extra));
       if (returning[p]) begin
         head_bank[p] = !return_address[8];
         credit_ready[p] = has_credit[p];
@@ -235,11 +237,14 @@ module mtna_egress_reader
 
   // PORT STATE UPDATE
   logic [PORTS-1:0] queue_mask;
+  logic [PORTS-1:0] extra_mask;
   logic [PORTS-1:0] refund;            // credit taken for a first line that turned out to be freed
 
   always_comb begin
     queue_mask = '0;
     queue_mask[queue_port] = queue_valid;
+    extra_mask = '0;
+    extra_mask[queue_port] = queue_extra;
     refund = returning & {PORTS{return_start && return_credit && skip}};
   end
 
@@ -255,7 +260,7 @@ module mtna_egress_reader
   always_comb begin
     credit_mask = read_credit ? read_mask : '0;
     for (int p = 0; p < PORTS; p++) begin
-      avail_kept[p] = avail[p] + (queue_mask[p] ? queue_lines : 7'd0);
+      avail_kept[p] = avail[p] + (queue_mask[p] ? queue_lines : 7'd0) + {6'd0, extra_mask[p]};
       avail_taken[p] = avail_kept[p] - 7'd1;
       credit_kept[p] = credit[p] + {3'd0, egr_credit[p]} + {3'd0, refund[p]};
       credit_taken[p] = credit_kept[p] - 4'd1;
@@ -307,6 +312,9 @@ module mtna_egress_reader
   always_ff @(posedge core_clk) begin
     if (queue_valid && queue_first) begin
       line_skip[queue_first_line] <= queue_skip;
+    end
+    if (queue_extra) begin
+      line_skip[queue_extra_line] <= 1'b0;
     end
   end
 

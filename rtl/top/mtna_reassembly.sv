@@ -41,6 +41,8 @@ module mtna_reassembly
   output logic                queue_first,
   output logic [8:0]          queue_first_line,
   output logic                queue_skip,
+  output logic                queue_extra,       // one more line, a one-line packet of the same port
+  output logic [8:0]          queue_extra_line,
 
   // LINES FREED BY THE READER
   input  logic                release_valid,
@@ -97,12 +99,104 @@ module mtna_reassembly
   endfunction
 
   // DECODE
+  // What depends on the burst alone is worked out here, so that the operation stage
+  // only joins it with the state of one port. A cycle without a burst decodes as idle
+  // blocks.
+  logic [2:0]          walk_kind [BLOCKS_PER_LINE];
+  logic [2:0]          walk_other;           // first block other than data, 4 if none
+  logic [2:0]          walk_starts;
+  logic [1:0]          walk_last;
+  logic [1:0]          walk_start [2];       // first and second start
+  logic [2:0]          walk_closer [BLOCKS_PER_LINE];   // first block other than data after block i
+  logic [2:0]          walk_closed;          // starts closed inside the burst
+  logic [3:0]          walk_reach;           // a continued packet fills a line, by held blocks
+  logic [2:0]          walk_total [4];
+  logic [1:0]          walk_lines [4];
+  logic [BLOCKS_PER_LINE-1:0] walk_dropped [2][2];   // by open packet and start allowed
+  logic                walk_open [2][2][BLOCKS_PER_LINE+1];
+
+  always_comb begin
+    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
+      walk_kind[i] = burst_valid ? block_kind(burst_word[i*BLOCK_W +: BLOCK_W]) : KIND_IDLE;
+    end
+  end
+
+  always_comb begin
+    walk_other = 3'd4;
+    for (int i = BLOCKS_PER_LINE - 1; i >= 0; i--) begin
+      if (walk_kind[i] != KIND_DATA) begin
+        walk_other = 3'(i);
+      end
+    end
+
+    walk_starts = '0;
+    walk_last = '0;
+    walk_start[0] = '0;
+    walk_start[1] = '0;
+    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
+      if (walk_kind[i] == KIND_START) begin
+        if (walk_starts == 3'd0) begin
+          walk_start[0] = 2'(i);
+        end
+        if (walk_starts == 3'd1) begin
+          walk_start[1] = 2'(i);
+        end
+        walk_starts = walk_starts + 3'd1;
+        walk_last = 2'(i);
+      end
+    end
+
+    for (int s = 0; s < BLOCKS_PER_LINE; s++) begin
+      walk_closer[s] = 3'd4;
+      for (int i = BLOCKS_PER_LINE - 1; i > s; i--) begin
+        if (walk_kind[i] != KIND_DATA) begin
+          walk_closer[s] = 3'(i);
+        end
+      end
+    end
+    walk_closed = walk_starts - {2'd0, walk_starts != 3'd0 && walk_closer[walk_last][2]};
+
+    for (int h = 0; h < 4; h++) begin
+      walk_reach[h] = 4'(h) + {1'b0, walk_other} >= 4'd4;
+      walk_total[h] = 3'(h) + walk_other + {2'd0, !walk_other[2]};
+      if (!walk_other[2]) begin
+        walk_lines[h] = walk_total[h] > 3'd4 ? 2'd2 : 2'd1;
+      end else begin
+        walk_lines[h] = {1'b0, walk_total[h] >= 3'd4};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      for (int q = 0; q < 2; q++) begin
+        walk_open[f][q][0] = f != 0;
+        for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
+          walk_dropped[f][q][i] = !walk_open[f][q][i] && walk_kind[i] != KIND_START && walk_kind[i] != KIND_IDLE;
+          walk_open[f][q][i+1] = walk_kind[i] == KIND_START ? q != 0 : (walk_kind[i] == KIND_DATA && walk_open[f][q][i]);
+        end
+      end
+    end
+  end
+
   logic                decode_valid;
-  logic [PORT_W-1:0]   decode_port;
   logic                decode_realign;
   logic [BLOCK_W-1:0]  decode_block [BLOCKS_PER_LINE];
-  logic [2:0]          decode_kind [BLOCKS_PER_LINE];
   logic [CLIENT_W-1:0] decode_client [BLOCKS_PER_LINE];
+  logic [2:0]          decode_other;
+  logic                decode_other_term;
+  logic [2:0]          decode_starts;
+  logic [1:0]          decode_last;
+  logic                decode_last_closed;
+  logic [1:0]          decode_last_length;   // blocks of the last start's packet before its closer
+  logic [1:0]          decode_start [2];
+  logic [1:0]          decode_length [2];
+  logic [2:0]          decode_closed;
+  logic [3:0]          decode_reach;
+  logic [2:0]          decode_total [4];
+  logic [1:0]          decode_lines [4];
+  logic [BLOCKS_PER_LINE-1:0] decode_dropped [2][2];
+  logic [1:0]          decode_stage_from;    // first block to stage
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -115,12 +209,26 @@ module mtna_reassembly
   end
 
   always_ff @(posedge core_clk) begin
-    decode_port <= burst_port;
     for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
       decode_block[i] <= burst_word[i*BLOCK_W +: BLOCK_W];
-      decode_kind[i] <= block_kind(burst_word[i*BLOCK_W +: BLOCK_W]);
       decode_client[i] <= burst_word[i*BLOCK_W + 10 +: CLIENT_W];
     end
+    decode_other <= walk_other;
+    decode_other_term <= !walk_other[2] && walk_kind[walk_other[1:0]] == KIND_TERM;
+    decode_starts <= walk_starts;
+    decode_last <= walk_last;
+    decode_last_closed <= walk_starts != 3'd0 && !walk_closer[walk_last][2];
+    decode_last_length <= 2'(walk_closer[walk_last] - 3'(walk_last));
+    for (int j = 0; j < 2; j++) begin
+      decode_start[j] <= walk_start[j];
+      decode_length[j] <= 2'(walk_closer[walk_start[j]] - 3'(walk_start[j]));
+    end
+    decode_closed <= walk_closed;
+    decode_reach <= walk_reach;
+    decode_total <= walk_total;
+    decode_lines <= walk_lines;
+    decode_dropped <= walk_dropped;
+    decode_stage_from <= walk_other[2] ? 2'd1 : walk_last;
   end
 
   // PORT STATE
@@ -129,17 +237,29 @@ module mtna_reassembly
   logic [PORTS-1:0]    port_fresh_written;   // that start filled a whole line
   logic [PORTS-1:0]    close_pending;        // closed by a realignment, not yet processed
   logic [PORTS-1:0]    close_short;          // closed inside its start burst, not yet processed
+  logic [PORTS-1:0]    port_slow;            // fewer than five enabled slots
   logic [CLIENT_W-1:0] port_client [PORTS];
   logic [8:0]          port_first [PORTS];   // first line of a fresh packet
   logic [8:0]          port_tail [PORTS];    // empty line at the end of the chain
   logic [6:0]          port_lines [PORTS];   // lines held in the buffer
   logic [1:0]          stage_count [PORTS];
+  logic [PORTS-1:0]    stage_right;          // staged blocks are the last of stage_block
   logic [BLOCK_W-1:0]  stage_block [PORTS][3];
 
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_slow[p] <= port_slots[3*p +: 3] < 3'd5;
+    end
+  end
+
   // OPERATION SELECT
-  // Without a burst, one port that waits for a realignment close is closed instead.
+  // Without a burst, one port that waits for a close is closed instead. The port of
+  // each operation is picked a cycle ahead, so that it comes from flops, and a pick for
+  // a close is dropped if an operation of the port has meanwhile closed the packet.
   logic                op_valid;
   logic [PORT_W-1:0]   op_port;
+  logic [PORTS-1:0]    op_select;            // one-hot op_port
+  logic [PORTS-1:0]    op_mask;              // op_select, if the operation goes ahead
   logic                op_burst;
   logic [PORTS-1:0]    pending_open;
   logic [PORT_W-1:0]   pending_port;
@@ -155,27 +275,22 @@ module mtna_reassembly
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      op_port <= '0;
+      op_select <= '0;
+    end else begin
+      op_port <= burst_valid ? burst_port : pending_port;
+      for (int p = 0; p < PORTS; p++) begin
+        op_select[p] <= burst_valid ? burst_port == PORT_W'(p) : pending_port == PORT_W'(p);
+      end
+    end
+  end
+
   assign op_burst = decode_valid;
-  assign op_valid = decode_valid || pending_open != '0;
-  assign op_port = decode_valid ? decode_port : pending_port;
+  assign op_mask = op_select & (decode_valid ? {PORTS{1'b1}} : pending_open);
+  assign op_valid = op_mask != '0;
 
-  // BLOCK WALK
-  logic                op_open;
-  logic                op_slow;
-  logic                quota_last;
-  logic                start_ok;
-  logic                quota_close;
-  logic                close_first;
-  logic                in_first;
-  logic                first_end;
-  logic                first_close;
-  logic [2:0]          first_blocks;
-  logic                next_open;
-  logic [1:0]          next_start;
-  logic [CLIENT_W-1:0] next_client;
-  logic [2:0]          kind [BLOCKS_PER_LINE];
-
-  assign op_open = op_valid && port_open[op_port];
   // Quota tests a port, from the counters alone, ahead of the port select
   logic [PORTS-1:0]    port_quota_last;
   logic [PORTS-1:0]    port_start_ok;
@@ -187,164 +302,152 @@ module mtna_reassembly
     end
   end
 
-  assign op_slow = port_slots[3*op_port +: 3] < 3'd5;
-  assign quota_last = port_quota_last[op_port];
-  assign start_ok = port_start_ok[op_port];
-  assign close_first = close_pending[op_port] || close_short[op_port];
-
-  always_comb begin
-    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
-      kind[i] = op_burst ? decode_kind[i] : KIND_IDLE;
-    end
-  end
-
-  // Blocks ahead of the first non-data block continue the open packet. The last
-  // start of the burst opens a packet if only data follows it.
-  logic [2:0]          first_other;
-  logic [2:0]          other_kind;
-  logic                any_start;
-  logic [1:0]          last_start;
-  logic [1:0]          first_start;
-  logic                data_after_start;
-  logic [2:0]          last_closer;          // first non-data block after the last start
-  logic [2:0]          first_closer;         // first non-data block after the first start
-
-  always_comb begin
-    first_other = 3'd4;
-    for (int i = BLOCKS_PER_LINE - 1; i >= 0; i--) begin
-      if (kind[i] != KIND_DATA) begin
-        first_other = 3'(i);
-      end
-    end
-  end
-
-  always_comb begin
-    any_start = 1'b0;
-    last_start = '0;
-    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
-      if (kind[i] == KIND_START) begin
-        any_start = 1'b1;
-        last_start = 2'(i);
-      end
-    end
-    first_start = '0;
-    for (int i = BLOCKS_PER_LINE - 1; i >= 0; i--) begin
-      if (kind[i] == KIND_START) begin
-        first_start = 2'(i);
-      end
-    end
-    last_closer = 3'd4;
-    first_closer = 3'd4;
-    for (int i = BLOCKS_PER_LINE - 1; i >= 1; i--) begin
-      if (2'(i) > last_start && kind[i] != KIND_DATA) begin
-        last_closer = 3'(i);
-      end
-      if (2'(i) > first_start && kind[i] != KIND_DATA) begin
-        first_closer = 3'(i);
-      end
-    end
-    data_after_start = last_closer[2];
-  end
+  // FIRST PACKET
+  // Blocks ahead of the first block other than data continue the open packet. A
+  // terminate ends it, and any other block closes it with an error block there. The
+  // outcome is formed for every port from its own state, ahead of the port select.
+  logic [PORTS-1:0]    port_close_first;
+  logic [PORTS-1:0]    port_quota_close;
+  logic [PORTS-1:0]    port_first_close;
+  logic [1:0]          port_first_lines [PORTS];
+  logic [2:0]          port_total [PORTS];
+  logic [1:0]          port_error_position [PORTS];
 
   // With 62 lines held the next line must close the packet, so a packet that fills
   // a line in this burst is closed with its fourth block turned into the error block.
-  logic [2:0]          first_reach;
+  // A packet closed before any of its lines was written is dropped whole, except on a
+  // slow port where it is sent unless a realignment closed it.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_close_first[p] = close_pending[p] || close_short[p];
+      port_quota_close[p] = !port_close_first[p] && port_quota_last[p] && decode_reach[stage_count[p]];
+      port_first_close[p] = port_close_first[p] || port_quota_close[p] || (!decode_other[2] && !decode_other_term);
+      if (port_first_close[p] && port_fresh[p] && !port_fresh_written[p] && (!port_slow[p] || close_pending[p])) begin
+        port_first_lines[p] = 2'd0;
+      end else if (port_close_first[p] || port_quota_close[p]) begin
+        port_first_lines[p] = 2'd1;
+      end else begin
+        port_first_lines[p] = decode_lines[stage_count[p]];
+      end
+      if (port_close_first[p]) begin
+        port_total[p] = 3'(stage_count[p]) + 3'd1;
+        port_error_position[p] = stage_count[p];
+      end else if (port_quota_close[p]) begin
+        port_total[p] = 3'd4;
+        port_error_position[p] = 2'd3;
+      end else begin
+        port_total[p] = decode_total[stage_count[p]];
+        port_error_position[p] = stage_count[p] + decode_other[1:0];
+      end
+    end
+  end
 
-  assign first_reach = 3'(stage_count[op_port]) + first_other;
-  assign other_kind = kind[first_other[1:0]];
-  assign in_first = op_open && !close_first;
-  assign quota_close = in_first && quota_last && first_reach[2];
-  assign first_end = in_first && !quota_close && !first_other[2] && other_kind == KIND_TERM;
-  assign first_close = op_open && (close_first || quota_close || (!first_other[2] && other_kind != KIND_TERM));
-  assign first_blocks = !in_first ? 3'd0
-                      : quota_close ? 3'd3 - 3'(stage_count[op_port])
-                      : first_other + {2'd0, first_end};
+  logic                op_open;
+  logic                op_slow;
+  logic [1:0]          held;
+  logic                start_ok;
+  logic                realign_close;
+  logic                in_first;
+  logic                first_end;
+  logic                first_close;
+  logic                first_done;
+  logic [1:0]          first_lines;
+  logic [2:0]          total;
+  logic [1:0]          error_position;       // in the line that holds it
 
-  // The line count of the first packet is formed without the quota close, which
-  // only selects one line at the end.
-  logic                plain_done;
-  logic [2:0]          plain_total;
-
-  assign plain_done = op_open && (close_first || !first_other[2]);
-  assign plain_total = 3'(stage_count[op_port]) + (in_first ? first_other : 3'd0) + {2'd0, plain_done};
+  assign op_open = op_valid && port_open[op_port];
+  assign op_slow = port_slow[op_port];
+  assign held = stage_count[op_port];
+  assign start_ok = port_start_ok[op_port];
+  assign realign_close = close_pending[op_port];
+  assign in_first = op_open && !port_close_first[op_port];
+  assign first_end = in_first && !port_quota_close[op_port] && decode_other_term;
+  assign first_close = op_open && port_first_close[op_port];
+  assign first_done = first_end || first_close;
+  assign first_lines = op_open ? port_first_lines[op_port] : 2'd0;
+  assign total = port_total[op_port];
+  assign error_position = port_error_position[op_port];
 
   // SHORT PACKETS
-  // On a slow port a packet closed inside its start burst is still sent. When no packet
-  // was open, the first such packet is written at once through the second line of the
-  // assembly, shifted back to block 0. Otherwise the last start is opened with its blocks
-  // staged and closed at the port's next operation. Any other such packet is dropped.
-  logic                short_now;
-  logic                defer_close;
+  // On a slow port every packet that starts and closes inside the burst is sent as one
+  // line. Those lines take the write slots that the first packet leaves free, and the
+  // last start's packet that finds no slot is opened with its blocks staged and closed
+  // at the port's next operation. The first packet's hand-over leaves one hand-over for
+  // these lines, and no packet open leaves two. A closed packet left over after that
+  // (it takes four starts in one burst, three behind an open packet, or two behind one
+  // that needs both write slots) is dropped. A port with five slots writes none of them.
+  // The count of lines and what is left open are formed for every port as well, so
+  // that the port's own state registers never wait for the port select.
+  logic [1:0]          port_now_lines [PORTS];     // first packet's lines if the port is open
+  logic [1:0]          port_written [PORTS];
+  logic [PORTS-1:0]    port_next_open;
+  logic [PORTS-1:0]    port_deferred;
+  logic [PORTS-1:0]    port_next_line;
+  logic [PORTS-1:0]    port_keep_first;
+  logic [1:0]          port_op_lines [PORTS];
+  logic [2:0]          port_closed [PORTS];        // starts closed inside the burst, to be sent
+  logic [1:0]          port_capacity [PORTS];
+  logic [PORTS-1:0]    port_last_written;
+  logic [PORTS-1:0]    port_lines_two;
+  logic [PORTS-1:0]    port_lines_any;
 
-  assign short_now = op_burst && !op_open && op_slow && start_ok && any_start && !first_closer[2];
-  assign defer_close = op_burst && op_slow && !data_after_start && !(short_now && first_start == last_start);
-  assign next_open = any_start && start_ok && (data_after_start || defer_close);
-  assign next_start = last_start;
-  assign next_client = decode_client[last_start];
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_now_lines[p] = port_open[p] ? port_first_lines[p] : 2'd0;
+      port_closed[p] = port_slow[p] && port_start_ok[p] ? decode_closed : 3'd0;
+      port_capacity[p] = !port_open[p] ? 2'd2 : {1'b0, port_first_lines[p] != 2'd2};
+      port_last_written[p] = port_closed[p] <= {1'b0, port_capacity[p]};
+      port_written[p] = port_last_written[p] ? 2'(port_closed[p]) : port_capacity[p];
+      port_next_open[p] = decode_starts != 3'd0 && port_start_ok[p]
+                       && (!decode_last_closed || (port_slow[p] && !port_last_written[p]));
+      port_deferred[p] = port_next_open[p] && decode_last_closed;
+      port_next_line[p] = decode_starts != 3'd0 && port_start_ok[p] && !decode_last_closed && decode_last == 2'd0;
+      port_keep_first[p] = port_open[p] && decode_other[2] && !port_close_first[p] && !port_quota_close[p];
+      // written lines: the first packet's, at most one short packet's behind an open
+      // packet, up to two with none open, or the start of the burst as one line
+      if (port_open[p]) begin
+        port_lines_two[p] = port_now_lines[p] == 2'd2
+                         || (port_now_lines[p] == 2'd1 && (port_closed[p] != 3'd0 || port_next_line[p]));
+        port_lines_any[p] = port_now_lines[p] != 2'd0 || port_closed[p] != 3'd0 || port_next_line[p];
+      end else begin
+        port_lines_two[p] = port_closed[p] >= 3'd2;
+        port_lines_any[p] = port_closed[p] != 3'd0 || port_next_line[p];
+      end
+      port_op_lines[p] = {port_lines_two[p], port_lines_any[p] && !port_lines_two[p]};
+    end
+  end
+
+  logic [1:0]          written;
+  logic                next_open;
+  logic                next_line;
+  logic [1:0]          lines;
+  logic                short_a;              // first short packet in the first write slot
+  logic                short_b;              // a short packet in the second write slot
+  logic                short_b_index;
+  logic                raw_a;                // the burst as it is, a start at block 0
+  logic                raw_b;
+  logic                hand_main;
+  logic                hand_extra;
+
+  assign written = port_written[op_port];
+  assign next_open = port_next_open[op_port];
+  assign next_line = port_next_line[op_port];
+  assign lines = port_op_lines[op_port];
+
+  assign short_a = written != 2'd0 && first_lines == 2'd0;
+  assign short_b = (written != 2'd0 && first_lines == 2'd1) || written == 2'd2;
+  assign short_b_index = first_lines == 2'd0;
+  assign raw_a = next_line && first_lines == 2'd0;
+  assign raw_b = next_line && first_lines == 2'd1;
+  assign hand_main = !op_open && written != 2'd0;
+  assign hand_extra = op_open ? written != 2'd0 : written == 2'd2;
 
   // COUNTS
   // Every start opens a packet that is closed inside the burst unless it is the one
   // left open, and a start refused for a full quota counts as closed as well.
-  logic [2:0]          start_count;
   logic [BLOCKS_PER_LINE-1:0] dropped_block;
 
-  logic                open_before [BLOCKS_PER_LINE+1];   // a packet is open ahead of block i
-
-  assign open_before[0] = in_first;
-
-  for (genvar i = 0; i < BLOCKS_PER_LINE; i++) begin : g_walk
-    assign dropped_block[i] = !open_before[i] && kind[i] != KIND_START && kind[i] != KIND_IDLE;
-    assign open_before[i+1] = kind[i] == KIND_START ? start_ok
-                            : (kind[i] == KIND_DATA && open_before[i]);
-  end
-
-  always_comb begin
-    start_count = '0;
-    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
-      start_count = start_count + {2'd0, kind[i] == KIND_START};
-    end
-  end
-
-  // LINE FORMING
-  logic [1:0]          held;
-  logic                first_done;
-  logic                first_has_lines;
-  logic [2:0]          total;
-  logic [1:0]          first_lines;
-  logic                next_line;
-  logic [1:0]          lines;
-
-  assign held = stage_count[op_port];
-  assign first_done = first_end || first_close;
-  assign first_has_lines = !port_fresh[op_port] || port_fresh_written[op_port];
-  assign total = 3'(held) + first_blocks + {2'd0, first_close};
-
-  // A packet closed before any of its lines was written is dropped whole, except on a
-  // slow port where it is sent unless a realignment closed it.
-  always_comb begin
-    if (!op_open || (first_close && !first_has_lines && (!op_slow || close_pending[op_port]))) begin
-      first_lines = 2'd0;
-    end else if (quota_close) begin
-      first_lines = 2'd1;
-    end else if (plain_done) begin
-      first_lines = plain_total > 3'd4 ? 2'd2 : 2'd1;
-    end else begin
-      first_lines = {1'b0, plain_total >= 3'd4};
-    end
-  end
-
-  assign next_line = next_open && data_after_start && next_start == 2'd0;
-  assign lines = first_lines + {1'b0, next_line} + {1'b0, short_now};
-
-  // A short packet starting at block s is assembled with a shift of 4 - s, so that it
-  // lies in the second line of the sequence (the first when s is 0).
-  logic [1:0]          short_shift;
-  logic [2:0]          error_position;
-  logic                short_second;
-
-  assign short_shift = 2'(3'd4 - 3'(first_start));
-  assign short_second = short_now && first_start != 2'd0;
-  assign error_position = short_now ? 3'(short_shift) + first_closer : 3'(held) + first_blocks;
+  assign dropped_block = decode_dropped[in_first][start_ok];
 
   // LINE ADDRESSES
   // Lines of a port chain alternate between banks, so the two writes of one burst
@@ -353,15 +456,13 @@ module mtna_reassembly
   logic                tail_bank;
   logic [8:0]          other_line;
   logic [8:0]          same_line;
-  logic [8:0]          tail_next;
-  logic [8:0]          next_first;
+  logic [8:0]          extra_line;
 
   assign tail = port_tail[op_port];
   assign tail_bank = tail[8];
   assign other_line = {!tail_bank, tail_bank ? alloc_row0 : alloc_row1};
   assign same_line = {tail_bank, tail_bank ? alloc_row1 : alloc_row0};
-  assign tail_next = lines == 2'd0 ? tail : (lines == 2'd1 ? other_line : same_line);
-  assign next_first = first_lines == 2'd0 ? tail : other_line;
+  assign extra_line = op_open && first_lines == 2'd0 ? tail : other_line;
 
   logic [EGR_BANKS-1:0] banks_taken;
 
@@ -386,36 +487,57 @@ module mtna_reassembly
   end
 
   // STAGING AFTER THE BURST
-  logic                keep_first;
-  logic [1:0]          stage_from;
-  logic [1:0]          stage_next_count;
-  logic                open_next;
+  logic [1:0]          port_stage_next [PORTS];
+  logic [8:0]          port_tail_next [PORTS];
+  logic [8:0]          port_first_next [PORTS];
+  logic [8:0]          port_other_line [PORTS];
+  logic [8:0]          port_same_line [PORTS];
 
-  assign keep_first = op_open && !first_done;
-  assign open_next = keep_first || next_open;
   // Staged blocks matter only for a packet left open. With no block other than data the
-  // open packet keeps its tail, and otherwise the last start is the one left open.
-  assign stage_from = first_other[2] ? 2'(3'd4 - 3'(held)) : next_start;
-
+  // open packet keeps the last blocks of the burst, which are staged from block 1 on
+  // and read from the end, so that the select does not wait for the held count.
+  // Otherwise the last start is the one left open.
   always_comb begin
-    if (keep_first) begin
-      stage_next_count = held;
-    end else if (next_open && !data_after_start) begin
-      stage_next_count = 2'(last_closer - 3'(next_start));
-    end else if (next_open && !next_line) begin
-      stage_next_count = 2'(3'd4 - 3'(next_start));
-    end else begin
-      stage_next_count = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_keep_first[p]) begin
+        port_stage_next[p] = stage_count[p];
+      end else if (port_deferred[p]) begin
+        port_stage_next[p] = decode_last_length;
+      end else if (port_next_open[p] && !port_next_line[p]) begin
+        port_stage_next[p] = 2'(3'd4 - 3'(decode_last));
+      end else begin
+        port_stage_next[p] = '0;
+      end
+      port_other_line[p] = {!port_tail[p][8], port_tail[p][8] ? alloc_row0 : alloc_row1};
+      port_same_line[p] = {port_tail[p][8], port_tail[p][8] ? alloc_row1 : alloc_row0};
+      if (port_lines_two[p]) begin
+        port_tail_next[p] = port_same_line[p];
+      end else if (port_lines_any[p]) begin
+        port_tail_next[p] = port_other_line[p];
+      end else begin
+        port_tail_next[p] = port_tail[p];
+      end
+      port_first_next[p] = port_now_lines[p] == 2'd0 ? port_tail[p] : port_other_line[p];
     end
   end
 
   // PORT STATE UPDATE
+  // The line count of each port is summed for every possible number of lines, so that
+  // only a select waits for this burst's lines.
   logic [PORTS-1:0]    release_mask;
+  logic [6:0]          lines_kept [PORTS];
+  logic [6:0]          lines_one [PORTS];
+  logic [6:0]          lines_two [PORTS];
 
   always_comb begin
     release_mask = '0;
     if (release_valid) begin
       release_mask[release_port] = 1'b1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      lines_kept[p] = port_lines[p] - {6'd0, release_mask[p]};
+      lines_one[p] = lines_kept[p] + 7'd1;
+      lines_two[p] = lines_kept[p] + 7'd2;
     end
   end
 
@@ -431,20 +553,22 @@ module mtna_reassembly
         port_lines[p] <= '0;
         stage_count[p] <= '0;
       end
+      stage_right <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (op_valid && op_port == PORT_W'(p)) begin
-          port_open[p] <= open_next;
-          port_fresh[p] <= next_open;
-          port_fresh_written[p] <= next_line;
-          close_pending[p] <= decode_realign && open_next;
-          close_short[p] <= !keep_first && next_open && !data_after_start;
-          port_tail[p] <= tail_next;
-          port_lines[p] <= port_lines[p] + {5'd0, lines} - {6'd0, release_mask[p]};
-          stage_count[p] <= stage_next_count;
+        if (op_mask[p]) begin
+          port_open[p] <= port_keep_first[p] || port_next_open[p];
+          port_fresh[p] <= port_next_open[p];
+          port_fresh_written[p] <= port_next_line[p];
+          close_pending[p] <= decode_realign && (port_keep_first[p] || port_next_open[p]);
+          close_short[p] <= port_deferred[p];
+          port_tail[p] <= port_tail_next[p];
+          port_lines[p] <= port_lines_two[p] ? lines_two[p] : (port_lines_any[p] ? lines_one[p] : lines_kept[p]);
+          stage_count[p] <= port_stage_next[p];
+          stage_right[p] <= port_keep_first[p];
         end else begin
           close_pending[p] <= close_pending[p] || (decode_realign && port_open[p]);
-          port_lines[p] <= port_lines[p] - {6'd0, release_mask[p]};
+          port_lines[p] <= lines_kept[p];
         end
       end
     end
@@ -452,13 +576,13 @@ module mtna_reassembly
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (op_valid && op_port == PORT_W'(p)) begin
-        if (next_open) begin
-          port_client[p] <= next_client;
+      if (op_mask[p]) begin
+        if (port_next_open[p]) begin
+          port_client[p] <= decode_client[decode_last];
         end
-        port_first[p] <= next_first;
+        port_first[p] <= port_first_next[p];
         for (int i = 0; i < 3; i++) begin
-          stage_block[p][i] <= decode_block[2'(stage_from + 2'(i))];
+          stage_block[p][i] <= decode_block[2'(decode_stage_from + 2'(i))];
         end
       end
     end
@@ -477,19 +601,21 @@ module mtna_reassembly
   logic                update_realign;
   logic                update_short;
   logic [8:0]          update_short_line;
+  logic                update_extra;
+  logic [8:0]          update_extra_line;
   logic [6:0]          lookup_address;
-  logic [2:0]          enabled_slots;
 
   assign lookup_address = {op_port, port_client[op_port]};
-  assign enabled_slots = port_slots[3*op_port +: 3];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       update_valid <= 1'b0;
       update_short <= 1'b0;
+      update_extra <= 1'b0;
     end else begin
       update_valid <= op_open;
-      update_short <= short_now;
+      update_short <= op_valid && hand_main;
+      update_extra <= op_valid && hand_extra;
     end
   end
 
@@ -501,9 +627,10 @@ module mtna_reassembly
     update_lines <= first_lines;
     update_end <= first_end;
     update_close <= first_close;
-    update_slow <= enabled_slots < 3'd5;
-    update_realign <= close_pending[op_port];
+    update_slow <= op_slow;
+    update_realign <= realign_close;
     update_short_line <= tail;
+    update_extra_line <= extra_line;
   end
 
   mtna_reassembly_context u_context (
@@ -523,29 +650,73 @@ module mtna_reassembly
     .update_realign(update_realign),
     .update_short(update_short),
     .update_short_line(update_short_line),
+    .update_extra(update_extra),
+    .update_extra_line(update_extra_line),
     .queue_valid(queue_valid),
     .queue_port(queue_port),
     .queue_lines(queue_lines),
     .queue_first(queue_first),
     .queue_first_line(queue_first_line),
-    .queue_skip(queue_skip)
+    .queue_skip(queue_skip),
+    .queue_extra(queue_extra),
+    .queue_extra_line(queue_extra_line)
   );
 
   // LINE WRITE REGISTERS
-  // The burst, the held blocks and the shift are registered as they are, and the
-  // lines are put together in the write cycle, where only flops drive the muxes.
+  // The burst, the held blocks and the placing of each line are registered, and the
+  // lines are put together in the write cycle from flops alone, each block as an and-or
+  // of one-hot selects, because the write goes on to the buffer macros in that cycle.
+  // The first line takes the held blocks and then the burst (a short packet takes the
+  // burst from its start, wrapped), the second takes the burst rotated. Blocks that a
+  // continued packet staged from block 1 on are taken from the end.
   logic [BLOCK_W-1:0]  write_burst [BLOCKS_PER_LINE];
   logic [BLOCK_W-1:0]  write_held [3];
-  logic [1:0]          write_shift;
-  logic                write_close;
-  logic [2:0]          write_error_position;
-  logic                write0_burst;
-  logic                write1_burst;
+  logic [BLOCKS_PER_LINE-1:0] write0_take [BLOCKS_PER_LINE];   // burst block of each line block
+  logic [2:0]          write0_take_held [3];
+  logic [BLOCKS_PER_LINE-1:0] write0_take_error;
+  logic [BLOCKS_PER_LINE-1:0] write1_take [BLOCKS_PER_LINE];
+  logic [BLOCKS_PER_LINE-1:0] write1_take_error;
   logic                step_close;
   logic [2:0]          step_starts;
   logic                step_open;
   logic [BLOCKS_PER_LINE-1:0] step_dropped;
-  logic [BLOCK_W-1:0]  sequence_block [8];
+
+  // Each placing is decoded for every case ahead of the late selects.
+  logic [BLOCKS_PER_LINE-1:0] take0_first [BLOCKS_PER_LINE];
+  logic [BLOCKS_PER_LINE-1:0] take0_short [BLOCKS_PER_LINE];
+  logic [2:0]          take0_held [3];
+  logic [BLOCKS_PER_LINE-1:0] take1_first [BLOCKS_PER_LINE];
+  logic [BLOCKS_PER_LINE-1:0] take1_short [BLOCKS_PER_LINE];
+  logic [BLOCKS_PER_LINE-1:0] error0_first;
+  logic [BLOCKS_PER_LINE-1:0] error0_short;
+  logic [BLOCKS_PER_LINE-1:0] error1_first;
+  logic [BLOCKS_PER_LINE-1:0] error1_short;
+  logic [1:0]          short1_start;
+  logic [1:0]          short1_length;
+
+  assign short1_start = decode_start[short_b_index];
+  assign short1_length = decode_length[short_b_index];
+
+  always_comb begin
+    for (int k = 0; k < BLOCKS_PER_LINE; k++) begin
+      error0_first[k] = first_close && first_lines == 2'd1 && error_position == 2'(k);
+      error0_short[k] = decode_length[0] == 2'(k);
+      error1_first[k] = first_close && error_position == 2'(k);
+      error1_short[k] = short1_length == 2'(k);
+      for (int j = 0; j < BLOCKS_PER_LINE; j++) begin
+        take0_first[k][j] = !error0_first[k] && 2'(k) >= held && 2'(2'(k) - held) == 2'(j);
+        take0_short[k][j] = !error0_short[k] && 2'(2'(k) + decode_start[0]) == 2'(j);
+        take1_first[k][j] = !error1_first[k] && 2'(2'(k) - held) == 2'(j);
+        take1_short[k][j] = !error1_short[k] && 2'(2'(k) + short1_start) == 2'(j);
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      for (int m = 0; m < 3; m++) begin
+        take0_held[k][m] = !error0_first[k] && 2'(k) < held
+                        && 2'((stage_right[op_port] ? 2'(3'd3 - 3'(held)) : 2'd0) + 2'(k)) == 2'(m);
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -557,35 +728,40 @@ module mtna_reassembly
       step_open <= 1'b0;
       step_dropped <= '0;
     end else begin
-      write0_valid <= op_valid && lines != 2'd0 && !short_second;
-      write1_valid <= op_valid && (lines == 2'd2 || short_second);
+      write0_valid <= op_valid && lines != 2'd0;
+      write1_valid <= op_valid && lines == 2'd2;
       write_banks <= banks_taken;
       step_close <= op_valid && first_close;
-      step_starts <= op_valid ? start_count : 3'd0;
+      step_starts <= op_burst ? decode_starts : 3'd0;
       step_open <= op_valid && next_open;
-      for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
-        step_dropped[i] <= op_valid && dropped_block[i];
-      end
+      step_dropped <= op_valid ? dropped_block : '0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     write0_address <= tail;
     write0_next <= other_line;
-    write1_address <= short_second ? tail : other_line;
-    write1_next <= short_second ? other_line : same_line;
+    write1_address <= other_line;
+    write1_next <= same_line;
     write_burst <= decode_block;
     write_held <= stage_block[op_port];
-    write_shift <= short_now ? short_shift : held;
-    write_close <= first_close || short_now;
-    write_error_position <= error_position;
-    write0_burst <= first_lines == 2'd0 && !short_now;
-    write1_burst <= first_lines != 2'd2 && !short_second;
-    if (short_now) begin
-      write0_count <= 3'(error_position[1:0]) + 3'd1;
+    for (int k = 0; k < BLOCKS_PER_LINE; k++) begin
+      write0_take_error[k] <= short_a ? error0_short[k] : !raw_a && error0_first[k];
+      write1_take_error[k] <= short_b ? error1_short[k] : !raw_b && error1_first[k];
+      for (int j = 0; j < BLOCKS_PER_LINE; j++) begin
+        write0_take[k][j] <= short_a ? take0_short[k][j] : (raw_a ? k == j : take0_first[k][j]);
+        write1_take[k][j] <= short_b ? take1_short[k][j] : (raw_b ? k == j : take1_first[k][j]);
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      write0_take_held[k] <= short_a || raw_a ? 3'd0 : take0_held[k];
+    end
+
+    if (short_a) begin
+      write0_count <= 3'(decode_length[0]) + 3'd1;
       write0_eop <= 1'b1;
       write0_error <= 1'b1;
-    end else if (first_lines == 2'd0) begin
+    end else if (raw_a) begin
       write0_count <= 3'd4;
       write0_eop <= 1'b0;
       write0_error <= 1'b0;
@@ -594,41 +770,37 @@ module mtna_reassembly
       write0_eop <= first_done && first_lines == 2'd1;
       write0_error <= first_close && first_lines == 2'd1;
     end
-    if (short_second) begin
-      write1_count <= 3'(error_position[1:0]) + 3'd1;
+
+    if (short_b) begin
+      write1_count <= 3'(decode_length[short_b_index]) + 3'd1;
       write1_eop <= 1'b1;
       write1_error <= 1'b1;
-    end else if (first_lines == 2'd2) begin
-      write1_count <= total - 3'd4;
-      write1_eop <= 1'b1;
-      write1_error <= first_close;
-    end else begin
+    end else if (raw_b) begin
       write1_count <= 3'd4;
       write1_eop <= 1'b0;
       write1_error <= 1'b0;
+    end else begin
+      write1_count <= {1'b0, total[1:0]};
+      write1_eop <= 1'b1;
+      write1_error <= first_close;
     end
   end
 
   // LINE ASSEMBLY
-  // Held blocks first, then the burst behind them, and the error block of a close last.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      if (write_close && write_error_position == 3'(i)) begin
-        sequence_block[i] = ERROR_BLOCK;
-      end else if (i < 3 && 2'(i) < write_shift) begin
-        sequence_block[i] = write_held[i < 3 ? i : 0];
-      end else if (3'(i) - 3'(write_shift) < 3'd4) begin
-        sequence_block[i] = write_burst[2'(3'(i) - 3'(write_shift))];
-      end else begin
-        sequence_block[i] = ERROR_BLOCK;
-      end
-    end
-  end
-
   always_comb begin
     for (int k = 0; k < BLOCKS_PER_LINE; k++) begin
-      write0_line[k*BLOCK_W +: BLOCK_W] = write0_burst ? write_burst[k] : sequence_block[k];
-      write1_line[k*BLOCK_W +: BLOCK_W] = write1_burst ? write_burst[k] : sequence_block[k + 4];
+      write0_line[k*BLOCK_W +: BLOCK_W] = write0_take_error[k] ? ERROR_BLOCK : '0;
+      write1_line[k*BLOCK_W +: BLOCK_W] = write1_take_error[k] ? ERROR_BLOCK : '0;
+      for (int j = 0; j < BLOCKS_PER_LINE; j++) begin
+        write0_line[k*BLOCK_W +: BLOCK_W] = write0_line[k*BLOCK_W +: BLOCK_W] | ({BLOCK_W{write0_take[k][j]}} & write_burst[j]);
+        write1_line[k*BLOCK_W +: BLOCK_W] = write1_line[k*BLOCK_W +: BLOCK_W] | ({BLOCK_W{write1_take[k][j]}} & write_burst[j]);
+      end
+      if (k < 3) begin
+        for (int m = 0; m < 3; m++) begin
+          write0_line[k*BLOCK_W +: BLOCK_W] = write0_line[k*BLOCK_W +: BLOCK_W]
+                                            | ({BLOCK_W{write0_take_held[k < 3 ? k : 0][m]}} & write_held[m]);
+        end
+      end
     end
   end
 

@@ -22,6 +22,8 @@ module mtna_reassembly_context
   input  logic        update_realign,      // the close comes from a realignment
   input  logic        update_short,        // a whole one-line packet of the port, no context
   input  logic [8:0]  update_short_line,
+  input  logic        update_extra,        // a one-line packet behind the update's lines
+  input  logic [8:0]  update_extra_line,
 
   // LINES HANDED TO THE READER
   output logic        queue_valid,
@@ -29,7 +31,9 @@ module mtna_reassembly_context
   output logic [6:0]  queue_lines,
   output logic        queue_first,         // the first lines of a packet: mark its first line
   output logic [8:0]  queue_first_line,
-  output logic        queue_skip           // free the packet's lines, do not send them
+  output logic        queue_skip,          // free the packet's lines, do not send them
+  output logic        queue_extra,         // one more line, a whole packet to send
+  output logic [8:0]  queue_extra_line
 );
 
   // CONTEXT WORD
@@ -141,14 +145,17 @@ module mtna_reassembly_context
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       queue_valid <= 1'b0;
+      queue_extra <= 1'b0;
     end else begin
       queue_valid <= hand_valid || update_short;
+      queue_extra <= update_extra;
     end
   end
 
   // A short packet is handed over in a cycle without an update, since it opens no context.
   always_ff @(posedge core_clk) begin
     queue_port <= update_address[6:4];
+    queue_extra_line <= update_extra_line;
     if (update_valid) begin
       queue_lines <= hand_lines;
       queue_first <= !old_started;
