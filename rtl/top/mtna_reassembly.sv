@@ -390,6 +390,10 @@ module mtna_reassembly
   logic [PORTS-1:0]    port_last_written;
   logic [PORTS-1:0]    port_lines_two;
   logic [PORTS-1:0]    port_lines_any;
+  logic [PORTS-1:0]    port_short_a;
+  logic [PORTS-1:0]    port_short_b;
+  logic [PORTS-1:0]    port_raw_a;
+  logic [PORTS-1:0]    port_raw_b;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -414,12 +418,15 @@ module mtna_reassembly
         port_lines_any[p] = port_closed[p] != 3'd0 || port_next_line[p];
       end
       port_op_lines[p] = {port_lines_two[p], port_lines_any[p] && !port_lines_two[p]};
+      port_short_a[p] = port_written[p] != 2'd0 && port_now_lines[p] == 2'd0;
+      port_short_b[p] = (port_written[p] != 2'd0 && port_now_lines[p] == 2'd1) || port_written[p] == 2'd2;
+      port_raw_a[p] = port_next_line[p] && port_now_lines[p] == 2'd0;
+      port_raw_b[p] = port_next_line[p] && port_now_lines[p] == 2'd1;
     end
   end
 
   logic [1:0]          written;
   logic                next_open;
-  logic                next_line;
   logic [1:0]          lines;
   logic                short_a;              // first short packet in the first write slot
   logic                short_b;              // a short packet in the second write slot
@@ -431,14 +438,13 @@ module mtna_reassembly
 
   assign written = port_written[op_port];
   assign next_open = port_next_open[op_port];
-  assign next_line = port_next_line[op_port];
   assign lines = port_op_lines[op_port];
 
-  assign short_a = written != 2'd0 && first_lines == 2'd0;
-  assign short_b = (written != 2'd0 && first_lines == 2'd1) || written == 2'd2;
+  assign short_a = port_short_a[op_port];
+  assign short_b = port_short_b[op_port];
   assign short_b_index = first_lines == 2'd0;
-  assign raw_a = next_line && first_lines == 2'd0;
-  assign raw_b = next_line && first_lines == 2'd1;
+  assign raw_a = port_raw_a[op_port];
+  assign raw_b = port_raw_b[op_port];
   assign hand_main = !op_open && written != 2'd0;
   assign hand_extra = op_open ? written != 2'd0 : written == 2'd2;
 
