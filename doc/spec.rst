@@ -160,11 +160,13 @@ open packet that needs both write slots.
 A packet closed in the burst after its start is written on a slow port even if
 its start filled no line.
 
-The operation stage reads the state of one port, selected by the burst or, in
-a cycle without one, by a port with a close waiting that was picked a cycle
-earlier. Everything that depends on the burst alone (the first block other
-than data, the starts and their closers, the line sums for each number of held
-blocks and the dropped blocks) is decoded in the stage before.
+The port of an operation is the burst's or, in a cycle without one, a port
+with a close waiting, and is picked a cycle ahead so that it comes from flops.
+Everything that depends on the burst alone (the first block other than data,
+the starts and their closers, the line sums for each number of held blocks and
+the dropped blocks) is decoded in the stage before. The lines, the write slots
+and what stays open are formed for every port from its own state and selected
+at the end, so the port's own registers never wait for the select.
 
 The context of a client holds the packet's first line, its line count and
 whether it has been queued. A packet on a port with five slots is queued once
