@@ -173,6 +173,60 @@ packet's first line may move. A slot word that is sent before then ends in idle
 blocks after the terminate, which costs slot capacity but never opens a gap
 inside a packet.
 
+Reassembly
+----------
+
+Reassembly takes one burst (a slot word of one port) a cycle. Each port has one
+open packet, its client, up to three staged blocks, its tail line and its line
+count. A burst writes at most two lines, one in each bank. The blocks ahead of
+the first block other than data continue the open packet. A terminate ends it,
+and any other block closes it with an error block in that place. A realignment
+closes every open packet at the port's next operation, which may be a cycle
+without a burst.
+
+The last start of a burst opens the port's packet when only data follows it.
+On a port with five slots every other packet that starts in the burst is
+closed there and never written. On a port with fewer than five slots each such
+packet is sent as one line that ends in an error block:
+
+- its line takes a write slot that the open packet's lines leave free, and is
+  handed over behind that packet's lines, or alone when no packet was open;
+- a packet of the last start that finds no slot is opened with its blocks
+  staged and closed at the port's next operation.
+
+One burst hands over at most two such lines, and one when a packet was open.
+A packet left over after that is dropped and counted in CLOSED_PACKETS. This
+takes four starts in one burst, three after an open packet, or two after an
+open packet that needs both write slots.
+A packet closed in the burst after its start is written on a slow port even if
+its start filled no line.
+
+The port of an operation is the burst's or, in a cycle without one, a port
+with a close waiting, and is picked a cycle ahead so that it comes from flops.
+Everything that depends on the burst alone (the first block other than data,
+the starts and their closers, the line sums for each number of held blocks and
+the dropped blocks) is decoded in the stage before. The lines, the write slots
+and what stays open are formed for every port from its own state and selected
+at the end, so the port's own registers never wait for the select.
+
+The context of a client holds the packet's first line, its line count and
+whether it has been queued. A packet on a port with five slots is queued once
+two lines are in, or once three are in when this burst also closes it, since
+a packet closed by its first or second line is freed. A slow port queues at
+the end, and hands a packet closed earlier over whole, except after a
+realignment. The queue test reads the old count and the burst's line number
+directly, so the context loop keeps its length.
+
+Each port may hold 63 lines besides its tail line (the quota of 64). An open
+packet keeps one line back for its close, so with 62 lines held a packet that
+fills a line is closed in that line, whose fourth block becomes the error
+block. A frame of 63 lines is therefore stored whole and one that needs a 64th
+line is closed in its 63rd. A start is refused with more than 60 lines held,
+which leaves room for the two lines of its burst and the reserved one. Because
+a chain alternates banks, 64 lines are 32 of each bank, and eight ports at
+their quota fill both 256-line banks exactly, so an allocation always finds a
+row.
+
 Egress reader
 -------------
 
