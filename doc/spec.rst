@@ -373,7 +373,7 @@ and the OAM engine, which owns APB, to the south.
   of neighbours line up, because the copies are identical and not mirrored.
 - South control band, 8.64 um (32 rows) high: nomination, grant and credit
   wires with their two repeater stages, the ``core_clk`` and ``tx_clk`` trunks,
-  resets, scan and ``test_clk``. Placement may fill at most 30% of it, so that
+  resets, scan and ``test_clk``. Placement may fill at most 10% of it, so that
   east-block logic does not spread under the partitions and fill its few
   horizontal tracks.
 - A 2.16 um channel west of P0 holds the ties of P0's unused west inputs.
