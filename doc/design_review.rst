@@ -474,3 +474,117 @@ at chosen times. The change was not taken, and the egress goal stays open.
      - Not covered by the bench, whose runs never bring a slipped stream and
        a line at the reader's bound together. The review's directed bench
        shows it from -10 to -4 ns of the sweep.
+
+Review of the repairs to the ingress stream and reassembly
+----------------------------------------------------------
+
+Simulation of the top against the interface found frames lost at line rate,
+idle blocks inside packets on the lanes, and packets of a slow port closed or
+freed where the interface sends them. The repairs changed the scheduler's
+ranking, the repackers' staging and the ingress buffer's bank rule, and the
+way reassembly writes, queues and frees short and stored packets. Each change
+was reviewed as the plan was, by a reviewer with no part in it, who had the
+requirements, the plan and the change. Both reviewers worked cases through the
+RTL with directed benches of their own, which are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-16
+     - moderate
+     - Every port sends 13-block packets (88-octet frames) at line rate with
+       clients at +100 ppm and ``tx_clk`` at -100 ppm. Each packet boundary
+       costs idle fill after the terminate while the next packet's first
+       line waits for the nomination loop. With the loop at 9 cycles, as
+       built, 0.418 blocks a packet are lost against 0.4965 of spare; with
+       the 10 cycles that the interface allowed, 0.654 are lost and the
+       ingress backlog grows until credit runs out.
+     - The interface states the loop as built (9 cycles) and that line rate
+       with 13-block packets needs 9 or fewer. The RTL is unchanged.
+     - ``line_rate`` runs 88-octet frames for 30 us at nominal clocks, which
+       a 10-cycle loop would also pass. No run holds the loop to 9 cycles.
+   * - CR-17
+     - moderate
+     - The bank lookup for the next line write starts at P7's ``ibus_out``
+       pins and takes 403 ps of top logic to ``write_ahead_bank`` in the
+       synthesized netlist, where the partition's budget leaves the top
+       only about 192 ps for a bus wire.
+     - None needed: the routed top meets it with 50.9 ps of setup slack from
+       ``u_port7`` at the slow corner (run ``top_s17d``, the flow's
+       parasitics). A landing register at the top would cost a cycle and
+       about 280 flops.
+     - The sign-off setup check of the top, which times these paths.
+   * - CR-18
+     - minor
+     - After a table switch port 7 sends at index 39 of the old copy and
+       index 0 of the new one, so two of its slots come 5 cycles apart,
+       against the rule that two slots of a port lie at least 7 places
+       apart. No gap appeared in 60 switches.
+     - The specification limits the rule to one table and says why a closer
+       pair across a switch does no harm. No RTL change.
+     - ``table`` switches tables in mid-traffic.
+   * - CR-19
+     - minor
+     - The repacker's count behind a deadline is two cycles old and the
+       distance one, so a deadline can be 2 places later than the slot that
+       the line serves (deadline 7 where the slot is 5 places away).
+     - The specification states the lag and why a pick at a deadline of 7
+       or more is in time. No RTL change.
+     - ``line_rate`` and ``workload``; the review's least margin was 3 to 4
+       cycles.
+   * - CR-20
+     - moderate
+     - On a port with fewer than five slots a stored frame of 62 or 63
+       lines ends in a lane word that also carries the next frame's start
+       (for example ``[D T S D]`` at 61 lines held). Reassembly refuses a
+       start with more than 60 lines held, so the next frame is dropped and
+       counted only in CLOSED_PACKETS, although the quota is not full.
+     - Open. A start that writes no line in its own burst can be allowed
+       while the lines held and its first lines come to 62 or fewer, formed
+       per port ahead of the select. Not taken in this round, whose layout
+       was made from the RTL before the review.
+     - Not covered by the bench. ``closes`` sends each stored frame alone.
+   * - CR-21
+     - minor
+     - On a slow port a short packet that waits for its close at the next
+       operation (an open packet needed both writes of its lane word) is
+       freed when a realignment comes before that operation, although its
+       own closer closed it.
+     - Open. The freed test can leave out a packet that waits with its own
+       close.
+     - Not covered by the bench.
+   * - CR-22
+     - minor
+     - A frame that needs a 64th line is closed in its 63rd line, whose
+       fourth block becomes the error block, where the interface said it
+       was closed at its 64th line.
+     - The interface says that the 63rd line ends in the error block when
+       the 64th line comes.
+     - ``closes`` checks the 64-line frame's length (1,976 to 2,000 octets)
+       and its error word.
+   * - CR-23
+     - minor
+     - With one to three blocks held at 62 lines, a burst of four data
+       blocks closes the packet in its line, and the blocks after the error
+       block are not counted in DROPPED_BLOCKS, while the frame's blocks in
+       later bursts are.
+     - Open. The counter's test for a quota close can be formed apart from
+       the open packet's state.
+     - Not covered by the bench.
+
+Checked and found sound by the reviewers: the bank prediction (no fetch was
+refused in any run), the staging of a packet's first line once its second is
+issued, the held-block count, no idle block inside a packet over packets of 10
+to 1,202 blocks and tables at the least spacing, the quota arithmetic (at most
+63 lines and the tail a port, 256 lines a bank), every mix of terminate, start,
+data, error and idle blocks in one lane word at every alignment after an open
+packet of 0 to 3 blocks (25,000 cases, with the drops that the interface now
+lists and no others), table switches between fewer than five and five slots,
+and the one-cycle context loop, which keeps 45.1 ps at the slow corner in a
+synthesis of the egress alone.

@@ -160,8 +160,10 @@ Control band
   ``nom_valid`` at its pin a port takes at most 4 cycles. A client is nominated once per packet,
   when its head packet is complete or has two lines in the ingress buffer.
   The top passes each signal through two register stages each way, the same for
-  every port. The next nomination of a port reaches the scheduler at most 10
-  core cycles after the scheduler granted the last line of the previous one.
+  every port. The next nomination of a port reaches the scheduler 9 core
+  cycles after the scheduler granted the last line of the previous one. At
+  most 10 are allowed, but line rate with packets of 13 blocks (88-octet
+  frames) needs 9 or fewer.
   A port starts with 128 - ``CLIENTS`` lines of ingress credit (122), since
   each client queue at the top keeps one empty line at its tail, and the top
   starts with 8 lines of egress credit for each port, both after
@@ -186,15 +188,20 @@ Egress lines
   A port with fewer than five slots receives lines slower than its client sends
   them, so its packets are stored until complete. Because the quota includes
   the tail line, a stored frame holds at most 63 lines (frames up to 2,000
-  octets), and a longer one is closed in error at its 64th line. Reassembly closes a
+  octets), and a longer one is closed in error when its 64th line comes, its
+  63rd line ending in the error block. Reassembly closes a
   packet in error when a start, an idle block or an error block comes while it
   is open, and refuses a start that finds the quota full. A packet that starts
   and ends within one lane word is shorter than any frame and is closed too. error is
   set on the last line of a packet that the top closed in error, and that line
   ends in an error block. A packet closed before it is queued is still sent on a
-  port with fewer than five slots, unless a realignment closed it. On another
-  port such a packet was closed by its second line, and its lines are freed
-  unsent. The port returns one credit for each line that leaves its transmit
+  port with fewer than five slots, unless a realignment closed it. A lane word
+  writes at most two lines, and the packet of its last start may wait for the
+  next word, so a word with more packets than that drops the rest, counted in
+  CLOSED_PACKETS. This takes four starts in one word, three after a packet
+  open from the word before, or two after one whose end needs both writes. On
+  a port with five slots a packet closed before it is queued was closed by its
+  first or second line, and its lines are freed unsent. The port returns one credit for each line that leaves its transmit
   buffer or is discarded from it, including lines that arrive while the buffer
   is being cleared by ``tx_rst_n``.
 

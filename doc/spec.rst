@@ -152,9 +152,14 @@ is not counted while it waits for its second, since the line being fetched is
 then the one that it waits for. Each repacker reports how many upcoming slot
 words the counted blocks fill, up to two, and the scheduler ranks the eligible
 ports by a registered deadline: the distance to the port's next slot plus 7
-for each such word. Two slots of a port lie at least 7 places apart in
-calendar order, so the deadline is never later than the slot that the line
-serves. Ties go to the lower port.
+for each such word. Within one table two slots of a port lie at least 7 places
+apart in calendar order. Ties go to the lower port. The count behind the
+deadline is two cycles old and the distance one, so the deadline can be up to
+2 places later than the slot that the line serves. A line picked at a deadline
+of 7 or more is still in time, since it can be taken five cycles after its
+pick. Across a table switch two slots of a port can come closer than 7 places,
+which does no harm because a slot word is complete within two cycles of a
+take.
 
 Line writes cannot wait. The buffer looks up the tail of each arriving line's
 queue as the line enters, so the bank of every write is known a cycle ahead,

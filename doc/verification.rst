@@ -708,16 +708,52 @@ is closed by its second line. ``errors_closed`` passes, and port 4 counts six
 frames cut with error where it had two. It is one of the sign-off runs, and the
 sign-off command's bench check (``--only lock,design,bench``) passed all twelve.
 
-One point stays open. The quota close comes with the packet's 61st line,
-because reassembly stops line writes at 60 lines held. By reading the RTL, a
-frame of 61 to 63 lines (about 1,910 to 2,000 octets) on a slow port can
-therefore be closed too, where the interface stores frames of up to 63 lines
-whole. No run checks this, and ``errors_closed`` only checks that a packet of
-64 lines or more arrives closed in error, not the line at which it ends.
+Reassembly now stores frames of up to 63 lines whole on a slow port, and
+``closes`` sends frames of 60 to 64 lines to five one-slot ports at once: the
+first four must arrive whole and the 64-line one with 1,976 to 2,000 octets and
+an error word. Before the repair the 61- to 63-line frames were cut after 1,912
+octets.
+
+Three weaknesses of reassembly were found by the design review of the repair
+(items CR-20, CR-21 and CR-23) and no run covers them. On a slow port the start
+of the frame after a stored frame of 62 or 63 lines is refused when it shares
+the stored frame's last lane word, so that frame is lost. A short packet that
+waits for its close is freed by a realignment that comes first. Blocks after
+a quota close in the same burst are not counted in DROPPED_BLOCKS.
 
 The unit bench ``mtna_egress_tb`` expected the oversize frame of its four-slot
 phase to be freed. It now expects it cut in error, and passes with the fixed
 reassembly (315 frames whole, 9 cut with error, 4 closed and freed).
+
+Line rate and early closes
+--------------------------
+
+``line_rate`` and ``closes`` were written against the defects that simulation
+of the top against the interface showed, and each of their checks was seen to
+fail on the RTL before the repair:
+
+- 64-octet frames with clients at +50 ppm put an idle block inside a packet of
+  port 7 (slot 15, core cycle 4,984). This check hits one alignment from
+  power-on. Other start times and offsets showed no idle in 12 to 100 us on the
+  old RTL, so a design that keeps the defect at other alignments could pass it.
+- 88-octet frames on every port lost frames for credit from core cycle 32,402,
+  with 880 to 942 ingress lines in use by the end. The run keeps nominal
+  clocks, so it would not see the slower loss of a 10-cycle nomination loop
+  (CR-16).
+- The lengths of 64 to 160 octets run 1.2 us each, too short for a backlog to
+  reach the credit limit. They fail only through the run's own bound of 64
+  ingress lines in use, which the old RTL passed by 13 lines.
+- ``closes`` saw RX_ABORTS count a frame ended by the next start, a start word
+  with an error character pass as data, stored frames of 61 to 63 lines cut,
+  90 of 160 early closes on slow ports not sent, and 12 of 72 closes on
+  five-slot ports freed. Its sync header check failed every run while data
+  blocks carried 2'b01.
+
+The reassembly repair was also run word by word on the egress alone, with every
+mix of the five block kinds in a lane word after an open packet of 0 to 3
+blocks, on ports of one to five slots. Every packet matched the interface,
+including the drops that it lists for words with several starts. That bench is
+not in the repository.
 
 Open points in the interface
 ----------------------------
