@@ -315,6 +315,78 @@ proc pad_gray {pads cell} {
 }
 set gray_padding 0
 
+# MACRO CLOCK PINS
+# SRAM clock pins join the register tree, which left four egress data macros 33 to 107 ps ahead of every
+# register of the top at the slow corner (run top_s17d), and core_clk's skew across levels then came to
+# 159.4 ps against 120. A macro whose clock pin is ahead of the earliest register clock pin of its clock
+# gets delay buffers beside that pin, never past that register. The paths out of those macros kept at
+# least 164 ps of setup slack, and the paths into them gain what the pads add.
+set macro_masters {fakeram* fakeregfile*}
+set macro_clock_step 20 ;# ps, at least what one BUFx2 adds beside a macro's clock pin at the slow corner
+set macro_clock_pads_max 8 ;# buffers on one pin; a pin further ahead than that is the tree's to mend
+
+proc is_macro_pin {pin} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  foreach pattern $::macro_masters {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Delay buffers for each early macro clock pin: {name {pin count}}. Arrivals are in the library's unit, ps.
+proc macro_clock_pads {clock step} {
+  set earliest {}
+  set macro_pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set name [get_full_name $pin]
+    if {[string match u_port* $name]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[is_macro_pin $pin]} {
+      dict set macro_pins $name [list $pin $arrival]
+    } elseif {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  set pads {}
+  dict for {name entry} $macro_pins {
+    lassign $entry pin arrival
+    set count [expr {min($::macro_clock_pads_max, int(floor(($earliest - $arrival) / $step)))}]
+    if {$count > 0} {
+      dict set pads $name [list $pin $count]
+    }
+  }
+  return $pads
+}
+
+# Each buffer goes in next to the pin, so the last one drives the macro's clock pin (25 fF), where even a BUFx8
+# left 60.6 ps of clock-path slew against 60 at the slow corner (run top_s17d), and is a BUFx12f.
+proc pad_macro_clocks {pads cell last_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {name entry} $pads {
+    lassign $entry pin count
+    # At the pin itself: the macro's origin lies at its far corner.
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    if {!$found} {
+      error "$name has no shape to place its delay buffers at"
+    }
+    for {set step 1} {$step <= $count} {incr step} {
+      set base [string map {. _ [ _ ] _ / _} $name]_skew[incr ::macro_clock_padding]
+      insert_buffer -buffer_cell [expr {$step == $count ? $last_cell : $cell}] -load_pins $pin -buffer_name $base \
+        -net_name $base -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr added
+    }
+  }
+  return $added
+}
+set macro_clock_padding 0
+
 # FLAT HOLD
 # The tester's budgets count from the register nearest the mean clock arrival. Timed flat, with the
 # partitions' registers among them, that register was 19 ps later than the one the top finds alone, and
@@ -441,17 +513,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   set gray_plan [expr {$mode eq "func" ? [gray_pads $gray_spread_target $gray_step] : {}}]
+  set macro_plan [expr {$mode eq "func" && $round == 1 ? [macro_clock_pads core_clk $macro_clock_step] : {}}]
   set slew_pins [expr {$mode eq "func" ? [slew_violators] : {}}]
 
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
   # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
   if {$mode ne "flat" && $upsized == 0 && $setup_slack >= $setup_target && $hold_slack >= $eco_hold_margin && ![dict size $gray_plan]
-      && ![llength $slew_pins]} {
+      && ![llength $slew_pins] && ![dict size $macro_plan]} {
     puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps met, nothing to repair" $round $mode $setup_slack $hold_slack]
     break
   }
   puts [format "ECO round %d (%s): setup %.1f ps, hold %.1f ps, %d clock and held tree cells upsized" $round $mode $setup_slack \
     $hold_slack $upsized]
+  if {[dict size $macro_plan]} {
+    puts "ECO round $round ($mode): [pad_macro_clocks $macro_plan BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_R] delay buffers on macro clock pins: [dict map {name entry} $macro_plan {lindex $entry 1}]"
+  }
   if {$mode eq "func" && $setup_slack < $setup_target} {
     repair_timing -setup -setup_margin $setup_target
   }
