@@ -429,22 +429,27 @@ their layouts at every corner (runs ``partition_s16b`` and ``top_s16k``).
 Open items
 ----------
 
-The block is not signed off. This item stands in ``signoff/pending``, with
-the figure of the ``make signoff`` run of runs ``partition_s16b`` and
-``top_s16k``. Every own check passed in that run, and so did the partition's
-whole sign-off run. The top's run had not finished when these notes were
-written: its checks of routing, DRC, mutants, the SDC audits and levels had
-not reported (``runs/make_signoff.rst``).
+The block is not signed off until one ``make signoff`` from a clean checkout
+gives SIGNOFF PASS at both levels with every own check passing. The layouts
+of runs ``partition_s17a`` and ``top_s17h`` have had the sign-off command and
+every own check run on them from the working tree (``runs/closure_round6.rst``).
+The partition's run ends in SIGNOFF PASS. ``signoff/pending`` lists nothing,
+since the egress goal now reads 200.01 Gb/s.
 
-=========================  ===============================================  ===========================================
-Item                       Figure                                           Bearing on the chip
-=========================  ===============================================  ===========================================
-Egress throughput          199.99 Gb/s against 200 Gb/s (199.96 by the      none at the pins
-                           former fixed-window count), bench ``workload``
-=========================  ===============================================  ===========================================
+The design review of this round's repairs left these weaknesses, which no run
+covers (*Design review*, items CR-15, CR-20, CR-21 and CR-23):
 
-One weakness is known by reading the RTL and is not checked by any run: a
-port with fewer than five slots closes a packet at its 61st line, because
-reassembly stops writing lines at 60 held, so a frame of 61 to 63 lines (about
-1,910 to 2,000 octets) on such a port can arrive closed in error, where the
-interface stores frames of up to 63 lines whole.
+=========  ===============================================  ===========================================
+Item       Case                                             Bearing on the chip
+=========  ===============================================  ===========================================
+CR-20      on a port with fewer than five slots, a start    the frame after a stored frame of about
+           in the last lane word of a stored frame of 62    1,944 to 2,007 octets can be lost, counted
+           or 63 lines is refused                           in CLOSED_PACKETS
+CR-21      a short packet of a slow port that waits for     one errored fragment less at the client
+           its close is freed by a realignment that comes
+           first
+CR-23      blocks after a quota close in the same burst     DROPPED_BLOCKS counts low
+           are not counted
+CR-15      a slipped client stream with its second line     a frame can underrun and end in an error
+           in 4 to 10 ns before its start                   word
+=========  ===============================================  ===========================================

@@ -552,6 +552,12 @@ The partition now meets both bars. Its survivors are these:
   passes through zero at the same cycles, the only value that is read, so it is
   equivalent.
 
+The partition's sign-off run of layout ``partition_s17a``, with this round's
+RTL and the runs ``closes`` and ``review``, caught 28 of 30 (93%) and 14 of
+20 (70%). Its survivors are those above and one more, ``!wr_full``
+inverted as the condition of the end-of-frame map's write in the transmit
+buffer (``mtna_tx_buffer``, line 132), which no check has reached yet. Open.
+
 The top does not meet its bar. A later run of its mutant check caught 24 of 30
 and 15 of 20, and we wrote the checks below for its survivors.
 

@@ -19,7 +19,10 @@ router's violations at the end of the flow; overflow was recorded from run
 stage it reached: ``top_s16c`` its routed setup ahead of the repair stage,
 ``top_s16f`` the setup and overflow of its global routing, and ``top_s16h``
 the repair stage's own. ``partition_s16a`` had no sign-off run and gives the
-flow's final check. Cells counts the routed level's instances where the
+flow's final check. Of the sixth round, ``top_s17a`` and ``top_s17b`` give
+the repair stage's own figures, ``top_s17c`` its global routing's, and
+``top_s17e`` was stopped in the repair stage; ``top_s17d`` to ``top_s17h``
+share one routed database, which the repair stage took on in turn. Cells counts the routed level's instances where the
 SLVT count read them.
 
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
@@ -70,6 +73,15 @@ top_s16h          mtna_top  repair   +0.0      0         +10.6    n/a      n/a  
 top_s16i          mtna_top  routed   +7.0      0         +10.6    n/a      0     n/a      61.6%         n/a
 top_s16j          mtna_top  routed   +6.4      0         +9.8     n/a      0     n/a      61.6%         n/a
 top_s16k          mtna_top  routed   +6.4      0         +10.6    n/a      0     n/a      61.6%         n/a
+partition_s17a    mtna_port routed   +9.7      0         +4.7     n/a      0     n/a      n/a           n/a
+top_s17a          mtna_top  repair   -246.5    n/a       +10.4    9,967    47    n/a      n/a           n/a
+top_s17b          mtna_top  repair   -434.7    n/a       +10.1    5,220    76    n/a      n/a           n/a
+top_s17c          mtna_top  routing  0.0       0         n/a      3,094    n/a   n/a      n/a           n/a
+top_s17d          mtna_top  routed   +7.6      0         +10.8    1,014    0     n/a      n/a           n/a
+top_s17e          mtna_top  repair   n/a       n/a       n/a      1,014    n/a   n/a      n/a           n/a
+top_s17f          mtna_top  routed   +7.2      0         +10.8    1,014    0     n/a      n/a           n/a
+top_s17g          mtna_top  routed   +7.2      0         +10.8    1,014    0     n/a      n/a           n/a
+top_s17h          mtna_top  routed   +7.7      0         +10.8    1,014    0     n/a      n/a           n/a
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -90,5 +102,6 @@ Records:
 - ``closure_round3.rst`` (runs ``top_s14a`` to ``top_s14d``)
 - ``closure_round4.rst`` (runs ``top_s15a`` to ``top_s15c``)
 - ``closure_round5.rst`` (runs ``partition_s16a`` to ``top_s16k``)
+- ``closure_round6.rst`` (runs ``partition_s17a`` and ``top_s17a`` to ``top_s17h``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)
