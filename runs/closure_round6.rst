@@ -124,3 +124,41 @@ It took four runs of the repair stage on ``top_s17d``'s routed database:
 - ``top_s17h`` makes it a BUFx12f. Thirteen buffers went onto four pins (1, 2,
   5 and 5), and one round of the repair ended at setup +7.7 ps and hold
   +10.8 ps with nothing left to mend.
+
+Checks of the final layouts
+---------------------------
+
+The sign-off command and every own check ran on ``partition_s17a`` and
+``top_s17h`` from the working tree. The partition's sign-off run ends in
+SIGNOFF PASS with 27 checks (setup +9.7 ps, hold +4.7 ps, mutants 28 of 30 and
+14 of 20, IR 0.21% and 0.20%).
+
+==========================  ==================================================  ======
+Own check                   Figure                                              Result
+==========================  ==================================================  ======
+Scan shift                  8 and 80 chains, longest 1,407 flops                pass
+Four-state                  11 and 21 control outputs known after reset         pass
+Flat timing                 setup +7.6 ps, hold +9.8 ps, shift hold +8.3 ps     pass
+core_clk across levels      457.5 to 601.7 ps, skew 62.8 ps                     pass
+Clock-path slew             functional 52.8 ps; shift 76.6 ps at each           fail
+                            partition's ``test_clk`` input of its receive
+                            clock mux
+Gray buses                  38 of 38, spread 95.8 ps, delay 479.6 ps            pass
+Timing models               5,719 and 9,563 arcs a corner within tolerance      pass
+Floorplan                   starting utilization 67.8% and 62.3%                pass
+SLVT                        5.1% and 9.7%                                       pass
+Equivalence                 both routed netlists                                pass
+==========================  ==================================================  ======
+
+The shift slew comes from the partition's layout: the ``test_clk`` input
+buffer at the south pin drives a 109 um wire (21 fF) straight to the receive
+clock mux at the north edge. The repair stage mends clock-path slew only in
+its functional pass, where ``test_clk`` is no clock, and run
+``partition_s16b`` had the mux close enough to meet the limit at 53.5 ps. A
+repeater halfway along the wire is the fix, but a new partition layout
+rebuilds the top from its floorplan, so it waits for the next round and stands
+in ``signoff/pending``.
+
+The reject cases of the own checks passed, once the scan shift harness of one
+case was built again: in the first try its build reported success but left no
+binary, while a clean-checkout run of CI was starting beside it.

@@ -73,7 +73,7 @@ top_s16h          mtna_top  repair   +0.0      0         +10.6    n/a      n/a  
 top_s16i          mtna_top  routed   +7.0      0         +10.6    n/a      0     n/a      61.6%         n/a
 top_s16j          mtna_top  routed   +6.4      0         +9.8     n/a      0     n/a      61.6%         n/a
 top_s16k          mtna_top  routed   +6.4      0         +10.6    n/a      0     n/a      61.6%         n/a
-partition_s17a    mtna_port routed   +9.7      0         +4.7     n/a      0     n/a      n/a           n/a
+partition_s17a    mtna_port routed   +9.7      0         +4.7     n/a      0     42,933   67.8%         71.4%
 top_s17a          mtna_top  repair   -246.5    n/a       +10.4    9,967    47    n/a      n/a           n/a
 top_s17b          mtna_top  repair   -434.7    n/a       +10.1    5,220    76    n/a      n/a           n/a
 top_s17c          mtna_top  routing  0.0       0         n/a      3,094    n/a   n/a      n/a           n/a
@@ -81,7 +81,7 @@ top_s17d          mtna_top  routed   +7.6      0         +10.8    1,014    0    
 top_s17e          mtna_top  repair   n/a       n/a       n/a      1,014    n/a   n/a      n/a           n/a
 top_s17f          mtna_top  routed   +7.2      0         +10.8    1,014    0     n/a      n/a           n/a
 top_s17g          mtna_top  routed   +7.2      0         +10.8    1,014    0     n/a      n/a           n/a
-top_s17h          mtna_top  routed   +7.7      0         +10.8    1,014    0     n/a      n/a           n/a
+top_s17h          mtna_top  routed   +7.7      0         +10.8    1,014    0     117,915  62.3%         67.3%
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
