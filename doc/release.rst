@@ -128,4 +128,5 @@ of the run in ``runs/make_signoff.rst`` after two more hours.
 A weakness found by reading the RTL and checked by no run: a port with fewer
 than five slots closes a packet at its 61st line, because reassembly stops
 writing lines at 60 held, so a frame of 61 to 63 lines can arrive closed in
-error where the interface stores it whole.
+error where the interface stores it whole. This was repaired after the
+release, with the other defects that the README lists under *RTL freeze*.
