@@ -363,7 +363,7 @@ proc macro_clock_pads {clock step} {
 }
 
 # Each buffer goes in next to the pin, so the last one drives the macro's clock pin (25 fF), where even a BUFx8
-# left 60.6 ps of clock-path slew against 60 at the slow corner (run top_s17d), and is a BUFx12f.
+# left 60.6 ps of clock-path slew against 60 at the slow corner (run top_s17g), and is a BUFx12f.
 proc pad_macro_clocks {pads cell last_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -3,7 +3,7 @@
 # 0.064 um) meet, so that block and macro pins lie on the top's tracks.
 set band_height 8.64                ;# control band under the partitions, 32 rows
 set macro_grid_y 2.16               ;# rows and M4 tracks meet every 2.16 um
-set band_density 10.0               ;# percent of the band that placement may fill; at 30, 1,700 east-block cells stood beside P7 (run top_s17b)
+set band_density 10.0               ;# percent of the band that placement may fill; at 30, about 2,300 cells, nearly all of the east block, stood in it beside P7 (run top_s17b)
 set north_gap 1.08                  ;# client wires from the north pins down to the partitions
 set channel_width 2.16              ;# between partitions, a multiple of the site and the M5 pitch
 set aspect_ratio 4.5
