@@ -433,8 +433,13 @@ The block is not signed off until one ``make signoff`` from a clean checkout
 gives SIGNOFF PASS at both levels with every own check passing. The layouts
 of runs ``partition_s17a`` and ``top_s17h`` have had the sign-off command and
 every own check run on them from the working tree (``runs/closure_round6.rst``).
-The partition's run ends in SIGNOFF PASS. ``signoff/pending`` lists nothing,
-since the egress goal now reads 200.01 Gb/s.
+The partition's run ends in SIGNOFF PASS, and the top's had not finished
+when these notes were written. The egress goal now reads 200.01 Gb/s.
+``signoff/pending`` lists one miss of the own checks: in ``shift`` the
+``test_clk`` input of each partition's receive clock mux sees 76.6 ps of slew
+at the slow corner against 60 ps, behind a 109 um wire from the pin's buffer.
+It bears on scan shift only, at 100 MHz, where flat timing passes with 8.3 ps
+of hold and 4.2 ns of setup slack.
 
 The design review of this round's repairs left these weaknesses, which no run
 covers (*Design review*, items CR-15, CR-20, CR-21 and CR-23):

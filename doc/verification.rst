@@ -557,6 +557,11 @@ RTL and the runs ``closes`` and ``review``, caught 28 of 30 (93%) and 14 of
 20 (70%). Its survivors are those above and one more, ``!wr_full``
 inverted as the condition of the end-of-frame map's write in the transmit
 buffer (``mtna_tx_buffer``, line 132), which no check has reached yet. Open.
+The top's check in a clean-checkout CI run of the same RTL and bench caught
+27 of 30 (90%) and 16 of 20 (80%), and its survivors are among those listed
+below: the pad blocks of the error line, the table check's last port, a
+counter nibble, ``eop_ahead``, ``frames_next``, ``tail1_data`` and the reset
+of ``port_lines``.
 
 The top does not meet its bar. A later run of its mutant check caught 24 of 30
 and 15 of 20, and we wrote the checks below for its survivors.

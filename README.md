@@ -8,7 +8,7 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s16k](runs/mtna_top.png)
+![Routed top level, run top_s17h](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
@@ -17,82 +17,84 @@ off**. The partition `mtna_port` ends in SIGNOFF PASS; the top `mtna_top`
 does not.
 
 Since the release the top's layout was reworked in four rounds
-(`runs/closure_round2.rst` to `runs/closure_round5.rst`). The latest
-`make signoff` from a clean checkout, of commit `d41420b`, built both levels
-again (runs `partition_s16b` and `top_s16k`, byte for byte the working tree's
-builds) and ran the sign-off command and every own check on them
-(`runs/make_signoff.rst`). Later commits change only documents and run
-records. The figures below are from that run.
+(`runs/closure_round2.rst` to `runs/closure_round5.rst`). Simulation against
+the interface then found the defects listed under *RTL freeze*. The RTL was
+repaired and both levels were laid out again (runs `partition_s17a` and
+`top_s17h`, `runs/closure_round6.rst`), and the sign-off command and every own
+check were run on these layouts from the working tree. A `make signoff` from a
+clean checkout of these scripts has not been run yet. The figures below are
+from these runs.
 
-The partition passes its whole sign-off run (26 checks). The top's whole run
+The partition passes its whole sign-off run (27 checks). The top's whole run
 had not finished when these records were written. Of its checks, placement,
-size, structure, grid, design, crossings, equivalence, LVS, bench,
-coverage, electrical limits, parasitics, setup and hold in both modes at
-every corner, corners, power, RTL, macros, IR drop (1.34% and 1.21% against
-1.5%) and gate-level simulation had passed. Routing, DRC, mutants, the SDC
-audits, levels and goals had not yet reported for this layout. The egress
-goal (199.99 Gb/s) stays open in `signoff/pending` with its cause and three
-attempts. Every own check passes, the timing models' fit included.
+size, structure, grid, design, crossings, equivalence, LVS, parasitics,
+electrical limits, setup and hold in both modes at every corner, corners, RTL,
+power, IR drop, bench, coverage, macros and gate-level simulation had passed.
+Routing, DRC, mutants, the SDC audits, levels and goals had not yet reported.
+Every own check passes but the clock-path slew in shift, which stands in
+`signoff/pending`. The egress goal now reads 200.01 Gb/s and has left that
+list. The block is **not signed off**.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit `d41420b` (runs
-`partition_s16b` and `top_s16k`).
+Figures are from runs `partition_s17a` and `top_s17h`, with the sign-off
+command and the own checks run on them from the working tree.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.9 ps, hold +1.3 ps in every mode and corner | sign-off, `partition_s16b` |
-| Core clock, top | as above | setup +12.9 ps, hold +10.4 ps in every mode and corner | sign-off, `top_s16k` |
+| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +9.7 ps, hold +4.7 ps in every mode and corner | sign-off, `partition_s17a` |
+| Core clock, top | as above | setup +6.4 ps (the reset wire to `u_port0`), hold +16.2 ps in every mode and corner | sign-off, `top_s17h` |
 | Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | 53.5 ps (partition), 56.1 ps (top) | `make clock_slew`, `top_s16k` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 480.0 to 638.6 ps, skew 76.2 ps | `make clock_tree`, `top_s16k` |
-| Other clocks | 380 ps, 60 ps at the top | met; the closest is `mtn1_rx_clk` at 313.8 ps and 30.2 ps of skew | `make clock_tree`, `top_s16k` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 114.5 ps, worst delay 585.3 ps | `make crossing_report`, `top_s16k` |
-| Flat timing across levels | every path of both modes at both corners | passes; shift hold +6.3 ps (fast) and +20.2 ps (slow), functional setup +6.4 ps | `make flat_timing`, `top_s16k` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.24% VDD, 0.21% VSS; top 1.34% VDD, 1.21% VSS (`runs/mtna_top_ir.png`) | sign-off, `top_s16k` |
-| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off, `top_s16k` |
-| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow, sign-off routing and DRC not yet reported for this layout | sign-off, `top_s16k` |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; top not yet reported for this layout (90% and 80% on `top_s15c`, same RTL and bench) | sign-off |
-| Coverage | 90% lines and branches | partition and top pass (3 of 3 items each) | sign-off |
-| Partition cells | about 35,000 | 35,559 synthesized at `CLIENTS` = 6 | sign-off |
-| Top own cells | about 35,000 (ceiling 70,000) | 67,475 synthesized (`top_s15c`, same RTL) | sign-off |
-| SLVT share | at most 28% | 6.4% of 43,061 cells (partition), 11.2% of 117,481 (top) | own check |
+| Clock-path slew | 60 ps at every tree pin (specification) | functional 47.4 ps (partition) and 52.8 ps (top); shift **76.6 ps** at each partition's `test_clk` input of its receive clock mux (missed, in `signoff/pending`) | `make clock_slew`, `top_s17h` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 457.5 to 601.7 ps, skew 62.8 ps | `make clock_tree`, `top_s17h` |
+| Other clocks | 380 ps, 60 ps at the top | met; the closest is `apb_clk` at 339.8 ps and 28.6 ps of skew | `make clock_tree`, `top_s17h` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 95.8 ps, worst delay 479.6 ps (`u_mtn0_rx.wr_gray`) | `make crossing_report`, `top_s17h` |
+| Flat timing across levels | every path of both modes at both corners | passes; shift hold +8.3 ps (fast) and +22.6 ps (slow), functional setup +7.6 ps and hold +9.8 ps | `make flat_timing`, `top_s17h` |
+| Reset wire to the partitions | 400 ps | 297.7 ps to `u_port0/core_rst_n`, 6.4 ps inside the bound less the partition's setup | sign-off, `top_s17h` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.44% VDD, 1.28% VSS (`runs/mtna_top_ir.png`) | sign-off |
+| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
+| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow, sign-off's routing and DRC not yet reported | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 90% and 80% (CI's run of this RTL and bench) | sign-off |
+| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.8% and 97.5% | sign-off |
+| Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
+| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 70,075 synthesized | sign-off |
+| SLVT share | at most 28% | 5.1% of 42,933 cells (partition), 9.7% of 117,915 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
-| Starting utilization | 68% partitions, 62% top | 67.7% and 61.6% | floorplan check |
+| Starting utilization | 68% partitions, 62% top | 67.8% and 62.3% | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
-| Scan chains | at most 2,000 flops | 1,406 (partition), 1,368 (top); all 80 chains shift through | `make scan_shift` |
+| Scan chains | at most 2,000 flops | 1,407 (partition), 1,382 (top); all 80 chains shift through | `make scan_shift` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
-| Egress throughput | 200 Gb/s | 199.99 Gb/s (missed; 199.96 by the former count) | bench `workload` |
+| Egress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
 | Timing models | within the tolerance of each arc (timing models note) | every arc of both levels at all three corners (5,719 and 9,563 a corner) | `make compare_models` |
-| Power | none | partition 23.3 mW; the top's figure was not read from this run | sign-off |
+| Power | none | partition 24.0 mW; top 472 mW with the partitions, on the workload (an estimate, since the SRAMs have only the specification's figures) | sign-off |
 
 Clock insertion and skew at the slow corner, both levels timed flat
 (`make clock_tree`, and `scripts/test_clock_tree.tcl` for `test_clk`, on run
-`top_s16k`; the integration notes give the release's typical and fast
+`top_s17h`; the integration notes give the release's typical and fast
 corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 90,232 | 480 to 639 | 76 | 650, 120 |
-| `tx_clk` | 1,580 | 375 to 495 | 57 | 650, 120 |
-| `port<p>_rx_clk` | 2,442 each | 191 to 242 | 14 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 226 to 282 | 19 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 241 to 314 | 30 | 380, 60 |
-| `apb_clk` | 95 | 214 to 255 | 5 | 380, 60 |
-| `test_clk` (shift) | 112,009 | 367 to 641 | 202 | none |
+| `core_clk` | 90,470 | 458 to 602 | 63 | 650, 120 |
+| `tx_clk` | 1,580 | 374 to 471 | 34 | 650, 120 |
+| `port<p>_rx_clk` | 2,442 each | 178 to 231 | 18 | 650, 120 |
+| `mtn0_rx_clk` | 283 | 156 to 193 | 7 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 219 to 276 | 19 | 380, 60 |
+| `apb_clk` | 95 | 269 to 340 | 29 | 380, 60 |
+| `test_clk` (shift) | 112,247 | 370 to 674 | 232 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round5.rst`
-the causes and fixes of the five closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round6.rst`
+the causes and fixes of the six closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 61.6% of the area outside the partitions (61.5% before the north gap kept a single row) | `top_s16k`; outline unchanged since `top_routing` |
-| `mtna_port` | 60.05 x 162.00 | 67.7% | `strip_outline`, unchanged since |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 62.3% of the area outside the partitions | `top_s17h`; outline unchanged since `top_routing` |
+| `mtna_port` | 60.05 x 162.00 | 67.8% | `partition_s17a`; outline unchanged since `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
 channels (one west of P0), under the north gap, whose single row holds a
@@ -110,6 +112,30 @@ top's setup report after global route). A later RTL change needs a reason of
 the same kind. Since the freeze, the reassembly context hands a packet that a
 port with fewer than five slots closes before its end to the reader whole,
 where it was freed unsent (the bench's failing `errors_closed` run).
+
+After release 1.0, simulation of the top against the interface found the
+defects below, and a reading of the top's constraints a reset bound that
+constrained nothing. The RTL changed for each of them, and the design was laid
+out again (runs `partition_s17a` and `top_s17h`, `runs/closure_round6.rst`).
+The changes of the scheduler, repackers and reassembly were reviewed as the
+plan was (`doc/design_review.rst`, items CR-16 to CR-23).
+
+| Defect | Change |
+| --- | --- |
+| 88-octet frames at line rate on every port were cut for credit | the scheduler ranks ports by the slot that a fetched line serves, a packet's first line moves once its second is issued, and no line is fetched from the bank of the next line write |
+| an idle block inside a packet on a lane at line rate | the same ranking, by when each repacker runs out of blocks |
+| stored frames of 61 to 63 lines were closed in error | reassembly stores 63 lines and closes a longer frame in its 63rd |
+| early closes on a slow port were sent only at some start positions | every short packet of a slow port takes a free line write and is handed to the reader |
+| a packet closed in the lane word of its second line was freed | it is queued with its lines and sent ending in an error block |
+| a frame ended by the next start counted in RX_ABORTS | it counts in RX_FCS_ERRORS |
+| an error character in a start word passed as data | a start word that is not the preamble starts an errored frame |
+| data blocks carried the sync header 2'b01, sent in the reverse of IEEE 802.3 Clause 49's order | data blocks carry 2'b10 and control blocks 2'b01, bit 0 first |
+| the 400 ps bound from the reset pins to the partitions was outranked by the 833 ps bound | the bound names the reset ports as well (constraints only) |
+
+The tests for these are the bench runs `line_rate` and `closes` and the sync
+header check of the lane monitor, each seen to fail on the RTL before the
+change. No ECO script or patch was made for the layout before these changes,
+so none is left to keep.
 
 ## Using the repository
 
