@@ -434,8 +434,11 @@ gives SIGNOFF PASS at both levels with every own check passing. The layouts
 of runs ``partition_s17a`` and ``top_s17h`` have had the sign-off command and
 every own check run on them from the working tree (``runs/closure_round6.rst``).
 The partition's run ends in SIGNOFF PASS, and the top's had not finished
-when these notes were written. The egress goal now reads 200.01 Gb/s.
-``signoff/pending`` lists one miss of the own checks: in ``shift`` the
+when these notes were written. Its routing check found 14 end-of-line
+keep-out faults on M6, two at each partition boundary, where the top's wire of
+``ebus_out_line[161]`` ends at the next partition's pin, which the router did
+not report and which stand in ``signoff/pending``. The egress goal now reads
+200.01 Gb/s. ``signoff/pending`` also lists one miss of the own checks: in ``shift`` the
 ``test_clk`` input of each partition's receive clock mux sees 76.6 ps of slew
 at the slow corner against 60 ps, behind a 109 um wire from the pin's buffer.
 It bears on scan shift only, at 100 MHz, where flat timing passes with 8.3 ps

@@ -162,3 +162,24 @@ in ``signoff/pending``.
 The reject cases of the own checks passed, once the scan shift harness of one
 case was built again: in the first try its build reported success but left no
 binary, while a clean-checkout run of CI was starting beside it.
+
+The top's sign-off run (``signoff run signoff/mtna_top.toml -j 8 --record``)
+had passed placement, size, structure, grid, design, crossings, equivalence,
+LVS, parasitics, electrical, slack (45 of 45, worst setup +6.4 ps on the reset
+wire to ``u_port0``, hold +16.2 ps), corners, RTL, power, IR drop (1.44% and
+1.28%), bench (28 of 28), coverage, macros and gate-level simulation (24 of
+24) when this record was written. Its routing check failed:
+
+.. code-block:: text
+
+    FAIL  routing      5 of 6 items passed, 5349 s
+            fail rules/Lef58EolKeepOut/M6: 14 in .../routing/violations.txt: _023754_ and inst:u_port7
+            at 439.331 93.120 um, _023754_ and inst:u_port7 at 439.331 93.136 um, _024455_ and inst:u_port6
+            at 377.123 93.120 um and 11 more
+
+Net ``_023754_`` is ``ebus_out_line[161]`` from P7 to P6, routed on M6 at
+y = 93.136 um across the 2.16 um channel. The same pin fails at every one of
+the seven boundaries, so the cause lies in the partition abstract of
+``partition_s17a`` beside that pin, which was not read in this round. The
+router reported no violation there. DRC, mutants, the SDC audits, levels and
+goals had not reported.

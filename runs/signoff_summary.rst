@@ -1,9 +1,13 @@
 Whole sign-off runs
 ===================
 
-The latest whole runs are those of the last ``make signoff`` from a clean
-checkout, on runs ``partition_s16b`` and ``top_s16k``
-(``runs/make_signoff.rst``): the partition ends in SIGNOFF PASS (26 checks),
+The latest whole runs are those of the sixth round, on runs
+``partition_s17a`` and ``top_s17h``, made from the working tree with
+``--record`` (``runs/closure_round6.rst``): the partition ends in SIGNOFF PASS
+with 27 checks, and the top's results are given in that record. Before them
+came the last ``make signoff`` from a clean checkout, on runs
+``partition_s16b`` and ``top_s16k`` (``runs/make_signoff.rst``): the
+partition ended in SIGNOFF PASS (26 checks),
 and the top's run had passed 19 of its checks, setup, hold, LVS and IR among
 them, when the records were written, with routing, DRC, mutants, the SDC
 audits, levels and goals still to report. Before them came the ``make
