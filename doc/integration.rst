@@ -437,7 +437,8 @@ The partition's run ends in SIGNOFF PASS, and the top's had not finished
 when these notes were written. Its routing check found 14 end-of-line
 keep-out faults on M6, two at each partition boundary, where the top's wire of
 ``ebus_out_line[161]`` ends at the next partition's pin, which the router did
-not report and which stand in ``signoff/pending``. The egress goal now reads
+not report, and its DRC check 2 M6 spacing markers at P7's east edge. Both
+stand in ``signoff/pending``. The egress goal now reads
 200.01 Gb/s. ``signoff/pending`` also lists one miss of the own checks: in ``shift`` the
 ``test_clk`` input of each partition's receive clock mux sees 76.6 ps of slew
 at the slow corner against 60 ps, behind a 109 um wire from the pin's buffer.

@@ -181,5 +181,12 @@ Net ``_023754_`` is ``ebus_out_line[161]`` from P7 to P6, routed on M6 at
 y = 93.136 um across the 2.16 um channel. The same pin fails at every one of
 the seven boundaries, so the cause lies in the partition abstract of
 ``partition_s17a`` beside that pin, which was not read in this round. The
-router reported no violation there. DRC, mutants, the SDC audits, levels and
-goals had not reported.
+router reported no violation there. The mutant check then passed (27 of 30
+and 16 of 20), and DRC failed with two markers at P7's east edge:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 4 items passed, 6559 s
+            fail rule/M6.S.2: 2 of 'Min. horizontal spacing between M6 : 40nm' at (497.27, 42.70) in mtna_top
+
+The SDC audits, levels and goals had not reported when the round ended.

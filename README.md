@@ -29,10 +29,11 @@ The partition passes its whole sign-off run (27 checks). The top's whole run
 had not finished when these records were written. Of its checks, placement,
 size, structure, grid, design, crossings, equivalence, LVS, parasitics,
 electrical limits, setup and hold in both modes at every corner, corners, RTL,
-power, IR drop, bench, coverage, macros and gate-level simulation had passed.
-Routing failed with 14 end-of-line keep-out faults on M6 at one bus pin of
-each partition boundary, which stand in `signoff/pending`. DRC, mutants, the
-SDC audits, levels and goals had not yet reported.
+power, IR drop, bench, coverage, macros, gate-level simulation and mutants
+(90% and 80%) had passed. Routing failed with 14 end-of-line keep-out faults
+on M6 at one bus pin of each partition boundary, and DRC with 2 M6 spacing
+markers at P7's east edge, and both stand in `signoff/pending`. The SDC
+audits, levels and goals had not yet reported.
 Every own check passes but the clock-path slew in shift, which stands in
 `signoff/pending` too. The egress goal now reads 200.01 Gb/s and has left that
 list. The block is **not signed off**.
@@ -55,8 +56,8 @@ command and the own checks run on them from the working tree.
 | Reset wire to the partitions | 400 ps | 297.7 ps to `u_port0/core_rst_n`, 6.4 ps inside the bound less the partition's setup | sign-off, `top_s17h` |
 | IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.44% VDD, 1.28% VSS (`runs/mtna_top_ir.png`) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow, but sign-off's routing check found **14 end-of-line keep-out faults** on M6, two at each partition boundary where the wire of `ebus_out_line[161]` meets the next partition's pin (in `signoff/pending`); DRC not yet reported | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 90% and 80% (CI's run of this RTL and bench) | sign-off |
+| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow, but sign-off's routing check found **14 end-of-line keep-out faults** on M6, two at each partition boundary where the wire of `ebus_out_line[161]` meets the next partition's pin (in `signoff/pending`); sign-off DRC found 2 M6 spacing markers at P7's east edge (in `signoff/pending`) | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 90% and 80% | sign-off |
 | Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.8% and 97.5% | sign-off |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
 | Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 70,075 synthesized | sign-off |
