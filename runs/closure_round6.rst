@@ -190,3 +190,7 @@ and 16 of 20), and DRC failed with two markers at P7's east edge:
             fail rule/M6.S.2: 2 of 'Min. horizontal spacing between M6 : 40nm' at (497.27, 42.70) in mtna_top
 
 The SDC audits, levels and goals had not reported when the round ended.
+
+``runs/signoff.csv`` holds the figures of the partition's recorded run of
+``partition_s17a``. Its top rows are still those of the earlier recorded run,
+since the top's run of ``top_s17h`` had not finished.
