@@ -387,6 +387,54 @@ proc pad_macro_clocks {pads cell last_cell} {
 }
 set macro_clock_padding 0
 
+# TEST CLOCK WIRE
+# test_clk is no clock in the functional mode, so the repairs held the wire from the partition's test_clk pin
+# buffer to its receive clock mux to the data limit only, and that 109 um wire gave the mux 76.6 ps of slew in
+# shift against the clock-path limit of 60 ps (run partition_s17a). A load over the target gets a buffer of the
+# pin buffer's size halfway along the straight line from its driver.
+set test_clock_slew_target 55 ;# ps at the routed extraction, for the 60 ps clock-path limit
+
+proc test_clock_loads {target} {
+  set loads {}
+  set cells [get_cells -quiet {test_clock_input* test_clock_repeater*}]
+  if {![llength $cells]} {
+    return {}
+  }
+  foreach driver [get_pins -of_objects $cells -filter "direction==output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $target} {
+        lappend loads $pin
+      }
+    }
+  }
+  return $loads
+}
+
+proc split_test_clock_wires {loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach pin $loads {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    set from [[$block findInst [get_full_name $driver]] getLocation]
+    set to [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}]
+    set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]
+    set base test_clock_repeater[incr ::test_clock_repeaters]
+    # The clock mux is kept from the repairs, and is released for the insertion only.
+    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    insert_buffer -buffer_cell [get_property $driver ref_name] -load_pins $pin -buffer_name $base -net_name $base \
+      -location [list $x $y]
+    $load setDoNotTouch $kept
+    set_dont_touch [get_cells $base*]
+    incr added
+  }
+  return $added
+}
+set test_clock_repeaters 0
+
 # FLAT HOLD
 # The tester's budgets count from the register nearest the mean clock arrival. Timed flat, with the
 # partitions' registers among them, that register was 19 ps later than the one the top finds alone, and
@@ -515,11 +563,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set gray_plan [expr {$mode eq "func" ? [gray_pads $gray_spread_target $gray_step] : {}}]
   set macro_plan [expr {$mode eq "func" && $round == 1 ? [macro_clock_pads core_clk $macro_clock_step] : {}}]
   set slew_pins [expr {$mode eq "func" ? [slew_violators] : {}}]
+  set test_clock_plan [expr {$mode eq "func" ? [test_clock_loads $test_clock_slew_target] : {}}]
 
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
   # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
   if {$mode ne "flat" && $upsized == 0 && $setup_slack >= $setup_target && $hold_slack >= $eco_hold_margin && ![dict size $gray_plan]
-      && ![llength $slew_pins] && ![dict size $macro_plan]} {
+      && ![llength $slew_pins] && ![dict size $macro_plan] && ![llength $test_clock_plan]} {
     puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps met, nothing to repair" $round $mode $setup_slack $hold_slack]
     break
   }
@@ -527,6 +576,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $hold_slack $upsized]
   if {[dict size $macro_plan]} {
     puts "ECO round $round ($mode): [pad_macro_clocks $macro_plan BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_R] delay buffers on macro clock pins: [dict map {name entry} $macro_plan {lindex $entry 1}]"
+  }
+  if {[llength $test_clock_plan]} {
+    puts "ECO round $round ($mode): [split_test_clock_wires $test_clock_plan] test_clk wires split at [join [lmap pin $test_clock_plan {get_full_name $pin}] {, }]"
   }
   if {$mode eq "func" && $setup_slack < $setup_target} {
     repair_timing -setup -setup_margin $setup_target
