@@ -245,7 +245,7 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha $(BUILD)/$(LEVEL).gds | $
 	  CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	python3 scripts/abstract_pins.py $(BUILD)/views/$(LEVEL).lef --nets $(BUILD)/abstract_edge_nets.txt \
-	  --cuts $(BUILD)/abstract_edge_cuts.txt --tech $(TECH_LEF)
+	  --cuts $(BUILD)/abstract_edge_cuts.txt --metal $(BUILD)/abstract_edge_metal.txt --tech $(TECH_LEF)
 	for mode in func shift; do \
 	  VIEW_MODE=$$mode $(PNR_CMD) flow/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 || { tail -40 $(BUILD)/logs/views_$$mode.log; rm -f $@; exit 1; }; \
 	done

@@ -144,11 +144,70 @@ proc band_inner {band} {
     [expr {[$die xMax] - $band * $dbu}] [expr {[$die yMax] - $band * $dbu}]
 }
 
+# Every shape of a net's wires and special wires, vias taken apart into their layers' boxes: {layer x0 y0 x1 y1},
+# the layer as a technology layer, in database units
+proc net_boxes {net} {
+  set boxes {}
+  set vias {}
+  if {[$net getWire] ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend vias [concat [$shape getViaXY] $via]
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend vias [concat [$box getViaXY] $via]
+      } else {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach entry $vias {
+    lassign $entry via_x via_y via
+    foreach box [$via getBoxes] {
+      lappend boxes [list [$box getTechLayer] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+        [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+# Each of a net's boxes on layers of one type that reaches into the edge band, as a layer and a rectangle in
+# microns after the given leading words, a line
+proc write_band_boxes {out net type inner lead} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box [net_boxes $net] {
+    lassign $box layer x0 y0 x1 y1
+    if {[$layer getType] ne $type} {
+      continue
+    }
+    if {$x0 < [lindex $inner 0] || $y0 < [lindex $inner 1] || $x1 > [lindex $inner 2] || $y1 > [lindex $inner 3]} {
+      puts $out [format "%s%s %.3f %.3f %.3f %.3f" $lead [$layer getName] [expr {$x0 / double($dbu)}] \
+        [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+  }
+}
+
 # The metal of each net that has a pin, within the abstract's edge band, one rectangle a line in microns.
 # The views target joins it to its pin's port.
 proc write_edge_nets {path band} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set inner [band_inner $band]
   set out [open $path w]
   foreach bterm [$block getBTerms] {
@@ -160,34 +219,7 @@ proc write_edge_nets {path band} {
     if {[llength [$net getBTerms]] != 1} {
       continue
     }
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      set boxes {}
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] via_x via_y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getType] eq "ROUTING"} {
-            lappend boxes [list [[$box getTechLayer] getName] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
-              [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
-          }
-        }
-      } else {
-        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-      foreach box $boxes {
-        lassign $box layer x0 y0 x1 y1
-        if {$x0 < [lindex $inner 0] || $y0 < [lindex $inner 1] || $x1 > [lindex $inner 2] || $y1 > [lindex $inner 3]} {
-          puts $out [format "%s %s %.3f %.3f %.3f %.3f" [$bterm getName] $layer [expr {$x0 / double($dbu)}] \
-            [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-        }
-      }
-    }
+    write_band_boxes $out $net ROUTING $inner "[$bterm getName] "
   }
   close $out
 }
@@ -196,52 +228,27 @@ proc write_edge_nets {path band} {
 # The views target adds them to the abstract's obstructions.
 proc write_edge_cuts {path band} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set inner [band_inner $band]
   set out [open $path w]
   foreach net [$block getNets] {
-    set vias {}
-    if {[$net getWire] ne "NULL"} {
-      set shapes [odb::dbWireShapeItr]
-      set shape [odb::dbShape]
-      $shapes begin [$net getWire]
-      while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lappend vias [concat [$shape getViaXY] $via]
-        }
-      }
+    write_band_boxes $out $net CUT $inner ""
+  }
+  close $out
+}
+
+# The metal of every net within the abstract's edge band, with the pin of a net that has one pin, else "-".
+# The views target puts these real shapes back where it clears the obstructions from the pins' end-of-line
+# keep-outs.
+proc write_edge_metal {path band} {
+  set block [ord::get_db_block]
+  set inner [band_inner $band]
+  set out [open $path w]
+  foreach net [$block getNets] {
+    set pin -
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 1} {
+      set pin [[lindex [$net getBTerms] 0] getName]
     }
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
-          lappend vias [concat [$box getViaXY] $via]
-        }
-      }
-    }
-    foreach entry $vias {
-      lassign $entry via_x via_y via
-      foreach box [$via getBoxes] {
-        if {[[$box getTechLayer] getType] ne "CUT"} {
-          continue
-        }
-        set x0 [expr {$via_x + [$box xMin]}]
-        set y0 [expr {$via_y + [$box yMin]}]
-        set x1 [expr {$via_x + [$box xMax]}]
-        set y1 [expr {$via_y + [$box yMax]}]
-        if {$x0 < [lindex $inner 0] || $y0 < [lindex $inner 1] || $x1 > [lindex $inner 2] || $y1 > [lindex $inner 3]} {
-          puts $out [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] [expr {$x0 / double($dbu)}] \
-            [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-        }
-      }
-    }
+    write_band_boxes $out $net ROUTING $inner "$pin "
   }
   close $out
 }
@@ -256,6 +263,7 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 1 -edge_detail 2.0 $views_dir/$::env(TOP).lef
   write_edge_nets $build/abstract_edge_nets.txt 2.0
   write_edge_cuts $build/abstract_edge_cuts.txt 2.0
+  write_edge_metal $build/abstract_edge_metal.txt 2.0
   write_verilog $views_dir/$::env(TOP).v
 }
 report_worst_slack -max

@@ -173,9 +173,8 @@ def keepout_boxes(shapes, size, direction, extension):
 
     shapes are the pin's rectangles on one layer, the first being the port's own; the run along the
     track through it ends on the block's edge at one side and inside the block at the other. The
-    keep-out is cleared on the pin's own track, and to the sides only beyond the end, where the
-    partition's own layout keeps the same keep-out free. Cut back beside the pin as well, the
-    obstructions over the next track kept slivers of minimum width where the top's wires run.
+    keep-out is cleared on the pin's own track and to both sides over its whole length, and the real
+    shapes of other nets within it are put back afterwards.
     """
     backward, side, forward = extension
     first = shapes[0]
@@ -184,17 +183,17 @@ def keepout_boxes(shapes, size, direction, extension):
         run = [box for box in shapes if box[1] < high and low < box[3]]
         start, end = min(box[0] for box in run), max(box[2] for box in run)
         if start <= 0:
-            return [(end - backward, low, end + forward, high), (end, low - side, end + forward, high + side)]
+            return [(end - backward, low - side, end + forward, high + side)]
         if end >= size[0]:
-            return [(start - forward, low, start + backward, high), (start - forward, low - side, start, high + side)]
+            return [(start - forward, low - side, start + backward, high + side)]
     else:
         low, high = first[0], first[2]
         run = [box for box in shapes if box[0] < high and low < box[2]]
         start, end = min(box[1] for box in run), max(box[3] for box in run)
         if start <= 0:
-            return [(low, end - backward, high, end + forward), (low - side, end, high + side, end + forward)]
+            return [(low - side, end - backward, high + side, end + forward)]
         if end >= size[1]:
-            return [(low, start - forward, high, start + backward), (low - side, start - forward, high + side, start)]
+            return [(low - side, start - forward, high + side, start + backward)]
     return []
 
 
@@ -209,6 +208,17 @@ def read_cuts(path, size, band):
     return cuts
 
 
+def read_metal(path, size, band):
+    """Every net's metal within the edge band by layer, with the pin of a net that has one pin, else "-"."""
+    inner = (band, band, size[0] - band, size[1] - band)
+    metal = defaultdict(list)
+    for pin, layer, *values in read_rows(path, 6):
+        box = to_nm(values)
+        if not (inner[0] <= box[0] and inner[1] <= box[1] and box[2] <= inner[2] and box[3] <= inner[3]):
+            metal[layer].append((pin, box))
+    return metal
+
+
 def format_rect(box):
     return "        RECT  " + " ".join(f"{value / SCALE:g}" for value in box) + " ;"
 
@@ -219,6 +229,7 @@ def main():
     parser.add_argument("--nets", help="boundary nets' shapes: pin, layer and rectangle in microns a line")
     parser.add_argument("--tech", help="technology LEF, for the layers' widths, directions and end-of-line rules")
     parser.add_argument("--cuts", help="via cuts within the edge band: layer and rectangle in microns a line")
+    parser.add_argument("--metal", help="every net's metal within the edge band: pin or -, layer and rectangle a line")
     parser.add_argument("--band", type=float, default=2.0, help="edge band of the abstract in microns")
     parser.add_argument("--out", help="written in place when not given")
     args = parser.parse_args()
@@ -245,6 +256,8 @@ def main():
     keepouts = {}
     if args.nets and not args.tech:
         sys.exit("--nets needs --tech")
+    if bool(args.tech) != bool(args.metal):
+        sys.exit("--tech and --metal go together, since the keep-outs are cleared of real shapes too")
     if args.tech:
         widths, directions, keepouts = read_rules(args.tech)
         if not widths or not keepouts:
@@ -275,12 +288,22 @@ def main():
             for key in buckets(box):
                 cutters[layer][key].append(box)
 
-    # The obstructions are bloated by a spacing, and so reach into the end-of-line keep-out at the inner
-    # end of each pin's metal, where the partition's own layout has none of our shapes. A top wire that
-    # ends on the pin then failed the keep-out rule against them (558 faults in run top_round2). The
-    # keep-out is cleared of obstructions on the pin's layer.
+    # The obstructions are bloated, and so reach into the end-of-line keep-out at the inner end of each pin's
+    # metal. A top wire that ends on the pin then failed the keep-out rule against them (558 faults in run
+    # top_round2, and 14 in run top_s17h, where a bloated via pad of the next track touched the pin's side).
+    # The keep-out is cleared of obstructions on the pin's layer, and the real shapes of other nets within it
+    # go back in: cut back without them, a wire's end beside a pin of run partition_s17a was lost from the
+    # abstract, and the top's router put a via 28 nm from it (M6 spacing, run top_s17h).
     cleared = 0
+    restored = set()
     if keepouts:
+        metal = read_metal(args.metal, size, round(args.band * SCALE))
+        if not metal:
+            sys.exit(f"{args.metal}: no metal in the edge band")
+        ports = defaultdict(list)
+        for pin, shapes in pins.items():
+            for layer, box in shapes + extra.get(pin, []):
+                ports[layer].append(box)
         for pin, shapes in pins.items():
             layer = shapes[0][0]
             if layer not in keepouts or layer not in directions:
@@ -290,6 +313,10 @@ def main():
             for box in boxes:
                 for key in buckets(box):
                     cutters[layer][key].append(box)
+                # A shape that touches a port is that pin's own net.
+                for owner, shape in metal.get(layer, []):
+                    if owner != pin and overlaps(shape, box) and not any(touches(shape, port) for port in ports[layer]):
+                        restored.add((layer, shape))
             cleared += 1 if boxes else 0
 
     replaced = {}
@@ -317,15 +344,19 @@ def main():
             added[port_end[pin]].append(f"      LAYER {layer} ;")
             added[port_end[pin]].extend(format_rect(box) for box in sorted(set(by_layer[layer])))
 
+    end = max(index for _, index in (entry for shapes in obstructions.values() for entry in shapes)) + 1
+    if lines[end].split() != ["END"]:
+        sys.exit(f"{args.lef}: obstructions do not end at line {end + 1}")
+    for layer in sorted({layer for layer, _ in restored}):
+        added[end].append(f"      LAYER {layer} ;")
+        added[end].extend(format_rect(box) for box in sorted(box for shape_layer, box in restored if shape_layer == layer))
+
     # The abstract has no cut layers, so the top's router put a V5 cut beside one of ours in run top_round2.
     cut_count = 0
     if args.cuts:
         cuts = read_cuts(args.cuts, size, round(args.band * SCALE))
         if not cuts:
             sys.exit(f"{args.cuts}: no via cuts in the edge band")
-        end = max(index for _, index in (entry for shapes in obstructions.values() for entry in shapes)) + 1
-        if lines[end].split() != ["END"]:
-            sys.exit(f"{args.lef}: obstructions do not end at line {end + 1}")
         for layer in sorted(cuts):
             added[end].append(f"      LAYER {layer} ;")
             added[end].extend(format_rect(box) for box in sorted(cuts[layer]))
@@ -345,7 +376,7 @@ def main():
     pieces = sum(len(boxes) for boxes in replaced.values())
     print(f"{args.lef}: {cut} obstruction shapes cut back to {pieces} pieces clear of their pins' nets, "
           f"{sum(len(shapes) for shapes in extra.values())} net shapes added to {len(extra)} ports, "
-          f"{cleared} pin ends' keep-outs cleared, {cut_count} via cuts added")
+          f"{cleared} pin ends' keep-outs cleared, {len(restored)} real shapes put back in them, {cut_count} via cuts added")
 
 
 if __name__ == "__main__":
