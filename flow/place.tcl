@@ -36,6 +36,26 @@ proc port_location {bterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
 }
+# ROOT MUXES
+# A level may name clock pins whose root mux stands at the pin. Placed freely, the top's core and transmit
+# muxes sat 60 um west of their pins, and the plain test_clk wire from its pin to them came to 65 ps of slew
+# in shift against the clock-path limit of 60 (run top_s18b).
+foreach port [expr {[info exists pinned_clock_ports] ? $pinned_clock_ports : {}}] {
+  set bterm [$block findBTerm $port]
+  set mux ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match *clock_mux.u_select [[$iterm getInst] getName]]} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq ""} {
+    error "no root mux on the net of $port"
+  }
+  lassign [port_location $bterm] x y
+  $mux setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $mux setPlacementStatus PLACED
+}
+
 # A reset pin that feeds the partitions and the level's own synchronizers gets a branch of its own for the
 # synchronizers, behind a buffer at the pin. In shift their hold and removal checks ask for padding, which
 # the repair put on the shared wire, and the partitions' functional release bound then missed by up to

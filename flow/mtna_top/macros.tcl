@@ -64,6 +64,15 @@ set band_blockage [odb::dbBlockage_create $block [expr {round($core_left * $dbu)
   [expr {round(($east_left - $channel_width) * $dbu)}] [expr {round(($core_bottom + $band_height) * $dbu)}]]
 $band_blockage setMaxDensity $band_density
 
+# NORTH GAP
+# The gap's one row over the partitions holds the client port buffers. Without a limit, global placement
+# spread the ingress bus registers beside P7 along that row up to 215 um west, and their clock tree ran
+# between the row and the band across the partitions' height (1,213 ps of latency, run top_s18a).
+set gap_blockage [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] \
+  [expr {round(($core_bottom + $band_height + $port_height) * $dbu)}] [expr {round(($east_left - $channel_width) * $dbu)}] \
+  [expr {round($core_top * $dbu)}]]
+$gap_blockage setMaxDensity $north_gap_density
+
 # DATA MACROS
 # Back-to-back pairs with pins facing outwards into a channel; ingress at the top, egress beneath. The pairs
 # start east of a logic area beside P7, where both buses land with the logic that takes and gives their lines.

@@ -5,6 +5,7 @@ set band_height 8.64                ;# control band under the partitions, 32 row
 set macro_grid_y 2.16               ;# rows and M4 tracks meet every 2.16 um
 set band_density 10.0               ;# percent of the band that placement may fill; at 30, about 2,300 cells, nearly all of the east block, stood in it beside P7 (run top_s17b)
 set north_gap 1.08                  ;# client wires from the north pins down to the partitions
+set north_gap_density 5.0           ;# percent of the north gap over the partitions that placement may fill beside the port buffers
 set channel_width 2.16              ;# between partitions, a multiple of the site and the M5 pitch
 set aspect_ratio 4.5
 set target_utilization 0.62
@@ -47,6 +48,7 @@ set pin_depth 0.4
 set direct_ports {port*_rx_data* port*_rx_ctrl* port*_tx_data* port*_tx_ctrl* port*_rx_rst_n} ;# buffered at their pins
 set reset_branch_ports {core_rst_n tx_rst_n apb_rst_n mtn0_rx_rst_n mtn1_rx_rst_n}
 set trunk_ports {test_clk}           ;# left unbuffered until its trunk is built with the clock trees
+set pinned_clock_ports {core_clk tx_clk} ;# their root muxes stand at the pins, beside test_clk's
 set scan_input_repair 1            ;# chains start anywhere on the strip, far from the scan pins
 set test_input_buffer 1            ;# test_mode runs to root muxes at both ends of the strip
 set design_slew_margin 20          ;# percent; the scan enable tree reached 0.34 ns against 0.32 after routing at 0, and 0.3201 ns at 10 (run top_channel)
