@@ -200,6 +200,19 @@ proc split_slew_wires {pins cell} {
       set feed [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]] \
         -filter "direction==output"]
       set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+      set load_cell [get_cells -of_objects $pin]
+      # A driver of several loads gives a far tree buffer among them its own way: the buffer moves halfway
+      # towards the driver, which shortens the shared wire. In run top_s18c one BUFx24 drove four leaves of
+      # a clock gate's seven registers over 147 um, and the farthest leaf saw 84.4 ps.
+      if {[llength $loads] > 1 && [string match BUFx* [get_property $load_cell ref_name]]} {
+        set from [[$block findInst [get_full_name $driver_cell]] getLocation]
+        set leaf [$block findInst [get_full_name $load_cell]]
+        set to [$leaf getLocation]
+        $leaf setLocation [expr {round(([lindex $from 0] + [lindex $to 0]) / 2.0)}] [expr {round(([lindex $from 1] + [lindex $to 1]) / 2.0)}]
+        $leaf setPlacementStatus PLACED
+        incr added
+        continue
+      }
       if {![string match BUFx* [get_property $driver_cell ref_name]] || [llength $loads] != 1 || [llength $feed] != 1} {
         puts "slew at $name: clock tree wire whose driver is no repeater of one load"
         continue
