@@ -394,13 +394,14 @@ Two more steps followed (``runs/closure_round3.rst``). The obstructions are
 bloated by a spacing, so they reached into the end-of-line keep-out at the
 inner end of each pin's metal, where the level itself has no shape, and a
 parent wire ending on the pin failed the keep-out rule. That keep-out is now
-cleared on the pin's own track and, beyond the pin's end only, to its sides
-(1,444 pin ends of the partition, ``runs/closure_round4.rst``). Where a
-keep-out box grazes the obstruction of a wire on the next track, the cut now
-keeps the wire's obstruction whole but for the grazed corner. Cut into slabs
-across its width, it left only pieces thinner than the layer allows, which
-the script drops, and the parent's router shorted two nets across the lost
-wires (``runs/closure_round5.rst``). The via cuts
+cleared of obstructions on the pin's own track and to both its sides, over
+the keep-out's whole length (1,444 pin ends of the partition), and the real
+shapes of other nets within it are put back from a listing of every net's
+metal in the band that the views target writes (209 shapes in run
+``partition_s18a``). Cleared beyond the pin's end only, a bloated via pad on
+the next track still touched the pin's side, and the cut by a keep-out that
+grazed a wire's end dropped that end, which the parent's router then came too
+close to (``runs/closure_round4.rst`` to ``runs/closure_round7.rst``). The via cuts
 within the edge band join the obstructions on their cut layers (127,146 cuts
 of the partition on V1 to V5), so that the parent's vias keep their spacing to
 the level's own.
@@ -430,20 +431,21 @@ Open items
 ----------
 
 The block is not signed off until one ``make signoff`` from a clean checkout
-gives SIGNOFF PASS at both levels with every own check passing. The layouts
-of runs ``partition_s17a`` and ``top_s17h`` have had the sign-off command and
-every own check run on them from the working tree (``runs/closure_round6.rst``).
-The partition's run ends in SIGNOFF PASS, and the top's had not finished
-when these notes were written. Its routing check found 14 end-of-line
-keep-out faults on M6, two at each partition boundary, where the top's wire of
-``ebus_out_line[161]`` ends at the next partition's pin, which the router did
-not report, and its DRC check 2 M6 spacing markers at P7's east edge. Both
-stand in ``signoff/pending``. The egress goal now reads
-200.01 Gb/s. ``signoff/pending`` also lists one miss of the own checks: in ``shift`` the
-``test_clk`` input of each partition's receive clock mux sees 76.6 ps of slew
-at the slow corner against 60 ps, behind a 109 um wire from the pin's buffer.
-It bears on scan shift only, at 100 MHz, where flat timing passes with 8.3 ps
-of hold and 4.2 ns of setup slack.
+gives SIGNOFF PASS at both levels with every own check passing. The run of
+commit ``185b2a7`` built runs ``partition_s18a`` and ``top_s18d``
+(``runs/make_signoff.rst``). Every own check passes, and the partition ends in
+SIGNOFF PASS. The top's run passed every check that reported but routing, and its
+SDC audits, levels and goals had not reported when these notes were written.
+The top's routing check finds 7
+end-of-line keep-out faults on M6, one at each partition boundary, where the
+top's wire of ``ebus_out_line[161]`` ends on the next partition's pin beside
+an obstruction of the abstract that touches the pin's keep-out. The
+obstruction is a bloated via pad with no metal in the keep-out, and the
+top's DRC, which reads the real layout, finds nothing there. The fault
+stands in ``signoff/pending``. Clearing the keep-out 2 nm wider removes it
+from the abstract, but the new abstract moved the top's placement into a
+layout that did not converge (``runs/closure_round7.rst``), so it waits for a
+placement that holds the east block's bus logic out of the band.
 
 The design review of this round's repairs left these weaknesses, which no run
 covers (*Design review*, items CR-15, CR-20, CR-21 and CR-23):

@@ -396,7 +396,9 @@ and the OAM engine, which owns APB, to the south.
   client data, control and reset port has a buffer of its own between the
   pin and the partition, in the second of the four rows of the 1.08 um gap
   between the partitions and the north edge, each as near its pin as the row
-  allows. That row runs on into the east block's row at the same height. The
+  allows. That row runs on into the east block's row at the same height.
+  Global placement may fill only 5% of it over the partitions beside the
+  buffers, so that the east block's logic does not spread along it. The
   lowest gap row stays empty because its rail lies on the partitions' own edge
   rail, and the two upper ones because their shared VDD rail lies under the
   client pins, which leave room for few supply vias. The partitions' scan pins get top pins straight under
@@ -479,9 +481,10 @@ each gets a buffer of its own beside the nearest leaf buffer of its clock.
 The client clocks run from their north pins straight into the partitions,
 which build their own trees.
 
-``test_clk`` enters beside the core and transmit root muxes, which take it on
-a plain wire. The partitions' ``test_clk`` pins and the root muxes of the two
-lane clocks and ``apb_clk`` get a trunk of their own, built like the
+``test_clk`` enters beside the core and transmit root muxes, which stand at
+the pins of their clocks and take it on a plain wire. The partitions'
+``test_clk`` pins and the root muxes of the two lane clocks and ``apb_clk``
+get a trunk of their own, built like the
 functional ones along the band. In shift mode every domain then sees the test
 clock near the core clock's latency. Left to the electrical repair, the wire
 to the lane muxes became a chain of small buffers that arrived 700 ps after the
@@ -523,10 +526,16 @@ of the 833 ps period, where the library's data limit of 320 ps would add some
 In run ``top_final`` the partition's ``test_clk`` wire, 88 um unbuffered from
 the pin to the root mux, reached 85.6 ps, and the top's ``core_clk`` register
 tree 79.0 ps on 49 pins. The partition's ``test_clk`` now starts at a clock
-buffer at its pin. At the top each root mux that drives both a tree and a
+buffer at its pin, and the repair stage puts a second one halfway along the
+wire to the root mux where the mux sees more than 55 ps (109 um, 76.6 ps in
+run ``partition_s17a``, 30.1 ps with the repeater in run ``partition_s18a``).
+At the top each root mux that drives both a tree and a
 trunk drives one strong buffer beside it, clock edges over 100 um get
 repeaters, and tree cells are sized up where their loads see more than 50 ps
-at the tree stage's estimate and 55 ps on the routed extraction. In runs
+at the tree stage's estimate and 55 ps on the routed extraction. Where a tree
+buffer among several loads of one driver is over the limit, the repair stage
+moves it halfway towards the driver instead, since a new buffer would add a
+stage to the tree. In runs
 ``partition_release`` and ``top_release`` every clock meets the limit at both
 corners and in both modes, at worst 49.1 ps in the partition and 55.6 ps at
 the top (``make clock_slew``). The deeper trees cost insertion: ``core_clk``

@@ -1,6 +1,89 @@
 ``make signoff`` from a clean checkout
 ======================================
 
+Commit ``185b2a7``
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+``185b2a7`` with an empty ``build/``, at eight threads. It
+built the partition (run ``partition_s18a``) and the top (run ``top_s18d``),
+both DEFs byte for byte as the working tree's builds of the same scripts, ran
+the sign-off command on each, and every own check. The lines below are
+excerpts of its output::
+
+    PASS port_layout
+    PASS top_layout
+    PASS port_scan_shift
+    PASS top_scan_shift
+    PASS port_four_state
+    PASS top_four_state
+    PASS flat_timing shift slow
+    PASS flat_timing shift fast
+    PASS flat_timing
+    PASS clock_tree func slow
+    PASS clock_tree func fast
+    PASS clock_tree
+    PASS clock_slew shift slow
+    PASS clock_slew shift fast
+    PASS clock_slew
+    PASS crossing_report
+    PASS port_compare_models
+    PASS top_compare_models
+    PASS port_floorplan
+    PASS top_floorplan
+    PASS port_slvt
+    PASS top_slvt
+    PASS port_equiv
+    PASS top_equiv
+    PASS rejects
+    PASS port_signoff
+
+Every own check passed. The partition's whole run::
+
+    SIGNOFF PASS mtna_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +9.7 ps (functional, slow corner) and hold +4.9 ps (shift, fast
+corner), mutants 93% and 70%, coverage 98.0% of lines and 93.6% of branches,
+IR drop 0.21% on VDD and 0.20% on VSS, and 24.0 mW on the workload.
+
+The top's whole run::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  design       14 of 14 items passed, 129 s
+    PASS  grid         7 of 7 items passed, 143 s
+    PASS  crossings    10 of 10 items passed, 291 s
+    PASS  lvs          7 of 7 items passed, 969 s
+    PASS  parasitics   3 of 3 items passed, 1088 s
+    PASS  electrical   13 of 13 items passed, 1088 s
+    PASS  slack        45 of 45 items passed, 1095 s
+    PASS  corners      11 of 11 items passed, 1097 s
+    PASS  equiv        6 of 6 items passed, 1921 s
+    PASS  coverage     3 of 3 items passed, 2196 s
+    PASS  bench        28 of 28 items passed, 2923 s
+    PASS  power        15 of 15 items passed, 3330 s
+    PASS  ir           2 of 2 items passed, 3706 s
+    PASS  rtl          6 of 6 items passed, 4024 s
+    PASS  macros       27 of 27 items passed, 4540 s
+    PASS  gatesim      24 of 24 items passed, 4564 s
+    FAIL  routing      5 of 6 items passed, 5302 s
+    PASS  mutants      2 of 2 items passed, 6232 s
+    PASS  drc          3 of 3 items passed, 6487 s
+
+with setup +34.0 ps (functional, slow corner) and hold +9.8 ps (shift, fast
+corner), IR drop 1.38% on VDD and 1.21% on VSS. The routing check's 7 faults
+are described in ``runs/closure_round7.rst``; the commit had no pending row for
+them, so the check failed where it now reads open. The SDC audits, levels and
+goals had not reported after 2 hours, when this record was written, so the
+run has no verdict, and ``runs/signoff.csv`` holds this run's partition
+figures and the earlier top rows.
+
+
 Commit ``d41420b``
 ------------------
 

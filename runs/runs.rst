@@ -22,7 +22,11 @@ the repair stage's own. ``partition_s16a`` had no sign-off run and gives the
 flow's final check. Of the sixth round, ``top_s17a`` and ``top_s17b`` give
 the repair stage's own figures, ``top_s17c`` its global routing's, and
 ``top_s17e`` was stopped in the repair stage; ``top_s17d`` to ``top_s17h``
-share one routed database, which the repair stage took on in turn. Cells counts the routed level's instances where the
+share one routed database, which the repair stage took on in turn. Of the
+seventh round, ``top_s18a`` gives its global routing's figures (it stopped in
+the repair stage), ``top_s18d`` shares ``top_s18c``'s routed database, and
+``top_s18e`` gives the repairs of its global routing stage, where it was
+stopped. Cells counts the routed level's instances where the
 SLVT count read them.
 
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
@@ -82,6 +86,12 @@ top_s17e          mtna_top  repair   n/a       n/a       n/a      1,014    n/a  
 top_s17f          mtna_top  routed   +7.2      0         +10.8    1,014    0     n/a      n/a           n/a
 top_s17g          mtna_top  routed   +7.2      0         +10.8    1,014    0     n/a      n/a           n/a
 top_s17h          mtna_top  routed   +7.7      0         +10.8    1,014    0     117,915  62.3%         67.3%
+partition_s18a    mtna_port routed   +9.7      0         +4.9     n/a      0     42,934   67.8%         71.4%
+top_s18a          mtna_top  routing  -166.1    -10,449   n/a      2,385    0     n/a      n/a           n/a
+top_s18b          mtna_top  routed   +36.7     0         +5.5     n/a      0     n/a      n/a           n/a
+top_s18c          mtna_top  routed   +23.0     0         +10.2    4,053    0     n/a      n/a           n/a
+top_s18d          mtna_top  routed   +23.0     0         +10.3    4,053    0     118,199  62.4%         67.0%
+top_s18e          mtna_top  routing  -140.0    -1,081    -1,357.6 n/a      n/a   n/a      n/a           n/a
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -103,5 +113,6 @@ Records:
 - ``closure_round4.rst`` (runs ``top_s15a`` to ``top_s15c``)
 - ``closure_round5.rst`` (runs ``partition_s16a`` to ``top_s16k``)
 - ``closure_round6.rst`` (runs ``partition_s17a`` and ``top_s17a`` to ``top_s17h``)
+- ``closure_round7.rst`` (runs ``partition_s18a`` and ``top_s18a`` to ``top_s18e``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)

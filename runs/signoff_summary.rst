@@ -1,11 +1,15 @@
 Whole sign-off runs
 ===================
 
-The latest whole runs are those of the sixth round, on runs
+The latest whole runs are those of the ``make signoff`` from a clean checkout
+of commit ``185b2a7``, on runs ``partition_s18a`` and ``top_s18d``
+(``runs/make_signoff.rst``): the partition ends in SIGNOFF PASS with 26
+checks, and the top had passed 21 checks and failed routing on 7 end-of-line
+keep-out faults, with its SDC audits, levels and goals still to report, when
+the records were written. Before them came the sixth round's runs on
 ``partition_s17a`` and ``top_s17h``, made from the working tree with
-``--record`` (``runs/closure_round6.rst``): the partition ends in SIGNOFF PASS
-with 27 checks, and the top's results are given in that record. Before them
-came the last ``make signoff`` from a clean checkout, on runs
+``--record`` (``runs/closure_round6.rst``), and the ``make signoff`` from a
+clean checkout on runs
 ``partition_s16b`` and ``top_s16k`` (``runs/make_signoff.rst``): the
 partition ended in SIGNOFF PASS (26 checks),
 and the top's run had passed 19 of its checks, setup, hold, LVS and IR among

@@ -8,7 +8,7 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s17h](runs/mtna_top.png)
+![Routed top level, run top_s18d](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
@@ -19,85 +19,87 @@ does not.
 Since the release the top's layout was reworked in four rounds
 (`runs/closure_round2.rst` to `runs/closure_round5.rst`). Simulation against
 the interface then found the defects listed under *RTL freeze*. The RTL was
-repaired and both levels were laid out again (runs `partition_s17a` and
-`top_s17h`, `runs/closure_round6.rst`), and the sign-off command and every own
-check were run on these layouts from the working tree. A `make signoff` from a
-clean checkout of these scripts has not been run yet. The figures below are
-from these runs.
+repaired and both levels were laid out again (`runs/closure_round6.rst`). The
+next round mended the partition abstract's end-of-line keep-outs and the
+partition's test clock wire. The top's new layout on those views spread its
+bus landing logic along the north gap, so the top's placement and repair stage
+changed too (runs
+`partition_s18a` and `top_s18d`, `runs/closure_round7.rst`). One `make
+signoff` from a clean checkout of commit `185b2a7` built both layouts, byte
+for byte as the working tree's, and ran the sign-off command and every own
+check on them (`runs/make_signoff.rst`). The figures below are from that run.
 
-The partition passes its whole sign-off run (27 checks). The top's whole run
-had not finished when these records were written. Of its checks, placement,
-size, structure, grid, design, crossings, equivalence, LVS, parasitics,
-electrical limits, setup and hold in both modes at every corner, corners, RTL,
-power, IR drop, bench, coverage, macros, gate-level simulation and mutants
-(90% and 80%) had passed. Routing failed with 14 end-of-line keep-out faults
-on M6 at one bus pin of each partition boundary, and DRC with 2 M6 spacing
-markers at P7's east edge, and both stand in `signoff/pending`. The SDC
-audits, levels and goals had not yet reported.
-Every own check passes but the clock-path slew in shift, which stands in
-`signoff/pending` too. The egress goal now reads 200.01 Gb/s and has left that
-list. The block is **not signed off**.
+The partition passes its whole sign-off run (26 checks). The top's run passed
+every check that reported but routing, 21 of them, DRC and mutants (90% and
+80%) among them: its routing check finds 7 end-of-line keep-out faults on M6,
+one at each partition boundary, where a bloated obstruction of the partition
+abstract touches the keep-out of the top's wire of `ebus_out_line[161]` at
+the pin, and that item now stands in `signoff/pending`. The SDC audits
+(clocks, constrained, exceptions, sdc), levels and goals had not reported
+after 2 hours, when these records were written, so the top's run has no
+verdict. Every own check passes. The block is **not signed off**.
 
 ## Targets and results
 
-Figures are from runs `partition_s17a` and `top_s17h`, with the sign-off
-command and the own checks run on them from the working tree.
+Figures are from runs `partition_s18a` and `top_s18d`, with the sign-off
+command and the own checks run on them by `make signoff` from a clean checkout
+of commit `185b2a7`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +9.7 ps, hold +4.7 ps in every mode and corner | sign-off, `partition_s17a` |
-| Core clock, top | as above | setup +6.4 ps (the reset wire to `u_port0`), hold +16.2 ps in every mode and corner | sign-off, `top_s17h` |
+| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +9.7 ps, hold +4.9 ps in every mode and corner | sign-off, `partition_s18a` |
+| Core clock, top | as above | setup +34.0 ps, hold +9.8 ps in every mode and corner | sign-off, `top_s18d` |
 | Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | functional 47.4 ps (partition) and 52.8 ps (top); shift **76.6 ps** at each partition's `test_clk` input of its receive clock mux (missed, in `signoff/pending`) | `make clock_slew`, `top_s17h` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 457.5 to 601.7 ps, skew 62.8 ps | `make clock_tree`, `top_s17h` |
-| Other clocks | 380 ps, 60 ps at the top | met; the closest is `apb_clk` at 339.8 ps and 28.6 ps of skew | `make clock_tree`, `top_s17h` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 95.8 ps, worst delay 479.6 ps (`u_mtn0_rx.wr_gray`) | `make crossing_report`, `top_s17h` |
-| Flat timing across levels | every path of both modes at both corners | passes; shift hold +8.3 ps (fast) and +22.6 ps (slow), functional setup +7.6 ps and hold +9.8 ps | `make flat_timing`, `top_s17h` |
-| Reset wire to the partitions | 400 ps | 297.7 ps to `u_port0/core_rst_n`, 6.4 ps inside the bound less the partition's setup | sign-off, `top_s17h` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.44% VDD, 1.28% VSS (`runs/mtna_top_ir.png`) | sign-off |
+| Clock-path slew | 60 ps at every tree pin (specification) | partition 47.4 ps in both modes; top flat 55.5 ps in both modes (`mtn1_rx_clk`, and `test_clk` in shift) | `make clock_slew`, `top_s18d` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 468.6 to 637.1 ps, skew 86.4 ps | `make clock_tree`, `top_s18d` |
+| Other clocks | 380 ps, 60 ps at the top | met; the closest is `apb_clk` at 310.0 ps and `mtn1_rx_clk` with 24.9 ps of skew | `make clock_tree`, `top_s18d` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 91.9 ps, worst delay 499.7 ps (`u_mtn0_tx.u_fifo.rd_gray`) | `make crossing_report`, `top_s18d` |
+| Flat timing across levels | every path of both modes at both corners | passes; shift hold +9.8 ps (fast) and +22.6 ps (slow), functional setup +23.0 ps and hold +9.8 ps | `make flat_timing`, `top_s18d` |
+| Reset wire to the partitions | 400 ps | 193.7 ps to `u_port0/core_rst_n`, 107.3 ps inside the bound less the partition's setup | sign-off, `top_s18d` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.38% VDD, 1.21% VSS (`runs/mtna_top_ir.png`) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow, but sign-off's routing check found **14 end-of-line keep-out faults** on M6, two at each partition boundary where the wire of `ebus_out_line[161]` meets the next partition's pin (in `signoff/pending`); sign-off DRC found 2 M6 spacing markers at P7's east edge (in `signoff/pending`) | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 90% and 80% | sign-off |
-| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.8% and 97.5% | sign-off |
+| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow and no DRC marker, but sign-off's routing check finds **7 end-of-line keep-out faults** on M6, one at each partition boundary where the wire of `ebus_out_line[161]` ends on the next partition's pin beside a bloated obstruction of the abstract (in `signoff/pending`) | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 90% and 80% | sign-off, both |
+| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.8% and 97.5% | sign-off (the top's figure from CI's run of the same commit) |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
-| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 70,075 synthesized | sign-off |
-| SLVT share | at most 28% | 5.1% of 42,933 cells (partition), 9.7% of 117,915 (top) | own check |
+| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 70,231 synthesized | sign-off |
+| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 12.8% of 118,199 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
-| Starting utilization | 68% partitions, 62% top | 67.8% and 62.3% | floorplan check |
+| Starting utilization | 68% partitions, 62% top | 67.8% and 62.4% | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
 | Scan chains | at most 2,000 flops | 1,407 (partition), 1,382 (top); all 80 chains shift through | `make scan_shift` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Egress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
 | Timing models | within the tolerance of each arc (timing models note) | every arc of both levels at all three corners (5,719 and 9,563 a corner) | `make compare_models` |
-| Power | none | partition 24.0 mW; top 472 mW with the partitions, on the workload (an estimate, since the SRAMs have only the specification's figures) | sign-off |
+| Power | none | partition 24.0 mW; top 472 mW with the partitions in run `top_s17h`, on the workload (an estimate, since the SRAMs have only the specification's figures); the power check of `top_s18d` passed, and its figure is in the report that the unfinished run had not yet written | sign-off |
 
 Clock insertion and skew at the slow corner, both levels timed flat
 (`make clock_tree`, and `scripts/test_clock_tree.tcl` for `test_clk`, on run
-`top_s17h`; the integration notes give the release's typical and fast
+`top_s18d`; the integration notes give the release's typical and fast
 corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 90,470 | 458 to 602 | 63 | 650, 120 |
-| `tx_clk` | 1,580 | 374 to 471 | 34 | 650, 120 |
-| `port<p>_rx_clk` | 2,442 each | 178 to 231 | 18 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 156 to 193 | 7 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 219 to 276 | 19 | 380, 60 |
-| `apb_clk` | 95 | 269 to 340 | 29 | 380, 60 |
-| `test_clk` (shift) | 112,247 | 370 to 674 | 232 | none |
+| `core_clk` | 90,470 | 469 to 637 | 86 | 650, 120 |
+| `tx_clk` | 1,580 | 378 to 491 | 50 | 650, 120 |
+| `port<p>_rx_clk` | 2,442 each | 179 to 231 | 18 | 650, 120 |
+| `mtn0_rx_clk` | 283 | 230 to 279 | 11 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 174 to 231 | 25 | 380, 60 |
+| `apb_clk` | 95 | 263 to 310 | 6 | 380, 60 |
+| `test_clk` (shift) | 112,247 | 364 to 631 | 194 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round6.rst`
-the causes and fixes of the six closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round7.rst`
+the causes and fixes of the seven closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 62.3% of the area outside the partitions | `top_s17h`; outline unchanged since `top_routing` |
-| `mtna_port` | 60.05 x 162.00 | 67.8% | `partition_s17a`; outline unchanged since `strip_outline` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 62.4% of the area outside the partitions | `top_s18d`; outline unchanged since `top_routing` |
+| `mtna_port` | 60.05 x 162.00 | 67.8% | `partition_s18a`; outline unchanged since `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
 channels (one west of P0), under the north gap, whose single row holds a
@@ -119,7 +121,8 @@ where it was freed unsent (the bench's failing `errors_closed` run).
 After release 1.0, simulation of the top against the interface found the
 defects below, and a reading of the top's constraints a reset bound that
 constrained nothing. The RTL changed for each of them, and the design was laid
-out again (runs `partition_s17a` and `top_s17h`, `runs/closure_round6.rst`).
+out again (runs `partition_s17a` and `top_s17h`, `runs/closure_round6.rst`;
+the current layouts `partition_s18a` and `top_s18d` are of the same RTL).
 The changes of the scheduler, repackers and reassembly were reviewed as the
 plan was (`doc/design_review.rst`, items CR-16 to CR-23).
 
