@@ -14,8 +14,43 @@ if {[file exists $::env(LEVEL_DIR)/groups.tcl]} {
   source $::env(LEVEL_DIR)/groups.tcl
 }
 
+# SCAN PORTS
+# A level may hold its own chains off their scan pins during global placement. The chains' first and last
+# flops stand anywhere on the strip, and their wires to the scan pins at mid-strip drew them, with the
+# functional logic around them, from the east block into the control band and the north gap (ingress write
+# registers 250 um west of their buffer, run top_s19a). The pins join their chains again before the
+# electrical repair.
+set detached_scan {}
+if {[info exists scan_ports_after_global] && $scan_ports_after_global} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[string match scan_in* [$bterm getName]] && [$iterm isInputSignal]} {
+        lappend detached_scan [list $iterm $net]
+      } elseif {[string match scan_out* [$bterm getName]] && [$iterm isOutputSignal]} {
+        set buffer_input [[$iterm getInst] findITerm A]
+        lappend detached_scan [list $buffer_input [$buffer_input getNet]]
+      }
+    }
+  }
+  foreach entry $detached_scan {
+    [lindex $entry 0] disconnect
+  }
+  puts "Scan pins held off their chains in global placement: [llength $detached_scan]"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
+foreach entry $detached_scan {
+  lassign $entry iterm net
+  $iterm connect $net
+}
 
 # Partial blockages only steer global placement. The tap and end cells under them are fixed, which the
 # legality check would count against the blockage, so they go before legalization.

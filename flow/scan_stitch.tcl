@@ -42,19 +42,37 @@ proc clock_root {net} {
   }
 }
 
-# Serpentine order in bands of 10 um, so that neighbours in a chain are neighbours on the die.
+# Serpentine order in bands of 10 um, so that neighbours in a chain are neighbours on the die. A level may
+# name a hardened block whose copies' x span (the band under them and the gap over them) is ordered apart
+# from the rest. Ordered together, the first band joined the control band's flops to the lowest rows of the
+# east block, and placement then drew east block registers (the deskew slot table, the egress bus line)
+# into the control band along their scan wires (run top_s18d).
+set block_right ""
+foreach inst [$block getInsts] {
+  if {[info exists scan_apart_master] && [[$inst getMaster] getName] eq $scan_apart_master} {
+    set right [[$inst getBBox] xMax]
+    if {$block_right eq "" || $right > $block_right} {
+      set block_right $right
+    }
+  }
+}
+
 proc location_key {inst band_height} {
   lassign [$inst getLocation] x y
+  set zone [expr {$::block_right ne "" && $x < $::block_right ? 0 : 1}]
   set band [expr {$y / $band_height}]
   if {$band % 2} {
     set x [expr {-$x}]
   }
-  return [list $band $x]
+  return [list $zone $band $x]
 }
 
 proc by_location {first second} {
-  lassign $first first_band first_x
-  lassign $second second_band second_x
+  lassign $first first_zone first_band first_x
+  lassign $second second_zone second_band second_x
+  if {$first_zone != $second_zone} {
+    return [expr {$first_zone - $second_zone}]
+  }
   if {$first_band != $second_band} {
     return [expr {$first_band - $second_band}]
   }

@@ -56,6 +56,8 @@ set place_density 0.72
 
 # SCAN
 set scan_chains 16
+set scan_ports_after_global 1     ;# the own chains join their scan pins after global placement
+set scan_apart_master mtna_port    ;# flops in the partitions' x span are chained apart from the east block's
 
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
