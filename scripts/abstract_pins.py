@@ -177,6 +177,9 @@ def keepout_boxes(shapes, size, direction, extension):
     shapes of other nets within it are put back afterwards.
     """
     backward, side, forward = extension
+    # The routing check reaches as far beside a pin's inner end as ahead of it. On M6 an obstruction 40 nm
+    # beside the end of ebus_out_line[161] was still a fault, and one 48 nm beside it was not (run top_s19b).
+    side = max(side, forward)
     first = shapes[0]
     if direction == "HORIZONTAL":
         low, high = first[1], first[3]
