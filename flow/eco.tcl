@@ -147,8 +147,34 @@ proc pad_output {name step cell} {
   return 1
 }
 
+# The north gap row holds the client port buffers over 76% of its length, so padding can go only so far
+# there. In run top_s19c 340 output pads overfilled it, legalization set 241 of them up to 108 um from
+# their port buffers, and the long wires behind them missed functional setup by 200 ps. A port buffer that
+# misses output hold first becomes the hold cell of its threshold, which is slower and no wider.
+proc slow_port_buffer {name} {
+  set block [ord::get_db_block]
+  set port_net [get_nets -of_objects [get_ports $name]]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction==output"]]
+  if {![regexp {^BUFx[0-9]+_ASAP7_75t_(.+)$} [get_property $port_buffer ref_name] -> flavour]} {
+    return 0
+  }
+  set port_inst [$block findInst [get_full_name $port_buffer]]
+  $port_inst setDoNotTouch 0
+  replace_cell $port_buffer HB1xp67_ASAP7_75t_$flavour
+  $port_inst setDoNotTouch 1
+  return 1
+}
+
 proc pad_output_hold {margin cell} {
   set padded 0
+  set slowed 0
+  foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    incr slowed [slow_port_buffer [get_full_name [get_property $path endpoint]]]
+  }
+  if {$slowed} {
+    puts "output hold: $slowed port buffers under [format %.1f $margin] ps made hold cells"
+  }
   for {set step 1} {$step <= 3} {incr step} {
     set count 0
     foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1 \
@@ -230,7 +256,19 @@ proc split_slew_wires {pins cell} {
     set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}]
     set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]
     set base slew_split[incr ::slew_splits]
+    # A kept load, such as an output's hold pad, and its kept wire are released for the insertion only, and
+    # the new buffer is kept with them. In run top_s19c a pad 60 um from its partition pin saw 1,153 ps.
+    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set wire [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set kept [list [$load isDoNotTouch] [$wire isDoNotTouch]]
+    $load setDoNotTouch 0
+    $wire setDoNotTouch 0
     insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $base -net_name $base -location [list $x $y]
+    $load setDoNotTouch [lindex $kept 0]
+    $wire setDoNotTouch [lindex $kept 1]
+    if {[lsearch $kept 1] >= 0} {
+      set_dont_touch [get_cells $base]
+    }
     incr added
   }
   return $added
