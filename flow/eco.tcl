@@ -438,6 +438,51 @@ proc pad_macro_clocks {pads cell last_cell} {
 }
 set macro_clock_padding 0
 
+# LATE CLOCK SINKS
+# The specification bounds core_clk's insertion at 650 ps across levels, and the top's own registers are
+# its latest sinks. In run top_s19d the tree reached u_egress.u_reassembly.stage_block[7][0][63] at 667.8 ps
+# through seventeen stages, two of them BUFx4 cells of 40 and 60 ps high in the tree. Each tree buffer
+# below BUFx12f on the path to a register over the target becomes a BUFx12f, judged at the slow corner.
+proc late_clock_sinks {clock target} {
+  set late {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    if {[is_macro_pin $pin] || [get_property $pin arrival_max_rise] <= $target} {
+      continue
+    }
+    lappend late $pin
+  }
+  return $late
+}
+
+proc speed_late_paths {pins} {
+  set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+  set resized {}
+  foreach pin $pins {
+    set node $pin
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $node] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[LRS]+)$} [get_property $cell ref_name] -> size flavour]} {
+        if {[lsearch -exact $ladder $size] >= 0 && ![dict exists $resized $name]} {
+          set bigger [get_lib_cells -quiet */BUFx12f_$flavour]
+          if {[llength $bigger]} {
+            replace_cell $cell [lindex $bigger 0]
+            dict set resized $name $size
+          }
+        }
+      } elseif {![string match ICG* [get_property $cell ref_name]] && ![string match INV* [get_property $cell ref_name]]} {
+        break
+      }
+      set node [lindex [get_pins -of_objects $cell -filter "direction==input && name!=ENA && name!=SE"] 0]
+    }
+  }
+  return [dict size $resized]
+}
+
 # TEST CLOCK WIRE
 # test_clk is no clock in the functional mode, so the repairs held the wire from the partition's test_clk pin
 # buffer to its receive clock mux to the data limit only, and that 109 um wire gave the mux 76.6 ps of slew in
@@ -603,6 +648,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   if {$mode eq "func" && [info exists eco_held_slew_target]} {
     incr upsized [upsize_held_drivers {scan_en test_mode} 0 $eco_held_slew_target]
+  }
+  if {$mode eq "func" && [info exists eco_insertion_target]} {
+    set late [late_clock_sinks core_clk $eco_insertion_target]
+    if {[llength $late]} {
+      set faster [speed_late_paths $late]
+      puts "ECO round $round ($mode): [llength $late] core_clk registers over [format %.1f $eco_insertion_target] ps, $faster tree buffers made BUFx12f"
+      incr upsized $faster
+    }
   }
 
   if {$mode eq "flat"} {

@@ -74,6 +74,7 @@ set eco_shift_rounds 2
 # Sign-off's extraction read one shift hold path 10 ps worse than the flow's own (run top_channel).
 set eco_shift_hold_margin 10
 set eco_clock_slew_target 55         ;# ps at the routed extraction, for the 60 ps limit
+set eco_insertion_target 640         ;# ps at the routed extraction, for core_clk's 650 ps across levels
 set eco_held_slew_target 290         ;# ps with the case lifted, for the 0.32 ns limit of the scan enable tree
 # In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
 # placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
