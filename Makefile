@@ -190,9 +190,11 @@ flat_hold_list = TIMING_MODE=shift TIMING_CORNER=$(1) TIMING_REPORT_DIR=$(BUILD)
   TIMING_PORT_SPEF=$(PORT_BUILD)/mtna_port.spef FLAT_HOLD_LIST=$(BUILD)/flat_hold.$(1).txt \
   $(PNR_CMD) flow/flat_hold_list.tcl > $(BUILD)/logs/flat_hold_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/flat_hold_$(1).log; exit 1; }
 
-# The repair rounds on the shift constraints where the level sets any, then those on the functional ones,
-# then the padding of the outputs that flat timing lists.
+# The clock paths of late registers where the level sets a target, the repair rounds on the shift
+# constraints where it sets any, then those on the functional ones, then the padding of the outputs that
+# flat timing lists.
 $(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha
+	ECO_MODE=tree $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/eco_tree.log 2>&1 || { tail -40 $(BUILD)/logs/eco_tree.log; exit 1; }
 	for corner in fast slow; do \
 	  ECO_MODE=shift ECO_CORNER=$$corner $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/eco_shift_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/eco_shift_$$corner.log; exit 1; }; \
 	done

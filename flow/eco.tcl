@@ -1,11 +1,19 @@
-# The stage runs in passes. Where a level asks for it, the first passes repair shift hold on the routed
-# database, and the next repairs on the functional constraints from there. The other order lost 8 ps of
+# The stage runs in passes. Where a level asks for it, a first pass speeds up the clock paths of late
+# registers, so that the shift passes see the trees as they end: done in the functional pass, it left 36
+# shift hold misses down to -20.4 ps at the fast corner (run top_s19e). The next passes repair shift hold,
+# and the next repairs on the functional constraints from there. The other order lost 8 ps of
 # functional setup to the shift pass's new wires (run top_shift). A last pass pads the outputs that the
 # flat timing of both levels finds short of hold.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 source $::env(LEVEL_DIR)/settings.tcl
 set build $::env(BUILD)
 set shift_pass [expr {[info exists eco_shift_rounds] && $eco_shift_rounds > 0}]
+set tree_pass [info exists eco_insertion_target]
+set routed_db [expr {$tree_pass ? "10_eco_tree.odb" : "10_detail_route.odb"}]
+if {$mode eq "tree" && !$tree_pass} {
+  puts "No tree pass at this level"
+  exit
+}
 if {$mode eq "shift" && !$shift_pass} {
   puts "No shift rounds at this level"
   exit
@@ -22,15 +30,20 @@ set repair_corners {slow fast}
 switch $mode {
   shift {
     set repair_corners [list $::env(ECO_CORNER)]
-    set input_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_detail_route.odb" : "10_eco_shift_fast.odb"}]
+    set input_db [expr {$::env(ECO_CORNER) eq "fast" ? $routed_db : "10_eco_shift_fast.odb"}]
     set output_db [expr {$::env(ECO_CORNER) eq "fast" ? "10_eco_shift_fast.odb" : "10_eco_shift.odb"}]
   }
   flat {
     set input_db 10_eco_func.odb
     set output_db 10_eco.odb
   }
+  tree {
+    set repair_corners {slow}
+    set input_db 10_detail_route.odb
+    set output_db 10_eco_tree.odb
+  }
   default {
-    set input_db [expr {$shift_pass ? "10_eco_shift.odb" : "10_detail_route.odb"}]
+    set input_db [expr {$shift_pass ? "10_eco_shift.odb" : $routed_db}]
     set output_db 10_eco_func.odb
   }
 }
@@ -649,7 +662,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$mode eq "func" && [info exists eco_held_slew_target]} {
     incr upsized [upsize_held_drivers {scan_en test_mode} 0 $eco_held_slew_target]
   }
-  if {$mode eq "func" && [info exists eco_insertion_target]} {
+  if {$mode eq "tree"} {
     set late [late_clock_sinks core_clk $eco_insertion_target]
     if {[llength $late]} {
       set faster [speed_late_paths $late]
@@ -671,7 +684,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,
   # and the router then took 533 nets again and left 14 faults where there was nothing to mend (run top_eco).
-  if {$mode ne "flat" && $upsized == 0 && $setup_slack >= $setup_target && $hold_slack >= $eco_hold_margin && ![dict size $gray_plan]
+  if {$mode eq "tree" && $upsized == 0} {
+    puts [format "ECO round %d (%s): no register over the insertion target" $round $mode]
+    break
+  }
+  if {$mode ni {flat tree} && $upsized == 0 && $setup_slack >= $setup_target && $hold_slack >= $eco_hold_margin && ![dict size $gray_plan]
       && ![llength $slew_pins] && ![dict size $macro_plan] && ![llength $test_clock_plan]} {
     puts [format "ECO round %d (%s): setup %.1f ps and hold %.1f ps met, nothing to repair" $round $mode $setup_slack $hold_slack]
     break
@@ -698,7 +715,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   # Only true misses are mended here. With the placement stages' margin the repair put 3,371 buffers on
   # 23 scan endpoints that had 3 ps (run top_eco).
-  if {$mode ne "flat" && $hold_slack < $eco_hold_margin} {
+  if {$mode ni {flat tree} && $hold_slack < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
     # The hold buffers lie on paths into the SRAMs' write data, whose 50 ps hold time they serve, and took
     # the setup of two of them to -3.5 ps (run top_branch), so setup is repaired once more.
