@@ -395,13 +395,16 @@ bloated by a spacing, so they reached into the end-of-line keep-out at the
 inner end of each pin's metal, where the level itself has no shape, and a
 parent wire ending on the pin failed the keep-out rule. That keep-out is now
 cleared of obstructions on the pin's own track and to both its sides, over
-the keep-out's whole length (1,444 pin ends of the partition), and the real
+the keep-out's whole length (1,444 pin ends of the partition), and as far to
+the side as ahead of the pin's end (48 nm on M6 against the rule's 32.25 nm),
+since sign-off's routing check holds obstructions that far from the end
+(``runs/closure_round8.rst``). The real
 shapes of other nets within it are put back from a listing of every net's
 metal in the band that the views target writes (209 shapes in run
 ``partition_s18a``). Cleared beyond the pin's end only, a bloated via pad on
 the next track still touched the pin's side, and the cut by a keep-out that
 grazed a wire's end dropped that end, which the parent's router then came too
-close to (``runs/closure_round4.rst`` to ``runs/closure_round7.rst``). The via cuts
+close to (``runs/closure_round4.rst`` to ``runs/closure_round8.rst``). The via cuts
 within the edge band join the obstructions on their cut layers (127,146 cuts
 of the partition on V1 to V5), so that the parent's vias keep their spacing to
 the level's own.
@@ -431,21 +434,19 @@ Open items
 ----------
 
 The block is not signed off until one ``make signoff`` from a clean checkout
-gives SIGNOFF PASS at both levels with every own check passing. The run of
-commit ``185b2a7`` built runs ``partition_s18a`` and ``top_s18d``
-(``runs/make_signoff.rst``). Every own check passes, and the partition ends in
-SIGNOFF PASS. The top's run passed every check that reported but routing, and its
-SDC audits, levels and goals had not reported when these notes were written.
-The top's routing check finds 7
-end-of-line keep-out faults on M6, one at each partition boundary, where the
-top's wire of ``ebus_out_line[161]`` ends on the next partition's pin beside
-an obstruction of the abstract that touches the pin's keep-out. The
-obstruction is a bloated via pad with no metal in the keep-out, and the
-top's DRC, which reads the real layout, finds nothing there. The fault
-stands in ``signoff/pending``. Clearing the keep-out 2 nm wider removes it
-from the abstract, but the new abstract moved the top's placement into a
-layout that did not converge (``runs/closure_round7.rst``), so it waits for a
-placement that holds the east block's bus logic out of the band.
+gives SIGNOFF PASS at both levels with every own check passing. The
+partition's current layout (run ``partition_s18a``) passed its whole sign-off
+run in the ``make signoff`` of commit ``185b2a7``. The top's current layout is
+run ``top_s19f`` (``runs/closure_round8.rst``), whose sign-off run and own
+checks were made from the working tree.
+Its sign-off run ends in SIGNOFF FAIL with 27 checks passed, routing, DRC, the
+SDC audits and levels among them, and functional setup failed at the slow
+corner by 0.77 ps at one endpoint (``u_control_band.nom_valid[7]`` to
+``u_ingress.u_scheduler.written[7]``, on the nomination loop), where the
+flow's extraction reads +4.8 ps. Every own check passes but the top's timing
+models, whose fast corner has 2 arcs 0.03 ps outside their tolerance. Both
+misses stand in ``signoff/pending``. The end-of-line keep-out faults of the
+previous layouts are gone with the abstract's wider clearing.
 
 The design review of this round's repairs left these weaknesses, which no run
 covers (*Design review*, items CR-15, CR-20, CR-21 and CR-23):

@@ -535,7 +535,9 @@ repeaters, and tree cells are sized up where their loads see more than 50 ps
 at the tree stage's estimate and 55 ps on the routed extraction. Where a tree
 buffer among several loads of one driver is over the limit, the repair stage
 moves it halfway towards the driver instead, since a new buffer would add a
-stage to the tree. In runs
+stage to the tree. The top's own registers are ``core_clk``'s latest sinks,
+so the repair stage makes every tree buffer below BUFx12f on the path to a
+register later than 640 ps at the slow corner a BUFx12f. In runs
 ``partition_release`` and ``top_release`` every clock meets the limit at both
 corners and in both modes, at worst 49.1 ps in the partition and 55.6 ps at
 the top (``make clock_slew``). The deeper trees cost insertion: ``core_clk``
@@ -593,8 +595,14 @@ scan flops in a partition and about 21,800 at the top, chains of at most 2,000
 flops need at least six and eleven chains. The chains are 1,406 flops long in
 the partition and at most 1,368 at the top. We use eight chains in each
 partition and sixteen at the top, stitched by location after a first global
-placement. A chain crosses a clock domain only through a lockup latch and
-never ends on the first stage of a synchronizer. Clock gates take ``scan_en``
+placement, in bands of 10 um. At the top the registers within the partitions'
+x span (the control band and the north gap) are ordered apart from the east
+block's, so that no chain runs between the band and the east block, and the
+top's own chains join their scan pins only after the second global placement.
+Chain ends stand anywhere on the strip, and with their pins attached,
+placement drew them and the logic behind them from the east block towards the
+scan pins at mid-strip. A chain crosses a clock domain only through a lockup
+latch and never ends on the first stage of a synchronizer. Clock gates take ``scan_en``
 on their test enable, so every register shifts in ``shift``.
 
 In ``shift`` a partition's chain heads and reset synchronizers are driven
@@ -608,7 +616,11 @@ The top meets the window when flat timing across both levels passes in
 the mean clock arrival, which flat timing chooses among the partitions'
 registers too, so the top's repair stage ends with a pass that times both
 levels flat in ``shift`` and pads, on the top's side, every output and every
-path into a partition with less than 5 ps of hold. The scan flops' Liberty checks ``D`` only while
+path into a partition with less than 5 ps of hold. The client port buffers
+fill the north gap row to about 76%, which leaves room for few pads there, so
+a port buffer whose output misses hold in ``shift`` first becomes the hold
+cell of its threshold (``HB1xp67``, slower and narrower than the BUFx2), and
+only an output that still misses takes pads. The scan flops' Liberty checks ``D`` only while
 ``SE`` is 0, and repeats those checks without the condition. Our flat timing
 check keeps only the conditional checks in ``shift``, where ``SE`` is held at 1
 and ``D`` is not captured.

@@ -26,8 +26,11 @@ share one routed database, which the repair stage took on in turn. Of the
 seventh round, ``top_s18a`` gives its global routing's figures (it stopped in
 the repair stage), ``top_s18d`` shares ``top_s18c``'s routed database, and
 ``top_s18e`` gives the repairs of its global routing stage, where it was
-stopped. Cells counts the routed level's instances where the
-SLVT count read them.
+stopped. Of the eighth round, ``top_s19a`` was stopped in global routing,
+``top_s19c`` gives the functional pass's start on its routed database, where
+the repair stage stopped, and ``top_s19d`` to ``top_s19f`` are the repair
+stage of later commits on that same database. Cells counts the routed level's
+instances where the SLVT count read them.
 
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 Run               Level     Stage    WNS (ps)  TNS (ps)  Hold     Overflow DRC   Cells    Start util.   Placed util.
@@ -92,6 +95,12 @@ top_s18b          mtna_top  routed   +36.7     0         +5.5     n/a      0    
 top_s18c          mtna_top  routed   +23.0     0         +10.2    4,053    0     n/a      n/a           n/a
 top_s18d          mtna_top  routed   +23.0     0         +10.3    4,053    0     118,199  62.4%         67.0%
 top_s18e          mtna_top  routing  -140.0    -1,081    -1,357.6 n/a      n/a   n/a      n/a           n/a
+top_s19a          mtna_top  routing  n/a       n/a       n/a      n/a      n/a   n/a      n/a           n/a
+top_s19b          mtna_top  routed   +39.8     0         +10.6    2,407    0     n/a      n/a           n/a
+top_s19c          mtna_top  routed   -200.6    n/a       n/a      6,404    0     n/a      n/a           n/a
+top_s19d          mtna_top  routed   +10.9     0         +10.1    6,404    0     n/a      n/a           n/a
+top_s19e          mtna_top  routed   +5.0      0         +2.3     6,404    0     121,722  62.4%         67.2%
+top_s19f          mtna_top  routed   +4.8      0         +2.3     6,404    0     122,560  62.4%         67.2%
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -114,5 +123,6 @@ Records:
 - ``closure_round5.rst`` (runs ``partition_s16a`` to ``top_s16k``)
 - ``closure_round6.rst`` (runs ``partition_s17a`` and ``top_s17a`` to ``top_s17h``)
 - ``closure_round7.rst`` (runs ``partition_s18a`` and ``top_s18a`` to ``top_s18e``)
+- ``closure_round8.rst`` (runs ``top_s19a`` to ``top_s19f``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)

@@ -1,12 +1,18 @@
 Whole sign-off runs
 ===================
 
-The latest whole runs are those of the ``make signoff`` from a clean checkout
-of commit ``185b2a7``, on runs ``partition_s18a`` and ``top_s18d``
-(``runs/make_signoff.rst``): the partition ends in SIGNOFF PASS with 26
-checks, and the top had passed 21 checks and failed routing on 7 end-of-line
-keep-out faults, with its SDC audits, levels and goals still to report, when
-the records were written. Before them came the sixth round's runs on
+The latest whole run of the top is that of run ``top_s19f``, made from the
+working tree with ``--record`` (``runs/closure_round8.rst``):
+SIGNOFF FAIL with 27 checks passed, routing, DRC, LVS, IR, mutants, the SDC
+audits, levels and goals among them, and slack failed on one functional setup
+endpoint at the slow corner (-0.77 ps), which stands in ``signoff/pending``.
+The partition's latest is that of the ``make signoff`` from a clean checkout
+of commit ``185b2a7``, on run ``partition_s18a``, which is still its layout
+(``runs/make_signoff.rst``): it ends in SIGNOFF PASS with 26 checks. The
+top's run in that ``make signoff``, on ``top_s18d``, had passed 21 checks and
+failed routing on 7 end-of-line keep-out faults, and its SDC audits, levels
+and goals passed in a later run with ``--only`` on the same layout. Before
+them came the sixth round's runs on
 ``partition_s17a`` and ``top_s17h``, made from the working tree with
 ``--record`` (``runs/closure_round6.rst``), and the ``make signoff`` from a
 clean checkout on runs

@@ -8,7 +8,7 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s18d](runs/mtna_top.png)
+![Routed top level, run top_s19f](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
@@ -21,84 +21,90 @@ Since the release the top's layout was reworked in four rounds
 the interface then found the defects listed under *RTL freeze*. The RTL was
 repaired and both levels were laid out again (`runs/closure_round6.rst`). The
 next round mended the partition abstract's end-of-line keep-outs and the
-partition's test clock wire. The top's new layout on those views spread its
-bus landing logic along the north gap, so the top's placement and repair stage
-changed too (runs
-`partition_s18a` and `top_s18d`, `runs/closure_round7.rst`). One `make
-signoff` from a clean checkout of commit `185b2a7` built both layouts, byte
-for byte as the working tree's, and ran the sign-off command and every own
-check on them (`runs/make_signoff.rst`). The figures below are from that run.
+partition's test clock wire, and the top's placement and repair stage with
+them (`runs/closure_round7.rst`). One `make signoff` from a clean checkout of
+commit `185b2a7` built the partition (run `partition_s18a`), which passes its
+whole sign-off run (26 checks), and is its current layout
+(`runs/make_signoff.rst`).
 
-The partition passes its whole sign-off run (26 checks). The top's run passed
-every check that reported but routing, 21 of them, DRC and mutants (90% and
-80%) among them: its routing check finds 7 end-of-line keep-out faults on M6,
-one at each partition boundary, where a bloated obstruction of the partition
-abstract touches the keep-out of the top's wire of `ebus_out_line[161]` at
-the pin, and that item now stands in `signoff/pending`. The SDC audits
-(clocks, constrained, exceptions, sdc), levels and goals had not reported
-after 2 hours, when these records were written, so the top's run has no
-verdict. Every own check passes. The block is **not signed off**.
+The eighth round (`runs/closure_round8.rst`) found how far sign-off's routing
+check holds obstructions beside a pin's end and cleared the partition
+abstract that far, stopped the top's scan chains from drawing east block logic
+along the strip during placement, and gave the repair stage hold cells for the
+client outputs in shift and faster clock paths for late registers. The top's
+current layout is run `top_s19f`, on which the sign-off command and the own
+checks ran from the working tree (equivalence and the faulty inputs in CI's run
+of the same flow), not from a clean checkout.
+The top's run ends in SIGNOFF FAIL with 27 checks passed, DRC, routing, LVS,
+equivalence, IR (1.34% and 1.21%), mutants (90% and 80%), bench (28 of 28),
+gate-level simulation, the SDC audits, levels and goals among them, and one
+failed: functional setup at the slow corner misses by 0.77 ps at one endpoint
+on the nomination loop, where the flow's own extraction reads +4.8 ps. One own
+check fails: 2 arcs of the top's fast timing model lie 0.03 ps outside their
+tolerance. Both misses stand in `signoff/pending`.
+The block is **not signed off**.
 
 ## Targets and results
 
-Figures are from runs `partition_s18a` and `top_s18d`, with the sign-off
-command and the own checks run on them by `make signoff` from a clean checkout
-of commit `185b2a7`.
+Figures are from run `partition_s18a`, with the sign-off command and the own
+checks run on it by `make signoff` from a clean checkout of commit `185b2a7`,
+and from run `top_s19f`, with the sign-off command and the own checks run on
+it from the working tree.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +9.7 ps, hold +4.9 ps in every mode and corner | sign-off, `partition_s18a` |
-| Core clock, top | as above | setup +34.0 ps, hold +9.8 ps in every mode and corner | sign-off, `top_s18d` |
+| Core clock, top | as above | **setup -0.77 ps** at 1 of 54,064 endpoints (functional, slow corner; in `signoff/pending`); every other mode and corner meets setup, and hold is met in every mode and corner (+1.1 ps) | sign-off, `top_s19f` |
 | Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | partition 47.4 ps in both modes; top flat 55.5 ps in both modes (`mtn1_rx_clk`, and `test_clk` in shift) | `make clock_slew`, `top_s18d` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 468.6 to 637.1 ps, skew 86.4 ps | `make clock_tree`, `top_s18d` |
-| Other clocks | 380 ps, 60 ps at the top | met; the closest is `apb_clk` at 310.0 ps and `mtn1_rx_clk` with 24.9 ps of skew | `make clock_tree`, `top_s18d` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 91.9 ps, worst delay 499.7 ps (`u_mtn0_tx.u_fifo.rd_gray`) | `make crossing_report`, `top_s18d` |
-| Flat timing across levels | every path of both modes at both corners | passes; shift hold +9.8 ps (fast) and +22.6 ps (slow), functional setup +23.0 ps and hold +9.8 ps | `make flat_timing`, `top_s18d` |
-| Reset wire to the partitions | 400 ps | 193.7 ps to `u_port0/core_rst_n`, 107.3 ps inside the bound less the partition's setup | sign-off, `top_s18d` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.38% VDD, 1.21% VSS (`runs/mtna_top_ir.png`) | sign-off |
+| Clock-path slew | 60 ps at every tree pin (specification) | partition 47.4 ps in both modes; top flat 55.1 ps in both modes (SRAM clock buffers of `core_clk`, and of `test_clk` in shift) | `make clock_slew`, `top_s19f` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 442.7 to 612.9 ps, skew 90.5 ps | `make clock_tree`, `top_s19f` |
+| Other clocks | 380 ps, 60 ps at the top | met; the closest is `mtn0_rx_clk` at 310.8 ps and `mtn1_rx_clk` with 20.2 ps of skew | `make clock_tree`, `top_s19f` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 98.0 ps (`u_mtn0_rx.wr_gray`), worst delay 535.9 ps (`u_mtn0_tx.u_fifo.rd_gray`) | `make crossing_report`, `top_s19f` |
+| Flat timing across levels | every path of both modes at both corners | passes; shift hold +3.2 ps (fast) and +22.6 ps (slow), functional setup +4.8 ps and hold +2.3 ps | `make flat_timing`, `top_s19f` |
+| Reset wire to the partitions | 400 ps | 187.4 ps to `u_port0/core_rst_n`, 116.8 ps inside the bound less the partition's setup | sign-off, `top_s19f` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.34% VDD, 1.21% VSS (`runs/mtna_top_ir.png`) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: no fault; top: 0 router violations in the flow and no DRC marker, but sign-off's routing check finds **7 end-of-line keep-out faults** on M6, one at each partition boundary where the wire of `ebus_out_line[161]` ends on the next partition's pin beside a bloated obstruction of the abstract (in `signoff/pending`) | sign-off |
+| Routing and DRC | no fault | no fault at either level: 0 router violations in the flow, and sign-off's routing and DRC checks pass | sign-off, `top_s19f` |
 | Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 90% and 80% | sign-off, both |
-| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.8% and 97.5% | sign-off (the top's figure from CI's run of the same commit) |
+| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.8% and 97.5% | sign-off (the top's figure from CI's run of the same RTL; the coverage check of `top_s19f` passed) |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
-| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 70,231 synthesized | sign-off |
-| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 12.8% of 118,199 (top) | own check |
+| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 70,187 synthesized | sign-off, `top_s19f` |
+| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 9.9% of 122,560 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
-| Starting utilization | 68% partitions, 62% top | 67.8% and 62.4% | floorplan check |
+| Starting utilization | 68% partitions, 62% top | 67.8% and 62.4% (placed 71.4% and 67.2%) | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
 | Scan chains | at most 2,000 flops | 1,407 (partition), 1,382 (top); all 80 chains shift through | `make scan_shift` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Egress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Timing models | within the tolerance of each arc (timing models note) | every arc of both levels at all three corners (5,719 and 9,563 a corner) | `make compare_models` |
-| Power | none | partition 24.0 mW; top 472 mW with the partitions in run `top_s17h`, on the workload (an estimate, since the SRAMs have only the specification's figures); the power check of `top_s18d` passed, and its figure is in the report that the unfinished run had not yet written | sign-off |
+| Timing models | within the tolerance of each arc (timing models note) | partition: every arc at all three corners (5,719 a corner); top: every arc of the slow and typical models (9,563 a corner), and **2 arcs of the fast model outside their tolerance**, the setup of `mtn0_rx_data[45]` at 1.41 ps against 1.38 ps (in `signoff/pending`) | `make compare_models`, `top_s19f` |
+| Power | none | partition 24.0 mW; top 474.1 mW with the partitions, on the workload (an estimate, since the SRAMs have only the specification's figures) | sign-off, `top_s19f` |
 
 Clock insertion and skew at the slow corner, both levels timed flat
 (`make clock_tree`, and `scripts/test_clock_tree.tcl` for `test_clk`, on run
-`top_s18d`; the integration notes give the release's typical and fast
+`top_s19f`; the integration notes give the release's typical and fast
 corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 90,470 | 469 to 637 | 86 | 650, 120 |
-| `tx_clk` | 1,580 | 378 to 491 | 50 | 650, 120 |
-| `port<p>_rx_clk` | 2,442 each | 179 to 231 | 18 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 230 to 279 | 11 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 174 to 231 | 25 | 380, 60 |
-| `apb_clk` | 95 | 263 to 310 | 6 | 380, 60 |
-| `test_clk` (shift) | 112,247 | 364 to 631 | 194 | none |
+| `core_clk` | 90,470 | 443 to 613 | 91 | 650, 120 |
+| `tx_clk` | 1,580 | 376 to 486 | 49 | 650, 120 |
+| `port<p>_rx_clk` | 2,442 each | 178 to 231 | 18 | 650, 120 |
+| `mtn0_rx_clk` | 283 | 253 to 311 | 18 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 195 to 250 | 20 | 380, 60 |
+| `apb_clk` | 95 | 220 to 258 | 3 | 380, 60 |
+| `test_clk` (shift) | 112,247 | 362 to 629 | 195 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round7.rst`
-the causes and fixes of the seven closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round8.rst`
+the causes and fixes of the eight closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 62.4% of the area outside the partitions | `top_s18d`; outline unchanged since `top_routing` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 62.4% of the area outside the partitions | `top_s19f`; outline unchanged since `top_routing` |
 | `mtna_port` | 60.05 x 162.00 | 67.8% | `partition_s18a`; outline unchanged since `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
@@ -122,7 +128,7 @@ After release 1.0, simulation of the top against the interface found the
 defects below, and a reading of the top's constraints a reset bound that
 constrained nothing. The RTL changed for each of them, and the design was laid
 out again (runs `partition_s17a` and `top_s17h`, `runs/closure_round6.rst`;
-the current layouts `partition_s18a` and `top_s18d` are of the same RTL).
+the current layouts `partition_s18a` and `top_s19f` are of the same RTL).
 The changes of the scheduler, repackers and reassembly were reviewed as the
 plan was (`doc/design_review.rst`, items CR-16 to CR-23).
 
