@@ -49,7 +49,6 @@ IR drop 0.21% on VDD and 0.20% on VSS, and 24.0 mW on the workload.
 The top's whole run::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 47 s
