@@ -774,8 +774,7 @@ Where the interface leaves a choice, the bench accepts either outcome:
 - Of two clients with equal finish tags, either may be nominated first.
 - A frame shorter than 64 octets may arrive whole, closed in error or not at
   all, since a packet that fits in one lane word is closed at the top.
-- The skew field of STATUS may be positive or negative for lane 1 later than
-  lane 0, and may round either way (23 or 24 words for 60 ns).
+- The skew field of STATUS may round either way (23 or 24 words for 60 ns).
 - After a ``tx_rst_n`` or ``core_rst_n`` restart a port stream may resume in
   the middle of a packet whose head was lost, and each port is judged again
   from its next start block.
