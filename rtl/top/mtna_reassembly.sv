@@ -62,10 +62,11 @@ module mtna_reassembly
   localparam logic [BLOCK_W-1:0] ERROR_BLOCK = {{8{CC_ERROR}}, BT_CTRL, SYNC_CTRL};
 
   // A port holds at most 63 lines besides its tail line, so that its chain never
-  // holds more than 32 lines of a bank. An open packet keeps one line back for its
-  // close, and a start needs room for two lines of the burst besides that one.
+  // holds more than 32 lines of a bank. A packet with lines written keeps one line
+  // back for its close, and a packet with only staged blocks may fill the quota.
+  localparam int QUOTA_FULL = EGR_QUOTA - 1;
   localparam int QUOTA_LAST = EGR_QUOTA - 2;
-  localparam int QUOTA_START = EGR_QUOTA - 4;
+  localparam int QUOTA_RAW = EGR_QUOTA - 3;
 
   function automatic logic [2:0] block_kind(input logic [BLOCK_W-1:0] block);
     logic [7:0] block_type;
@@ -291,14 +292,31 @@ module mtna_reassembly
   assign op_mask = op_select & (decode_valid ? {PORTS{1'b1}} : pending_open);
   assign op_valid = op_mask != '0;
 
-  // Quota tests a port, from the counters alone, ahead of the port select
+  // QUOTA
+  // A start is judged by the lines that this operation writes. Its blocks may be
+  // staged with the quota filled, because a slow port's stored frame leaves faster
+  // than the lane brings the next frame's lines. A start written as a line of its
+  // own leaves the line for its close, and short packets need two free lines.
   logic [PORTS-1:0]    port_quota_last;
+  logic [PORTS-1:0]    port_full;
   logic [PORTS-1:0]    port_start_ok;
+  logic                start_raw;            // the last start opens at block 0 and fills the line
+
+  assign start_raw = !decode_last_closed && decode_last == 2'd0;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_quota_last[p] = port_lines[p] >= 7'(QUOTA_LAST);
-      port_start_ok[p] = port_lines[p] <= 7'(QUOTA_START);
+      port_full[p] = port_lines[p] >= 7'(QUOTA_FULL);
+      if (port_lines[p] < 7'(QUOTA_RAW)) begin
+        port_start_ok[p] = 1'b1;
+      end else if (port_lines[p] == 7'(QUOTA_RAW)) begin
+        port_start_ok[p] = !(start_raw && port_open[p]);
+      end else if (port_lines[p] == 7'(QUOTA_LAST)) begin
+        port_start_ok[p] = !start_raw && !(port_slow[p] && decode_closed != 3'd0);
+      end else begin
+        port_start_ok[p] = 1'b0;
+      end
     end
   end
 
@@ -316,13 +334,15 @@ module mtna_reassembly
   // With 62 lines held the next line must close the packet, so a packet that fills
   // a line in this burst is closed with its fourth block turned into the error block.
   // A packet closed before any of its lines was written is dropped whole, except on a
-  // slow port where it is sent unless a realignment closed it.
+  // slow port where it is sent unless a realignment or a full quota closed it. Only a
+  // packet with staged blocks alone can be open with the quota full.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      port_close_first[p] = close_pending[p] || close_short[p];
+      port_close_first[p] = close_pending[p] || close_short[p] || port_full[p];
       port_quota_close[p] = !port_close_first[p] && port_quota_last[p] && decode_reach[stage_count[p]];
       port_first_close[p] = port_close_first[p] || port_quota_close[p] || (!decode_other[2] && !decode_other_term);
-      if (port_first_close[p] && port_fresh[p] && !port_fresh_written[p] && (!port_slow[p] || close_pending[p])) begin
+      if (port_first_close[p] && port_fresh[p] && !port_fresh_written[p]
+          && (!port_slow[p] || close_pending[p] || port_full[p])) begin
         port_first_lines[p] = 2'd0;
       end else if (port_close_first[p] || port_quota_close[p]) begin
         port_first_lines[p] = 2'd1;
@@ -450,10 +470,22 @@ module mtna_reassembly
 
   // COUNTS
   // Every start opens a packet that is closed inside the burst unless it is the one
-  // left open, and a start refused for a full quota counts as closed as well.
+  // left open, and a start refused for a full quota counts as closed as well. Blocks
+  // after a quota close in its own burst lie outside any packet.
   logic [BLOCKS_PER_LINE-1:0] dropped_block;
+  logic [BLOCKS_PER_LINE-1:0] after_close;
+  logic                quota_close;
 
-  assign dropped_block = decode_dropped[in_first][start_ok];
+  assign quota_close = op_open && port_quota_close[op_port];
+
+  always_comb begin
+    for (int i = 0; i < BLOCKS_PER_LINE; i++) begin
+      after_close[i] = 3'(i) + 3'(held) >= 3'd4;
+    end
+  end
+
+  assign dropped_block = quota_close ? decode_dropped[0][start_ok] & after_close
+                                     : decode_dropped[in_first][start_ok];
 
   // LINE ADDRESSES
   // Lines of a port chain alternate between banks, so the two writes of one burst

@@ -53,6 +53,7 @@ module mtna_slot_scheduler
   logic [31:0] client;
   logic [9:0]  fetch_line [PORTS];
   logic [1:0]  outstanding [PORTS];       // lines fetched and not yet emptied by the repacker
+  logic [1:0]  packet_lines [PORTS];      // lines of the held packet fetched, at most 2
 
   // HEAD READS
   // Ports that nominate in one cycle take turns at the register file, and a new
@@ -151,22 +152,29 @@ module mtna_slot_scheduler
   end
 
   // EARLIEST DEADLINE
-  logic [9:0] key_level1 [4];             // {ineligible, distance, port}
-  logic [9:0] key_level2 [2];
-  logic       pick_valid;
-  logic [2:0] pick_port;
+  // A line that continues a packet already on the lane goes ahead of every line that
+  // opens one. Late, it puts idle blocks inside its packet, while a late first or second
+  // line only leaves an idle slot word between packets.
+  logic [7:0]  opening;
+  logic [10:0] key_level1 [4];            // {ineligible, opening, distance, port}
+  logic [10:0] key_level2 [2];
+  logic        pick_valid;
+  logic [2:0]  pick_port;
 
-  function automatic logic [9:0] earlier(input logic [9:0] first, input logic [9:0] second);
-    if (second[9:3] < first[9:3]) begin
+  function automatic logic [10:0] earlier(input logic [10:0] first, input logic [10:0] second);
+    if (second[10:3] < first[10:3]) begin
       return second;
     end
     return first;
   endfunction
 
   always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      opening[p] = packet_lines[p] != 2'd2;
+    end
     for (int i = 0; i < 4; i++) begin
-      key_level1[i] = earlier({!eligible[2*i], deadline[2*i], 3'(2*i)},
-                              {!eligible[2*i+1], deadline[2*i + 1], 3'(2*i + 1)});
+      key_level1[i] = earlier({!eligible[2*i], opening[2*i], deadline[2*i], 3'(2*i)},
+                              {!eligible[2*i+1], opening[2*i + 1], deadline[2*i + 1], 3'(2*i + 1)});
     end
     for (int i = 0; i < 2; i++) begin
       key_level2[i] = earlier(key_level1[2*i], key_level1[2*i + 1]);
@@ -174,7 +182,7 @@ module mtna_slot_scheduler
   end
 
   assign pick_valid = |eligible;
-  assign pick_port = key_level2[1][9:3] < key_level2[0][9:3] ? key_level2[1][2:0] : key_level2[0][2:0];
+  assign pick_port = key_level2[1][10:3] < key_level2[0][10:3] ? key_level2[1][2:0] : key_level2[0][2:0];
 
   // FETCH REQUEST
   always_ff @(posedge clk) begin
@@ -201,6 +209,7 @@ module mtna_slot_scheduler
       client <= '0;
       for (int p = 0; p < PORTS; p++) begin
         outstanding[p] <= '0;
+        packet_lines[p] <= '0;
         fetch_line[p] <= '0;
       end
     end else begin
@@ -229,6 +238,12 @@ module mtna_slot_scheduler
         end
 
         outstanding[p] <= outstanding[p] + 2'(fetched) - 2'(line_done[p]);
+
+        if (nom_valid[p] && !active[p]) begin
+          packet_lines[p] <= '0;
+        end else if (fetched && packet_lines[p] != 2'd2) begin
+          packet_lines[p] <= packet_lines[p] + 2'd1;
+        end
       end
     end
   end
