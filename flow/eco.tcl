@@ -633,9 +633,9 @@ set_thread_count $::env(THREADS)
 # Gray pointer's synchronizer missed its shift hold by 5 ps in sign-off's extraction (run top_channel).
 set rounds [expr {$mode eq "shift" ? $eco_shift_rounds : ($mode eq "flat" ? 1 : $eco_rounds)}]
 # The top's setup came out at +0.0 ps once its slew and Gray bus repairs were routed (run top_s16h). Sign-off's
-# extraction has read the top 6 to 7 ps above the flow's, but a layout at zero leaves nothing for that
-# difference, so the functional pass repairs setup to a small margin.
-set setup_target [expr {$mode eq "func" ? 5 : 0}] ;# ps
+# extraction has read setup several ps away from the flow's, so the functional pass repairs setup to a small
+# margin, which a level's settings may raise.
+set setup_target [expr {$mode ne "func" ? 0 : ([info exists eco_setup_target] ? $eco_setup_target : 5)}] ;# ps
 if {$mode eq "shift" && [info exists eco_shift_hold_margin]} {
   set eco_hold_margin $eco_shift_hold_margin
 }

@@ -75,6 +75,8 @@ set eco_shift_rounds 2
 set eco_shift_hold_margin 10
 set eco_clock_slew_target 55         ;# ps at the routed extraction, for the 60 ps limit
 set eco_insertion_target 640         ;# ps at the routed extraction, for core_clk's 650 ps across levels
+# Sign-off's extraction read the functional setup 5.6 ps below the flow's (+4.8 against -0.77 ps, run top_s19f).
+set eco_setup_target 10
 set eco_held_slew_target 290         ;# ps with the case lifted, for the 0.32 ns limit of the scan enable tree
 # In shift the tester's inputs get more hold margin than the rest: the lane inputs met hold by 10 ps at
 # placement and missed by 13 ps at the fast corner in sign-off's extraction (run top_closure). Their
