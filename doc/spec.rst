@@ -153,13 +153,29 @@ then the one that it waits for. Each repacker reports how many upcoming slot
 words the counted blocks fill, up to two, and the scheduler ranks the eligible
 ports by a registered deadline: the distance to the port's next slot plus 7
 for each such word. Within one table two slots of a port lie at least 7 places
-apart in calendar order. Ties go to the lower port. The count behind the
+apart in calendar order. A port whose next line continues a packet (its
+packet's first two lines are fetched) goes ahead of every port whose next line
+opens one, and the deadline ranks the ports within each group. Ties go to the
+lower port. The count behind the
 deadline is two cycles old and the distance one, so the deadline can be up to
 2 places later than the slot that the line serves. A line picked at a deadline
 of 7 or more is still in time, since it can be taken five cycles after its
 pick. Across a table switch two slots of a port can come closer than 7 places,
 which does no harm because a slot word is complete within two cycles of a
 take.
+
+The two groups differ in what a late line costs. A line that continues a
+packet whose blocks are already going out leaves idle blocks inside the packet,
+which the far end closes in error. A packet's first or second line that comes
+late only delays the packet's start, so its port sends an idle slot word
+between packets. A continuing line can be fetched once its repacker has
+emptied a line, and the word that it serves then lies at least one slot word
+ahead, at least 7 places (10.7 cycles) for a packet of full lines, and it must
+be at the repacker about two cycles before that word's take. Continuing lines
+compete only among themselves and in deadline order. They need one fetch for
+each slot word, one every 1.54 cycles on average (0.65 a cycle), while the
+fetch port offers one a cycle less the cycles that the bank rule below takes
+from the waiting port. Lines that open packets take the fetches left over.
 
 Line writes cannot wait. The buffer looks up the tail of each arriving line's
 queue as the line enters, so the bank of every write is known a cycle ahead,
@@ -226,8 +242,28 @@ Each port may hold 63 lines besides its tail line (the quota of 64). An open
 packet keeps one line back for its close, so with 62 lines held a packet that
 fills a line is closed in that line, whose fourth block becomes the error
 block. A frame of 63 lines is therefore stored whole and one that needs a 64th
-line is closed in its 63rd. A start is refused with more than 60 lines held,
-which leaves room for the two lines of its burst and the reserved one. Because
+line is closed in its 63rd. The blocks of that burst after the error block lie
+outside any packet and are counted in DROPPED_BLOCKS.
+
+A start is judged by the lines that its burst writes, with the lines held
+before the burst:
+
+=============  ==========================================================
+Lines held     Start taken
+=============  ==========================================================
+60 or fewer    always
+61             unless it is written as a line of its own behind an open
+               packet
+62             when its blocks are only staged and the burst holds no short
+               packet of a slow port
+63             never
+=============  ==========================================================
+
+A start whose blocks are staged may thus leave the quota full. On a slow port
+the frame before it is stored and leaves at the client's rate, faster than the
+lane brings the next frame's lines, so the quota has room again by the port's
+next slot word. A packet that still finds the quota full at its next operation
+holds no line yet and is dropped whole, counted in CLOSED_PACKETS. Because
 a chain alternates banks, 64 lines are 32 of each bank, and eight ports at
 their quota fill both 256-line banks exactly, so an allocation always finds a
 row.
