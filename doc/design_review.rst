@@ -549,7 +549,9 @@ RTL with directed benches of their own, which are not in the repository.
        while the lines held and its first lines come to 62 or fewer, formed
        per port ahead of the select. Not taken in this round, whose layout
        was made from the RTL before the review.
-     - Not covered by the bench. ``closes`` sends each stored frame alone.
+     - ``closes`` follows stored frames of 61 to 63 lines at once with
+       another frame, with the start in the terminate's lane word and in
+       the next slot word, and fails on the current RTL.
    * - CR-21
      - minor
      - On a slow port a short packet that waits for its close at the next
@@ -576,7 +578,8 @@ RTL with directed benches of their own, which are not in the repository.
        later bursts are.
      - Open. The counter's test for a quota close can be formed apart from
        the open packet's state.
-     - Not covered by the bench.
+     - ``closes`` reads DROPPED_BLOCKS after quota closes at each block of a
+       lane word, and fails on the current RTL.
 
 Checked and found sound by the reviewers: the bank prediction (no fetch was
 refused in any run), the staging of a packet's first line once its second is

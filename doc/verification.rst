@@ -148,17 +148,23 @@ review         68-octet frames, clients at +100 ppm with an 8-octet average gap,
                Port 0 keeps four slots and takes 1,518-octet frames at 75% load,
                then three ``tx_clk`` pulses, after which every port still
                carries its offered rate.
-closes         A client frame that ends in a data word, followed by the next start  none
-               word and by an idle word, is cut with RX_FCS_ERRORS +1 and
+closes         A client frame that ends in a data word, followed by the next start  CR-20,
+               word and by an idle word, is cut with RX_FCS_ERRORS +1 and           CR-23
                RX_ABORTS +0. A start word with an error character in any of octets
                1 to 7 never reaches the far client whole and counts in
                RX_FCS_ERRORS. The model transmitter then drives the receive lanes.
                Frames of 60 to 63 lines on one-slot ports arrive whole, and one of
-               64 lines is closed at its 64th line. On one to four slots a start
+               64 lines is closed at its 64th line. Frames of 61 to 63 lines, each
+               followed at once by a 944-octet frame whose start shares the
+               terminate's lane word or opens the next slot word, arrive whole
+               with the frame after them, and CLOSED_PACKETS does not change. On
+               one to four slots a start
                and 0 to 7 data blocks closed by an idle or an error block, at each
                start position in a slot word, are sent ending in an error word. On
                five slots, with the port idle and still sending, 8 to 12 blocks
-               closed by an error block are sent and 4 to 7 are freed.
+               closed by an error block are sent and 4 to 7 are freed. Frames of
+               64 to 66 lines closed at the quota, at each block of a lane word,
+               raise DROPPED_BLOCKS by exactly the blocks after the close.
 line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4
                819. First 64-octet frames with clients at +50 ppm for 5 us, with
                no idle block inside a lane packet. Then 88-octet frames for 30

@@ -462,6 +462,7 @@ package mtna_model_pkg;
   parameter logic [15:0] REG_TABLE_SWITCH = 16'h000C;
   parameter logic [15:0] REG_REALIGNMENTS = 16'h0010;
   parameter logic [15:0] REG_CLOSED_PACKETS = 16'h0014;
+  parameter logic [15:0] REG_DROPPED_BLOCKS = 16'h0018;
   parameter logic [15:0] REG_INGRESS_FREE = 16'h001C;
   parameter logic [15:0] REG_EGRESS_FREE = 16'h0020;
   parameter logic [15:0] REG_TX_STANDBY = 16'h0100;

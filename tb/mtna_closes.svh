@@ -2,6 +2,7 @@
   localparam int CLOSE_LENGTH = 200;    // a whole number of data words
   localparam int FILL_LENGTH = 80;      // frame after each far-end case
   localparam int EARLIER_LENGTH = 256;  // frame still being sent when a five-slot case arrives
+  localparam int FOLLOW_LENGTH = 944;   // frame at once after a stored frame
   localparam int FAR_SEQ = 32'h1000;
 
   typedef enum int {
@@ -386,6 +387,138 @@
     end
   endtask
 
+  // FRAMES AFTER A STORED FRAME
+  // Each case is a stored frame of 61 to 63 lines (32 octets a line less 9)
+  // from block 0 to 3 of a slot word, and at once a FOLLOW_LENGTH frame. From
+  // block 0 the next start comes at block 0 of the port's next slot word, and
+  // from blocks 1 to 3 in the terminate's own word. The cases go to the ports
+  // in turn. Every frame must arrive whole, and CLOSED_PACKETS stays.
+  function automatic string seen_words(input int port, input int block_index);
+    int word;
+    word = block_index / BLOCKS_PER_LINE;
+    if (word + 1 >= lane_model.sent_words[port].size()) begin
+      return "not sent";
+    end
+    return {"[", lane_model.sent_words[port][word], "] [", lane_model.sent_words[port][word + 1], "]"};
+  endfunction
+
+  function automatic int slot_count(input int port);
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      /* verilator unroll_disable */
+      if (rx_copies[lane_model.copy][s].enable && int'(rx_copies[lane_model.copy][s].owner) == port) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic close_after_stored(input int ports [$], input int offsets [$]);
+    int last_ids [PORTS];
+    int first [PORTS];
+    int case_port [$];
+    int case_lines [$];
+    int case_offset [$];
+    int case_first [$];
+    int case_terminate [$];
+    int port;
+    int lines;
+    int offset;
+    int id;
+    int terminate_block;
+    int misses;
+    int missed_alignments;
+    bit same_word;
+    bit aligned;
+    logic [31:0] closed_before;
+    logic [31:0] closed_after;
+    string words;
+    string expected_words;
+    string problem;
+    apb_read(REG_CLOSED_PACKETS, closed_before);
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      first[p] = scoreboard.arrivals[p].size();
+      last_ids[p] = -1;
+    end
+
+    for (int k = 0; k < 3 * offsets.size(); k++) begin
+      /* verilator unroll_disable */
+      port = ports[k % ports.size()];
+      lines = EGR_QUOTA - 3 + k / offsets.size();
+      offset = offsets[k % offsets.size()];
+      far_idle(port, offset);
+      case_terminate.push_back(lane_model.pushed[port] + BLOCKS_PER_LINE * lines - 1);
+      id = far_frame(port, 32 * lines - 9, FATE_MUST);
+      case_first.push_back(id);
+      last_ids[port] = far_frame(port, FOLLOW_LENGTH, FATE_MAY);
+      far_pad(port);
+      case_port.push_back(port);
+      case_lines.push_back(lines);
+      case_offset.push_back(offset);
+    end
+    far_wait(last_ids, 6000.0);
+    apb_read(REG_CLOSED_PACKETS, closed_after);
+
+    misses = 0;
+    missed_alignments = 0;
+    for (int k = 0; k < case_port.size(); k++) begin
+      /* verilator unroll_disable */
+      port = case_port[k];
+      same_word = case_offset[k] != 0;
+      words = seen_words(port, case_terminate[k]);
+      terminate_block = (case_offset[k] + BLOCKS_PER_LINE - 1) % BLOCKS_PER_LINE;
+      expected_words = "";
+      for (int b = 0; b < 2 * BLOCKS_PER_LINE; b++) begin
+        /* verilator unroll_disable */
+        if (b == BLOCKS_PER_LINE) begin
+          expected_words = {expected_words, "] ["};
+        end
+        expected_words = {expected_words, pick(b == terminate_block, "T", pick(b == terminate_block + 1, "S", "D"))};
+      end
+      expected_words = {"[", expected_words, "]"};
+      aligned = words == expected_words;
+      problem = "";
+
+      // Arrivals are matched in order, and a lost frame leaves its place to the next case.
+      for (int i = 0; i < 2; i++) begin
+        /* verilator unroll_disable */
+        id = case_first[k] + i;
+        if (first[port] >= scoreboard.arrivals[port].size() || scoreboard.arrivals[port][first[port]].id != id) begin
+          problem = {problem, pick(problem == "", "", ", "), pick(i == 0, "stored frame lost", "next frame lost")};
+        end else begin
+          if (scoreboard.arrivals[port][first[port]].errored) begin
+            problem = {problem, pick(problem == "", "", ", "),
+                       $sformatf("%s cut after %0d octets", pick(i == 0, "stored frame", "next frame"),
+                                 scoreboard.arrivals[port][first[port]].octets)};
+          end
+          first[port]++;
+        end
+      end
+      if (!aligned) begin
+        missed_alignments++;
+        problem = {problem, pick(problem == "", "", ", "), "alignment not reached, expected ", expected_words};
+      end
+      if (problem != "") begin
+        misses++;
+      end
+      $display("port %0d, %0d slot%s, stored frame of %0d lines from block %0d, next start %s, terminate word and next %s: %s",
+               port, slot_count(port), pick(slot_count(port) == 1, "", "s"), case_lines[k], case_offset[k],
+               pick(same_word, "in the same word", "in the next word"), words,
+               (problem == "") ? "both whole" : problem);
+    end
+    $display("CLOSED_PACKETS +%0d over the frames after stored frames", closed_after - closed_before);
+    if (misses > 0) begin
+      scoreboard.fail($sformatf("%0d of %0d stored frames of 61 to 63 lines and the frames at once after them not all delivered whole (%0d alignments not reached)",
+                                misses, case_port.size(), missed_alignments));
+    end
+    if (closed_after != closed_before) begin
+      scoreboard.fail($sformatf("CLOSED_PACKETS +%0d over stored frames and the frames after them, expected +0",
+                                closed_after - closed_before));
+    end
+  endtask
+
   // EARLY CLOSES
   // Ports 0 to 4 keep one to four slots and take a start block and n - 1 data
   // blocks, closed by an idle or an error block, then an 80-octet frame. Every
@@ -523,8 +656,73 @@
     end
   endtask
 
+  // BLOCKS DROPPED AFTER A QUOTA CLOSE
+  // Ports 0 to 3 keep one to four slots and take one frame of 64 to 66 lines
+  // each, in turn, so that DROPPED_BLOCKS can be read for each. A stored
+  // frame keeps 63 lines, and the error block takes the place of its block
+  // 251, so every block from 252 up, terminate included, is dropped outside a
+  // packet. The starts at blocks 0, 3, 2 and 1 of a slot word put the close
+  // at blocks 3, 2, 1 and 0.
+  task automatic close_quota_drops();
+    int lengths [BLOCKS_PER_LINE] = '{2035, 2050, 2090, 2031};
+    int ids [PORTS];
+    int first;
+    int offset;
+    int kept;
+    int expected;
+    int close_block;
+    int misses;
+    int close_index;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    string problem;
+    string words;
+    string summary;
+    int word;
+    kept = BLOCKS_PER_LINE * (EGR_QUOTA - 1);
+    misses = 0;
+    summary = "";
+    for (int p = 0; p < BLOCKS_PER_LINE; p++) begin
+      /* verilator unroll_disable */
+      for (int q = 0; q < PORTS; q++) begin
+        /* verilator unroll_disable */
+        ids[q] = -1;
+      end
+      first = scoreboard.arrivals[p].size();
+      offset = (BLOCKS_PER_LINE - p) % BLOCKS_PER_LINE;
+      expected = frame_blocks(lengths[p]) - kept;
+      apb_read(REG_DROPPED_BLOCKS, dropped_before);
+      far_idle(p, offset);
+      close_index = lane_model.pushed[p] + kept - 1;
+      ids[p] = far_frame(p, lengths[p], FATE_NEVER);
+      far_pad(p);
+      far_wait(ids, 6000.0);
+      apb_read(REG_DROPPED_BLOCKS, dropped_after);
+
+      close_block = close_index % BLOCKS_PER_LINE;
+      word = close_index / BLOCKS_PER_LINE;
+      words = (word < lane_model.sent_words[p].size()) ? lane_model.sent_words[p][word] : "not sent";
+      problem = judge_case(p, first, ids[p], WANT_CUT, 24 + 32 * (EGR_QUOTA - 3), 24 + 32 * (EGR_QUOTA - 3) + 24, -1);
+      if (problem != "" || dropped_after - dropped_before != expected) begin
+        misses++;
+      end
+      $display("port %0d, %0d slot%s, frame of %0d lines (%0d octets), close at block %0d of lane word [%s]: %s, DROPPED_BLOCKS +%0d, expected +%0d",
+               p, p + 1, pick(p == 0, "", "s"), frame_lines(lengths[p]), lengths[p], close_block, words,
+               (problem == "") ? "closed in error" : problem, dropped_after - dropped_before, expected);
+      summary = {summary, $sformatf(" %0d at block %0d", int'(dropped_after - dropped_before) - expected, close_block)};
+    end
+    if (misses > 0) begin
+      scoreboard.fail($sformatf("%0d of 4 quota closes not closed in error with every dropped block counted (DROPPED_BLOCKS off by%s)",
+                                misses, summary));
+    end
+  endtask
+
   task automatic run_closes();
     logic [31:0] value;
+    int one_slot_ports [$] = {0, 1, 2, 3, 4};
+    int every_offset [$] = {0, 1, 2, 3};
+    int four_slot_port [$] = {3};
+    int word_start [$] = {0};
     nominal_clocks();
     power_on_reset();
     wait_init();
@@ -534,7 +732,10 @@
 
     far_end_start();
     close_stored_lengths();
+    close_after_stored(one_slot_ports, every_offset);
     close_early();
+    close_after_stored(four_slot_port, word_start);
+    close_quota_drops();
     scoreboard.settle('1);
     expect_free_lines();
     apb_read(REG_CLOSED_PACKETS, value);

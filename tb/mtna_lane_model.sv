@@ -27,6 +27,8 @@ module mtna_lane_model (
   int          word_index = 0;
   int          frames_built = 0;
   slot_table_t table_value;
+  int          pushed [PORTS];         // scripted blocks pushed so far
+  string       sent_words [PORTS][$];  // block kinds of each scripted slot word, one letter a block
 
   initial begin
     lane0_data = '0;
@@ -35,6 +37,8 @@ module mtna_lane_model (
     for (int p = 0; p < PORTS; p++) begin
       /* verilator unroll_disable */
       stream[p] = {};
+      pushed[p] = 0;
+      sent_words[p] = {};
       next_client[p] = 0;
       for (int c = 0; c < CLIENT_SLOTS; c++) begin
         /* verilator unroll_disable */
@@ -66,10 +70,27 @@ module mtna_lane_model (
     foreach (blocks[i]) begin
       stream[port].push_back(blocks[i]);
     end
+    pushed[port] += blocks.size();
   endfunction
 
   function automatic int backlog(input int port);
     return stream[port].size();
+  endfunction
+
+  function automatic string word_kinds(input logic [263:0] word);
+    string letters;
+    letters = "";
+    for (int k = 0; k < BLOCKS_PER_LINE; k++) begin
+      case (block_kind(word[k*BLOCK_W +: BLOCK_W]))
+        BK_DATA: letters = {letters, "D"};
+        BK_START: letters = {letters, "S"};
+        BK_TERM: letters = {letters, "T"};
+        BK_IDLE: letters = {letters, "I"};
+        BK_ERROR: letters = {letters, "E"};
+        default: letters = {letters, "X"};
+      endcase
+    end
+    return letters;
   endfunction
 
   // Whole frames are queued before a slot takes blocks, so a packet never
@@ -96,6 +117,9 @@ module mtna_lane_model (
         corrupt_terminate = 1'b0;
       end
       word[k*BLOCK_W +: BLOCK_W] = block;
+    end
+    if (scripted) begin
+      sent_words[owner].push_back(word_kinds(word));
     end
     return word;
   endfunction
