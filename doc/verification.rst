@@ -732,11 +732,36 @@ an error word. Before the repair the 61- to 63-line frames were cut after 1,912
 octets.
 
 Three weaknesses of reassembly were found by the design review of the repair
-(items CR-20, CR-21 and CR-23) and no run covers them. On a slow port the start
-of the frame after a stored frame of 62 or 63 lines is refused when it shares
-the stored frame's last lane word, so that frame is lost. A short packet that
-waits for its close is freed by a realignment that comes first. Blocks after
-a quota close in the same burst are not counted in DROPPED_BLOCKS.
+(items CR-20, CR-21 and CR-23). ``closes`` covers two of them and fails on the
+current RTL (58.6 us simulated, 9.3 s wall, where it took 3.6 s before):
+
+- On a slow port the start of the frame after a stored frame of 62 or 63 lines
+  is refused when it shares the stored frame's last lane word, so that frame
+  is lost. On one-slot ports the frame after was lost in all six such cases
+  (lane words ``[TSDD]``, ``[DTSD]`` and ``[DDTS]``), and CLOSED_PACKETS
+  counted six. After 61 lines, and with the start at block 0 of the next slot
+  word (``[DDDT] [SDDD]``, 51.2 ns later on one slot and 10.2 ns later on four
+  slots), both frames arrived.
+- Blocks after a quota close in the same burst are not counted in
+  DROPPED_BLOCKS. For closes at blocks 3, 2, 1 and 0 it rose by 4, 5, 9 and
+  0 where 4, 6, 11 and 3 blocks were dropped.
+
+.. code-block:: text
+
+    ERROR at 32651.1 ns: 6 of 12 stored frames of 61 to 63 lines and the frames
+      at once after them not all delivered whole (0 alignments not reached)
+    ERROR at 32651.1 ns: CLOSED_PACKETS +6 over stored frames and the frames
+      after them, expected +0
+    ERROR at 58631.1 ns: 3 of 4 quota closes not closed in error with every
+      dropped block counted (DROPPED_BLOCKS off by 0 at block 3 -1 at block 2
+      -2 at block 1 -3 at block 0)
+
+With a 63-line frame and the start in the terminate's word, the 63 lines and
+the tail fill the quota in that word's cycle. The bench takes the start to
+find the quota when its first line is written with the port's next word, by
+which time the stored frame is leaving. The third weakness, a short packet
+that waits for its close and is freed by a realignment that comes first, is
+not covered.
 
 The unit bench ``mtna_egress_tb`` expected the oversize frame of its four-slot
 phase to be freed. It now expects it cut in error, and passes with the fixed
