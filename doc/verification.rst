@@ -148,17 +148,23 @@ review         68-octet frames, clients at +100 ppm with an 8-octet average gap,
                Port 0 keeps four slots and takes 1,518-octet frames at 75% load,
                then three ``tx_clk`` pulses, after which every port still
                carries its offered rate.
-closes         A client frame that ends in a data word, followed by the next start  none
-               word and by an idle word, is cut with RX_FCS_ERRORS +1 and
+closes         A client frame that ends in a data word, followed by the next start  CR-20,
+               word and by an idle word, is cut with RX_FCS_ERRORS +1 and           CR-23
                RX_ABORTS +0. A start word with an error character in any of octets
                1 to 7 never reaches the far client whole and counts in
                RX_FCS_ERRORS. The model transmitter then drives the receive lanes.
                Frames of 60 to 63 lines on one-slot ports arrive whole, and one of
-               64 lines is closed at its 64th line. On one to four slots a start
+               64 lines is closed at its 64th line. Frames of 61 to 63 lines, each
+               followed at once by a 944-octet frame whose start shares the
+               terminate's lane word or opens the next slot word, arrive whole
+               with the frame after them, and CLOSED_PACKETS does not change. On
+               one to four slots a start
                and 0 to 7 data blocks closed by an idle or an error block, at each
                start position in a slot word, are sent ending in an error word. On
                five slots, with the port idle and still sending, 8 to 12 blocks
-               closed by an error block are sent and 4 to 7 are freed.
+               closed by an error block are sent and 4 to 7 are freed. Frames of
+               64 to 66 lines closed at the quota, at each block of a lane word,
+               raise DROPPED_BLOCKS by exactly the blocks after the close.
 line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4
                819. First 64-octet frames with clients at +50 ppm for 5 us, with
                no idle block inside a lane packet. Then 88-octet frames for 30
@@ -726,11 +732,36 @@ an error word. Before the repair the 61- to 63-line frames were cut after 1,912
 octets.
 
 Three weaknesses of reassembly were found by the design review of the repair
-(items CR-20, CR-21 and CR-23) and no run covers them. On a slow port the start
-of the frame after a stored frame of 62 or 63 lines is refused when it shares
-the stored frame's last lane word, so that frame is lost. A short packet that
-waits for its close is freed by a realignment that comes first. Blocks after
-a quota close in the same burst are not counted in DROPPED_BLOCKS.
+(items CR-20, CR-21 and CR-23). ``closes`` covers two of them and fails on the
+current RTL (58.6 us simulated, 9.3 s wall, where it took 3.6 s before):
+
+- On a slow port the start of the frame after a stored frame of 62 or 63 lines
+  is refused when it shares the stored frame's last lane word, so that frame
+  is lost. On one-slot ports the frame after was lost in all six such cases
+  (lane words ``[TSDD]``, ``[DTSD]`` and ``[DDTS]``), and CLOSED_PACKETS
+  counted six. After 61 lines, and with the start at block 0 of the next slot
+  word (``[DDDT] [SDDD]``, 51.2 ns later on one slot and 10.2 ns later on four
+  slots), both frames arrived.
+- Blocks after a quota close in the same burst are not counted in
+  DROPPED_BLOCKS. For closes at blocks 3, 2, 1 and 0 it rose by 4, 5, 9 and
+  0 where 4, 6, 11 and 3 blocks were dropped.
+
+.. code-block:: text
+
+    ERROR at 32651.1 ns: 6 of 12 stored frames of 61 to 63 lines and the frames
+      at once after them not all delivered whole (0 alignments not reached)
+    ERROR at 32651.1 ns: CLOSED_PACKETS +6 over stored frames and the frames
+      after them, expected +0
+    ERROR at 58631.1 ns: 3 of 4 quota closes not closed in error with every
+      dropped block counted (DROPPED_BLOCKS off by 0 at block 3 -1 at block 2
+      -2 at block 1 -3 at block 0)
+
+With a 63-line frame and the start in the terminate's word, the 63 lines and
+the tail fill the quota in that word's cycle. The bench takes the start to
+find the quota when its first line is written with the port's next word, by
+which time the stored frame is leaving. The third weakness, a short packet
+that waits for its close and is freed by a realignment that comes first, is
+not covered.
 
 The unit bench ``mtna_egress_tb`` expected the oversize frame of its four-slot
 phase to be freed. It now expects it cut in error, and passes with the fixed
