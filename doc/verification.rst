@@ -164,7 +164,10 @@ line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS
                no idle block inside a lane packet. Then 88-octet frames for 30
                us, and lengths of 64 to 160 octets in 33 steps of 1.2 us, three
                lengths 32 octets apart at a time, with at most 64 ingress lines
-               in use. Every frame must arrive, and RX_ABORTS must stay at 0.
+               in use. Every frame must arrive, with no idle block inside a
+               lane packet, and RX_ABORTS must stay at 0. Bit 3 of
+               ``+line_rate_checks`` adds packets opened together (see *Line
+               rate and early closes*), which is off by default.
 =============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
@@ -754,6 +757,15 @@ fail on the RTL before the repair:
 - The lengths of 64 to 160 octets run 1.2 us each, too short for a backlog to
   reach the credit limit. They fail only through the run's own bound of 64
   ingress lines in use, which the old RTL passed by 13 lines.
+- Packets opened together start seven ports on 64-octet frames in one client
+  word at a fixed lane word count since the marker, and the eighth on
+  104-octet frames two words later, for 1.5 us a case (ports 0 to 7, four
+  start positions). Run alone with ``+line_rate_checks=8`` on the current RTL
+  its first case put an idle block inside a packet of port 0 (slot 16, core
+  cycle 1,853). The same case started later, and the other 31 cases, passed,
+  so the cases depend on the alignment of the whole run and not only on the
+  calendar position. Random draws of 64 to 160 octets at +50 ppm and of
+  64-octet frames (16 draws of 8 us each) showed no idle either.
 - ``closes`` saw RX_ABORTS count a frame ended by the next start, a start word
   with an error character pass as data, stored frames of 61 to 63 lines cut,
   90 of 160 early closes on slow ports not sent, and 12 of 72 closes on

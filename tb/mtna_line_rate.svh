@@ -116,8 +116,67 @@
     expect_no_aborts("lengths");
   endtask
 
-  // Bit k of +line_rate_checks picks the 64-octet, 88-octet and length checks,
-  // all three by default.
+  // PACKETS OPENED TOGETHER
+  // Ports other than long_port take 64-octet frames and open their packets
+  // in the same client word, while long_port runs longer packets that start
+  // long_offset words later and slide against them. Sources start at a fixed
+  // calendar position, read from the lane monitor, so that a case does not
+  // depend on where in the calendar the run happens to be.
+  task automatic line_rate_together(input int long_port, input int long_length, input int long_offset,
+                                    input int position, input real span_ns);
+    string label;
+    label = $sformatf("port %0d at %0d octets, %0d words late, position %0d", long_port, long_length, long_offset,
+                      position);
+    note_aborts();
+    set_traffic('1, '{64}, 1'b0, 12, 0);
+    set_traffic(8'(1 << long_port), '{long_length}, 1'b0, 12, 0);
+    do begin
+      @(negedge tx_clk);
+    end while (monitor.words_since_marker % SLOTS_PER_LANE != position);
+    enable_traffic(~8'(1 << long_port), 1'b1);
+    #(long_offset * CLIENT_PERIOD_NS * 1ns);
+    enable_traffic(8'(1 << long_port), 1'b1);
+    watch_aborts(label, span_ns);
+    drain(6000.0);
+    expect_no_aborts(label);
+  endtask
+
+  task automatic line_rate_starts();
+    int first_port;
+    int last_port;
+    int long_length;
+    int first_offset;
+    int last_offset;
+    int position_step;
+    real span_ns;
+    first_port = 0;
+    last_port = 7;
+    long_length = 104;
+    first_offset = 2;
+    last_offset = 2;
+    position_step = 5;
+    span_ns = 1500.0;
+    void'($value$plusargs("first_port=%d", first_port));
+    void'($value$plusargs("last_port=%d", last_port));
+    void'($value$plusargs("long_length=%d", long_length));
+    void'($value$plusargs("first_offset=%d", first_offset));
+    void'($value$plusargs("last_offset=%d", last_offset));
+    void'($value$plusargs("position_step=%d", position_step));
+    void'($value$plusargs("span_ns=%f", span_ns));
+    for (int p = first_port; p <= last_port; p++) begin
+      /* verilator unroll_disable */
+      for (int k = first_offset; k <= last_offset; k++) begin
+        /* verilator unroll_disable */
+        for (int position = 0; position < SLOTS_PER_LANE; position += position_step) begin
+          /* verilator unroll_disable */
+          line_rate_together(p, long_length, k, position, span_ns);
+        end
+      end
+    end
+  endtask
+
+  // Bits 0 to 3 of +line_rate_checks pick the 64-octet, 88-octet, length and
+  // opened-together checks, the first three by default.
   task automatic run_line_rate();
     int checks;
     checks = 7;
@@ -135,5 +194,8 @@
     end
     if (checks[2]) begin
       line_rate_lengths();
+    end
+    if (checks[3]) begin
+      line_rate_starts();
     end
   endtask
