@@ -191,10 +191,11 @@ Egress lines
   octets), and a longer one is closed in error when its 64th line comes, its
   63rd line ending in the error block. Reassembly closes a
   packet in error when a start, an idle block or an error block comes while it
-  is open, and refuses a start that finds the quota full. A start whose lane
-  word fills the quota is taken when its blocks need no line yet, and its
-  packet is dropped, counted in CLOSED_PACKETS, if the quota is still full at
-  the port's next lane word. A packet that starts
+  is open, and refuses a start that finds the quota full. A packet that
+  follows lines already handed to the reader may fill the quota with its start
+  or first line. If the quota is still full at its next lane word, it is
+  dropped, or closed in error once a line is released, and counted in
+  CLOSED_PACKETS. A packet that starts
   and ends within one lane word is shorter than any frame and is closed too. error is
   set on the last line of a packet that the top closed in error, and that line
   ends in an error block. A packet closed before it is queued is still sent on a

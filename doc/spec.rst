@@ -251,22 +251,27 @@ before the burst:
 =============  ==========================================================
 Lines held     Start taken
 =============  ==========================================================
-60 or fewer    always
-61             unless it is written as a line of its own behind an open
-               packet
-62             when its blocks are only staged and the burst holds no short
-               packet of a slow port
+61 or fewer    always
+62             unless it is written as a line of its own behind an open
+               packet, or the burst holds a short packet of a slow port
 63             never
 =============  ==========================================================
 
-A start whose blocks are staged may thus leave the quota full. On a slow port
-the frame before it is stored and leaves at the client's rate, faster than the
-lane brings the next frame's lines, so the quota has room again by the port's
-next slot word. A packet that still finds the quota full at its next operation
-holds no line yet and is dropped whole, counted in CLOSED_PACKETS. Because
-a chain alternates banks, 64 lines are 32 of each bank, and eight ports at
-their quota fill both 256-line banks exactly, so an allocation always finds a
-row.
+A start may thus fill the quota, and so may the first line of a packet that
+follows only lines already handed to the reader, when the packet goes on
+after it. The lines of those earlier packets are released, so the packet's
+close line always finds room in the end. On a slow port the frame ahead is
+stored and leaves at the client's rate, faster than the lane brings the next
+frame's lines, so a frame that follows a stored frame of 63 lines needs one
+line released by its first slot word and two by its second. With the quota
+full at an operation, a packet with staged blocks alone is dropped whole, and
+a packet with lines written writes nothing, drops the burst and is closed in
+error at the first operation after a line is released. Both count in
+CLOSED_PACKETS, and the dropped blocks in DROPPED_BLOCKS.
+
+Because a chain alternates banks, 64 lines are 32 of each bank, and eight
+ports at their quota fill both 256-line banks exactly, so an allocation always
+finds a row.
 
 Egress reader
 -------------

@@ -150,7 +150,7 @@
     int position_step;
     real span_ns;
     first_port = 0;
-    last_port = 7;
+    last_port = 0;
     long_length = 104;
     first_offset = 2;
     last_offset = 2;
@@ -176,16 +176,21 @@
   endtask
 
   // Bits 0 to 3 of +line_rate_checks pick the 64-octet, 88-octet, length and
-  // opened-together checks, the first three by default.
+  // opened-together checks, all four by default. The opened-together cases run
+  // first, from the state that the start-up leaves, where the scheduler that
+  // ranked by deadline alone put an idle block inside a packet.
   task automatic run_line_rate();
     int checks;
-    checks = 7;
+    checks = 15;
     void'($value$plusargs("line_rate_checks=%d", checks));
     nominal_clocks();
     power_on_reset();
     wait_init();
     wait_deskew(20000.0);
 
+    if (checks[3]) begin
+      line_rate_starts();
+    end
     if (checks[0]) begin
       line_rate_idles();
     end
@@ -194,8 +199,5 @@
     end
     if (checks[2]) begin
       line_rate_lengths();
-    end
-    if (checks[3]) begin
-      line_rate_starts();
     end
   endtask

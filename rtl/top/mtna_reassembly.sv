@@ -62,11 +62,10 @@ module mtna_reassembly
   localparam logic [BLOCK_W-1:0] ERROR_BLOCK = {{8{CC_ERROR}}, BT_CTRL, SYNC_CTRL};
 
   // A port holds at most 63 lines besides its tail line, so that its chain never
-  // holds more than 32 lines of a bank. A packet with lines written keeps one line
-  // back for its close, and a packet with only staged blocks may fill the quota.
+  // holds more than 32 lines of a bank. A packet keeps one line back for its close,
+  // unless lines of packets handed to the reader are held, whose release makes room.
   localparam int QUOTA_FULL = EGR_QUOTA - 1;
   localparam int QUOTA_LAST = EGR_QUOTA - 2;
-  localparam int QUOTA_RAW = EGR_QUOTA - 3;
 
   function automatic logic [2:0] block_kind(input logic [BLOCK_W-1:0] block);
     logic [7:0] block_type;
@@ -238,6 +237,8 @@ module mtna_reassembly
   logic [PORTS-1:0]    port_fresh_written;   // that start filled a whole line
   logic [PORTS-1:0]    close_pending;        // closed by a realignment, not yet processed
   logic [PORTS-1:0]    close_short;          // closed inside its start burst, not yet processed
+  logic [PORTS-1:0]    close_full;           // closed with the quota full, close line not yet written
+  logic [PORTS-1:0]    port_hold;            // quota full with lines of the open packet written
   logic [PORTS-1:0]    port_slow;            // fewer than five enabled slots
   logic [CLIENT_W-1:0] port_client [PORTS];
   logic [8:0]          port_first [PORTS];   // first line of a fresh packet
@@ -265,7 +266,7 @@ module mtna_reassembly
   logic [PORTS-1:0]    pending_open;
   logic [PORT_W-1:0]   pending_port;
 
-  assign pending_open = (close_pending | close_short) & port_open;
+  assign pending_open = (close_pending | close_short | close_full) & port_open & ~port_hold;
 
   always_comb begin
     pending_port = '0;
@@ -293,12 +294,16 @@ module mtna_reassembly
   assign op_valid = op_mask != '0;
 
   // QUOTA
-  // A start is judged by the lines that this operation writes. Its blocks may be
-  // staged with the quota filled, because a slow port's stored frame leaves faster
-  // than the lane brings the next frame's lines. A start written as a line of its
-  // own leaves the line for its close, and short packets need two free lines.
+  // A start is judged by the lines that this operation writes. Every line that it
+  // may take with 62 lines held fills the quota behind lines of packets already
+  // handed to the reader, because a slow port's stored frame leaves faster than the
+  // lane brings the next frame's lines. With the quota full, a packet with staged
+  // blocks alone is dropped, and one with lines written writes nothing and is held
+  // for a close once a line is released.
   logic [PORTS-1:0]    port_quota_last;
   logic [PORTS-1:0]    port_full;
+  logic [PORTS-1:0]    port_unwritten;       // open with staged blocks alone
+  logic [PORTS-1:0]    port_behind;          // a packet's first line behind handed-over lines
   logic [PORTS-1:0]    port_start_ok;
   logic                start_raw;            // the last start opens at block 0 and fills the line
 
@@ -308,12 +313,13 @@ module mtna_reassembly
     for (int p = 0; p < PORTS; p++) begin
       port_quota_last[p] = port_lines[p] >= 7'(QUOTA_LAST);
       port_full[p] = port_lines[p] >= 7'(QUOTA_FULL);
-      if (port_lines[p] < 7'(QUOTA_RAW)) begin
+      port_unwritten[p] = port_fresh[p] && !port_fresh_written[p];
+      port_hold[p] = port_full[p] && !port_unwritten[p];
+      port_behind[p] = port_unwritten[p] && decode_other[2];
+      if (port_lines[p] < 7'(QUOTA_LAST)) begin
         port_start_ok[p] = 1'b1;
-      end else if (port_lines[p] == 7'(QUOTA_RAW)) begin
-        port_start_ok[p] = !(start_raw && port_open[p]);
       end else if (port_lines[p] == 7'(QUOTA_LAST)) begin
-        port_start_ok[p] = !start_raw && !(port_slow[p] && decode_closed != 3'd0);
+        port_start_ok[p] = !(start_raw && port_open[p]) && !(port_slow[p] && decode_closed != 3'd0);
       end else begin
         port_start_ok[p] = 1'b0;
       end
@@ -332,17 +338,19 @@ module mtna_reassembly
   logic [1:0]          port_error_position [PORTS];
 
   // With 62 lines held the next line must close the packet, so a packet that fills
-  // a line in this burst is closed with its fourth block turned into the error block.
-  // A packet closed before any of its lines was written is dropped whole, except on a
-  // slow port where it is sent unless a realignment or a full quota closed it. Only a
-  // packet with staged blocks alone can be open with the quota full.
+  // a line in this burst is closed with its fourth block turned into the error block,
+  // unless it is the packet's first line behind handed-over lines and the packet goes
+  // on. A packet closed before any of its lines was written is dropped whole, except
+  // on a slow port where it is sent unless a realignment or a full quota closed it.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      port_close_first[p] = close_pending[p] || close_short[p] || port_full[p];
-      port_quota_close[p] = !port_close_first[p] && port_quota_last[p] && decode_reach[stage_count[p]];
-      port_first_close[p] = port_close_first[p] || port_quota_close[p] || (!decode_other[2] && !decode_other_term);
-      if (port_first_close[p] && port_fresh[p] && !port_fresh_written[p]
-          && (!port_slow[p] || close_pending[p] || port_full[p])) begin
+      port_close_first[p] = close_pending[p] || close_short[p] || close_full[p] || port_full[p];
+      port_quota_close[p] = !port_close_first[p] && port_quota_last[p] && decode_reach[stage_count[p]] && !port_behind[p];
+      port_first_close[p] = !port_hold[p]
+                         && (port_close_first[p] || port_quota_close[p] || (!decode_other[2] && !decode_other_term));
+      if (port_hold[p]) begin
+        port_first_lines[p] = 2'd0;
+      end else if (port_first_close[p] && port_unwritten[p] && (!port_slow[p] || close_pending[p] || port_full[p])) begin
         port_first_lines[p] = 2'd0;
       end else if (port_close_first[p] || port_quota_close[p]) begin
         port_first_lines[p] = 2'd1;
@@ -586,6 +594,7 @@ module mtna_reassembly
       port_fresh_written <= '0;
       close_pending <= '0;
       close_short <= '0;
+      close_full <= '0;
       for (int p = 0; p < PORTS; p++) begin
         port_tail[p] <= 9'(p);
         port_lines[p] <= '0;
@@ -595,15 +604,22 @@ module mtna_reassembly
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         if (op_mask[p]) begin
-          port_open[p] <= port_keep_first[p] || port_next_open[p];
-          port_fresh[p] <= port_next_open[p];
-          port_fresh_written[p] <= port_next_line[p];
-          close_pending[p] <= decode_realign && (port_keep_first[p] || port_next_open[p]);
-          close_short[p] <= port_deferred[p];
           port_tail[p] <= port_tail_next[p];
           port_lines[p] <= port_lines_two[p] ? lines_two[p] : (port_lines_any[p] ? lines_one[p] : lines_kept[p]);
-          stage_count[p] <= port_stage_next[p];
-          stage_right[p] <= port_keep_first[p];
+          if (port_open[p] && port_hold[p]) begin
+            port_fresh[p] <= 1'b0;
+            close_pending[p] <= close_pending[p] || decode_realign;
+            close_full[p] <= 1'b1;
+          end else begin
+            port_open[p] <= port_keep_first[p] || port_next_open[p];
+            port_fresh[p] <= port_next_open[p];
+            port_fresh_written[p] <= port_next_line[p];
+            close_pending[p] <= decode_realign && (port_keep_first[p] || port_next_open[p]);
+            close_short[p] <= port_deferred[p];
+            close_full[p] <= 1'b0;
+            stage_count[p] <= port_stage_next[p];
+            stage_right[p] <= port_keep_first[p];
+          end
         end else begin
           close_pending[p] <= close_pending[p] || (decode_realign && port_open[p]);
           port_lines[p] <= lines_kept[p];
@@ -614,7 +630,7 @@ module mtna_reassembly
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (op_mask[p]) begin
+      if (op_mask[p] && !(port_open[p] && port_hold[p])) begin
         if (port_next_open[p]) begin
           port_client[p] <= decode_client[decode_last];
         end

@@ -46,6 +46,7 @@ module mtna_slot_scheduler
 );
 
   localparam logic [1:0] REPACK_LINES = 2'd2;
+  localparam int OPEN_BIAS = 7;            // places, one slot spacing
 
   logic [7:0]  active;
   logic [7:0]  waiting;                   // head read or line fetch under way
@@ -141,22 +142,22 @@ module mtna_slot_scheduler
   // so each covered word adds 7 to the distance to the next slot, and the deadline is
   // never later than the slot that the line serves. It is registered, so it lags the
   // calendar by a cycle.
-  logic [5:0] deadline [PORTS];
+  // A line that opens a packet (the packet's first or second) ranks one slot spacing
+  // later than its deadline. Late, it leaves idle blocks between packets, while a late
+  // line that continues a packet puts them inside it, which the far end closes in error.
+  logic [6:0] deadline [PORTS];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       logic [6:0] sum;
       sum = 7'(slot_distance[6*p +: 6]) + 7'(7 * int'(covered[2*p +: 2]));
-      deadline[p] <= (sum > 7'd63) ? 6'd63 : sum[5:0];
+      sum = (sum > 7'd63) ? 7'd63 : sum;
+      deadline[p] <= (packet_lines[p] != 2'd2) ? sum + 7'(OPEN_BIAS) : sum;
     end
   end
 
   // EARLIEST DEADLINE
-  // A line that continues a packet already on the lane goes ahead of every line that
-  // opens one. Late, it puts idle blocks inside its packet, while a late first or second
-  // line only leaves an idle slot word between packets.
-  logic [7:0]  opening;
-  logic [10:0] key_level1 [4];            // {ineligible, opening, distance, port}
+  logic [10:0] key_level1 [4];            // {ineligible, deadline, port}
   logic [10:0] key_level2 [2];
   logic        pick_valid;
   logic [2:0]  pick_port;
@@ -169,12 +170,9 @@ module mtna_slot_scheduler
   endfunction
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      opening[p] = packet_lines[p] != 2'd2;
-    end
     for (int i = 0; i < 4; i++) begin
-      key_level1[i] = earlier({!eligible[2*i], opening[2*i], deadline[2*i], 3'(2*i)},
-                              {!eligible[2*i+1], opening[2*i + 1], deadline[2*i + 1], 3'(2*i + 1)});
+      key_level1[i] = earlier({!eligible[2*i], deadline[2*i], 3'(2*i)},
+                              {!eligible[2*i+1], deadline[2*i + 1], 3'(2*i + 1)});
     end
     for (int i = 0; i < 2; i++) begin
       key_level2[i] = earlier(key_level1[2*i], key_level1[2*i + 1]);
