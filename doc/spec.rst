@@ -153,29 +153,26 @@ then the one that it waits for. Each repacker reports how many upcoming slot
 words the counted blocks fill, up to two, and the scheduler ranks the eligible
 ports by a registered deadline: the distance to the port's next slot plus 7
 for each such word. Within one table two slots of a port lie at least 7 places
-apart in calendar order. A port whose next line continues a packet (its
-packet's first two lines are fetched) goes ahead of every port whose next line
-opens one, and the deadline ranks the ports within each group. Ties go to the
-lower port. The count behind the
-deadline is two cycles old and the distance one, so the deadline can be up to
-2 places later than the slot that the line serves. A line picked at a deadline
+apart in calendar order. A line that opens a packet (the packet's first or
+second line) ranks 7 places, one slot spacing, later than its deadline. At
+equal rank a continuing line goes first, and then the lower port. The count
+behind the deadline is two cycles old and the distance one, so the deadline
+can be up to 2 places later than the slot that the line serves. A line picked at a deadline
 of 7 or more is still in time, since it can be taken five cycles after its
 pick. Across a table switch two slots of a port can come closer than 7 places,
 which does no harm because a slot word is complete within two cycles of a
 take.
 
-The two groups differ in what a late line costs. A line that continues a
-packet whose blocks are already going out leaves idle blocks inside the packet,
-which the far end closes in error. A packet's first or second line that comes
-late only delays the packet's start, so its port sends an idle slot word
-between packets. A continuing line can be fetched once its repacker has
-emptied a line, and the word that it serves then lies at least one slot word
-ahead, at least 7 places (10.7 cycles) for a packet of full lines, and it must
-be at the repacker about two cycles before that word's take. Continuing lines
-compete only among themselves and in deadline order. They need one fetch for
-each slot word, one every 1.54 cycles on average (0.65 a cycle), while the
-fetch port offers one a cycle less the cycles that the bank rule below takes
-from the waiting port. Lines that open packets take the fetches left over.
+The bias reflects what a late line costs. A line that continues a packet
+whose blocks are already going out leaves idle blocks inside the packet, which
+the far end closes in error. A packet's first or second line that comes late
+only delays the packet's start, so its port sends idle blocks between packets.
+No opening line is picked ahead of a continuing line whose deadline is 7 or
+less. Ranking every continuing line ahead of every opening line keeps more
+slack for the continuing lines, but at packet boundaries the next packet's
+first lines then come too late so often that 88-octet frames at line rate
+build a backlog (174 ingress lines in use after 30 us, against 25 with the
+bias, bench run ``line_rate``).
 
 Line writes cannot wait. The buffer looks up the tail of each arriving line's
 queue as the line enters, so the bank of every write is known a cycle ahead,

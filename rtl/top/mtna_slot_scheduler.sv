@@ -157,22 +157,27 @@ module mtna_slot_scheduler
   end
 
   // EARLIEST DEADLINE
-  logic [10:0] key_level1 [4];            // {ineligible, deadline, port}
-  logic [10:0] key_level2 [2];
+  // At equal rank a continuing line goes first.
+  logic [7:0]  opening;
+  logic [11:0] key_level1 [4];            // {ineligible, deadline, opening, port}
+  logic [11:0] key_level2 [2];
   logic        pick_valid;
   logic [2:0]  pick_port;
 
-  function automatic logic [10:0] earlier(input logic [10:0] first, input logic [10:0] second);
-    if (second[10:3] < first[10:3]) begin
+  function automatic logic [11:0] earlier(input logic [11:0] first, input logic [11:0] second);
+    if (second[11:3] < first[11:3]) begin
       return second;
     end
     return first;
   endfunction
 
   always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      opening[p] = packet_lines[p] != 2'd2;
+    end
     for (int i = 0; i < 4; i++) begin
-      key_level1[i] = earlier({!eligible[2*i], deadline[2*i], 3'(2*i)},
-                              {!eligible[2*i+1], deadline[2*i + 1], 3'(2*i + 1)});
+      key_level1[i] = earlier({!eligible[2*i], deadline[2*i], opening[2*i], 3'(2*i)},
+                              {!eligible[2*i+1], deadline[2*i + 1], opening[2*i + 1], 3'(2*i + 1)});
     end
     for (int i = 0; i < 2; i++) begin
       key_level2[i] = earlier(key_level1[2*i], key_level1[2*i + 1]);
@@ -180,7 +185,7 @@ module mtna_slot_scheduler
   end
 
   assign pick_valid = |eligible;
-  assign pick_port = key_level2[1][10:3] < key_level2[0][10:3] ? key_level2[1][2:0] : key_level2[0][2:0];
+  assign pick_port = key_level2[1][11:3] < key_level2[0][11:3] ? key_level2[1][2:0] : key_level2[0][2:0];
 
   // FETCH REQUEST
   always_ff @(posedge clk) begin
