@@ -59,22 +59,50 @@
   // The deficit idle count keeps each port's stream at 10 blocks for 10.5 client
   // words. Clients 50 ppm fast move the frames slowly against the calendar, and
   // port p starts 5p client words (mod 21) after port 0.
+  // +idle_ns, +idle_ppm and +idle_random (ports start at random words, and
+  // sizes of 64 to 160 octets with a nonzero +idle_mix) lengthen or vary this
+  // check for runs by hand.
   task automatic line_rate_idles();
-    retune_clients(50.0);
+    real span_ns;
+    real ppm;
+    int randomized;
+    int mix;
+    int start_word [PORTS];
+    int sizes [$];
+    span_ns = 5000.0;
+    ppm = 50.0;
+    randomized = 0;
+    mix = 0;
+    void'($value$plusargs("idle_ns=%f", span_ns));
+    void'($value$plusargs("idle_ppm=%f", ppm));
+    void'($value$plusargs("idle_random=%d", randomized));
+    void'($value$plusargs("idle_mix=%d", mix));
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      start_word[p] = randomized != 0 ? int'($urandom_range(20)) : (5 * p) % 21;
+    end
+    sizes = '{64};
+    if (mix != 0) begin
+      for (int length = 65; length <= 160; length++) begin
+        /* verilator unroll_disable */
+        sizes.push_back(length);
+      end
+    end
+    retune_clients(ppm);
     note_aborts();
-    set_traffic('1, '{64}, 1'b0, 12, 0);
+    set_traffic('1, sizes, mix != 0, 12, 0);
     #(300ns);
     for (int word = 0; word < 21; word++) begin
       /* verilator unroll_disable */
       for (int p = 0; p < PORTS; p++) begin
         /* verilator unroll_disable */
-        if ((5 * p) % 21 == word) begin
+        if (start_word[p] == word) begin
           traffic_enable[p] = 1'b1;
         end
       end
       #(CLIENT_PERIOD_NS * 1ns);
     end
-    #(5000ns);
+    #(span_ns * 1ns);
     drain(6000.0);
     retune_clients(0.0);
     expect_no_aborts("64 octets");
