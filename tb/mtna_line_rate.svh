@@ -205,8 +205,8 @@
 
   // Bits 0 to 3 of +line_rate_checks pick the 64-octet, 88-octet, length and
   // opened-together checks, all four by default. The opened-together cases run
-  // first, from the state that the start-up leaves, where the scheduler that
-  // ranked by deadline alone put an idle block inside a packet.
+  // first, from the state that the start-up leaves, since what they meet
+  // depends on the alignment of the whole run.
   task automatic run_line_rate();
     int checks;
     checks = 15;
