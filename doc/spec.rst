@@ -142,7 +142,7 @@ Slot scheduler and repackers
 
 The scheduler fetches at most one line a cycle out of the four single-port
 banks of the ingress buffer. A port has at most one fetch under way, since the
-address of its next line comes back with the line, and at most two fetched
+address of its next line comes back with the line, and at most three fetched
 lines that its repacker has not yet emptied. A fetch takes four cycles from the
 pick to the line at the repacker.
 
@@ -150,7 +150,8 @@ A fetched line serves the first slot word that the blocks already held by the
 repacker, in its slot word and line store, cannot fill. A packet's first line
 is not counted while it waits for its second, since the line being fetched is
 then the one that it waits for. Each repacker reports how many upcoming slot
-words the counted blocks fill, up to two, and the scheduler ranks the eligible
+words the counted blocks fill, up to two (a third line held can put a fetch one
+slot spacing ahead of the word it serves), and the scheduler ranks the eligible
 ports by a registered deadline: the distance to the port's next slot plus 7
 for each such word. Within one table two slots of a port lie at least 7 places
 apart in calendar order. A line that opens a packet (the packet's first or
@@ -168,11 +169,10 @@ whose blocks are already going out leaves idle blocks inside the packet, which
 the far end closes in error. A packet's first or second line that comes late
 only delays the packet's start, so its port sends idle blocks between packets.
 No opening line is picked ahead of a continuing line whose deadline is 7 or
-less. Ranking every continuing line ahead of every opening line keeps more
-slack for the continuing lines, but at packet boundaries the next packet's
-first lines then come too late so often that 88-octet frames at line rate
-build a backlog (174 ingress lines in use after 30 us, against 25 with the
-bias, bench run ``line_rate``).
+less. Ranking every continuing line ahead of every opening line would keep more
+slack for the continuing lines, but the next packet's first lines would then
+often miss the word of the terminate, and each such boundary costs up to three
+blocks of slot capacity.
 
 Line writes cannot wait. The buffer looks up the tail of each arriving line's
 queue as the line enters, so the bank of every write is known a cycle ahead,
@@ -189,7 +189,11 @@ Between packets, the nomination loop, the head read and two fetches take
 at least 18 cycles from the return of a packet's last line until the next
 packet's first line may move. A slot word that is sent before then ends in idle
 blocks after the terminate, which costs slot capacity but never opens a gap
-inside a packet.
+inside a packet. An 88-octet frame leaves only half a block of its slots'
+capacity to spare, so such a loss at many boundaries builds a backlog. The
+repacker therefore holds three lines. A packet's last line can then be fetched
+while two lines are still held, a slot word earlier than its own blocks need,
+and the loop runs while those lines go out.
 
 Reassembly
 ----------

@@ -45,7 +45,7 @@ module mtna_slot_scheduler
   output logic [7:0]  ing_credit
 );
 
-  localparam logic [1:0] REPACK_LINES = 2'd2;
+  localparam logic [1:0] REPACK_LINES = 2'd3;
   localparam int OPEN_BIAS = 7;            // places, one slot spacing
 
   logic [7:0]  active;
