@@ -52,7 +52,7 @@ set pinned_clock_ports {core_clk tx_clk} ;# their root muxes stand at the pins, 
 set scan_input_repair 1            ;# chains start anywhere on the strip, far from the scan pins
 set test_input_buffer 1            ;# test_mode runs to root muxes at both ends of the strip
 set design_slew_margin 20          ;# percent; the scan enable tree reached 0.34 ns against 0.32 after routing at 0, and 0.3201 ns at 10 (run top_channel)
-set place_density 0.72
+set place_density 0.80             ;# the repackers' third line stores need 0.73 of the free area; at 0.72 legalization threw cells up to 172 um out of the east block (run top_s21b)
 
 # SCAN
 set scan_chains 16
