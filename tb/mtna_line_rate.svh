@@ -203,13 +203,29 @@
     end
   endtask
 
-  // Bits 0 to 3 of +line_rate_checks pick the 64-octet, 88-octet, length and
-  // opened-together checks, all four by default. The opened-together cases run
-  // first, from the state that the start-up leaves, since what they meet
-  // depends on the alignment of the whole run.
+  // ONE PORT AT ANOTHER LENGTH
+  // The bound holds for 30 us, so that a backlog of port 7 that grows by about
+  // 3 lines a microsecond crosses it before the traffic stops.
+  task automatic line_rate_long_port();
+    int position;
+    real span_ns;
+    position = 0;
+    span_ns = 30000.0;
+    void'($value$plusargs("long_port_position=%d", position));
+    void'($value$plusargs("long_port_ns=%f", span_ns));
+    in_use_limit = IN_USE_LIMIT;
+    line_rate_together(PORTS - 1, 88, 3, position, span_ns);
+    in_use_limit = ING_LINES;
+    $display("port %0d at 88 octets: at most %0d ingress lines in use", PORTS - 1, in_use_most);
+  endtask
+
+  // Bits 0 to 4 of +line_rate_checks pick the 64-octet, 88-octet, length,
+  // opened-together and longer port 7 checks, all five by default. The
+  // opened-together cases run first, from the state that the start-up leaves,
+  // since what they meet depends on the alignment of the whole run.
   task automatic run_line_rate();
     int checks;
-    checks = 15;
+    checks = 31;
     void'($value$plusargs("line_rate_checks=%d", checks));
     nominal_clocks();
     power_on_reset();
@@ -218,6 +234,9 @@
 
     if (checks[3]) begin
       line_rate_starts();
+    end
+    if (checks[4]) begin
+      line_rate_long_port();
     end
     if (checks[0]) begin
       line_rate_idles();
