@@ -4,6 +4,7 @@
 
   logic [31:0] line_aborts [PORTS];
   bit          abort_seen [PORTS];
+  bit          limit_seen;
   int          in_use_limit = ING_LINES;
   int          in_use_most = 0;
 
@@ -14,10 +15,13 @@
       abort_seen[p] = 1'b0;
     end
     in_use_most = 0;
+    limit_seen = 1'b0;
   endtask
 
   // RX_ABORTS and INGRESS_FREE are read round the ports while frames flow, so
-  // that a failing run names when each port first lost a frame.
+  // that a failing run names when each port first lost a frame. The bound is
+  // reported once, since a growing backlog would otherwise reach the error
+  // limit and stop the run before frames are lost.
   task automatic watch_aborts(input string label, input real span_ns);
     logic [31:0] value;
     logic [31:0] free;
@@ -30,7 +34,8 @@
       if (in_use > in_use_most) begin
         in_use_most = in_use;
       end
-      if (in_use > in_use_limit) begin
+      if (in_use > in_use_limit && !limit_seen) begin
+        limit_seen = 1'b1;
         scoreboard.fail($sformatf("%s: %0d ingress lines in use at core cycle %0d", label, in_use, core_cycles));
       end
       for (int p = 0; p < PORTS; p++) begin
