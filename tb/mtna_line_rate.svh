@@ -209,13 +209,15 @@
   endtask
 
   // ONE PORT AT ANOTHER LENGTH
-  // The bound holds for 30 us, so that a backlog of port 7 that grows by about
-  // 3 lines a microsecond crosses it before the traffic stops.
+  // The bound holds for 40 us. A backlog of port 7 that grows by 2 to 3 lines
+  // a microsecond crossed it after 22 to 35 us, depending on the alignment of
+  // the whole run. The default run then ends near 137 us, inside the 150 us
+  // watchdog.
   task automatic line_rate_long_port();
     int position;
     real span_ns;
     position = 0;
-    span_ns = 30000.0;
+    span_ns = 40000.0;
     void'($value$plusargs("long_port_position=%d", position));
     void'($value$plusargs("long_port_ns=%f", span_ns));
     in_use_limit = IN_USE_LIMIT;
