@@ -4,6 +4,7 @@
 
   logic [31:0] line_aborts [PORTS];
   bit          abort_seen [PORTS];
+  bit          limit_seen;
   int          in_use_limit = ING_LINES;
   int          in_use_most = 0;
 
@@ -14,10 +15,13 @@
       abort_seen[p] = 1'b0;
     end
     in_use_most = 0;
+    limit_seen = 1'b0;
   endtask
 
   // RX_ABORTS and INGRESS_FREE are read round the ports while frames flow, so
-  // that a failing run names when each port first lost a frame.
+  // that a failing run names when each port first lost a frame. The bound is
+  // reported once, since a growing backlog would otherwise reach the error
+  // limit and stop the run before frames are lost.
   task automatic watch_aborts(input string label, input real span_ns);
     logic [31:0] value;
     logic [31:0] free;
@@ -30,7 +34,8 @@
       if (in_use > in_use_most) begin
         in_use_most = in_use;
       end
-      if (in_use > in_use_limit) begin
+      if (in_use > in_use_limit && !limit_seen) begin
+        limit_seen = 1'b1;
         scoreboard.fail($sformatf("%s: %0d ingress lines in use at core cycle %0d", label, in_use, core_cycles));
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -203,13 +208,31 @@
     end
   endtask
 
-  // Bits 0 to 3 of +line_rate_checks pick the 64-octet, 88-octet, length and
-  // opened-together checks, all four by default. The opened-together cases run
-  // first, from the state that the start-up leaves, since what they meet
-  // depends on the alignment of the whole run.
+  // ONE PORT AT ANOTHER LENGTH
+  // The bound holds for 40 us. A backlog of port 7 that grows by 2 to 3 lines
+  // a microsecond crossed it after 22 to 35 us, depending on the alignment of
+  // the whole run. The default run then ends near 137 us, inside the 150 us
+  // watchdog.
+  task automatic line_rate_long_port();
+    int position;
+    real span_ns;
+    position = 0;
+    span_ns = 40000.0;
+    void'($value$plusargs("long_port_position=%d", position));
+    void'($value$plusargs("long_port_ns=%f", span_ns));
+    in_use_limit = IN_USE_LIMIT;
+    line_rate_together(PORTS - 1, 88, 3, position, span_ns);
+    in_use_limit = ING_LINES;
+    $display("port %0d at 88 octets: at most %0d ingress lines in use", PORTS - 1, in_use_most);
+  endtask
+
+  // Bits 0 to 4 of +line_rate_checks pick the 64-octet, 88-octet, length,
+  // opened-together and longer port 7 checks, all five by default. The
+  // opened-together cases run first, from the state that the start-up leaves,
+  // since what they meet depends on the alignment of the whole run.
   task automatic run_line_rate();
     int checks;
-    checks = 15;
+    checks = 31;
     void'($value$plusargs("line_rate_checks=%d", checks));
     nominal_clocks();
     power_on_reset();
@@ -218,6 +241,9 @@
 
     if (checks[3]) begin
       line_rate_starts();
+    end
+    if (checks[4]) begin
+      line_rate_long_port();
     end
     if (checks[0]) begin
       line_rate_idles();
