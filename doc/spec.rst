@@ -182,9 +182,12 @@ instead.
 
 A packet's first line moves into the slot word once the packet's second line
 is held or has gone to the banks, or at once when it is the packet's last
-line. A line that has gone to the banks reaches the repacker two cycles later
-and moves within two more, while a port's slots are at least seven cycles
-apart, so the second line is in before the word after the first line is built.
+line. Where the second line's fetch goes out in the cycle in which the
+previous packet's last line leaves the store, the first line waits one cycle
+more, in which the second line arrives. A line that has gone to the banks
+reaches the repacker two cycles later and moves within two more, while a
+port's slots are at least seven cycles apart, so the second line is in before
+the word after the first line is built.
 Between packets, the nomination loop, the head read and two fetches take
 at least 18 cycles from the return of a packet's last line until the next
 packet's first line may move. A slot word that is sent before then ends in idle

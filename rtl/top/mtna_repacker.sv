@@ -70,7 +70,7 @@ module mtna_repacker
   assign head_data = store_data[read_slot];
 
   assign base = take ? 3'd0 : slot_fill;
-  assign may_move = used != 2'd0 && (!starting || used >= 2'd2 || head_eop || line_coming || line_valid);
+  assign may_move = used != 2'd0 && (!starting || used >= 2'd2 || head_eop || line_coming);
   assign space = 3'd4 - base;
   assign left = head_count - 3'(offset);
   assign moved = !may_move ? 3'd0 : (left < space) ? left : space;
