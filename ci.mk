@@ -13,15 +13,20 @@ CI_TOP_LEFS := $(foreach macro,$(CI_TOP_MACROS),--lef $(CI_KIT_LEF)/$(macro).lef
 # Starting utilization is judged after the scan swap, everything else on the placed design.
 ci_floorplan = python3 scripts/check_floorplan.py --level $(1) --def build/$(1)/7_place.def \
   --start-def build/$(1)/3_scan.def --settings flow/$(1)/settings.tcl --limits signoff/$(1).limits.toml \
-  $(CI_TECH_LEF) $(CI_CELL_LEFS) $(2)
+  --pending signoff/pending $(CI_TECH_LEF) $(CI_CELL_LEFS) $(2)
 
 # The own checks must still reject the faulty inputs kept for them.
 ci_rejects = ! python3 scripts/check_floorplan.py --level mtna_port --def tests/cases/floorplan_bad_port.def \
     --start-def tests/cases/floorplan_bad_port.def --settings tests/cases/floorplan_bad_settings.tcl \
-    --limits signoff/mtna_port.limits.toml $(CI_TECH_LEF) $(CI_CELL_LEFS) --lef $(CI_KIT_LEF)/fakeram_256x64.lef && \
+    --limits signoff/mtna_port.limits.toml --pending signoff/pending $(CI_TECH_LEF) $(CI_CELL_LEFS) \
+    --lef $(CI_KIT_LEF)/fakeram_256x64.lef && \
   ! python3 scripts/check_floorplan.py --level mtna_top --def tests/cases/floorplan_bad_top.def \
     --start-def tests/cases/floorplan_bad_top.def --settings flow/mtna_top/settings.tcl \
-    --limits signoff/mtna_top.limits.toml $(CI_TECH_LEF) $(CI_CELL_LEFS) --lef tests/cases/floorplan_bad_partition.lef && \
+    --limits signoff/mtna_top.limits.toml --pending signoff/pending $(CI_TECH_LEF) $(CI_CELL_LEFS) \
+    --lef tests/cases/floorplan_bad_partition.lef --lef $(CI_KIT_LEF)/fakeram_256x64.lef && \
+  ! python3 scripts/check_floorplan.py --level mtna_port --def build/mtna_port/7_place.def \
+    --start-def build/mtna_port/3_scan.def --settings flow/mtna_port/settings.tcl \
+    --limits signoff/mtna_port.limits.toml --pending tests/cases/pending_stale_utilization $(CI_TECH_LEF) $(CI_CELL_LEFS) && \
   ! python3 scripts/count_slvt.py tests/cases/slvt_bad.v
 
 .PHONY: ci

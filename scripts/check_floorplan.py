@@ -165,14 +165,32 @@ def utilization_of(design, sizes):
     return 100.0 * cell_area / (core_area - block_area)
 
 
-def check_utilization(level, start, placed, sizes, failures, figures):
+def read_pending(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.add(words[0])
+    return keys
+
+
+# A miss of the starting utilization that signoff/pending lists is printed and not counted, and a row that
+# names no miss is a fault, so that the row goes once the target is met again.
+def check_utilization(level, start, placed, sizes, pending, failures, figures):
     utilization = utilization_of(start, sizes)
     target = UTILIZATION_TARGET[level]
+    key = f"{level}_starting_utilization"
     figures["starting_utilization_pct"] = round(utilization, 2)
     figures["placed_utilization_pct"] = round(utilization_of(placed, sizes), 2)
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    off_target = abs(utilization - target) > UTILIZATION_TOLERANCE
+    if off_target and key in pending:
+        print(f"pending: starting utilization {utilization:.1f}% is off the {target:.0f}% target "
+              f"by more than {UTILIZATION_TOLERANCE} points (row {key})")
+    elif off_target:
         failures.append(f"starting utilization {utilization:.1f}% is off the {target:.0f}% target "
                         f"by more than {UTILIZATION_TOLERANCE} points")
+    elif key in pending:
+        failures.append(f"the pending row {key} names no miss: starting utilization {utilization:.1f}%")
     if level == "mtna_top":
         die = placed["die"]
         aspect = (die[2] - die[0]) / (die[3] - die[1])
@@ -388,10 +406,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pending", required=True, help="the pending list, signoff/pending")
     arguments = parser.parse_args()
 
     try:
-        for path in [arguments.def_file, arguments.start_def, arguments.settings, arguments.limits, *arguments.lef]:
+        for path in [arguments.def_file, arguments.start_def, arguments.settings, arguments.limits, arguments.pending,
+                     *arguments.lef]:
             if not Path(path).is_file():
                 raise CheckError(f"{path} does not exist")
         sizes, classes = read_lef_sizes(arguments.lef)
@@ -399,8 +419,9 @@ def main():
         start = read_def(arguments.start_def)
         settings = read_settings(arguments.settings)
         limits = tomllib.loads(Path(arguments.limits).read_text())
+        pending = read_pending(arguments.pending)
         failures, figures = [], {}
-        check_utilization(arguments.level, start, design, sizes, failures, figures)
+        check_utilization(arguments.level, start, design, sizes, pending, failures, figures)
         check_macros(arguments.level, design, sizes, classes, failures)
         if arguments.level == "mtna_top":
             check_keepouts(design, sizes, classes, float(settings["macro_halo"]), failures)
