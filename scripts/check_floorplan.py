@@ -166,16 +166,17 @@ def utilization_of(design, sizes):
 
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     for line in Path(path).read_text().splitlines():
-        words = line.split()
+        words = line.split(maxsplit=1)
         if words and not words[0].startswith("#"):
-            keys.add(words[0])
-    return keys
+            rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
 
 
-# A miss of the starting utilization that signoff/pending lists is printed and not counted, and a row that
-# names no miss is a fault, so that the row goes once the target is met again.
+# A miss of the starting utilization passes only while signoff/pending lists it with the same figure (its
+# first percentage, to one decimal), and a row that names no miss is a fault, so that the row goes once the
+# target is met again.
 def check_utilization(level, start, placed, sizes, pending, failures, figures):
     utilization = utilization_of(start, sizes)
     target = UTILIZATION_TARGET[level]
@@ -183,9 +184,13 @@ def check_utilization(level, start, placed, sizes, pending, failures, figures):
     figures["starting_utilization_pct"] = round(utilization, 2)
     figures["placed_utilization_pct"] = round(utilization_of(placed, sizes), 2)
     off_target = abs(utilization - target) > UTILIZATION_TOLERANCE
-    if off_target and key in pending:
+    listed = re.search(r"(\d+(?:\.\d+)?)%", pending.get(key, ""))
+    if off_target and listed and f"{utilization:.1f}" == f"{float(listed[1]):.1f}":
         print(f"pending: starting utilization {utilization:.1f}% is off the {target:.0f}% target "
               f"by more than {UTILIZATION_TOLERANCE} points (row {key})")
+    elif off_target and key in pending:
+        failures.append(f"starting utilization {utilization:.1f}% is off the {target:.0f}% target, and the pending "
+                        f"row {key} gives {listed[1] + '%' if listed else 'no figure'}")
     elif off_target:
         failures.append(f"starting utilization {utilization:.1f}% is off the {target:.0f}% target "
                         f"by more than {UTILIZATION_TOLERANCE} points")
