@@ -134,8 +134,10 @@ First review
      - Free lines in flops; the link macros see one write and one read a line.
      - The assertions ``writes_apart``, ``read_apart`` and ``allocation_ready``
        in ``mtna_egress_buffer`` (no bank takes two accesses in a cycle, and
-       every allocation finds a free row). They run in every bench run, at 64
-       octets in ``sizes_small``.
+       every allocation finds a free row). The bench, as the sign-off command
+       builds it, does not enable assertions, so they do not run there. A
+       review bench of reassembly checked the same conditions every cycle
+       over its cases and found none broken.
    * - DR-12
      - moderate
      - Lanes at +100 and -100 ppm drift 3.3 words a marker period.
@@ -545,13 +547,13 @@ RTL with directed benches of their own, which are not in the repository.
        (for example ``[D T S D]`` at 61 lines held). Reassembly refuses a
        start with more than 60 lines held, so the next frame is dropped and
        counted only in CLOSED_PACKETS, although the quota is not full.
-     - Open. A start that writes no line in its own burst can be allowed
-       while the lines held and its first lines come to 62 or fewer, formed
-       per port ahead of the select. Not taken in this round, whose layout
-       was made from the RTL before the review.
+     - A start is judged by the lines that its burst writes, with the lines
+       already handed to the reader counted as leaving (CR-27).
      - ``closes`` follows stored frames of 61 to 63 lines at once with
        another frame, with the start in the terminate's lane word and in
-       the next slot word, and fails on the current RTL.
+       the next slot word, on one-slot ports and a four-slot port. It lost 6
+       of 12 such frames on the RTL of commit ``c15bf68`` and loses none
+       now.
    * - CR-21
      - minor
      - On a slow port a short packet that waits for its close at the next
@@ -576,10 +578,11 @@ RTL with directed benches of their own, which are not in the repository.
        blocks closes the packet in its line, and the blocks after the error
        block are not counted in DROPPED_BLOCKS, while the frame's blocks in
        later bursts are.
-     - Open. The counter's test for a quota close can be formed apart from
+     - The blocks after a quota close in its own burst are counted, whatever
        the open packet's state.
      - ``closes`` reads DROPPED_BLOCKS after quota closes at each block of a
-       lane word, and fails on the current RTL.
+       lane word. On the RTL of commit ``c15bf68`` it was short by 0, 1, 2
+       and 3 for closes at blocks 3, 2, 1 and 0, and it is exact now.
 
 Checked and found sound by the reviewers: the bank prediction (no fetch was
 refused in any run), the staging of a packet's first line once its second is
@@ -591,3 +594,116 @@ packet of 0 to 3 blocks (25,000 cases, with the drops that the interface now
 lists and no others), table switches between fewer than five and five slots,
 and the one-cycle context loop, which keeps 45.1 ps at the slow corner in a
 synthesis of the egress alone.
+
+Review of the second repair of line fetching and reassembly
+-----------------------------------------------------------
+
+Simulation against the interface showed that the repairs above had not
+removed idle blocks inside packets at line rate, that the frame after a stored
+frame of 62 or 63 lines was lost (CR-20), and that DROPPED_BLOCKS missed the
+blocks after a quota close (CR-23). The scheduler's ranking, the repackers' line
+store and reassembly's start rule were changed again, and each version was
+reviewed by a reviewer with no part in it, who had the requirements, the
+plan, the specification and the change, and worked cases through the RTL with
+cycle models and directed benches of their own (not in the repository).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-24
+     - serious
+     - Ports whose next line opens a packet took the picks while a line that
+       continued a packet waited. Case: port 0's third and last line of a
+       packet waits from cycle 36,664 while thirteen picks go to other ports,
+       ten of them to opening lines, and the bank rule holds it twice, so
+       its slot word leaves with two idle blocks inside the packet. Ranking
+       every continuing line ahead of every opening line, the first repair,
+       let 88-octet frames on every port build a backlog of 174 ingress
+       lines in 30 us.
+     - A line that opens a packet ranks 7 places, one slot spacing, later
+       than its deadline, and at equal rank a continuing line goes first.
+     - ``line_rate`` opens seven ports' packets together with the eighth two
+       words later, first in the run. On the RTL of commit ``c15bf68`` it
+       put an idle block inside a packet of port 0 at core cycle 1,853.
+   * - CR-25
+     - serious
+     - With the bias and two-line repackers, ports 0 to 6 open 64-octet
+       packets together and port 7 runs 88-octet frames 3 words later. Port
+       7's last line becomes fetchable at rank 21 and waits 15 cycles behind
+       opening lines ranked 10 to 14, so its next packet's first lines come
+       after the nomination loop too late for the terminate's word. Each
+       boundary then costs three blocks against half a block of spare, and
+       port 7's backlog grew to 132 lines until its credit ran out at 70 us.
+       Ranking by any other bias only moved the failure to another mix.
+     - Each repacker holds three lines, so a packet's last line is fetched
+       while two lines still go out and the nomination loop runs behind them.
+     - ``line_rate`` runs that mix for 40 us with at most 64 ingress lines
+       in use.
+   * - CR-26
+     - minor
+     - At equal rank the lower port went first, so an opening line of a
+       lower port could take the pick from a continuing line of the same
+       rank.
+     - The tie goes to the continuing line, and then to the lower port.
+     - By reading of the compare tree.
+   * - CR-27
+     - serious
+     - The first repair of CR-20 took a start at 61 or 62 lines held when
+       its first lines would fit once the stored frame's lines were
+       released. After a 63-line frame with the start in the terminate's
+       word, the start's first two lines then needed two releases within
+       about 11 cycles, which the reader does not promise.
+     - A start is taken by the lines held, as the specification tabulates
+       (always at 61 or fewer, at 62 unless its own line follows an open
+       packet's raw line or a slow port's short packet, never at 63). A
+       packet with lines written at a full quota is held and closed once a
+       line is released.
+     - ``closes`` (frames after stored frames of 61 to 63 lines).
+   * - CR-28
+     - moderate
+     - A table switch puts a one-slot port's next slot word 5 or 6 cycles
+       after the word that ends a 63-line stored frame (slot 39 or 19 before
+       the switch, slot 0 after). The quota counts the first line back 7
+       cycles after the terminate's operation, so the next word still finds
+       63 lines, and the frame after the stored one is lost, whether its
+       start shares the terminate's word or opens the next word (CLOSED_PACKETS
+       +1, DROPPED_BLOCKS +117 to +119). Gaps of 7 and 8 cycles pass with no
+       slack and one cycle of slack.
+     - Open. A line could count back into the quota at its read while the
+       buffer has free lines to spare.
+     - Not covered by the bench. The review's directed bench shows it.
+   * - CR-29
+     - minor
+     - With three lines, a packet's first line waited one cycle after its
+       second line had gone to the banks when that line's fetch went out in
+       the cycle in which the previous packet's last line left the store. The
+       slot word was still complete within two cycles of the take.
+     - Open, and stated in the specification. Letting the first line move
+       in the cycle in which its second line arrives removed every such wait
+       in the review's unit bench, but the top laid out with it (run
+       ``top_s21d``) did not route, so it was taken back.
+     - The review's unit bench of the repacker, which checks the held count
+       and the first-line rule against a reference every cycle (not in the
+       repository): 628 such waits in 2 x 10^6 cycles at one setting, and
+       none in 1.2 x 10^7 cycles over six settings with the change.
+
+Checked and found sound by the reviewers: no opening line is picked ahead of a
+continuing line whose deadline is 7 or less, the 7-bit deadline and the
+compare key, the one-cycle skew between the opening flag and the registered
+deadline, the bank rule holding a waiting port in consecutive cycles (least
+slack 9 cycles in those runs), no idle block inside a packet in about 3,700
+random runs of a cycle model around the ingress RTL (least slack 5 cycles) and
+in 160 opened-together cases of the bench, table switches that bring a port's
+slots 5 or 3 places apart, frames after stored frames on two- and four-slot
+ports at every start position with four ports loaded (48 cases), quota closes
+from every start block and with the terminate and next start in the closing
+word (56 cases, DROPPED_BLOCKS exact), a held packet with the reader stopped,
+a lane reset during a staged start and during a held packet, and that a packet
+held at a full quota always has 62 lines already handed to the reader ahead of
+it, so it cannot lock up.
