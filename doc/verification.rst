@@ -165,15 +165,17 @@ closes         A client frame that ends in a data word, followed by the next sta
                closed by an error block are sent and 4 to 7 are freed. Frames of
                64 to 66 lines closed at the quota, at each block of a lane word,
                raise DROPPED_BLOCKS by exactly the blocks after the close.
-line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4
-               819. First 64-octet frames with clients at +50 ppm for 5 us, with
-               no idle block inside a lane packet. Then 88-octet frames for 30
-               us, and lengths of 64 to 160 octets in 33 steps of 1.2 us, three
-               lengths 32 octets apart at a time, with at most 64 ingress lines
-               in use. Every frame must arrive, with no idle block inside a
-               lane packet, and RX_ABORTS must stay at 0. Bit 3 of
-               ``+line_rate_checks`` adds packets opened together (see *Line
-               rate and early closes*), which is off by default.
+line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4,
+               819. First seven ports open 64-octet packets together and port   CR-24,
+               0 runs 104-octet frames two words later, at four calendar        CR-25
+               positions, and then port 7 runs 88-octet frames three words
+               behind the other seven for 40 us. Then 64-octet frames with
+               clients at +50 ppm for 5 us, 88-octet frames for 30 us, and
+               lengths of 64 to 160 octets in 33 steps of 1.2 us, three lengths
+               32 octets apart at a time. Port 7's phase and the length steps
+               keep at most 64 ingress lines in use. Every frame must arrive,
+               with no idle block inside a lane packet, and RX_ABORTS must stay
+               at 0. Bits 0 to 4 of ``+line_rate_checks`` pick the phases.
 =============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
@@ -362,7 +364,7 @@ reports 200.01 Gb/s each way. The window opens after 4 us of traffic and lasts
 Figure                     Run             Goal       Result
 =========================  ==============  =========  ======
 ingress_gbps               workload        >= 200     200.01
-egress_gbps                workload        >= 200     199.99
+egress_gbps                workload        >= 200     200.01
 lane_skew_ns               deskew          >= 60      60.0
 deskew_blocks_lost         deskew          0          0
 =========================  ==============  =========  ======
@@ -471,7 +473,15 @@ that is late after its gap belongs to a stream that has slipped, and starting
 it on two lines leaves about 10 ns of lead against the reader's 17 ns. The
 same review found that the rule as built has a narrower form of the hole, for
 a slipped stream's frame that is on time (CR-15). Neither case arises in the
-bench's runs, which is why they pass. The egress figure stays at 199.99 Gb/s.
+bench's runs, which is why they pass.
+
+On the current RTL ``workload`` gives 200.01 Gb/s both ways (the figures
+above), since no stall falls in its 12 us window. The shortfall is still
+there. With ``+window_ns=60000`` the egress figure is 200.00, with one stall
+spell of 6 words on port 0, and the RTL of commits ``c15bf68`` and
+``39705e4`` show one spell of 8 and 6 words in the same 60 us. On ``39705e4``
+that spell fell at 16,083 ns, inside the 12 us window, and the figure read
+199.98.
 
 Every run stays within a few tens of microseconds of simulated time, so that
 all twelve take about 36 s together in Verilator, close to the 40 s that the
@@ -629,6 +639,15 @@ The control survivors were these:
   the quota. No run resets the core while a port holds that many lines. Not
   covered.
 
+The partition's sign-off run of ``partition_s21a``, on the RTL and bench of
+commit ``ec7ae1f``, covered 97.99% of lines (1,217 of 1,242) and 93.58% of
+branches (437 of 467), and caught 28 of 30 (93%) and 14 of 20 (70%) mutants.
+Its survivors are those listed above: the end-of-frame map's write index
+and its ``!wr_full`` condition in ``mtna_tx_buffer``, ``!wr_rst_n`` in
+``wr_clearing``, the two look-through terms of ``has_packet``, ``credit > 2``
+of ``credit_spare``, nibble 6 of a receive counter and bit 5 of the
+policer's period counter.
+
 Receive buffer overflow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -734,20 +753,13 @@ first four must arrive whole and the 64-line one with 1,976 to 2,000 octets and
 an error word. Before the repair the 61- to 63-line frames were cut after 1,912
 octets.
 
-Three weaknesses of reassembly were found by the design review of the repair
-(items CR-20, CR-21 and CR-23). ``closes`` covers two of them and fails on the
-current RTL (58.6 us simulated, 9.3 s wall, where it took 3.6 s before):
-
-- On a slow port the start of the frame after a stored frame of 62 or 63 lines
-  is refused when it shares the stored frame's last lane word, so that frame
-  is lost. On one-slot ports the frame after was lost in all six such cases
-  (lane words ``[TSDD]``, ``[DTSD]`` and ``[DDTS]``), and CLOSED_PACKETS
-  counted six. After 61 lines, and with the start at block 0 of the next slot
-  word (``[DDDT] [SDDD]``, 51.2 ns later on one slot and 10.2 ns later on four
-  slots), both frames arrived.
-- Blocks after a quota close in the same burst are not counted in
-  DROPPED_BLOCKS. For closes at blocks 3, 2, 1 and 0 it rose by 4, 5, 9 and
-  0 where 4, 6, 11 and 3 blocks were dropped.
+``closes`` also follows stored frames of 61 to 63 lines at once with a
+944-octet frame, whose start shares the terminate's lane word (``[TSDD]``,
+``[DTSD]``, ``[DDTS]``) or opens the next slot word (``[DDDT] [SDDD]``), on
+one-slot ports and on a four-slot port, and closes frames of 64 to 66 lines at
+the quota at each block of a lane word (items CR-20 and CR-23 of the design
+review). The run takes 54 us of simulated time and about 9 s. On the RTL of
+commit ``c15bf68`` it failed with:
 
 .. code-block:: text
 
@@ -759,12 +771,13 @@ current RTL (58.6 us simulated, 9.3 s wall, where it took 3.6 s before):
       dropped block counted (DROPPED_BLOCKS off by 0 at block 3 -1 at block 2
       -2 at block 1 -3 at block 0)
 
-With a 63-line frame and the start in the terminate's word, the 63 lines and
-the tail fill the quota in that word's cycle. The bench takes the start to
-find the quota when its first line is written with the port's next word, by
-which time the stored frame is leaving. The third weakness, a short packet
-that waits for its close and is freed by a realignment that comes first, is
-not covered.
+Every frame after a 62- or 63-line frame whose start shared the terminate's
+word was lost there, and DROPPED_BLOCKS rose by 4, 5, 9 and 0 where 4, 6, 11
+and 3 blocks were dropped. The run passes on the current RTL. Two weaknesses of
+reassembly are not covered by the bench: a short packet that waits for its
+close and is freed by a realignment that comes first (CR-21), and the frame
+after a 63-line stored frame when a table switch brings the port's next slot
+word within 6 cycles (CR-28).
 
 The unit bench ``mtna_egress_tb`` expected the oversize frame of its four-slot
 phase to be freed. It now expects it cut in error, and passes with the fixed
@@ -789,19 +802,36 @@ fail on the RTL before the repair:
   reach the credit limit. They fail only through the run's own bound of 64
   ingress lines in use, which the old RTL passed by 13 lines.
 - Packets opened together start seven ports on 64-octet frames in one client
-  word at a fixed lane word count since the marker, and the eighth on
-  104-octet frames two words later, for 1.5 us a case (ports 0 to 7, four
-  start positions). Run alone with ``+line_rate_checks=8`` on the current RTL
-  its first case put an idle block inside a packet of port 0 (slot 16, core
-  cycle 1,853). The same case started later, and the other 31 cases, passed,
-  so the cases depend on the alignment of the whole run and not only on the
-  calendar position. Random draws of 64 to 160 octets at +50 ppm and of
-  64-octet frames (16 draws of 8 us each) showed no idle either.
+  word at a fixed lane word count since the marker, and port 0 on 104-octet
+  frames two words later, for 1.5 us at each of four start positions. The
+  cases run first, from the alignment that the start-up leaves. On the RTL of
+  commit ``c15bf68`` the first case put an idle block inside a packet of port
+  0 (slot 16, core cycle 1,853). The same case started later passed there, so
+  the cases depend on the alignment of the whole run and not only on the
+  calendar position.
+- Port 7 at 88 octets three words behind seven ports that open 64-octet
+  packets together keeps its backlog only if a packet's last line is fetched
+  early enough for the nomination loop. With two-line repackers the lines in
+  use crossed the bound of 64 at 11.2 us into the case on the RTL of commit
+  ``c15bf68``, whose port 7 then ran out of credit and lost frames, and at
+  30.4 us in the default run on commit ``39705e4`` (78 lines at most; 23.6 us
+  run alone). That spread is why the case runs 40 us. The current RTL keeps
+  it at 17 lines.
 - ``closes`` saw RX_ABORTS count a frame ended by the next start, a start word
   with an error character pass as data, stored frames of 61 to 63 lines cut,
   90 of 160 early closes on slow ports not sent, and 12 of 72 closes on
   five-slot ports freed. Its sync header check failed every run while data
   blocks carried 2'b01.
+
+Longer runs by hand, outside the sign-off runs, repeated the traffic in which
+simulation had found idle blocks inside packets, with ``+line_rate_checks=1``
+and the ports started at random client words: 64-octet frames back to back at
+nominal clocks for 150 us (``+idle_ns=150000 +idle_ppm=0 +idle_random=1``,
+seeds 1 to 8) and frames of 64 to 160 octets at +50 ppm for 100 us
+(``+idle_ns=100000 +idle_mix=1 +idle_random=1``, seeds 1 to 6), each with
+``+window_ns=200000``. On the RTL of commit ``c15bf68`` seed 1 of the 64-octet
+runs put an idle block inside a packet of port 7 (slot 23, core cycle 68,689)
+and the other thirteen passed. The current RTL passes all fourteen.
 
 The reassembly repair was also run word by word on the egress alone, with every
 mix of the five block kinds in a lane word after an open packet of 0 to 3
