@@ -434,34 +434,30 @@ Open items
 ----------
 
 The block is not signed off until one ``make signoff`` from a clean checkout
-gives SIGNOFF PASS at both levels with every own check passing. The
-partition's current layout (run ``partition_s18a``) passed its whole sign-off
-run in the ``make signoff`` of commit ``185b2a7``. The top's current layout is
-run ``top_s19f`` (``runs/closure_round8.rst``), whose sign-off run and own
-checks were made from the working tree.
-Its sign-off run ends in SIGNOFF FAIL with 27 checks passed, routing, DRC, the
-SDC audits and levels among them, and functional setup failed at the slow
-corner by 0.77 ps at one endpoint (``u_control_band.nom_valid[7]`` to
-``u_ingress.u_scheduler.written[7]``, on the nomination loop), where the
-flow's extraction reads +4.8 ps. Every own check passes but the top's timing
-models, whose fast corner has 2 arcs 0.03 ps outside their tolerance. Both
-misses stand in ``signoff/pending``. The end-of-line keep-out faults of the
-previous layouts are gone with the abstract's wider clearing.
+gives SIGNOFF PASS at both levels with every own check passing. The current
+layouts are runs ``partition_s21a`` and ``top_s21c`` (``runs/closure_round9.rst``),
+of the RTL and scripts of commit ``ec7ae1f``. The
+partition's whole sign-off run ends in SIGNOFF PASS. The top's first whole
+run found every mode and corner's slack met and failed only on the pending
+row of the previous layout's setup miss, which was removed; its routing, DRC,
+mutant, gate-level and audit checks had not reported when it was stopped.
+Every own check passes, and the top's starting utilization (64.2% against the
+specification's 62%) stands in ``signoff/pending``.
 
-The design review of this round's repairs left these weaknesses, which no run
-covers (*Design review*, items CR-15, CR-20, CR-21 and CR-23):
+The design reviews left these weaknesses, which no run of the bench covers
+(*Design review*, items CR-15, CR-21, CR-28 and CR-29):
 
 =========  ===============================================  ===========================================
 Item       Case                                             Bearing on the chip
 =========  ===============================================  ===========================================
-CR-20      on a port with fewer than five slots, a start    the frame after a stored frame of about
-           in the last lane word of a stored frame of 62    1,944 to 2,007 octets can be lost, counted
-           or 63 lines is refused                           in CLOSED_PACKETS
+CR-28      a table switch brings a one-slot port's next     the frame after a stored frame of about
+           slot word within 6 cycles of the word that       2,000 octets can be lost, counted in
+           ends a 63-line stored frame                      CLOSED_PACKETS
 CR-21      a short packet of a slow port that waits for     one errored fragment less at the client
            its close is freed by a realignment that comes
            first
-CR-23      blocks after a quota close in the same burst     DROPPED_BLOCKS counts low
-           are not counted
 CR-15      a slipped client stream with its second line     a frame can underrun and end in an error
            in 4 to 10 ns before its start                   word
+CR-29      a packet's first line can wait one cycle after   none seen: the slot word is still complete
+           its second line has gone to the banks            within two cycles of its take
 =========  ===============================================  ===========================================

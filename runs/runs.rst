@@ -29,7 +29,10 @@ the repair stage), ``top_s18d`` shares ``top_s18c``'s routed database, and
 stopped. Of the eighth round, ``top_s19a`` was stopped in global routing,
 ``top_s19c`` gives the functional pass's start on its routed database, where
 the repair stage stopped, and ``top_s19d`` to ``top_s19f`` are the repair
-stage of later commits on that same database. Cells counts the routed level's
+stage of later commits on that same database. Of the ninth round, ``top_s21b``
+and ``top_s21d`` were stopped in the repair stage and give their global
+routing setup and the router's violations, and ``partition_s21a`` is the
+partition built again from unchanged scripts. Cells counts the routed level's
 instances where the SLVT count read them.
 
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
@@ -101,6 +104,11 @@ top_s19c          mtna_top  routed   -200.6    n/a       n/a      6,404    0    
 top_s19d          mtna_top  routed   +10.9     0         +10.1    6,404    0     n/a      n/a           n/a
 top_s19e          mtna_top  routed   +5.0      0         +2.3     6,404    0     121,722  62.4%         67.2%
 top_s19f          mtna_top  routed   +4.8      0         +2.3     6,404    0     122,560  62.4%         67.2%
+partition_s21a    mtna_port routed   +9.7      0         +4.9     n/a      0     42,934   67.8%         71.4%
+top_s21a          mtna_top  routed   +11.3     0         +11.1    n/a      0     121,692  62.4%         67.6%
+top_s21b          mtna_top  routing  -151.7    n/a       n/a      n/a      1,749 n/a      n/a           n/a
+top_s21c          mtna_top  routed   +10.8     0         +10.1    0        0     121,240  64.2%         69.4%
+top_s21d          mtna_top  routing  -168.3    n/a       n/a      n/a      74    n/a      n/a           n/a
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -124,5 +132,6 @@ Records:
 - ``closure_round6.rst`` (runs ``partition_s17a`` and ``top_s17a`` to ``top_s17h``)
 - ``closure_round7.rst`` (runs ``partition_s18a`` and ``top_s18a`` to ``top_s18e``)
 - ``closure_round8.rst`` (runs ``top_s19a`` to ``top_s19f``)
+- ``closure_round9.rst`` (runs ``partition_s21a`` and ``top_s21a`` to ``top_s21d``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)

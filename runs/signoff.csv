@@ -1,5 +1,5 @@
 name,figure,value
-mtna_port,bench_cycles,28681
+mtna_port,bench_cycles,28801
 mtna_port,bench_deskew_blocks_lost,0
 mtna_port,bench_egress_gbps,200.01
 mtna_port,bench_ingress_gbps,200.01
@@ -12,7 +12,7 @@ mtna_port,exceptions,19
 mtna_port,hold_slack_ns,0.004933
 mtna_port,max_delays_ns,1.533
 mtna_port,period_ns,0.833
-mtna_port,power_mw,23.9741
+mtna_port,power_mw,23.935
 mtna_port,setup_slack_ns,0.00967
 mtna_port,synth_cells,35569
 mtna_port,timed_endpoints,46691
