@@ -442,7 +442,8 @@ run found every mode and corner's slack met and failed only on the pending
 row of the previous layout's setup miss, which was removed; its routing, DRC,
 mutant, gate-level and audit checks had not reported when it was stopped.
 Every own check passes, and the top's starting utilization (64.2% against the
-specification's 62%) stands in ``signoff/pending``.
+specification's 62%) stands in ``signoff/pending``, as does the top's mutant
+check, which catches 25 of 30 against a bar of 85% on this RTL.
 
 The design reviews left these weaknesses, which no run of the bench covers
 (*Design review*, items CR-15, CR-21, CR-28 and CR-29):

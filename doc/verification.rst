@@ -648,6 +648,17 @@ and its ``!wr_full`` condition in ``mtna_tx_buffer``, ``!wr_rst_n`` in
 of ``credit_spare``, nibble 6 of a receive counter and bit 5 of the
 policer's period counter.
 
+On the same RTL and bench, CI's run of the top's checks covered 98.66% of
+lines (2,789 of 2,827) and 97.50% of branches (1,055 of 1,082), and caught 25
+of 30 (83%, below the bar of 85%) and 16 of 20 (80%) mutants. The survivors
+of the whole draw are the error loop bound of port 4's receive packer, the
+table check's last-port constant (equivalent, see above), the repacker's
+``last_eop`` select with ``used == 1`` held true, port 0's ``own_sent``
+inverted in its ingress bus stop, and a carry constant of a receive counter.
+By reading, the repacker mutant changes only the held count by which the
+scheduler ranks the port. None of the five has a check yet, and the miss
+stands in ``signoff/pending``.
+
 Receive buffer overflow
 ~~~~~~~~~~~~~~~~~~~~~~~
 

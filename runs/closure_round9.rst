@@ -197,16 +197,35 @@ jobs, from a worktree of the same commit, so that its lock check had no
 Every mode and corner met setup and hold, so the row of ``top_s19f``'s setup
 miss was removed from ``signoff/pending``. The run was stopped after its IR
 check, since its verdict could only be a failure, and a second whole run was
-started on the same layout with the corrected list.
+started on the same layout with the corrected list. When this record was
+written it had passed placement, size, structure, design, grid, crossings,
+LVS, equivalence, parasitics, electrical, slack (45 of 45), corners, bench
+(28 of 28, 69 s of runs), RTL, power, coverage, IR and macros.
+
+A run of CI's steps from a clean clone of commit ``dfc536f`` passed the
+partition's function checks and failed the top's mutant bar:
+
+.. code-block:: text
+
+    PASS  bench        28 of 28 items passed, 918 s
+    PASS  coverage     3 of 3 items passed, 1055 s     (98.656% of lines, 97.505% of branches)
+    FAIL  mutants      1 of 2 items passed, 1411 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The RTL's new draw leaves five survivors in the whole set (listed in the
+verification note, *Coverage and mutants*), where the draw of ``c15bf68`` had
+left three. The miss stands in ``signoff/pending``, and better checks for the
+survivors are the next work.
 
 What was not run
 ----------------
 
 - The top's routing, DRC, mutant, gate-level, SDC audit, level and goal checks
-  on ``top_s21c`` had not reported when this record was written.
-- No ``make signoff`` from a clean checkout was run this round, and CI's run of
-  the final commit was not repeated here; its floorplan, SLVT and reject steps
-  ran from the worktree of ``top_s21c`` and pass.
+  of the second whole run on ``top_s21c`` had not reported when this record
+  was written, so the top has no verdict on this layout.
+- No ``make signoff`` from a clean checkout was run this round. The early
+  checks of both placed levels passed (``signoff run --early``), and CI's
+  floorplan and reject steps ran from the worktree of ``top_s21c`` and pass.
 - The bench's RTL assertions (``writes_apart``, ``read_apart``,
   ``allocation_ready``, ``chain_alternates``) do not run in the sign-off
   command's build of the bench, which enables no assertions.

@@ -34,7 +34,11 @@ found every mode and corner met and failed only on the pending row of the
 previous layout's setup miss. The row was removed and the run stopped before
 its routing, DRC, mutant, gate-level and audit checks had reported. Every own
 check passes, and the top's starting utilization (64.2% against 62%) stands
-in `signoff/pending`. The block is **not signed off**.
+in `signoff/pending`. A second whole run of the top, with the row removed,
+had passed slack (45 of 45), bench (28 of 28), coverage, power, IR and the
+other early checks when this was written. CI's run of the sign-off command
+on the same RTL catches 25 of 30 of the top's mutants against a bar of 85%,
+which stands in `signoff/pending` too. The block is **not signed off**.
 
 ## Targets and results
 
@@ -56,8 +60,8 @@ command and the own checks run on them from the working tree of commit
 | IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; the top within 1.5% (sign-off's IR check passed) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
 | Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's routing and DRC checks not yet reported | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top not yet reported | sign-off, both |
-| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top not yet reported | sign-off, both |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top **83%** (25 of 30) and 80%, in `signoff/pending` | sign-off (partition), CI's run of the sign-off command (top) |
+| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.7% and 97.5% | sign-off (partition), CI's run of the sign-off command (top) |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
 | Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,061 synthesized | synthesis, `top_s21c` |
 | SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 13.2% of 121,240 (top) | own check |
