@@ -439,8 +439,9 @@ layouts are runs ``partition_s21a`` and ``top_s21c`` (``runs/closure_round9.rst`
 of the RTL and scripts of commit ``ec7ae1f``. The
 partition's whole sign-off run ends in SIGNOFF PASS. The top's first whole
 run found every mode and corner's slack met and failed only on the pending
-row of the previous layout's setup miss, which was removed; its routing, DRC,
-mutant, gate-level and audit checks had not reported when it was stopped.
+row of the previous layout's setup miss, which was removed. A second whole
+run had passed routing and gate-level simulation as well when these notes
+were written, and its DRC, mutant and audit checks had not reported.
 Every own check passes, and the top's starting utilization (64.2% against the
 specification's 62%) stands in ``signoff/pending``, as does the top's mutant
 check, which catches 25 of 30 against a bar of 85% on this RTL.

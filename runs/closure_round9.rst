@@ -200,10 +200,15 @@ check, since its verdict could only be a failure, and a second whole run was
 started on the same layout with the corrected list. When this record was
 written it had passed placement, size, structure, design, grid, crossings,
 LVS, equivalence, parasitics, electrical, slack (45 of 45), corners, bench
-(28 of 28, 69 s of runs), RTL, power, coverage, IR and macros.
+(28 of 28, 69 s of runs), RTL, power, coverage, IR (1.34% on VDD, 1.21% on
+VSS, ``runs/mtna_top_ir.png``), macros, gate-level simulation (24 of 24) and
+routing (5,549 s).
 
-A run of CI's steps from a clean clone of commit ``dfc536f`` passed the
-partition's function checks and failed the top's mutant bar:
+A run of CI's steps (``.ci/run`` with an empty home) from a clean clone of
+commit ``dfc536f`` ended with 13 passed and 1 failed. Both flows reached the
+same final checks as the working tree, and the early, floorplan, SLVT,
+equivalence and reject steps passed. The top's function checks failed on the
+mutant bar:
 
 .. code-block:: text
 
@@ -220,9 +225,9 @@ survivors are the next work.
 What was not run
 ----------------
 
-- The top's routing, DRC, mutant, gate-level, SDC audit, level and goal checks
-  of the second whole run on ``top_s21c`` had not reported when this record
-  was written, so the top has no verdict on this layout.
+- The top's DRC, mutant, SDC audit, level and goal checks of the second whole
+  run on ``top_s21c`` had not reported when this record was written, so the
+  top has no verdict on this layout.
 - No ``make signoff`` from a clean checkout was run this round. The early
   checks of both placed levels passed (``signoff run --early``), and CI's
   floorplan and reject steps ran from the worktree of ``top_s21c`` and pass.

@@ -35,8 +35,10 @@ previous layout's setup miss. The row was removed and the run stopped before
 its routing, DRC, mutant, gate-level and audit checks had reported. Every own
 check passes, and the top's starting utilization (64.2% against 62%) stands
 in `signoff/pending`. A second whole run of the top, with the row removed,
-had passed slack (45 of 45), bench (28 of 28), coverage, power, IR and the
-other early checks when this was written. CI's run of the sign-off command
+had passed 20 checks when this was written, among them slack (45 of 45),
+bench (28 of 28), coverage, power, IR (1.34% and 1.21%), gate-level
+simulation (24 of 24) and routing; its DRC, mutant, SDC audit, level and goal
+checks had not reported, so the top has no verdict on this layout. CI's run of the sign-off command
 on the same RTL catches 25 of 30 of the top's mutants against a bar of 85%,
 which stands in `signoff/pending` too. The block is **not signed off**.
 
@@ -57,9 +59,9 @@ command and the own checks run on them from the working tree of commit
 | Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 95.0 ps (`u_mtn0_rx.wr_gray`), worst delay 477.8 ps (`u_mtn1_rx.wr_gray`) | `make crossing_report`, `top_s21c` |
 | Flat timing across levels | every path of both modes at both corners | passes; functional setup +10.8 ps and hold +9.8 ps, shift hold +9.8 ps (fast) and +22.6 ps (slow) | `make flat_timing`, `top_s21c` |
 | Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s21c` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; the top within 1.5% (sign-off's IR check passed) | sign-off |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.34% VDD, 1.21% VSS (`runs/mtna_top_ir.png`) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's routing and DRC checks not yet reported | sign-off |
+| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow and sign-off's routing check passes, its DRC check had not reported | sign-off |
 | Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top **83%** (25 of 30) and 80%, in `signoff/pending` | sign-off (partition), CI's run of the sign-off command (top) |
 | Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.7% and 97.5% | sign-off (partition), CI's run of the sign-off command (top) |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
