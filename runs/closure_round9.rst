@@ -220,7 +220,9 @@ mutant bar:
 The RTL's new draw leaves five survivors in the whole set (listed in the
 verification note, *Coverage and mutants*), where the draw of ``c15bf68`` had
 left three. The miss stands in ``signoff/pending``, and better checks for the
-survivors are the next work.
+survivors are the next work. With the row, the same checks from a clean clone
+of commit ``97b8fec`` end in SIGNOFF PARTIAL with the mutant check open (25 of
+30 again), which CI takes as passed.
 
 What was not run
 ----------------
