@@ -179,8 +179,8 @@ with setup +9.67 ps and hold +4.93 ps, the figures of ``partition_s18a``, and
 23.9 mW on the workload.
 
 The top's first whole run (``signoff run signoff/mtna_top.toml --record``, 8
-jobs, from a worktree of the same commit, so that its lock check had no
-``../shared`` to compare) gave:
+jobs, from a worktree of the same commit, where its lock check was not
+applicable) gave:
 
 .. code-block:: text
 
