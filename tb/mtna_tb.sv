@@ -1544,52 +1544,78 @@ module mtna_tb;
   endtask
 
   // WEIGHTED ORDER
-  // Port 5 loses its slots and queues 36 short frames of its six clients, 108
-  // lines within its credit, with tags still at their reset value. When the
-  // slots come back the packets must leave by least finish tag. The increments
-  // lie close together, so that tags often differ by a few units only.
-  localparam int WFQ_PORT = 5;
+  // Ports 0 and 5 lose their slots and each queues 36 short frames of its six
+  // clients, 108 lines within its credit, with tags still at their reset value.
+  // When the slots come back the packets must leave by least finish tag. The
+  // increments lie close together, so that tags often differ by a few units
+  // only. Port 0's bus stop sees no line from the west and port 5's passes the
+  // lines of five ports, and both ports keep their six clients for the rest of
+  // the run.
+  localparam bit [PORTS-1:0] WFQ_PORTS = 8'h21;
   localparam int WFQ_FRAMES = 36;
 
   task automatic queue_without_slots();
-    for (int c = 0; c < CLIENTS; c++) begin
+    bit waiting;
+    for (int p = 0; p < PORTS; p++) begin
       /* verilator unroll_disable */
-      apb_write(wfq_register(WFQ_PORT, c), 32'(wfq_increments[c]));
-    end
-    configure_clients(WFQ_PORT, CLIENTS);
-    for (int s = WFQ_PORT; s < SLOTS; s += PORTS) begin
-      /* verilator unroll_disable */
-      write_standby(s, '{enable: 1'b0, owner: 3'(WFQ_PORT)});
+      if (WFQ_PORTS[p]) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          /* verilator unroll_disable */
+          apb_write(wfq_register(p, c), 32'(wfq_increments[c]));
+        end
+        configure_clients(p, CLIENTS);
+        for (int s = p; s < SLOTS; s += PORTS) begin
+          /* verilator unroll_disable */
+          write_standby(s, '{enable: 1'b0, owner: 3'(p)});
+        end
+        scoreboard.sent_clients[p] = {};
+        scoreboard.sent_sizes[p] = {};
+        scoreboard.lane_clients[p] = {};
+        traffic_budget[p] = WFQ_FRAMES;
+      end
     end
     switch_table();
 
-    scoreboard.sent_clients[WFQ_PORT] = {};
-    scoreboard.sent_sizes[WFQ_PORT] = {};
-    scoreboard.lane_clients[WFQ_PORT] = {};
-    set_traffic(8'(1 << WFQ_PORT), '{64}, 1'b0, 12, 0);
-    traffic_budget[WFQ_PORT] = WFQ_FRAMES;
-    enable_traffic(8'(1 << WFQ_PORT), 1'b1);
-    while (traffic_budget[WFQ_PORT] > 0) begin
+    set_traffic(WFQ_PORTS, '{64}, 1'b0, 12, 0);
+    enable_traffic(WFQ_PORTS, 1'b1);
+    do begin
       #(100ns);
-    end
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        /* verilator unroll_disable */
+        if (WFQ_PORTS[p] && traffic_budget[p] > 0) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting);
     #(500ns);
-    enable_traffic(8'(1 << WFQ_PORT), 1'b0);
-    traffic_budget[WFQ_PORT] = -1;
+    enable_traffic(WFQ_PORTS, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      if (WFQ_PORTS[p]) begin
+        traffic_budget[p] = -1;
+      end
+    end
   endtask
 
   task automatic expect_weighted_order();
     string error;
     real deadline;
     deadline = $realtime + 4000.0;
-    while (scoreboard.lane_clients[WFQ_PORT].size() < WFQ_FRAMES && $realtime < deadline) begin
-      #(100ns);
-    end
-    error = wfq_order_error(scoreboard.sent_clients[WFQ_PORT], scoreboard.sent_sizes[WFQ_PORT],
-                            scoreboard.lane_clients[WFQ_PORT], wfq_increments);
-    $display("port %0d weighted order: %0d packets, clients %p", WFQ_PORT, scoreboard.lane_clients[WFQ_PORT].size(),
-             scoreboard.lane_clients[WFQ_PORT]);
-    if (error != "") begin
-      scoreboard.fail($sformatf("port %0d weighted order: %s", WFQ_PORT, error));
+    for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      if (WFQ_PORTS[p]) begin
+        while (scoreboard.lane_clients[p].size() < WFQ_FRAMES && $realtime < deadline) begin
+          #(100ns);
+        end
+        error = wfq_order_error(scoreboard.sent_clients[p], scoreboard.sent_sizes[p],
+                                scoreboard.lane_clients[p], wfq_increments);
+        $display("port %0d weighted order: %0d packets, clients %p", p, scoreboard.lane_clients[p].size(),
+                 scoreboard.lane_clients[p]);
+        if (error != "") begin
+          scoreboard.fail($sformatf("port %0d weighted order: %s", p, error));
+        end
+      end
     end
   endtask
 
