@@ -677,7 +677,8 @@ cycle models and directed benches of their own (not in the repository).
        slack and one cycle of slack.
      - Open. A line could count back into the quota at its read while the
        buffer has free lines to spare.
-     - Not covered by the bench. The review's directed bench shows it.
+     - ``quota_switch``, outside the sign-off runs, loses the next frame in
+       7 of its 8 cases on the current design.
    * - CR-29
      - minor
      - With three lines, a packet's first line waited one cycle after its

@@ -93,7 +93,8 @@ markers first set ``MARKER_ROUNDS`` to 16 and pulse ``tx_rst_n``, which gives a
 period of 321 words (0.82 us). That period costs 0.31% of the lane, so 9,600-octet
 frames at line rate are only run with the reset value. The sign-off command
 takes twelve runs at most, so the ``errors`` run, which is ``errors_closed``
-without its last check, is not in the list.
+without its last check, is not in the list. Nor is ``quota_switch``, which
+fails on the current design (CR-28) and is kept as a listed miss.
 
 =============  ===================================================================  ============
 Run            What it checks                                                       Review item
@@ -143,11 +144,11 @@ apb            Reset values, read-back, PSLVERR for strobes, read-only and      
                lands at most once. PBS is read back on every port.
 review         68-octet frames, clients at +100 ppm with an 8-octet average gap,    second review
                ``tx_clk`` at -100 ppm. Then, after a power-on reset with every
-               clock retuned to its nominal rate, port 5 queues 36 frames of six
-               clients with no slot, which must then leave by least finish tag.
-               Port 0 keeps four slots and takes 1,518-octet frames at 75% load,
-               then three ``tx_clk`` pulses, after which every port still
-               carries its offered rate.
+               clock retuned to its nominal rate, ports 0 and 5 each queue 36
+               frames of six clients with no slot, which must then leave by
+               least finish tag. Port 0 keeps four slots and takes 1,518-octet
+               frames of its six clients at 75% load, then three ``tx_clk``
+               pulses, after which every port still carries its offered rate.
 closes         A client frame that ends in a data word, followed by the next start  CR-20,
                word and by an idle word, is cut with RX_FCS_ERRORS +1 and           CR-23
                RX_ABORTS +0. A start word with an error character in any of octets
@@ -176,6 +177,17 @@ line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS
                keep at most 64 ingress lines in use. Every frame must arrive,
                with no idle block inside a lane packet, and RX_ABORTS must stay
                at 0. Bits 0 to 4 of ``+line_rate_checks`` pick the phases.
+quota_switch   The model transmitter drives the receive lanes. Port 0 owns only     CR-28
+               slot 39 or slot 19, and a table switch at the next marker moves it
+               to slot 0. A stored frame of 63 lines ends in the port's last word
+               before that marker, with the next frame's start at each block of
+               the terminate's word or opening the first word after the switch,
+               and a short frame closes each case. The lane words must be those
+               aimed at, every frame must arrive whole, and CLOSED_PACKETS and
+               DROPPED_BLOCKS must not change. Not a sign-off run: on the current
+               design 7 of its 8 cases lose the next frame (CLOSED_PACKETS +1,
+               DROPPED_BLOCKS +117 to +119), and only the case of slot 19 with
+               the start in block 3 passes.
 =============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage
@@ -196,10 +208,12 @@ transmit buffer would then overflow its 64-line quota within a few microseconds,
 where the 200 ppm offset alone needs about 3.3 ms, which is out of reach in a
 short run.
 
-The weighted order in ``review`` is judged packet by packet. Port 5's
-tags are still at their reset value, and its 36 frames of 64 octets (108 lines)
-are all queued before its slots come back, except the first two, which are
-nominated while the queue fills. Each packet on the lanes must belong to a
+The weighted order in ``review`` is judged packet by packet, on port 0,
+whose ingress bus stop sees no line from the west, and on port 5, whose stop
+passes the lines of five ports. Their tags are still at their reset value,
+and each port's 36 frames of 64 octets (108 lines) are all queued before its
+slots come back, except the first two, which are nominated while the queue
+fills. Each packet on the lanes must belong to a
 client whose finish tag is the least of the clients that still have packets
 queued, and its three lines then add three times the client's WFQ_INCREMENT to
 that tag. The interface gives no rule for equal tags, so either client may go

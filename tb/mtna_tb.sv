@@ -1822,6 +1822,7 @@ module mtna_tb;
 
   `include "mtna_reset_sweep.svh"
   `include "mtna_closes.svh"
+  `include "mtna_quota_switch.svh"
   `include "mtna_line_rate.svh"
 
   // WATCHDOG
@@ -1876,6 +1877,7 @@ module mtna_tb;
       "apb": run_apb();
       "review": run_review();
       "closes": run_closes();
+      "quota_switch": run_quota_switch();
       "line_rate": run_line_rate();
       "selftest": run_selftest();
       default: scoreboard.fail({"unknown test ", test_name});
