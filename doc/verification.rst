@@ -93,8 +93,8 @@ markers first set ``MARKER_ROUNDS`` to 16 and pulse ``tx_rst_n``, which gives a
 period of 321 words (0.82 us). That period costs 0.31% of the lane, so 9,600-octet
 frames at line rate are only run with the reset value. The sign-off command
 takes twelve runs at most, so the ``errors`` run, which is ``errors_closed``
-without its last check, is not in the list. Nor is ``quota_switch``, which
-fails on the current design (CR-28) and is kept as a listed miss.
+without its last check, is not in the list, and ``quota_switch`` is run there
+as the last part of ``closes``.
 
 =============  ===================================================================  ============
 Run            What it checks                                                       Review item
@@ -150,8 +150,8 @@ review         68-octet frames, clients at +100 ppm with an 8-octet average gap,
                frames of its six clients at 75% load, then three ``tx_clk``
                pulses, after which every port still carries its offered rate.
 closes         A client frame that ends in a data word, followed by the next start  CR-20,
-               word and by an idle word, is cut with RX_FCS_ERRORS +1 and           CR-23
-               RX_ABORTS +0. A start word with an error character in any of octets
+               word and by an idle word, is cut with RX_FCS_ERRORS +1 and           CR-23,
+               RX_ABORTS +0. A start word with an error character in any of octets  CR-28
                1 to 7 never reaches the far client whole and counts in
                RX_FCS_ERRORS. The model transmitter then drives the receive lanes.
                Frames of 60 to 63 lines on one-slot ports arrive whole, and one of
@@ -165,7 +165,8 @@ closes         A client frame that ends in a data word, followed by the next sta
                five slots, with the port idle and still sending, 8 to 12 blocks
                closed by an error block are sent and 4 to 7 are freed. Frames of
                64 to 66 lines closed at the quota, at each block of a lane word,
-               raise DROPPED_BLOCKS by exactly the blocks after the close.
+               raise DROPPED_BLOCKS by exactly the blocks after the close. Last,
+               the cases of ``quota_switch`` below (24 of them).
 line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4,
                819. First seven ports open 64-octet packets together and port   CR-24,
                0 runs 104-octet frames two words later, at four calendar        CR-25
@@ -179,15 +180,15 @@ line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS
                at 0. Bits 0 to 4 of ``+line_rate_checks`` pick the phases.
 quota_switch   The model transmitter drives the receive lanes. Port 0 owns only     CR-28
                slot 39 or slot 19, and a table switch at the next marker moves it
-               to slot 0. A stored frame of 63 lines ends in the port's last word
-               before that marker, with the next frame's start at each block of
-               the terminate's word or opening the first word after the switch,
-               and a short frame closes each case. The lane words must be those
-               aimed at, every frame must arrive whole, and CLOSED_PACKETS and
-               DROPPED_BLOCKS must not change. Not a sign-off run: on the current
-               design 7 of its 8 cases lose the next frame (CLOSED_PACKETS +1,
-               DROPPED_BLOCKS +117 to +119), and only the case of slot 19 with
-               the start in block 3 passes.
+               to slot 0 or slot 20. A stored frame ends in the port's last word
+               before that marker, and the next frame starts in the terminate's
+               word or opens the first word after the switch. A short frame closes
+               each case. Frames of 63 lines are run from both old slots to both
+               new slots at every start block (16 cases), and frames of 61 and 62
+               lines from slot 39 with the start opening the next word or in block
+               1 (8 cases). The lane words must be those aimed at, every frame must
+               arrive whole, and CLOSED_PACKETS and DROPPED_BLOCKS must not change.
+               The sign-off runs take these cases in ``closes``.
 =============  ===================================================================  ============
 
 A frame whose path is disturbed by a reset, a lane fault or a credit shortage

@@ -736,6 +736,7 @@
     close_early();
     close_after_stored(four_slot_port, word_start);
     close_quota_drops();
+    switch_cases();
     scoreboard.settle('1);
     expect_free_lines();
     apb_read(REG_CLOSED_PACKETS, value);

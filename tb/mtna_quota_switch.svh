@@ -1,6 +1,5 @@
   // STORED FRAME ACROSS A TABLE SWITCH
   localparam int SWITCH_PORT = 0;
-  localparam int STORED_LINES = EGR_QUOTA - 1;
 
   // CASE TRACE
   bit     trace_on = 1'b0;
@@ -63,8 +62,8 @@
   // port's last word before a marker, and the switch is requested in that
   // marker period. The frame of FOLLOW_LENGTH comes at once and a FILL_LENGTH
   // frame closes the case.
-  task automatic switch_case(input int old_slot, input int offset, output string report,
-                             output string problem);
+  task automatic switch_case(input int old_slot, input int new_slot, input int lines, input int offset,
+                             output string report, output string problem);
     int words;
     int first_round;
     int periods;
@@ -81,18 +80,18 @@
     string names [3] = '{"stored frame", "next frame", "frame after them"};
 
     far_switch(single_slot_table(old_slot));
-    far_stage(single_slot_table(0));
+    far_stage(single_slot_table(new_slot));
     apb_read(REG_CLOSED_PACKETS, closed_before);
     apb_read(REG_DROPPED_BLOCKS, dropped_before);
     first = scoreboard.arrivals[SWITCH_PORT].size();
 
     // first word of the case in the round that puts the terminate in the last one
-    words = STORED_LINES + ((offset != 0) ? 1 : 0);
+    words = lines + ((offset != 0) ? 1 : 0);
     first_round = (lane_model.rounds - words % lane_model.rounds) % lane_model.rounds;
     periods = (words + first_round) / lane_model.rounds - 1;
     far_word_wait(SLOTS_PER_LANE * first_round + 5);
 
-    terminate_block = lane_model.pushed[SWITCH_PORT] + offset + BLOCKS_PER_LINE * STORED_LINES - 1;
+    terminate_block = lane_model.pushed[SWITCH_PORT] + offset + BLOCKS_PER_LINE * lines - 1;
     trace_word = terminate_block / BLOCKS_PER_LINE;
     trace_places = '{-1, -1};
     trace_on = 1'b1;
@@ -101,7 +100,7 @@
     join_none
 
     far_idle(SWITCH_PORT, offset);
-    ids[0] = far_frame(SWITCH_PORT, 32 * STORED_LINES - 9, FATE_MUST);
+    ids[0] = far_frame(SWITCH_PORT, 32 * lines - 9, FATE_MUST);
     ids[1] = far_frame(SWITCH_PORT, FOLLOW_LENGTH, FATE_MAY);
     ids[2] = far_frame(SWITCH_PORT, FILL_LENGTH, FATE_MUST);
     far_pad(SWITCH_PORT);
@@ -109,7 +108,7 @@
     repeat (periods) begin
       far_word_wait(1);
     end
-    far_switch(single_slot_table(0));
+    far_switch(single_slot_table(new_slot));
     for (int p = 0; p < PORTS; p++) begin
       /* verilator unroll_disable */
       last_ids[p] = (p == SWITCH_PORT) ? ids[2] : -1;
@@ -156,25 +155,54 @@
       problem = {problem, pick(problem == "", "", ", "), "alignment not reached"};
     end
 
-    report = $sformatf("slot %0d then slot 0, stored frame of %0d lines from block %0d, next start %s, words %s at lane words %0d and %0d of their periods",
-                       old_slot, STORED_LINES, offset, pick(offset != 0, "in the terminate's word", "in the next word"),
+    report = $sformatf("slot %0d then slot %0d, stored frame of %0d lines from block %0d, next start %s, words %s at lane words %0d and %0d of their periods",
+                       old_slot, new_slot, lines, offset, pick(offset != 0, "in the terminate's word", "in the next word"),
                        seen, trace_places[0], trace_places[1]);
     report = {report, ": ", pick(problem == "", "every frame whole", problem)};
   endtask
 
   // Port 0 owns one slot at calendar position 19, in lane 1 (slot 39) or lane 0
-  // (slot 19), and a table switch at the next marker moves it to slot 0. Its
-  // next word then comes within a few core cycles of the word that ends a
-  // stored frame of 63 lines. The next frame starts in the terminate's word
-  // from blocks 1 to 3, or opens the word after the switch. Every frame must
-  // arrive whole, and CLOSED_PACKETS and DROPPED_BLOCKS must stay. The design
-  // does not pass this yet, so the run is kept out of the sign-off runs.
-  task automatic run_quota_switch();
+  // (slot 19), and a table switch at the next marker moves it to slot 0 or slot
+  // 20. Its next word then comes within a few core cycles of the word that ends
+  // a stored frame. Frames of 63 lines are run from both old slots at every
+  // start block. Frames of 61 and 62 lines are run from slot 39, the shortest
+  // gap, with the next start opening the next word or in block 1 of the
+  // terminate's word. Every frame must arrive whole, and CLOSED_PACKETS and
+  // DROPPED_BLOCKS must stay.
+  task automatic switch_cases();
     int old_slots [2] = '{39, 19};
+    int new_slots [2] = '{0, 20};
     string report;
     string problem;
     int misses;
     int cases;
+    misses = 0;
+    cases = 0;
+    for (int lines = EGR_QUOTA - 3; lines < EGR_QUOTA; lines++) begin
+      /* verilator unroll_disable */
+      foreach (old_slots[i]) begin
+        foreach (new_slots[j]) begin
+          for (int offset = 0; offset < BLOCKS_PER_LINE; offset++) begin
+            /* verilator unroll_disable */
+            if (lines == EGR_QUOTA - 1 || (old_slots[i] == 39 && offset < 2)) begin
+              switch_case(old_slots[i], new_slots[j], lines, offset, report, problem);
+              $display("%s", report);
+              cases++;
+              if (problem != "") begin
+                misses++;
+              end
+            end
+          end
+        end
+      end
+    end
+    if (misses > 0) begin
+      scoreboard.fail($sformatf("%0d of %0d cases of a stored frame of 61 to 63 lines and the frames after it across a table switch lost or cut a frame or counted a close",
+                                misses, cases));
+    end
+  endtask
+
+  task automatic run_quota_switch();
     logic [31:0] value;
     nominal_clocks();
     power_on_reset();
@@ -182,25 +210,7 @@
     set_marker_rounds(TUNED_ROUNDS);
     far_end_start();
     scoreboard.settle('1);
-
-    misses = 0;
-    cases = 0;
-    foreach (old_slots[i]) begin
-      for (int offset = 0; offset < BLOCKS_PER_LINE; offset++) begin
-        /* verilator unroll_disable */
-        switch_case(old_slots[i], offset, report, problem);
-        $display("%s", report);
-        cases++;
-        if (problem != "") begin
-          misses++;
-        end
-      end
-    end
-
-    if (misses > 0) begin
-      scoreboard.fail($sformatf("%0d of %0d cases of a stored frame of 63 lines and the frames after it across a table switch lost or cut a frame or counted a close",
-                                misses, cases));
-    end
+    switch_cases();
     traffic_stopped_ns = $realtime;
     expect_free_lines();
     apb_read(REG_CLOSED_PACKETS, value);

@@ -1826,9 +1826,16 @@ module mtna_tb;
   `include "mtna_line_rate.svh"
 
   // WATCHDOG
+  // The stored frames across table switches take about 160 us on one slot.
   initial begin
+    string watched_test;
+    realtime allowance;
     void'($value$plusargs("window_ns=%f", workload_window_ns));
-    #(150us + (workload_window_ns - 12000.0) * 1ns);
+    allowance = 150us;
+    if ($value$plusargs("test=%s", watched_test) && (watched_test == "closes" || watched_test == "quota_switch")) begin
+      allowance = 400us;
+    end
+    #(allowance + (workload_window_ns - 12000.0) * 1ns);
     $display("ERROR at %0.1f ns: watchdog, run did not finish", $realtime);
     $display("BENCH FAIL");
     $finish;
