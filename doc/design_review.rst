@@ -669,16 +669,17 @@ cycle models and directed benches of their own (not in the repository).
      - moderate
      - A table switch puts a one-slot port's next slot word 5 or 6 cycles
        after the word that ends a 63-line stored frame (slot 39 or 19 before
-       the switch, slot 0 after). The quota counts the first line back 7
-       cycles after the terminate's operation, so the next word still finds
-       63 lines, and the frame after the stored one is lost, whether its
-       start shares the terminate's word or opens the next word (CLOSED_PACKETS
-       +1, DROPPED_BLOCKS +117 to +119). Gaps of 7 and 8 cycles pass with no
-       slack and one cycle of slack.
-     - Open. A line could count back into the quota at its read while the
-       buffer has free lines to spare.
-     - ``quota_switch``, outside the sign-off runs, loses the next frame in
-       7 of its 8 cases on the current design.
+       the switch, slot 0 or 20 after). The quota counted the first line back
+       7 cycles after the terminate's operation, so the next word still found
+       63 lines, and the frame after the stored one was lost, whether its
+       start shared the terminate's word or opened the next word (CLOSED_PACKETS
+       +1, DROPPED_BLOCKS +117 to +119).
+     - While the egress buffer holds 32 free lines or more, a line goes back
+       to its port's quota at its read, three cycles sooner (CR-30 to CR-32).
+     - ``closes`` runs the 24 cases of ``quota_switch`` (stored frames of 61
+       to 63 lines, slot 39 or 19 to slot 0 or 20, the next start at each
+       block). On the RTL of commit ``12bde6e`` 10 of them lose the next
+       frame, all after 63 lines. None does now.
    * - CR-29
      - minor
      - With three lines, a packet's first line waited one cycle after its
@@ -708,3 +709,59 @@ word (56 cases, DROPPED_BLOCKS exact), a held packet with the reader stopped,
 a lane reset during a staged start and during a held packet, and that a packet
 held at a full quota always has 62 lines already handed to the reader ahead of
 it, so it cannot lock up.
+
+Review of the quota release
+---------------------------
+
+The repair of CR-28 changes when the egress reader gives a line back to its
+port's quota. It was reviewed by a reviewer with no part in it, who had the
+requirements, the specification and the change, and worked cases through the
+RTL with unit benches of the reader and buffer and directed benches of the
+top (not in the repository). The first version counted a line at its read only
+when no line read three cycles earlier went back in the same cycle, so that
+reassembly saw one release a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-30
+     - moderate
+     - Once one line went back late, every line read three cycles after it
+       went back late too while the reader issued every cycle, even with
+       EGRESS_FREE far above 32. Case: ports 1 to 7 at 63 lines with their
+       credits released at once, and a one-slot port storing 63 lines. After
+       one cycle at 31 free lines no line was counted at its read up to 72
+       free lines, and the next frame's start was refused in 24 of 24 cases.
+     - Reassembly takes a release counted at the read and a late release in
+       the same cycle, so no line waits for another.
+     - The review's directed bench (not in the repository).
+   * - CR-31
+     - minor
+     - A line counted at its read helps only if the reader picks the port
+       within one or two cycles. With other ready ports at equal credit,
+       round robin kept a one-slot port behind seven others, and the next
+       start was refused with EGRESS_FREE at 120 (9 of 24 such cases).
+     - The reader ranks a port at its full quota first.
+     - The review's directed bench (not in the repository). With two or
+       more ports at a full quota at once, one of them can still wait.
+   * - CR-32
+     - minor
+     - The specification's bound for the rows counted back ahead of their
+       allocation took 2 unseen allocations, where the registered count
+       lags by up to five cycles (5 rows a bank). The conclusion holds with
+       3 rows to spare in each bank.
+     - The specification gives the five-cycle lag.
+     - By reading.
+
+Checked and found sound by the reviewer: every read released exactly once
+(about 10.1 million reads in 165 random unit runs with skipped lines,
+realignments, resets in mid-flight and EGRESS_FREE crossing 32 both ways), no
+allocation from an empty bank, no port above 64 lines, the start table, the
+hold at a full quota and the 62-line close unchanged, and every bench run of
+the repository passing with the first version.

@@ -277,6 +277,19 @@ Because a chain alternates banks, 64 lines are 32 of each bank, and eight
 ports at their quota fill both 256-line banks exactly, so an allocation always
 finds a row.
 
+A line normally goes back to its port's quota two cycles after the reader frees
+it, when its row can be allocated again. While EGRESS_FREE reads 32 or more, a
+line goes back at its read, three cycles sooner, and reassembly takes a release
+of each kind in one cycle. This matters after a table switch, where the marker
+word alone separates a one-slot port's slot at position 19 from its slot at
+position 0, so its next slot word comes 5 or 6 cycles after the word that ends
+a stored frame. The reader ranks a port at its full quota first, so the stored
+frame's first line is read as soon as it is handed over and is back in the
+quota by that slot word. The count seen at the select lags the allocations by
+up to five cycles, in which each bank gives out at most five rows. With 32 free
+lines, of which 8 are tail lines, each bank still holds at least 8 free rows at
+the count, so at least 3 remain for the lines counted ahead of their rows.
+
 Egress reader
 -------------
 
@@ -288,8 +301,9 @@ the other bank, so those banks are the current allocations crossed over. The
 read address and read enable are registered at the end of the select, so the
 SRAM address passes only the buffer's write mux after the flops.
 
-The select ranks the ready ports by free credit, most first, which puts first
-the ports with the fewest lines on their way to the transmit buffer. Ties go
+The select ranks the ready ports at their full quota first, and then by free
+credit, most first, which puts first the ports with the fewest lines on their
+way to the transmit buffer. Ties go
 round robin from the last port served. The best port of each bank and the best
 port overall are found from flops, and the late bank information only chooses
 between the two bank winners:

@@ -17,6 +17,8 @@ module mtna_egress_reader
 
   // CREDITS
   input  logic [PORTS-1:0]    egr_credit,
+  input  logic                lines_spare,     // the buffer holds 32 free lines or more
+  input  logic [PORTS-1:0]    quota_full,      // ports at their full quota, one cycle late
 
   // BUFFER
   input  logic [EGR_BANKS-1:0] bank_next,      // banks that the writes take in the next cycle
@@ -29,6 +31,8 @@ module mtna_egress_reader
   input  logic                read_error,
   output logic                free_valid,
   output logic [8:0]          free_address,
+  output logic                release_read_valid,  // quota given back at the read
+  output logic [PORT_W-1:0]   release_read_port,
   output logic                release_valid,   // two cycles after the free
   output logic [PORT_W-1:0]   release_port,
 
@@ -43,11 +47,13 @@ module mtna_egress_reader
 );
 
   // RANKS
-  // The select takes the port of highest key: free credit first, then whether the
-  // port lies above the last one served, then the inverted port number, so that ties
-  // go round robin and no two keys are equal. The bank of the head line comes last.
-  // The fields that the read stage needs travel with the key through the tree.
-  localparam int KEY_W = 1 + 4 + 1 + PORT_W + 1;
+  // The select takes the port of highest key: a port at its full quota first, so
+  // that the line which makes room for its next packet is read at once, then free
+  // credit, then whether the port lies above the last one served, then the inverted
+  // port number, so that ties go round robin and no two keys are equal. The bank of
+  // the head line comes last. The fields that the read stage needs travel with the
+  // key through the tree.
+  localparam int KEY_W = 1 + 1 + 4 + 1 + PORT_W + 1;
 
   typedef struct packed {
     logic [KEY_W-1:0] key;
@@ -147,7 +153,7 @@ module mtna_egress_reader
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      candidate[p].key = {ready[p], credit[p], upper_mask[p], ~PORT_W'(p), head_bank[p]};
+      candidate[p].key = {ready[p], quota_full[p], credit[p], upper_mask[p], ~PORT_W'(p), head_bank[p]};
       candidate[p].head = next_head[p];
       candidate[p].start = next_start[p];
       candidate[p].skip_mode = next_skip_mode[p];
@@ -183,14 +189,17 @@ module mtna_egress_reader
   logic                 read_start;
   logic                 read_skip_mode;
   logic                 read_credit;
+  logic                 read_counted;  // quota given back at the read
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_valid <= 1'b0;
       read_mask <= '0;
+      read_counted <= 1'b0;
     end else begin
       read_valid <= issue;
       read_mask <= issue_mask;
+      read_counted <= issue && lines_spare;
     end
   end
 
@@ -336,18 +345,27 @@ module mtna_egress_reader
     ebus_count <= read_count;
   end
 
-  // RELEASE DELAY
-  // The port quota is given back two cycles after the free, once the buffer can
-  // already hand the row out again.
-  logic             release_delay_valid;
+  // QUOTA RELEASE
+  // A line normally goes back to its port's quota two cycles after the free, once
+  // the buffer can hand the row out again. With 32 free lines or more it goes back
+  // at the read instead, three cycles sooner, so that a one-slot port's next slot
+  // word after a table switch finds the first line of a stored frame already gone.
+  // Both kinds of release can come in one cycle.
+  logic              return_counted;
+  logic              release_delay_valid;
   logic [PORT_W-1:0] release_delay_port;
+
+  assign release_read_valid = read_counted;
+  assign release_read_port = read_port;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      return_counted <= 1'b0;
       release_delay_valid <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      release_delay_valid <= return_valid;
+      return_counted <= read_counted;
+      release_delay_valid <= return_valid && !return_counted;
       release_valid <= release_delay_valid;
     end
   end
