@@ -435,26 +435,30 @@ Open items
 
 The block is not signed off until one ``make signoff`` from a clean checkout
 gives SIGNOFF PASS at both levels with every own check passing. The current
-layouts are runs ``partition_s21a`` and ``top_s21c`` (``runs/closure_round9.rst``),
-of the RTL and scripts of commit ``ec7ae1f``. The
-partition's whole sign-off run ends in SIGNOFF PASS. The top's first whole
-run found every mode and corner's slack met and failed only on the pending
-row of the previous layout's setup miss, which was removed. A second whole
-run had passed routing and gate-level simulation as well when these notes
-were written, and its DRC, mutant and audit checks had not reported.
-Every own check passes, and the top's starting utilization (64.2% against the
-specification's 62%) stands in ``signoff/pending``, as does the top's mutant
-check, which catches 25 of 30 against a bar of 85% on this RTL.
+layouts are runs ``partition_s21a`` and ``top_s23a`` (``runs/closure_round10.rst``),
+of the RTL and scripts of commit ``72d95bd``. The state of their sign-off runs
+is given in the README. The top's starting utilization (64.2% against the
+specification's 62%) stands in ``signoff/pending``.
+
+Egress can fall below 200 Gb/s where frames follow each other directly on a
+lane. The client transmit then leaves 5 to 10 idle words between two frames
+where a 12-octet gap takes two at most, because the transmit buffer needs two
+lines of the next frame before the gap runs out, and the top hands a packet to
+the reader only with its second line. A bench phase of length steps outside
+the repository, with clients 50 ppm fast, ``tx_clk`` nominal and 50 ns of lane
+skew, found such lapses of 4 to 10 idle words (``runs/closure_round10.rst``),
+while the bench's workload run reads 200.01 Gb/s. No frame is lost or cut by
+it.
 
 The design reviews left these weaknesses, which no run of the bench covers
-(*Design review*, items CR-15, CR-21, CR-28 and CR-29):
+(*Design review*, items CR-15, CR-21, CR-29 and CR-31):
 
 =========  ===============================================  ===========================================
 Item       Case                                             Bearing on the chip
 =========  ===============================================  ===========================================
-CR-28      a table switch brings a one-slot port's next     the frame after a stored frame of about
-           slot word within 6 cycles of the word that       2,000 octets can be lost, counted in
-           ends a 63-line stored frame                      CLOSED_PACKETS
+CR-31      two or more ports reach a full quota at once,    the frame after a stored frame of about
+           and a table switch brings one of them a slot     2,000 octets can be lost, counted in
+           word within 6 cycles of its stored frame's end   CLOSED_PACKETS
 CR-21      a short packet of a slow port that waits for     one errored fragment less at the client
            its close is freed by a realignment that comes
            first

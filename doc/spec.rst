@@ -284,8 +284,9 @@ of each kind in one cycle. This matters after a table switch, where the marker
 word alone separates a one-slot port's slot at position 19 from its slot at
 position 0, so its next slot word comes 5 or 6 cycles after the word that ends
 a stored frame. The reader ranks a port at its full quota first, so the stored
-frame's first line is read as soon as it is handed over and is back in the
-quota by that slot word. The count seen at the select lags the allocations by
+frame's first line is read as soon as it is handed over, unless another port
+at its full quota is read first, and is then back in the quota by that slot
+word. The count seen at the select lags the allocations by
 up to five cycles, in which each bank gives out at most five rows. With 32 free
 lines, of which 8 are tail lines, each bank still holds at least 8 free rows at
 the count, so at least 3 remain for the lines counted ahead of their rows.

@@ -671,8 +671,17 @@ table check's last-port constant (equivalent, see above), the repacker's
 ``last_eop`` select with ``used == 1`` held true, port 0's ``own_sent``
 inverted in its ingress bus stop, and a carry constant of a receive counter.
 By reading, the repacker mutant changes only the held count by which the
-scheduler ranks the port. None of the five has a check yet, and the miss
-stands in ``signoff/pending``.
+scheduler ranks the port.
+
+The ``review`` run now queues ports 0 and 5 together in its weighted-order
+phase, which catches the ``own_sent`` mutant. The top's whole sign-off run of
+``top_s21c``, on the RTL of commit ``ec7ae1f`` with the bench of commit
+``12bde6e``, then caught 26 of 30 (87%) and 16 of 20 (80%), so both bars are
+met and the pending row was removed. Its survivors of the whole draw are the
+pad blocks of port 4's error line and the table check's last-port constant
+(both equivalent, see above), the repacker's ``last_eop`` select, and nibble 5
+of port 3's RX_FCS_ERRORS (bits 23 to 20, 2^20 events). The four survivors of
+the control draw were not read before that run's folder was reused.
 
 Receive buffer overflow
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -109,6 +109,7 @@ top_s21a          mtna_top  routed   +11.3     0         +11.1    n/a      0    
 top_s21b          mtna_top  routing  -151.7    n/a       n/a      n/a      1,749 n/a      n/a           n/a
 top_s21c          mtna_top  routed   +10.8     0         +10.1    0        0     121,240  64.2%         69.4%
 top_s21d          mtna_top  routing  -168.3    n/a       n/a      n/a      74    n/a      n/a           n/a
+top_s23a          mtna_top  routed   +10.8     0         +10.1    0        0     120,880  64.2%         69.6%
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -133,5 +134,7 @@ Records:
 - ``closure_round7.rst`` (runs ``partition_s18a`` and ``top_s18a`` to ``top_s18e``)
 - ``closure_round8.rst`` (runs ``top_s19a`` to ``top_s19f``)
 - ``closure_round9.rst`` (runs ``partition_s21a`` and ``top_s21a`` to ``top_s21d``)
+- ``closure_round10.rst`` (run ``top_s23a``, and the last whole sign-off run
+  of ``top_s21c``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)

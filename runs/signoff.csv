@@ -17,21 +17,21 @@ mtna_port,setup_slack_ns,0.00967
 mtna_port,synth_cells,35569
 mtna_port,timed_endpoints,46691
 mtna_port,wire_length_um,260272
-mtna_top,bench_cycles,28681
+mtna_top,bench_cycles,28801
 mtna_top,bench_deskew_blocks_lost,0
 mtna_top,bench_egress_gbps,200.01
 mtna_top,bench_ingress_gbps,200.01
 mtna_top,bench_lane_skew_ns,60
-mtna_top,cell_area_um2,19311.5
+mtna_top,cell_area_um2,20022.2
 mtna_top,core_area_um2,132713
 mtna_top,die_area_um2,132713
 mtna_top,excepted_endpoints,1673
 mtna_top,exceptions,25
-mtna_top,hold_slack_ns,0.001105
+mtna_top,hold_slack_ns,0.009183
 mtna_top,max_delays_ns,1.933
 mtna_top,period_ns,0.833
-mtna_top,power_mw,474.073
-mtna_top,setup_slack_ns,-0.000771
-mtna_top,synth_cells,70187
-mtna_top,timed_endpoints,110013
-mtna_top,wire_length_um,1.2065e+06
+mtna_top,power_mw,283.679
+mtna_top,setup_slack_ns,0.023265
+mtna_top,synth_cells,74017
+mtna_top,timed_endpoints,119325
+mtna_top,wire_length_um,1.28915e+06

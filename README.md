@@ -8,7 +8,7 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s21c](runs/mtna_top.png)
+![Routed top level, run top_s23a](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
@@ -17,91 +17,92 @@ off**. The partition `mtna_port` ends in SIGNOFF PASS; the top `mtna_top`
 does not.
 
 Since the release the top's layout was reworked in closure rounds
-(`runs/closure_round2.rst` to `runs/closure_round8.rst`), and simulation
+(`runs/closure_round2.rst` to `runs/closure_round10.rst`), and simulation
 against the interface found the defects listed under *RTL freeze*, which the
-RTL was changed for. The ninth round (`runs/closure_round9.rst`) changed the
-scheduler's ranking, gave each repacker a third line and changed reassembly's
-start rule, and laid the top out again at a higher placement density. The
-current layouts are runs `partition_s21a` and `top_s21c`, of the RTL and
-scripts of commit `ec7ae1f`. The sign-off command and the own checks ran on
-them from the working tree, not from a clean checkout.
+RTL was changed for. The tenth round gives a line back to its port's egress
+quota at its read, so that the frame after a stored frame is kept across a
+table switch, and lays the top out again. The current layouts are runs
+`partition_s21a` and `top_s23a`, of the RTL and scripts of commit `72d95bd`.
+The sign-off command and the own checks run on them from the working tree,
+not from a clean checkout.
 
-The partition's whole sign-off run on `partition_s21a` ends in SIGNOFF PASS
-with 27 checks passed (setup +9.7 ps, hold +4.9 ps). The top's first whole
-run on `top_s21c` passed 15 checks, among them LVS, equivalence, the bench (28
-of 28), power, electrical, parasitics, corners and IR, and its slack check
-found every mode and corner met and failed only on the pending row of the
-previous layout's setup miss. The row was removed and the run stopped before
-its routing, DRC, mutant, gate-level and audit checks had reported. Every own
-check passes, and the top's starting utilization (64.2% against 62%) stands
-in `signoff/pending`. A second whole run of the top, with the row removed,
-had passed 20 checks when this was written, among them slack (45 of 45),
-bench (28 of 28), coverage, power, IR (1.34% and 1.21%), gate-level
-simulation (24 of 24) and routing; its DRC, mutant, SDC audit, level and goal
-checks had not reported, so the top has no verdict on this layout. CI's run of the sign-off command
-on the same RTL catches 25 of 30 of the top's mutants against a bar of 85%,
-which stands in `signoff/pending` too. The block is **not signed off**.
+The partition's whole sign-off run with the bench of commit `72d95bd` ends
+in SIGNOFF PASS with 27 checks passed (setup +9.7 ps, hold +4.9 ps, mutants 28
+of 30 and 14 of 20). The top's whole run on `top_s23a` had, when this was
+written, passed lock, placement, size, structure, design, grid, crossings,
+LVS, equivalence, parasitics, electrical, slack (45 of 45, setup +20.6 ps and
+hold +9.3 ps), corners, coverage, RTL, power, the bench (28 of 28), macros,
+routing and gate-level simulation (24 of 24), and failed IR on VSS with 2.03%
+against the top's 1.5%, at three clock cells at the west end of an 11 um
+stretch of the north row whose rail is fed from its east end. Its DRC,
+mutant, SDC audit, level and goal checks had not reported. The own clock-path slew check fails by 4.5 ps
+at one deskew macro's clock pin, and every other own check passes. Both
+misses stand in `signoff/pending` with their causes. The previous top layout,
+`top_s21c`, passed 28 of its 29 checks and failed the level check only,
+because the bench had changed after the partition's run
+(`runs/closure_round10.rst`). The block is **not signed off**.
 
 ## Targets and results
 
-Figures are from runs `partition_s21a` and `top_s21c`, with the sign-off
+Figures are from runs `partition_s21a` and `top_s23a`, with the sign-off
 command and the own checks run on them from the working tree of commit
-`ec7ae1f`, and from the bench of that commit.
+`72d95bd`, and from the bench of that commit. The top's sign-off run had not
+finished when this was written (see above).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +9.7 ps, hold +4.9 ps in every mode and corner | sign-off, `partition_s21a` |
-| Core clock, top | as above | met in every mode and corner by sign-off's slack check; the flow's final check reads setup +10.8 ps and hold +10.1 ps | sign-off, `top_s21c` |
+| Core clock, top | as above | setup +20.6 ps, hold +9.3 ps in every mode and corner (sign-off's slack check); the flow's final check reads setup +10.8 ps and hold +10.1 ps | sign-off, `top_s23a` |
 | Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | top flat 52.6 ps (functional) and 58.7 ps (shift) at the slow corner, at SRAM clock buffers | `make clock_slew`, `top_s21c` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 461.0 to 598.7 ps, skew 57.1 ps | `make clock_tree`, `top_s21c` |
-| Other clocks | 380 ps, 60 ps at the top; 650 ps, 120 ps into the partitions | met; the closest are `tx_clk` with 119.5 ps of skew across levels and `mtn1_rx_clk` at 332.0 ps and 46.8 ps | `make clock_tree`, `top_s21c` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 95.0 ps (`u_mtn0_rx.wr_gray`), worst delay 477.8 ps (`u_mtn1_rx.wr_gray`) | `make crossing_report`, `top_s21c` |
-| Flat timing across levels | every path of both modes at both corners | passes; functional setup +10.8 ps and hold +9.8 ps, shift hold +9.8 ps (fast) and +22.6 ps (slow) | `make flat_timing`, `top_s21c` |
-| Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s21c` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.34% VDD, 1.21% VSS (`runs/mtna_top_ir.png`) | sign-off |
+| Clock-path slew | 60 ps at every tree pin (specification) | **64.5 ps** at the clock pin of one `mtn1_rx` deskew macro at the slow corner, in both modes, in `signoff/pending`; every other pin within 53.9 ps | `make clock_slew`, `top_s23a` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 457.5 to 588.3 ps, skew 55.3 ps | `make clock_tree`, `top_s23a` |
+| Other clocks | 380 ps, 60 ps at the top; 650 ps, 120 ps into the partitions | met; `tx_clk` 371.3 to 481.1 ps with 46.6 ps of skew across levels, `mtn1_rx_clk` 169.2 to 227.9 ps with 26.7 ps | `make clock_tree`, `top_s23a` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 89.2 ps (`u_mtn1_rx.wr_gray`), worst delay 564.1 ps (`u_mtn0_rx.wr_gray`) | `make crossing_report`, `top_s23a` |
+| Flat timing across levels | every path of both modes at both corners | passes; functional setup +11.3 ps and hold +9.8 ps, shift hold +8.6 ps (fast) and +22.6 ps (slow) | `make flat_timing`, `top_s23a` |
+| Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s23a` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.34% VDD and **2.03% VSS** at the west end of a north-row stretch, in `signoff/pending` (`runs/mtna_top_ir.png`; `top_s21c` read 1.34% and 1.21%) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow and sign-off's routing check passes, its DRC check had not reported | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top **83%** (25 of 30) and 80%, in `signoff/pending` | sign-off (partition), CI's run of the sign-off command (top) |
-| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top 98.7% and 97.5% | sign-off (partition), CI's run of the sign-off command (top) |
+| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's routing check passes, and its DRC check passed on `top_s21c` and had not reported on `top_s23a` | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 87% (26 of 30) and 80% on the RTL of `top_s21c`, not yet reported on `72d95bd` | sign-off |
+| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top passes (98.7% of lines on the RTL of `top_s21c`) | sign-off |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
-| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,061 synthesized | synthesis, `top_s21c` |
-| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 13.2% of 121,240 (top) | own check |
+| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,087 synthesized | synthesis, `top_s23a` |
+| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 12.7% of 120,880 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
-| Starting utilization | 68% partitions, 62% top | 67.8% and **64.2%** (placed 71.4% and 69.4%); the top's miss stands in `signoff/pending` | floorplan check |
+| Starting utilization | 68% partitions, 62% top | 67.8% and **64.2%** (placed 71.4% and 69.6%); the top's miss stands in `signoff/pending` | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
-| Scan chains | at most 2,000 flops | 1,407 (partition), 1,519 (top); all 80 chains shift through | `make scan_shift` |
+| Scan chains | at most 2,000 flops | 1,407 (partition), 1,520 (top); all 80 chains shift through | `make scan_shift` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
-| Egress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
+| Egress throughput | 200 Gb/s | 200.01 Gb/s; idle words of 4 to 10 between frames that follow directly on a lane were found outside the sign-off runs, see the integration notes | bench `workload` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Timing models | within the tolerance of each arc (timing models note) | every arc of both levels at all three corners (5,719 and 9,563 a corner) | `make compare_models`, `top_s21c` |
-| Power | none | partition 23.9 mW on the workload; the top's power check passed, its figure was not read | sign-off |
+| Timing models | within the tolerance of each arc (timing models note) | every arc of both levels at all three corners (5,719 and 9,563 a corner) | `make compare_models`, `top_s23a` |
+| Power | none | partition 23.9 mW on the workload; top 283.7 mW on `top_s21c`, and the check passed on `top_s23a` | sign-off |
 
 Clock insertion and skew at the slow corner, both levels timed flat
-(`make clock_tree`, and `scripts/test_clock_tree.tcl` for `test_clk`, on run
-`top_s21c`; the integration notes give the release's typical and fast
-corners):
+(`make clock_tree` on run `top_s23a`, and `scripts/test_clock_tree.tcl` for
+`test_clk` on run `top_s21c`; the integration notes give the release's
+typical and fast corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 92,662 | 461 to 599 | 57 | 650, 120 |
-| `tx_clk` | 1,580 | 377 to 562 | 120 (119.5) | 650, 120 |
+| `core_clk` | 92,672 | 458 to 588 | 55 | 650, 120 |
+| `tx_clk` | 1,580 | 371 to 481 | 47 | 650, 120 |
 | `port<p>_rx_clk` | 2,442 each | 178 to 231 | 18 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 173 to 215 | 10 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 243 to 332 | 47 | 380, 60 |
-| `apb_clk` | 95 | 272 to 318 | 5 | 380, 60 |
-| `test_clk` (shift) | 114,439 | 370 to 641 | 199 | none |
+| `mtn0_rx_clk` | 283 | 158 to 197 | 8 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 169 to 228 | 27 | 380, 60 |
+| `apb_clk` | 95 | 221 to 263 | 6 | 380, 60 |
+| `test_clk` (shift, `top_s21c`) | 114,439 | 370 to 641 | 199 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round9.rst`
-the causes and fixes of the nine closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round10.rst`
+the causes and fixes of the ten closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 64.2% of the area outside the partitions | `top_s21c`; outline unchanged since `top_routing` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 64.2% of the area outside the partitions | `top_s23a`; outline unchanged since `top_routing` |
 | `mtna_port` | 60.05 x 162.00 | 67.8% | `partition_s21a`; outline unchanged since `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
@@ -124,9 +125,10 @@ where it was freed unsent (the bench's failing `errors_closed` run).
 After release 1.0, simulation of the top against the interface found the
 defects below, and a reading of the top's constraints a reset bound that
 constrained nothing. The RTL changed for each of them. The current layouts,
-`partition_s21a` and `top_s21c` (`runs/closure_round9.rst`), are of the RTL
-of commit `ec7ae1f`. The changes of the scheduler, repackers and reassembly
-were reviewed as the plan was (`doc/design_review.rst`, items CR-16 to CR-29).
+`partition_s21a` and `top_s23a` (`runs/closure_round10.rst`), are of the RTL
+of commit `72d95bd`. The changes of the scheduler, repackers, reassembly and
+the egress reader's quota release were reviewed as the plan was
+(`doc/design_review.rst`, items CR-16 to CR-32).
 
 | Defect | Change |
 | --- | --- |
@@ -138,6 +140,7 @@ were reviewed as the plan was (`doc/design_review.rst`, items CR-16 to CR-29).
 | DROPPED_BLOCKS left out the blocks after a quota close in the close's own lane word | they are counted |
 | early closes on a slow port were sent only at some start positions | every short packet of a slow port takes a free line write and is handed to the reader |
 | a packet closed in the lane word of its second line was freed | it is queued with its lines and sent ending in an error block |
+| the frame after a 63-line stored frame was lost when a table switch brought the port's next slot word within 6 cycles | a line goes back to its port's quota at its read while 32 lines or more are free, both kinds of release count in one cycle, and the reader ranks a port at its full quota first |
 | a frame ended by the next start counted in RX_ABORTS | it counts in RX_FCS_ERRORS |
 | an error character in a start word passed as data | a start word that is not the preamble starts an errored frame |
 | data blocks carried the sync header 2'b01, sent in the reverse of IEEE 802.3 Clause 49's order | data blocks carry 2'b10 and control blocks 2'b01, bit 0 first |
@@ -147,9 +150,12 @@ The tests for these are the bench runs `line_rate` and `closes` and the sync
 header check of the lane monitor, each seen to fail on the RTL before the
 change: the opened-together and port 7 cases of `line_rate`, and the frames
 after stored frames and the DROPPED_BLOCKS reads of `closes`, on the RTL of
-commit `c15bf68`. Two weaknesses that the reviews found stay open (CR-28 and
-CR-29, listed in the integration notes). The layouts were made anew, not by
-ECO, so no ECO script or patch is left to keep.
+commit `c15bf68`, and the table-switch cases at the end of `closes` on the RTL
+of commit `12bde6e`. Weaknesses that the reviews found stay open (CR-29 and
+CR-31 among them, listed in the integration notes), and so do the idle words
+that the client transmit can leave between frames that follow each other
+directly on a lane. The layouts were made anew, not by ECO, so no ECO script
+or patch is left to keep.
 
 ## Using the repository
 
