@@ -680,8 +680,12 @@ phase, which catches the ``own_sent`` mutant. The top's whole sign-off run of
 met and the pending row was removed. Its survivors of the whole draw are the
 pad blocks of port 4's error line and the table check's last-port constant
 (both equivalent, see above), the repacker's ``last_eop`` select, and nibble 5
-of port 3's RX_FCS_ERRORS (bits 23 to 20, 2^20 events). The four survivors of
-the control draw were not read before that run's folder was reused.
+of port 3's RX_FCS_ERRORS (bits 23 to 20, 2^20 events). Its control
+survivors are four of those listed above: ``eop_ahead`` of the transmit
+buffer, the reset of ``frames_next``, ``tail1_data`` loaded without
+``advance``, and the reset of ``port_lines``. The whole run of ``top_s23a``,
+on the RTL of commit ``72d95bd``, left the same eight survivors, so the quota
+release changed neither draw.
 
 Receive buffer overflow
 ~~~~~~~~~~~~~~~~~~~~~~~

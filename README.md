@@ -32,10 +32,10 @@ of 30 and 14 of 20). The top's whole run on `top_s23a` had, when this was
 written, passed lock, placement, size, structure, design, grid, crossings,
 LVS, equivalence, parasitics, electrical, slack (45 of 45, setup +20.6 ps and
 hold +9.3 ps), corners, coverage, RTL, power, the bench (28 of 28), macros,
-routing and gate-level simulation (24 of 24), and failed IR on VSS with 2.03%
-against the top's 1.5%, at three clock cells at the west end of an 11 um
-stretch of the north row whose rail is fed from its east end. Its DRC,
-mutant, SDC audit, level and goal checks had not reported. The own clock-path slew check fails by 4.5 ps
+routing, gate-level simulation (24 of 24), mutants (26 of 30 and 16 of 20)
+and DRC, and failed IR on VSS with 2.03% against the top's 1.5%, at three
+clock cells at the west end of an 11 um stretch of the north row whose rail is
+fed from its east end. Its SDC audit, level and goal checks had not reported. The own clock-path slew check fails by 4.5 ps
 at one deskew macro's clock pin, and every other own check passes. Both
 misses stand in `signoff/pending` with their causes. The previous top layout,
 `top_s21c`, passed 28 of its 29 checks and failed the level check only,
@@ -62,8 +62,8 @@ finished when this was written (see above).
 | Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s23a` |
 | IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.34% VDD and **2.03% VSS** at the west end of a north-row stretch, in `signoff/pending` (`runs/mtna_top_ir.png`; `top_s21c` read 1.34% and 1.21%) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's routing check passes, and its DRC check passed on `top_s21c` and had not reported on `top_s23a` | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 87% (26 of 30) and 80% on the RTL of `top_s21c`, not yet reported on `72d95bd` | sign-off |
+| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's routing and DRC checks pass | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 87% (26 of 30) and 80% | sign-off |
 | Coverage | 90% lines and branches | partition 98.0% and 93.6%; top passes (98.7% of lines on the RTL of `top_s21c`) | sign-off |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
 | Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,087 synthesized | synthesis, `top_s23a` |
