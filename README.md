@@ -35,9 +35,10 @@ hold +9.3 ps), corners, coverage, RTL, power, the bench (28 of 28), macros,
 routing, gate-level simulation (24 of 24), mutants (26 of 30 and 16 of 20)
 and DRC, and failed IR on VSS with 2.03% against the top's 1.5%, at three
 clock cells at the west end of an 11 um stretch of the north row whose rail is
-fed from its east end. Its SDC audit, level and goal checks had not reported. The own clock-path slew check fails by 4.5 ps
-at one deskew macro's clock pin, and every other own check passes. Both
-misses stand in `signoff/pending` with their causes. The previous top layout,
+fed from its east end. Its SDC audit, level and goal checks had not
+reported. The own clock-path slew check fails by 4.5 ps at one deskew
+macro's clock pin, and every other own check passes. Both misses stand in
+`signoff/pending` with their causes. The previous top layout,
 `top_s21c`, passed 28 of its 29 checks and failed the level check only,
 because the bench had changed after the partition's run
 (`runs/closure_round10.rst`). The block is **not signed off**.
