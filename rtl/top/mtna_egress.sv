@@ -62,8 +62,6 @@ module mtna_egress
   logic                 queue_skip;
   logic                 queue_extra;
   logic [8:0]           queue_extra_line;
-  logic                 release_read_valid;
-  logic [PORT_W-1:0]    release_read_port;
   logic                 release_valid;
   logic [PORT_W-1:0]    release_port;
   logic [PORTS-1:0]     quota_full;
@@ -116,8 +114,6 @@ module mtna_egress
     .queue_skip(queue_skip),
     .queue_extra(queue_extra),
     .queue_extra_line(queue_extra_line),
-    .release_read_valid(release_read_valid),
-    .release_read_port(release_read_port),
     .release_valid(release_valid),
     .release_port(release_port),
     .quota_full(quota_full),
@@ -174,7 +170,6 @@ module mtna_egress
     .queue_extra(queue_extra),
     .queue_extra_line(queue_extra_line),
     .egr_credit(egr_credit),
-    .lines_spare(free_count >= 10'd32),
     .quota_full(quota_full),
     .bank_next(bank_next),
     .read_valid(read_valid),
@@ -186,8 +181,6 @@ module mtna_egress
     .read_error(read_error),
     .free_valid(free_valid),
     .free_address(free_address),
-    .release_read_valid(release_read_valid),
-    .release_read_port(release_read_port),
     .release_valid(release_valid),
     .release_port(release_port),
     .ebus_valid(ebus_valid),

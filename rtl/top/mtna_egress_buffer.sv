@@ -164,6 +164,10 @@ module mtna_egress_buffer
   logic [15:0]  group_left [EGR_BANKS];     // group_bits less the row that the refill takes
   logic [1:0]   valid_after [EGR_BANKS];
   logic [EGR_BANKS-1:0] refill;
+  logic [EGR_BANKS-1:0] freed;              // a row of this bank is freed in this cycle
+  logic [EGR_BANKS-1:0] bypass;             // the freed row goes straight to the prefetch
+  logic [EGR_BANKS-1:0] fill;
+  logic [7:0]   fill_row [EGR_BANKS];
 
   // The search starts from a registered summary of the groups to keep the wide OR
   // out of the path. The searched group is summarized after its refill, because a
@@ -196,6 +200,13 @@ module mtna_egress_buffer
       group_left[b] = group_bits[b] & (group_bits[b] - 16'd1);
       valid_after[b] = alloc_take[b] ? {1'b0, ready_valid[b][1]} : ready_valid[b];
       refill[b] = ready_valid[b] != 2'b11 && map_any[b];
+
+      // A row freed while the map shows none skips the map, whose summary would
+      // hold it back for two cycles, because its port may already count it.
+      freed[b] = free_valid && free_address[8] == 1'(b);
+      bypass[b] = freed[b] && ready_valid[b] != 2'b11 && !map_any[b];
+      fill[b] = refill[b] || bypass[b];
+      fill_row[b] = map_any[b] ? map_lowest[b] : free_address[7:0];
     end
   end
 
@@ -218,10 +229,10 @@ module mtna_egress_buffer
         if (refill[b]) begin
           free_map[b][map_lowest[b]] <= 1'b0;
         end
-        if (free_valid && free_address[8] == 1'(b)) begin
+        if (freed[b] && !bypass[b]) begin
           free_map[b][free_address[7:0]] <= 1'b1;
         end
-        ready_valid[b] <= refill[b] ? {valid_after[b][0], 1'b1} : valid_after[b];
+        ready_valid[b] <= fill[b] ? {valid_after[b][0], 1'b1} : valid_after[b];
       end
     end
   end
@@ -229,12 +240,12 @@ module mtna_egress_buffer
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < EGR_BANKS; b++) begin
       if (alloc_take[b]) begin
-        ready_row[b][0] <= ready_valid[b][1] ? ready_row[b][1] : map_lowest[b];
-        ready_row[b][1] <= map_lowest[b];
+        ready_row[b][0] <= ready_valid[b][1] ? ready_row[b][1] : fill_row[b];
+        ready_row[b][1] <= fill_row[b];
       end else if (!ready_valid[b][0]) begin
-        ready_row[b][0] <= map_lowest[b];
+        ready_row[b][0] <= fill_row[b];
       end else if (!ready_valid[b][1]) begin
-        ready_row[b][1] <= map_lowest[b];
+        ready_row[b][1] <= fill_row[b];
       end
     end
   end

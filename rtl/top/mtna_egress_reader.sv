@@ -17,7 +17,6 @@ module mtna_egress_reader
 
   // CREDITS
   input  logic [PORTS-1:0]    egr_credit,
-  input  logic                lines_spare,     // the buffer holds 32 free lines or more
   input  logic [PORTS-1:0]    quota_full,      // ports at their full quota, one cycle late
 
   // BUFFER
@@ -29,11 +28,9 @@ module mtna_egress_reader
   input  logic [COUNT_W-1:0]  read_count,
   input  logic                read_eop,
   input  logic                read_error,
-  output logic                free_valid,
+  output logic                free_valid,      // at the read
   output logic [8:0]          free_address,
-  output logic                release_read_valid,  // quota given back at the read
-  output logic [PORT_W-1:0]   release_read_port,
-  output logic                release_valid,   // two cycles after the free
+  output logic                release_valid,   // quota given back at the read
   output logic [PORT_W-1:0]   release_port,
 
   // EGRESS BUS
@@ -189,17 +186,14 @@ module mtna_egress_reader
   logic                 read_start;
   logic                 read_skip_mode;
   logic                 read_credit;
-  logic                 read_counted;  // quota given back at the read
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_valid <= 1'b0;
       read_mask <= '0;
-      read_counted <= 1'b0;
     end else begin
       read_valid <= issue;
       read_mask <= issue_mask;
-      read_counted <= issue && lines_spare;
     end
   end
 
@@ -241,8 +235,16 @@ module mtna_egress_reader
     return_line_skip <= line_skip[read_address];
   end
 
-  assign free_valid = return_valid;
-  assign free_address = return_address;
+  // FREE AND QUOTA RELEASE
+  // A line is freed and goes back to its port's quota in the cycle of its read. The
+  // buffer can hand the row out again from the next cycle, and the row is written
+  // no sooner than the cycle after that, once the read has taken its data. A one-slot
+  // port's next slot word after a table switch thus finds the first line of a stored
+  // frame already gone, however few lines are free.
+  assign free_valid = read_valid;
+  assign free_address = read_address;
+  assign release_valid = read_valid;
+  assign release_port = read_port;
 
   // PORT STATE UPDATE
   logic [PORTS-1:0] queue_mask;
@@ -343,36 +345,6 @@ module mtna_egress_reader
     ebus_eop <= read_eop;
     ebus_error <= read_error;
     ebus_count <= read_count;
-  end
-
-  // QUOTA RELEASE
-  // A line normally goes back to its port's quota two cycles after the free, once
-  // the buffer can hand the row out again. With 32 free lines or more it goes back
-  // at the read instead, three cycles sooner, so that a one-slot port's next slot
-  // word after a table switch finds the first line of a stored frame already gone.
-  // Both kinds of release can come in one cycle.
-  logic              return_counted;
-  logic              release_delay_valid;
-  logic [PORT_W-1:0] release_delay_port;
-
-  assign release_read_valid = read_counted;
-  assign release_read_port = read_port;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      return_counted <= 1'b0;
-      release_delay_valid <= 1'b0;
-      release_valid <= 1'b0;
-    end else begin
-      return_counted <= read_counted;
-      release_delay_valid <= return_valid && !return_counted;
-      release_valid <= release_delay_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    release_delay_port <= return_port;
-    release_port <= release_delay_port;
   end
 
   // CHAIN CHECK

@@ -45,9 +45,7 @@ module mtna_reassembly
   output logic [8:0]          queue_extra_line,
 
   // LINES FREED BY THE READER
-  input  logic                release_read_valid,
-  input  logic [PORT_W-1:0]   release_read_port,
-  input  logic                release_valid,
+  input  logic                release_valid,   // a line read, at the read
   input  logic [PORT_W-1:0]   release_port,
   output logic [PORTS-1:0]    quota_full,
 
@@ -583,22 +581,17 @@ module mtna_reassembly
   // The line count of each port is summed for every possible number of lines, so that
   // only a select waits for this burst's lines.
   logic [PORTS-1:0]    release_mask;
-  logic [PORTS-1:0]    release_read_mask;
   logic [6:0]          lines_kept [PORTS];
   logic [6:0]          lines_one [PORTS];
   logic [6:0]          lines_two [PORTS];
 
   always_comb begin
     release_mask = '0;
-    release_read_mask = '0;
     if (release_valid) begin
       release_mask[release_port] = 1'b1;
     end
-    if (release_read_valid) begin
-      release_read_mask[release_read_port] = 1'b1;
-    end
     for (int p = 0; p < PORTS; p++) begin
-      lines_kept[p] = port_lines[p] - {6'd0, release_mask[p]} - {6'd0, release_read_mask[p]};
+      lines_kept[p] = port_lines[p] - {6'd0, release_mask[p]};
       lines_one[p] = lines_kept[p] + 7'd1;
       lines_two[p] = lines_kept[p] + 7'd2;
     end
