@@ -65,6 +65,7 @@ module mtna_egress
   logic                 release_valid;
   logic [PORT_W-1:0]    release_port;
   logic [PORTS-1:0]     quota_full;
+  logic [EGR_BANKS-1:0] quota_wait;
   logic [2:0]           closed_step;
   logic [2:0]           dropped_step;
   logic [EGR_BANKS-1:0] bank_written;
@@ -117,6 +118,7 @@ module mtna_egress
     .release_valid(release_valid),
     .release_port(release_port),
     .quota_full(quota_full),
+    .quota_wait(quota_wait),
     .closed_step(closed_step),
     .dropped_step(dropped_step)
   );
@@ -171,6 +173,7 @@ module mtna_egress
     .queue_extra_line(queue_extra_line),
     .egr_credit(egr_credit),
     .quota_full(quota_full),
+    .quota_wait(quota_wait),
     .bank_next(bank_next),
     .read_valid(read_valid),
     .read_address(read_address),

@@ -202,9 +202,12 @@ module mtna_egress_buffer
       refill[b] = ready_valid[b] != 2'b11 && map_any[b];
 
       // A row freed while the map shows none skips the map, whose summary would
-      // hold it back for two cycles, because its port may already count it.
+      // hold it back for two cycles, because its port may already count it. It
+      // takes the place that this cycle's allocation leaves as well, since with
+      // two rows prefetched two more allocations can follow before the summary
+      // shows the row.
       freed[b] = free_valid && free_address[8] == 1'(b);
-      bypass[b] = freed[b] && ready_valid[b] != 2'b11 && !map_any[b];
+      bypass[b] = freed[b] && !map_any[b] && (ready_valid[b] != 2'b11 || alloc_take[b]);
       fill[b] = refill[b] || bypass[b];
       fill_row[b] = map_any[b] ? map_lowest[b] : free_address[7:0];
     end

@@ -18,6 +18,7 @@ module mtna_egress_reader
   // CREDITS
   input  logic [PORTS-1:0]    egr_credit,
   input  logic [PORTS-1:0]    quota_full,      // ports at their full quota, one cycle late
+  output logic [EGR_BANKS-1:0] quota_wait,     // banks of the next line of a ready port at its full quota
 
   // BUFFER
   input  logic [EGR_BANKS-1:0] bank_next,      // banks that the writes take in the next cycle
@@ -131,6 +132,17 @@ module mtna_egress_reader
       end
       needs_credit[p] = next_start[p] || !next_skip_mode[p];
       ready[p] = lines_ready[p] && (!busy[p] || returning[p]) && credit_ready[p];
+    end
+  end
+
+  // A write without a burst waits while a port at its full quota can read a line of
+  // that bank, because the port's next slot word may already need the line's quota.
+  always_comb begin
+    quota_wait = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ready[p] && quota_full[p]) begin
+        quota_wait[head_bank[p]] = 1'b1;
+      end
     end
   end
 

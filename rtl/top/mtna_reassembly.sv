@@ -48,6 +48,7 @@ module mtna_reassembly
   input  logic                release_valid,   // a line read, at the read
   input  logic [PORT_W-1:0]   release_port,
   output logic [PORTS-1:0]    quota_full,
+  input  logic [EGR_BANKS-1:0] quota_wait,     // banks that a port at its full quota waits to read
 
   // COUNTER STEPS
   output logic [2:0]          closed_step,
@@ -267,7 +268,15 @@ module mtna_reassembly
   logic [PORTS-1:0]    pending_open;
   logic [PORT_W-1:0]   pending_port;
 
-  assign pending_open = (close_pending | close_short | close_full) & port_open & ~port_hold;
+  logic [PORTS-1:0]    port_close_waits;     // its close line would take a bank that a full port waits for
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_close_waits[p] = quota_wait[port_tail[p][8]];
+    end
+  end
+
+  assign pending_open = (close_pending | close_short | close_full) & port_open & ~port_hold & ~port_close_waits;
 
   always_comb begin
     pending_port = '0;
