@@ -188,6 +188,12 @@ quota_switch   The model transmitter drives the receive lanes. Port 0 owns only 
                lines from slot 39 with the start opening the next word or in block
                1 (8 cases). The lane words must be those aimed at, every frame must
                arrive whole, and CLOSED_PACKETS and DROPPED_BLOCKS must not change.
+               Ten more cases follow at 232 rounds a period, with the same checks:
+               ports 6, 0 and 4 in turn switch from slot 19 to slot 0 while the
+               seven other ports, on four slots each, end 63-line stored frames in
+               the same round, so the egress buffer is nearly full (63 lines at
+               every start block on port 6 and from blocks 0 and 1 on ports 0 and
+               4, 61 and 62 lines from block 1 on port 6).
                The sign-off runs take these cases in ``closes``.
 =============  ===================================================================  ============
 

@@ -737,6 +737,7 @@
     close_after_stored(four_slot_port, word_start);
     close_quota_drops();
     switch_cases();
+    crowded_switch_cases();
     scoreboard.settle('1);
     expect_free_lines();
     apb_read(REG_CLOSED_PACKETS, value);

@@ -1826,14 +1826,15 @@ module mtna_tb;
   `include "mtna_line_rate.svh"
 
   // WATCHDOG
-  // The stored frames across table switches take about 160 us on one slot.
+  // The stored frames across table switches take about 160 us on one slot and
+  // about 250 us more with every port storing at 232 rounds a period.
   initial begin
     string watched_test;
     realtime allowance;
     void'($value$plusargs("window_ns=%f", workload_window_ns));
     allowance = 150us;
     if ($value$plusargs("test=%s", watched_test) && (watched_test == "closes" || watched_test == "quota_switch")) begin
-      allowance = 400us;
+      allowance = 700us;
     end
     #(allowance + (workload_window_ns - 12000.0) * 1ns);
     $display("ERROR at %0.1f ns: watchdog, run did not finish", $realtime);
