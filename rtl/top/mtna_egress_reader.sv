@@ -46,12 +46,14 @@ module mtna_egress_reader
 
   // RANKS
   // The select takes the port of highest key: a port at its full quota first, so
-  // that the line which makes room for its next packet is read at once, then free
-  // credit, then whether the port lies above the last one served, then the inverted
-  // port number, so that ties go round robin and no two keys are equal. The bank of
-  // the head line comes last. The fields that the read stage needs travel with the
-  // key through the tree.
-  localparam int KEY_W = 1 + 1 + 4 + 1 + PORT_W + 1;
+  // that the line which makes room for its next packet is read at once, and among
+  // those a port whose lines were handed over in the last three cycles, since a
+  // stored frame handed over last has had the least time before its port's next
+  // slot word. Then free credit, then whether the port lies above the last one
+  // served, then the inverted port number, so that ties go round robin and no two
+  // keys are equal. The bank of the head line comes last. The fields that the read
+  // stage needs travel with the key through the tree.
+  localparam int KEY_W = 1 + 1 + 1 + 4 + 1 + PORT_W + 1;
 
   typedef struct packed {
     logic [KEY_W-1:0] key;
@@ -135,6 +137,32 @@ module mtna_egress_reader
     end
   end
 
+  // RECENT HAND-OVERS
+  logic [1:0]       handed_age [PORTS];  // cycles left in which a hand-over counts as recent
+  logic [PORTS-1:0] handed_recently;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      handed_recently[p] = handed_age[p] != '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        handed_age[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (queue_valid && queue_port == PORT_W'(p)) begin
+          handed_age[p] <= 2'd3;
+        end else if (handed_age[p] != '0) begin
+          handed_age[p] <= handed_age[p] - 2'd1;
+        end
+      end
+    end
+  end
+
   // A write without a burst waits while a port at its full quota can read a line of
   // that bank, because the port's next slot word may already need the line's quota.
   always_comb begin
@@ -162,7 +190,7 @@ module mtna_egress_reader
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      candidate[p].key = {ready[p], quota_full[p], credit[p], upper_mask[p], ~PORT_W'(p), head_bank[p]};
+      candidate[p].key = {ready[p], quota_full[p], handed_recently[p], credit[p], upper_mask[p], ~PORT_W'(p), head_bank[p]};
       candidate[p].head = next_head[p];
       candidate[p].start = next_start[p];
       candidate[p].skip_mode = next_skip_mode[p];
