@@ -13,6 +13,7 @@ tb/mtna_client_source.sv
 tb/mtna_client_sink.sv
 tb/mtna_lane_loop.sv
 tb/mtna_word_monitor.sv
+tb/mtna_gap_monitor.sv
 tb/mtna_lane_monitor.sv
 tb/mtna_lane_model.sv
 tb/mtna_apb_master.sv

@@ -33,6 +33,9 @@ module mtna_client_source (
   function automatic int choose_length();
     int count;
     count = mtna_tb.traffic_sizes[port_number].size();
+    if (mtna_tb.traffic_mix[port_number] != 0) begin
+      return mtna_tb.workload_length(port_number);
+    end
     if (mtna_tb.traffic_random[port_number]) begin
       return mtna_tb.traffic_sizes[port_number][$urandom_range(count - 1)];
     end

@@ -29,6 +29,8 @@ module mtna_lane_monitor (
   bit      in_packet [PORTS];
   bit      hunting [PORTS];       // after a reported fault, wait for the next start
   int      start_client [PORTS];
+  bit      closed [PORTS];        // the port's last block was a terminate
+  bit      follows [PORTS];       // the open packet started right after a terminate
   octets_t collected [PORTS];
   int      aborted_packets = 0;
   int      long_ids [PORTS][$];     // packets of 64 lines or more: client and sequence number
@@ -56,6 +58,7 @@ module mtna_lane_monitor (
       /* verilator unroll_disable */
       in_packet[p] = 1'b0;
       hunting[p] = 1'b1;
+      closed[p] = 1'b0;
       literal_open[p] = 1'b0;
       literal_hunting[p] = 1'b1;
     end
@@ -180,6 +183,8 @@ module mtna_lane_monitor (
   function automatic void port_block(input int port, input int slot, input block_t block);
     block_kind_t kind;
     kind = block_kind(block);
+    follows[port] = (kind == BK_START) ? closed[port] : follows[port];
+    closed[port] = (kind == BK_TERM) && in_packet[port] && !hunting[port];
 
     if (hunting[port]) begin
       if (kind != BK_START) begin
@@ -214,6 +219,7 @@ module mtna_lane_monitor (
         note_length(port);
         in_packet[port] = 1'b0;
         mtna_tb.scoreboard.lane_frame(port, start_client[port], collected[port]);
+        mtna_tb.gaps.lane_frame(port, collected[port], follows[port]);
       end
       BK_ERROR: begin
         note_length(port);

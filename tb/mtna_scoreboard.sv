@@ -86,6 +86,13 @@ module mtna_scoreboard (
   real     first_sample [2][PORTS];
   real     last_sample [2][PORTS];
 
+  // The first part of a long window has figures of its own, so that a long run
+  // also reads the standard 12 us figure. By default the part is the window.
+  real     part_end = 0.0;
+  real     part_bits [2][PORTS];
+  int      part_samples [2][PORTS];
+  real     part_last [2][PORTS];
+
   function automatic void clear();
     errors = 0;
     sent_blocks = 0;
@@ -133,6 +140,7 @@ module mtna_scoreboard (
   function automatic void open_window(input real start, input real finish);
     window_start = start;
     window_end = finish;
+    part_end = finish;
     for (int p = 0; p < PORTS; p++) begin
       /* verilator unroll_disable */
       ingress_bits[p] = 0.0;
@@ -141,6 +149,10 @@ module mtna_scoreboard (
       gap_count[p] = 0;
       window_samples[0][p] = 0;
       window_samples[1][p] = 0;
+      part_bits[0][p] = 0.0;
+      part_bits[1][p] = 0.0;
+      part_samples[0][p] = 0;
+      part_samples[1][p] = 0;
     end
   endfunction
 
@@ -150,11 +162,17 @@ module mtna_scoreboard (
     if ($realtime >= window_start && $realtime < window_end) begin
       ingress_bits[port] += 64.0;
     end
+    if ($realtime >= window_start && $realtime < part_end) begin
+      part_bits[0][port] += 64.0;
+    end
   endfunction
 
   function automatic void count_egress(input int port, input real word_time);
     if (word_time >= window_start && word_time < window_end) begin
       egress_bits[port] += 64.0;
+    end
+    if (word_time >= window_start && word_time < part_end) begin
+      part_bits[1][port] += 64.0;
     end
   endfunction
 
@@ -175,24 +193,32 @@ module mtna_scoreboard (
       last_sample[egress][port] = word_time;
       window_samples[egress][port]++;
     end
+    if (word_time >= window_start && word_time < part_end) begin
+      part_last[egress][port] = word_time;
+      part_samples[egress][port]++;
+    end
   endfunction
 
   // The figures divide each port's carried bits by the whole words that the window
   // holds at that port, so that a window edge never cuts a word of one port's clock.
-  function automatic real whole_word_gbps(input bit egress);
+  function automatic real whole_word_gbps(input bit egress, input bit part = 1'b0);
     real total;
     real period;
+    real bits;
+    real last;
     int  count;
     total = 0.0;
     for (int p = 0; p < PORTS; p++) begin
       /* verilator unroll_disable */
-      count = window_samples[egress][p];
+      count = part ? part_samples[egress][p] : window_samples[egress][p];
+      last = part ? part_last[egress][p] : last_sample[egress][p];
+      bits = part ? part_bits[egress][p] : (egress ? egress_bits[p] : ingress_bits[p]);
       if (count < 2) begin
         fail($sformatf("port %0d: %0d words in the throughput window", p, count));
         continue;
       end
-      period = (last_sample[egress][p] - first_sample[egress][p]) / (count - 1);
-      total += (egress ? egress_bits[p] : ingress_bits[p]) / (count * period);
+      period = (last - first_sample[egress][p]) / (count - 1);
+      total += bits / (count * period);
     end
     return total;
   endfunction

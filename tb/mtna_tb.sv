@@ -49,6 +49,7 @@ module mtna_tb;
   int  traffic_extra_idle [PORTS];
   int  traffic_budget [PORTS];          // frames still to send, -1 for no limit
   bit  traffic_random [PORTS];
+  int  traffic_mix [PORTS];            // 0 for the size list, else a mix of workload_length
   bit  traffic_disturbed [PORTS];
   int  bad_fcs_requests [PORTS];
   int  miss_requests [PORTS];
@@ -78,6 +79,17 @@ module mtna_tb;
                                            256, 256};
   real    traffic_stopped_ns = 0.0;
   real    workload_window_ns = 12000.0;   // +window_ns for long workload runs
+
+  // WORKLOAD SETTINGS
+  // The defaults make the sign-off workload. Plusargs of the same names repeat the
+  // measurement with other frame lengths, clock offsets and lane skews.
+  int     workload_mix = 0;               // 0 the fixed list, 1 long random, 2 short random, 3 length steps
+  int     workload_seed = 0;
+  real    workload_client_ppm = 60.0;
+  real    workload_tx_ppm = 50.0;
+  real    workload_skew_ns = 6.1;         // lane 1 delay, lane 0 at 1.3 ns
+  longint unsigned mix_state [PORTS];
+  real    mix_start_ns = 0.0;
 
   // CLOCK SOURCES
   mtna_clock_gen core_clock (.clk(core_clk));
@@ -139,6 +151,12 @@ module mtna_tb;
     .rx_clk  (port_rx_clk),
     .rx_data (port_rx_data),
     .rx_ctrl (port_rx_ctrl),
+    .tx_data (port_tx_data),
+    .tx_ctrl (port_tx_ctrl)
+  );
+
+  mtna_gap_monitor gaps (
+    .tx_clk  (tx_clk),
     .tx_data (port_tx_data),
     .tx_ctrl (port_tx_ctrl)
   );
@@ -547,7 +565,8 @@ module mtna_tb;
   // FIGURES
   // The sinks count a frame when it ends, so the figures are read once the
   // longest frame in the traffic has had time to leave.
-  task automatic measure(input real warm_ns, input real window_ns, output real ingress, output real egress);
+  task automatic measure(input real warm_ns, input real window_ns, output real ingress, output real egress,
+                         input real part_ns = 0.0);
     int longest;
     longest = 64;
     for (int p = 0; p < PORTS; p++) begin
@@ -560,6 +579,9 @@ module mtna_tb;
     end
     #(warm_ns * 1ns);
     scoreboard.open_window($realtime, $realtime + window_ns);
+    if (part_ns > 0.0 && part_ns < window_ns) begin
+      scoreboard.part_end = $realtime + part_ns;
+    end
     #(window_ns * 1ns);
     #((1000.0 + (longest + 20) / 8 * CLIENT_PERIOD_NS) * 1ns);
     ingress = scoreboard.whole_word_gbps(1'b0);
@@ -657,17 +679,78 @@ module mtna_tb;
   endtask
 
   // WORKLOAD
+  // Each port draws its own lengths from a generator seeded by the run's seed, so
+  // a seed repeats its frames whatever else the simulator draws. The length steps
+  // are those of line_rate: ports 0 to 2, 3 to 5 and 6 to 7 take lengths 32 octets
+  // apart, one octet longer every 1.2 us from a step set by the seed.
+  function automatic int unsigned mix_draw(input int port);
+    mix_state[port] = mix_state[port] * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return mix_state[port][63:32];
+  endfunction
+
+  function automatic int workload_length(input int port);
+    case (traffic_mix[port])
+      1: begin
+        if (mix_draw(port) % 100 < 2) begin
+          return 1519 + int'(mix_draw(port) % 8082);
+        end
+        return 64 + int'(mix_draw(port) % 1455);
+      end
+      2: return 64 + int'(mix_draw(port) % 97);
+      default: return 64 + (workload_seed % 33 + 33 + int'($floor(($realtime - mix_start_ns) / 1200.0))) % 33
+                      + 32 * ((port < 3) ? 0 : (port < 6) ? 1 : 2);
+    endcase
+  endfunction
+
+  task automatic read_workload_settings();
+    void'($value$plusargs("workload_mix=%d", workload_mix));
+    void'($value$plusargs("client_ppm=%f", workload_client_ppm));
+    void'($value$plusargs("tx_ppm=%f", workload_tx_ppm));
+    void'($value$plusargs("skew_ns=%f", workload_skew_ns));
+    if (!$value$plusargs("seed=%d", workload_seed) && workload_mix != 0) begin
+      workload_seed = int'($urandom());
+    end
+    if (workload_mix < 0 || workload_mix > 3) begin
+      scoreboard.fail($sformatf("unknown workload mix %0d", workload_mix));
+      workload_mix = 0;
+    end
+    $display("workload mix %0d seed %0d, clients %0.1f ppm, tx_clk %0.1f ppm, lane 1 delay %0.1f ns, window %0.0f ns",
+             workload_mix, workload_seed, workload_client_ppm, workload_tx_ppm, workload_skew_ns, workload_window_ns);
+  endtask
+
+  task automatic set_workload_traffic();
+    if (workload_mix == 0) begin
+      set_traffic('1, '{64, 1518, 65, 576, 68, 9600, 128, 1500, 256, 71, 1024, 64}, 1'b0, 12, 0);
+      return;
+    end
+    if (workload_mix == 1) begin
+      set_traffic('1, '{64, 1518, 9600}, 1'b0, 12, 0);
+    end else if (workload_mix == 3) begin
+      set_traffic('1, '{64, 192}, 1'b0, 12, 0);
+    end else begin
+      set_traffic('1, '{64, 160}, 1'b0, 12, 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_mix[p] = workload_mix;
+      mix_state[p] = {32'(workload_seed), 32'(p)} ^ 64'h9E37_79B9_7F4A_7C15;
+      void'(mix_draw(p));
+    end
+    mix_start_ns = $realtime;
+  endtask
+
   // Clients run 60 ppm and tx_clk 50 ppm fast, so a design that carries every
   // frame reports just above 200 Gb/s rather than a rounding step below it, and
   // its transmit gaps must shrink now and then.
-  task automatic run_workload();
+  task automatic run_workload(input real part_ns = 0.0);
     real client_ppm [PORTS];
     real ingress;
     real egress;
+    read_workload_settings();
+    gaps.enable = 1'b1;
     foreach (client_ppm[p]) begin
-      client_ppm[p] = 60.0;
+      client_ppm[p] = workload_client_ppm;
     end
-    start_clocks(50.0, client_ppm, 1.3, 6.1);
+    start_clocks(workload_tx_ppm, client_ppm, 1.3, workload_skew_ns);
     power_on_reset();
     wait_init();
     for (int p = 0; p < 4; p++) begin
@@ -675,14 +758,21 @@ module mtna_tb;
     end
     wait_deskew(20000.0);
 
-    set_traffic('1, '{64, 1518, 65, 576, 68, 9600, 128, 1500, 256, 71, 1024, 64}, 1'b0, 12, 0);
+    set_workload_traffic();
     enable_traffic('1, 1'b1);
-    measure(4000.0, workload_window_ns, ingress, egress);
+    measure(4000.0, workload_window_ns, ingress, egress, part_ns);
     words.report();
     $display("FIGURE ingress_gbps %0.2f", ingress);
     $display("FIGURE egress_gbps %0.2f", egress);
     $display("workload over a fixed %0.0f ns ingress_gbps %0.3f egress_gbps %0.3f", workload_window_ns,
              scoreboard.window_gbps(1'b0), scoreboard.window_gbps(1'b1));
+    if (part_ns > 0.0) begin
+      $display("FIGURE egress_part_gbps %0.3f", scoreboard.whole_word_gbps(1'b1, 1'b1));
+      $display("FIGURE egress_run_gbps %0.3f", egress);
+      $display("egress_gbps %0.3f over the first %0.0f ns, %0.3f over the whole %0.0f ns",
+               scoreboard.whole_word_gbps(1'b1, 1'b1), (part_ns < workload_window_ns) ? part_ns : workload_window_ns,
+               egress, workload_window_ns);
+    end
     expect_line_rate("workload", ingress, egress);
 
     drain(8000.0);
@@ -692,6 +782,19 @@ module mtna_tb;
       expect_counter(p, TX_FRAMES, scoreboard.delivered_frames[p], "TX_FRAMES");
       expect_counter(p, TX_ERRORS, 0, "TX_ERRORS");
     end
+    gaps.report();
+  endtask
+
+  // EGRESS GAPS
+  // The specification's throughput measurement with random lengths, clients 50 ppm
+  // fast against a nominal tx_clk and lane 1 50 ns behind lane 0. Figures over the
+  // first 12 us and over the whole window. Not a sign-off run.
+  task automatic run_egress_gap();
+    workload_mix = 1;
+    workload_client_ppm = 50.0;
+    workload_tx_ppm = 0.0;
+    workload_skew_ns = 51.3;
+    run_workload(12000.0);
   endtask
 
   // Port registers written and read back while frames flow, ending with the
@@ -1853,6 +1956,7 @@ module mtna_tb;
       traffic_extra_idle[p] = 0;
       traffic_budget[p] = -1;
       traffic_random[p] = 1'b0;
+      traffic_mix[p] = 0;
       traffic_disturbed[p] = 1'b0;
       bad_fcs_requests[p] = 0;
       miss_requests[p] = 0;
@@ -1873,6 +1977,7 @@ module mtna_tb;
 
     case (test_name)
       "workload": run_workload();
+      "egress_gap": run_egress_gap();
       "deskew": run_deskew();
       "sizes_small": run_sizes('{64, 65, 68}, 1'b1, 68);
       "sizes_large": run_sizes('{1518, 9600, 0});
