@@ -288,6 +288,46 @@ proc split_slew_wires {pins cell} {
 }
 set slew_splits 0
 
+# CLOCK-PATH SLEW AND SUPPLY
+# A repeater at the top of the size ladder can still miss the clock-path target when it stands far from its
+# one load: a BUFx24 SRAM clock buffer 59.8 um from a deskew macro's wclk gave it 64.5 ps against 60 at the
+# slow corner (run top_s23a). Such repeaters also draw their current where they stand, at the tree leaf
+# that feeds them: there two of them and the leaf sat at the west end of an 11 um rail stretch between
+# macros and dropped 2.03% on VSS. Each BUFx24 repeater of one clock pin that misses the target, or stands
+# farther than the reach from it, is passed to the split above, which moves it halfway between its own
+# driver and the load.
+proc far_clock_loads {target reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach cell [get_cells -quiet -filter "ref_name=~BUFx24_*"] {
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    if {[llength [get_property $output clocks]] == 0} {
+      continue
+    }
+    set pins [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set feed [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]] \
+      -filter "direction==output"]
+    if {[llength $feed] != 1} {
+      continue
+    }
+    set block [ord::get_db_block]
+    set at [[$block findInst [get_full_name $cell]] getLocation]
+    set from [[$block findInst [get_full_name [get_cells -of_objects $feed]]] getLocation]
+    set to [[$block findInst [get_full_name [get_cells -of_objects $pins]]] getLocation]
+    set distance [expr {(abs([lindex $at 0] - [lindex $to 0]) + abs([lindex $at 1] - [lindex $to 1])) / double($dbu)}]
+    # A repeater already halfway is left where it is.
+    set moved [expr {(abs(2 * [lindex $at 0] - [lindex $from 0] - [lindex $to 0]) \
+      + abs(2 * [lindex $at 1] - [lindex $from 1] - [lindex $to 1])) / 2.0 / $dbu}]
+    if {$moved > 2.0 && ([get_property $pins slew_max] > $target || $distance > $reach)} {
+      lappend loads [get_full_name $pins]
+    }
+  }
+  return $loads
+}
+
 # GRAY BUS SPREAD
 # A lane's write pointer crosses 165 to 195 um to its synchronizer, and each bit of that wire is buffered
 # on its own, ahead of the synchronizer's reset gate or behind it. In run top_s16e the bits of one pointer
@@ -680,6 +720,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set gray_plan [expr {$mode eq "func" ? [gray_pads $gray_spread_target $gray_step] : {}}]
   set macro_plan [expr {$mode eq "func" && $round == 1 ? [macro_clock_pads core_clk $macro_clock_step] : {}}]
   set slew_pins [expr {$mode eq "func" ? [slew_violators] : {}}]
+  if {$mode eq "func" && [info exists eco_clock_slew_target]} {
+    lappend slew_pins {*}[far_clock_loads $eco_clock_slew_target $eco_clock_repeater_reach]
+  }
   set test_clock_plan [expr {$mode eq "func" ? [test_clock_loads $test_clock_slew_target] : {}}]
 
   # A layout that meets all is passed on as it is. Each repair pads endpoints that meet hold by little,

@@ -74,6 +74,7 @@ set eco_shift_rounds 2
 # Sign-off's extraction read one shift hold path 10 ps worse than the flow's own (run top_channel).
 set eco_shift_hold_margin 10
 set eco_clock_slew_target 55         ;# ps at the routed extraction, for the 60 ps limit
+set eco_clock_repeater_reach 30      ;# um from its one clock pin beyond which a BUFx24 repeater moves
 set eco_insertion_target 640         ;# ps at the routed extraction, for core_clk's 650 ps across levels
 # Sign-off's extraction read the functional setup 5.6 ps below the flow's (+4.8 against -0.77 ps, run top_s19f).
 set eco_setup_target 10
