@@ -199,17 +199,16 @@ module mtna_egress_buffer
       map_lowest[b] = {group[b], lowest16(group_bits[b])};
       group_left[b] = group_bits[b] & (group_bits[b] - 16'd1);
       valid_after[b] = alloc_take[b] ? {1'b0, ready_valid[b][1]} : ready_valid[b];
-      refill[b] = ready_valid[b] != 2'b11 && map_any[b];
-
-      // A row freed while the map shows none skips the map, whose summary would
-      // hold it back for two cycles, because its port may already count it. It
-      // takes the place that this cycle's allocation leaves as well, since with
-      // two rows prefetched two more allocations can follow before the summary
-      // shows the row.
+      // A freed row takes the prefetch place ahead of the map, whose summary
+      // would hold it back for two cycles while its port may already count it.
+      // It also takes the place that this cycle's allocation leaves. It goes to
+      // the map only when two rows are prefetched and none is taken, and those
+      // two rows cover the summary's two cycles.
       freed[b] = free_valid && free_address[8] == 1'(b);
-      bypass[b] = freed[b] && !map_any[b] && (ready_valid[b] != 2'b11 || alloc_take[b]);
+      bypass[b] = freed[b] && (ready_valid[b] != 2'b11 || alloc_take[b]);
+      refill[b] = ready_valid[b] != 2'b11 && map_any[b] && !freed[b];
       fill[b] = refill[b] || bypass[b];
-      fill_row[b] = map_any[b] ? map_lowest[b] : free_address[7:0];
+      fill_row[b] = freed[b] ? free_address[7:0] : map_lowest[b];
     end
   end
 

@@ -190,7 +190,8 @@ module mtna_egress_reader
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      candidate[p].key = {ready[p], quota_full[p], handed_recently[p], credit[p], upper_mask[p], ~PORT_W'(p), head_bank[p]};
+      candidate[p].key = {ready[p], quota_full[p], quota_full[p] && handed_recently[p], credit[p], upper_mask[p],
+                          ~PORT_W'(p), head_bank[p]};
       candidate[p].head = next_head[p];
       candidate[p].start = next_start[p];
       candidate[p].skip_mode = next_skip_mode[p];

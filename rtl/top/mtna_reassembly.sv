@@ -269,19 +269,22 @@ module mtna_reassembly
   logic [PORT_W-1:0]   pending_port;
 
   logic [PORTS-1:0]    port_close_waits;     // its close line would take a bank that a full port waits for
+  logic [PORTS-1:0]    pending_pick;
 
+  // The wait holds back only the pick, so that it stays off the operation's own path.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_close_waits[p] = quota_wait[port_tail[p][8]];
     end
   end
 
-  assign pending_open = (close_pending | close_short | close_full) & port_open & ~port_hold & ~port_close_waits;
+  assign pending_open = (close_pending | close_short | close_full) & port_open & ~port_hold;
+  assign pending_pick = pending_open & ~port_close_waits;
 
   always_comb begin
     pending_port = '0;
     for (int p = PORTS - 1; p >= 0; p--) begin
-      if (pending_open[p]) begin
+      if (pending_pick[p]) begin
         pending_port = PORT_W'(p);
       end
     end
@@ -294,7 +297,7 @@ module mtna_reassembly
     end else begin
       op_port <= burst_valid ? burst_port : pending_port;
       for (int p = 0; p < PORTS; p++) begin
-        op_select[p] <= burst_valid ? burst_port == PORT_W'(p) : pending_port == PORT_W'(p);
+        op_select[p] <= burst_valid ? burst_port == PORT_W'(p) : pending_pick[p] && pending_port == PORT_W'(p);
       end
     end
   end
