@@ -97,6 +97,36 @@ foreach {macros width height} [list $ingress $ingress_width $ingress_height $egr
   set y [expr {$row_y - $macro_gap - $egress_height}]
 }
 
+# PIN CHANNELS
+# Two pin edges face each channel between data macro pairs. Global placement once filled one of them with
+# about 600 repeaters of nets passing along the block, and the router left 111 faults there, 77 of them M6
+# shorts (run top_s24d). A partial blockage keeps room for the macros' own pin logic.
+set data_boxes {}
+foreach macro [concat $ingress $egress] {
+  set box [$macro getBBox]
+  lappend data_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set data_bottom [tcl::mathfunc::min {*}[lmap box $data_boxes {lindex $box 2}]]
+set data_top [tcl::mathfunc::max {*}[lmap box $data_boxes {lindex $box 3}]]
+set edges [lsort -integer -unique [concat [lmap box $data_boxes {lindex $box 0}] [lmap box $data_boxes {lindex $box 1}]]]
+set pin_channels 0
+foreach box [lsort -integer -index 1 -unique $data_boxes] {
+  set west_edge [lindex $box 1]
+  set next ""
+  foreach edge $edges {
+    if {$edge > $west_edge && ($next eq "" || $edge < $next)} {
+      set next $edge
+    }
+  }
+  if {$next eq "" || $next - $west_edge < round(1.0 * $dbu) || $next - $west_edge > round(2 * $macro_channel * $dbu)} {
+    continue
+  }
+  set channel [odb::dbBlockage_create $block $west_edge $data_bottom $next $data_top]
+  $channel setMaxDensity $pin_channel_density
+  incr pin_channels
+}
+puts "partial blockages over $pin_channels pin channels between data macros"
+
 # COLUMNS NEAR THE EAST EDGE
 # Link macros in two columns, each context register file under six deskew register files in the other two.
 # Every column faces west into its own channel. The strip east of them holds the lane logic, which takes

@@ -13,6 +13,7 @@ set core_margin 0.0
 
 # MACROS
 set macro_channel 6.5               ;# logic channel that a macro's pin edge faces
+set pin_channel_density 50.0        ;# percent of a pin channel between data macro pairs that global placement may fill
 set macro_gap 1.08                  ;# between macros stacked in one column
 set macro_halo 1.0
 set bus_landing_width 22.0         ;# logic area between P7 and the first data macro pair
