@@ -674,8 +674,7 @@ cycle models and directed benches of their own (not in the repository).
        63 lines, and the frame after the stored one was lost, whether its
        start shared the terminate's word or opened the next word (CLOSED_PACKETS
        +1, DROPPED_BLOCKS +117 to +119).
-     - While the egress buffer holds 32 free lines or more, a line goes back
-       to its port's quota at its read, three cycles sooner (CR-30 to CR-32).
+     - A line goes back to its port's quota at its read (CR-30 to CR-34).
      - ``closes`` runs the 24 cases of ``quota_switch`` (stored frames of 61
        to 63 lines, slot 39 or 19 to slot 0 or 20, the next start at each
        block). On the RTL of commit ``12bde6e`` 10 of them lose the next
@@ -747,9 +746,10 @@ reassembly saw one release a cycle.
        within one or two cycles. With other ready ports at equal credit,
        round robin kept a one-slot port behind seven others, and the next
        start was refused with EGRESS_FREE at 120 (9 of 24 such cases).
-     - The reader ranks a port at its full quota first.
-     - The review's directed bench (not in the repository). With two or
-       more ports at a full quota at once, one of them can still wait.
+     - The reader ranks a port at its full quota first, and among those a
+       port with a hand-over in the last three cycles (CR-34).
+     - The review's directed bench (not in the repository), and the ten
+       cases of ``closes`` with seven ports at 63 lines (CR-34).
    * - CR-32
      - minor
      - The specification's bound for the rows counted back ahead of their
@@ -765,3 +765,95 @@ realignments, resets in mid-flight and EGRESS_FREE crossing 32 both ways), no
 allocation from an empty bank, no port above 64 lines, the start table, the
 hold at a full quota and the 62-line close unchanged, and every bench run of
 the repository passing with the first version.
+
+Review of the release at the read
+---------------------------------
+
+The first repair of CR-28 gave a line back at its read only while the egress
+buffer held 32 free lines or more, and with seven other ports ending 63-line
+stored frames in the same round the one-slot port's next frame was still lost
+(EGRESS_FREE at 18 to 24). Every line is now freed and counted back at its
+read, and a freed row skips the free map when the bank's map shows none. This
+change was reviewed by reviewers with no part in it, who had the
+specification and the change and worked cases through the RTL by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-33
+     - serious
+     - A row freed while its bank's prefetch held two rows, one of which was
+       taken in that cycle, went to the free map, whose summary shows it two
+       cycles later. With every port near its quota and the bank's map
+       empty, the third allocation in that bank found no row once the quota
+       had counted the row back at its read.
+     - A freed row takes the prefetch place ahead of the map, including the
+       place that the cycle's allocation leaves (CR-36).
+     - A random unit bench of the buffer (not in the repository) that
+       allocates every row the quota has counted back, with banks up to
+       256 rows held. It finds a take from an empty prefetch on the buffers
+       of commits ``fc4f1c5`` and ``fc00564`` and none on the current one
+       in 6 seeds of 400,000 cycles. No bench case of the top reaches this
+       state (least EGRESS_FREE 18).
+   * - CR-34
+     - serious
+     - With ports held at a full quota, their close lines took the bank of
+       a one-slot port's first line in the cycles before its next slot
+       word, so the line came back one cycle late and the next frame was
+       lost. With up to five ports at a full quota together, round robin
+       also read the one-slot port last.
+     - A close without a burst waits while a ready port at its full quota
+       has its next line in the bank that the close would take, and the
+       reader ranks a full port with a hand-over in the last three cycles
+       first.
+     - ``closes`` and ``quota_switch`` end with ten cases in which the
+       seven other ports, on four slots each, end 63-line stored frames in
+       the same round as the one-slot port (6, 0 or 4). On the RTL of
+       commit ``72d95bd`` 8 of them lose the next frame in
+       ``quota_switch`` and 7 in ``closes``. None does now.
+   * - CR-35
+     - minor
+     - The specification and the README still gave the 32-line rule and the
+       late release.
+     - Both state the release at the read.
+     - By reading.
+   * - CR-36
+     - serious
+     - With the first fix of CR-33, a bank's map showing one row, which that
+       cycle's refill took, sent a row freed in the same cycle to the map.
+       The third allocation within three cycles then took a stale row from
+       an empty prefetch, so a row in use could be handed out again.
+     - A freed row fills the prefetch before the map, and goes to the map
+       only while two rows are prefetched and none is taken. Those two rows
+       cover the summary's two cycles.
+     - The unit bench of CR-33.
+   * - CR-37
+     - minor
+     - The hand-over rank put a recent hand-over ahead of free credit for
+       ports below their quota as well.
+     - It applies to ports at their full quota only.
+     - By reading.
+   * - CR-38
+     - minor
+     - The wait of a close for a full port's read lengthened the operation's
+       own path (about ten gate levels ahead of the allocation). The full
+       quota seen by the wait lags a cycle, so a close can wait one cycle
+       for a port that its read has already taken below the quota.
+     - The wait holds back only the pick of a close. The one-cycle wait is
+       left, since it loses no line.
+     - By reading.
+
+Checked and found sound by the reviewers: the row is written no sooner than
+the cycle after its allocation, when the read has taken its data and link
+word, each read frees and releases exactly one line, skipped lines are
+released as they are read, the skip bit of a reused first line is written
+after its lookup, EGRESS_FREE reads 512 at rest, and reset leaves the maps and
+prefetch consistent, no deadlock between the reader and the waiting closes,
+and order within a port unchanged by the hand-over rank. Not checked by the
+reviewers: timing of the new paths, which the layout of ``top_s24e`` meets.

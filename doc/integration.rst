@@ -435,30 +435,30 @@ Open items
 
 The block is not signed off until one ``make signoff`` from a clean checkout
 gives SIGNOFF PASS at both levels with every own check passing. The current
-layouts are runs ``partition_s21a`` and ``top_s23a`` (``runs/closure_round10.rst``),
-of the RTL and scripts of commit ``72d95bd``. The state of their sign-off runs
-is given in the README. The top's starting utilization (64.2% against the
+layouts are runs ``partition_s21a`` and ``top_s24e`` (``runs/closure_round11.rst``),
+of the RTL and scripts of commit ``6fdbbd2``. The state of their sign-off runs
+is given in the README. The top's starting utilization (64.3% against the
 specification's 62%) stands in ``signoff/pending``.
 
 Egress can fall below 200 Gb/s where frames follow each other directly on a
 lane. The client transmit then leaves 5 to 10 idle words between two frames
 where a 12-octet gap takes two at most, because the transmit buffer needs two
 lines of the next frame before the gap runs out, and the top hands a packet to
-the reader only with its second line. A bench phase of length steps outside
-the repository, with clients 50 ppm fast, ``tx_clk`` nominal and 50 ns of lane
-skew, found such lapses of 4 to 10 idle words (``runs/closure_round10.rst``),
-while the bench's workload run reads 200.01 Gb/s. No frame is lost or cut by
-it.
+the reader only with its second line. The bench's ``egress_gap`` run measures
+this by the specification's method, with clients 50 ppm fast, ``tx_clk``
+nominal and lane 1 50 ns behind lane 0. With lengths of 64 to 160 octets, 2 of
+24 seeds read 199.979 and 199.973 Gb/s over 12 us, each with one lapse of 6 or
+7 idle words, and 7 of 8 length-step settings lapse by 7 to 9 words
+(``runs/closure_round11.rst``). The sign-off ``workload`` run reads 200.01 Gb/s
+and no frame is lost or cut by it. ``egress_gap`` fails on the current design
+and is kept as a listed miss outside the sign-off runs.
 
 The design reviews left these weaknesses, which no run of the bench covers
-(*Design review*, items CR-15, CR-21, CR-29 and CR-31):
+(*Design review*, items CR-15, CR-21 and CR-29):
 
 =========  ===============================================  ===========================================
 Item       Case                                             Bearing on the chip
 =========  ===============================================  ===========================================
-CR-31      two or more ports reach a full quota at once,    the frame after a stored frame of about
-           and a table switch brings one of them a slot     2,000 octets can be lost, counted in
-           word within 6 cycles of its stored frame's end   CLOSED_PACKETS
 CR-21      a short packet of a slow port that waits for     one errored fragment less at the client
            its close is freed by a realignment that comes
            first

@@ -277,19 +277,26 @@ Because a chain alternates banks, 64 lines are 32 of each bank, and eight
 ports at their quota fill both 256-line banks exactly, so an allocation always
 finds a row.
 
-A line normally goes back to its port's quota two cycles after the reader frees
-it, when its row can be allocated again. While EGRESS_FREE reads 32 or more, a
-line goes back at its read, three cycles sooner, and reassembly takes a release
-of each kind in one cycle. This matters after a table switch, where the marker
-word alone separates a one-slot port's slot at position 19 from its slot at
-position 0, so its next slot word comes 5 or 6 cycles after the word that ends
-a stored frame. The reader ranks a port at its full quota first, so the stored
-frame's first line is read as soon as it is handed over, unless another port
-at its full quota is read first, and is then back in the quota by that slot
-word. The count seen at the select lags the allocations by
-up to five cycles, in which each bank gives out at most five rows. With 32 free
-lines, of which 8 are tail lines, each bank still holds at least 8 free rows at
-the count, so at least 3 remain for the lines counted ahead of their rows.
+The reader frees a line in the cycle of its read, and the line goes back to
+its port's quota in the same cycle. The read has then taken the row's data and
+link word from the macro, and a row allocated in the next cycle is written no
+sooner than the cycle after that. A freed row normally returns to the free map,
+whose registered group summary shows it two cycles later. Where the bank's map
+shows no row, the freed row goes straight into the bank's two prefetched rows
+instead, in the place left empty or in the one that the cycle's allocation
+frees. A row counted back in the quota can therefore be allocated from the
+next cycle on, whatever EGRESS_FREE reads.
+
+This matters after a table switch, where the marker word alone separates a
+one-slot port's slot at position 19 from its slot at position 0, so its next
+slot word comes 5 or 6 cycles after the word that ends a stored frame. The
+stored frame's first line must be read by then. The reader ranks a port at its
+full quota first, and among those a port whose lines were handed over in the
+last three cycles, since a stored frame handed over last has had the least
+time before its port's next slot word. A close operation without a burst waits
+while a ready port at its full quota has its next line in the bank that the
+close line would take, so that closes of ports held at a full quota do not
+keep that bank busy in those cycles.
 
 Egress reader
 -------------
@@ -302,8 +309,8 @@ the other bank, so those banks are the current allocations crossed over. The
 read address and read enable are registered at the end of the select, so the
 SRAM address passes only the buffer's write mux after the flops.
 
-The select ranks the ready ports at their full quota first, and then by free
-credit, most first, which puts first the ports with the fewest lines on their
+The select ranks the ready ports at their full quota first, among them those
+with a hand-over in the last three cycles, and then by free credit, most first, which puts first the ports with the fewest lines on their
 way to the transmit buffer. Ties go
 round robin from the last port served. The best port of each bank and the best
 port overall are found from flops, and the late bank information only chooses

@@ -151,8 +151,8 @@ review         68-octet frames, clients at +100 ppm with an 8-octet average gap,
                pulses, after which every port still carries its offered rate.
 closes         A client frame that ends in a data word, followed by the next start  CR-20,
                word and by an idle word, is cut with RX_FCS_ERRORS +1 and           CR-23,
-               RX_ABORTS +0. A start word with an error character in any of octets  CR-28
-               1 to 7 never reaches the far client whole and counts in
+               RX_ABORTS +0. A start word with an error character in any of octets  CR-28,
+               1 to 7 never reaches the far client whole and counts in              CR-34
                RX_FCS_ERRORS. The model transmitter then drives the receive lanes.
                Frames of 60 to 63 lines on one-slot ports arrive whole, and one of
                64 lines is closed at its 64th line. Frames of 61 to 63 lines, each
@@ -166,10 +166,10 @@ closes         A client frame that ends in a data word, followed by the next sta
                closed by an error block are sent and 4 to 7 are freed. Frames of
                64 to 66 lines closed at the quota, at each block of a lane word,
                raise DROPPED_BLOCKS by exactly the blocks after the close. Last,
-               the cases of ``quota_switch`` below (24 of them).
+               the cases of ``quota_switch`` below (34 of them).
 line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS``  DR-2, DR-4,
-               819. First seven ports open 64-octet packets together and port   CR-24,
-               0 runs 104-octet frames two words later, at four calendar        CR-25
+               819. First seven ports open 64-octet packets together and port       CR-24,
+               0 runs 104-octet frames two words later, at four calendar            CR-25
                positions, and then port 7 runs 88-octet frames three words
                behind the other seven for 40 us. Then 64-octet frames with
                clients at +50 ppm for 5 us, 88-octet frames for 30 us, and
@@ -178,16 +178,17 @@ line_rate      Every port at line rate with the reset tables and ``MARKER_ROUNDS
                keep at most 64 ingress lines in use. Every frame must arrive,
                with no idle block inside a lane packet, and RX_ABORTS must stay
                at 0. Bits 0 to 4 of ``+line_rate_checks`` pick the phases.
-quota_switch   The model transmitter drives the receive lanes. Port 0 owns only     CR-28
-               slot 39 or slot 19, and a table switch at the next marker moves it
+quota_switch   The model transmitter drives the receive lanes. Port 0 owns only     CR-28,
+               slot 39 or slot 19, and a table switch at the next marker moves it   CR-34
                to slot 0 or slot 20. A stored frame ends in the port's last word
                before that marker, and the next frame starts in the terminate's
                word or opens the first word after the switch. A short frame closes
                each case. Frames of 63 lines are run from both old slots to both
                new slots at every start block (16 cases), and frames of 61 and 62
                lines from slot 39 with the start opening the next word or in block
-               1 (8 cases). The lane words must be those aimed at, every frame must
-               arrive whole, and CLOSED_PACKETS and DROPPED_BLOCKS must not change.
+               1 (8 cases). The lane words must be those aimed at, every frame
+               must arrive whole, and CLOSED_PACKETS and DROPPED_BLOCKS must not
+               change.
                Ten more cases follow at 232 rounds a period, with the same checks:
                ports 6, 0 and 4 in turn switch from slot 19 to slot 0 while the
                seven other ports, on four slots each, end 63-line stored frames in
