@@ -32,7 +32,8 @@ the repair stage stopped, and ``top_s19d`` to ``top_s19f`` are the repair
 stage of later commits on that same database. Of the ninth round, ``top_s21b``
 and ``top_s21d`` were stopped in the repair stage and give their global
 routing setup and the router's violations, and ``partition_s21a`` is the
-partition built again from unchanged scripts. Cells counts the routed level's
+partition built again from unchanged scripts. The eleventh round's runs give
+the repair stage's own figures at its end. Cells counts the routed level's
 instances where the SLVT count read them.
 
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
@@ -110,6 +111,11 @@ top_s21b          mtna_top  routing  -151.7    n/a       n/a      n/a      1,749
 top_s21c          mtna_top  routed   +10.8     0         +10.1    0        0     121,240  64.2%         69.4%
 top_s21d          mtna_top  routing  -168.3    n/a       n/a      n/a      74    n/a      n/a           n/a
 top_s23a          mtna_top  routed   +10.8     0         +10.1    0        0     120,880  64.2%         69.6%
+top_s24a          mtna_top  routed   +11.4     0         +10.4    n/a      0     n/a      64.2%         n/a
+top_s24b          mtna_top  routed   -22.4     n/a       +4.0     n/a      81    n/a      n/a           n/a
+top_s24c          mtna_top  routed   +10.2     0         +10.0    n/a      0     n/a      n/a           n/a
+top_s24d          mtna_top  routed   +18.3     0         +10.3    n/a      94    n/a      n/a           n/a
+top_s24e          mtna_top  routed   +25.5     0         +8.9     n/a      0     121,575  64.3%         69.7%
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -136,5 +142,6 @@ Records:
 - ``closure_round9.rst`` (runs ``partition_s21a`` and ``top_s21a`` to ``top_s21d``)
 - ``closure_round10.rst`` (run ``top_s23a``, and the last whole sign-off run
   of ``top_s21c``)
+- ``closure_round11.rst`` (runs ``top_s24a`` to ``top_s24e``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)

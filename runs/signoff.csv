@@ -2,6 +2,10 @@ name,figure,value
 mtna_port,bench_cycles,28801
 mtna_port,bench_deskew_blocks_lost,0
 mtna_port,bench_egress_gbps,200.01
+mtna_port,bench_gap_lapses,0
+mtna_port,bench_gap_lapses_part,0
+mtna_port,bench_gap_pairs,237
+mtna_port,bench_gap_worst_idle,2
 mtna_port,bench_ingress_gbps,200.01
 mtna_port,bench_lane_skew_ns,60
 mtna_port,cell_area_um2,7302.52
@@ -12,7 +16,7 @@ mtna_port,exceptions,19
 mtna_port,hold_slack_ns,0.004933
 mtna_port,max_delays_ns,1.533
 mtna_port,period_ns,0.833
-mtna_port,power_mw,23.935
+mtna_port,power_mw,23.9364
 mtna_port,setup_slack_ns,0.00967
 mtna_port,synth_cells,35569
 mtna_port,timed_endpoints,46691

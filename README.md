@@ -8,7 +8,7 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s23a](runs/mtna_top.png)
+![Routed top level, run top_s24e](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
@@ -17,93 +17,91 @@ off**. The partition `mtna_port` ends in SIGNOFF PASS; the top `mtna_top`
 does not.
 
 Since the release the top's layout was reworked in closure rounds
-(`runs/closure_round2.rst` to `runs/closure_round10.rst`), and simulation
+(`runs/closure_round2.rst` to `runs/closure_round11.rst`), and simulation
 against the interface found the defects listed under *RTL freeze*, which the
-RTL was changed for. The tenth round gives a line back to its port's egress
-quota at its read, so that the frame after a stored frame is kept across a
-table switch, and lays the top out again. The current layouts are runs
-`partition_s21a` and `top_s23a`, of the RTL and scripts of commit `72d95bd`.
-The sign-off command and the own checks run on them from the working tree,
-not from a clean checkout.
+RTL was changed for. The eleventh round frees every egress line and gives it
+back to its port's quota at its read, at any free-line count, so that the
+frame after a stored frame is kept across a table switch while the egress
+buffer is nearly full, and lays the top out again. The current layouts are
+runs `partition_s21a` (rebuilt on this machine byte for byte) and `top_s24e`,
+of the RTL and scripts of commit `6fdbbd2`. The sign-off command and the own
+checks ran on them from the working tree, not from a clean checkout.
 
-The partition's whole sign-off run with the bench of commit `72d95bd` ends
-in SIGNOFF PASS with 27 checks passed (setup +9.7 ps, hold +4.9 ps, mutants 28
-of 30 and 14 of 20). The top's whole run on `top_s23a` had, when this was
-written, passed lock, placement, size, structure, design, grid, crossings,
-LVS, equivalence, parasitics, electrical, slack (45 of 45, setup +20.6 ps and
-hold +9.3 ps), corners, coverage, RTL, power, the bench (28 of 28), macros,
-routing, gate-level simulation (24 of 24), mutants (26 of 30 and 16 of 20)
-and DRC, and failed IR on VSS with 2.03% against the top's 1.5%, at three
-clock cells at the west end of an 11 um stretch of the north row whose rail is
-fed from its east end. Its SDC audit, level and goal checks had not
-reported. The own clock-path slew check fails by 4.5 ps at one deskew
-macro's clock pin, and every other own check passes. Both misses stand in
-`signoff/pending` with their causes. The previous top layout,
-`top_s21c`, passed 28 of its 29 checks and failed the level check only,
-because the bench had changed after the partition's run
-(`runs/closure_round10.rst`). The block is **not signed off**.
+The partition's whole sign-off run with the bench of this commit ends in
+SIGNOFF PASS with 27 checks passed (setup +9.7 ps, hold +4.9 ps, mutants 28 of
+30 and 14 of 20). The top's run on `top_s24e` was started without the four SDC
+audits (clocks, sdc, constrained, exceptions), which take over three hours and
+could not finish in this round, and it was still running when this was
+written. It had passed lock, placement, size, structure, grid, design,
+crossings, LVS, equivalence, electrical, parasitics, slack, corners, power,
+the bench (28 of 28), coverage, IR (1.34% on VDD and 1.21% on VSS, so the
+2.03% of `top_s23a` is mended), routing, macros, gate-level simulation (24 of
+24) and RTL. Its DRC, mutant, level and goal checks had not reported. The own
+checks pass on `top_s24e` except the clock-path slew check, which fails by
+3.8 ps at three SRAM clock pins and stands in `signoff/pending`. The block is
+**not signed off**.
 
 ## Targets and results
 
-Figures are from runs `partition_s21a` and `top_s23a`, with the sign-off
+Figures are from runs `partition_s21a` and `top_s24e`, with the sign-off
 command and the own checks run on them from the working tree of commit
-`72d95bd`, and from the bench of that commit. The top's sign-off run had not
+`6fdbbd2`, and from the bench of that commit. The top's sign-off run had not
 finished when this was written (see above).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +9.7 ps, hold +4.9 ps in every mode and corner | sign-off, `partition_s21a` |
-| Core clock, top | as above | setup +20.6 ps, hold +9.3 ps in every mode and corner (sign-off's slack check); the flow's final check reads setup +10.8 ps and hold +10.1 ps | sign-off, `top_s23a` |
+| Core clock, top | as above | sign-off's slack check passes in every mode and corner (its figures were not read in this round); the flow's repair stage ends at setup +25.5 ps and hold +8.9 ps | sign-off, `top_s24e` |
 | Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | **64.5 ps** at the clock pin of one `mtn1_rx` deskew macro at the slow corner, in both modes, in `signoff/pending`; every other pin within 53.9 ps | `make clock_slew`, `top_s23a` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 457.5 to 588.3 ps, skew 55.3 ps | `make clock_tree`, `top_s23a` |
-| Other clocks | 380 ps, 60 ps at the top; 650 ps, 120 ps into the partitions | met; `tx_clk` 371.3 to 481.1 ps with 46.6 ps of skew across levels, `mtn1_rx_clk` 169.2 to 227.9 ps with 26.7 ps | `make clock_tree`, `top_s23a` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 89.2 ps (`u_mtn1_rx.wr_gray`), worst delay 564.1 ps (`u_mtn0_rx.wr_gray`) | `make crossing_report`, `top_s23a` |
-| Flat timing across levels | every path of both modes at both corners | passes; functional setup +11.3 ps and hold +9.8 ps, shift hold +8.6 ps (fast) and +22.6 ps (slow) | `make flat_timing`, `top_s23a` |
-| Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s23a` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21% VDD, 0.20% VSS; top 1.34% VDD and **2.03% VSS** at the west end of a north-row stretch, in `signoff/pending` (`runs/mtna_top_ir.png`; `top_s21c` read 1.34% and 1.21%) | sign-off |
+| Clock-path slew | 60 ps at every tree pin (specification) | **63.8 ps** at the clock pin of one egress data macro at the slow corner, in both modes, and two more SRAM clock pins over 60 ps (63.3 ps at an ingress data macro), in `signoff/pending`; the deskew macros' pins are within 56.3 ps | `make clock_slew`, `top_s24e` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 462.4 to 593.8 ps, skew 58.9 ps | `make clock_tree`, `top_s24e` |
+| Other clocks | 380 ps, 60 ps at the top; 650 ps, 120 ps into the partitions | met; `tx_clk` 376.1 to 518.7 ps with 77.4 ps of skew across levels, `mtn1_rx_clk` 245.9 to 316.2 ps with 27.7 ps | `make clock_tree`, `top_s24e` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 54.1 ps (`u_mtn0_rx.wr_gray`), worst delay 452.3 ps (`u_mtn1_rx.wr_gray`) | `make crossing_report`, `top_s24e` |
+| Flat timing across levels | every path of both modes at both corners | passes; functional setup +25.4 ps and hold +8.9 ps, shift hold +8.9 ps (fast) and +22.6 ps (slow) | `make flat_timing`, `top_s24e` |
+| Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s24e` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.21%; top 1.34% VDD and 1.21% VSS (`top_s24e`; `top_s23a` read 2.03% on VSS) | sign-off |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's routing and DRC checks pass | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 87% (26 of 30) and 80% | sign-off |
-| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top passes (98.7% of lines on the RTL of `top_s21c`) | sign-off |
+| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow and sign-off's routing check passes, its DRC check had not reported | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 87% (26 of 30) and 80% on `top_s23a`, not reported on `top_s24e` | sign-off |
+| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top passes | sign-off |
 | Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
-| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,087 synthesized | synthesis, `top_s23a` |
-| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 12.7% of 120,880 (top) | own check |
+| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,400 synthesized | synthesis, `top_s24e` |
+| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 12.4% of 121,575 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
-| Starting utilization | 68% partitions, 62% top | 67.8% and **64.2%** (placed 71.4% and 69.6%); the top's miss stands in `signoff/pending` | floorplan check |
+| Starting utilization | 68% partitions, 62% top | 67.8% and **64.3%** (placed 71.4% and 69.7%); the top's miss stands in `signoff/pending` | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
-| Scan chains | at most 2,000 flops | 1,407 (partition), 1,520 (top); all 80 chains shift through | `make scan_shift` |
+| Scan chains | at most 2,000 flops | 1,407 (partition), 1,520 (top); all 80 chains shifted through on `top_s23a`, and the shift was not run on `top_s24e` | `make scan_shift` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
-| Egress throughput | 200 Gb/s | 200.01 Gb/s; idle words of 4 to 10 between frames that follow directly on a lane were found outside the sign-off runs, see the integration notes | bench `workload` |
+| Egress throughput | 200 Gb/s | 200.01 Gb/s in `workload`; **199.973 Gb/s** in 2 of 24 runs of 64- to 160-octet frames by the same method (bench `egress_gap`, clients +50 ppm, 50 ns of lane skew), from one lapse of 6 or 7 idle words between frames that follow directly on a lane; not mended, see the integration notes | bench `workload`, `egress_gap` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Timing models | within the tolerance of each arc (timing models note) | every arc of both levels at all three corners (5,719 and 9,563 a corner) | `make compare_models`, `top_s23a` |
-| Power | none | partition 23.9 mW on the workload; top 283.7 mW on `top_s21c`, and the check passed on `top_s23a` | sign-off |
+| Timing models | within the tolerance of each arc (timing models note) | every arc of the top at all three corners (9,563 a corner) on `top_s24e`; the partition's views, byte for byte those of `partition_s21a`, passed with 5,719 a corner before | `make compare_models`, `top_s24e` |
+| Power | none | partition 23.9 mW on the workload; the top's check passes on `top_s24e` | sign-off |
 
 Clock insertion and skew at the slow corner, both levels timed flat
-(`make clock_tree` on run `top_s23a`, and `scripts/test_clock_tree.tcl` for
+(`make clock_tree` on run `top_s24e`, and `scripts/test_clock_tree.tcl` for
 `test_clk` on run `top_s21c`; the integration notes give the release's
 typical and fast corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 92,672 | 458 to 588 | 55 | 650, 120 |
-| `tx_clk` | 1,580 | 371 to 481 | 47 | 650, 120 |
+| `core_clk` | 92,670 | 462 to 594 | 59 | 650, 120 |
+| `tx_clk` | 1,580 | 376 to 519 | 77 | 650, 120 |
 | `port<p>_rx_clk` | 2,442 each | 178 to 231 | 18 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 158 to 197 | 8 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 169 to 228 | 27 | 380, 60 |
-| `apb_clk` | 95 | 221 to 263 | 6 | 380, 60 |
+| `mtn0_rx_clk` | 283 | 160 to 202 | 13 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 246 to 316 | 28 | 380, 60 |
+| `apb_clk` | 95 | 254 to 298 | 2 | 380, 60 |
 | `test_clk` (shift, `top_s21c`) | 114,439 | 370 to 641 | 199 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round10.rst`
-the causes and fixes of the ten closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round11.rst`
+the causes and fixes of the eleven closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 64.2% of the area outside the partitions | `top_s23a`; outline unchanged since `top_routing` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 64.3% of the area outside the partitions | `top_s24e`; outline unchanged since `top_routing` |
 | `mtna_port` | 60.05 x 162.00 | 67.8% | `partition_s21a`; outline unchanged since `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
@@ -126,10 +124,10 @@ where it was freed unsent (the bench's failing `errors_closed` run).
 After release 1.0, simulation of the top against the interface found the
 defects below, and a reading of the top's constraints a reset bound that
 constrained nothing. The RTL changed for each of them. The current layouts,
-`partition_s21a` and `top_s23a` (`runs/closure_round10.rst`), are of the RTL
-of commit `72d95bd`. The changes of the scheduler, repackers, reassembly and
-the egress reader's quota release were reviewed as the plan was
-(`doc/design_review.rst`, items CR-16 to CR-32).
+`partition_s21a` and `top_s24e` (`runs/closure_round11.rst`), are of the RTL
+of commit `6fdbbd2`. The changes of the scheduler, repackers, reassembly,
+the egress buffer and the egress reader's quota release were reviewed as the
+plan was (`doc/design_review.rst`, items CR-16 to CR-38).
 
 | Defect | Change |
 | --- | --- |
@@ -141,7 +139,7 @@ the egress reader's quota release were reviewed as the plan was
 | DROPPED_BLOCKS left out the blocks after a quota close in the close's own lane word | they are counted |
 | early closes on a slow port were sent only at some start positions | every short packet of a slow port takes a free line write and is handed to the reader |
 | a packet closed in the lane word of its second line was freed | it is queued with its lines and sent ending in an error block |
-| the frame after a 63-line stored frame was lost when a table switch brought the port's next slot word within 6 cycles | a line goes back to its port's quota at its read while 32 lines or more are free, both kinds of release count in one cycle, and the reader ranks a port at its full quota first |
+| the frame after a 63-line stored frame was lost when a table switch brought the port's next slot word within 6 cycles, at any free-line count and with several ports at a full quota | every line is freed and goes back to its port's quota at its read, a freed row goes straight to the allocation prefetch, the reader ranks a port at its full quota first and among those the one handed over last, and a close without a burst waits while such a port can read a line of its bank |
 | a frame ended by the next start counted in RX_ABORTS | it counts in RX_FCS_ERRORS |
 | an error character in a start word passed as data | a start word that is not the preamble starts an errored frame |
 | data blocks carried the sync header 2'b01, sent in the reverse of IEEE 802.3 Clause 49's order | data blocks carry 2'b10 and control blocks 2'b01, bit 0 first |
@@ -151,12 +149,14 @@ The tests for these are the bench runs `line_rate` and `closes` and the sync
 header check of the lane monitor, each seen to fail on the RTL before the
 change: the opened-together and port 7 cases of `line_rate`, and the frames
 after stored frames and the DROPPED_BLOCKS reads of `closes`, on the RTL of
-commit `c15bf68`, and the table-switch cases at the end of `closes` on the RTL
-of commit `12bde6e`. Weaknesses that the reviews found stay open (CR-29 and
-CR-31 among them, listed in the integration notes), and so do the idle words
-that the client transmit can leave between frames that follow each other
-directly on a lane. The layouts were made anew, not by ECO, so no ECO script
-or patch is left to keep.
+commit `c15bf68`, the first 24 table-switch cases at the end of `closes` on
+the RTL of commit `12bde6e`, and its ten cases with seven other ports at 63
+lines on the RTL of commit `72d95bd`. Weaknesses that the reviews found stay
+open (CR-29 among them, listed in the integration notes), and so do the idle
+words that the client transmit can leave between frames that follow each
+other directly on a lane, which the bench's `egress_gap` run shows and fails
+on. The layouts were made anew, not by ECO, so no ECO script or patch is left
+to keep.
 
 ## Using the repository
 
