@@ -29,13 +29,13 @@ seven other ports, on four slots each, end 63-line stored frames in the same
 round. Builds of the bench of commit ``43b6444``, with the assertions compiled
 in:
 
-=====================================  ==============  ==============  ==============
-Run                                    RTL ``72d95bd``  RTL ``fc00564``  RTL ``d4e77eb``
-=====================================  ==============  ==============  ==============
-``quota_switch``, ten new cases lost   8               3               0
-``closes``, ten new cases lost         7               0               0
-24 earlier switch cases lost           0               0               0
-=====================================  ==============  ==============  ==============
+=====================================  ================  ================  ================
+Run                                    RTL ``72d95bd``   RTL ``fc00564``   RTL ``d4e77eb``
+=====================================  ================  ================  ================
+``quota_switch``, ten new cases lost   8                 3                 0
+``closes``, ten new cases lost         7                 0                 0
+24 earlier switch cases lost           0                 0                 0
+=====================================  ================  ================  ================
 
 Each lost case raised CLOSED_PACKETS by 1 and DROPPED_BLOCKS by 110 to 112.
 On ``fc00564`` the three losses came where up to five ports stood at a full
