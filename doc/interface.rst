@@ -182,9 +182,10 @@ Ingress lines
 Egress lines
   Lines reach a port in packet order, each against one egress credit. Each port
   has a quota of 64 egress lines, which includes the empty line that its chain
-  keeps at its tail (so EGRESS_FREE reads 512 at rest). A packet is queued once
-  two lines are in while its port has five enabled slots in the receive copy in
-  use, and otherwise when it is complete. A packet already queued stays queued.
+  keeps at its tail (so EGRESS_FREE reads 512 at rest). A packet is queued in
+  the lane word after its start word, with the lines that are in by then, while
+  its port has five enabled slots in the receive copy in use, and otherwise when
+  it is complete. A packet already queued stays queued.
   A port with fewer than five slots receives lines slower than its client sends
   them, so its packets are stored until complete. Because the quota includes
   the tail line, a stored frame holds at most 63 lines (frames up to 2,000
@@ -204,16 +205,18 @@ Egress lines
   next word, so a word with more packets than that drops the rest, counted in
   CLOSED_PACKETS. This takes four starts in one word, three after a packet
   open from the word before, or two after one whose end needs both writes. On
-  a port with five slots a packet closed before it is queued was closed by its
-  first or second line, and its lines are freed unsent. The port returns one credit for each line that leaves its transmit
+  a port with five slots a packet closed before it is queued was closed in its
+  start word or the word after, and its lines are freed unsent. The port returns one credit for each line that leaves its transmit
   buffer or is discarded from it, including lines that arrive while the buffer
   is being cleared by ``tx_rst_n``.
 
 Client transmit
-  The transmit buffer starts a frame that follows the previous one within its
-  gap once it holds two lines of it, or the whole frame. After an idle spell it
-  waits for four lines, or for eight words of a frame that is already whole,
-  which covers the delivery jitter of the egress reader (up to about 17 ns).
+  The transmit buffer starts a frame that follows the previous one once it
+  holds two lines of it, or the whole frame, or once the frame's first line has
+  been in for four words. The frame may wait for that until two idle words
+  have gone out after the previous frame. After an idle spell the buffer waits for four lines, or
+  for eight words of a frame that is already whole, which covers the delivery
+  jitter of the egress reader (up to about 17 ns).
   It never puts an idle word inside a frame. If it still runs empty inside a
   frame, it ends the frame with one error word and drops the rest. Between frames it
   keeps a deficit idle count that gives 12 octets of gap on average. While the

@@ -36,8 +36,8 @@ two MTN transmitters send one lane word per slot with a marker every period.
 The receive side captures each lane on its own recovered clock, writes it into
 a deskew buffer, and aligns both lanes on their markers. Reassembly splits the
 slot words into port streams, gathers blocks into lines per client and writes
-them into the egress buffer. A packet is queued to its port once two lines are
-in. The egress reader sends lines westwards on the egress bus against the
+them into the egress buffer. A packet is queued to its port in the lane word
+after its start. The egress reader sends lines westwards on the egress bus against the
 port's credits, and the port decodes them into client words and regenerates
 the inter-packet gap on ``tx_clk``.
 
@@ -90,7 +90,8 @@ wfq                 core_clk        finish tag a client, least eligible tag is
                                     nominated once a packet
 tx decoder          core_clk        blocks back to client words
 tx buffer           core_clk,       asynchronous FIFO; two lines before a frame
-                    tx_clk          starts; deficit idle count
+                    tx_clk          starts, or one in for four words behind a
+                                    frame; deficit idle count
 bus stops           core_clk        one register stage on each bus
 config              core_clk        port registers over the buses
 ==================  ==============  ===============================================
@@ -235,9 +236,11 @@ and what stays open are formed for every port from its own state and selected
 at the end, so the port's own registers never wait for the select.
 
 The context of a client holds the packet's first line, its line count and
-whether it has been queued. A packet on a port with five slots is queued once
-two lines are in, or once three are in when this burst also closes it, since
-a packet closed by its first or second line is freed. A slow port queues at
+whether it has been queued. A packet on a port with five slots is queued at
+its first update, in the burst after its start burst, with the lines that are
+in by then, so that a packet which follows another directly on the lane reaches
+the transmit buffer a slot word after the lines ahead of it rather than two. A
+packet closed by that update, or by its start burst, is freed. A slow port queues at
 the end, and hands a packet closed earlier over whole, except after a
 realignment. The queue test reads the old count and the burst's line number
 directly, so the context loop keeps its length.

@@ -525,8 +525,9 @@
   // such packet must reach the client ending in an error word. Ports 5 and 6
   // keep five slots and take m blocks closed by an error block, port 5 after
   // an idle spell and port 6 right after a frame that it is still sending. The
-  // packet must be sent once it had two lines in, so for m of 8 or more, and
-  // freed when its second line closes it (m of 4 to 7).
+  // packet is queued in the lane word after its start word, so it must be sent
+  // when the error block comes later than that (its start block and m add up to
+  // 8 or more) and freed when it comes in that word.
   task automatic close_early();
     int counts [PORTS] = '{1, 2, 3, 4, 1, 5, 5, 5};
     int last_ids [PORTS];
@@ -634,7 +635,7 @@
       marks = "";
       for (int k = 0; k < case_ids[p].size(); k++) begin
         /* verilator unroll_disable */
-        problem = judge_case(p, first[p], case_ids[p][k], (k / 4 + 4 >= 2 * BLOCKS_PER_LINE) ? WANT_CUT : WANT_FREED,
+        problem = judge_case(p, first[p], case_ids[p][k], (k / 4 + 4 + k % 4 >= 2 * BLOCKS_PER_LINE) ? WANT_CUT : WANT_FREED,
                              0, 8 * (k / 4 + 3), case_next[p][k]);
         cases++;
         if (problem != "") begin
@@ -651,7 +652,7 @@
                pick(p == 5, "idle", "busy"), marks);
     end
     if (misses > 0) begin
-      scoreboard.fail($sformatf("%0d of %0d packets closed on five-slot ports not sent once two lines were in, or not freed when closed by the second line",
+      scoreboard.fail($sformatf("%0d of %0d packets closed on five-slot ports not sent once queued in the lane word after their start, or not freed when closed by then",
                                 misses, cases));
     end
   endtask

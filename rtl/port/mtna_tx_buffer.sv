@@ -28,10 +28,15 @@ module mtna_tx_buffer
   localparam int ENTRY_W = 2 + COUNT_W + 4 * 72;
 
   // The egress reader can deliver a line up to 17 ns behind its slot pace. A frame
-  // that follows the previous one within its gap needs two of its lines, as it keeps
-  // the lead of the stream. After an idle spell the stream takes two lines more of
-  // lead, counted in lines of any frame or, for a short frame that is whole, in words.
+  // that follows the previous one keeps the lead of the stream. It starts once it
+  // holds two lines, or the whole frame, or once its first line has been in for four
+  // words, the time of a line, since its second line comes a slot word behind the
+  // first. It may wait for that until two idle words have gone out after the last
+  // frame, the longest gap that a 12-octet gap takes. After an idle spell the stream
+  // takes two lines more of lead, counted in lines of any frame or, for a short frame
+  // that is whole, in words.
   localparam int STREAM_LINES = 2;
+  localparam int FOLLOW_WORDS = 4;
   localparam int RESTART_LINES = STREAM_LINES + 2;
   localparam int RESTART_WORDS = 4 * 2;
   localparam logic [71:0] IDLE_WORD = {8'hFF, {8{XC_IDLE}}};
@@ -204,6 +209,9 @@ module mtna_tx_buffer
   logic        frame_whole_or_two;
   logic        frame_ready;
   logic [3:0]  restart_wait;
+  logic [1:0]  idle_sent;       // idle words since the last frame, up to two
+  logic        next_in;         // the line after the current frame's last is on the read side
+  logic [2:0]  follow_age;      // words that it has been there, up to FOLLOW_WORDS
   logic        start;
   logic        discard;
   logic        frame_end;
@@ -214,8 +222,8 @@ module mtna_tx_buffer
   logic        tx_active;
 
   assign frame_whole_or_two = head_sop && (eop_ahead || (rd_count >= (ADDR_W + 1)'(STREAM_LINES)));
-  assign frame_ready = frame_whole_or_two
-                    && (streaming || (rd_count >= (ADDR_W + 1)'(RESTART_LINES)) || (restart_wait == 4'(RESTART_WORDS)));
+  assign frame_ready = (streaming && (frame_whole_or_two || (head_sop && (follow_age == 3'(FOLLOW_WORDS)))))
+                    || (frame_whole_or_two && ((rd_count >= (ADDR_W + 1)'(RESTART_LINES)) || (restart_wait == 4'(RESTART_WORDS))));
   assign start = !in_frame && !rd_clearing && (gap_words == 2'd0) && !rd_empty && frame_ready;
   assign discard = !in_frame && !rd_clearing && (gap_words == 2'd0) && !rd_empty && !head_sop;
   assign frame_end = (in_frame || start) && !rd_clearing && !rd_empty && head_last && head_eop;
@@ -285,8 +293,27 @@ module mtna_tx_buffer
       streaming <= 1'b0;
     end else if (frame_end) begin
       streaming <= 1'b1;
-    end else if (!in_frame && (gap_words == 2'd0) && !start) begin
+    end else if (!in_frame && (gap_words == 2'd0) && !start && (idle_sent == 2'd2)) begin
       streaming <= 1'b0;
+    end
+  end
+
+  // FOLLOWING FRAME
+  assign next_in = in_frame ? (head_eop && (rd_count >= (ADDR_W + 1)'(2))) : (!rd_empty && head_sop);
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n || rd_clearing || !next_in || start) begin
+      follow_age <= '0;
+    end else if (follow_age != 3'(FOLLOW_WORDS)) begin
+      follow_age <= follow_age + 1'b1;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n || in_frame || start) begin
+      idle_sent <= '0;
+    end else if (idle_sent != 2'd2) begin
+      idle_sent <= idle_sent + 1'b1;
     end
   end
 

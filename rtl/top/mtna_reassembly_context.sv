@@ -53,8 +53,6 @@ module mtna_reassembly_context
   logic [6:0]  old_count;
   logic        old_started;
   logic [6:0]  new_count;
-  logic        two_lines;
-  logic        three_lines;
   logic        queue_ready;
   logic        any_lines;
   logic        start_now;
@@ -121,18 +119,16 @@ module mtna_reassembly_context
 
   // The start and skip tests look at the old count and the line increment directly,
   // so that they do not wait for the adder.
-  assign two_lines = old_count[6:1] != '0 || update_lines == 2'd2 || (old_count[0] && update_lines[0]);
-  assign three_lines = old_count[6:2] != '0 || (old_count[1] && (old_count[0] || update_lines != '0))
-                    || (old_count[0] && update_lines == 2'd2);
   assign any_lines = old_count != '0 || update_lines != '0;
-  assign queue_ready = update_close ? three_lines : two_lines;
+  assign queue_ready = !update_close && any_lines;
   assign start_now = !old_started && (update_end || (!update_slow && queue_ready));
 
   // A slow port starts a packet only at its end, so a packet closed there before it
-  // started is handed over whole and leaves closed in error. On a fast port a packet
-  // closed by its first or second line is freed, as is every unstarted packet that a
-  // realignment closes. The close line of a fast packet with two lines before it
-  // starts the packet instead.
+  // started is handed over whole and leaves closed in error. A fast port starts a
+  // packet at its first update, in the lane word after its start, so that a frame
+  // which follows another on the lane keeps its place in the port's transmit stream.
+  // A fast packet closed by that update is freed, as is every unstarted packet that a
+  // realignment closes.
   assign close_now = !old_started && update_close && any_lines;
   assign skip_now = close_now && !start_now && (!update_slow || update_realign);
 
