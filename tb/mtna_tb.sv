@@ -81,13 +81,13 @@ module mtna_tb;
   real    workload_window_ns = 12000.0;   // +window_ns for long workload runs
 
   // WORKLOAD SETTINGS
-  // The defaults make the sign-off workload. Plusargs of the same names repeat the
-  // measurement with other frame lengths, clock offsets and lane skews.
-  int     workload_mix = 0;               // 0 the fixed list, 1 long random, 2 short random, 3 length steps
+  // The defaults are the specification's throughput measurement. Plusargs of the same
+  // names repeat the egress_gap run with other frame lengths, clock offsets and lane skews.
+  int     workload_mix = 1;               // 0 the fixed list, 1 long random, 2 short random, 3 length steps
   int     workload_seed = 0;
-  real    workload_client_ppm = 60.0;
-  real    workload_tx_ppm = 50.0;
-  real    workload_skew_ns = 6.1;         // lane 1 delay, lane 0 at 1.3 ns
+  real    workload_client_ppm = 50.0;
+  real    workload_tx_ppm = 0.0;
+  real    workload_skew_ns = 51.3;        // lane 1 delay, lane 0 at 1.3 ns
   longint unsigned mix_state [PORTS];
   real    mix_start_ns = 0.0;
 
@@ -721,6 +721,9 @@ module mtna_tb;
   task automatic set_workload_traffic();
     if (workload_mix == 0) begin
       set_traffic('1, '{64, 1518, 65, 576, 68, 9600, 128, 1500, 256, 71, 1024, 64}, 1'b0, 12, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_mix[p] = 0;
+      end
       return;
     end
     if (workload_mix == 1) begin
@@ -738,14 +741,9 @@ module mtna_tb;
     mix_start_ns = $realtime;
   endtask
 
-  // Clients run 60 ppm and tx_clk 50 ppm fast, so a design that carries every
-  // frame reports just above 200 Gb/s rather than a rounding step below it, and
-  // its transmit gaps must shrink now and then.
-  task automatic run_workload(input real part_ns = 0.0);
+  // Clocks at the workload settings, reset, three clients on ports 0 to 3, lanes aligned
+  task automatic start_workload();
     real client_ppm [PORTS];
-    real ingress;
-    real egress;
-    read_workload_settings();
     gaps.enable = 1'b1;
     foreach (client_ppm[p]) begin
       client_ppm[p] = workload_client_ppm;
@@ -757,6 +755,13 @@ module mtna_tb;
       configure_clients(p, 3);
     end
     wait_deskew(20000.0);
+  endtask
+
+  task automatic run_workload(input real part_ns = 0.0);
+    real ingress;
+    real egress;
+    read_workload_settings();
+    start_workload();
 
     set_workload_traffic();
     enable_traffic('1, 1'b1);
@@ -776,24 +781,69 @@ module mtna_tb;
     expect_line_rate("workload", ingress, egress);
 
     drain(8000.0);
+    expect_workload_counts();
+    gaps.report();
+  endtask
+
+  // Every buffer line back and the port counters level with the scoreboard
+  task automatic expect_workload_counts();
     expect_free_lines();
     for (int p = 0; p < PORTS; p++) begin
       expect_counter(p, RX_FRAMES, scoreboard.sent_frames[p], "RX_FRAMES");
       expect_counter(p, TX_FRAMES, scoreboard.delivered_frames[p], "TX_FRAMES");
       expect_counter(p, TX_ERRORS, 0, "TX_ERRORS");
     end
+  endtask
+
+  // SIGN-OFF WORKLOAD
+  // The specification's throughput measurement comes first, from power-up: clients
+  // 50 ppm fast, tx_clk nominal, lane 1 51.3 ns behind lane 0, frame lengths stepping
+  // through 64 to 192 octets, and the egress figure read to three decimals over 12 us.
+  // The fixed list then runs with clients 60 ppm and tx_clk 50 ppm fast, so that a
+  // design that carries every frame reports just above 200 Gb/s and its transmit gaps
+  // must shrink now and then.
+  task automatic run_signoff_workload();
+    real ingress;
+    real egress;
+    start_workload();
+
+    workload_mix = 3;
+    set_workload_traffic();
+    enable_traffic('1, 1'b1);
+    measure(4000.0, 12000.0, ingress, egress);
+    words.report();
+    $display("FIGURE method_ingress_gbps %0.3f", ingress);
+    $display("FIGURE method_egress_gbps %0.3f", egress);
+    expect_line_rate("throughput method", ingress, egress);
+    if ($rtoi(egress * 1000.0 + 0.5) < 200000) begin
+      scoreboard.fail($sformatf("throughput method: egress %0.3f Gb/s, below 200", egress));
+    end
+    drain(8000.0);
+
+    retune_clients(60.0);
+    tx_clock.retune(50.0);
+    lane0_clock.retune(50.0);
+    lane1_clock.retune(50.0);
+    workload_mix = 0;
+    set_workload_traffic();
+    enable_traffic('1, 1'b1);
+    measure(4000.0, 12000.0, ingress, egress);
+    words.report();
+    $display("FIGURE ingress_gbps %0.2f", ingress);
+    $display("FIGURE egress_gbps %0.2f", egress);
+    expect_line_rate("workload", ingress, egress);
+
+    drain(8000.0);
+    expect_workload_counts();
     gaps.report();
   endtask
 
   // EGRESS GAPS
   // The specification's throughput measurement with random lengths, clients 50 ppm
   // fast against a nominal tx_clk and lane 1 50 ns behind lane 0. Figures over the
-  // first 12 us and over the whole window. Not a sign-off run.
+  // first 12 us and over the whole window. The sign-off workload opens with the same
+  // measurement; this run repeats it over seeds, mixes and windows.
   task automatic run_egress_gap();
-    workload_mix = 1;
-    workload_client_ppm = 50.0;
-    workload_tx_ppm = 0.0;
-    workload_skew_ns = 51.3;
     run_workload(12000.0);
   endtask
 
@@ -1977,7 +2027,7 @@ module mtna_tb;
     end
 
     case (test_name)
-      "workload": run_workload();
+      "workload": run_signoff_workload();
       "egress_gap": run_egress_gap();
       "deskew": run_deskew();
       "sizes_small": run_sizes('{64, 65, 68}, 1'b1, 68);
