@@ -857,3 +857,76 @@ after its lookup, EGRESS_FREE reads 512 at rest, and reset leaves the maps and
 prefetch consistent, no deadlock between the reader and the waiting closes,
 and order within a port unchanged by the hand-over rank. Not checked by the
 reviewers: timing of the new paths, which the layout of ``top_s24e`` meets.
+
+Review of the egress stream
+---------------------------
+
+A frame that followed another directly on the lane reached its transmit buffer
+only with its second line, and the buffer wanted that line across the crossing
+by the word in which the owed gap ran out, so the stream lapsed and the client
+left 5 to 10 idle words (egress 199.963 Gb/s in the specification's window). A
+five-slot port now queues a packet at its first update, and the transmit
+buffer also starts a following frame on a first line that has been in for four
+words, waiting for that up to two idle words. The change was reviewed by a
+reviewer with no part in it, who had the specification and the change and
+worked cases through the RTL by reading. The first two rows come from bench
+runs of earlier versions of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-39
+     - serious
+     - With a following frame started on its first line alone, port 6 in
+       ``closes`` started the frame after a packet of eight blocks closed in
+       error with that line just in. The frame ran on about a word of lead,
+       and a line that came 3.5 ns late ran it dry (an error word).
+     - The first line must have been in for four words, the time of a line,
+       which gives the second line the lead that the two-line start gave the
+       third.
+     - ``closes``, five-slot cases, no frame cut.
+   * - CR-40
+     - moderate
+     - With the owed gap only, a following frame whose first line had been in
+       for one word lapsed although its second line came in the next word
+       (one lapse in eight length-step runs of ``egress_gap``).
+     - The frame may wait for its start until two idle words have gone out,
+       which the specification's 12-octet gap allows.
+     - ``egress_gap``, 68 runs, no lapse.
+   * - CR-41
+     - serious
+     - Across a table switch a five-slot port's slot words can stand 8 lane
+       words apart, and the egress reader can deliver a line up to 17 ns
+       late. A following frame started on a first line aged four words then
+       needs its second line within four words of its start, and can run dry
+       with an error word where the two-line start lapsed.
+     - None. The margin is that of the two-line start for a frame's third
+       line, which meets the same switch or delay between its second and
+       third lines, and that of every line inside a frame. Only the restart
+       lead of four lines covers a switch in a thin stream.
+     - Listed as an open weakness. ``table``, ``quota_switch`` and the
+       switch cases of ``closes`` show no frame cut.
+   * - CR-42
+     - minor
+     - At a full-quota hold a five-slot packet with one line is now sent in
+       error where it was freed. Whether CLOSED_PACKETS counts it as before
+       was not traced in the review.
+     - None needed in the specification, which closes a started packet in
+       error.
+     - ``closes`` and ``quota_switch``, which check CLOSED_PACKETS and
+       DROPPED_BLOCKS around full-quota holds.
+
+Checked and found sound by the reviewer: the start, close and skip terms of the
+context and the count of the first hand-over, the early-close expectation of
+the bench (sent when the start block and the blocks before the error block add
+up to 8 or more), a one-line first hand-over in the egress reader, the clearing
+of the new counters on ``tx_rst_n``, on the FIFO clear and on a cut frame, at
+most two idle words ahead of a following frame, and the frame and error
+counts. Not checked by the reviewer: timing of the changed paths, which the
+layouts judge.
