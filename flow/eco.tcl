@@ -256,10 +256,9 @@ proc split_slew_wires {pins cell} {
         puts "slew at $name: clock tree wire whose driver is no repeater of one load"
         continue
       }
-      set from [[$block findInst [get_full_name [get_cells -of_objects $feed]]] getLocation]
-      set to [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+      set spot [repeater_spot [get_cells -of_objects $feed] $pin]
       set repeater [$block findInst [get_full_name $driver_cell]]
-      $repeater setLocation [expr {round(([lindex $from 0] + [lindex $to 0]) / 2.0)}] [expr {round(([lindex $from 1] + [lindex $to 1]) / 2.0)}]
+      $repeater setLocation {*}$spot
       $repeater setPlacementStatus PLACED
       incr added
       continue
@@ -295,7 +294,52 @@ set slew_splits 0
 # that feeds them: there two of them and the leaf sat at the west end of an 11 um rail stretch between
 # macros and dropped 2.03% on VSS. Each BUFx24 repeater of one clock pin that misses the target, or stands
 # farther than the reach from it, is passed to the split above, which moves it halfway between its own
-# driver and the load.
+# driver and the load. Where that point lies on a macro, it takes the point nearest halfway along the line
+# that lies off every macro: in run top_s25a the feeds of the ingress data macros stood in one channel and
+# their pins at the top of the next, the halfway points fell on the macros between, and the legalizer put
+# three repeaters back beside their feed, 113 um from the pin (94.6 ps).
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc repeater_spot {feed_cell load_pin} {
+  set block [ord::get_db_block]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  set from [[$block findInst [get_full_name $feed_cell]] getLocation]
+  set to [[$block findInst [get_full_name [get_cells -of_objects $load_pin]]] getLocation]
+  set pin [[$block findInst [get_full_name [get_cells -of_objects $load_pin]]] findITerm [get_property $load_pin lib_pin_name]]
+  lassign [$pin getAvgXY] found x y
+  if {$found} {
+    set to [list $x $y]
+  }
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes [macro_boxes]
+  }
+  foreach share {0.5 0.6 0.4 0.7 0.3 0.8 0.2 0.9 0.1} {
+    set x [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}]
+    set y [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]
+    set free 1
+    foreach box $::macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $x $y]
+    }
+  }
+  return [list [expr {round(([lindex $from 0] + [lindex $to 0]) / 2.0)}] [expr {round(([lindex $from 1] + [lindex $to 1]) / 2.0)}]]
+}
+
 proc far_clock_loads {target reach} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set loads {}
@@ -315,12 +359,11 @@ proc far_clock_loads {target reach} {
     }
     set block [ord::get_db_block]
     set at [[$block findInst [get_full_name $cell]] getLocation]
-    set from [[$block findInst [get_full_name [get_cells -of_objects $feed]]] getLocation]
     set to [[$block findInst [get_full_name [get_cells -of_objects $pins]]] getLocation]
     set distance [expr {(abs([lindex $at 0] - [lindex $to 0]) + abs([lindex $at 1] - [lindex $to 1])) / double($dbu)}]
-    # A repeater already halfway is left where it is.
-    set moved [expr {(abs(2 * [lindex $at 0] - [lindex $from 0] - [lindex $to 0]) \
-      + abs(2 * [lindex $at 1] - [lindex $from 1] - [lindex $to 1])) / 2.0 / $dbu}]
+    # A repeater already at its spot is left where it is.
+    set spot [repeater_spot [get_cells -of_objects $feed] $pins]
+    set moved [expr {(abs([lindex $at 0] - [lindex $spot 0]) + abs([lindex $at 1] - [lindex $spot 1])) / double($dbu)}]
     if {$moved > 2.0 && ([get_property $pins slew_max] > $target || $distance > $reach)} {
       lappend loads [get_full_name $pins]
     }
