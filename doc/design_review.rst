@@ -883,9 +883,9 @@ runs of earlier versions of the change.
      - Covered by
    * - CR-39
      - serious
-     - With a following frame started on its first line alone, port 6 in
-       ``closes`` started the frame after a packet of eight blocks closed in
-       error with that line just in. The frame ran on about a word of lead,
+     - With a following frame started on a first line that had been in for
+       a word, port 6 in ``closes`` started the frame after a packet of eight
+       blocks closed in error. The frame ran on about a word of lead,
        and a line that came 3.5 ns late ran it dry (an error word).
      - The first line must have been in for four words, the time of a line,
        which gives the second line the lead that the two-line start gave the
@@ -895,7 +895,7 @@ runs of earlier versions of the change.
      - moderate
      - With the owed gap only, a following frame whose first line had been in
        for one word lapsed although its second line came in the next word
-       (one lapse in eight length-step runs of ``egress_gap``).
+       (one lapse in the first three length-step runs of ``egress_gap``).
      - The frame may wait for its start until two idle words have gone out,
        which the specification's 12-octet gap allows.
      - ``egress_gap``, 68 runs, no lapse.

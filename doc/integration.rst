@@ -435,26 +435,27 @@ Open items
 
 The block is not signed off until one ``make signoff`` from a clean checkout
 gives SIGNOFF PASS at both levels with every own check passing. The current
-layouts are runs ``partition_s21a`` and ``top_s24e`` (``runs/closure_round11.rst``),
-of the RTL and scripts of commit ``6fdbbd2``. The state of their sign-off runs
-is given in the README. The top's starting utilization (64.3% against the
-specification's 62%) stands in ``signoff/pending``.
+layouts are runs ``partition_s25a`` and ``top_s25b`` (``runs/closure_round12.rst``),
+of the RTL of commit ``a5ae254`` and the scripts of commit ``366ecea``. The
+state of their sign-off runs is given in the README. The top's starting
+utilization (64.3% against the specification's 62%) and the skew of
+``mtn1_rx_clk`` (60.3 ps against 60 ps) stand in ``signoff/pending``.
 
-Egress can fall below 200 Gb/s where frames follow each other directly on a
-lane. The client transmit then leaves 5 to 10 idle words between two frames
-where a 12-octet gap takes two at most, because the transmit buffer needs two
-lines of the next frame before the gap runs out, and the top hands a packet to
-the reader only with its second line. The bench's ``egress_gap`` run measures
-this by the specification's method, with clients 50 ppm fast, ``tx_clk``
-nominal and lane 1 50 ns behind lane 0. With lengths of 64 to 160 octets, 2 of
-24 seeds read 199.979 and 199.973 Gb/s over 12 us, each with one lapse of 6 or
-7 idle words, and 7 of 8 length-step settings lapse by 7 to 9 words
-(``runs/closure_round11.rst``). The sign-off ``workload`` run reads 200.01 Gb/s
-and no frame is lost or cut by it. ``egress_gap`` fails on the current design
-and is kept as a listed miss outside the sign-off runs.
+Where frames follow each other directly on a lane, the client transmit keeps
+them within the 12-octet gap. The transmit buffer starts such a frame on a
+first line that has been in for four words, and reassembly hands a five-slot
+port's packet over in the lane word after its start. In 68 runs of the bench's
+``egress_gap`` by the specification's method (clients 50 ppm fast, ``tx_clk``
+nominal, lane 1 51.3 ns behind lane 0, lengths of 64 to 1,518, 64 to 160 and
+length steps, 12 to 100 us) every run reads 200.000 Gb/s over 12 us with no
+lapse (``runs/closure_round12.rst``). The sign-off ``workload`` run opens with
+the same measurement. Across a table switch, a following frame can still run
+dry with an error word where its second line comes more than a slot word late
+(*Design review*, item CR-41). This is the margin that the earlier two-line
+start left a frame's third line, and no bench run shows it.
 
 The design reviews left these weaknesses, which no run of the bench covers
-(*Design review*, items CR-15, CR-21 and CR-29):
+(*Design review*, items CR-15, CR-21, CR-29 and CR-41):
 
 =========  ===============================================  ===========================================
 Item       Case                                             Bearing on the chip
@@ -466,4 +467,8 @@ CR-15      a slipped client stream with its second line     a frame can underrun
            in 4 to 10 ns before its start                   word
 CR-29      a packet's first line can wait one cycle after   none seen: the slot word is still complete
            its second line has gone to the banks            within two cycles of its take
+CR-41      a following frame started on a first line aged   a frame can end in an error word
+           four words whose second line comes more than a
+           slot word later (a table switch, the reader's
+           delay)
 =========  ===============================================  ===========================================

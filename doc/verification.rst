@@ -210,20 +210,24 @@ through its single slot. When traffic stops its source may still send one
 The 10.1 us is rounded up to 12 us. On the current design the counts are full
 4.3 us after the stop.
 
-``egress_gap`` is not a sign-off run. It is the ``workload`` measurement with
-clients at +50 ppm, ``tx_clk`` nominal, lane 1 50 ns behind lane 0 and random
-lengths, and it prints the egress figure over the first 12 us and over the whole
-``+window_ns``. ``+workload_mix`` picks the lengths (0 the fixed list, 1 64 to
-1,518 octets with 2% up to 9,600, 2 64 to 160, 3 the length steps of
-``line_rate``), and ``+seed``, ``+client_ppm``, ``+tx_ppm`` and ``+skew_ns`` (lane
-1 delay, lane 0 at 1.3 ns) apply to ``workload`` too, whose defaults are
-unchanged. In both runs ``tb/mtna_gap_monitor.sv`` fails the run when two
-frames whose start block followed the terminate directly in the port's lane
-stream leave the client transmit more than two idle words apart (``workload``
-judges 237 such pairs and passes). On the current design 2 of 24
-seeds of mix 2 read 199.979 and 199.973 Gb/s over 12 us with one lapse of 6 or 7
-idle words, and 7 of 8 length-step settings lapse by 7 to 9 words; mix 1 showed
-none in 24 seeds. ``tb/egress_gap_campaign.sh`` repeats these runs.
+The sign-off ``workload`` run opens with the specification's throughput
+measurement from power-up: clients at +50 ppm, ``tx_clk`` nominal, lane 1
+51.3 ns behind lane 0, the length steps of ``line_rate`` and a 12 us window,
+with the egress figure read to three decimals against 200 Gb/s. It then runs
+the fixed list with clients at +60 ppm and ``tx_clk`` at +50 ppm as before.
+``egress_gap`` repeats the first measurement alone, with ``+workload_mix`` for
+the lengths (0 the fixed list, 1 64 to 1,518 octets with 2% up to 9,600, 2 64
+to 160, 3 the length steps), ``+seed``, ``+client_ppm``, ``+tx_ppm``,
+``+skew_ns`` (lane 1 delay, lane 0 at 1.3 ns) and ``+window_ns``, and prints
+the egress figure over the first 12 us and over the whole window. In both runs
+``tb/mtna_gap_monitor.sv`` fails the run when two frames whose start block
+followed the terminate directly in the port's lane stream leave the client
+transmit more than two idle words apart. ``tb/egress_gap_campaign.sh`` runs 68
+of them (mix 1 and mix 2 over 24 seeds each at 12 us, mix 2 over 12 seeds at
+100 us, the length steps over 8 seeds at 40 us). On the RTL of commit
+``d4e77eb`` they show 12 lapses of 6 to 9 idle words and 7 runs below 200 Gb/s
+(worst 199.963), and the sign-off ``workload`` run fails at 199.963. On the
+current RTL they show none, and ``workload`` reads 200.000.
 
 The source gap in ``review`` is 8 octets rather than 12, which adds half a
 client word per frame against the regenerated gap. Without the gap rule a

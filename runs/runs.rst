@@ -116,6 +116,9 @@ top_s24b          mtna_top  routed   -22.4     n/a       +4.0     n/a      81   
 top_s24c          mtna_top  routed   +10.2     0         +10.0    n/a      0     n/a      n/a           n/a
 top_s24d          mtna_top  routed   +18.3     0         +10.3    n/a      94    n/a      n/a           n/a
 top_s24e          mtna_top  routed   +25.5     0         +8.9     n/a      0     121,575  64.3%         69.7%
+partition_s25a    mtna_port routed   +16.2     0         +6.0     n/a      0     43,293   67.9%         71.3%
+top_s25a          mtna_top  routed   +11.7     0         +6.9     n/a      0     126,015  64.3%         n/a
+top_s25b          mtna_top  routed   +13.9     0         +10.1    n/a      0     125,972  64.3%         n/a
 ================= ========= ======== ========= ========= ======== ======== ===== ======== ============= =============
 
 Placed utilization counts tap cells in every row but the last two, which
@@ -143,5 +146,6 @@ Records:
 - ``closure_round10.rst`` (run ``top_s23a``, and the last whole sign-off run
   of ``top_s21c``)
 - ``closure_round11.rst`` (runs ``top_s24a`` to ``top_s24e``)
+- ``closure_round12.rst`` (runs ``partition_s25a``, ``top_s25a`` and ``top_s25b``)
 - ``make_signoff.rst`` (the ``make signoff`` run from a clean checkout that built
   ``top_release`` and ``partition_release``)

@@ -8,101 +8,99 @@ partitions, the ingress and egress buffers, the slot scheduler, the lane
 transmitters and receivers with marker deskew, reassembly and an APB4 slave,
 with 36 SRAM macros. It is built on ASAP7 with a 1.2 GHz core clock.
 
-![Routed top level, run top_s24e](runs/mtna_top.png)
+![Routed top level, run top_s25b](runs/mtna_top.png)
 
 **Release 1.0** is made from runs `partition_release` and `top_release`, which
 one `make signoff` built from a clean checkout of commit `79e9456`
 (`runs/make_signoff.rst`, `doc/release.rst`). The block is **not signed
-off**. The partition `mtna_port` ends in SIGNOFF PASS; the top `mtna_top`
-does not.
+off**.
 
 Since the release the top's layout was reworked in closure rounds
-(`runs/closure_round2.rst` to `runs/closure_round11.rst`), and simulation
+(`runs/closure_round2.rst` to `runs/closure_round12.rst`), and simulation
 against the interface found the defects listed under *RTL freeze*, which the
-RTL was changed for. The eleventh round frees every egress line and gives it
-back to its port's quota at its read, at any free-line count, so that the
-frame after a stored frame is kept across a table switch while the egress
-buffer is nearly full, and lays the top out again. The current layouts are
-runs `partition_s21a` (rebuilt on this machine byte for byte) and `top_s24e`,
-of the RTL and scripts of commit `6fdbbd2`. The sign-off command and the own
-checks ran on them from the working tree, not from a clean checkout.
+RTL was changed for. The twelfth round keeps frames that follow each other
+directly on a lane within the 12-octet gap at the client transmit: reassembly
+queues a five-slot port's packet in the lane word after its start, and the
+transmit buffer starts such a frame on a first line that has been in for four
+words. The sign-off `workload` run now opens with the specification's
+throughput measurement. Both levels were laid out again. The current layouts
+are runs `partition_s25a` and `top_s25b`, of the RTL of commit `a5ae254` and
+the scripts of commit `366ecea`. The sign-off command and the own checks ran
+on them from the working tree, not from a clean checkout, and no `make
+signoff` from a clean checkout has run since the release.
 
-The partition's whole sign-off run with the bench of this commit ends in
-SIGNOFF PASS with 27 checks passed (setup +9.7 ps, hold +4.9 ps, mutants 28 of
-30 and 14 of 20). The top's run on `top_s24e` was started without the four SDC
-audits (clocks, sdc, constrained, exceptions), which take over three hours and
-could not finish in this round, and it was still running when this was
-written. It had passed lock, placement, size, structure, grid, design,
-crossings, LVS, equivalence, electrical, parasitics, slack, corners, power,
-the bench (28 of 28), coverage, IR (1.34% on VDD and 1.21% on VSS, so the
-2.03% of `top_s23a` is mended), routing, macros, gate-level simulation (24 of
-24) and RTL. Its DRC, mutant, level and goal checks had not reported. The own
-checks pass on `top_s24e` except the clock-path slew check, which fails by
-3.8 ps at three SRAM clock pins and stands in `signoff/pending`. The block is
-**not signed off**.
+The partition's whole sign-off run on `partition_s25a` ends in SIGNOFF PASS
+with 27 checks passed (setup +16.2 ps, hold +6.0 ps, mutants 28 of 30 and 15
+of 20, coverage 98.0% and 93.7%, IR 0.22%). The top's whole run on `top_s25b`,
+the SDC audits included, was still running when this was written: lock,
+design, grid, crossings, equivalence and LVS had passed, and no check had
+failed. The own checks pass on `top_s25b` except the clock-tree check, which
+finds 60.3 ps of skew on `mtn1_rx_clk` against 60 ps and stands in
+`signoff/pending`. The top's starting utilization (64.3% against 62%) stands
+there too. The block is **not signed off**.
 
 ## Targets and results
 
-Figures are from runs `partition_s21a` and `top_s24e`, with the sign-off
+Figures are from runs `partition_s25a` and `top_s25b`, with the sign-off
 command and the own checks run on them from the working tree of commit
-`6fdbbd2`, and from the bench of that commit. The top's sign-off run had not
-finished when this was written (see above).
+`366ecea`, and from the bench of commit `bfd4afb`. The top's sign-off run had
+not finished when this was written (see above), so its figures are not given.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +9.7 ps, hold +4.9 ps in every mode and corner | sign-off, `partition_s21a` |
-| Core clock, top | as above | sign-off's slack check passes in every mode and corner (its figures were not read in this round); the flow's repair stage ends at setup +25.5 ps and hold +8.9 ps | sign-off, `top_s24e` |
-| Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
-| Clock-path slew | 60 ps at every tree pin (specification) | **63.8 ps** at the clock pin of one egress data macro at the slow corner, in both modes, and two more SRAM clock pins over 60 ps (63.3 ps at an ingress data macro), in `signoff/pending`; the deskew macros' pins are within 56.3 ps | `make clock_slew`, `top_s24e` |
-| core_clk insertion and skew | 650 ps, 120 ps across levels | 462.4 to 593.8 ps, skew 58.9 ps | `make clock_tree`, `top_s24e` |
-| Other clocks | 380 ps, 60 ps at the top; 650 ps, 120 ps into the partitions | met; `tx_clk` 376.1 to 518.7 ps with 77.4 ps of skew across levels, `mtn1_rx_clk` 245.9 to 316.2 ps with 27.7 ps | `make clock_tree`, `top_s24e` |
-| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 54.1 ps (`u_mtn0_rx.wr_gray`), worst delay 452.3 ps (`u_mtn1_rx.wr_gray`) | `make crossing_report`, `top_s24e` |
-| Flat timing across levels | every path of both modes at both corners | passes; functional setup +25.4 ps and hold +8.9 ps, shift hold +8.9 ps (fast) and +22.6 ps (slow) | `make flat_timing`, `top_s24e` |
-| Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s24e` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.21%; top 1.34% VDD and 1.21% VSS (`top_s24e`; `top_s23a` read 2.03% on VSS) | sign-off |
-| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow and sign-off's routing check passes, its DRC check had not reported | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 70%; top 87% (26 of 30) and 80% on `top_s23a`, not reported on `top_s24e` | sign-off |
-| Coverage | 90% lines and branches | partition 98.0% and 93.6%; top passes | sign-off |
-| Partition cells | about 35,000 | 35,569 synthesized at `CLIENTS` = 6 | sign-off |
-| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,400 synthesized | synthesis, `top_s24e` |
-| SLVT share | at most 28% | 5.1% of 42,934 cells (partition), 12.4% of 121,575 (top) | own check |
+| Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.2 ps, hold +6.0 ps in every mode and corner | sign-off, `partition_s25a` |
+| Core clock, top | as above | the flow's final check reads setup +13.9 ps and hold +10.1 ps; sign-off's slack check had not reported | flow, `top_s25b` |
+| Port budgets | 40% client, 50% lane, 5 ns APB | met in the partition's sign-off slack; the top's had not reported | sign-off |
+| Clock-path slew | 60 ps at every tree pin (specification) | 58.0 ps worst, at the clock pin of an ingress data macro at the slow corner, in both modes; partition 44.0 ps | `make clock_slew`, `top_s25b` |
+| core_clk insertion and skew | 650 ps, 120 ps across levels | 466.2 to 621.2 ps, skew 76.7 ps | `make clock_tree`, `top_s25b` |
+| Other clocks | 380 ps, 60 ps at the top; 650 ps, 120 ps into the partitions | **`mtn1_rx_clk` skew 60.3 ps** (265.8 to 372.2 ps), in `signoff/pending`; `tx_clk` 374.0 to 510.8 ps with 73.7 ps across levels; the rest met | `make clock_tree`, `top_s25b` |
+| Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 99.1 ps (`u_mtn0_rx.wr_gray`), worst delay 545.2 ps (`u_mtn1_rx.wr_gray`) | `make crossing_report`, `top_s25b` |
+| Flat timing across levels | every path of both modes at both corners | passes; functional setup +13.9 ps and hold +9.1 ps, shift hold +7.8 ps (fast) and +16.1 ps (slow) | `make flat_timing`, `top_s25b` |
+| Reset wire to the partitions | 400 ps | in the sign-off slack, which had not reported at the top | sign-off, `top_s25b` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.22%; the top's check had not reported (`top_s24e` read 1.34% VDD and 1.21% VSS) | sign-off |
+| Electrical | Liberty and SDC limits, a buffer at every port | met in the partition; the top's check had not reported | sign-off |
+| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's checks had not reported | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; the top's check had not reported | sign-off |
+| Coverage | 90% lines and branches | partition 98.0% and 93.7%; the top's check had not reported | sign-off |
+| Partition cells | about 35,000 | 35,820 synthesized at `CLIENTS` = 6 | sign-off |
+| Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,522 synthesized | synthesis, `top_s25b` |
+| SLVT share | at most 28% | 6.4% of 43,293 cells (partition), 14.9% of 125,972 (top) | own check |
 | Die outline | 9,728 um2 partition, 132,714 um2 top (locked) | 9,727.8 and 132,713.5 um2 | sign-off |
-| Starting utilization | 68% partitions, 62% top | 67.8% and **64.3%** (placed 71.4% and 69.7%); the top's miss stands in `signoff/pending` | floorplan check |
+| Starting utilization | 68% partitions, 62% top | 67.9% and **64.3%** (placed 71.3% in the partition); the top's miss stands in `signoff/pending` | floorplan check |
 | Channels | at most 12 um | 2.16 um | floorplan check |
-| Scan chains | at most 2,000 flops | 1,407 (partition), 1,520 (top); all 80 chains shifted through on `top_s23a`, and the shift was not run on `top_s24e` | `make scan_shift` |
+| Scan chains | at most 2,000 flops | 1,407 (partition), 1,520 (top); all 8 chains of the partition and all 80 of the top shifted through | `make scan_shift`, `partition_s25a`, `top_s25b` |
 | Ingress throughput | 200 Gb/s | 200.01 Gb/s | bench `workload` |
-| Egress throughput | 200 Gb/s | 200.01 Gb/s in `workload`; **199.973 Gb/s** in 2 of 24 runs of 64- to 160-octet frames by the same method (bench `egress_gap`, clients +50 ppm, 50 ns of lane skew), from one lapse of 6 or 7 idle words between frames that follow directly on a lane; not mended, see the integration notes | bench `workload`, `egress_gap` |
+| Egress throughput | 200 Gb/s | 200.000 Gb/s by the specification's method in the sign-off `workload` run and in all 68 runs of `egress_gap` (64 to 1,518 and 64 to 160 octets, length steps; 12 to 100 us), with no lapse between frames that follow directly on a lane; 200.01 Gb/s on the fixed list | bench `workload`, `egress_gap` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
-| Timing models | within the tolerance of each arc (timing models note) | every arc of the top at all three corners (9,563 a corner) on `top_s24e`; the partition's views, byte for byte those of `partition_s21a`, passed with 5,719 a corner before | `make compare_models`, `top_s24e` |
-| Power | none | partition 23.9 mW on the workload; the top's check passes on `top_s24e` | sign-off |
+| Timing models | within the tolerance of each arc (timing models note) | every arc at all three corners, 9,563 a corner (top) and 5,719 (partition) | `make compare_models`, `top_s25b`, `partition_s25a` |
+| Power | none | partition 23.6 mW on the workload; the top's check had not reported | sign-off |
 
 Clock insertion and skew at the slow corner, both levels timed flat
-(`make clock_tree` on run `top_s24e`, and `scripts/test_clock_tree.tcl` for
+(`make clock_tree` on run `top_s25b`, and `scripts/test_clock_tree.tcl` for
 `test_clk` on run `top_s21c`; the integration notes give the release's
 typical and fast corners):
 
 | Clock | Sinks | Insertion (ps) | Skew (ps) | Limit (insertion, skew) |
 | --- | --- | --- | --- | --- |
-| `core_clk` | 92,670 | 462 to 594 | 59 | 650, 120 |
-| `tx_clk` | 1,580 | 376 to 519 | 77 | 650, 120 |
-| `port<p>_rx_clk` | 2,442 each | 178 to 231 | 18 | 650, 120 |
-| `mtn0_rx_clk` | 283 | 160 to 202 | 13 | 380, 60 |
-| `mtn1_rx_clk` | 283 | 246 to 316 | 28 | 380, 60 |
-| `apb_clk` | 95 | 254 to 298 | 2 | 380, 60 |
+| `core_clk` | 92,670 | 466 to 621 | 77 | 650, 120 |
+| `tx_clk` | 1,620 | 374 to 511 | 74 | 650, 120 |
+| `port<p>_rx_clk` | 2,442 each | 195 to 252 | 19 | 650, 120 |
+| `mtn0_rx_clk` | 283 | 177 to 218 | 8 | 380, 60 |
+| `mtn1_rx_clk` | 283 | 266 to 372 | **60.3** | 380, 60 |
+| `apb_clk` | 95 | 216 to 253 | 1 | 380, 60 |
 | `test_clk` (shift, `top_s21c`) | 114,439 | 370 to 641 | 199 | none |
 
 Run records are under `runs/`: `runs/runs.rst` holds the table of runs,
-`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round11.rst`
-the causes and fixes of the eleven closure rounds, and
+`runs/closure.rst` and `runs/closure_round2.rst` to `runs/closure_round12.rst`
+the causes and fixes of the twelve closure rounds, and
 `runs/signoff.csv` the figures of the recorded sign-off runs.
 
 ## Die outline
 
 | Level | Core (um) | Starting utilization | Run |
 | --- | --- | --- | --- |
-| `mtna_top` | 772.85 x 171.72 (4.50:1) | 64.3% of the area outside the partitions | `top_s24e`; outline unchanged since `top_routing` |
-| `mtna_port` | 60.05 x 162.00 | 67.8% | `partition_s21a`; outline unchanged since `strip_outline` |
+| `mtna_top` | 772.85 x 171.72 (4.50:1) | 64.3% of the area outside the partitions | `top_s25b`; outline unchanged since `top_routing` |
+| `mtna_port` | 60.05 x 162.00 | 67.9% | `partition_s25a`; outline unchanged since `strip_outline` |
 
 The partitions sit in one row on an 8.64 um control band, with 2.16 um
 channels (one west of P0), under the north gap, whose single row holds a
@@ -124,10 +122,10 @@ where it was freed unsent (the bench's failing `errors_closed` run).
 After release 1.0, simulation of the top against the interface found the
 defects below, and a reading of the top's constraints a reset bound that
 constrained nothing. The RTL changed for each of them. The current layouts,
-`partition_s21a` and `top_s24e` (`runs/closure_round11.rst`), are of the RTL
-of commit `6fdbbd2`. The changes of the scheduler, repackers, reassembly,
-the egress buffer and the egress reader's quota release were reviewed as the
-plan was (`doc/design_review.rst`, items CR-16 to CR-38).
+`partition_s25a` and `top_s25b` (`runs/closure_round12.rst`), are of the RTL
+of commit `a5ae254`. The changes of the scheduler, repackers, reassembly,
+the egress buffer, the egress reader's quota release and the transmit buffer
+were reviewed as the plan was (`doc/design_review.rst`, items CR-16 to CR-42).
 
 | Defect | Change |
 | --- | --- |
@@ -140,6 +138,7 @@ plan was (`doc/design_review.rst`, items CR-16 to CR-38).
 | early closes on a slow port were sent only at some start positions | every short packet of a slow port takes a free line write and is handed to the reader |
 | a packet closed in the lane word of its second line was freed | it is queued with its lines and sent ending in an error block |
 | the frame after a 63-line stored frame was lost when a table switch brought the port's next slot word within 6 cycles, at any free-line count and with several ports at a full quota | every line is freed and goes back to its port's quota at its read, a freed row goes straight to the allocation prefetch, the reader ranks a port at its full quota first and among those the one handed over last, and a close without a burst waits while such a port can read a line of its bank |
+| the client transmit left 5 to 10 idle words between frames that followed each other directly on a lane (egress 199.963 Gb/s by the specification's method) | a five-slot port's packet is queued in the lane word after its start, and the transmit buffer starts a following frame on a first line that has been in for four words, waiting up to two idle words for it |
 | a frame ended by the next start counted in RX_ABORTS | it counts in RX_FCS_ERRORS |
 | an error character in a start word passed as data | a start word that is not the preamble starts an errored frame |
 | data blocks carried the sync header 2'b01, sent in the reverse of IEEE 802.3 Clause 49's order | data blocks carry 2'b10 and control blocks 2'b01, bit 0 first |
@@ -150,13 +149,12 @@ header check of the lane monitor, each seen to fail on the RTL before the
 change: the opened-together and port 7 cases of `line_rate`, and the frames
 after stored frames and the DROPPED_BLOCKS reads of `closes`, on the RTL of
 commit `c15bf68`, the first 24 table-switch cases at the end of `closes` on
-the RTL of commit `12bde6e`, and its ten cases with seven other ports at 63
-lines on the RTL of commit `72d95bd`. Weaknesses that the reviews found stay
-open (CR-29 among them, listed in the integration notes), and so do the idle
-words that the client transmit can leave between frames that follow each
-other directly on a lane, which the bench's `egress_gap` run shows and fails
-on. The layouts were made anew, not by ECO, so no ECO script or patch is left
-to keep.
+the RTL of commit `12bde6e`, its ten cases with seven other ports at 63
+lines on the RTL of commit `72d95bd`, and the opening measurement of
+`workload` on the RTL of commit `d4e77eb` (199.963 Gb/s). Weaknesses that the
+reviews found stay open (CR-29 and CR-41 among them, listed in the
+integration notes). The layouts were made anew, not by ECO, so no ECO script
+or patch is left to keep.
 
 ## Using the repository
 
