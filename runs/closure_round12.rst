@@ -130,3 +130,20 @@ top's stages from global placement in the build folder. It was stopped before
 the fill stage, so the routed files that sign-off reads stayed those of
 ``top_s25b``, but the top's placed utilization (69.4%) was read from that
 4-thread placement.
+
+Sign-off
+--------
+
+``partition_s25a``: SIGNOFF PASS with 27 checks passed (setup +16.2 ps,
+hold +6.0 ps, mutants 28 of 30 and 15 of 20, lines 98.0% and branches 93.7%,
+IR 0.22%, 23.6 mW). Two of the surviving mutants lie in the transmit buffer
+(the end-of-packet map's write index, and the FIFO's write-side reset), as in
+the run of ``partition_s21a``.
+
+``top_s25b``, whole run started at 17:04 with the SDC audits: when this was
+written it had passed lock, placement, size, structure, design, grid,
+crossings, equivalence, LVS, RTL, bench (28 of 28, 98 s of runs), parasitics,
+electrical, slack (setup +24.6 ps at the slow corner, hold +9.6 ps at the fast
+one), corners, coverage, power, macros, IR (1.34% on VDD, 1.25% on VSS),
+routing and gate-level simulation. The SDC audits, mutants, DRC, levels and
+goals had not reported.

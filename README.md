@@ -32,9 +32,13 @@ signoff` from a clean checkout has run since the release.
 The partition's whole sign-off run on `partition_s25a` ends in SIGNOFF PASS
 with 27 checks passed (setup +16.2 ps, hold +6.0 ps, mutants 28 of 30 and 15
 of 20, coverage 98.0% and 93.7%, IR 0.22%). The top's whole run on `top_s25b`,
-the SDC audits included, was still running when this was written: lock,
-design, grid, crossings, equivalence and LVS had passed, and no check had
-failed. The own checks pass on `top_s25b` except the clock-tree check, which
+the SDC audits included, was still running when this was written. It had
+passed lock, placement, size, structure, design, grid, crossings,
+equivalence, LVS, RTL, the bench (28 of 28), parasitics, electrical, slack
+(setup +24.6 ps, hold +9.6 ps), corners, coverage, power, macros, IR (1.34% on
+VDD, 1.25% on VSS), routing and gate-level simulation, and no check had
+failed. Its SDC audits (clocks, sdc, constrained, exceptions), mutants, DRC,
+levels and goals had not reported. The own checks pass on `top_s25b` except the clock-tree check, which
 finds 60.3 ps of skew on `mtn1_rx_clk` against 60 ps and stands in
 `signoff/pending`. The top's starting utilization (64.3% against 62%) stands
 there too. The block is **not signed off**.
@@ -44,24 +48,24 @@ there too. The block is **not signed off**.
 Figures are from runs `partition_s25a` and `top_s25b`, with the sign-off
 command and the own checks run on them from the working tree of commit
 `366ecea`, and from the bench of commit `bfd4afb`. The top's sign-off run had
-not finished when this was written (see above), so its figures are not given.
+not finished when this was written (see above).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, partition | 833 ps, slow corner with OCV, hold at both corners | setup +16.2 ps, hold +6.0 ps in every mode and corner | sign-off, `partition_s25a` |
-| Core clock, top | as above | the flow's final check reads setup +13.9 ps and hold +10.1 ps; sign-off's slack check had not reported | flow, `top_s25b` |
-| Port budgets | 40% client, 50% lane, 5 ns APB | met in the partition's sign-off slack; the top's had not reported | sign-off |
+| Core clock, top | as above | setup +24.6 ps (slow), hold +9.6 ps (fast) in every mode; the flow's final check reads +13.9 ps and +10.1 ps | sign-off, `top_s25b` |
+| Port budgets | 40% client, 50% lane, 5 ns APB | met at both levels (in the sign-off slack) | sign-off, both |
 | Clock-path slew | 60 ps at every tree pin (specification) | 58.0 ps worst, at the clock pin of an ingress data macro at the slow corner, in both modes; partition 44.0 ps | `make clock_slew`, `top_s25b` |
 | core_clk insertion and skew | 650 ps, 120 ps across levels | 466.2 to 621.2 ps, skew 76.7 ps | `make clock_tree`, `top_s25b` |
 | Other clocks | 380 ps, 60 ps at the top; 650 ps, 120 ps into the partitions | **`mtn1_rx_clk` skew 60.3 ps** (265.8 to 372.2 ps), in `signoff/pending`; `tx_clk` 374.0 to 510.8 ps with 73.7 ps across levels; the rest met | `make clock_tree`, `top_s25b` |
 | Gray bus spread and delay | 150 ps, 700 ps at both corners | 38 of 38 buses pass; worst spread 99.1 ps (`u_mtn0_rx.wr_gray`), worst delay 545.2 ps (`u_mtn1_rx.wr_gray`) | `make crossing_report`, `top_s25b` |
 | Flat timing across levels | every path of both modes at both corners | passes; functional setup +13.9 ps and hold +9.1 ps, shift hold +7.8 ps (fast) and +16.1 ps (slow) | `make flat_timing`, `top_s25b` |
-| Reset wire to the partitions | 400 ps | in the sign-off slack, which had not reported at the top | sign-off, `top_s25b` |
-| IR drop | 0.5% partition, 1.5% top | partition 0.22%; the top's check had not reported (`top_s24e` read 1.34% VDD and 1.21% VSS) | sign-off |
-| Electrical | Liberty and SDC limits, a buffer at every port | met in the partition; the top's check had not reported | sign-off |
-| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's checks had not reported | sign-off |
+| Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s25b` |
+| IR drop | 0.5% partition, 1.5% top | partition 0.22%; top 1.34% VDD and 1.25% VSS | sign-off, `partition_s25a`, `top_s25b` |
+| Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
+| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow and sign-off's routing check passes, its DRC check had not reported | sign-off |
 | Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; the top's check had not reported | sign-off |
-| Coverage | 90% lines and branches | partition 98.0% and 93.7%; the top's check had not reported | sign-off |
+| Coverage | 90% lines and branches | partition 98.0% and 93.7%; top passes | sign-off |
 | Partition cells | about 35,000 | 35,820 synthesized at `CLIENTS` = 6 | sign-off |
 | Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,522 synthesized | synthesis, `top_s25b` |
 | SLVT share | at most 28% | 6.4% of 43,293 cells (partition), 14.9% of 125,972 (top) | own check |
@@ -73,7 +77,7 @@ not finished when this was written (see above), so its figures are not given.
 | Egress throughput | 200 Gb/s | 200.000 Gb/s by the specification's method in the sign-off `workload` run and in all 68 runs of `egress_gap` (64 to 1,518 and 64 to 160 octets, length steps; 12 to 100 us), with no lapse between frames that follow directly on a lane; 200.01 Gb/s on the fixed list | bench `workload`, `egress_gap` |
 | Lane skew aligned | 60 ns | 60.0 ns, 0 blocks lost | bench `deskew` |
 | Timing models | within the tolerance of each arc (timing models note) | every arc at all three corners, 9,563 a corner (top) and 5,719 (partition) | `make compare_models`, `top_s25b`, `partition_s25a` |
-| Power | none | partition 23.6 mW on the workload; the top's check had not reported | sign-off |
+| Power | none | partition 23.6 mW on the workload; the top's check passes | sign-off |
 
 Clock insertion and skew at the slow corner, both levels timed flat
 (`make clock_tree` on run `top_s25b`, and `scripts/test_clock_tree.tcl` for
