@@ -140,10 +140,10 @@ IR 0.22%, 23.6 mW). Two of the surviving mutants lie in the transmit buffer
 (the end-of-packet map's write index, and the FIFO's write-side reset), as in
 the run of ``partition_s21a``.
 
-``top_s25b``, whole run started at 17:04 with the SDC audits: when this was
-written it had passed lock, placement, size, structure, design, grid,
-crossings, equivalence, LVS, RTL, bench (28 of 28, 98 s of runs), parasitics,
-electrical, slack (setup +24.6 ps at the slow corner, hold +9.6 ps at the fast
-one), corners, coverage, power, macros, IR (1.34% on VDD, 1.25% on VSS),
-routing and gate-level simulation. The SDC audits, mutants, DRC, levels and
-goals had not reported.
+``top_s25b``, whole run with the SDC audits: SIGNOFF PASS with 29 checks
+passed (setup +24.6 ps at the slow corner, hold +9.6 ps at the fast one,
+mutants 26 of 30 and 80% of control, lines 98.7% and branches 97.5%, IR
+1.34% on VDD and 1.25% on VSS, bench 28 of 28, DRC, the four SDC audits and
+the level check, which read the partition's passing run). The two levels
+ran side by side from the working tree, not as one ``make signoff`` from a
+clean checkout.

@@ -23,21 +23,27 @@ mtna_port,setup_slack_ns,0.016228
 mtna_port,synth_cells,35820
 mtna_port,timed_endpoints,46711
 mtna_port,wire_length_um,256583
-mtna_top,bench_cycles,28801
+mtna_top,bench_cycles,50242
 mtna_top,bench_deskew_blocks_lost,0
 mtna_top,bench_egress_gbps,200.01
+mtna_top,bench_gap_lapses,0
+mtna_top,bench_gap_lapses_part,0
+mtna_top,bench_gap_pairs,2164
+mtna_top,bench_gap_worst_idle,2
 mtna_top,bench_ingress_gbps,200.01
 mtna_top,bench_lane_skew_ns,60
-mtna_top,cell_area_um2,20022.2
+mtna_top,bench_method_egress_gbps,200
+mtna_top,bench_method_ingress_gbps,200.01
+mtna_top,cell_area_um2,20367.2
 mtna_top,core_area_um2,132713
 mtna_top,die_area_um2,132713
 mtna_top,excepted_endpoints,1673
 mtna_top,exceptions,25
-mtna_top,hold_slack_ns,0.009183
+mtna_top,hold_slack_ns,0.009622
 mtna_top,max_delays_ns,1.933
 mtna_top,period_ns,0.833
-mtna_top,power_mw,283.679
-mtna_top,setup_slack_ns,0.023265
-mtna_top,synth_cells,74017
-mtna_top,timed_endpoints,119325
-mtna_top,wire_length_um,1.28915e+06
+mtna_top,power_mw,473.118
+mtna_top,setup_slack_ns,0.024647
+mtna_top,synth_cells,74478
+mtna_top,timed_endpoints,119357
+mtna_top,wire_length_um,1.326e+06

@@ -32,23 +32,20 @@ signoff` from a clean checkout has run since the release.
 The partition's whole sign-off run on `partition_s25a` ends in SIGNOFF PASS
 with 27 checks passed (setup +16.2 ps, hold +6.0 ps, mutants 28 of 30 and 15
 of 20, coverage 98.0% and 93.7%, IR 0.22%). The top's whole run on `top_s25b`,
-the SDC audits included, was still running when this was written. It had
-passed lock, placement, size, structure, design, grid, crossings,
-equivalence, LVS, RTL, the bench (28 of 28), parasitics, electrical, slack
-(setup +24.6 ps, hold +9.6 ps), corners, coverage, power, macros, IR (1.34% on
-VDD, 1.25% on VSS), routing and gate-level simulation, and no check had
-failed. Its SDC audits (clocks, sdc, constrained, exceptions), mutants, DRC,
-levels and goals had not reported. The own checks pass on `top_s25b` except the clock-tree check, which
+the SDC audits included, ends in SIGNOFF PASS with 29 checks passed (setup
++24.6 ps, hold +9.6 ps, mutants 26 of 30 and 80% of control, coverage 98.7%
+and 97.5%, IR 1.34% on VDD and 1.25% on VSS); its level check read the
+partition's passing run. The own checks pass on `top_s25b` except the clock-tree check, which
 finds 60.3 ps of skew on `mtn1_rx_clk` against 60 ps and stands in
 `signoff/pending`. The top's starting utilization (64.3% against 62%) stands
-there too. The block is **not signed off**.
+there too. The block is **not signed off**, since that check fails and no
+`make signoff` from a clean checkout has given these results.
 
 ## Targets and results
 
 Figures are from runs `partition_s25a` and `top_s25b`, with the sign-off
 command and the own checks run on them from the working tree of commit
-`366ecea`, and from the bench of commit `bfd4afb`. The top's sign-off run had
-not finished when this was written (see above).
+`366ecea`, and from the bench of commit `bfd4afb`. Both levels' sign-off runs end in SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -63,9 +60,9 @@ not finished when this was written (see above).
 | Reset wire to the partitions | 400 ps | within the bound (in the sign-off slack); the figure was not read on this layout | sign-off, `top_s25b` |
 | IR drop | 0.5% partition, 1.5% top | partition 0.22%; top 1.34% VDD and 1.25% VSS | sign-off, `partition_s25a`, `top_s25b` |
 | Electrical | Liberty and SDC limits, a buffer at every port | met at both levels | sign-off |
-| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow and sign-off's routing check passes, its DRC check had not reported | sign-off |
-| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; the top's check had not reported | sign-off |
-| Coverage | 90% lines and branches | partition 98.0% and 93.7%; top passes | sign-off |
+| Routing and DRC | no fault | partition: sign-off's routing and DRC checks pass; top: 0 router violations in the flow, sign-off's routing and DRC checks pass | sign-off |
+| Mutants | 85% of 30, 70% of 20 | partition 93% and 75%; top 87% (26 of 30) and 80% | sign-off |
+| Coverage | 90% lines and branches | partition 98.0% and 93.7%; top 98.7% and 97.5% | sign-off |
 | Partition cells | about 35,000 | 35,820 synthesized at `CLIENTS` = 6 | sign-off |
 | Top own cells | about 35,000 planned; the limits' 70,000 may be exceeded by half in synthesis | 74,522 synthesized | synthesis, `top_s25b` |
 | SLVT share | at most 28% | 6.4% of 43,293 cells (partition), 14.9% of 125,972 (top) | own check |
